@@ -1,0 +1,436 @@
+Bellatrix-IQ interface
+======================
+
+Bellatrix-IQ sits between rename on its north edge and register read and
+execution on its south edge. The retire unit drives its east edge, and the
+chip's control bus, scan and MBIST status use its west edge. Every input is
+registered next to its pin and every output comes from a register, so each
+neighbour sees the block one register deep. Buses with several lanes are packed
+vectors, with lane ``i`` in bits ``[i*W +: W]`` for a lane of ``W`` bits.
+
+We count cycles of core_clk. A request is at the pins in cycle 0 when the rising
+edge that ends cycle 0 samples it. An output is at the pins in cycle n when it
+changes at the rising edge that starts cycle n. ``ENTRIES`` is the number of
+entries in each sub-queue (32 in the planned build), and ``CREDIT_DELAY`` is 4.
+Both are set in the RTL package and the top.
+
+Ports
+-----
+
+The budgets are the specification's and count from the mean clock arrival at the
+block's registers in modes func and mbist. An input budget is the delay outside
+the block before the pin, and an output budget is the delay outside the block
+after the pin.
+
+================  ====  ====  ========  =====  ===========  ==========================================
+Port              Dir   Bits  Clock     Edge   Budget (ps)  Use
+================  ====  ====  ========  =====  ===========  ==========================================
+core_clk          in    1               north               core clock, 952 ps
+core_rst_n        in    1     none      north               core reset, asynchronous, active low
+disp_valid        in    4     core_clk  north  475 in       one bit a dispatch lane
+disp_uop          in    640   core_clk  north  475 in       dispatch words, 4 x 160
+credit_count      out   24    core_clk  north  475 out      credits returned, 4 x 6, one field a sub-queue
+issue_valid       out   4     core_clk  south  430 out      one bit an issue port
+issue_uop         out   720   core_clk  south  430 out      issue words, 4 x 180
+defer_valid       in    4     core_clk  south  380 in       one bit a deferral lane
+defer_uop         in    680   core_clk  south  380 in       deferral words, 4 x 170
+load_valid        in    2     core_clk  south  520 in       one bit a load-return lane
+load_tag          in    16    core_clk  south  520 in       returned destination tags, 2 x 8
+load_poison       in    2     core_clk  south  520 in       1 for a miss, 0 for a hit
+ret_restore       in    2     core_clk  east   520 in       bit c restores checkpoint c
+ret_miss          in    1     core_clk  east   520 in       miss return, starts a drain
+axi_clk           in    1               west                AXI clock, 1,904 ps
+axi_rst_n         in    1     none      west                AXI reset, asynchronous, active low
+s_axi_*           both  112   axi_clk   west   665 in, out  AXI4-Lite slave (section AXI4-Lite)
+scan_en           in    1     none      west                scan shift enable
+test_mode         in    1     none      west                test mode
+scan_in           in    32    both      west                scan chain inputs, one bit a chain
+scan_out          out   32    both      west                scan chain outputs, one bit a chain
+mbist_done        out   1     core_clk  west   static       MBIST_CONTROL bit 1
+mbist_fail        out   1     core_clk  west   static       MBIST_CONTROL bit 2
+================  ====  ====  ========  =====  ===========  ==========================================
+
+The payload
+-----------
+
+The first 92 bits of the dispatch, deferral and issue words hold the same
+payload. The block reads only the destination tag and its valid bit. It carries
+the opcode, the immediate and the reorder index unchanged to the issue word.
+
+=========  =====  =====================================================
+Bits       Width  Field
+=========  =====  =====================================================
+[63:0]     64     immediate
+[74:64]    11     opcode
+[82:75]    8      destination tag
+[83]       1      destination valid
+[91:84]    8      reorder index
+=========  =====  =====================================================
+
+An op whose destination valid bit is 0 never broadcasts and books no broadcast
+cycle.
+
+Dispatch
+--------
+
+Rename sends up to four ops a cycle, one on each lane whose ``disp_valid`` bit
+is 1. Lane 0 holds the oldest op of the cycle and lane 3 the youngest.
+
+==========  =====  =================================================================
+Bits        Width  Field
+==========  =====  =================================================================
+[91:0]      92     payload
+[99:92]     8      source 1 tag
+[100]       1      source 1 valid
+[108:101]   8      source 2 tag
+[109]       1      source 2 valid
+[111:110]   2      sub-queue, which is also the issue port
+[112]       1      checkpoint
+[114:113]   2      latency class
+[159:115]   45     reserved
+==========  =====  =================================================================
+
+The reserved bits are neither registered nor read, so rename may drive any value
+on them. They fill the 160-bit lane that the requirements fix, and leaving them
+out saves 180 flops against the scan budget. A source whose valid bit is 0 is
+not used and counts as ready.
+
+======  ==============  ===============================================================
+Class   Latency         Broadcast of the destination
+======  ==============  ===============================================================
+0       one cycle       from the grant register, in the cycle after select
+1       two cycles      one cycle later
+2       three cycles    two cycles later
+3       load            none when the load issues clean (the load-return lane wakes its
+                        consumers), like class 0 when it issues poisoned
+======  ==============  ===============================================================
+
+Each sub-queue takes at most one op a cycle, and only against a credit. The
+block keeps its own count of the credits that rename holds for each sub-queue.
+It takes the lanes of one cycle in lane order, and each lane to sub-queue ``q``
+uses one of rename's credits for ``q`` while any is left. The first lane to
+``q`` in a cycle is written if it had a credit. Every other lane to ``q`` in that
+cycle, and a first lane without a credit, is dropped and counted in
+VIOLATION_COUNT. A dropped lane that had a credit returns it on
+``credit_count`` in cycle 2. A dropped lane without a credit returns nothing.
+
+Credits
+-------
+
+``credit_count[6q+5:6q]`` is the number of credits returned for sub-queue ``q``
+in that cycle. It never exceeds ``ENTRIES``, because that is the number of
+credits a sub-queue has in all. A credit is returned exactly once for each op
+that was written into a sub-queue entry and for each credited lane that the
+block dropped:
+
+===============================================  ==============================================
+Event                                            Credit on ``credit_count``
+===============================================  ==============================================
+an entry leaves its sub-queue by select          one cycle before the op's ``issue_valid``
+a credited lane is dropped as a violation        cycle 2 after the lane was at the pins
+entries and lanes cleared by ``ret_restore``     cycle 3 after the restore was at the pins
+core reset ends, or an MBIST session ends        ``ENTRIES`` for every sub-queue, once
+===============================================  ==============================================
+
+Re-inserted ops use no entry and no credit. An entry that is freed by select and cleared
+by a restore in the same cycle returns one credit, in cycle 3 of the restore. While
+the core domain is in reset, and while an MBIST session runs, ``credit_count`` is
+0. The initial credits appear in cycle ``R + CREDIT_DELAY``, where ``R`` is the
+first cycle after the core reset or the session ends (section Resets). Rename
+starts each of these with no credits.
+
+Issue
+-----
+
+``issue_valid[p]`` is 1 for one cycle for each op that port ``p`` issues.
+``issue_uop`` is not defined while its valid bit is 0, and execution must ignore
+it then.
+
+==========  =====  =================================================================
+Bits        Width  Field
+==========  =====  =================================================================
+[91:0]      92     payload
+[99:92]     8      source 1 tag
+[100]       1      source 1 valid
+[108:101]   8      source 2 tag
+[109]       1      source 2 valid
+[110]       1      poison
+[112:111]   2      latency class
+[113]       1      checkpoint
+[177:114]   64     operand
+[179:178]   2      operand use: 0 none, 1 the operand replaces source 1, 2 it replaces source 2
+==========  =====  =================================================================
+
+An op from a sub-queue carries the sources, latency class and checkpoint of its
+dispatch word. Its poison bit is the OR of the poison of its valid sources when
+it was selected, and its operand use is 0, with the operand field not defined. A
+re-inserted op always has poison 0, and its sources are rebuilt from its deferral
+word as the next section shows.
+
+A ready op that is dispatched into an empty sub-queue in cycle 0 is issued in
+cycle 5, unless a re-inserted op of that port takes the select. Dependent single-cycle ops issue in consecutive cycles within one
+sub-queue and two cycles apart across sub-queues. A consumer issues 2 (or 3
+across sub-queues) cycles after a class 1 producer and 3 (or 4) after a class 2
+producer. A consumer that waits only for a load-return lane that is at the pins
+in cycle 0 is issued in cycle 5 at the earliest, on any port.
+
+Deferral
+--------
+
+Execution returns every op that was issued with poison 1 on the deferral lane of
+the port that issued it, once, with the value of its other source captured. The
+block writes it into that port's bank pair and holds it until a miss return
+re-inserts it.
+
+==========  =====  =================================================================
+Bits        Width  Field
+==========  =====  =================================================================
+[91:0]      92     payload of the issue word
+[155:92]    64     operand: the other source's value, or the other poisoned tag in [99:92]
+[163:156]   8      waiting source tag (a poisoned source)
+[165:164]   2      operand kind
+[166]       1      waiting position: 0 source 1 waits, 1 source 2 waits
+[167]       1      checkpoint
+[169:168]   2      latency class
+==========  =====  =================================================================
+
+The word has exactly 170 bits. It carries no port field, because the lane is the
+port.
+
+====  =============  ==================================================================
+Kind  Meaning        Re-inserted issue word
+====  =============  ==================================================================
+0     one source     waiting source valid with the waiting tag, other source valid 0,
+                     operand use 0
+1     value          waiting source valid with the waiting tag, other source valid 0,
+                     operand = captured value, operand use = the other source
+2     second tag     both sources valid, the waiting tag in the waiting position and
+                     bits [99:92] in the other, operand use 0
+3     (unused)       not sent
+====  =============  ==================================================================
+
+For example, a store of p31 to the address p30 + 8 with p30 poisoned comes back
+with waiting position 0, waiting tag p30, kind 1 and p31's value in the operand.
+It is re-inserted with source 1 = p30, source 2 not valid, operand use 2 and the
+offset 8 still in the immediate. A re-inserted op keeps its payload, latency
+class and checkpoint.
+
+Load-return lanes
+-----------------
+
+A load-return lane broadcasts the destination tag of a load that accessed
+memory. Poison 0 means a hit or returned data, and consumers wake clean. Poison
+1 means a miss, and consumers wake poisoned and still issue. A tag that was
+broadcast with poison 1 is broadcast again with poison 0 when its data returns.
+The two lanes never carry the same tag in one cycle.
+
+Restore and miss return
+-----------------------
+
+Each cycle in which ``ret_restore[c]`` is 1 restores checkpoint ``c`` once. It
+cancels every op tagged ``c`` that is at the disp pins in cycle 1 or earlier and
+that has not yet left the block. Those ops are cleared from the lanes, sub-queues,
+issue pipeline, buffer and re-insertion queues at the end of cycle 2. A
+cancelled op can still be at ``issue_valid`` up to cycle 2 and never later. Ops
+of the other checkpoint are not touched. To roll back both, the retire unit sets
+both bits in one cycle.
+
+Each cycle in which ``ret_miss`` is 1 starts a drain of every bank pair. A
+``ret_miss`` at the pins in cycle ``m`` re-inserts every deferred op that was at
+``issue_valid`` with poison 1 in cycle ``m + 5`` or earlier, unless a restore
+cancels it. Ops issued poisoned after that wait in the buffer for the next
+``ret_miss``. With the re-insertion queue full and ready, the first re-inserted
+op is at ``issue_valid`` in cycle ``m + 5``. Each port then issues one
+re-inserted op a cycle, so a full buffer (256 ops a port) drains in about 260
+cycles. The specification's limit is 270.
+
+AXI4-Lite
+---------
+
+The slave runs on axi_clk, which is core_clk divided by two with its rising
+edges on every other rising edge of core_clk. It holds one write and one read
+and serves them one at a time. When a write and a read both wait, the kind that
+was not served last goes first, and after an AXI reset the write goes first. A
+read and a write that reach one register in the same cycle therefore take effect
+in that order, and each sees the register either wholly before or wholly after
+the other. ``s_axi_awprot`` and ``s_axi_arprot`` are not read. Addresses are
+byte addresses of 32-bit registers, and bits [1:0] are ignored. Writes honour
+``s_axi_wstrb`` byte by byte, and a byte whose strobe is 0 keeps its value. All
+writable fields are in byte 0. Reserved bits read 0 and ignore writes, and a
+write to a read-only register is answered OKAY and has no effect. Responses are
+OKAY (0), SLVERR (2) or DECERR (3):
+
+* DECERR for an address that is not in the map, for reads and writes, also
+  during core reset.
+* SLVERR for every register but ID while the core domain is in reset, and for an
+  access that the register file has not yet served when a core reset starts.
+  The access has no effect and the read data are 0.
+* SLVERR for a start written to MBIST_CONTROL while a session runs or while the
+  block is not empty. Nothing starts.
+
+=======  ===============  ====  ===========  ===============================================
+Address  Register         Type  Reset        Bits
+=======  ===============  ====  ===========  ===============================================
+0x000    ID               RO    0x424951,    [31:8] 0x424951, [7:0] ``ENTRIES``. Answered
+                                ENTRIES      by the AXI domain, also during core reset
+0x004    CONTROL          RW    0x00000001   [0] count_enable, [1] defer_disable
+0x008    STATUS           RO    see text     [3:0] sub-queue empty, [7:4] bank pair empty,
+                                             [11:8] drain active, [12] MBIST busy,
+                                             [13] credits returned since the last core reset
+0x010    ISSUE_COUNT      RO    0            ops issued, 32 bits, wraps
+0x014    DEFER_COUNT      RO    0            deferral writes, 32 bits, wraps
+0x018    VIOLATION_COUNT  RO    0            lanes dropped as violations, 32 bits, wraps
+0x01C    RESTORE_COUNT    RO    0            restores applied, each checkpoint bit once
+0x020    COUNTER_CLEAR    WO    0            write 1 to [0] to clear the four counters,
+                                             reads 0
+0x100    MBIST_CONTROL    RW    0            write [0] = 1 starts a session. Read [0] busy,
+                                             [1] done, [2] fail
+0x104    MBIST_FAIL_MAP   RO    0            bit i: macro i failed in the last session
+0x108    MBIST_CYCLES     RO    0            core_clk cycles from start to done of the last
+                                             session
+=======  ===============  ====  ===========  ===============================================
+
+Every register but ID sits in the core domain. Its reset value is taken at core
+reset, and an AXI reset alone leaves it as it is.
+
+CONTROL bit 0 (count_enable) lets the four event counters run. Bit 1
+(defer_disable) is a chicken bit: while it is 1, no poisoned op is selected, and
+poisoned ops wait in their sub-queue until their sources are ready and clean.
+
+STATUS bit q is 1 while sub-queue q holds no valid entry. Bit 4 + p is 1 while
+bank pair p holds no valid slot, no reservation and no re-insertion entry. Bit
+8 + p is 1 while bank pair p drains. Bit 12 is the MBIST busy bit. Bit 13 is 0
+from core reset until the block returns its initial credits and 1 after that.
+Straight after core reset STATUS reads 0x000000FF.
+
+ISSUE_COUNT adds one for each ``issue_valid`` bit, re-inserted ops included.
+DEFER_COUNT adds one for each deferral written into a bank pair. VIOLATION_COUNT
+adds one for each lane dropped under the dispatch rules. RESTORE_COUNT adds one
+for each ``ret_restore`` bit applied, so a restore of both checkpoints adds two.
+The counters count while count_enable is 1 and hold while it is 0.
+
+MBIST registers
+---------------
+
+A session runs march C- over every macro word twice, first with a solid
+background and then with a checkerboard, on all 32 macros at once. Done and fail
+are sticky until the next start or core reset. MBIST_FAIL_MAP and fail are
+cleared at the start and taken when the session ends, and fail is the OR of the
+map. MBIST_CYCLES counts from 0 while the session runs and keeps its final
+value. ``mbist_done`` and ``mbist_fail`` carry MBIST_CONTROL bits 1 and 2 to the
+pins. A start is refused unless the block is empty, which means that no
+sub-queue entry, reservation, buffer slot, re-insertion entry, lane or pipeline
+register is valid.
+
+=========  ==================================  ========================================
+Index      Macro                               Contents
+=========  ==================================  ========================================
+3b + m     bank b (0 to 7), stack position m   slice buffer word bits [64m+63:64m]
+24 + 2q    sub-queue q (0 to 3), half 0        payload bits [45:0]
+25 + 2q    sub-queue q, half 1                 payload bits [91:46]
+=========  ==================================  ========================================
+
+Bank ``b = 2p + s`` belongs to port ``p``, with ``s = 0`` for the even buffer
+slots and ``s = 1`` for the odd ones. For example, bit 17 of MBIST_FAIL_MAP is
+bank 5, stack position 2, the odd bank of port 2.
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` are 0 in functional use and during MBIST. In scan
+shift both are 1, and both clocks run at 10 ns. The block has 32 chains of at
+most 500 flops, ``scan_in[i]`` to ``scan_out[i]``. One chain holds only the
+axi_clk flops. The chains are stitched after placement, so their lengths, their
+order and the chain that holds the axi_clk flops come with the layout's run
+record, and a chain may invert its data. ``test_mode`` makes each reset
+synchronizer pass its pin, so the reset pins control reset during shift.
+``scan_out`` has no meaning outside shift.
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain. The synchronizer asserts at
+once and releases on the second rising edge of its clock after the pin rises.
+Each reset must be held low for at least 8 cycles of its clock, with the clock
+running.
+
+From the first rising edge of core_clk after ``core_rst_n`` falls,
+``issue_valid``, ``credit_count``, ``mbist_done`` and ``mbist_fail`` are 0, and
+the block ignores its lanes, deferrals, load-return lanes, restore and miss
+return. Every queue, buffer and pipeline empties, every register of the core
+domain takes its reset value, and a running MBIST session ends. The AXI slave
+goes on and answers SLVERR for every register but ID. If ``core_rst_n`` rises a
+setup time before rising edge E1, the first cycle out of reset, ``R``, starts at
+the next rising edge E2. Inputs at the pins in cycle ``R`` are taken. The
+initial credits are at the pins in cycle ``R + 4``, so rename can send its first
+lanes in cycle ``R + 5``, and a lane before that is a violation.
+
+From the moment ``axi_rst_n`` falls, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A transfer in
+progress is abandoned without a response. If the register file served it before
+the reset, it has taken effect. Queue traffic, the core-domain registers and a
+running MBIST session go on. The AXI domain leaves reset by the same two-edge
+rule on axi_clk, and the ready outputs are 1 in its first cycle out of reset, so
+a request in that cycle is taken.
+
+While an MBIST session runs, the functional ports behave as in core reset.
+When it ends, by done or by core reset, every valid bit is cleared and the
+credit return starts again, as after a core reset.
+
+Where requests meet
+-------------------
+
+==============================================  ==========================================================
+Case                                            Outcome
+==============================================  ==========================================================
+two or more lanes to one sub-queue in a cycle   the first lane is written if it has a credit, and the
+                                                others are dropped and counted (section Dispatch)
+dispatch and re-insertion on one port's select  while a drain runs, a ready re-insertion entry wins and
+                                                the sub-queue waits for that cycle
+deferral write and drain read on one bank       the write takes the cycle and the read follows one cycle
+                                                later, which the re-insertion queue absorbs
+restore and dispatch at the pins in one cycle   the lane of that checkpoint is cancelled and its credit
+                                                returned in cycle 3, as is a lane in cycle 1
+restore and deferral                            a deferral of the restored checkpoint before the restore
+                                                is written and then cleared. None may follow it
+restore during a drain                          cleared slots and re-insertion entries are skipped, and
+                                                the drain goes on with the ops that remain
+restore and ``ret_miss`` in one cycle           both apply in cycle 2, and the drain covers only the ops
+                                                that the restore leaves
+both ``ret_restore`` bits in one cycle          both checkpoints are cleared in cycle 2, and
+                                                RESTORE_COUNT adds two
+``ret_miss`` during a drain                     the drain goes on to cover the ops issued poisoned up to
+                                                five cycles after the new ``ret_miss``
+load return and ``ret_miss`` in one cycle       allowed. The clean broadcast and the drain take effect
+                                                in the same cycle
+AXI read and write to one register              see section AXI4-Lite
+MBIST start while a session runs                SLVERR, and the running session goes on
+first cycle after core reset                    inputs are taken. A lane has no credit yet and is a
+                                                violation
+first cycle after AXI reset                     the request is taken and served normally
+core reset during an MBIST session              the session ends, busy and done read 0
+COUNTER_CLEAR and an event in one cycle         the clear wins and the event is not counted
+restore of a checkpoint that has no ops         RESTORE_COUNT adds one and nothing else changes
+==============================================  ==========================================================
+
+Rules for the neighbours
+------------------------
+
+The block does not check these rules, and the testbench keeps them.
+
+* Rename is reset by ``core_rst_n``. It sends at most one lane to a sub-queue in
+  a cycle and only against a credit. A lane that breaks this is dropped and
+  counted.
+* Rename drops every credit it holds when core reset starts or an MBIST session
+  starts, and starts again from the credits the block returns.
+* Execution returns every op issued with poison 1 on the deferral lane of its
+  port, exactly once, and the deferrals of one port in issue order.
+* From the cycle in which ``ret_restore[c]`` is at the pins, execution sends no
+  deferral and no load return, hit or miss, for an op of checkpoint ``c`` that
+  the restore cancels.
+* The load-return lanes carry only loads that accessed memory, a hit with poison
+  0 and a miss with poison 1. A load issued with poison 1 is deferred and returns
+  nothing on a load lane.
+* A missed load's tag is broadcast with poison 0 on a load lane no later than the
+  ``ret_miss`` that reports it.
+* An MBIST session is started only while rename and execution are idle.
