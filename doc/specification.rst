@@ -1,0 +1,615 @@
+Bellatrix-IQ specification
+==========================
+
+Bellatrix-IQ is the issue queue and deferred-slice buffer of one server core.
+It takes up to four renamed micro-ops a cycle from rename, holds them in four
+sub-queues until their sources are ready, and issues up to four a cycle to
+register read, one on each issue port. An op that depends on a missed load still
+wakes and issues, marked poisoned. Execution sends it back on a deferral lane
+with its other operand captured, and the block parks it in a 1,024-entry SRAM
+buffer until the retire unit reports the miss return. The buffer then
+re-inserts the parked ops, four a cycle, and they issue again with their
+operands complete. Two checkpoints can each be restored in one cycle. The scheme
+follows *Disjoint Out-of-Order Execution Processor*, sections 3.1, 3.2 and 3.5,
+where deferred instructions leave the pipeline, carry their ready operands with
+them as immediates and are re-dispatched once their inputs arrive.
+
+The block is one flat level in ASAP7, top module ``bellatrix_iq``, at 1.05 GHz
+at SS, 0.63 V, 100 C. It has about 80,000 cells and 32 SRAM macros. What is
+seen at the ports, every word field and every register bit are given in the
+interface document (Bellatrix-IQ interface), and this document gives the
+design behind them. Cycle numbers count core_clk cycles from the cycle in which
+a request is at the block's pins, as there.
+
+Normal operation
+----------------
+
+Rename sends each op with the sub-queue it has chosen, which is also the port
+that will issue it. The block looks up the op's two source tags in its
+scoreboard of the 256 physical registers, writes the op into a free entry of
+its sub-queue and its payload into the sub-queue's payload macros. The entry
+then watches six wakeup buses: the grant bus of each of the four ports and the
+two load-return lanes. When both sources are ready, the entry requests, and the
+sub-queue selects its oldest requesting entry each cycle. The winner's payload
+is read from the macros, and the op leaves on its issue port three cycles after
+its select. The entry is freed and its credit goes back to rename.
+
+The winner's destination tag is broadcast on its port's grant bus, so a
+dependent single-cycle op in the same sub-queue is selected in the very next
+cycle. The other sub-queues see each grant bus through a register, one cycle
+later. Loads do not use the grant bus when they issue clean. Execution reports
+their result on a load-return lane, a hit with poison 0 or a miss with poison 1.
+
+A poison bit rides with every tag. Consumers of a missed load wake poisoned and
+issue anyway, so the queue never fills with ops that wait for memory. Their own
+results are broadcast poisoned, which poisons the next level of consumers in
+turn. Execution returns each poisoned op on the deferral lane of its port, and
+the op is written into that port's bank pair of the slice buffer. When the
+retire unit raises ``ret_miss``, every bank pair drains. Its oldest entries sit
+ready in a small re-insertion queue of flops, and they take their port's select
+ahead of the sub-queue, one a cycle, and issue clean.
+
+Units
+-----
+
+==========================  ================================================================  ============  ==============
+Unit                        Function                                                          Flops         Cells (est.)
+==========================  ================================================================  ============  ==============
+dispatch                    lane registers, crossbar to the sub-queues, credit and            470           3,000
+                            violation checks
+scoreboard                  two state bits for each of 256 tags, 8 dispatch and 8             520           12,000
+                            re-insertion look-ups a cycle
+sub-queue (4)               entries, wakeup compare, age matrix, broadcast booking,           4 x 1,850     4 x 11,500
+                            select, grant register, payload macros, issue register
+bank pair (4)               deferral register, two banks of three macros, FIFO pointers,      4 x 1,350     4 x 4,000
+                            slot valid and checkpoint bits, reservation counters,
+                            re-insertion queue of three entries
+checkpoint control          restore and miss-return registers and their fan-out               40            600
+MBIST                       controller and 32 collars                                         150           6,000
+register file               AXI4-Lite slave, mode, status, counters, MBIST registers          350           1,500
+total                                                                                         about 14,700  about 85,000
+==========================  ================================================================  ============  ==============
+
+The figures are planned. The first synthesis replaces them (section Sizes and
+margins).
+
+The sizing parameter ``ENTRIES`` sets the entries of each sub-queue. Its range
+is 16 to 40 and its planned value is 32. Its final value is chosen at the first
+synthesis, within that range, to come nearest the 80,000-cell estimate while the
+flops fit the scan chains and the netlist fits sign-off. Every unit is written
+for any value in the range. Above 32 the payload moves to fakeregfile_64x64
+macros, still two for each sub-queue.
+
+Pipelines
+---------
+
+Dispatch to issue
+~~~~~~~~~~~~~~~~~
+
+A ready op in an empty sub-queue takes five cycles, against a target of six.
+
+=====  =====================================================================================
+Cycle  Work
+=====  =====================================================================================
+0      lanes at the north pins, sampled into the lane registers
+1      crossbar, credit check, scoreboard look-up with bypass, entry allocation, entry
+       write, destination marked not ready, payload write registered at the collar
+2      the entry compares, requests and is selected, and the payload read address is
+       registered. The payload macro writes at the end of the cycle
+3      the grant register holds the op, and the macro reads at the end of the cycle. The
+       entry is freed then and its credit is registered at the pins
+4      read data into the issue register, ``credit_count`` at the pins
+5      ``issue_valid`` at the south pins
+=====  =====================================================================================
+
+In general an op selected in cycle ``s`` is at the issue pins in ``s + 3`` and
+its credit in ``s + 2``.
+
+The look-up in cycle 1 takes each source's state from three places, in this
+order of priority:
+
+1. An older lane of the same cycle whose destination is the source. The
+   source is not ready.
+2. A broadcast of the tag in cycle 1 on a grant bus, a grant copy or a load
+   bus. The source takes the state that the broadcast gives.
+3. The scoreboard.
+
+A broadcast in cycle 1 is thus seen by the look-up, and one in cycle 2 by the
+entry itself, so no broadcast falls between them.
+
+Wakeup and select
+~~~~~~~~~~~~~~~~~
+
+Each source of an entry is in one of four states: not ready, ready, ready and
+poisoned by a load lane, or ready and poisoned by a grant bus. A broadcast of
+the source's tag sets the state it carries, clean or poisoned, and the latest
+broadcast wins. In particular a clean load return makes a load-poisoned source
+ready and clean again. An entry requests when both of its valid sources are
+ready, poisoned or not, and no mask holds it. The booking below masks any entry,
+and the buffer space rule and CONTROL.defer_disable mask a poisoned one
+(section Deferral and buffer space). An entry's poison is the OR of its sources'
+poison.
+
+The grant register of a sub-queue holds the winner's destination tag, its
+poison and its latency class. In the next cycle the tag goes out on the grant
+bus, every entry of the sub-queue compares it, woken entries request, the age
+matrix picks the oldest request, and the result is loaded back into the grant
+register. That loop is one cycle and it is the block's critical path. Dependent
+single-cycle ops therefore issue in consecutive cycles within a sub-queue.
+
+Broadcast booking
+~~~~~~~~~~~~~~~~~
+
+An op selected in cycle ``s`` broadcasts its destination on its port's grant bus
+in cycle ``s + 1`` (class 0), ``s + 2`` (class 1) or ``s + 3`` (class 2). A load
+that issues poisoned broadcasts in ``s + 1``, with poison 1, like a class 0 op. A
+load that issues clean, and any op without a valid destination, broadcasts
+nothing. A grant bus carries one tag a cycle, so each sub-queue keeps a
+three-cycle shift register of booked broadcast cycles. An entry's request is
+masked while the cycle its broadcast needs is booked. For example, a class 2 op
+selected in cycle 10 books cycle 13, and a class 0 op that could be selected in
+cycle 12 waits until cycle 13. The mask is one gate in the loop.
+
+Across sub-queues
+~~~~~~~~~~~~~~~~~
+
+Each grant bus is registered again next to each of the other three sub-queues,
+and the copy in cycle ``t`` carries the broadcast of cycle ``t - 1``. A consumer
+in another sub-queue therefore wakes one cycle later than a local one, and
+dependent single-cycle ops issue two cycles apart across sub-queues. Each entry
+compares both source tags against six buses: its own grant bus, the three
+copies and the two load buses. The load-return lanes are registered at the pins
+and again in each slice, so the load bus in cycle ``t`` carries the lanes that
+were at the pins in cycle ``t - 2``.
+
+The scoreboard is updated from the grant copies of all four ports and from the
+load buses. Its states are the entry states under other names:
+
+==============  ==================================================================
+State           Set by
+==============  ==================================================================
+not ready       dispatch of an op that writes the tag, and the miss-return update
+                for a grant-poisoned tag
+ready           a clean broadcast, and core reset for every tag
+load poison     a broadcast with poison 1 on a load bus
+grant poison    a broadcast with poison 1 on a grant copy
+==============  ==================================================================
+
+Within one cycle the broadcasts are applied first, then the miss-return update,
+then the dispatch. A dispatch that sets a tag not ready thus wins over a
+broadcast of the same tag in the same cycle, which can only come from the tag's
+previous, cancelled producer.
+
+Deferral and buffer space
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A poisoned op issues like any other. Execution returns it on deferral lane
+``p``, the port that issued it, in issue order. The deferral register at the
+pins is also the write data register of the bank pair's six macros. A deferral
+at the pins in cycle ``d`` is written at the FIFO tail, into the even or odd
+bank by the slot's parity, at the end of cycle ``d + 1``. The slot's valid and
+checkpoint bits are flops.
+
+The deferral lanes have no back-pressure, so space is reserved at select. Each
+bank pair keeps one reservation counter for each checkpoint. A poisoned op of
+checkpoint ``c`` adds one when it is selected, its deferral write takes one
+away, and a restore of ``c`` clears the counter. A poisoned op is selected only
+while its bank pair has room for it at the tail:
+
+    free = 256 - span - reserved
+
+where ``span`` is the number of slots from the head to the tail, cleared slots
+included, and ``reserved`` is the sum of both counters. The value is registered,
+so select in cycle ``t`` sees ``free`` as it stood at the start of cycle
+``t - 1``, and a poisoned op is selected only while that value is at least 2.
+The extra slot covers the select of cycle ``t - 1``, which the registered value
+does not yet count. With this rule a bank pair fills to exactly 256 and never
+overflows. The span is counted rather than the valid slots, because a restore
+leaves holes between live entries of the other checkpoint that the tail cannot
+reuse. While CONTROL.defer_disable is 1, no poisoned op is selected at all.
+
+Re-insertion and drain
+~~~~~~~~~~~~~~~~~~~~~~
+
+Re-inserted ops never use sub-queue entries, payload macros or credits. Each
+bank pair keeps a re-insertion queue of three flop entries that holds its
+oldest valid slots in FIFO order. The queue is filled from the banks in the
+background, so it is already full when a miss return arrives. Each entry looks
+up its waiting tag in the scoreboard when it is filled, and its second tag too
+when the operand kind is 2, so both sources of an op whose two loads missed are
+checked. It then compares those tags against the six buses. A re-insertion
+source wakes only on a clean broadcast. A source that the scoreboard marks
+poisoned waits for that tag's next broadcast and never wakes poisoned, so a
+re-inserted op always issues with poison 0 and reserves nothing.
+
+While a drain runs, the oldest ready entry of the port's re-insertion queue
+takes the port's select ahead of every sub-queue entry. It books its broadcast
+like any other op, and its payload, operand and rebuilt sources reach the issue
+register through flops timed like a payload read. The banks stream one entry a
+cycle for each port, reading the even and odd banks in turn.
+
+=====  ===================================================================================
+Cycle  Work
+=====  ===================================================================================
+0      ``ret_miss`` at the east pins, registered there
+1      it crosses the strip to a register in each slice and next to the scoreboard
+2      the miss-return update (section Miss return and poison) and the first select
+3      grant register, operand and payload flops
+4      issue register
+5      ``issue_valid`` of the first re-inserted op, against a target of seven
+=====  ===================================================================================
+
+A deferral write and a drain read that need one bank in one cycle give the write
+the cycle and delay the read by one. Writes and reads then fall on opposite
+banks, so the loss is one cycle, which the re-insertion queue absorbs.
+
+Miss return and poison
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``U`` be cycle 2 after ``ret_miss`` was at the pins. At the end of cycle
+``U``, together:
+
+1. Every scoreboard tag in grant poison becomes not ready, including one set
+   in cycle ``U``.
+2. Every sub-queue source poisoned by a grant bus becomes not ready, including
+   sources woken in cycle ``U`` and entries written in cycle ``U``.
+3. Every poisoned broadcast still to come of an op selected in cycle ``U`` or
+   earlier is cancelled: a poisoned grant register, a booked poisoned
+   broadcast and a poisoned grant copy. From cycle ``U + 1`` no bus carries
+   such a broadcast.
+4. Each bank pair's drain takes in every op of its port that was selected
+   poisoned in cycle ``U`` or earlier and has not been cancelled by a restore.
+   The drain goes on until each of them has been written and re-inserted.
+   Entries written later for ops selected after ``U`` stay in the buffer for the
+   next ``ret_miss``.
+
+Load-poisoned tags and sources keep their state, because their miss is still
+outstanding. Every deferred op will run again and broadcast again, so every
+state that a grant bus poisoned must wait for that broadcast. Rule 3 closes the
+gap after the update. For example, a class 2 op selected poisoned in cycle
+``U`` broadcasts in ``U + 3``. Without the rule its consumer would wake poisoned
+then, be selected after ``U``, fall outside the drain and wait for a miss return
+that never comes.
+
+A second ``ret_miss`` during a drain extends it to the ops selected poisoned up
+to its own update cycle. A load that issues poisoned broadcasts its destination
+with poison 1, so its consumers are grant-poisoned, and at the update they wait
+for the load's next result. The re-inserted load then either hits and
+broadcasts clean on a load lane, or misses and broadcasts with poison 1 there.
+
+Restore
+~~~~~~~
+
+``ret_restore[c]`` at the pins in cycle 0 is registered at the east pins,
+crosses the strip in cycle 1 and is applied in one cycle at the end of cycle 2.
+The restore cancels the ops tagged ``c`` that were at the disp pins in cycle 1
+or earlier. At the end of cycle 2:
+
+* every sub-queue entry of ``c`` is freed, including one selected in cycle 1 or
+  2, and each freed entry returns one credit in cycle 3;
+* lanes of ``c`` in the lane registers are dropped and their credits returned in
+  cycle 3;
+* grant registers, booked broadcasts, grant copies and issue pipeline stages
+  that hold an op of ``c`` are cleared, so no cancelled op issues or broadcasts
+  from cycle 3 on;
+* every buffer slot and re-insertion entry of ``c`` is cleared, the head skips
+  cleared slots and the tail moves back over cleared slots at the tail end;
+* the reservation counter of ``c`` is cleared, including a reservation made in
+  cycle 2.
+
+The scoreboard is not changed. The destination tags of cancelled ops go back to
+rename, and a later dispatch that reuses one sets it not ready. Restoring
+``c`` never touches ops of the other checkpoint. The retire unit restores both
+by raising both bits in one cycle. The neighbour rules of the interface document
+keep cancelled ops from coming back: from the cycle the restore is at the pins,
+execution sends no deferral and no load return for them.
+
+Credits
+~~~~~~~
+
+The block counts, for each sub-queue, the credits that rename holds. The count
+is 0 in reset, each credit returned adds one, and each lane to that sub-queue
+takes one while any is left. A lane that finds the count at 0 had no credit.
+This count tells which dropped lanes were credited, so ``credit_count`` returns
+exactly the credits that rename spent. In core reset and during an MBIST
+session the count and ``credit_count`` are 0, and ``CREDIT_DELAY`` (4) cycles
+after either ends the block returns ``ENTRIES`` credits for every sub-queue in
+one cycle.
+
+Rules found by model checking
+-----------------------------
+
+The poison, deferral, re-insertion, restore and credit rules are checked in two
+Murphi models, one of the messages and one of the pipeline, described in the
+model checking document (Bellatrix-IQ model checking). Two rules above came
+from them:
+
+* A clean load return wakes a load-poisoned source clean again (section Wakeup
+  and select). Without it an op that woke poisoned before its load's data
+  returned could issue poisoned after the miss return.
+* The miss-return update cancels poisoned broadcasts still to come from ops
+  selected up to that cycle (rule 3 of section Miss return and poison).
+
+Memories
+--------
+
+=================  ==================  =====  ================================================  =======================================
+Memory             Macro               Count  Organization                                      Ports
+=================  ==================  =====  ================================================  =======================================
+payload            fakeregfile_32x46   8      two for each sub-queue side by side, 92 bits an   write from dispatch, read at select,
+                                              entry, entry number as address                    separate clocks, both core_clk
+slice buffer       fakeram7_128x64     24     eight banks of three side by side, 192 bits a     one read or write a cycle
+                                              slot (170 used), two banks a port
+=================  ==================  =====  ================================================  =======================================
+
+Slot ``n`` of bank pair ``p`` lives in bank ``2p + (n mod 2)`` at address
+``n div 2``. Bits [169:0] of the 192-bit word hold the deferral word, and stack
+position ``m`` holds bits [64m+63:64m]. Bits [191:170] carry no functional
+data. The payload half 0 holds payload bits [45:0] and half 1 bits [91:46].
+Above 32 entries the 64x64 regfile takes the same 46 bits of each half, with
+the upper 18 bits written as 0. The payload write mask is tied high.
+
+Every macro pin is driven from a register. The payload collar registers the
+write (cycle 1 of dispatch) and the read address (the select cycle), and the
+macro acts at the next edge. The slice-buffer collar registers ``ce``, ``we``
+and the address, and the deferral register drives the data pins.
+
+An entry is freed one cycle after its select, once its payload read has been
+sampled, so a payload write never meets a read of the same address. The earliest
+write into a freed entry comes two cycles after that read. A new entry's payload
+is written one cycle before the earliest read of it. A buffer slot becomes
+readable only after it has been written, so a drain read never meets the write of
+its own slot. The project's behavioural models of both macros carry a stuck-at
+fault that the testbench can inject, and they state what a read of an address
+written in the same cycle returns, although the design never does that.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ======================================================================
+Clock      Period    Source
+=========  ========  ======================================================================
+core_clk   952 ps    chip clock
+axi_clk    1,904 ps  the chip's divide-by-two of core_clk, edge aligned and synchronous
+=========  ========  ======================================================================
+
+The two clocks are synchronous, so the paths between the AXI slave and the
+register file are timed as ordinary paths of one core cycle each way and need no
+synchronizer. The slave passes each access to the register file as a four-phase
+handshake, so every request is seen exactly once on core_clk and every reply is
+stable when axi_clk samples it. Uncertainty is 30 ps for setup and 8 ps for hold
+in every mode, with a 5% derate early and late, and 10% on the macros, whose
+views are typical only.
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
+synchronized in its own domain by two flops with an asynchronous reset, which
+assert at once and release on the second clock edge. Every other flop has a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset. Rename is reset by the same ``core_rst_n``.
+
+A core reset alone clears every queue, buffer, pipeline, counter and mode bit,
+sets every scoreboard tag ready and ends an MBIST session. The AXI slave keeps
+working and answers SLVERR for every register in the core domain. An AXI reset
+alone clears the slave and drops its ready outputs at once. Mode, status,
+counters and MBIST control live in the core domain, so an AXI reset neither
+loses an event nor disturbs a running session, and queue traffic goes on.
+
+No port accepts a transfer while the logic behind it is in reset. In core reset
+the lanes, deferrals, load lanes, restore and miss return are ignored and the
+credits are 0. In AXI reset the ready outputs are low. Core-domain registers
+answer SLVERR while the core domain is in reset. An MBIST session holds the
+functional core as in reset, because the core's own reset is core reset OR
+session running. Each end of a session, by done or by core reset, clears the MBIST
+select and every valid bit and starts the credit return again.
+
+======  =================================  =============================================
+Mode    Clocks                             Case analysis
+======  =================================  =============================================
+func    core_clk 952 ps, axi_clk 1,904 ps  scan_en 0, test_mode 0. The MBIST select is
+                                           free, so both collar inputs and the select
+                                           itself are timed at speed
+mbist   core_clk 952 ps, axi_clk 1,904 ps  scan_en 0, test_mode 0. The select is left
+                                           free as in func, because it is a register
+                                           output that no single pin holds
+shift   both 10 ns (100 MHz)               scan_en 1, test_mode 1
+======  =================================  =============================================
+
+Test logic
+----------
+
+Every flop except the reset synchronizers is a scan flop. The flops are
+stitched by location after the first global placement into 32 chains of at most
+500 flops. The axi_clk flops form chain 31 on their own, which leaves 31 chains
+(15,500 places) for the core_clk flops. Clock gates are the kit's ICG cells with
+their test enable on ``scan_en``. In shift, ``test_mode`` makes each reset
+synchronizer pass its pin.
+
+The MBIST controller sits at the west end. It runs march C- (ten accesses a
+word) over the 128 addresses of every macro, once with a solid background and
+once with a checkerboard, on all 32 macros in parallel. The 32-entry regfiles
+take the first 32 addresses and ignore the others. For bit ``i`` of a word, the
+data written and expected are ``data ^ (checker & (addr[0] ^ i[0]))``, from the
+fields of the MBIST bus. The bus is registered once in each slice.
+
+A session takes 2 x 10 x 128 = 2,560 march cycles plus 15 cycles to clear the
+fail flags, switch backgrounds and collect the last compares, which is 2,575
+cycles, against a target of under 12,000.
+
+Each collar puts its mux ahead of the registers that drive the macro pins. The
+comparator works on the read data in parallel with the functional capture and
+sets a sticky fail flag, which the bus clears at the start of a session. No test
+cell lies between a collar register and a macro pin, or between a macro output
+and its functional capture, so the test logic costs the functional paths no
+timing. The deferral register of a bank pair is also the collar's write data
+register, with the MBIST pattern mux ahead of it. Macro index ``3b + m`` is bank
+``b``, stack position ``m``, and ``24 + 2q + h`` is payload half ``h`` of
+sub-queue ``q``.
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle of 4:1 with its long side east-west, set by the
+strip between rename and execution. The outline is fixed at RTL freeze from the
+synthesized cell area (section Sizes and margins).
+
+.. code-block:: text
+
+            north: dispatch lanes and credits, scoreboard in the middle, core_clk
+     +------+-----------------+-----------------+-----------------+-----------------+-----+
+     | AXI  | slice 0         | slice 1         | slice 2         | slice 3         | ret |
+     | MBIST| pair 0  SQ 0    | pair 1  SQ 1    | pair 2  SQ 2    | pair 3  SQ 3    |     |
+     +------+-----------------+-----------------+-----------------+-----------------+-----+
+            south: issue port i and deferral lane i under slice i, load tags in the middle
+
+Each port is a vertical slice about 88 um wide, port 0 to port 3 from west to
+east. A slice holds its bank pair, its sub-queue with the two payload macros,
+and its issue and deferral registers, so deferral, re-insertion and issue stay
+inside it. The six buffer macros of a slice stand in two stacks of three, one
+bank each, mirrored so that their pins (left edge, M4) face a shared channel of
+about 12 um that holds the collar registers and MBIST muxes. The sub-queue sits
+beside the stacks, with its payload macros at its southern edge next to the
+issue registers. The entries of a sub-queue are placed as one cluster, because
+the wakeup and select loop must close inside it.
+
+Only the grant buses, the load buses, the dispatch crossbar, restore, miss
+return and the MBIST bus run east-west. They cross the macros on M6, since the
+macros block M1 to M4 only. North-south buses run on M5 and M7 and
+through the channels.
+
+=====  ======================================================================
+Edge   Pins
+=====  ======================================================================
+north  ``disp_*``, ``credit_*``, ``core_clk`` and ``core_rst_n`` in the middle
+south  ``issue_*``, ``defer_*`` (lane i under slice i), ``load_*`` in the middle
+east   ``ret_*``
+west   ``s_axi_*``, ``axi_clk``, ``axi_rst_n``, ``scan_*``, ``test_mode``,
+       ``mbist_*``
+=====  ======================================================================
+
+The power grid has M1 rails, M5 and M6 straps over the whole core, and M7
+straps joined to M8 and M9 straps at the chip's pitch. The M9 straps are the
+block's supply pins and the feed points of the IR-drop analysis. Signals stay on
+M1 to M7. Static IR drop is held to 2.5% on each rail, with the macros at 3 mW
+for each 128x64 and 2 mW for each 32x46. The integration notes
+(Bellatrix-IQ integration notes, section Power) give the block's share of
+that budget.
+
+The core_clk tree starts at the middle of the north edge. The macros' clock
+pins are hung on the register tree after it is built, at taps that lead their
+collar registers by about 60 ps. That meets the macros' 50 ps hold without
+delay cells, and the register-to-macro paths have the setup slack to pay for it.
+The lead is checked at the fast corner, where it shrinks, and lengthened if the
+hold margin there falls under 15 ps. Registers at the ports are balanced to
+within 30 ps of the mean arrival. The axi_clk tree is built to the core_clk
+tree's latency at the registers that cross between the two domains. Flops map
+to LVT, and SLVT is used in repair for at most 35% of cells.
+
+Sizes and margins
+-----------------
+
+Cells and sign-off capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned count is about 85,000 cells before buffering at ``ENTRIES`` 32.
+Sign-off fits about 110,000 synthesized cells at one level on the project's
+machine, so the final netlist must stay under about 105,000 cells. The locked
+ceiling is 160,000.
+
+Flops against scan places
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 14,700 flops are planned, of which about 14,400 run on core_clk. The
+core_clk flops have 31 chains of 500, or 15,500 places, which leaves about 1,100
+(7%). This is the tightest budget, so every new flop is counted against it.
+The deferral registers double as the banks' collar data registers, and the
+reserved dispatch bits are not registered, for this reason. The axi_clk flops
+(about 100) fit chain 31.
+
+Outline
+~~~~~~~
+
+The outline area is the synthesized cell area plus the macro area, at 62%
+utilization. The macros take 24 x 16.72 x 21.60 + 8 x 6.08 x 16.80 = 9,484 um²
+(10,540 um² with 64x64 payload macros). With the planned cell area of about
+12,000 um² that gives (12,000 + 9,484) / 0.62 = 34,650 um², or about 372 um by
+93 um at 4:1. These are planned figures. The outline is fixed at RTL freeze
+from the synthesized area by the same formula, and the layout's run record
+gives the result. A stack of three buffer macros is 64.8 um tall, which leaves
+about 28 um of the strip's height for the lane and issue registers, and a
+slice's two stacks and channel take about 45 um of its 88 um width.
+
+Timing
+~~~~~~
+
+A path has 952 ps less 30 ps of uncertainty and about 20 ps of flop setup, and
+the 5% late derate leaves (952 - 30 - 20) / 1.05 = 859 ps, about 860 ps, for
+clock-to-output, logic and wires. The wakeup and select loop with the booking
+gate is estimated at 31 FO4. At SS with LVT cells an FO4 is about 22 ps, so the
+loop takes about 690 ps, which leaves about 170 ps for the wires inside a
+sub-queue cluster. A grant copy to the farthest sub-queue (about 265 um) has a
+full cycle.
+
+The macros have a typical-only timing view, with a read of 218 ps, and sign-off
+derates them by 10%. Scaled to SS like the kit's LVT cells (about 1.33), the
+read takes about 290 ps, which leaves about 570 ps for the read data into the
+issue or re-insertion register. This figure is an estimate, because it rests on
+a typical-only view.
+
+Inside the block each port path has the period less the outside budget and the
+uncertainty:
+
+====================  ========  ======  ========
+Ports                 Clock     Budget  Inside
+====================  ========  ======  ========
+``disp_`` inputs      952 ps    475 ps  447 ps
+``load_`` inputs      952 ps    520 ps  402 ps
+``defer_`` inputs     952 ps    380 ps  542 ps
+``ret_`` inputs       952 ps    520 ps  402 ps
+``issue_`` outputs    952 ps    430 ps  492 ps
+``credit_`` outputs   952 ps    475 ps  447 ps
+``s_axi_`` both ways  1,904 ps  665 ps  1,209 ps
+====================  ========  ======  ========
+
+So every port is registered next to its pin, and restore and miss return get a
+cycle of their own to cross the strip to each slice.
+
+Drain and re-insertion
+~~~~~~~~~~~~~~~~~~~~~~
+
+A full bank pair holds 256 ops. At one re-insertion a cycle from cycle 2 on, the
+last one issues in cycle 5 + 255 = 260, which leaves 10 cycles against the
+target of 270 for reads delayed by deferral writes. The rate of one a cycle
+holds only while the re-insertion queue hides the bank read. A read that takes
+``L`` cycles from its request to a filled, looked-up entry, with reads in flight
+counted against the three places, limits the rate to ``3 / L``. At ``L`` = 4 the
+drain would take about 345 cycles, so ``L`` must stay at 3.
+
+Power
+~~~~~
+
+The macros take 24 x 3 + 8 x 2 = 88 mW at 1.05 GHz. Logic is estimated at 60 to
+100 mW. The sign-off power and IR-drop analysis takes its activity from the
+workload run.
+
+Verification figures
+--------------------
+
+The testbench compares every issue, credit and register read with a reference
+model. Its runs print these figures, each from the one run named:
+
+====================  ==============  ==================================================  =========
+Figure                Run             Measure                                             Target
+====================  ==============  ==================================================  =========
+issue_rate            test=workload   issues a cycle over 1,000 steady cycles of a        >= 4.0
+                                      ready stream
+issue_latency         test=chains     dispatch to issue of a ready op, empty sub-queue    <= 6
+dep_gap_local         test=chains     cycles between dependent single-cycle issues, one   <= 1
+                                      sub-queue
+dep_gap_remote        test=chains     the same across sub-queues                          <= 2
+drain_cycles          test=defer      ``ret_miss`` to the last re-inserted issue of a     <= 270
+                                      full buffer
+reinsert_latency      test=defer      ``ret_miss`` to the first re-inserted issue         <= 7
+mbist_cycles          test=mbist      start to done of one session, all 32 macros         <= 11,999
+====================  ==============  ==================================================  =========
+
+The planned values are 4.0, 5, 1, 2, about 260, 5 and 2,575.
