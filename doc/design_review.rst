@@ -1,0 +1,185 @@
+Bellatrix-IQ design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed its
+budgets and reported the faults they could show, each with its failing case. A
+second review of the plan then added three cases. Every fix below is part of
+the specification, and every finding names the test or run that covers it. A
+test or run that does not exist yet is marked "to be written".
+
+The bench runs are named by their plusargs (``test=defer``, ``test=random
++seed=N`` and so on). Run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 33 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - After reset rename holds all credits of an empty sub-queue while its
+       bank pair holds deferred ops. A re-inserted op then has no entry that no
+       credit has promised, so the drain never starts. Under a full dispatch
+       stream it would not get a write cycle either.
+     - high
+     - Re-inserted ops use no sub-queue entry, payload macro or credit. A
+       three-entry re-insertion queue of flops takes the port's select ahead of
+       the sub-queue while a drain runs.
+     - ``test=defer``: drain with rename holding every credit, drain under a
+       four-a-cycle dispatch stream, figures drain_cycles and
+       reinsert_latency (to be written)
+   * - 2
+     - A class 2 op selected in cycle 10 and a class 0 op selected in cycle 12
+       both need the grant bus in cycle 13. One tag is lost and its consumers
+       never wake.
+     - high
+     - Each sub-queue books its broadcast cycles in a shift register and masks
+       a request whose cycle is taken.
+     - ``test=chains`` with mixed latency classes and an assertion of one
+       broadcast per grant bus a cycle (to be written)
+   * - 3
+     - A consumer dispatched just after ``ret_miss`` finds its source ready and
+       poisoned from a deferred op's first pass. It is deferred into a bank pair
+       whose drain has ended and no further miss return comes.
+     - high
+     - The scoreboard tells load poison from grant poison. The miss-return
+       update makes every grant-poisoned tag and source not ready, and the
+       drain covers every op that reserved space up to that update.
+       Execution broadcasts a missed load's clean tag no later than its
+       ``ret_miss``.
+     - pipeline model of the model checking document (to be written); ``test=defer``, stranded consumer case
+       (to be written)
+   * - 4
+     - An op whose two sources both missed is deferred, and only one tag is
+       looked up at re-insertion. It waits for a broadcast that has passed or
+       issues with a poisoned source.
+     - high
+     - Two scoreboard look-ups for each re-insertion entry, and both tags are
+       compared against the six buses.
+     - ``test=defer`` with ops whose two sources missed (to be written)
+   * - 5
+     - Credits leak when a restore clears a lane, when an extra lane is
+       dropped, and after a core reset alone. An entry freed by select and
+       cleared by a restore in one cycle was counted twice.
+     - high
+     - ``credit_count`` returns one credit for each freed entry and each
+       credited lane dropped, using the block's own count of rename's credits.
+       The initial credits come ``CREDIT_DELAY`` cycles after reset, and rename
+       shares ``core_rst_n``.
+     - ``test=restore`` and ``test=reset_core`` with a credit-conservation
+       check (to be written)
+   * - 6
+     - A poisoned op reserves buffer space and is then cancelled by a restore,
+       so the reservation is never released. A restore also cleared slots
+       without moving the FIFO pointers, so a pair full of cleared slots stayed full.
+     - high
+     - One reservation counter for each checkpoint, cleared by its restore.
+       No deferral of a cancelled op comes back. The tail moves back over
+       cleared slots and the head skips them.
+     - ``test=restore``: 300 restores with poisoned ops in flight, then a
+       full-rate deferral burst (to be written)
+   * - 7
+     - An MBIST start during traffic loses deferrals and sends march data out
+       as issues. A core reset left the select on and an AXI reset dropped a
+       running march. Counters on axi_clk missed events and the ready outputs
+       were still high at the edge where reset took effect.
+     - medium
+     - MBIST control, mode, status and counters are in the core domain. A start
+       is refused unless the block is empty, the ports act as in reset during a
+       session, and each end of a session clears the select and every valid
+       bit. Ready outputs fall with reset. The select is timed in mode func.
+     - ``test=mbist`` (start while busy, core reset during a session),
+       ``test=reset_axi`` (to be written)
+   * - 8
+     - The deferral word as first planned needed 169 bits before the source
+       flags, which need at least two more.
+     - medium
+     - The port field was dropped, because the lane is the port.
+     - the deferral word table of the interface document, which sums to
+       exactly 170 bits
+   * - 9
+     - A store to p30 + 8 with data p31 and p30 poisoned would overwrite its
+       offset with the captured p31.
+     - medium
+     - The captured operand has its own deferral field and issue field, used
+       only by re-inserted ops.
+     - ``test=defer``, store with base, offset and data (to be written)
+   * - 10
+     - The rule for choosing ``ENTRIES`` could turn a cell estimate into a
+       target, for example 35 entries and the larger payload macros from an
+       estimate of 76,000 cells.
+     - medium
+     - None to the rule, which the requirements fix. The choice is bounded by
+       scan capacity and sign-off capacity.
+     - first-synthesis run record (to be written)
+   * - 11
+     - The credit outputs keep 447 ps inside the block, not 490, and the macro
+       read at SS is about 290 ps, not 218.
+     - low
+     - Both figures corrected. Neither changes the design.
+     - specification, section Sizes and margins; placement timing run record
+       (to be written)
+   * - 12
+     - The axi_clk tree serves a few hundred sinks at the west end and the
+       core_clk tree about 14,000 across the strip. A latency gap of 150 to
+       200 ps would need hold padding on every crossing bit.
+     - low
+     - The axi_clk tree is built to the core_clk tree's latency at the
+       crossing registers.
+     - clock tree run record, skew at the crossing registers (to be written)
+   * - 13
+     - Restore and miss return were registered at the east edge and used
+       about 300 um away in the next cycle.
+     - low
+     - Each crosses the strip to a register in each slice and is used a cycle
+       later. Re-insertion still issues in cycle 5, against 7.
+     - reinsert_latency from ``test=defer``; placement timing run record (to
+       be written)
+   * - 14
+     - The 60 ps clock lead of the macros shrinks to about 35 ps at the fast
+       corner, which leaves a few ps to 20 ps of hold margin.
+     - low
+     - The lead is checked at the fast corner and lengthened if the margin
+       falls under 15 ps.
+     - sign-off run record, hold slack at the fast corner on macro pins (to be
+       written)
+   * - 15
+     - After a restore, the reservation counters free slots that sit in holes
+       between live entries of the other checkpoint. Select then lets more
+       poisoned ops issue than the tail has room for, and the tail overwrites
+       live entries.
+     - high
+     - A poisoned op is selected only while 256 less the FIFO span from head
+       to tail, holes included, exceeds the reserved ops not yet written. The
+       registered value is compared with a margin of one slot.
+     - ``test=restore``, restore with a mixed-checkpoint buffer (to be
+       written); messages model with the space rule broken (to be written)
+   * - 16
+     - A load whose address source is poisoned issues poisoned and never
+       accesses memory, so nothing ever broadcasts its destination and its
+       consumers never wake.
+     - high
+     - A load that issues poisoned broadcasts its destination with poison 1
+       like a single-cycle op, so the miss-return update makes its tag not
+       ready until the re-inserted load returns. The load lanes carry only loads
+       that accessed memory.
+     - ``test=defer``, load with a poisoned address (to be written)
+   * - 17
+     - A load return for a load cancelled by a restore arrives after rename
+       has reused its destination tag, and wakes the consumers of the new
+       producer with a stale value.
+     - high
+     - Neighbour rule: from the cycle ``ret_restore`` is at the pins,
+       execution sends no load return, hit or miss, and no deferral for an op
+       that the restore cancels.
+     - ``test=restore``, restore with loads in flight and reused tags (to be
+       written)
+
+Model checking later added two rules of its own: a clean load return wakes a
+load-poisoned source clean, and the miss-return update cancels the poisoned
+broadcasts still to come. The specification states both in section Rules found
+by model checking, and the model checking document gives their counterexamples.
