@@ -1,0 +1,57 @@
+// Stuck-at fault for the behavioural macro models
+package biq_macro_fault_pkg;
+
+  // The testbench names the macro to break by a part of its hierarchical name
+  // (for example "u_slice2.u_bank_pair.u_bank1_ram0" or "u_slice3.u_payload_high").
+  // Names are compared by their word tokens, so the key matches both the RTL
+  // hierarchy and the flattened gate netlist, whatever separator synthesis used.
+  // An empty key breaks nothing.
+  string fault_instance = "";
+  int    fault_bit      = 0;        // data bit that is stuck
+  bit    fault_value    = 1'b0;     // stuck-at value
+  int    fault_address  = -1;       // word address of the stuck cell, -1 for every word
+
+  // lower case, every run of characters other than letters and digits becomes one dot
+  function automatic string tokens(string name);
+    string result;
+    bit    separator;
+    result = ".";
+    separator = 1'b1;
+    for (int i = 0; i < name.len(); i++) begin
+      byte c;
+      c = name.getc(i);
+      if ((c >= "a" && c <= "z") || (c >= "0" && c <= "9")) begin
+        result = {result, string'(c)};
+        separator = 1'b0;
+      end else if (c >= "A" && c <= "Z") begin
+        result = {result, string'(c + 8'd32)};
+        separator = 1'b0;
+      end else if (!separator) begin
+        result = {result, "."};
+        separator = 1'b1;
+      end
+    end
+    if (!separator) begin
+      result = {result, "."};
+    end
+    return result;
+  endfunction
+
+  // the key selects an instance when its token sequence appears in the instance's path
+  function automatic bit selects(string path);
+    string key;
+    string own;
+    key = tokens(fault_instance);
+    own = tokens(path);
+    if (key == ".") begin
+      return 1'b0;
+    end
+    for (int i = 0; i + key.len() <= own.len(); i++) begin
+      if (own.substr(i, i + key.len() - 1) == key) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endpackage
