@@ -1,0 +1,877 @@
+// Reference model of bellatrix_iq, as seen at its ports
+package biq_ref_pkg;
+  import biq_pkg::*;
+
+  // Cycle offsets at the pins. Cycle 0 is the cycle a request is at the pins,
+  // and an output "in cycle n" is the value after the clock edge that starts n.
+  localparam int ENTRIES            = 32;
+  localparam int DISPATCH_TO_SELECT = 2;   // first select of a dispatched op
+  localparam int SELECT_TO_ISSUE    = 3;   // select to issue_valid
+  localparam int REMOTE_WAKE        = 1;   // grant bus copy to the other sub-queues
+  localparam int LOAD_WAKE          = 2;   // load lane at the pins to the first select it wakes
+  localparam int MISS_APPLY         = 2;   // ret_miss at the pins to its application
+  localparam int RESTORE_APPLY      = 2;   // ret_restore at the pins to its application
+  localparam int REINSERT_SELECT    = 2;   // ret_miss at the pins to the first re-insertion select
+  localparam int CREDIT_LAG_MIN     = 1;   // issue_valid to the credit of the freed entry
+  localparam int CREDIT_LAG_MAX     = 2;
+  localparam int DROP_CREDIT_MIN    = 2;   // dropped lane at the pins to its credit
+  localparam int DROP_CREDIT_MAX    = 4;
+  localparam int RESTORE_CREDIT_MIN = 3;   // ret_restore at the pins to the credits it frees
+  localparam int RESTORE_CREDIT_MAX = 5;
+  localparam int RESTORE_ISSUE_LAST = 2;   // last issue cycle after ret_restore of a cleared op
+  localparam int RESET_CREDIT_MIN   = CREDIT_DELAY;       // core reset release at the pins to the initial credits
+  localparam int RESET_CREDIT_MAX   = CREDIT_DELAY + 3;
+  localparam int HOLD_LAG           = 4;   // reset or MBIST start to quiet outputs
+  localparam int STALL_LIMIT        = 3000;
+
+  // register map
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CONTROL    = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_ISSUES     = 12'h010;
+  localparam logic [11:0] REG_DEFERRALS  = 12'h014;
+  localparam logic [11:0] REG_VIOLATIONS = 12'h018;
+  localparam logic [11:0] REG_RESTORES   = 12'h01C;
+  localparam logic [11:0] REG_CLEAR      = 12'h020;
+  localparam logic [11:0] REG_BIST_CTRL  = 12'h100;
+  localparam logic [11:0] REG_BIST_MAP   = 12'h104;
+  localparam logic [11:0] REG_BIST_CYC   = 12'h108;
+  localparam logic [31:0] ID_VALUE       = {24'h424951, 8'(ENTRIES)};
+  localparam logic [1:0]  RESP_OKAY      = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR    = 2'b10;
+  localparam logic [1:0]  RESP_DECERR    = 2'b11;
+
+  // op life
+  typedef enum int {
+    OP_LANE,          // accepted lane, not yet issued
+    OP_DROPPED,       // dropped as a violation
+    OP_DONE,          // issued clean
+    OP_POISONED,      // issued poisoned, deferral not yet returned
+    OP_DEFERRED,      // in the slice buffer
+    OP_CANCELLED      // cleared by a restore or a reset
+  } op_state_e;
+
+  // tag state events
+  localparam int EV_MISS_CLEAR = 4;
+
+  typedef struct {
+    longint vis;      // first select that sees it in its own port
+    int     port;     // own port, or -1 when every port sees it at vis
+    int     slack;    // 1: may be seen one cycle late
+    int     kind;     // SB_* state, or EV_MISS_CLEAR
+  } tag_event_t;
+
+  typedef struct {
+    longint lo;
+    longint hi;
+  } window_t;
+
+  // xorshift generator, the same in every simulator
+  class biq_rng;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) state = 1;
+    endfunction
+
+    function longint unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function int below(int n);
+      if (n <= 1) return 0;
+      return int'(next() % longint'(n));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function int range(int lo, int hi);
+      return lo + below(hi - lo + 1);
+    endfunction
+  endclass
+
+  class biq_op;
+    int        id;
+    int        port;
+    int        lane;
+    bit        ckpt;
+    bit [1:0]  lat;
+    bit        src_valid [2];
+    bit [7:0]  src [2];
+    bit        dest_valid;
+    bit [7:0]  dest;
+    bit [PAYLOAD_W-1:0] payload;
+    longint    dispatched;
+    longint    restored_at;      // ret_restore at the pins, -1 if none
+    op_state_e state;
+    longint    issued;           // first issue
+    longint    selected;         // select of the first issue
+    bit        poison;
+    bit        source_poisoned [2];
+    bit [DEFER_W-1:0] defer_word;
+    longint    deferred_at;
+    longint    reissued;
+    int        issue_count;
+    bit        credit_open;      // its entry still holds a credit
+
+    function new(int id);
+      this.id = id;
+      restored_at = -1;
+      issued = -1;
+      selected = -1;
+      deferred_at = -1;
+      reissued = -1;
+      issue_count = 0;
+      credit_open = 0;
+      state = OP_LANE;
+    endfunction
+
+    function bit [DISP_W-1:0] dispatch_word();
+      bit [DISP_W-1:0] word;
+      word = '0;
+      word[PAYLOAD_W-1:0] = payload;
+      word[DW_SRC1_LSB +: TAG_W] = src[0];
+      word[DW_SRC1_VALID] = src_valid[0];
+      word[DW_SRC2_LSB +: TAG_W] = src[1];
+      word[DW_SRC2_VALID] = src_valid[1];
+      word[DW_QUEUE_LSB +: 2] = 2'(port);
+      word[DW_CKPT] = ckpt;
+      word[DW_LAT_LSB +: 2] = lat;
+      return word;
+    endfunction
+  endclass
+
+  // A record for the neighbours' models: what issued in a cycle
+  typedef struct {
+    int     id;
+    int     port;
+    bit     reinserted;
+    bit     poison;
+    longint cycle;
+  } issue_note_t;
+
+  class biq_model;
+    longint  cycle;
+    int      errors;
+    int      error_limit;
+    biq_op   ops [int];
+    int      next_id;
+
+    // pending first issues in age order, per sub-queue
+    int      queue_ops [PORTS][$];
+    // poisoned issues awaiting their deferral, per port in issue order
+    int      poisoned_ops [PORTS][$];
+    // deferred ops in write order, per bank pair
+    int      buffer_ops [PORTS][$];
+    // broadcast bookings per grant bus: bus cycle -> select cycle
+    longint  booked [PORTS][longint];
+
+    // tag state
+    bit [1:0]   tag_base [REGS];
+    tag_event_t tag_events [REGS][$];
+
+    // misses and restores at the pins
+    longint  miss_cycles [$];
+    longint  miss_pending [$];
+    longint  restore_cycles [CHECKPOINTS][$];
+
+    // credits
+    int      block_credits [PORTS];   // the block's count of the credits rename holds
+    longint  credit_settled [PORTS];
+    window_t credit_windows [PORTS][$];
+    longint  credit_seen [PORTS];
+
+    // core hold (reset or MBIST)
+    bit      core_held;
+    longint  hold_started;
+    longint  hold_ended;
+    bit      expect_initial;
+    longint  initial_lo;
+    longint  initial_hi;
+    bit      initial_seen;
+
+    // mode register as the model knows it
+    bit      count_enable;
+    bit      defer_disable;
+    longint  mode_changed;
+
+    // event counts since the last clear
+    longint unsigned issue_events;
+    longint unsigned defer_events;
+    longint unsigned violation_events;
+    longint unsigned restore_events;
+
+    // figures and statistics
+    longint  issues_total;
+    longint  reissues_total;
+    longint  poisoned_total;
+    longint  first_reissue;
+    longint  last_reissue;
+    int      issues_per_cycle;
+    issue_note_t notes [$];
+    bit      check_select;
+
+    function new();
+      error_limit = 20;
+      check_select = 1;
+      reset_all(0);
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= error_limit) $display("ERROR cycle %0d: %s", cycle, text);
+    endfunction
+
+    // core reset or the end of an MBIST session clears everything but the counts
+    function void reset_all(longint now);
+      foreach (ops[id]) begin
+        if (ops[id].state inside {OP_LANE, OP_POISONED, OP_DEFERRED}) ops[id].state = OP_CANCELLED;
+      end
+      ops.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        queue_ops[p].delete();
+        poisoned_ops[p].delete();
+        buffer_ops[p].delete();
+        booked[p].delete();
+        block_credits[p] = 0;
+        credit_settled[p] = 0;
+        credit_windows[p].delete();
+        credit_seen[p] = 0;
+      end
+      for (int t = 0; t < REGS; t++) begin
+        tag_base[t] = SB_READY;
+        tag_events[t].delete();
+      end
+      miss_cycles.delete();
+      miss_pending.delete();
+      for (int c = 0; c < CHECKPOINTS; c++) restore_cycles[c].delete();
+      first_reissue = -1;
+      last_reissue = -1;
+    endfunction
+
+    function void clear_counts();
+      issue_events = 0;
+      defer_events = 0;
+      violation_events = 0;
+      restore_events = 0;
+    endfunction
+
+    function void core_reset(longint now);
+      reset_all(now);
+      core_held = 1;
+      hold_started = now;
+      expect_initial = 0;
+      count_enable = 1;
+      defer_disable = 0;
+      mode_changed = now;
+      clear_counts();
+    endfunction
+
+    // a hold ends when core reset is released at the pins, or MBIST finishes
+    function void hold_release(longint now, int extra);
+      core_held = 0;
+      hold_ended = now;
+      expect_initial = 1;
+      initial_seen = 0;
+      initial_lo = now + RESET_CREDIT_MIN;
+      initial_hi = now + RESET_CREDIT_MAX + extra;
+      for (int p = 0; p < PORTS; p++) begin
+        window_t w;
+        w.lo = initial_lo;
+        w.hi = initial_hi;
+        repeat (ENTRIES) credit_windows[p].push_back(w);
+      end
+    endfunction
+
+    function void mbist_start(longint now);
+      reset_all(now);
+      core_held = 1;
+      hold_started = now;
+      expect_initial = 0;
+    endfunction
+
+    // tag state
+
+    function longint seen_at(tag_event_t e, int port);
+      if (e.port < 0 || e.port == port) return e.vis;
+      return e.vis + REMOTE_WAKE;
+    endfunction
+
+    function void add_event(int tag, longint vis, int port, int slack, int kind);
+      tag_event_t e;
+      int at;
+      e.vis = vis;
+      e.port = port;
+      e.slack = slack;
+      e.kind = kind;
+      at = tag_events[tag].size();
+      while (at > 0 && tag_events[tag][at-1].vis > vis) at--;
+      tag_events[tag].insert(at, e);
+    endfunction
+
+    function bit [3:0] apply_event(bit [3:0] states, int kind);
+      if (kind == EV_MISS_CLEAR) begin
+        if (states[SB_GRANT_POISON]) begin
+          states[SB_GRANT_POISON] = 0;
+          states[SB_NOT_READY] = 1;
+        end
+        return states;
+      end
+      return 4'b0001 << kind;
+    endfunction
+
+    // every state the sub-queue of a port may see for a tag in a select cycle
+    function bit [3:0] tag_states(int tag, int port, longint select);
+      bit [3:0] states;
+      longint last_vis;
+      int last_kind;
+      states = 4'b0001 << tag_base[tag];
+      last_vis = -1;
+      last_kind = -1;
+      foreach (tag_events[tag][i]) begin
+        tag_event_t e;
+        longint vis;
+        bit [3:0] next;
+        e = tag_events[tag][i];
+        vis = seen_at(e, port);
+        if (select < vis) continue;
+        next = apply_event(states, e.kind);
+        if (e.kind == EV_MISS_CLEAR && last_kind == SB_GRANT_POISON && last_vis == vis) next |= states;
+        if (select < vis + e.slack) next |= states;
+        states = next;
+        last_vis = vis;
+        last_kind = e.kind;
+      end
+      return states;
+    endfunction
+
+    function void prune_tags();
+      for (int t = 0; t < REGS; t++) begin
+        while (tag_events[t].size() > 6 && tag_events[t][0].vis + 8 < cycle - 32) begin
+          bit [3:0] states;
+          states = apply_event(4'b0001 << tag_base[t], tag_events[t][0].kind);
+          for (int k = 0; k < 4; k++) if (states[k]) tag_base[t] = 2'(k);
+          void'(tag_events[t].pop_front());
+        end
+      end
+    endfunction
+
+    // credits
+
+    function void expect_credit(int port, longint lo, longint hi);
+      window_t w;
+      w.lo = lo;
+      w.hi = hi;
+      credit_windows[port].push_back(w);
+    endfunction
+
+    function void check_credits(bit [PORTS*CREDIT_W-1:0] credit_count);
+      for (int p = 0; p < PORTS; p++) begin
+        int count;
+        longint must;
+        longint may;
+        count = credit_count[p*CREDIT_W +: CREDIT_W];
+        credit_seen[p] += count;
+        block_credits[p] += count;
+        must = credit_settled[p];
+        may = credit_settled[p];
+        foreach (credit_windows[p][i]) begin
+          if (credit_windows[p][i].hi <= cycle) must++;
+          if (credit_windows[p][i].lo <= cycle) may++;
+        end
+        if (credit_seen[p] < must) error($sformatf("port %0d: %0d credits returned, %0d were due", p, credit_seen[p], must));
+        if (credit_seen[p] > may) error($sformatf("port %0d: %0d credits returned, at most %0d possible (credit_count %0d)", p, credit_seen[p], may, count));
+        if (block_credits[p] > ENTRIES) error($sformatf("port %0d: rename would hold %0d credits", p, block_credits[p]));
+        if (credit_seen[p] < must || credit_seen[p] > may) begin
+          credit_seen[p] = (credit_seen[p] < must) ? must : may;
+        end
+        for (int i = credit_windows[p].size() - 1; i >= 0; i--) begin
+          if (credit_windows[p][i].hi <= cycle) begin
+            credit_windows[p].delete(i);
+            credit_settled[p]++;
+          end
+        end
+      end
+
+      // initial credits arrive in one cycle on every port
+      if (expect_initial && !initial_seen && credit_count != '0) begin
+        initial_seen = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (credit_count[p*CREDIT_W +: CREDIT_W] != ENTRIES) error($sformatf("initial credits: port %0d returned %0d, not %0d", p, credit_count[p*CREDIT_W +: CREDIT_W], ENTRIES));
+        end
+      end
+      if (core_held && cycle >= hold_started + HOLD_LAG && credit_count != '0) error($sformatf("credit_count %h while the core is held", credit_count));
+    endfunction
+
+    // dispatch lanes at the pins, in lane order
+    function int dispatch(int lane, bit [DISP_W-1:0] word, bit [PORTS-1:0] used);
+      biq_op op;
+      int port;
+      op = new(next_id++);
+      op.lane = lane;
+      op.payload = word[PAYLOAD_W-1:0];
+      op.src[0] = word[DW_SRC1_LSB +: TAG_W];
+      op.src_valid[0] = word[DW_SRC1_VALID];
+      op.src[1] = word[DW_SRC2_LSB +: TAG_W];
+      op.src_valid[1] = word[DW_SRC2_VALID];
+      op.port = word[DW_QUEUE_LSB +: 2];
+      op.ckpt = word[DW_CKPT];
+      op.lat = word[DW_LAT_LSB +: 2];
+      op.dest = word[PL_DEST_LSB +: TAG_W];
+      op.dest_valid = word[PL_DEST_VALID];
+      op.dispatched = cycle;
+      port = op.port;
+      ops[op.id] = op;
+      if (core_held) begin
+        op.state = OP_CANCELLED;
+        return op.id;
+      end
+
+      // second lane to one sub-queue, or a lane without a credit
+      if (used[port] || block_credits[port] == 0) begin
+        op.state = OP_DROPPED;
+        violation_events += count_enable;
+        if (block_credits[port] > 0) begin
+          block_credits[port]--;
+          expect_credit(port, cycle + DROP_CREDIT_MIN, cycle + DROP_CREDIT_MAX);
+        end
+        return op.id;
+      end
+      block_credits[port]--;
+      op.credit_open = 1;
+      op.state = OP_LANE;
+      queue_ops[port].push_back(op.id);
+      if (op.dest_valid) add_event(op.dest, cycle + 1, -1, 0, SB_NOT_READY);
+      return op.id;
+    endfunction
+
+    function bit restore_hits(biq_op op, longint select_cycle);
+      foreach (restore_cycles[op.ckpt][i]) begin
+        longint r;
+        r = restore_cycles[op.ckpt][i];
+        if (r >= op.dispatched && select_cycle + SELECT_TO_ISSUE > r + RESTORE_ISSUE_LAST) return 1;
+      end
+      return 0;
+    endfunction
+
+    // the issue word expected for an op
+    function void check_word(biq_op op, bit [ISSUE_W-1:0] word, bit reinserted, int port);
+      string who;
+      who = $sformatf("port %0d op %0d%s", port, op.id, reinserted ? " (re-inserted)" : "");
+      if (word[PAYLOAD_W-1:0] != op.payload) error($sformatf("%s: payload %h, expected %h", who, word[PAYLOAD_W-1:0], op.payload));
+      if (word[IW_LAT_LSB +: 2] != op.lat) error($sformatf("%s: latency class %0d, expected %0d", who, word[IW_LAT_LSB +: 2], op.lat));
+      if (word[IW_CKPT] != op.ckpt) error($sformatf("%s: checkpoint %0d, expected %0d", who, word[IW_CKPT], op.ckpt));
+      if (!reinserted) begin
+        if (word[IW_SRC1_VALID] != op.src_valid[0] || (op.src_valid[0] && word[IW_SRC1_LSB +: TAG_W] != op.src[0]))
+          error($sformatf("%s: source 1 %0d/%h, expected %0d/%h", who, word[IW_SRC1_VALID], word[IW_SRC1_LSB +: TAG_W], op.src_valid[0], op.src[0]));
+        if (word[IW_SRC2_VALID] != op.src_valid[1] || (op.src_valid[1] && word[IW_SRC2_LSB +: TAG_W] != op.src[1]))
+          error($sformatf("%s: source 2 %0d/%h, expected %0d/%h", who, word[IW_SRC2_VALID], word[IW_SRC2_LSB +: TAG_W], op.src_valid[1], op.src[1]));
+        if (word[IW_USE_LSB +: 2] != USE_NONE) error($sformatf("%s: operand use %0d on a first issue", who, word[IW_USE_LSB +: 2]));
+      end else begin
+        bit [1:0] kind;
+        bit position;
+        bit [7:0] wait_tag;
+        bit [OPERAND_W-1:0] operand;
+        bit [1:0] use_expected;
+        bit valid_expected [2];
+        bit [7:0] tag_expected [2];
+        kind = op.defer_word[FW_KIND_LSB +: 2];
+        position = op.defer_word[FW_WAIT_POS];
+        wait_tag = op.defer_word[FW_WAIT_LSB +: TAG_W];
+        operand = op.defer_word[FW_OPERAND_LSB +: OPERAND_W];
+        valid_expected[position] = 1;
+        tag_expected[position] = wait_tag;
+        valid_expected[!position] = 0;
+        tag_expected[!position] = '0;
+        use_expected = USE_NONE;
+        if (kind == KIND_VALUE) use_expected = position ? USE_SRC1 : USE_SRC2;
+        if (kind == KIND_TAG) begin
+          valid_expected[!position] = 1;
+          tag_expected[!position] = operand[TAG_W-1:0];
+        end
+        if (word[IW_SRC1_VALID] != valid_expected[0] || (valid_expected[0] && word[IW_SRC1_LSB +: TAG_W] != tag_expected[0]))
+          error($sformatf("%s: source 1 %0d/%h, expected %0d/%h", who, word[IW_SRC1_VALID], word[IW_SRC1_LSB +: TAG_W], valid_expected[0], tag_expected[0]));
+        if (word[IW_SRC2_VALID] != valid_expected[1] || (valid_expected[1] && word[IW_SRC2_LSB +: TAG_W] != tag_expected[1]))
+          error($sformatf("%s: source 2 %0d/%h, expected %0d/%h", who, word[IW_SRC2_VALID], word[IW_SRC2_LSB +: TAG_W], valid_expected[1], tag_expected[1]));
+        if (word[IW_USE_LSB +: 2] != use_expected) error($sformatf("%s: operand use %0d, expected %0d", who, word[IW_USE_LSB +: 2], use_expected));
+        if (use_expected != USE_NONE && word[IW_OPERAND_LSB +: OPERAND_W] != operand)
+          error($sformatf("%s: operand %h, expected %h", who, word[IW_OPERAND_LSB +: OPERAND_W], operand));
+        if (word[IW_POISON]) error($sformatf("%s: re-inserted op issued poisoned", who));
+      end
+    endfunction
+
+    // book the grant bus and publish the destination
+    function void broadcast(biq_op op, int port, longint select_cycle, bit poison);
+      longint bus;
+      if (!op.dest_valid) return;
+      if (op.lat == LAT_LOAD && !poison) return;
+      bus = select_cycle + 1 + ((op.lat == LAT_LOAD) ? 0 : op.lat);
+      if (booked[port].exists(bus)) error($sformatf("port %0d: two broadcasts on the grant bus in cycle %0d (ops selected in %0d and %0d)", port, bus, booked[port][bus], select_cycle));
+      booked[port][bus] = select_cycle;
+      add_event(op.dest, bus, port, 0, poison ? SB_GRANT_POISON : SB_READY);
+    endfunction
+
+    function void first_issue(biq_op op, int port, bit [ISSUE_W-1:0] word);
+      longint select_cycle;
+      bit poison;
+      bit can_clean;
+      bit can_poison;
+      select_cycle = cycle - SELECT_TO_ISSUE;
+      poison = word[IW_POISON];
+      if (op.port != port) error($sformatf("op %0d of sub-queue %0d issued on port %0d", op.id, op.port, port));
+      if (select_cycle < op.dispatched + DISPATCH_TO_SELECT) error($sformatf("port %0d op %0d issued %0d cycles after dispatch", port, op.id, cycle - op.dispatched));
+      if (restore_hits(op, select_cycle)) error($sformatf("port %0d op %0d of checkpoint %0d issued after its restore", port, op.id, op.ckpt));
+      check_word(op, word, 0, port);
+
+      // sources and poison
+      can_clean = 1;
+      can_poison = 0;
+      for (int k = 0; k < 2; k++) begin
+        bit [3:0] states;
+        op.source_poisoned[k] = 0;
+        if (!op.src_valid[k]) continue;
+        states = tag_states(op.src[k], op.port, select_cycle);
+        if (states == 4'b0001) error($sformatf("port %0d op %0d issued with source %0d (tag %h) not ready", port, op.id, k + 1, op.src[k]));
+        if (!states[SB_READY]) can_clean = 0;
+        if (states[SB_LOAD_POISON] || states[SB_GRANT_POISON]) can_poison = 1;
+        op.source_poisoned[k] = states[SB_LOAD_POISON] || states[SB_GRANT_POISON];
+        if (poison && !states[SB_READY]) op.source_poisoned[k] = 1;
+        if (!poison) op.source_poisoned[k] = 0;
+      end
+      if (poison && !can_poison) error($sformatf("port %0d op %0d issued poisoned with no poisoned source", port, op.id));
+      if (!poison && !can_clean) error($sformatf("port %0d op %0d issued clean with a poisoned source", port, op.id));
+      if (poison && defer_disable && select_cycle > mode_changed + 4) error($sformatf("port %0d op %0d issued poisoned with defer_disable set", port, op.id));
+
+      op.selected = select_cycle;
+      op.issued = cycle;
+      op.poison = poison;
+      op.issue_count++;
+      foreach (queue_ops[op.port][i]) begin
+        if (queue_ops[op.port][i] == op.id) begin
+          queue_ops[op.port].delete(i);
+          break;
+        end
+      end
+      if (op.credit_open) begin
+        op.credit_open = 0;
+        expect_credit(op.port, cycle + CREDIT_LAG_MIN, cycle + CREDIT_LAG_MAX);
+      end
+      broadcast(op, port, select_cycle, poison);
+      if (poison) begin
+        op.state = OP_POISONED;
+        poisoned_total++;
+        if (op.restored_at >= 0) op.state = OP_CANCELLED;
+        else poisoned_ops[port].push_back(op.id);
+      end else begin
+        op.state = OP_DONE;
+      end
+    endfunction
+
+    function void reissue(biq_op op, int port, bit [ISSUE_W-1:0] word);
+      longint select_cycle;
+      bit drained;
+      select_cycle = cycle - SELECT_TO_ISSUE;
+      if (op.port != port) error($sformatf("re-inserted op %0d of port %0d issued on port %0d", op.id, op.port, port));
+      check_word(op, word, 1, port);
+
+      // a drain started after the op reserved its slot
+      drained = 0;
+      foreach (miss_cycles[i]) begin
+        if (miss_cycles[i] + MISS_APPLY > op.selected && select_cycle >= miss_cycles[i] + REINSERT_SELECT) drained = 1;
+      end
+      if (!drained) error($sformatf("port %0d op %0d re-inserted with no miss return after its deferral", port, op.id));
+      if (op.restored_at >= 0 && select_cycle + SELECT_TO_ISSUE > op.restored_at + RESTORE_ISSUE_LAST)
+        error($sformatf("port %0d op %0d re-inserted after the restore of checkpoint %0d", port, op.id, op.ckpt));
+
+      // every source it waits on must be ready and clean
+      for (int k = 0; k < 2; k++) begin
+        bit valid;
+        bit [7:0] tag;
+        bit [3:0] states;
+        valid = (k == 0) ? word[IW_SRC1_VALID] : word[IW_SRC2_VALID];
+        tag = (k == 0) ? word[IW_SRC1_LSB +: TAG_W] : word[IW_SRC2_LSB +: TAG_W];
+        if (!valid) continue;
+        states = tag_states(tag, port, select_cycle);
+        if (!states[SB_READY]) error($sformatf("port %0d op %0d re-inserted with source %0d (tag %h) in state %b", port, op.id, k + 1, tag, states));
+      end
+
+      op.issue_count++;
+      op.reissued = cycle;
+      op.state = (op.restored_at >= 0) ? OP_CANCELLED : OP_DONE;
+      foreach (buffer_ops[port][i]) begin
+        if (buffer_ops[port][i] == op.id) begin
+          buffer_ops[port].delete(i);
+          break;
+        end
+      end
+      broadcast(op, port, select_cycle, 0);
+      reissues_total++;
+      if (first_reissue < 0) first_reissue = cycle;
+      last_reissue = cycle;
+    endfunction
+
+    // one cycle of outputs
+    function void observe(bit [PORTS-1:0] issue_valid, bit [PORTS*ISSUE_W-1:0] issue_uop, bit [PORTS*CREDIT_W-1:0] credit_count);
+      // misses whose per-tag clear can now be placed in order
+      while (miss_pending.size() > 0 && miss_pending[0] + MISS_APPLY + SELECT_TO_ISSUE <= cycle) begin
+        longint m;
+        m = miss_pending.pop_front();
+        for (int t = 0; t < REGS; t++) add_event(t, m + MISS_APPLY, -1, 1, EV_MISS_CLEAR);
+      end
+
+      issues_per_cycle = 0;
+      if (core_held && cycle >= hold_started + HOLD_LAG && issue_valid != '0) error($sformatf("issue_valid %b while the core is held", issue_valid));
+      for (int p = 0; p < PORTS; p++) begin
+        bit [ISSUE_W-1:0] word;
+        int id;
+        biq_op op;
+        issue_note_t note;
+        if (!issue_valid[p]) continue;
+        issues_per_cycle++;
+        issues_total++;
+        issue_events += count_enable;
+        word = issue_uop[p*ISSUE_W +: ISSUE_W];
+        id = int'(word[31:0]);
+        if (core_held) continue;
+        if (!ops.exists(id)) begin
+          error($sformatf("port %0d issued an unknown op (immediate %h)", p, word[63:0]));
+          continue;
+        end
+        op = ops[id];
+        note.id = id;
+        note.port = p;
+        note.cycle = cycle;
+        note.reinserted = 0;
+        case (op.state)
+          OP_LANE: first_issue(op, p, word);
+          OP_DEFERRED: begin
+            reissue(op, p, word);
+            note.reinserted = 1;
+          end
+          default: begin
+            error($sformatf("port %0d issued op %0d again (state %s)", p, id, op.state.name()));
+            continue;
+          end
+        endcase
+        note.poison = word[IW_POISON];
+        notes.push_back(note);
+      end
+      if (check_select && !core_held) begin
+        for (int p = 0; p < PORTS; p++) check_select_cycle(p, issue_valid[p], issue_uop[p*ISSUE_W +: ISSUE_W]);
+      end
+      check_credits(credit_count);
+      if (cycle % 64 == 0) prune_tags();
+      check_stalls();
+    endfunction
+
+    // an op requests in a select cycle whatever the design's choices left open
+    function bit surely_requests(biq_op op, longint select_cycle);
+      longint bus;
+      if (op.state != OP_LANE) return 0;
+      if (select_cycle < op.dispatched + DISPATCH_TO_SELECT) return 0;
+      if (op.restored_at >= 0) return 0;
+      foreach (restore_cycles[op.ckpt][i]) begin
+        if (restore_cycles[op.ckpt][i] >= op.dispatched - 1) return 0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (op.src_valid[k] && tag_states(op.src[k], op.port, select_cycle) != 4'b0010) return 0;
+      end
+      bus = select_cycle + 1 + ((op.lat == LAT_LOAD) ? 0 : op.lat);
+      if (booked[op.port].exists(bus) && booked[op.port][bus] < select_cycle) return 0;
+      if (booked[op.port].exists(select_cycle + 1) && booked[op.port][select_cycle + 1] < select_cycle) return 0;
+      return 1;
+    endfunction
+
+    // drain activity on a port makes the sub-queue select give way
+    function bit drain_near(int port, longint select_cycle);
+      if (buffer_ops[port].size() > 0 || poisoned_ops[port].size() > 0) begin
+        foreach (miss_cycles[i]) begin
+          if (select_cycle >= miss_cycles[i] + REINSERT_SELECT - 1) return 1;
+        end
+      end
+      if (last_reissue >= 0 && select_cycle <= last_reissue - SELECT_TO_ISSUE + 2) return 1;
+      return 0;
+    endfunction
+
+    // oldest-ready select: nothing older that surely requested was passed over
+    function void check_select_cycle(int port, bit valid, bit [ISSUE_W-1:0] word);
+      longint select_cycle;
+      int chosen;
+      bit reinserted;
+      select_cycle = cycle - SELECT_TO_ISSUE;
+      chosen = valid ? int'(word[31:0]) : -1;
+      reinserted = valid && ops.exists(chosen) && ops[chosen].reissued == cycle;
+      if (reinserted || drain_near(port, select_cycle)) return;
+      foreach (queue_ops[port][i]) begin
+        biq_op older;
+        older = ops[queue_ops[port][i]];
+        if (valid && ops.exists(chosen) && ops[chosen].dispatched < older.dispatched) break;
+        if (valid && ops.exists(chosen) && ops[chosen].dispatched == older.dispatched && ops[chosen].lane < older.lane) break;
+        if (surely_requests(older, select_cycle)) begin
+          if (valid) error($sformatf("port %0d select %0d chose op %0d over the older ready op %0d", port, select_cycle, chosen, older.id));
+          else error($sformatf("port %0d select %0d chose nothing while op %0d was ready", port, select_cycle, older.id));
+          return;
+        end
+      end
+    endfunction
+
+    // deferral lanes at the pins
+    function void defer(int port, bit [DEFER_W-1:0] word);
+      int id;
+      biq_op op;
+      id = int'(word[31:0]);
+      if (core_held) return;
+      defer_events += count_enable;
+      if (!ops.exists(id)) begin
+        error($sformatf("bench: deferral of unknown op %0d", id));
+        return;
+      end
+      op = ops[id];
+      if (poisoned_ops[port].size() == 0 || poisoned_ops[port][0] != id) begin
+        error($sformatf("bench: deferral of op %0d out of issue order on port %0d", id, port));
+        return;
+      end
+      void'(poisoned_ops[port].pop_front());
+      op.defer_word = word;
+      op.deferred_at = cycle;
+      op.state = OP_DEFERRED;
+      buffer_ops[port].push_back(id);
+    endfunction
+
+    function void load_return(int lane, bit [7:0] tag, bit poison);
+      if (core_held) return;
+      add_event(tag, cycle + LOAD_WAKE, -1, 0, poison ? SB_LOAD_POISON : SB_READY);
+    endfunction
+
+    function void miss_return();
+      if (core_held) return;
+      miss_cycles.push_back(cycle);
+      miss_pending.push_back(cycle);
+    endfunction
+
+    function void restore(bit [CHECKPOINTS-1:0] mask);
+      if (core_held) return;
+      for (int c = 0; c < CHECKPOINTS; c++) begin
+        if (!mask[c]) continue;
+        restore_cycles[c].push_back(cycle);
+        restore_events += count_enable;
+        foreach (ops[id]) begin
+          biq_op op;
+          op = ops[id];
+          if (op.ckpt != c || op.restored_at >= 0) continue;
+          if (!(op.state inside {OP_LANE, OP_POISONED, OP_DEFERRED})) continue;
+          op.restored_at = cycle;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          for (int i = poisoned_ops[p].size() - 1; i >= 0; i--) begin
+            if (ops[poisoned_ops[p][i]].ckpt == c) begin
+              ops[poisoned_ops[p][i]].state = OP_CANCELLED;
+              poisoned_ops[p].delete(i);
+            end
+          end
+        end
+      end
+    endfunction
+
+    // cleared ops leave for good once they can no longer issue
+    function void settle_restores();
+      foreach (ops[id]) begin
+        biq_op op;
+        op = ops[id];
+        if (op.restored_at < 0 || op.state == OP_CANCELLED || op.state == OP_DONE) continue;
+        if (cycle < op.restored_at + RESTORE_ISSUE_LAST) continue;
+        if (op.state == OP_LANE) begin
+          foreach (queue_ops[op.port][i]) begin
+            if (queue_ops[op.port][i] == op.id) begin
+              queue_ops[op.port].delete(i);
+              break;
+            end
+          end
+          if (op.credit_open) begin
+            op.credit_open = 0;
+            expect_credit(op.port, op.restored_at + RESTORE_CREDIT_MIN, op.restored_at + RESTORE_CREDIT_MAX);
+          end
+        end
+        if (op.state == OP_DEFERRED) begin
+          foreach (buffer_ops[op.port][i]) begin
+            if (buffer_ops[op.port][i] == op.id) begin
+              buffer_ops[op.port].delete(i);
+              break;
+            end
+          end
+        end
+        op.state = OP_CANCELLED;
+      end
+    endfunction
+
+    // a pending op that waits far too long
+    function void check_stalls();
+      if (cycle % 256 != 0) return;
+      foreach (ops[id]) begin
+        biq_op op;
+        op = ops[id];
+        if (op.state == OP_LANE && cycle - op.dispatched > STALL_LIMIT) begin
+          error($sformatf("op %0d on port %0d still waits %0d cycles after dispatch", op.id, op.port, cycle - op.dispatched));
+          op.state = OP_CANCELLED;
+        end
+      end
+    endfunction
+
+    // end-of-cycle housekeeping, after the inputs of the cycle were noted
+    function void end_cycle();
+      settle_restores();
+      cycle++;
+    endfunction
+
+    // everything that was sent has finished
+    function int live_ops();
+      int count;
+      count = 0;
+      foreach (ops[id]) if (ops[id].state inside {OP_LANE, OP_POISONED, OP_DEFERRED}) count++;
+      return count;
+    endfunction
+
+    function int deferred_ops();
+      int count;
+      count = 0;
+      for (int p = 0; p < PORTS; p++) count += buffer_ops[p].size() + poisoned_ops[p].size();
+      return count;
+    endfunction
+
+    function bit credits_settled();
+      for (int p = 0; p < PORTS; p++) if (credit_windows[p].size() != 0) return 0;
+      return 1;
+    endfunction
+
+    // drop finished ops so the tables stay small
+    function void forget_finished();
+      int gone [$];
+      foreach (ops[id]) begin
+        if (ops[id].state inside {OP_DONE, OP_DROPPED, OP_CANCELLED} && cycle - ops[id].dispatched > 64 && !ops[id].credit_open) gone.push_back(id);
+      end
+      foreach (gone[i]) ops.delete(gone[i]);
+    endfunction
+
+    // register values that the model knows exactly when the block is idle
+    function logic [31:0] idle_register(logic [11:0] address, bit busy, bit credits_returned);
+      case (address)
+        REG_ID:         return ID_VALUE;
+        REG_CONTROL:    return {30'b0, defer_disable, count_enable};
+        REG_STATUS:     return {18'b0, credits_returned, busy, 4'b0000, 4'b1111, 4'b1111};
+        REG_ISSUES:     return 32'(issue_events);
+        REG_DEFERRALS:  return 32'(defer_events);
+        REG_VIOLATIONS: return 32'(violation_events);
+        REG_RESTORES:   return 32'(restore_events);
+        REG_CLEAR:      return 32'h0;
+        default:        return 32'hx;
+      endcase
+    endfunction
+  endclass
+
+endpackage

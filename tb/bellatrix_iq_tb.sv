@@ -1,0 +1,1318 @@
+// Self-checking testbench of bellatrix_iq
+`timescale 1ns / 1ps
+
+module bellatrix_iq_tb;
+  import biq_pkg::*;
+  import biq_ref_pkg::*;
+  import biq_tb_pkg::*;
+
+  // clocks
+  real period_ns = 0.952;
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+
+  // pins
+  logic                        core_rst_n = 1'b0;
+  logic [LANES-1:0]            disp_valid = '0;
+  logic [LANES*DISP_W-1:0]     disp_uop = '0;
+  logic [PORTS*CREDIT_W-1:0]   credit_count;
+  logic [PORTS-1:0]            issue_valid;
+  logic [PORTS*ISSUE_W-1:0]    issue_uop;
+  logic [PORTS-1:0]            defer_valid = '0;
+  logic [PORTS*DEFER_W-1:0]    defer_uop = '0;
+  logic [LOAD_LANES-1:0]       load_valid = '0;
+  logic [LOAD_LANES*TAG_W-1:0] load_tag = '0;
+  logic [LOAD_LANES-1:0]       load_poison = '0;
+  logic [CHECKPOINTS-1:0]      ret_restore = '0;
+  logic                        ret_miss = 1'b0;
+  logic                        axi_rst_n = 1'b0;
+  logic                        s_axi_awvalid = 1'b0;
+  logic                        s_axi_awready;
+  logic [11:0]                 s_axi_awaddr = '0;
+  logic [2:0]                  s_axi_awprot = '0;
+  logic                        s_axi_wvalid = 1'b0;
+  logic                        s_axi_wready;
+  logic [31:0]                 s_axi_wdata = '0;
+  logic [3:0]                  s_axi_wstrb = '0;
+  logic                        s_axi_bvalid;
+  logic                        s_axi_bready = 1'b0;
+  logic [1:0]                  s_axi_bresp;
+  logic                        s_axi_arvalid = 1'b0;
+  logic                        s_axi_arready;
+  logic [11:0]                 s_axi_araddr = '0;
+  logic [2:0]                  s_axi_arprot = '0;
+  logic                        s_axi_rvalid;
+  logic                        s_axi_rready = 1'b0;
+  logic [31:0]                 s_axi_rdata;
+  logic [1:0]                  s_axi_rresp;
+  logic                        scan_en = 1'b0;
+  logic                        test_mode = 1'b0;
+  logic [31:0]                 scan_in = '0;
+  logic [31:0]                 scan_out;
+  logic                        mbist_done;
+  logic                        mbist_fail;
+
+  bellatrix_iq dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .disp_valid    (disp_valid),
+    .disp_uop      (disp_uop),
+    .credit_count  (credit_count),
+    .issue_valid   (issue_valid),
+    .issue_uop     (issue_uop),
+    .defer_valid   (defer_valid),
+    .defer_uop     (defer_uop),
+    .load_valid    (load_valid),
+    .load_tag      (load_tag),
+    .load_poison   (load_poison),
+    .ret_restore   (ret_restore),
+    .ret_miss      (ret_miss),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // bench state
+  biq_model       model;
+  biq_rng         rng;
+  biq_rng         rename_rng;
+  biq_rng         execution_rng;
+  biq_rng         retire_rng;
+  rename_agent    rename;
+  execution_agent execution;
+  retire_agent    retire;
+  string          test_name;
+  int             seed;
+  int             bench_errors = 0;
+  bit             running = 1'b0;
+  bit             core_rst_request = 1'b0;
+  bit             outputs_judged = 1'b0;
+  bit             axi_in_reset = 1'b1;
+  bit             mbist_session = 1'b0;
+  bit             mbist_done_seen = 1'b0;
+  longint         mbist_done_cycle = -1;
+  event           cycle_tick;
+  event           axi_tick;
+  bit [PORTS-1:0] ports_used;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 20) $display("ERROR cycle %0d: %s", model.cycle, text);
+  endfunction
+
+  // core_clk from the run's period, axi_clk divided by two on the same edges
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // one core cycle: judge the outputs, then drive the next inputs
+  always @(negedge core_clk) begin
+    if (running) begin
+      bit [LANES-1:0]            next_valid;
+      bit [LANES*DISP_W-1:0]     next_uop;
+      bit [LOAD_LANES-1:0]       next_load_valid;
+      bit [LOAD_LANES*TAG_W-1:0] next_load_tag;
+      bit [LOAD_LANES-1:0]       next_load_poison;
+      bit [PORTS-1:0]            next_defer_valid;
+      bit [PORTS*DEFER_W-1:0]    next_defer_uop;
+      bit [CHECKPOINTS-1:0]      next_restore;
+      bit                        next_miss;
+
+      if (outputs_judged) begin
+        if ($isunknown(issue_valid) || $isunknown(credit_count) || $isunknown(mbist_done) || $isunknown(mbist_fail))
+          fail($sformatf("unknown control output: issue_valid %b credit_count %h mbist %b%b", issue_valid, credit_count, mbist_done, mbist_fail));
+        model.observe(issue_valid, issue_uop, credit_count);
+      end
+      rename.take_credits(outputs_judged ? credit_count : '0);
+      while (model.notes.size() > 0) execution.issued(model.notes.pop_front());
+
+      // end of an MBIST session restarts the credits
+      if (mbist_session && outputs_judged && mbist_done === 1'b1 && !mbist_done_seen) begin
+        mbist_done_seen = 1;
+        mbist_done_cycle = model.cycle;
+        model.hold_release(model.cycle, 6);
+        rename.reset();
+        execution.reset();
+      end
+
+      // core reset at the pins
+      if (core_rst_request != !core_rst_n) begin
+        core_rst_n <= !core_rst_request;
+        if (core_rst_request) begin
+          model.core_reset(model.cycle);
+          rename.reset();
+          execution.reset();
+          retire.reset();
+        end else begin
+          model.hold_release(model.cycle, 0);
+        end
+      end
+
+      // retire unit
+      retire.step(rename.ckpt, next_restore, next_miss);
+      if (next_restore != '0) begin
+        model.restore(next_restore);
+        rename.restored(next_restore);
+        execution.restored(next_restore);
+      end
+      if (next_miss) model.miss_return();
+
+      // execution
+      execution.step(next_load_valid, next_load_tag, next_load_poison, next_defer_valid, next_defer_uop);
+      for (int l = 0; l < LOAD_LANES; l++) if (next_load_valid[l]) model.load_return(l, next_load_tag[l*TAG_W +: TAG_W], next_load_poison[l]);
+      for (int p = 0; p < PORTS; p++) if (next_defer_valid[p]) model.defer(p, next_defer_uop[p*DEFER_W +: DEFER_W]);
+
+      // rename
+      rename.step(next_valid, next_uop);
+      ports_used = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (next_valid[l]) begin
+          int port;
+          port = next_uop[l*DISP_W + DW_QUEUE_LSB +: 2];
+          void'(model.dispatch(l, next_uop[l*DISP_W +: DISP_W], ports_used));
+          ports_used[port] = 1;
+        end
+      end
+
+      disp_valid <= next_valid;
+      disp_uop <= next_uop;
+      load_valid <= next_load_valid;
+      load_tag <= next_load_tag;
+      load_poison <= next_load_poison;
+      defer_valid <= next_defer_valid;
+      defer_uop <= next_defer_uop;
+      ret_restore <= next_restore;
+      ret_miss <= next_miss;
+      if (model.cycle % 512 == 0) model.forget_finished();
+      model.end_cycle();
+    end
+    ->cycle_tick;
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(cycle_tick);
+  endtask
+
+  // AXI4-Lite master and protocol monitor, both on the half cycle before an axi_clk edge
+  logic        seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid;
+  logic [1:0]  seen_bresp, seen_rresp;
+  logic [31:0] seen_rdata;
+  bit          held_bvalid, held_rvalid;
+  logic [1:0]  held_bresp, held_rresp;
+  logic [31:0] held_rdata;
+  int          writes_open, reads_open;
+  bit          aw_done, w_done;
+
+  always @(negedge core_clk) begin
+    if (axi_clk == 1'b0) begin
+      seen_awready = s_axi_awready;
+      seen_wready = s_axi_wready;
+      seen_arready = s_axi_arready;
+      seen_bvalid = s_axi_bvalid;
+      seen_rvalid = s_axi_rvalid;
+      seen_bresp = s_axi_bresp;
+      seen_rresp = s_axi_rresp;
+      seen_rdata = s_axi_rdata;
+      if (running && outputs_judged) begin
+        if ($isunknown({seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}))
+          fail($sformatf("unknown AXI control output %b", {seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}));
+        if (axi_in_reset && (seen_awready || seen_wready || seen_arready)) fail("AXI ready high in AXI reset");
+        if (held_bvalid && (!seen_bvalid || seen_bresp != held_bresp)) fail("write response dropped or changed before bready");
+        if (held_rvalid && (!seen_rvalid || seen_rresp != held_rresp || seen_rdata != held_rdata)) fail("read response dropped or changed before rready");
+        if (seen_bvalid && writes_open == 0) fail("write response with no write");
+        if (seen_rvalid && reads_open == 0) fail("read response with no read");
+        if (seen_bvalid && $isunknown(seen_bresp)) fail("unknown bresp");
+        if (seen_rvalid && $isunknown(seen_rresp)) fail("unknown rresp");
+      end
+
+      // handshakes at the coming edge
+      if (s_axi_awvalid && seen_awready) aw_done = 1;
+      if (s_axi_wvalid && seen_wready) w_done = 1;
+      if (aw_done && w_done) begin
+        writes_open++;
+        aw_done = 0;
+        w_done = 0;
+      end
+      if (s_axi_arvalid && seen_arready) reads_open++;
+      held_bvalid = seen_bvalid && !s_axi_bready;
+      held_bresp = seen_bresp;
+      held_rvalid = seen_rvalid && !s_axi_rready;
+      held_rresp = seen_rresp;
+      held_rdata = seen_rdata;
+      if (seen_bvalid && s_axi_bready && writes_open > 0) writes_open--;
+      if (seen_rvalid && s_axi_rready && reads_open > 0) reads_open--;
+      ->axi_tick;
+    end
+  end
+
+  task automatic axi_idle_master();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    aw_done = 0;
+    w_done = 0;
+    writes_open = 0;
+    reads_open = 0;
+    held_bvalid = 0;
+    held_rvalid = 0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] resp);
+    bit address_sent;
+    bit data_sent;
+    int waited;
+    address_sent = 0;
+    data_sent = 0;
+    waited = 0;
+    @(axi_tick);
+    s_axi_awvalid = 1;
+    s_axi_awaddr = address;
+    s_axi_awprot = 3'(rng.below(8));
+    s_axi_wvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = rng.chance(70);
+    resp = 2'bxx;
+    forever begin
+      @(axi_tick);
+      if (s_axi_awvalid && seen_awready) address_sent = 1;
+      if (s_axi_wvalid && seen_wready) data_sent = 1;
+      if (s_axi_bready && seen_bvalid) begin
+        resp = seen_bresp;
+        s_axi_bready = 0;
+        break;
+      end
+      if (address_sent) s_axi_awvalid = 0;
+      if (data_sent) s_axi_wvalid = 0;
+      s_axi_bready = rng.chance(70);
+      if (++waited > 200) begin
+        fail($sformatf("AXI write to %h got no response", address));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_bready = 0;
+        break;
+      end
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    bit address_sent;
+    int waited;
+    address_sent = 0;
+    waited = 0;
+    @(axi_tick);
+    s_axi_arvalid = 1;
+    s_axi_araddr = address;
+    s_axi_arprot = 3'(rng.below(8));
+    s_axi_rready = rng.chance(70);
+    data = 'x;
+    resp = 2'bxx;
+    forever begin
+      @(axi_tick);
+      if (s_axi_arvalid && seen_arready) address_sent = 1;
+      if (s_axi_rready && seen_rvalid) begin
+        data = seen_rdata;
+        resp = seen_rresp;
+        s_axi_rready = 0;
+        break;
+      end
+      if (address_sent) s_axi_arvalid = 0;
+      s_axi_rready = rng.chance(70);
+      if (++waited > 200) begin
+        fail($sformatf("AXI read of %h got no response", address));
+        s_axi_arvalid = 0;
+        s_axi_rready = 0;
+        break;
+      end
+    end
+    s_axi_arvalid = 0;
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input logic [1:0] expected);
+    logic [1:0] resp;
+    axi_write(address, data, strobe, resp);
+    if (resp !== expected) fail($sformatf("write %h to %h: response %b, expected %b", data, address, resp, expected));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== expected_resp) fail($sformatf("read of %h: response %b, expected %b", address, resp, expected_resp));
+    else if (expected_resp == RESP_OKAY && data !== expected) fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic set_control(bit count_enable, bit defer_disable);
+    expect_write(REG_CONTROL, {30'b0, defer_disable, count_enable}, 4'b0001, RESP_OKAY);
+    model.count_enable = count_enable;
+    model.defer_disable = defer_disable;
+    model.mode_changed = model.cycle;
+  endtask
+
+  // counters and status of an idle block
+  task automatic check_idle_registers();
+    logic [11:0] addresses [$];
+    addresses = '{REG_ID, REG_CONTROL, REG_STATUS, REG_ISSUES, REG_DEFERRALS, REG_VIOLATIONS, REG_RESTORES};
+    foreach (addresses[i]) expect_read(addresses[i], model.idle_register(addresses[i], 1'b0, 1'b1), RESP_OKAY);
+  endtask
+
+  // a running counter lies between its value before and after the read
+  task automatic check_running_counter(logic [11:0] address);
+    longint unsigned low_bound;
+    longint unsigned high_bound;
+    logic [31:0] data;
+    logic [1:0] resp;
+    low_bound = (address == REG_ISSUES) ? model.issue_events : (address == REG_DEFERRALS) ? model.defer_events : (address == REG_VIOLATIONS) ? model.violation_events : model.restore_events;
+    axi_read(address, data, resp);
+    high_bound = (address == REG_ISSUES) ? model.issue_events : (address == REG_DEFERRALS) ? model.defer_events : (address == REG_VIOLATIONS) ? model.violation_events : model.restore_events;
+    if (resp !== RESP_OKAY) fail($sformatf("counter %h: response %b", address, resp));
+    else if (longint'(data) + 8 < longint'(32'(low_bound)) || longint'(data) > longint'(32'(high_bound))) fail($sformatf("counter %h reads %0d, between %0d and %0d expected", address, data, low_bound, high_bound));
+  endtask
+
+  // reset both domains and wait for the first credits
+  task automatic power_on();
+    axi_idle_master();
+    axi_rst_n = 0;
+    axi_in_reset = 1;
+    core_rst_request = 1;
+    model.core_reset(0);
+    running = 1;
+    cycles(HOLD_LAG);
+    outputs_judged = 1;
+    cycles(6);
+    axi_rst_n = 1;
+    core_rst_request = 0;
+    cycles(1);
+    cycles(4);
+    axi_in_reset = 0;
+    wait_credits();
+  endtask
+
+  task automatic wait_credits();
+    int waited;
+    waited = 0;
+    while (!model.credits_settled() && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (rename.total_credits(p) != ENTRIES) fail($sformatf("port %0d: rename holds %0d credits after reset, expected %0d", p, rename.total_credits(p), ENTRIES));
+    end
+  endtask
+
+  // let everything in flight finish, then check that nothing was lost
+  task automatic quiesce(int limit);
+    int waited;
+    rename.enabled = 0;
+    retire.restore_percent_x10 = 0;
+    execution.miss_percent = 0;
+    execution.release_clean();
+    retire.auto_miss = 1;
+    retire.miss_gap_min = 2;
+    retire.miss_gap_max = 6;
+    if (model.defer_disable) set_control(model.count_enable, 1'b0);
+    waited = 0;
+    while (waited < limit && (rename.directed.size() > 0 || model.live_ops() > 0 || execution.loads.size() > 0 || !model.credits_settled())) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(8);
+    if (model.live_ops() > 0) fail($sformatf("%0d ops still in flight after %0d cycles (%0d deferred)", model.live_ops(), limit, model.deferred_ops()));
+    for (int p = 0; p < PORTS; p++) begin
+      if (rename.total_credits(p) != ENTRIES) fail($sformatf("port %0d: rename holds %0d credits when idle, expected %0d", p, rename.total_credits(p), ENTRIES));
+    end
+    retire.auto_miss = 0;
+  endtask
+
+  task automatic finish_run();
+    if (model.errors == 0 && bench_errors == 0) begin
+      $display("issues %0d, re-inserted %0d, poisoned %0d, cycles %0d", model.issues_total, model.reissues_total, model.poisoned_total, model.cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d model errors, %0d bench errors", model.errors, bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // directed ops
+
+  function automatic op_spec_t make_op(int port, bit [1:0] lat, int src1, int src2, int dest);
+    op_spec_t s;
+    s.port = port;
+    s.lat = lat;
+    s.src_valid[0] = src1 >= 0;
+    s.src[0] = (src1 >= 0) ? 8'(src1) : 8'h00;
+    s.src_valid[1] = src2 >= 0;
+    s.src[1] = (src2 >= 0) ? 8'(src2) : 8'h00;
+    s.dest_valid = dest >= 0;
+    s.dest = (dest >= 0) ? 8'(dest) : 8'h00;
+    s.ckpt = 0;
+    s.fixed_ckpt = 0;
+    s.force_send = 0;
+    return s;
+  endfunction
+
+  function automatic void send(op_spec_t s);
+    rename.directed.push_back(s);
+  endfunction
+
+  function automatic op_spec_t in_ckpt(op_spec_t s, bit ckpt);
+    s.ckpt = ckpt;
+    s.fixed_ckpt = 1;
+    return s;
+  endfunction
+
+  task automatic wait_sent();
+    int waited;
+    waited = 0;
+    while (rename.directed.size() > 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (rename.directed.size() > 0) fail("directed ops were never sent");
+  endtask
+
+  task automatic wait_issue(int id, output longint at);
+    int waited;
+    waited = 0;
+    at = -1;
+    while (waited < 200) begin
+      if (model.ops.exists(id) && model.ops[id].issued >= 0) begin
+        at = model.ops[id].issued;
+        return;
+      end
+      cycles(1);
+      waited++;
+    end
+    fail($sformatf("op %0d never issued", id));
+  endtask
+
+  function automatic int tag_of(int i);
+    return 64 + (i % 160);
+  endfunction
+
+  // a load on a port that misses, its clean return held back
+  task automatic missed_load(int port, int dest, bit ckpt, output int id);
+    longint at;
+    execution.miss_percent = 100;
+    execution.hold_clean = 1;
+    id = model.next_id;
+    send(in_ckpt(make_op(port, LAT_LOAD, 0, -1, dest), ckpt));
+    wait_sent();
+    wait_issue(id, at);
+    cycles(8);
+    execution.miss_percent = 0;
+  endtask
+
+  // figures
+
+  task automatic print_figure(string name, real value, real limit, bit at_most);
+    if (value == $floor(value)) $display("FIGURE %s %0d", name, longint'(value));
+    else $display("FIGURE %s %0.3f", name, value);
+    if (at_most ? value > limit : value < limit) fail($sformatf("%s %0.3f misses its target %0.3f", name, value, limit));
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  // a ready stream of single-cycle ops, then mixed traffic
+  task automatic test_workload();
+    longint start;
+    longint issued;
+    power_on();
+    rename.enabled = 1;
+    rename.dep_percent = 0;
+    rename.two_source_percent = 60;
+    cycles(200);
+    start = model.issues_total;
+    cycles(1000);
+    issued = model.issues_total - start;
+    print_figure("issue_rate", real'(issued) / 1000.0, 4.0, 0);
+
+    rename.dep_percent = 35;
+    rename.multi_percent = 20;
+    rename.load_percent = 15;
+    rename.store_percent = 10;
+    execution.miss_percent = 15;
+    retire.auto_miss = 1;
+    retire.miss_gap_min = 10;
+    retire.miss_gap_max = 60;
+    retire.restore_percent_x10 = 3;
+    fork
+      begin
+        for (int i = 0; i < 2400; i++) begin
+          cycles(1);
+          if (i % 97 == 0) rename.maybe_switch();
+        end
+      end
+      begin
+        for (int i = 0; i < 12; i++) begin
+          cycles(150);
+          check_running_counter(REG_ISSUES);
+          check_running_counter(REG_DEFERRALS);
+        end
+      end
+    join
+    quiesce(4000);
+    check_idle_registers();
+  endtask
+
+  // latency, dependent gaps and the grant bus under mixed latency classes
+  task automatic test_chains();
+    longint at;
+    longint previous;
+    int id;
+    int latency;
+    int gap_local;
+    int gap_remote;
+    power_on();
+
+    // a ready op into each empty sub-queue
+    latency = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      longint sent;
+      id = model.next_id;
+      send(make_op(p, LAT_ONE, 1, 2, tag_of(p)));
+      wait_sent();
+      sent = model.ops[id].dispatched;
+      wait_issue(id, at);
+      if (at - sent > latency) latency = int'(at - sent);
+      cycles(4);
+    end
+    print_figure("issue_latency", latency, 6, 1);
+
+    // a chain of dependent single-cycle ops in one sub-queue
+    gap_local = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int first;
+      first = model.next_id;
+      send(make_op(p, LAT_ONE, 3, -1, tag_of(10 + p * 10)));
+      for (int i = 1; i < 8; i++) send(make_op(p, LAT_ONE, tag_of(10 + p * 10 + i - 1), 4, tag_of(10 + p * 10 + i)));
+      wait_sent();
+      wait_issue(first + 7, at);
+      for (int i = 1; i < 8; i++) begin
+        if (model.ops.exists(first + i) && model.ops.exists(first + i - 1)) begin
+          int gap;
+          gap = int'(model.ops[first + i].issued - model.ops[first + i - 1].issued);
+          if (gap > gap_local) gap_local = gap;
+        end
+      end
+      cycles(4);
+    end
+    print_figure("dep_gap_local", gap_local, 1, 1);
+
+    // the same chain hopping between sub-queues
+    gap_remote = 0;
+    for (int r = 0; r < 3; r++) begin
+      int first;
+      first = model.next_id;
+      send(make_op(r, LAT_ONE, 5, -1, tag_of(60 + r * 10)));
+      for (int i = 1; i < 8; i++) send(make_op((r + i * (r + 1)) % PORTS, LAT_ONE, tag_of(60 + r * 10 + i - 1), -1, tag_of(60 + r * 10 + i)));
+      wait_sent();
+      wait_issue(first + 7, at);
+      for (int i = 1; i < 8; i++) begin
+        int gap;
+        gap = int'(model.ops[first + i].issued - model.ops[first + i - 1].issued);
+        if (model.ops[first + i].port != model.ops[first + i - 1].port && gap > gap_remote) gap_remote = gap;
+        if (model.ops[first + i].port == model.ops[first + i - 1].port && gap > gap_local) gap_local = gap;
+      end
+      cycles(4);
+    end
+    print_figure("dep_gap_remote", gap_remote, 2, 1);
+
+    // multi-cycle producers: each consumer waits exactly its producer's latency
+    for (int lat = 1; lat <= 2; lat++) begin
+      int first;
+      first = model.next_id;
+      send(make_op(1, 2'(lat), 6, -1, tag_of(100 + lat * 10)));
+      send(make_op(1, LAT_ONE, tag_of(100 + lat * 10), -1, tag_of(101 + lat * 10)));
+      send(make_op(3, LAT_ONE, tag_of(100 + lat * 10), -1, tag_of(102 + lat * 10)));
+      wait_sent();
+      wait_issue(first + 2, at);
+      wait_issue(first + 1, previous);
+      if (model.ops[first + 1].issued - model.ops[first].issued != lat + 1) fail($sformatf("local consumer of a class %0d op issued %0d cycles after it", lat, model.ops[first + 1].issued - model.ops[first].issued));
+      if (model.ops[first + 2].issued - model.ops[first].issued != lat + 2) fail($sformatf("remote consumer of a class %0d op issued %0d cycles after it", lat, model.ops[first + 2].issued - model.ops[first].issued));
+      cycles(4);
+    end
+
+    // a three-cycle op booked ahead of two single-cycle ops that would collide with it
+    begin
+      int first;
+      first = model.next_id;
+      send(make_op(2, LAT_THREE, 7, -1, tag_of(130)));
+      send(make_op(2, LAT_ONE, 8, -1, tag_of(131)));
+      send(make_op(2, LAT_ONE, 9, -1, tag_of(132)));
+      send(make_op(2, LAT_ONE, tag_of(130), -1, tag_of(133)));
+      wait_sent();
+      wait_issue(first + 3, at);
+      cycles(6);
+    end
+
+    // ready ops of every class on every port, all competing for the grant buses
+    rename.enabled = 1;
+    rename.multi_percent = 60;
+    rename.dep_percent = 50;
+    rename.load_percent = 10;
+    rename.store_percent = 10;
+    cycles(500);
+    quiesce(1000);
+    check_idle_registers();
+  endtask
+
+  // fill the buffer behind one missed load, then drain it
+  task automatic fill_buffer(int load_tag, int per_port, bit ckpt, output int first, output int last);
+    first = model.next_id;
+    for (int i = 0; i < per_port; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        op_spec_t s;
+        s = in_ckpt(make_op(p, LAT_ONE, load_tag, 10 + p, -1), ckpt);
+        send(s);
+      end
+    end
+    last = model.next_id + rename.directed.size() - 1;
+  endtask
+
+  task automatic wait_deferred(int count, int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (execution.deferrals_sent < count)) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic miss_and_drain(int limit, output longint miss_cycle);
+    int waited;
+    execution.release_clean();
+    cycles(6);
+    retire.directed_miss = 1;
+    cycles(1);
+    miss_cycle = model.miss_cycles[$];
+    waited = 0;
+    while (waited < limit && model.deferred_ops() > 0) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic test_defer();
+    int load_id;
+    int first;
+    int last;
+    int held [PORTS];
+    longint miss_cycle;
+    int sent_before;
+    power_on();
+
+    // every slot of every bank pair
+    missed_load(0, 200, 0, load_id);
+    sent_before = execution.deferrals_sent;
+    fill_buffer(200, 300, 0, first, last);
+    wait_deferred(sent_before + 4 * 256, 3000);
+    cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = model.buffer_ops[p].size();
+      $display("bank pair %0d holds %0d deferred ops", p, held[p]);
+      if (held[p] < SLOTS) fail($sformatf("bank pair %0d filled to %0d of %0d slots", p, held[p], SLOTS));
+    end
+    model.first_reissue = -1;
+    miss_and_drain(2000, miss_cycle);
+    if (model.first_reissue < 0) fail("no op was re-inserted");
+    print_figure("reinsert_latency", model.first_reissue - miss_cycle, 7, 1);
+    begin
+      longint last_reissue;
+      last_reissue = -1;
+      for (int id = first; id <= last; id++) begin
+        if (model.ops.exists(id) && model.ops[id].reissued > 0 && model.ops[id].deferred_at < miss_cycle && model.ops[id].reissued > last_reissue) last_reissue = model.ops[id].reissued;
+      end
+      print_figure("drain_cycles", last_reissue - miss_cycle, 270, 1);
+    end
+    quiesce(2000);
+
+    // drain while rename holds every credit
+    missed_load(1, 201, 0, load_id);
+    sent_before = execution.deferrals_sent;
+    fill_buffer(201, 24, 0, first, last);
+    wait_sent();
+    wait_deferred(sent_before + 96, 500);
+    cycles(20);
+    for (int p = 0; p < PORTS; p++) if (rename.total_credits(p) != ENTRIES) fail($sformatf("port %0d: rename holds %0d credits before the drain", p, rename.total_credits(p)));
+    miss_and_drain(600, miss_cycle);
+    if (model.deferred_ops() != 0) fail($sformatf("%0d ops left in the buffer with every credit at rename", model.deferred_ops()));
+    quiesce(1000);
+
+    // drain under a dispatch stream of four ready ops a cycle
+    missed_load(2, 202, 0, load_id);
+    sent_before = execution.deferrals_sent;
+    fill_buffer(202, 50, 0, first, last);
+    wait_sent();
+    wait_deferred(sent_before + 200, 800);
+    rename.enabled = 1;
+    rename.dep_percent = 0;
+    miss_and_drain(800, miss_cycle);
+    if (model.deferred_ops() != 0) fail($sformatf("%0d ops left in the buffer under a dispatch stream", model.deferred_ops()));
+    rename.enabled = 0;
+    quiesce(1000);
+
+    // two missed sources: the second returns first, well before the miss return
+    begin
+      int load2;
+      int x;
+      missed_load(0, 203, 0, load_id);
+      missed_load(1, 204, 0, load2);
+      x = model.next_id;
+      send(make_op(2, LAT_ONE, 203, 204, 205));
+      send(make_op(3, LAT_ONE, 205, 11, 206));
+      wait_sent();
+      cycles(20);
+      if (model.ops[x].state != OP_DEFERRED) fail("the op with two missed sources was not deferred");
+      if (model.ops[x].defer_word[FW_KIND_LSB +: 2] != KIND_TAG) fail("bench: two missed sources not sent as a second tag");
+      execution.release_clean();
+      cycles(40);
+      retire.directed_miss = 1;
+      cycles(60);
+      if (model.ops[x].state != OP_DONE) fail("the op with two missed sources was not re-inserted");
+      quiesce(500);
+    end
+
+    // a store whose base was poisoned keeps its offset and captures its data
+    begin
+      int store;
+      missed_load(3, 207, 0, load_id);
+      store = model.next_id;
+      send(make_op(3, LAT_ONE, 207, 12, -1));
+      wait_sent();
+      cycles(20);
+      if (model.ops[store].state != OP_DEFERRED) fail("the store was not deferred");
+      execution.release_clean();
+      cycles(10);
+      retire.directed_miss = 1;
+      cycles(40);
+      if (model.ops[store].state != OP_DONE) fail("the store was not re-inserted");
+      quiesce(500);
+    end
+
+    // stranded consumer: consumers of a deferred result dispatched around the miss return
+    begin
+      int producer;
+      int consumers [6];
+      missed_load(0, 17, 0, load_id);
+      producer = model.next_id;
+      send(make_op(0, LAT_ONE, 17, 5, 40));
+      wait_sent();
+      cycles(15);
+      execution.release_clean();
+      cycles(10);
+      retire.directed_miss = 1;
+      for (int i = 0; i < 6; i++) begin
+        consumers[i] = model.next_id;
+        send(make_op(1 + i % 3, LAT_ONE, 40, 6, 41 + i));
+        cycles(1);
+      end
+      cycles(300);
+      if (model.deferred_ops() != 0) fail($sformatf("stranded consumer: %0d ops left in the buffer after the drain", model.deferred_ops()));
+      for (int i = 0; i < 6; i++) if (model.ops.exists(consumers[i]) && model.ops[consumers[i]].state != OP_DONE) fail($sformatf("stranded consumer: op %0d did not finish", consumers[i]));
+      quiesce(500);
+    end
+    check_idle_registers();
+  endtask
+
+  task automatic test_restore();
+    int load_id;
+    int first;
+    int last;
+    int sent_before;
+    longint miss_cycle;
+    power_on();
+
+    // poisoned ops in flight when their checkpoint is restored
+    missed_load(0, 210, 0, load_id);
+    execution.defer_delay_min = 6;
+    execution.defer_delay_max = 9;
+    for (int round = 0; round < 300; round++) begin
+      for (int p = 0; p < PORTS; p++) send(in_ckpt(make_op(p, LAT_ONE, 210, 13, -1), 1));
+      wait_sent();
+      cycles(3 + round % 5);
+      retire.directed_restore = 2'b10;
+      cycles(1);
+      cycles(4);
+    end
+    execution.defer_delay_min = 2;
+    execution.defer_delay_max = 5;
+    cycles(20);
+    if (model.deferred_ops() != 0) fail($sformatf("%0d restored ops still deferred", model.deferred_ops()));
+
+    // then a full-rate deferral burst must still fill every pair
+    sent_before = execution.deferrals_sent;
+    fill_buffer(210, 280, 0, first, last);
+    wait_deferred(sent_before + 4 * 256, 3000);
+    cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.buffer_ops[p].size() < SLOTS) fail($sformatf("after 300 restores bank pair %0d takes only %0d deferrals", p, model.buffer_ops[p].size()));
+    end
+    miss_and_drain(2000, miss_cycle);
+    quiesce(2000);
+
+    // a mixed-checkpoint buffer, then a restore that leaves holes
+    missed_load(1, 211, 0, load_id);
+    sent_before = execution.deferrals_sent;
+    for (int i = 0; i < 200; i++) begin
+      for (int p = 0; p < PORTS; p++) send(in_ckpt(make_op(p, LAT_ONE, 211, 14, -1), (i / 3) % 2));
+    end
+    wait_sent();
+    wait_deferred(sent_before + 800, 2000);
+    cycles(20);
+    retire.directed_restore = 2'b10;
+    cycles(10);
+    sent_before = execution.deferrals_sent;
+    fill_buffer(211, 200, 0, first, last);
+    wait_sent();
+    cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.buffer_ops[p].size() > SLOTS + 3) fail($sformatf("bank pair %0d holds %0d ops", p, model.buffer_ops[p].size()));
+    end
+    miss_and_drain(2000, miss_cycle);
+    quiesce(2000);
+
+    // two restores at once, with ops of both checkpoints in the sub-queues
+    missed_load(2, 212, 0, load_id);
+    execution.defer_delay_min = 30;
+    execution.defer_delay_max = 40;
+    set_control(1'b1, 1'b1);
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < PORTS; p++) send(in_ckpt(make_op(p, LAT_ONE, 212, 15, -1), i % 2));
+    end
+    wait_sent();
+    cycles(10);
+    retire.directed_restore = 2'b11;
+    cycles(20);
+    set_control(1'b1, 1'b0);
+    execution.defer_delay_min = 2;
+    execution.defer_delay_max = 5;
+
+    // restores in the middle of random traffic
+    rename.enabled = 1;
+    rename.dep_percent = 40;
+    rename.load_percent = 15;
+    rename.multi_percent = 20;
+    execution.miss_percent = 30;
+    retire.auto_miss = 1;
+    retire.restore_percent_x10 = 15;
+    retire.both_percent = 25;
+    for (int i = 0; i < 15; i++) begin
+      cycles(50);
+      rename.maybe_switch();
+    end
+    quiesce(3000);
+    check_idle_registers();
+  endtask
+
+  task automatic random_traffic(int length);
+    rename.enabled = 1;
+    rename.lane_percent = rng.range(40, 100);
+    rename.dep_percent = rng.range(10, 70);
+    rename.two_source_percent = rng.range(20, 80);
+    rename.store_percent = rng.range(0, 25);
+    rename.load_percent = rng.range(5, 25);
+    rename.multi_percent = rng.range(0, 40);
+    execution.miss_percent = rng.range(0, 40);
+    retire.auto_miss = 1;
+    retire.miss_gap_min = rng.range(2, 20);
+    retire.miss_gap_max = retire.miss_gap_min + rng.range(0, 60);
+    retire.restore_percent_x10 = rng.range(0, 8);
+    for (int i = 0; i < length; i += 50) begin
+      cycles(50);
+      rename.maybe_switch();
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] resp;
+    power_on();
+    set_control(1'b1, 1'b1);
+    fork
+      random_traffic(600);
+      begin
+        cycles(100);
+        set_control(1'b1, 1'b0);
+      end
+    join
+
+    // core reset alone in the middle of traffic
+    core_rst_request = 1;
+    cycles(2);
+    expect_read(REG_ID, ID_VALUE, RESP_OKAY);
+    expect_read(REG_CONTROL, 32'h0, RESP_SLVERR);
+    expect_read(REG_ISSUES, 32'h0, RESP_SLVERR);
+    expect_write(REG_CONTROL, 32'h2, 4'hF, RESP_SLVERR);
+    cycles(10);
+    core_rst_request = 0;
+
+    // an access in the first cycle after the reset ends
+    @(axi_tick);
+    axi_read(REG_CONTROL, data, resp);
+    if (resp == RESP_OKAY && data !== 32'h1) fail($sformatf("CONTROL reads %h right after core reset", data));
+    if (resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("CONTROL read right after core reset: response %b", resp));
+    wait_credits();
+    check_idle_registers();
+    random_traffic(600);
+    quiesce(3000);
+    check_idle_registers();
+  endtask
+
+  task automatic test_reset_axi();
+    power_on();
+    set_control(1'b1, 1'b0);
+    fork
+      random_traffic(900);
+      begin
+        cycles(200);
+
+        // AXI reset alone, off the clock edges, with a write response still held
+        s_axi_bready = 0;
+        @(axi_tick);
+        s_axi_awvalid = 1;
+        s_axi_awaddr = REG_CONTROL;
+        s_axi_wvalid = 1;
+        s_axi_wdata = 32'h3;
+        s_axi_wstrb = 4'h1;
+        @(axi_tick);
+        @(axi_tick);
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        #(period_ns * 0.3);
+        axi_rst_n = 0;
+        axi_in_reset = 1;
+        #(period_ns * 0.01);
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) fail("AXI ready outputs not low as AXI reset is asserted");
+        axi_idle_master();
+        cycles(12);
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("AXI responses survive AXI reset");
+        axi_rst_n = 1;
+        @(axi_tick);
+        axi_in_reset = 0;
+        model.count_enable = 1'b1;
+        model.defer_disable = 1'b1;
+        expect_read(REG_ID, ID_VALUE, RESP_OKAY);
+        expect_read(REG_CONTROL, 32'h3, RESP_OKAY);
+        set_control(1'b1, 1'b0);
+        for (int i = 0; i < 6; i++) begin
+          check_running_counter(REG_ISSUES);
+          check_running_counter(REG_RESTORES);
+          cycles(40);
+        end
+      end
+    join
+    quiesce(3000);
+    check_idle_registers();
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] addresses [$];
+    power_on();
+
+    // reset values
+    expect_read(REG_ID, ID_VALUE, RESP_OKAY);
+    expect_read(REG_CONTROL, 32'h1, RESP_OKAY);
+    expect_read(REG_STATUS, model.idle_register(REG_STATUS, 0, 1), RESP_OKAY);
+    expect_read(REG_ISSUES, 0, RESP_OKAY);
+    expect_read(REG_DEFERRALS, 0, RESP_OKAY);
+    expect_read(REG_VIOLATIONS, 0, RESP_OKAY);
+    expect_read(REG_RESTORES, 0, RESP_OKAY);
+    expect_read(REG_CLEAR, 0, RESP_OKAY);
+    expect_read(REG_BIST_CTRL, 0, RESP_OKAY);
+    expect_read(REG_BIST_MAP, 0, RESP_OKAY);
+    expect_read(REG_BIST_CYC, 0, RESP_OKAY);
+
+    // unmapped addresses
+    addresses = '{12'h00C, 12'h024, 12'h0FC, 12'h10C, 12'h200, 12'hFFC};
+    foreach (addresses[i]) begin
+      expect_read(addresses[i], 0, RESP_DECERR);
+      expect_write(addresses[i], 32'hFFFF_FFFF, 4'hF, RESP_DECERR);
+    end
+
+    // strobes: only byte 0 carries the mode bits
+    expect_write(REG_CONTROL, 32'h0000_0002, 4'b1110, RESP_OKAY);
+    expect_read(REG_CONTROL, 32'h1, RESP_OKAY);
+    expect_write(REG_CONTROL, 32'hFFFF_FF02, 4'b0001, RESP_OKAY);
+    expect_read(REG_CONTROL, 32'h2, RESP_OKAY);
+    expect_write(REG_CONTROL, 32'h0000_0001, 4'b0001, RESP_OKAY);
+    expect_read(REG_CONTROL, 32'h1, RESP_OKAY);
+    model.count_enable = 1;
+    model.defer_disable = 0;
+
+    // read-only registers keep their value
+    addresses = '{REG_ID, REG_STATUS, REG_ISSUES, REG_BIST_MAP, REG_BIST_CYC};
+    foreach (addresses[i]) begin
+      axi_write(addresses[i], 32'h5A5A_5A5A, 4'hF, resp);
+      if (resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("write to read-only %h: response %b", addresses[i], resp));
+    end
+    expect_read(REG_ID, ID_VALUE, RESP_OKAY);
+    expect_read(REG_ISSUES, 0, RESP_OKAY);
+    expect_read(REG_BIST_CYC, 0, RESP_OKAY);
+
+    // counters count traffic, stop with count_enable, clear on request
+    rename.enabled = 1;
+    rename.load_percent = 20;
+    rename.dep_percent = 40;
+    execution.miss_percent = 30;
+    retire.auto_miss = 1;
+    retire.restore_percent_x10 = 10;
+    cycles(400);
+    quiesce(2000);
+    check_idle_registers();
+    set_control(1'b0, 1'b0);
+    rename.enabled = 1;
+    cycles(200);
+    quiesce(2000);
+    check_idle_registers();
+    set_control(1'b1, 1'b0);
+    expect_write(REG_CLEAR, 32'h1, 4'b0000, RESP_OKAY);
+    check_idle_registers();
+    expect_write(REG_CLEAR, 32'h1, 4'b0001, RESP_OKAY);
+    model.clear_counts();
+    check_idle_registers();
+    expect_read(REG_CLEAR, 0, RESP_OKAY);
+
+    // defer_disable keeps poisoned ops waiting in the sub-queues
+    begin
+      int load_id;
+      int first;
+      set_control(1'b1, 1'b1);
+      missed_load(0, 220, 0, load_id);
+      first = model.next_id;
+      for (int p = 0; p < PORTS; p++) send(make_op(p, LAT_ONE, 220, 16, -1));
+      wait_sent();
+      cycles(40);
+      for (int i = 0; i < PORTS; i++) if (model.ops[first + i].issued >= 0) fail("a poisoned op issued with defer_disable set");
+      expect_read(REG_STATUS, {18'b0, 1'b1, 1'b0, 4'b0000, 4'b1111, 4'b0000}, RESP_OKAY);
+
+      // lanes without a credit and second lanes to one sub-queue
+      for (int i = 0; i < 31; i++) send(make_op(0, LAT_ONE, 220, 16, -1));
+      wait_sent();
+      cycles(4);
+      begin
+        op_spec_t s;
+        s = make_op(0, LAT_ONE, 1, 2, -1);
+        s.force_send = 1;
+        send(s);
+        send(s);
+        s.port = 1;
+        send(s);
+        send(s);
+        wait_sent();
+      end
+      cycles(10);
+      set_control(1'b1, 1'b0);
+      quiesce(2000);
+      check_idle_registers();
+    end
+
+    // a read and a write of one register in the same cycle
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      old_value = {30'b0, model.defer_disable, model.count_enable};
+      new_value = {30'b0, 1'b0, !model.count_enable};
+      fork
+        axi_write(REG_CONTROL, new_value, 4'hF, resp);
+        axi_read(REG_CONTROL, data, resp);
+      join
+      if (data !== old_value && data !== new_value) fail($sformatf("CONTROL read beside a write gives %h, neither %h nor %h", data, old_value, new_value));
+      model.count_enable = new_value[0];
+      model.defer_disable = new_value[1];
+      expect_read(REG_CONTROL, new_value, RESP_OKAY);
+    end
+    set_control(1'b1, 1'b0);
+    check_idle_registers();
+  endtask
+
+  // one MBIST session from start to done
+  task automatic mbist_session_run(string broken, int expected_index, output int session_cycles);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint started;
+    int waited;
+    biq_macro_fault_pkg::fault_instance = broken;
+    biq_macro_fault_pkg::fault_bit = 5;
+    biq_macro_fault_pkg::fault_value = 1'b1;
+    biq_macro_fault_pkg::fault_address = -1;
+    mbist_session = 1;
+    mbist_done_seen = 0;
+    expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_OKAY);
+    started = model.cycle;
+    model.mbist_start(model.cycle);
+    rename.reset();
+    expect_read(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+    expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_SLVERR);
+    waited = 0;
+    while (!mbist_done_seen && waited < 14000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!mbist_done_seen) fail("MBIST session never finished");
+    mbist_session = 0;
+    axi_read(REG_BIST_CYC, data, resp);
+    session_cycles = int'(data);
+    if (resp !== RESP_OKAY) fail("MBIST_CYCLES read failed");
+    if (longint'(data) > mbist_done_cycle - started + 2 || longint'(data) + 12 < mbist_done_cycle - started)
+      fail($sformatf("MBIST_CYCLES %0d, but done came %0d cycles after the start", data, mbist_done_cycle - started));
+    expect_read(REG_BIST_CTRL, expected_index < 0 ? 32'h2 : 32'h6, RESP_OKAY);
+    expect_read(REG_BIST_MAP, expected_index < 0 ? 32'h0 : (32'h1 << expected_index), RESP_OKAY);
+    if (mbist_done !== 1'b1 || mbist_fail !== (expected_index >= 0)) fail($sformatf("mbist_done %b mbist_fail %b after the session", mbist_done, mbist_fail));
+    biq_macro_fault_pkg::fault_instance = "";
+    wait_credits();
+  endtask
+
+  task automatic test_mbist();
+    int session_cycles;
+    int load_id;
+    int faulty;
+    power_on();
+
+    // clean session
+    mbist_session_run("", -1, session_cycles);
+    print_figure("mbist_cycles", session_cycles, 11999, 1);
+
+    // one broken macro in a bank and one in a payload half
+    faulty = 3 * (2 * 2 + 1) + 1;
+    mbist_session_run("u_slice2.u_bank_pair.u_bank1_ram1", faulty, session_cycles);
+    faulty = 24 + 2 * 3 + 1;
+    mbist_session_run("u_slice3.u_subqueue.u_payload_high", faulty, session_cycles);
+
+    // refused while the block holds work
+    set_control(1'b1, 1'b1);
+    missed_load(1, 230, 0, load_id);
+    send(make_op(1, LAT_ONE, 230, 3, -1));
+    wait_sent();
+    cycles(10);
+    expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_SLVERR);
+    expect_read(REG_BIST_CTRL, 32'h2, RESP_OKAY);
+    set_control(1'b1, 1'b0);
+    quiesce(1000);
+
+    // a core reset ends a session
+    mbist_session = 1;
+    mbist_done_seen = 0;
+    expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_OKAY);
+    model.mbist_start(model.cycle);
+    rename.reset();
+    cycles(500);
+    if (mbist_done !== 1'b0) fail("mbist_done during a session");
+    mbist_session = 0;
+    core_rst_request = 1;
+    cycles(8);
+    core_rst_request = 0;
+    cycles(2);
+    wait_credits();
+    expect_read(REG_BIST_CTRL, 32'h0, RESP_OKAY);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("MBIST status survives core reset");
+    rename.enabled = 1;
+    cycles(200);
+    quiesce(1000);
+    check_idle_registers();
+  endtask
+
+  task automatic test_random();
+    power_on();
+    for (int phase = 0; phase < 4; phase++) begin
+      fork
+        random_traffic(700);
+        begin
+          for (int i = 0; i < 5; i++) begin
+            cycles(rng.range(40, 120));
+            case (rng.below(4))
+              0: check_running_counter(REG_ISSUES);
+              1: check_running_counter(REG_DEFERRALS);
+              2: check_running_counter(REG_RESTORES);
+              default: begin
+                set_control(1'b1, rng.chance(30));
+              end
+            endcase
+          end
+          set_control(1'b1, 1'b0);
+        end
+      join
+      if (phase % 2 == 1) begin
+        quiesce(3000);
+        check_idle_registers();
+      end
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    #(period_ns * 60000.0);
+    $display("ERROR: watchdog expired at cycle %0d", model.cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = new(longint'(seed) * 7919 + longint'(test_name.len()));
+    model = new();
+    rename_rng = new(rng.next());
+    execution_rng = new(rng.next());
+    retire_rng = new(rng.next());
+    rename = new(model, rename_rng);
+    execution = new(model, execution_rng);
+    retire = new(model, retire_rng, execution);
+    biq_macro_fault_pkg::fault_instance = "";
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "chains":     test_chains();
+      "defer":      test_defer();
+      "restore":    test_restore();
+      "reset_core": test_reset_core();
+      "reset_axi":  test_reset_axi();
+      "axi":        test_axi();
+      "mbist":      test_mbist();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
