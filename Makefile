@@ -1,0 +1,139 @@
+# Bellatrix-IQ block: build, checks and CI
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+TOP := bellatrix_iq
+CONFIG := signoff/$(TOP).toml
+PYTHON ?= /usr/bin/python3
+OPENROAD ?= openroad
+THREADS ?= 4
+export PYTHON THREADS
+
+# flow: synth, floorplan, place, cts, route, final, views
+ifneq ($(wildcard tools/flow.mk),)
+include tools/flow.mk
+else
+synth floorplan place cts route final views:
+	@echo "$@: tools/flow.mk is missing, so the flow can't run"
+	@exit 1
+endif
+
+# layout files that the checks read
+SYNTH_NETLIST ?= build/synth/$(TOP).v
+FLOORPLAN_DEF ?= build/flow/out/2_floorplan.def
+PLACED_DEF ?= build/flow/out/3_place.def
+FINAL_DEF ?= build/flow/out/final.def
+LAYOUT_DEFS ?= $(FINAL_DEF) build/flow/out/5_route.def build/flow/out/4_cts.def $(PLACED_DEF)
+LAST_DEF = $(firstword $(wildcard $(LAYOUT_DEFS)) $(PLACED_DEF))
+export FLOW_CONFIG := flow/config.mk
+
+# sources, as design.json and the sign-off configuration list them; the
+# macro models read a package of the bench, and kit cells in the RTL need
+# their own models outside sign-off
+RTL = $(shell $(PYTHON) scripts/design_files.py rtl)
+BENCH = $(shell $(PYTHON) scripts/design_files.py bench)
+MODELS = $(filter macros/%,$(BENCH)) $(shell $(PYTHON) scripts/design_files.py models) $(wildcard macros/cells/*.sv)
+
+# sign-off checks in CI; set CI_MUTANTS=1 once every bench run passes
+CI_MUTANTS ?= 0
+CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+comma := ,
+
+# tool-specific checks: check-xprop, equiv
+include tools/check.mk
+
+.PHONY: help lint sim model check-design check-scan check-vt check-floorplan early signoff-ci layout-ci ci signoff
+
+help:
+	@echo "make lint             Verilator lint of the RTL"
+	@echo "make sim              every testbench run in Verilator"
+	@echo "make model            the Murphi models (outside CI)"
+	@echo "make check-design     design.json lists every RTL, bench and model file in order"
+	@echo "make check-xprop      four-state simulation: no unknown control output after reset"
+	@echo "make check-scan       shift through every scan chain of the layout"
+	@echo "make check-vt         SLVT share of the layout's cells"
+	@echo "make check-floorplan  outline, pins, macros, halos, chains and layers of the layout"
+	@echo "make equiv            the last netlist of the flow against the RTL"
+	@echo "make early            sign-off's early checks on the placed DEF"
+	@echo "make synth ... final  the flow, stage by stage; make views writes the hand-off views"
+	@echo "make ci               what CI runs"
+	@echo "make signoff          rebuild from a clean checkout to GDS and sign off"
+
+# Style warnings are printed; errors and the warnings below fail.
+LINT_FATAL := %Error|%Warning-(MULTIDRIVEN|LATCH|BLKANDNBLK|IMPLICIT|PINNOTFOUND|WIDTHTRUNC|WIDTHEXPAND)
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(MODELS) $(RTL) > build/lint.log 2>&1 || true
+	@grep -E '^%(Error|Warning)' build/lint.log | sed 's/:.*//' | sort | uniq -c
+	@! grep -E '^($(LINT_FATAL))' build/lint.log
+
+sim:
+	scripts/run_bench.sh build/sim
+
+model:
+	murphi/run.sh
+
+check-design:
+	$(PYTHON) scripts/check_design.py
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(LAST_DEF)
+
+build/scan/chains.tsv: $(LAST_DEF) scripts/scan_trace.tcl
+	mkdir -p build/scan
+	DEF=$(LAST_DEF) OUT=build/scan $(OPENROAD) -exit -no_init -no_splash scripts/scan_trace.tcl > build/scan/trace.log 2>&1 \
+	    || { tail -20 build/scan/trace.log; exit 1; }
+
+check-scan: build/scan/chains.tsv
+	$(PYTHON) scripts/check_scan.py build/scan
+
+check-floorplan: build/scan/chains.tsv
+	DEF=$(LAST_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHAINS=build/scan/chains.tsv \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee build/scan/floorplan.log
+	@grep -q '^check-floorplan: PASS' build/scan/floorplan.log
+
+early:
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+
+signoff-ci:
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
+
+# The routed layout against sign-off's placement, macro, grid, routing and
+# slack checks, so that CI fails on an illegal macro, an unconnected supply,
+# an unrouted net, a router violation or negative slack.
+layout-ci:
+	signoff run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/ci-layout -j $(THREADS)
+
+# CI: every step runs, each judged against signoff/pending, and all of them
+# end within CI_MINUTES
+CI_STEP = scripts/ci_step.sh
+CI_MINUTES ?= 170
+ci: export CI_DEADLINE := $(shell echo $$(( $$(date +%s) + $(CI_MINUTES) * 60 )))
+ci:
+	rm -rf build/ci
+	-$(CI_STEP) check-design 5 $(MAKE) check-design
+	-$(CI_STEP) lint 10 $(MAKE) lint
+	-$(CI_STEP) signoff-ci 40 $(MAKE) signoff-ci
+	-$(CI_STEP) check-xprop 15 $(MAKE) check-xprop
+	-$(CI_STEP) synth 20 $(MAKE) synth
+	-$(CI_STEP) floorplan 20 $(MAKE) floorplan
+	-$(CI_STEP) place 30 $(MAKE) place
+	-$(CI_STEP) early 20 $(MAKE) early
+	-$(CI_STEP) cts 30 $(MAKE) cts
+	-$(CI_STEP) route 60 $(MAKE) route
+	-$(CI_STEP) final 20 $(MAKE) final
+	-$(CI_STEP) layout-ci 40 $(MAKE) layout-ci
+	-$(CI_STEP) equiv 60 $(MAKE) equiv
+	-$(CI_STEP) check-floorplan 10 $(MAKE) check-floorplan
+	-$(CI_STEP) check-scan 20 $(MAKE) check-scan
+	-$(CI_STEP) check-vt 5 $(MAKE) check-vt
+	$(CI_STEP) --summary
+
+# Sign-off rebuilds the layout from the committed sources, then runs every
+# sign-off check and the project's own.
+signoff:
+	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
+	rm -rf build/synth build/flow
+	$(MAKE) final
+	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) check-scan check-xprop check-vt check-floorplan equiv
