@@ -1,0 +1,76 @@
+# Checks that call the simulator and the equivalence checker by name:
+# check-xprop (poppy) and equiv (gatesyn ref, eqcheck)
+
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# four-state simulation
+XPROP_TB := tests/xprop/bellatrix_iq_xprop_tb.sv
+XPROP_SEED ?= 1
+
+.PHONY: check-xprop equiv
+
+check-xprop:
+	mkdir -p build/xprop
+	printf '%s\n' $(MODELS) $(RTL) $(XPROP_TB) > build/xprop/files.f
+	poppy sim -f build/xprop/files.f --top bellatrix_iq_xprop_tb --seed $(XPROP_SEED) --threads 1 \
+	    2>&1 | tee build/xprop/run.log
+	@grep -q '^XPROP PASS' build/xprop/run.log
+
+# equivalence of the flow's last netlist against the RTL
+#
+# eqcheck refuses inputs in its own folder and paths through a link, so it
+# runs in the real folder behind build/equiv with its inputs in in/. The
+# netlist comes from the last layout database, or from synthesis before the
+# floorplan exists. Scan outputs come off both sides and scan_en is held at 0.
+EQUIV_DIR = $(realpath build)/equiv
+SYNTH_STAGES ?= build/synth/stages
+EQUIV_SOURCE = $(firstword $(wildcard $(LAYOUT_DEFS)) $(SYNTH_NETLIST))
+EQUIV_BUDGET_S ?= 3000
+EQUIV_VTS := LVT RVT SLVT
+EQUIV_GROUPS := SEQ_%_SS_nldm_220123.lib INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+                AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),$(foreach group,$(EQUIV_GROUPS),$(PLATFORM_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
+             $(PLATFORM_LIB)/fakeram7_128x64.lib $(PLATFORM_LIB)/fakeregfile_32x46.lib
+
+equiv:
+	@test -n "$(EQUIV_SOURCE)" -a -f "$(EQUIV_SOURCE)" || { echo "equiv: no netlist or layout to check"; exit 1; }
+	@test -d $(SYNTH_STAGES) || { echo "equiv: $(SYNTH_STAGES) is missing; synthesis must keep its stages"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in/lib
+	for lib in $(EQUIV_LIBS); do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) gzip -dc $$lib > $(EQUIV_DIR)/in/lib/$$name ;; *) cp $$lib $(EQUIV_DIR)/in/lib/$$name ;; esac; \
+	done
+	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
+	case $(EQUIV_SOURCE) in \
+	    *.def) DEF=$(EQUIV_SOURCE) NETLIST=$(EQUIV_DIR)/in/layout.v \
+	           $(OPENROAD) -exit -no_init -no_splash scripts/def_to_verilog.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	           || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; } ;; \
+	    *) cp $(EQUIV_SOURCE) $(EQUIV_DIR)/in/layout.v ;; \
+	esac
+	$(PYTHON) scripts/strip_ports.py $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/net.v scan_out
+	gatesyn ref --top $(TOP) $$(for lib in $(EQUIV_DIR)/in/lib/*.lib; do printf -- '--lib %s ' $$lib; done) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$$(cd $(EQUIV_DIR) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd,)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'axi_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    grep -E 'Verdict|diagnosis' eqcheck.log | tail -5; \
+	    echo "equiv: $(EQUIV_SOURCE) against the RTL, exit $$status"; \
+	    exit $$status
