@@ -10,7 +10,9 @@ OPENROAD ?= openroad
 THREADS ?= 4
 export PYTHON THREADS
 
-# flow: synth, floorplan, place, cts, route, final, views
+# flow: synth, floorplan, place, cts, route, final, and views, which writes
+# the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC)
+# from the routed database
 ifneq ($(wildcard tools/flow.mk),)
 include tools/flow.mk
 else
@@ -18,13 +20,13 @@ synth floorplan place cts route final views:
 	@echo "$@: tools/flow.mk is missing, so the flow can't run"
 	@exit 1
 endif
+.PHONY: views
 
 # layout files that the checks read
 SYNTH_NETLIST ?= build/synth/$(TOP).v
-FLOORPLAN_DEF ?= build/flow/out/2_floorplan.def
-PLACED_DEF ?= build/flow/out/3_place.def
+PLACED_DEF ?= build/flow/out/placed.def
 FINAL_DEF ?= build/flow/out/final.def
-LAYOUT_DEFS ?= $(FINAL_DEF) build/flow/out/5_route.def build/flow/out/4_cts.def $(PLACED_DEF)
+LAYOUT_DEFS ?= $(FINAL_DEF) $(PLACED_DEF)
 LAST_DEF = $(firstword $(wildcard $(LAYOUT_DEFS)) $(PLACED_DEF))
 export FLOW_CONFIG := flow/config.mk
 
@@ -88,7 +90,7 @@ check-scan: build/scan/chains.tsv
 	$(PYTHON) scripts/check_scan.py build/scan
 
 check-floorplan: build/scan/chains.tsv
-	DEF=$(LAST_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHAINS=build/scan/chains.tsv \
+	DEF=$(LAST_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) CHAINS=build/scan/chains.tsv \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee build/scan/floorplan.log
 	@grep -q '^check-floorplan: PASS' build/scan/floorplan.log
 

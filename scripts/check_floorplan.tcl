@@ -1,9 +1,9 @@
 # Hold the layout and the flow's settings to the floorplan and scan targets
 #
-# Reads DEF (the last layout), FLOORPLAN_DEF (the layout before placement, for
-# the starting utilization), CHAINS (the scan trace) and FLOW_CONFIG. Seen to
-# fail on a copy of the placed DEF with one slice macro turned to R0, and on
-# one with scan_in[3] moved to the north edge.
+# Reads DEF (the last layout), SYNTH_NETLIST (for the starting utilization),
+# CHAINS (the scan trace) and FLOW_CONFIG. Seen to fail on a copy of the
+# placed DEF with one slice macro turned to R0, and on one with scan_in[3]
+# moved to the north edge.
 
 source [file dirname [info script]]/read_layout.tcl
 
@@ -32,34 +32,49 @@ set height [um [expr {[$die yMax] - [$die yMin]}]]
 set aspect [expr {$width / $height}]
 verdict outline [expr {abs($aspect - 4.0) <= 0.1}] [format "die %.2f x %.2f um, %.3f:1 (4:1 within 0.1)" $width $height $aspect]
 
-# starting utilization, from the layout before placement
-proc utilization {block} {
-    set cells 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-            continue
-        }
-        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+# starting utilization: the synthesized cells and the macros over the core,
+# as the floorplan sizes it before scan flops and buffers are added
+set db [ord::get_db]
+set core_area [expr {(double([$core xMax]) - [$core xMin]) * ([$core yMax] - [$core yMin])}]
+set placed 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        set placed [expr {$placed + double([$master getWidth]) * [$master getHeight]}]
     }
-    set core [$block getCoreArea]
-    return [expr {100.0 * $cells / ((double([$core xMax]) - [$core xMin]) * ([$core yMax] - [$core yMin]))}]
 }
-set placed [utilization $block]
-if {[info exists ::env(FLOORPLAN_DEF)] && [file exists $::env(FLOORPLAN_DEF)]} {
-    set reader [odb::dbDatabase_create]
-    odb::read_lef $reader $platform/lef/asap7_tech_1x_201209.lef
-    foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fake*.lef] {
-        odb::read_lef $reader $lef
+set synthesized 0.0
+set unknown {}
+if {[file exists $::env(SYNTH_NETLIST)]} {
+    set netlist [open $::env(SYNTH_NETLIST)]
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\($} $line -> name]} {
+            set master [$db findMaster $name]
+            if {$master eq "NULL"} {
+                lappend unknown $name
+            } else {
+                set synthesized [expr {$synthesized + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
     }
-    set start [utilization [[odb::read_def [$reader getTech] $::env(FLOORPLAN_DEF)] getBlock]]
-    verdict utilization [expr {abs($start - 62.0) <= 2.0}] \
-        [format "%.1f%% at the floorplan (62%% within 2 points), %.1f%% now" $start $placed]
+    close $netlist
+    set start [expr {100.0 * $synthesized / $core_area}]
+    verdict utilization [expr {abs($start - 62.0) <= 2.0 && [llength $unknown] == 0}] \
+        [format "%.1f%% from synthesis (62%% within 2 points), %.1f%% in this layout%s" $start [expr {100.0 * $placed / $core_area}] \
+            [expr {[llength $unknown] ? ", unknown cells: [lrange [lsort -unique $unknown] 0 4]" : ""}]]
 } else {
-    verdict utilization 0 "no floorplan DEF (FLOORPLAN_DEF) to measure the starting utilization; [format %.1f $placed]% now"
+    verdict utilization 0 "no synthesized netlist at $::env(SYNTH_NETLIST)"
 }
 
-# macros: count, keep-outs, stacks facing their channels
+# macros: count and keep-outs (a halo, a placement blockage, or rows cut back
+# by the flow's MACRO_ROWS_HALO_X and _Y)
+set config [read [open $::env(FLOW_CONFIG)]]
+proc setting {config name} {
+    if {[regexp -line "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=\\s*(\\S+)" $config -> value]} {
+        return $value
+    }
+    return ""
+}
 set rams {}
 set regfiles {}
 foreach inst [$block getInsts] {
@@ -73,27 +88,42 @@ foreach inst [$block getInsts] {
 verdict macros [expr {[llength $rams] == 24 && [llength $regfiles] == 8}] \
     "[llength $rams] slice macros (24), [llength $regfiles] payload macros (8)"
 
-set blockages [$block getBlockages]
+set halo_x [setting $config MACRO_ROWS_HALO_X]
+set halo_y [setting $config MACRO_ROWS_HALO_Y]
 set bare {}
 foreach inst [concat $rams $regfiles] {
     if {[$inst getHalo] ne "NULL"} {
         continue
     }
     set box [$inst getBBox]
-    set covered 0
-    foreach blockage $blockages {
+    set kept 0
+    foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
         if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]
             && ([$area xMin] < [$box xMin] || [$area xMax] > [$box xMax] || [$area yMin] < [$box yMin] || [$area yMax] > [$box yMax])} {
-            set covered 1
+            set kept 1
         }
     }
-    if {!$covered} {
+    if {!$kept && $halo_x ne "" && $halo_y ne "" && $halo_x > 0 && $halo_y > 0} {
+        # no row may come closer than the halo, less half a site for rounding
+        set kept 1
+        set reach_x [expr {round(($halo_x - 0.027) * $units)}]
+        set reach_y [expr {round(($halo_y - 0.027) * $units)}]
+        foreach row [$block getRows] {
+            set area [$row getBBox]
+            if {[$area xMin] < [$box xMax] + $reach_x && [$area xMax] > [$box xMin] - $reach_x
+                && [$area yMin] < [$box yMax] + $reach_y && [$area yMax] > [$box yMin] - $reach_y} {
+                set kept 0
+                break
+            }
+        }
+    }
+    if {!$kept} {
         lappend bare [$inst getName]
     }
 }
 verdict keep-outs [expr {[llength $bare] == 0}] \
-    "macros without a halo or placement blockage: [llength $bare] [lrange $bare 0 3]"
+    "row halo $halo_x x $halo_y um; macros without a keep-out: [llength $bare] [lrange $bare 0 3]"
 
 # The side of a macro that its signal pins are on, east or west.
 proc pin_side {inst} {
@@ -113,61 +143,59 @@ proc pin_side {inst} {
     return [expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
 }
 
-# stacks: slice macros that share a column
-set columns {}
-foreach inst $rams {
-    set box [$inst getBBox]
-    dict lappend columns [$box xMin] $inst
-}
-set faults {}
-set channels {}
-set lefts [lsort -integer [dict keys $columns]]
-foreach left $lefts {
-    set sides {}
-    foreach inst [dict get $columns $left] {
-        lappend sides [pin_side $inst]
+# Columns of macros (a stack, or one payload macro) and their pairing: each
+# column whose pins face east must meet one facing west across a channel.
+# Returns the number of columns, the channel widths and the faults.
+proc facing_columns {insts label} {
+    global units
+    set columns {}
+    foreach inst $insts {
+        dict lappend columns [[$inst getBBox] xMin] $inst
     }
-    set sides [lsort -unique $sides]
-    if {[llength $sides] != 1} {
-        lappend faults "stack at x [um $left] mixes pin sides"
-        continue
+    set lefts [lsort -integer [dict keys $columns]]
+    set facing {}
+    set faults {}
+    set channels {}
+    foreach left $lefts {
+        set sides [lsort -unique [lmap inst [dict get $columns $left] { pin_side $inst }]]
+        if {[llength $sides] != 1} {
+            lappend faults "$label at x [expr {$left / double($units)}] mixes pin sides"
+        } else {
+            dict set facing $left $sides
+        }
     }
-    dict set facing $left $sides
-}
-foreach left $lefts {
-    if {![dict exists $facing $left]} {
-        continue
-    }
-    set inst [lindex [dict get $columns $left] 0]
-    set right [[$inst getBBox] xMax]
-    if {[dict get $facing $left] eq "east"} {
-        # the next stack east must face west across the channel
-        set partner {}
+    foreach left $lefts {
+        if {![dict exists $facing $left] || [dict get $facing $left] ne "east"} {
+            continue
+        }
+        set right [[lindex [dict get $columns $left] 0] getBBox]
+        set right [$right xMax]
+        set partner ""
         foreach other $lefts {
             if {$other >= $right && $partner eq ""} {
                 set partner $other
             }
         }
         if {$partner eq "" || ![dict exists $facing $partner] || [dict get $facing $partner] ne "west"} {
-            lappend faults "stack at x [um $left] faces east with no stack facing it"
+            lappend faults "$label at x [expr {$left / double($units)}] faces east with no partner"
         } else {
-            lappend channels [format %.1f [um [expr {$partner - $right}]]]
-        }
-    } else {
-        set partner {}
-        foreach other $lefts {
-            set inst [lindex [dict get $columns $other] 0]
-            if {[[$inst getBBox] xMax] <= $left} {
-                set partner $other
-            }
-        }
-        if {$partner eq "" || ![dict exists $facing $partner] || [dict get $facing $partner] ne "east"} {
-            lappend faults "stack at x [um $left] faces west with no stack facing it"
+            lappend channels [format %.1f [expr {($partner - $right) / double($units)}]]
+            dict set facing $partner paired
         }
     }
+    foreach left $lefts {
+        if {[dict exists $facing $left] && [dict get $facing $left] eq "west"} {
+            lappend faults "$label at x [expr {$left / double($units)}] faces west with no partner"
+        }
+    }
+    return [list [llength $lefts] $channels $faults]
 }
-verdict orientation [expr {[llength $faults] == 0 && [llength $lefts] == 8}] \
-    "[llength $lefts] stacks (8), channels [join $channels {, }] um; [join $faults {; }]"
+lassign [facing_columns $rams stack] stacks channels faults
+verdict stacks [expr {$stacks == 8 && [llength $channels] == 4 && [llength $faults] == 0}] \
+    "$stacks stacks (8) in [llength $channels] facing pairs (4), channels [join $channels {, }] um [join $faults {; }]"
+lassign [facing_columns $regfiles payload] columns channels faults
+verdict payloads [expr {$columns == 8 && [llength $channels] == 4 && [llength $faults] == 0}] \
+    "$columns payload macros (8) in [llength $channels] facing pairs (4), channels [join $channels {, }] um [join $faults {; }]"
 
 # pins by edge
 proc expected_side {name} {
@@ -247,9 +275,7 @@ verdict chains [expr {[llength $lengths] == 32 && $longest <= 500}] \
     "[llength $lengths] chains (32), longest $longest flops (500)"
 
 # routing layers: the flow's setting, pins and signal wires on M1 to M7
-set config [read [open $::env(FLOW_CONFIG)]]
-set top none
-regexp -line {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $config -> top
+set top [setting $config MAX_ROUTING_LAYER]
 set high {}
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
