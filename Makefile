@@ -42,7 +42,7 @@ CI_MUTANTS ?= 0
 CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 comma := ,
 
-# tool-specific checks: check-xprop, equiv
+# tool-specific checks: check-xprop, check-xprop-netlist, equiv
 include tools/check.mk
 
 .PHONY: help lint sim model check-design check-scan check-vt check-floorplan early signoff-ci layout-ci ci signoff
@@ -53,6 +53,7 @@ help:
 	@echo "make model            the Murphi models (outside CI)"
 	@echo "make check-design     design.json lists every RTL, bench and model file in order"
 	@echo "make check-xprop      four-state simulation: no unknown control output after reset"
+	@echo "make check-xprop-netlist  the same on the netlist of the last layout"
 	@echo "make check-scan       shift through every scan chain of the layout"
 	@echo "make check-vt         SLVT share of the layout's cells"
 	@echo "make check-floorplan  outline, pins, macros, halos, chains and layers of the layout"
@@ -126,6 +127,7 @@ ci:
 	-$(CI_STEP) final 20 $(MAKE) final
 	-$(CI_STEP) layout-ci 40 $(MAKE) layout-ci
 	-$(CI_STEP) equiv 60 $(MAKE) equiv
+	-$(CI_STEP) check-xprop-netlist 20 $(MAKE) check-xprop-netlist
 	-$(CI_STEP) check-floorplan 10 $(MAKE) check-floorplan
 	-$(CI_STEP) check-scan 20 $(MAKE) check-scan
 	-$(CI_STEP) check-vt 5 $(MAKE) check-vt
@@ -133,9 +135,12 @@ ci:
 
 # Sign-off rebuilds the layout from the committed sources, then runs every
 # sign-off check and the project's own.
+SIGNOFF_SCRIPTS := check-scan check-xprop check-xprop-netlist check-vt check-floorplan equiv
 signoff:
 	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
-	rm -rf build/synth build/flow
+	rm -rf build/synth build/flow build/scan
 	$(MAKE) final
-	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) check-scan check-xprop check-vt check-floorplan equiv
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
