@@ -8,7 +8,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 XPROP_TB := tests/xprop/bellatrix_iq_xprop_tb.sv
 XPROP_SEED ?= 1
 
-.PHONY: check-xprop equiv
+.PHONY: check-xprop check-xprop-netlist equiv
 
 check-xprop:
 	mkdir -p build/xprop
@@ -16,6 +16,20 @@ check-xprop:
 	poppy sim -f build/xprop/files.f --top bellatrix_iq_xprop_tb --seed $(XPROP_SEED) --threads 1 \
 	    2>&1 | tee build/xprop/run.log
 	@grep -q '^XPROP PASS' build/xprop/run.log
+
+# The same bench on the netlist of the last layout, with the kit's cell
+# models, which take the place of the project's own clock gate model.
+check-xprop-netlist: $(LAST_DEF)
+	mkdir -p build/xprop-netlist
+	DEF=$(LAST_DEF) NETLIST=build/xprop-netlist/netlist.v \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/def_to_verilog.tcl > build/xprop-netlist/netlist.log 2>&1 \
+	    || { tail -20 build/xprop-netlist/netlist.log; exit 1; }
+	$(PYTHON) scripts/kit_cell_models.py build/xprop-netlist/cells.v
+	printf '%s\n' build/xprop-netlist/cells.v $(filter-out macros/cells/%,$(MODELS)) $(filter %_pkg.sv,$(RTL)) \
+	    build/xprop-netlist/netlist.v $(XPROP_TB) > build/xprop-netlist/files.f
+	poppy sim -f build/xprop-netlist/files.f --top bellatrix_iq_xprop_tb --seed $(XPROP_SEED) --threads 1 -nospecify \
+	    2>&1 | grep -v 'warning: ifnone' | tee build/xprop-netlist/run.log
+	@grep -q '^XPROP PASS' build/xprop-netlist/run.log
 
 # equivalence of the flow's last netlist against the RTL
 #
