@@ -143,8 +143,9 @@ Issue
 -----
 
 ``issue_valid[p]`` is 1 for one cycle for each op that port ``p`` issues.
-``issue_uop`` is not defined while its valid bit is 0, and execution must ignore
-it then.
+While it is 0, ``issue_uop`` holds the last word that the port issued (after
+reset, until the first issue, its value is not defined), and execution must
+ignore it.
 
 ==========  =====  =================================================================
 Bits        Width  Field
@@ -163,7 +164,7 @@ Bits        Width  Field
 
 An op from a sub-queue carries the sources, latency class and checkpoint of its
 dispatch word. Its poison bit is the OR of the poison of its valid sources when
-it was selected, and its operand use is 0, with the operand field not defined. A
+it was selected. Its operand use is 0 and its operand field is 0. A
 re-inserted op always has poison 0, and its sources are rebuilt from its deferral
 word as the next section shows.
 
@@ -201,18 +202,19 @@ port.
 Kind  Meaning        Re-inserted issue word
 ====  =============  ==================================================================
 0     one source     waiting source valid with the waiting tag, other source valid 0,
-                     operand use 0
+                     operand use 0, operand 0
 1     value          waiting source valid with the waiting tag, other source valid 0,
                      operand = captured value, operand use = the other source
 2     second tag     both sources valid, the waiting tag in the waiting position and
-                     bits [99:92] in the other, operand use 0
+                     bits [99:92] in the other, operand use 0, operand 0
 3     (unused)       not sent
 ====  =============  ==================================================================
 
 For example, a store of p31 to the address p30 + 8 with p30 poisoned comes back
 with waiting position 0, waiting tag p30, kind 1 and p31's value in the operand.
 It is re-inserted with source 1 = p30, source 2 not valid, operand use 2 and the
-offset 8 still in the immediate. A re-inserted op keeps its payload, latency
+offset 8 still in the immediate. A source that is not valid in a re-inserted op
+has tag 0. A re-inserted op keeps its payload, latency
 class and checkpoint.
 
 Load-return lanes
@@ -339,10 +341,10 @@ Scan and test
 
 ``scan_en`` and ``test_mode`` are 0 in functional use and during MBIST. In scan
 shift both are 1, and both clocks run at 10 ns. The block has 32 chains of at
-most 500 flops, ``scan_in[i]`` to ``scan_out[i]``. One chain holds only the
-axi_clk flops. The chains are stitched after placement, so their lengths, their
-order and the chain that holds the axi_clk flops come with the layout's run
-record, and a chain may invert its data. ``test_mode`` makes each reset
+most 500 flops, ``scan_in[i]`` to ``scan_out[i]``. Chain 31 holds only the
+axi_clk flops. The chains are stitched after placement, so their lengths and
+their order come with the layout's run record, and a chain may invert its
+data. ``test_mode`` makes each reset
 synchronizer pass its pin, so the reset pins control reset during shift.
 ``scan_out`` has no meaning outside shift.
 
@@ -375,7 +377,9 @@ a request in that cycle is taken.
 
 While an MBIST session runs, the functional ports behave as in core reset.
 When it ends, by done or by core reset, every valid bit is cleared and the
-credit return starts again, as after a core reset.
+credit return starts again, as after a core reset. A session that ends by done
+leaves reset in the first cycle in which ``mbist_done`` is 1, which is cycle
+``R`` for the credit return.
 
 Where requests meet
 -------------------

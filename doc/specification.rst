@@ -110,8 +110,9 @@ order of priority:
 
 1. An older lane of the same cycle whose destination is the source. The
    source is not ready.
-2. A broadcast of the tag in cycle 1 on a grant bus, a grant copy or a load
-   bus. The source takes the state that the broadcast gives.
+2. A broadcast of the tag in cycle 1 that the scoreboard has not yet taken in
+   (its grant copies and load pin registers), or one on the sub-queue's own
+   grant bus. The source takes the state that the broadcast gives.
 3. The scoreboard.
 
 A broadcast in cycle 1 is thus seen by the look-up, and one in cycle 2 by the
@@ -162,8 +163,9 @@ copies and the two load buses. The load-return lanes are registered at the pins
 and again in each slice, so the load bus in cycle ``t`` carries the lanes that
 were at the pins in cycle ``t - 2``.
 
-The scoreboard is updated from the grant copies of all four ports and from the
-load buses. Its states are the entry states under other names:
+The scoreboard is updated from its own copies of all four grant buses and from
+the load pin registers, one cycle ahead of the slices' load buses. Its states are
+the entry states under other names:
 
 ==============  ==================================================================
 State           Set by
@@ -198,8 +200,10 @@ while its bank pair has room for it at the tail:
 
     free = 256 - span - reserved
 
-where ``span`` is the number of slots from the head to the tail, cleared slots
-included, and ``reserved`` is the sum of both counters. The value is registered,
+where ``span`` is the number of slots from the oldest slot whose op has not yet
+been issued again to the tail, cleared slots included, and ``reserved`` is the
+sum of both counters. Slots already read into the re-insertion queue thus still
+count. The value is registered,
 so select in cycle ``t`` sees ``free`` as it stood at the start of cycle
 ``t - 1``, and a poisoned op is selected only while that value is at least 2.
 The extra slot covers the select of cycle ``t - 1``, which the registered value
@@ -215,15 +219,17 @@ Re-inserted ops never use sub-queue entries, payload macros or credits. Each
 bank pair keeps a re-insertion queue of three flop entries that holds its
 oldest valid slots in FIFO order. The queue is filled from the banks in the
 background, so it is already full when a miss return arrives. Each entry looks
-up its waiting tag in the scoreboard when it is filled, and its second tag too
-when the operand kind is 2, so both sources of an op whose two loads missed are
-checked. It then compares those tags against the six buses. A re-insertion
+up its waiting tag in the scoreboard in the cycle after it is filled, and its
+second tag too when the operand kind is 2, so both sources of an op whose two
+loads missed are checked. It then compares those tags against the six buses. A re-insertion
 source wakes only on a clean broadcast. A source that the scoreboard marks
 poisoned waits for that tag's next broadcast and never wakes poisoned, so a
 re-inserted op always issues with poison 0 and reserves nothing.
 
-While a drain runs, the oldest ready entry of the port's re-insertion queue
-takes the port's select ahead of every sub-queue entry. It books its broadcast
+While a drain runs, the oldest entry of the port's re-insertion queue takes the
+port's select ahead of every sub-queue entry as soon as it is ready. Only the
+oldest entry may go, so the slots are freed in FIFO order and a younger ready
+entry waits behind an older one. It books its broadcast
 like any other op, and its payload, operand and rebuilt sources reach the issue
 register through flops timed like a payload read. The banks stream one entry a
 cycle for each port, reading the even and odd banks in turn.
@@ -256,7 +262,7 @@ Let ``U`` be cycle 2 after ``ret_miss`` was at the pins. At the end of cycle
 3. Every poisoned broadcast still to come of an op selected in cycle ``U`` or
    earlier is cancelled: a poisoned grant register, a booked poisoned
    broadcast and a poisoned grant copy. From cycle ``U + 1`` no bus carries
-   such a broadcast.
+   such a broadcast. The cancelled broadcast's cycle stays booked.
 4. Each bank pair's drain takes in every op of its port that was selected
    poisoned in cycle ``U`` or earlier and has not been cancelled by a restore.
    The drain goes on until each of them has been written and re-inserted.
