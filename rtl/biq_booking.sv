@@ -1,0 +1,123 @@
+// Grant register and the delayed broadcasts of one grant bus.
+// The grant register takes the winner of each select. Its destination goes out
+// on the bus in the next cycle for a one-cycle op, or moves through one or two
+// delay registers for longer ops, so the bus carries at most one tag a cycle.
+// The booked flags tell select which of the next two bus cycles are taken.
+module biq_booking
+  import biq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic [CHECKPOINTS-1:0] restore_apply,
+  input  logic                   miss_apply,
+
+  // winner of this cycle's select
+  input  logic                   select_valid,
+  input  logic [TAG_W-1:0]       select_dest,
+  input  logic                   select_poison,
+  input  logic                   select_ckpt,
+  input  logic [1:0]             select_wait,      // 0 no broadcast, else cycles to the broadcast
+
+  // grant register
+  output logic                   grant_valid,
+  output logic                   grant_poison,
+  output logic                   grant_ckpt,
+
+  // bus cycles already taken, for the next select
+  output logic                   booked_one,
+  output logic                   booked_two,
+
+  // grant bus
+  output logic                   bus_valid,
+  output logic [TAG_W-1:0]       bus_tag,
+  output logic                   bus_poison,
+  output logic                   bus_ckpt
+);
+
+  logic [TAG_W-1:0] grant_dest;
+  logic [1:0]       grant_wait;
+  logic             grant_silent;
+
+  logic             delay1_valid;
+  logic [TAG_W-1:0] delay1_dest;
+  logic             delay1_poison;
+  logic             delay1_ckpt;
+  logic             delay1_three;
+  logic             delay1_silent;
+
+  logic             delay2_valid;
+  logic [TAG_W-1:0] delay2_dest;
+  logic             delay2_poison;
+  logic             delay2_ckpt;
+  logic             delay2_silent;
+
+  logic             grant_cancelled;
+  logic             delay1_cancelled;
+
+  assign grant_cancelled  = restore_apply[grant_ckpt];
+  assign delay1_cancelled = restore_apply[delay1_ckpt];
+
+  // grant register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= select_valid & ~restore_apply[select_ckpt];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_dest   <= select_dest;
+    grant_poison <= select_poison;
+    grant_ckpt   <= select_ckpt;
+    grant_wait   <= select_wait;
+    grant_silent <= select_poison & miss_apply;
+  end
+
+  // The miss-return update silences every poisoned broadcast still to come.
+  // The bus cycle stays booked.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delay1_valid <= 1'b0;
+      delay2_valid <= 1'b0;
+    end else begin
+      delay1_valid <= grant_valid & grant_wait[1] & ~grant_cancelled;
+      delay2_valid <= delay1_valid & delay1_three & ~delay1_cancelled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay1_dest   <= grant_dest;
+    delay1_poison <= grant_poison;
+    delay1_ckpt   <= grant_ckpt;
+    delay1_three  <= grant_wait[0];
+    delay1_silent <= grant_silent | (grant_poison & miss_apply);
+    delay2_dest   <= delay1_dest;
+    delay2_poison <= delay1_poison;
+    delay2_ckpt   <= delay1_ckpt;
+    delay2_silent <= delay1_silent | (delay1_poison & miss_apply);
+  end
+
+  // bus
+  logic grant_sends;
+  logic delay1_sends;
+  logic delay2_sends;
+
+  assign grant_sends  = grant_valid & (grant_wait == 2'd1) & ~grant_silent;
+  assign delay1_sends = delay1_valid & ~delay1_three & ~delay1_silent;
+  assign delay2_sends = delay2_valid & ~delay2_silent;
+
+  assign bus_valid  = grant_sends | delay1_sends | delay2_sends;
+  assign bus_tag    = ({TAG_W{grant_sends}} & grant_dest) | ({TAG_W{delay1_sends}} & delay1_dest) | ({TAG_W{delay2_sends}} & delay2_dest);
+  assign bus_poison = (grant_sends & grant_poison) | (delay1_sends & delay1_poison) | (delay2_sends & delay2_poison);
+  assign bus_ckpt   = (grant_sends & grant_ckpt) | (delay1_sends & delay1_ckpt) | (delay2_sends & delay2_ckpt);
+
+  // booking
+  assign booked_one = (grant_valid & (grant_wait == 2'd2)) | (delay1_valid & delay1_three);
+  assign booked_two = grant_valid & (grant_wait == 2'd3);
+
+  // one broadcast a cycle
+  a_one_broadcast: assert property (@(posedge clk) disable iff (reset)
+    !(grant_sends && delay1_sends) && !(grant_sends && delay2_sends) && !(delay1_sends && delay2_sends));
+
+endmodule

@@ -1,0 +1,290 @@
+// Re-insertion queue of one bank pair: the oldest buffer slots, held in flops.
+// An entry filled from the banks looks up its waiting tag, and its second tag
+// for operand kind 2, in the scoreboard in the next cycle, and from then on
+// wakes only on clean broadcasts. An entry that the running drain covers
+// requests its port's select ahead of the sub-queue, and the winner's word
+// goes through two stages so that it meets the issue register in the same
+// cycle as a payload read would.
+module biq_reinsert_queue
+  import biq_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              scan_en,
+  input  logic [CHECKPOINTS-1:0]            restore_apply,
+  input  logic                              miss_apply,
+
+  // slot read from the banks
+  input  logic                              land_valid,
+  input  logic                              land_covered,
+  input  logic [DEFER_W-1:0]                land_word,
+
+  // scoreboard look-ups of the entry filled in the previous cycle
+  output logic [1:0][TAG_W-1:0]             lookup_tag,
+  input  logic [1:0][1:0]                   lookup_state,
+
+  // wakeup buses
+  input  logic [PORTS-1:0]                  wake_grant_valid,
+  input  logic [PORTS-1:0][TAG_W-1:0]       wake_grant_tag,
+  input  logic [PORTS-1:0]                  wake_grant_poison,
+  input  logic [LOAD_LANES-1:0]             wake_load_valid,
+  input  logic [LOAD_LANES-1:0][TAG_W-1:0]  wake_load_tag,
+  input  logic [LOAD_LANES-1:0]             wake_load_poison,
+  input  logic                              booked_one,
+  input  logic                              booked_two,
+
+  // select
+  output logic                              request,
+  output logic [TAG_W-1:0]                  select_dest,
+  output logic                              select_ckpt,
+  output logic [1:0]                        select_wait,
+  output logic [ISSUE_W-1:0]                issue_word,
+
+  // occupancy for the bank reads
+  output logic [2:0]                        entry_count,
+  output logic                              pop_sure,
+  output logic                              covered_any,
+  output logic                              occupied
+);
+
+  localparam int N = 4;
+
+  logic [N-1:0]              entry_valid;
+  logic [N-1:0]              fresh;
+  logic [N-1:0]              covered;
+  logic [N-1:0][1:0]         ready;
+  logic [N-1:0][DEFER_W-1:0] entry_word;
+
+  // fill the lowest free entry
+  logic [N-1:0] free;
+  logic [N-1:0] allocate;
+
+  assign free     = ~entry_valid;
+  assign allocate = land_valid ? (free & (~free + 1'b1)) : '0;
+
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic               entry_clk;
+    logic [DEFER_W-1:0] word_q;
+
+    biq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= land_word;
+    end
+
+    assign entry_word[e] = word_q;
+  end
+
+  // look-up of the fresh entry
+  always_comb begin
+    lookup_tag = '0;
+    for (int e = 0; e < N; e++) begin
+      lookup_tag[0] = lookup_tag[0] | ({TAG_W{fresh[e]}} & entry_word[e][FW_WAIT_LSB +: TAG_W]);
+      lookup_tag[1] = lookup_tag[1] | ({TAG_W{fresh[e]}} & entry_word[e][FW_OPERAND_LSB +: TAG_W]);
+    end
+  end
+
+  // wakeup: source 0 is the waiting tag, source 1 the second tag of kind 2
+  logic [N-1:0][1:0][TAG_W-1:0] wake_tag;
+  logic [N-1:0][1:0][1:0]       wake_state;
+  logic [N-1:0][1:0][1:0]       woken_state;
+  logic [N-1:0][1:0]            ready_next;
+
+  for (genvar e = 0; e < N; e++) begin : g_wake
+    assign wake_tag[e][0] = entry_word[e][FW_WAIT_LSB +: TAG_W];
+    assign wake_tag[e][1] = entry_word[e][FW_OPERAND_LSB +: TAG_W];
+
+    for (genvar s = 0; s < 2; s++) begin : g_source
+      assign wake_state[e][s] = fresh[e] ? lookup_state[s] : (ready[e][s] ? SB_READY : SB_NOT_READY);
+
+      biq_source_wakeup u_wake (
+        .tag          (wake_tag[e][s]),
+        .state        (wake_state[e][s]),
+        .grant_valid  (wake_grant_valid),
+        .grant_tag    (wake_grant_tag),
+        .grant_poison (wake_grant_poison),
+        .load_valid   (wake_load_valid),
+        .load_tag     (wake_load_tag),
+        .load_poison  (wake_load_poison),
+        .miss_apply   (miss_apply),
+        .state_next   (woken_state[e][s])
+      );
+    end
+
+    assign ready_next[e][0] = (ready[e][0] & ~fresh[e]) | (woken_state[e][0] == SB_READY);
+    assign ready_next[e][1] = (ready[e][1] & ~fresh[e]) | (woken_state[e][1] == SB_READY)
+                            | (entry_word[e][FW_KIND_LSB +: 2] != KIND_TAG);
+  end
+
+  // Only the oldest entry may go, so the buffer frees its slots in order and
+  // the space count needs no record of holes.
+  logic [N-1:0] oldest;
+
+  biq_age_matrix #(
+    .N (N)
+  ) u_age (
+    .clk      (clk),
+    .allocate (allocate),
+    .request  (entry_valid),
+    .grant    (oldest)
+  );
+
+  // requests
+  logic [N-1:0]      entry_covered;
+  logic [N-1:0][1:0] entry_wait;
+  logic [N-1:0]      booking_block;
+  logic [N-1:0]      restore_hit;
+  logic [N-1:0]      requesting;
+  logic [N-1:0]      sure;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      entry_covered[e] = covered[e] | miss_apply;
+
+      if (!entry_word[e][PL_DEST_VALID] || entry_word[e][FW_LAT_LSB +: 2] == LAT_LOAD) begin
+        entry_wait[e] = 2'd0;
+      end else begin
+        entry_wait[e] = entry_word[e][FW_LAT_LSB +: 2] + 2'd1;
+      end
+
+      booking_block[e] = ((entry_wait[e] == 2'd1) & booked_one) | ((entry_wait[e] == 2'd2) & booked_two);
+      restore_hit[e]   = restore_apply[entry_word[e][FW_CKPT]];
+      requesting[e]    = oldest[e] & ~fresh[e] & entry_covered[e] & (&ready_next[e]) & ~booking_block[e];
+      sure[e]          = oldest[e] & ~fresh[e] & entry_covered[e] & (&ready[e]) & ~booking_block[e];
+    end
+  end
+
+  assign request = |requesting;
+
+  always_comb begin
+    select_dest = '0;
+    select_ckpt = 1'b0;
+    select_wait = '0;
+    for (int e = 0; e < N; e++) begin
+      select_dest = select_dest | ({TAG_W{oldest[e]}} & entry_word[e][PL_DEST_LSB +: TAG_W]);
+      select_ckpt = select_ckpt | (oldest[e] & entry_word[e][FW_CKPT]);
+      select_wait = select_wait | ({2{oldest[e]}} & entry_wait[e]);
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+      fresh       <= '0;
+    end else begin
+      entry_valid <= allocate | (entry_valid & ~requesting & ~restore_hit);
+      fresh       <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      covered[e] <= allocate[e] ? (land_covered | miss_apply) : entry_covered[e];
+      ready[e]   <= ready_next[e];
+    end
+  end
+
+  // The select frees a place for sure when a covered entry was ready at the
+  // start of the cycle and its broadcast cycle is free, or a restore clears one.
+  assign pop_sure = |sure | |(entry_valid & restore_hit);
+
+  always_comb begin
+    entry_count = '0;
+    for (int e = 0; e < N; e++) begin
+      entry_count = entry_count + 3'(entry_valid[e]);
+    end
+  end
+
+  assign covered_any = |(entry_valid & covered);
+  assign occupied    = |entry_valid;
+
+  // winner's word, timed like a payload read
+  logic               stage1_loaded;
+  logic [DEFER_W-1:0] stage1_word;
+  logic [DEFER_W-1:0] stage2_word;
+  logic [DEFER_W-1:0] winner_word;
+  logic               stage1_clk;
+  logic               stage2_clk;
+
+  always_comb begin
+    winner_word = '0;
+    for (int e = 0; e < N; e++) begin
+      winner_word = winner_word | ({DEFER_W{requesting[e]}} & entry_word[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1_loaded <= 1'b0;
+    end else begin
+      stage1_loaded <= request;
+    end
+  end
+
+  biq_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  biq_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_word <= winner_word;
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_word <= stage1_word;
+  end
+
+  // rebuilt issue word
+  logic [1:0]         kind;
+  logic               position;
+  logic [TAG_W-1:0]   waiting_tag;
+  logic [TAG_W-1:0]   other_tag;
+  logic               other_valid;
+  logic [1:0][TAG_W-1:0] rebuilt_tag;
+  logic [1:0]         rebuilt_valid;
+
+  assign kind        = stage2_word[FW_KIND_LSB +: 2];
+  assign position    = stage2_word[FW_WAIT_POS];
+  assign waiting_tag = stage2_word[FW_WAIT_LSB +: TAG_W];
+  assign other_valid = (kind == KIND_TAG);
+  assign other_tag   = other_valid ? stage2_word[FW_OPERAND_LSB +: TAG_W] : '0;
+
+  always_comb begin
+    rebuilt_tag[position]    = waiting_tag;
+    rebuilt_valid[position]  = 1'b1;
+    rebuilt_tag[~position]   = other_tag;
+    rebuilt_valid[~position] = other_valid;
+  end
+
+  always_comb begin
+    issue_word = '0;
+    issue_word[PAYLOAD_W-1:0]        = stage2_word[PAYLOAD_W-1:0];
+    issue_word[IW_SRC1_LSB +: TAG_W] = rebuilt_tag[0];
+    issue_word[IW_SRC1_VALID]        = rebuilt_valid[0];
+    issue_word[IW_SRC2_LSB +: TAG_W] = rebuilt_tag[1];
+    issue_word[IW_SRC2_VALID]        = rebuilt_valid[1];
+    issue_word[IW_POISON]            = 1'b0;
+    issue_word[IW_LAT_LSB +: 2]      = stage2_word[FW_LAT_LSB +: 2];
+    issue_word[IW_CKPT]              = stage2_word[FW_CKPT];
+    if (kind == KIND_VALUE) begin
+      issue_word[IW_OPERAND_LSB +: OPERAND_W] = stage2_word[FW_OPERAND_LSB +: OPERAND_W];
+      issue_word[IW_USE_LSB +: 2]             = position ? USE_SRC1 : USE_SRC2;
+    end
+  end
+
+endmodule
