@@ -1,15 +1,23 @@
 // Stuck-at fault for the behavioural macro models
 package biq_macro_fault_pkg;
 
-  // The testbench names the macro to break by a part of its hierarchical name
-  // (for example "u_slice2.u_bank_pair.u_bank1_ram0" or "u_slice3.u_payload_high").
-  // Names are compared by their word tokens, so the key matches both the RTL
-  // hierarchy and the flattened gate netlist, whatever separator synthesis used.
-  // An empty key breaks nothing.
+  // The testbench names the macro to break by a part of its hierarchical name,
+  // most simply with macro_key below. Names are compared by their word tokens,
+  // so the key matches both the RTL hierarchy and the flattened gate netlist,
+  // whatever separator synthesis used. An empty key breaks nothing.
   string fault_instance = "";
   int    fault_bit      = 0;        // data bit that is stuck
   bit    fault_value    = 1'b0;     // stuck-at value
   int    fault_address  = -1;       // word address of the stuck cell, -1 for every word
+
+  // Key of a macro by its index in the fail map: 3b + m is stack position m of
+  // bank b (port b/2), 24 + 2q + h is payload half h of sub-queue q.
+  function automatic string macro_key(int index);
+    if (index < 24) begin
+      return $sformatf("g_slice[%0d].u_slice.u_bank_pair.g_bank[%0d].g_stack[%0d]", index / 6, (index / 3) % 2, index % 3);
+    end
+    return $sformatf("g_slice[%0d].u_slice.u_subqueue.g_payload[%0d]", (index - 24) / 2, index % 2);
+  endfunction
 
   // lower case, every run of characters other than letters and digits becomes one dot
   function automatic string tokens(string name);
