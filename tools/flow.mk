@@ -1,0 +1,129 @@
+# Synthesis (gatesyn) and layout (laypnr through OpenROAD-flow-scripts) of bellatrix_iq
+#
+# Included by the top Makefile. Targets: synth, floorplan, place, cts, route,
+# final, and place-report (timing per mode, the placed DEF and its picture).
+# A stage runs again when the content of its inputs changes: each stage reads
+# a stamp that is rewritten only when the checksums of its inputs differ.
+
+FLOW_THREADS ?= 8
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+KLAYOUT ?= klayout
+ENTRIES ?=
+
+SYNTH_DIR := build/synth
+NETLIST ?= $(SYNTH_DIR)/bellatrix_iq.v
+FLOW_DIR ?= build/flow
+FLOW_OUT := $(FLOW_DIR)/out
+FLOW_REPORTS := $(FLOW_DIR)/reports
+STAMPS := $(FLOW_DIR)/stamps
+ORFS_RESULTS := $(FLOW_DIR)/results/asap7/bellatrix_iq/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := constraints/bellatrix_iq.sdc
+FLOORPLAN_SCRIPTS := flow/config.mk $(addprefix flow/,floorplan.tcl pins.tcl slices.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
+SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# Cells the layout may not pick: the platform's list, flops without a scan
+# twin, falling-edge and asynchronous flops, latches and clock gates.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place cts route final place-report FORCE
+
+synth: $(SYNTH_DIR)/bellatrix_iq.v
+floorplan: $(STAMPS)/floorplan.done
+place: $(FLOW_OUT)/placed.def
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(FLOW_OUT)/final.gds
+
+# $(call content_stamp,NAME,FILES,WORDS): the stamp's date moves only when
+# the content of the files or the words change
+define content_stamp
+$(STAMPS)/$(1).inputs: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),ENTRIES=$(ENTRIES) $(shell $(GATESYN) --version 2>/dev/null)))
+
+$(SYNTH_DIR)/bellatrix_iq.v: $(STAMPS)/synth.inputs
+	@mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILES) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) ENTRIES=$(ENTRIES) \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
+
+# floorplan: outline, pins, scan swap, macros, taps and power grid
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS),$(FLOW_DONT_USE)))
+
+$(STAMPS)/floorplan.inputs: $(NETLIST)
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC_FILES) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	@mkdir -p $(FLOW_OUT)
+	DB_IN=$(ORFS_RESULTS)/2_floorplan.odb DEF_OUT=$(FLOW_OUT)/2_floorplan.def $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_DIR)/write_floorplan_def.log 2>&1
+	touch $@
+
+# placement, scan stitching and the placed DEF
+$(eval $(call content_stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl,$(FLOW_DONT_USE)))
+
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
+
+$(FLOW_OUT)/placed.def: $(STAMPS)/place.inputs
+	$(ORFS) do-place
+	@mkdir -p $(FLOW_OUT)
+	DB_IN=$(ORFS_RESULTS)/3_place.odb DEF_OUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_DIR)/write_placed_def.log 2>&1
+
+# timing per mode at placement, and the picture of the placed block
+place-report: $(FLOW_OUT)/placed.def flow/report_timing.tcl flow/picture.py
+	@mkdir -p $(FLOW_REPORTS)
+	for mode in func mbist shift; do \
+		BIQ_SDC_MODE=$$mode DB_IN=$(ORFS_RESULTS)/3_place.odb REPORT=$(FLOW_REPORTS)/place_$$mode.txt \
+		LIBS="$(SLOW_LIBS)" SDC=$(SDC_FILES) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_timing.tcl \
+			> $(FLOW_REPORTS)/place_$$mode.log 2>&1 || exit 1; \
+		grep -E '^(mode|wns|tns|hold)' $(FLOW_REPORTS)/place_$$mode.txt; \
+	done
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) \
+		-rd def_in=$(FLOW_OUT)/placed.def -rd out=$(FLOW_REPORTS)/placed.png > $(FLOW_REPORTS)/picture.log 2>&1
+
+# clock tree, with timing repaired against the constraints read again
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts.tcl,$(FLOW_DONT_USE)))
+
+$(STAMPS)/cts.inputs: $(FLOW_OUT)/placed.def
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	touch $@
+
+# global and detailed routing, fill cells
+$(eval $(call content_stamp,route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk,$(FLOW_DONT_USE)))
+
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-route
+	touch $@
+
+# final report, GDS merge and the hand-off files
+$(eval $(call content_stamp,final,$(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk,$(FLOW_DONT_USE)))
+
+$(STAMPS)/final.inputs: $(STAMPS)/route.done
+
+$(FLOW_OUT)/final.gds: $(STAMPS)/final.inputs
+	$(ORFS) do-finish do-gds
+	@mkdir -p $(FLOW_OUT)
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_OUT)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_OUT)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $@

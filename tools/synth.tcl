@@ -1,0 +1,52 @@
+# gatesyn script for bellatrix_iq, run by tools/flow.mk as: gatesyn tools/synth.tcl
+# Inputs come from the environment: PLATFORM_DIR, SYNTH_RTL (files in order),
+# SYNTH_SDC, SYNTH_OUT (folder), SYNTH_THREADS, and ENTRIES if it is overridden.
+
+set platform $::env(PLATFORM_DIR)/lib/NLDM
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries: slow corner, LVT first (it sets the units and gives the flops),
+# RVT for the relaxed logic, macros last
+foreach vt {LVT RVT} {
+    foreach group {SEQ_%s_SS_nldm_220123.lib INVBUF_%s_SS_nldm_220122.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz} {
+        read_liberty $platform/asap7sc7p5t_[format $group $vt]
+    }
+}
+set macros {fakeram7_128x64 fakeregfile_32x46}
+if {[info exists ::env(ENTRIES)] && $::env(ENTRIES) ne "" && $::env(ENTRIES) > 32} {
+    set macros {fakeram7_128x64 fakeregfile_64x64}
+}
+foreach macro $macros {
+    read_liberty $platform/$macro.lib
+}
+
+# Cells that have no scan twin or no room on the tracks. Plain flops map to
+# DFFHQN, which SDFH replaces pin for pin after the floorplan. DFFASRHQN stays
+# free for the reset synchronizers, the only registers with an asynchronous
+# reset, and instantiated clock gates stay as written.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# registers pair by name with the RTL, for the equivalence and rtl checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set parameters {}
+if {[info exists ::env(ENTRIES)] && $::env(ENTRIES) ne ""} {
+    lappend parameters -parameter ENTRIES=$::env(ENTRIES)
+}
+read_rtl -top bellatrix_iq {*}$parameters {*}$::env(SYNTH_RTL)
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort high -stages $out/stages
+
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
+write_netlist $out/bellatrix_iq.v
