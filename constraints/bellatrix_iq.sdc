@@ -1,0 +1,148 @@
+# Bellatrix-IQ timing constraints (ps, fF), one file for every mode
+#
+# The mode comes from SIGNOFF_MODE (func, mbist, shift) or BIQ_SDC_MODE. Mode
+# flow is the one the layout is built in: functional clocks with scan_en and
+# test_mode left free, so that repair sees both the functional paths and the
+# shift paths, and the sign-off modes then hold those two by case analysis.
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(BIQ_SDC_MODE)] && $::env(BIQ_SDC_MODE) ne ""} {
+    set mode $::env(BIQ_SDC_MODE)
+}
+if {$mode ni {flow func mbist shift}} {
+    error "bellatrix_iq.sdc: unknown mode $mode"
+}
+
+# clocks
+set core_period 952
+set axi_period 1904
+if {$mode eq "shift"} {
+    set core_period 10000
+    set axi_period 10000
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# axi_clk is the chip's divide-by-two of core_clk, edge aligned, so the two
+# clocks are timed together and crossings get one core cycle each way.
+create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports axi_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks {core_clk axi_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk axi_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the derate.
+foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {[llength $cells]} {
+        set_timing_derate -early 0.90 -cell_delay $cells
+        set_timing_derate -late 1.10 -cell_delay $cells
+    }
+}
+
+# case analysis
+switch $mode {
+    func {
+        # Functional operation. The MBIST select is left free, so the collar
+        # muxes and the select itself are timed at speed.
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    mbist {
+        # At-speed memory test. The MBIST select is a register output that
+        # fans out through the bus pipeline to every collar, and no single
+        # pin holds it, so this mode holds only the test controls and times
+        # both sides of each collar mux as mode func does.
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        # Scan shift from the tester clock, resets taken from the pins.
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+}
+
+# drive and load at every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set axi_edge [at_mean_arrival axi_clk]
+
+# north: dispatch and credits
+set_input_delay {*}$core_edge -max 475 [get_ports {disp_valid* disp_uop*}]
+set_input_delay {*}$core_edge -min 0 [get_ports {disp_valid* disp_uop*}]
+set_output_delay {*}$core_edge -max 475 [get_ports credit_count*]
+set_output_delay {*}$core_edge -min 0 [get_ports credit_count*]
+
+# south: issue, deferral return and load tags
+set_output_delay {*}$core_edge -max 430 [get_ports {issue_valid* issue_uop*}]
+set_output_delay {*}$core_edge -min 0 [get_ports {issue_valid* issue_uop*}]
+set_input_delay {*}$core_edge -max 380 [get_ports {defer_valid* defer_uop*}]
+set_input_delay {*}$core_edge -min 0 [get_ports {defer_valid* defer_uop*}]
+set_input_delay {*}$core_edge -max 520 [get_ports {load_valid* load_tag* load_poison*}]
+set_input_delay {*}$core_edge -min 0 [get_ports {load_valid* load_tag* load_poison*}]
+
+# east: retire unit
+set_input_delay {*}$core_edge -max 520 [get_ports {ret_restore* ret_miss}]
+set_input_delay {*}$core_edge -min 0 [get_ports {ret_restore* ret_miss}]
+
+# west: AXI4-Lite on axi_clk
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
+                           s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
+                            s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay {*}$axi_edge -max 665 $axi_inputs
+set_input_delay {*}$axi_edge -min 0 $axi_inputs
+set_output_delay {*}$axi_edge -max 665 $axi_outputs
+set_output_delay {*}$axi_edge -min 0 $axi_outputs
+
+# west: MBIST status, read by the chip's test controller
+set_output_delay {*}$core_edge -max 475 [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core_edge -min 0 [get_ports {mbist_done mbist_fail}]
+
+# west: scan ports, a quarter of the period on each side. Chain 31 holds the
+# axi_clk registers, every other chain the core_clk ones.
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend scan_core_in "scan_in\[$chain\]"
+    lappend scan_core_out "scan_out\[$chain\]"
+}
+set scan_core_in [get_ports $scan_core_in]
+set scan_core_out [get_ports $scan_core_out]
+set scan_axi_in [get_ports {scan_in[31]}]
+set scan_axi_out [get_ports {scan_out[31]}]
+set_input_delay {*}$core_edge -max [expr {$core_period / 4}] $scan_core_in
+set_input_delay {*}$core_edge -min 0 $scan_core_in
+set_output_delay {*}$core_edge -max [expr {$core_period / 4}] $scan_core_out
+set_output_delay {*}$core_edge -min 0 $scan_core_out
+set_input_delay {*}$axi_edge -max [expr {$axi_period / 4}] $scan_axi_in
+set_input_delay {*}$axi_edge -min 0 $scan_axi_in
+set_output_delay {*}$axi_edge -max [expr {$axi_period / 4}] $scan_axi_out
+set_output_delay {*}$axi_edge -min 0 $scan_axi_out
+
+# In mode flow the test controls are timed as core_clk inputs, so that the
+# layout builds and repairs the scan_en tree and the reset bypass.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_edge -max [expr {$core_period / 4}] [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
+}
+
+# resets
+# core_rst_n and axi_rst_n are asynchronous. Each is bounded to one core
+# cycle from the pin to its synchronizer (and, with test_mode 1, to every
+# register it resets), and its hold is not checked because the synchronizer
+# absorbs any arrival.
+set reset_ports [get_ports {core_rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency -from $reset_ports $core_period
+set_false_path -hold -from $reset_ports

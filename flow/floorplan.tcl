@@ -1,0 +1,41 @@
+# Outline from the synthesized cell area and the macros at the planned utilization
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# 4:1 with the long side east-west, on whole rows and sites
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set utilization $::env(CORE_UTILIZATION)
+set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
+set rows [expr {int(ceil(sqrt($core_area / 4.0) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil(4.0 * $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+unset ::env(CORE_UTILIZATION)
+
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, at %s%% a core of %.0f um2" \
+    $cell_area $macro_area $utilization $core_area]
+puts [format "Floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
+    $core_width $core_height $rows $die_width $die_height]

@@ -1,0 +1,91 @@
+# Macro placement by port slice
+#
+# Each slice holds its bank pair as two stacks of three fakeram7_128x64 (even
+# bank west, odd bank east), mirrored so that the pins on their left edges face
+# a shared channel for the collar registers. The stacks sit in the middle of
+# the strip, with bands north and south for the lane, scoreboard, deferral
+# and issue registers. The sub-queue takes the rest of the slice, with its two
+# payload regfiles facing each other at the southern edge.
+
+source $::env(BIQ_FLOW)/slices.tcl
+
+set block [ord::get_db_block]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# Placements snap to sites in x, and in y to 2.16 um, where rows (0.27) and
+# M4 tracks (0.048) meet, so every macro pin lies on a track.
+set site_width 0.054
+set y_grid 2.16
+proc snap {value origin step} {
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+# The number that follows a word in a hierarchical name, as in u_slice2 or g_bank[1].
+proc index_after {name word} {
+    if {![regexp "${word}\\\\?\\\[?(\\d+)" $name -> value]} {
+        error "macros.tcl: no $word index in $name"
+    }
+    return $value
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+set channel 12.0
+set payload_channel 8.0
+set placed 0
+
+# bank stacks
+set rams [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+    $inst getName
+}]]
+if {[llength $rams] != 24} {
+    error "macros.tcl: [llength $rams] fakeram7_128x64 found, 24 expected"
+}
+foreach name $rams {
+    set inst [$block findInst $name]
+    lassign [size_of $inst] ram_width ram_height
+    set port [index_after $name slice]
+    set parity [expr {[index_after $name bank] % 2}]
+    set position [index_after $name ram]
+    lassign [slice_span $port] left right
+    set stack_bottom [snap [expr {($core_y0 + $core_y1) / 2.0 - 1.5 * $ram_height}] 0 $y_grid]
+    set x [snap [expr {$left + $parity * ($ram_width + $channel)}] $core_x0 $site_width]
+    set y [expr {$stack_bottom + (2 - $position) * $ram_height}]
+    set orientation [expr {$parity == 0 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    incr placed
+}
+
+# payload regfiles
+set payloads [lsort [lmap inst [$block getInsts] {
+    if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
+    $inst getName
+}]]
+if {[llength $payloads] != 8} {
+    error "macros.tcl: [llength $payloads] payload regfiles found, 8 expected"
+}
+foreach name $payloads {
+    set inst [$block findInst $name]
+    lassign [size_of $inst] payload_width payload_height
+    set port [index_after $name slice]
+    set half [index_after $name half]
+    lassign [slice_span $port] left right
+    set queue_left [expr {$left + 2 * $ram_width + $channel}]
+    set pair_width [expr {2 * $payload_width + $payload_channel}]
+    set pair_left [expr {($queue_left + $right - $pair_width) / 2.0}]
+    set x [snap [expr {$pair_left + $half * ($payload_width + $payload_channel)}] $core_x0 $site_width]
+    set y [snap $core_y0 0 $y_grid]
+    if {$y < $core_y0} {
+        set y [expr {$y + $y_grid}]
+    }
+    set orientation [expr {$half == 0 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    incr placed
+}
+
+puts "Macro placement: $placed macros placed by slice"

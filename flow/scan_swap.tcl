@@ -1,0 +1,49 @@
+# Scan swap: every plain flop becomes its scan twin, with SE on scan_en
+#
+# DFFHQNxN and SDFHxN share D, CLK and QN, so the swap keeps every connection.
+# The shift inputs stay open until the chains are stitched after global
+# placement. The reset synchronizers (DFFASRHQN) have no scan twin and stay.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} continue
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+        error "scan_swap.tcl: no scan twin SDFHx${drive}_ASAP7_75t_$vt for $master_name"
+    }
+
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block $scan_master "${name}_scan"]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    [$twin findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    incr swapped
+}
+
+# every flop left must be a synchronizer stage
+set left {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]} {
+        lappend left "[$inst getName] ($master_name)"
+    }
+}
+if {[llength $left]} {
+    error "scan_swap.tcl: [llength $left] flops have no scan twin, such as [lrange $left 0 4]"
+}
+puts "Scan swap: $swapped flops replaced by SDFH"

@@ -1,0 +1,3 @@
+# DEF of a saved stage
+read_db $::env(DB_IN)
+write_def $::env(DEF_OUT)
