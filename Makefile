@@ -119,18 +119,18 @@ ci:
 	-$(CI_STEP) signoff-ci 40 $(MAKE) signoff-ci
 	-$(CI_STEP) check-xprop 15 $(MAKE) check-xprop
 	-$(CI_STEP) synth 20 $(MAKE) synth
-	-$(CI_STEP) floorplan 20 $(MAKE) floorplan
-	-$(CI_STEP) place 30 $(MAKE) place
-	-$(CI_STEP) early 20 $(MAKE) early
-	-$(CI_STEP) cts 30 $(MAKE) cts
-	-$(CI_STEP) route 60 $(MAKE) route
-	-$(CI_STEP) final 20 $(MAKE) final
-	-$(CI_STEP) layout-ci 40 $(MAKE) layout-ci
-	-$(CI_STEP) equiv 60 $(MAKE) equiv
-	-$(CI_STEP) check-xprop-netlist 20 $(MAKE) check-xprop-netlist
-	-$(CI_STEP) check-floorplan 10 $(MAKE) check-floorplan
-	-$(CI_STEP) check-scan 20 $(MAKE) check-scan
-	-$(CI_STEP) check-vt 5 $(MAKE) check-vt
+	-$(CI_STEP) floorplan 20 --needs synth $(MAKE) floorplan
+	-$(CI_STEP) place 30 --needs floorplan $(MAKE) place
+	-$(CI_STEP) early 20 --needs place $(MAKE) early
+	-$(CI_STEP) check-floorplan 10 --needs place $(MAKE) check-floorplan
+	-$(CI_STEP) cts 30 --needs place $(MAKE) cts
+	-$(CI_STEP) route 60 --needs cts $(MAKE) route
+	-$(CI_STEP) final 20 --needs route $(MAKE) final
+	-$(CI_STEP) layout-ci 40 --needs final $(MAKE) layout-ci
+	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv
+	-$(CI_STEP) check-xprop-netlist 20 --needs place $(MAKE) check-xprop-netlist
+	-$(CI_STEP) check-scan 20 --needs place $(MAKE) check-scan
+	-$(CI_STEP) check-vt 5 --needs place $(MAKE) check-vt
 	$(CI_STEP) --summary
 
 # Sign-off rebuilds the layout from the committed sources, then runs every

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Run one CI step and judge it against the open items in signoff/pending
 #
-#   scripts/ci_step.sh KEY MINUTES COMMAND...   run COMMAND, log to build/ci/KEY.log
-#   scripts/ci_step.sh --summary                 print the results, fail on any FAIL
+#   scripts/ci_step.sh KEY MINUTES [--needs STEP] COMMAND...
+#       run COMMAND, log to build/ci/KEY.log; with --needs, only once STEP passed
+#   scripts/ci_step.sh --summary
+#       print the results, fail on any FAIL
 #
 # A step that fails is OPEN when signoff/pending has a row whose key is KEY.
 # A listed step that passes fails, because its row is out of date. A step
@@ -39,12 +41,21 @@ fi
 key=$1
 minutes=$2
 shift 2
+needs=
+if [ "${1:-}" = "--needs" ]; then
+    needs=$2
+    shift 2
+fi
 log=$folder/$key.log
 reason=$(awk -v key="$key" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null)
 
 echo "=== $key: $*"
 limit=$((minutes * 60))
-if [ -n "${CI_DEADLINE:-}" ]; then
+if [ -n "$needs" ] && ! awk -F'\t' -v key="$needs" '$1 == key && $2 == "PASS" { found = 1 } END { exit !found }' "$results" 2>/dev/null; then
+    limit=0
+    echo "not run, because $needs did not pass" > "$log"
+fi
+if [ $limit -gt 0 ] && [ -n "${CI_DEADLINE:-}" ]; then
     left=$((CI_DEADLINE - $(date +%s)))
     if [ $left -lt $limit ]; then
         limit=$left
@@ -54,6 +65,8 @@ start=$SECONDS
 if [ $limit -gt 0 ]; then
     timeout --kill-after=60 "$limit" "$@" > "$log" 2>&1
     status=$?
+elif [ -s "$log" ]; then
+    status=125
 else
     echo "no time left before the CI deadline" > "$log"
     status=124
