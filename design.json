@@ -10,6 +10,16 @@
     "rtl/biq_regs.sv",
     "rtl/biq_axi_slave.sv",
     "rtl/biq_control.sv",
+    "rtl/biq_age_matrix.sv",
+    "rtl/biq_booking.sv",
+    "rtl/biq_source_wakeup.sv",
+    "rtl/biq_scoreboard.sv",
+    "rtl/biq_dispatch.sv",
+    "rtl/biq_checkpoint.sv",
+    "rtl/biq_subqueue.sv",
+    "rtl/biq_bank_pair.sv",
+    "rtl/biq_reinsert_queue.sv",
+    "rtl/biq_slice.sv",
     "rtl/bellatrix_iq.sv"
   ],
   "inc": [],

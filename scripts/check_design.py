@@ -102,8 +102,27 @@ def main():
 
     for line in errors:
         print(f"check-design: {line}")
+    if any(line.startswith("files:") for line in errors):
+        print("check-design: an order of rtl/ that would pass:")
+        print(json.dumps(dependency_order(root, on_disk), indent=2))
     print(f"check-design: {'FAIL' if errors else 'PASS'}, {len(files)} RTL files and {len(bench_files)} bench files listed")
     return 1 if errors else 0
+
+
+def dependency_order(root, names):
+    """The files with every package and module ahead of its users."""
+    codes = {name: code_of((root / name).read_text(errors="replace")) for name in names}
+    owner = {unit: name for name, code in codes.items() for unit in defined(code)}
+    needs = {name: {owner[unit] for unit in used(code, set(owner)) - defined(code)} for name, code in codes.items()}
+    order = []
+    while len(order) < len(names):
+        ready = [name for name in names if name not in order and needs[name] <= set(order)]
+        if not ready:
+            return order + [name for name in names if name not in order]
+        # packages first, then by name
+        ready.sort(key=lambda name: (not re.search(r"^\s*package\b", codes[name], re.M), name))
+        order.append(ready[0])
+    return order
 
 
 def sim_files(design):
