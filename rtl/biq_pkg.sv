@@ -93,7 +93,7 @@ package biq_pkg;
     logic                   we;                  // write, else read and compare
     logic [BIST_ADDR_W-1:0] addr;
     logic                   data;                // background bit
-    logic                   checker;             // invert odd addresses and odd bits
+    logic                   checkerboard;        // invert odd addresses and odd bits
     logic                   clear;               // clear the fail flags
   } mbist_bus_t;
 
