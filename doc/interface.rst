@@ -270,6 +270,15 @@ OKAY (0), SLVERR (2) or DECERR (3):
 * SLVERR for a start written to MBIST_CONTROL while a session runs or while the
   block is not empty. Nothing starts.
 
+Let A0 be the axi_clk edge at which the slave takes ``s_axi_arvalid``, or the
+later of ``s_axi_awvalid`` and ``s_axi_wvalid``. The register file serves the
+access at the core_clk edge three core cycles later, A0 + 3. A write takes
+effect at that edge, and a read returns the registers as they are just after
+it. The response is valid from the axi_clk edge A0 + 4 and stays valid until the
+master takes it. ID and DECERR answers come from the slave itself and are valid
+from A0 + 2. Each ready output falls when its channel is taken and rises again
+after the response handshake of that access, so a second write or read waits.
+
 =======  ===============  ====  ===========  ===============================================
 Address  Register         Type  Reset        Bits
 =======  ===============  ====  ===========  ===============================================
@@ -315,14 +324,16 @@ MBIST registers
 ---------------
 
 A session runs march C- over every macro word twice, first with a solid
-background and then with a checkerboard, on all 32 macros at once. Done and fail
-are sticky until the next start or core reset. MBIST_FAIL_MAP and fail are
-cleared at the start and taken when the session ends, and fail is the OR of the
-map. MBIST_CYCLES counts from 0 while the session runs and keeps its final
-value. ``mbist_done`` and ``mbist_fail`` carry MBIST_CONTROL bits 1 and 2 to the
-pins. A start is refused unless the block is empty, which means that no
-sub-queue entry, reservation, buffer slot, re-insertion entry, lane or pipeline
-register is valid.
+background and then with a checkerboard, on all 32 macros at once. A start that
+is served sets busy and clears done, fail, MBIST_FAIL_MAP and MBIST_CYCLES at
+its serving edge. Busy falls and done rises at one edge, when MBIST_FAIL_MAP
+and fail are taken, and fail is the OR of the map. Done and fail then stay until
+the next start or core reset. MBIST_CYCLES counts the core cycles in which busy
+is 1 and keeps its final value, which is 2,575 for every session.
+``mbist_done`` and ``mbist_fail`` carry MBIST_CONTROL bits 1 and 2 to the pins.
+A start is refused unless the block is empty, which means that no sub-queue
+entry, reservation, buffer slot, re-insertion entry, lane or pipeline register
+is valid.
 
 =========  ==================================  ========================================
 Index      Macro                               Contents
@@ -365,7 +376,10 @@ goes on and answers SLVERR for every register but ID. If ``core_rst_n`` rises a
 setup time before rising edge E1, the first cycle out of reset, ``R``, starts at
 the next rising edge E2. Inputs at the pins in cycle ``R`` are taken. The
 initial credits are at the pins in cycle ``R + 4``, so rename can send its first
-lanes in cycle ``R + 5``, and a lane before that is a violation.
+lanes in cycle ``R + 5``, and a lane before that is a violation. On the AXI
+side, let F be the first axi_clk edge after E2. A core-domain access that the
+slave takes at F or later is served normally, and one taken before F is answered
+SLVERR.
 
 From the moment ``axi_rst_n`` falls, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A transfer in
@@ -410,7 +424,7 @@ load return and ``ret_miss`` in one cycle       allowed. The clean broadcast and
 AXI read and write to one register              see section AXI4-Lite
 MBIST start while a session runs                SLVERR, and the running session goes on
 first cycle after core reset                    inputs are taken. A lane has no credit yet and is a
-                                                violation
+                                                violation. An AXI access follows section Resets
 first cycle after AXI reset                     the request is taken and served normally
 core reset during an MBIST session              the session ends, busy and done read 0
 COUNTER_CLEAR and an event in one cycle         the clear wins and the event is not counted
