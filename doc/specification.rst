@@ -434,7 +434,7 @@ The MBIST controller sits at the west end. It runs march C- (ten accesses a
 word) over the 128 addresses of every macro, once with a solid background and
 once with a checkerboard, on all 32 macros in parallel. The 32-entry regfiles
 take the first 32 addresses and ignore the others. For bit ``i`` of a word, the
-data written and expected are ``data ^ (checker & (addr[0] ^ i[0]))``, from the
+data written and expected are ``data ^ (checkerboard & (addr[0] ^ i[0]))``, from the
 fields of the MBIST bus. The bus is registered once in each slice.
 
 A session takes 2 x 10 x 128 = 2,560 march cycles plus 15 cycles to clear the
