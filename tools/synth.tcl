@@ -24,10 +24,10 @@ foreach macro $macros {
 }
 
 # Cells that have no scan twin or no room on the tracks. Plain flops map to
-# DFFHQN, which SDFH replaces pin for pin after the floorplan. DFFASRHQN stays
-# free for the reset synchronizers, the only registers with an asynchronous
-# reset, and instantiated clock gates stay as written.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# LVT DFFHQN, which SDFH replaces pin for pin after the floorplan. DFFASRHQN
+# stays free for the reset synchronizers, the only registers with an
+# asynchronous reset, and instantiated clock gates stay as written.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFHQN*_ASAP7_75t_R}
 
 # registers pair by name with the RTL, for the equivalence and rtl checks
 set_register_policy keep
