@@ -1,9 +1,10 @@
 # Bellatrix-IQ timing constraints (ps, fF), one file for every mode
 #
 # The mode comes from SIGNOFF_MODE (func, mbist, shift) or BIQ_SDC_MODE. Mode
-# flow is the one the layout is built in: functional clocks with scan_en and
-# test_mode left free, so that repair sees both the functional paths and the
-# shift paths, and the sign-off modes then hold those two by case analysis.
+# flow is the one synthesis and the layout are built in: functional clocks
+# with scan_en and test_mode left free, so that repair sees both the
+# functional paths and the shift paths. The sign-off modes hold the two by
+# case analysis.
 
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
@@ -56,12 +57,24 @@ switch $mode {
         set_case_analysis 0 [get_ports test_mode]
     }
     mbist {
-        # At-speed memory test. The MBIST select is a register output that
-        # fans out through the bus pipeline to every collar, and no single
-        # pin holds it, so this mode holds only the test controls and times
-        # both sides of each collar mux as mode func does.
+        # At-speed memory test with the MBIST select held on. The select is
+        # bit 12 (sel) of the MBIST bus register in the controller and of its
+        # copy in each of the four slices, so those five register outputs are
+        # held and every collar mux stays on its test input. The select's own
+        # switch at the start and end of a session is timed in mode func.
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
+        set select_pins 0
+        foreach cell [get_cells {*u_mbist.bist* *u_slice.bist*}] {
+            if {![regexp {bist\\?\[12\\?\]} [get_full_name $cell]]} continue
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                set_case_analysis [expr {[get_name $pin] eq "QN" ? 0 : 1}] $pin
+                incr select_pins
+            }
+        }
+        if {$select_pins != 5} {
+            error "bellatrix_iq.sdc: $select_pins MBIST select outputs found, 5 expected"
+        }
     }
     shift {
         # Scan shift from the tester clock, resets taken from the pins.
@@ -131,11 +144,13 @@ set_input_delay {*}$axi_edge -min 0 $scan_axi_in
 set_output_delay {*}$axi_edge -max [expr {$axi_period / 4}] $scan_axi_out
 set_output_delay {*}$axi_edge -min 0 $scan_axi_out
 
-# In mode flow the test controls are timed as core_clk inputs, so that the
-# layout builds and repairs the scan_en tree and the reset bypass.
+# In mode flow scan_en is timed as a core_clk input, so that the layout
+# builds and repairs its buffer tree. test_mode is static (each sign-off mode
+# holds it), so it gets no input delay here: timed, it would pull the reset
+# bypass into paths to the AXI outputs that no mode has.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_edge -max [expr {$core_period / 4}] [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_edge -max [expr {$core_period / 4}] [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 }
 
 # resets

@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run of the synthesis and layout flow that decided something has a row
+here, failed ones too, and a record of its own where the row is not enough.
+Timing is at the slow corner with the constraints named in the row. Slack is
+in ps. Area is the standard-cell area in um2 without the macros (9,485 um2 by
+their LEF outlines). Cells count every instance of the netlist, macros
+included, and from placement on taps and buffers too. A dash means the stage
+does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - cells
+   * - synth-1 (:doc:`first_synthesis`)
+     - synthesis, ENTRIES 32
+     - -123 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,708
+     - 82,812
+   * - synth-2 (:doc:`first_synthesis`)
+     - synthesis, ENTRIES 32, LVT flops, test_mode untimed
+     - 0 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,874
+     - 84,929
