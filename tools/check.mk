@@ -37,6 +37,8 @@ check-xprop-netlist: $(LAST_DEF)
 # runs in the real folder behind build/equiv with its inputs in in/. The
 # netlist comes from the last layout database, or from synthesis before the
 # floorplan exists. Scan outputs come off both sides and scan_en is held at 0.
+# Only exit 0 passes. Seen to fail (exit 1) on a copy of a netlist in which
+# one AND2 cell was turned into an OR2.
 EQUIV_DIR = $(realpath build)/equiv
 SYNTH_STAGES ?= build/synth/stages
 EQUIV_SOURCE = $(firstword $(wildcard $(LAYOUT_DEFS)) $(SYNTH_NETLIST))
