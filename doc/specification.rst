@@ -414,9 +414,10 @@ Mode    Clocks                             Case analysis
 func    core_clk 952 ps, axi_clk 1,904 ps  scan_en 0, test_mode 0. The MBIST select is
                                            free, so both collar inputs and the select
                                            itself are timed at speed
-mbist   core_clk 952 ps, axi_clk 1,904 ps  scan_en 0, test_mode 0. The select is left
-                                           free as in func, because it is a register
-                                           output that no single pin holds
+mbist   core_clk 952 ps, axi_clk 1,904 ps  scan_en 0, test_mode 0, and the MBIST
+                                           select held on at the outputs of the bus
+                                           register in the controller and of its copy
+                                           in each slice
 shift   both 10 ns (100 MHz)               scan_en 1, test_mode 1
 ======  =================================  =============================================
 
@@ -516,8 +517,9 @@ Sizes and margins
 Cells and sign-off capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The planned count is about 85,000 cells before buffering at ``ENTRIES`` 32.
-Sign-off fits about 110,000 synthesized cells at one level on the project's
+The planned count is about 85,000 cells before buffering at ``ENTRIES`` 32,
+and the first synthesis gave 84,929 (run record First synthesis of the whole
+block). Sign-off fits about 110,000 synthesized cells at one level on the project's
 machine, so the final netlist must stay under about 105,000 cells. The locked
 ceiling is 160,000.
 
@@ -526,10 +528,13 @@ Flops against scan places
 
 About 14,700 flops are planned, of which about 14,400 run on core_clk. The
 core_clk flops have 31 chains of 500, or 15,500 places, which leaves about 1,100
-(7%). This is the tightest budget, so every new flop is counted against it.
+(7%). The first synthesis at ``ENTRIES`` 32 gave 15,408 scan flops, 68 of
+them on axi_clk, so 15,340 core_clk flops fill chains 0 to 30 at 495 each and
+leave 160 places (1%). This is the tightest budget, so every new flop is counted
+against it, and it weighs in the choice of ``ENTRIES``.
 The deferral registers double as the banks' collar data registers, and the
 reserved dispatch bits are not registered, for this reason. The axi_clk flops
-(about 100) fit chain 31.
+fit chain 31 with room to spare.
 
 Outline
 ~~~~~~~
