@@ -31,7 +31,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        the sub-queue while a drain runs.
      - ``test=defer``: drain with rename holding every credit, drain under a
        four-a-cycle dispatch stream, figures drain_cycles and
-       reinsert_latency (to be written)
+       reinsert_latency
    * - 2
      - A class 2 op selected in cycle 10 and a class 0 op selected in cycle 12
        both need the grant bus in cycle 13. One tag is lost and its consumers
@@ -39,8 +39,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - high
      - Each sub-queue books its broadcast cycles in a shift register and masks
        a request whose cycle is taken.
-     - ``test=chains`` with mixed latency classes and an assertion of one
-       broadcast per grant bus a cycle (to be written)
+     - ``test=chains`` with mixed latency classes, and the reference model's
+       check of one broadcast per grant bus a cycle
    * - 3
      - A consumer dispatched just after ``ret_miss`` finds its source ready and
        poisoned from a deferred op's first pass. It is deferred into a bank pair
@@ -51,8 +51,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        drain covers every op that reserved space up to that update.
        Execution broadcasts a missed load's clean tag no later than its
        ``ret_miss``.
-     - pipeline model of the model checking document (to be written); ``test=defer``, stranded consumer case
-       (to be written)
+     - ``test=defer``, stranded consumer case; pipeline model of the model
+       checking document (to be written)
    * - 4
      - An op whose two sources both missed is deferred, and only one tag is
        looked up at re-insertion. It waits for a broadcast that has passed or
@@ -60,7 +60,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - high
      - Two scoreboard look-ups for each re-insertion entry, and both tags are
        compared against the six buses.
-     - ``test=defer`` with ops whose two sources missed (to be written)
+     - ``test=defer`` with ops whose two sources missed
    * - 5
      - Credits leak when a restore clears a lane, when an extra lane is
        dropped, and after a core reset alone. An entry freed by select and
@@ -70,8 +70,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        credited lane dropped, using the block's own count of rename's credits.
        The initial credits come ``CREDIT_DELAY`` cycles after reset, and rename
        shares ``core_rst_n``.
-     - ``test=restore`` and ``test=reset_core`` with a credit-conservation
-       check (to be written)
+     - ``test=restore`` and ``test=reset_core``, with the reference model's
+       check of every credit
    * - 6
      - A poisoned op reserves buffer space and is then cancelled by a restore,
        so the reservation is never released. A restore also cleared slots
@@ -81,7 +81,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        No deferral of a cancelled op comes back. The tail moves back over
        cleared slots and the head skips them.
      - ``test=restore``: 300 restores with poisoned ops in flight, then a
-       full-rate deferral burst (to be written)
+       full-rate deferral burst
    * - 7
      - An MBIST start during traffic loses deferrals and sends march data out
        as issues. A core reset left the select on and an AXI reset dropped a
@@ -92,8 +92,9 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        is refused unless the block is empty, the ports act as in reset during a
        session, and each end of a session clears the select and every valid
        bit. Ready outputs fall with reset. The select is timed in mode func.
-     - ``test=mbist`` (start while busy, core reset during a session),
-       ``test=reset_axi`` (to be written)
+     - ``test=mbist`` (start refused while the block holds work, core reset
+       during a session) and ``test=reset_axi``; start while busy (to be
+       written)
    * - 8
      - The deferral word as first planned needed 169 bits before the source
        flags, which need at least two more.
@@ -107,7 +108,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - medium
      - The captured operand has its own deferral field and issue field, used
        only by re-inserted ops.
-     - ``test=defer``, store with base, offset and data (to be written)
+     - ``test=defer``, store with base, offset and data
    * - 10
      - The rule for choosing ``ENTRIES`` could turn a cell estimate into a
        target, for example 35 entries and the larger payload macros from an
@@ -115,7 +116,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - medium
      - None to the rule, which the requirements fix. The choice is bounded by
        scan capacity and sign-off capacity.
-     - first-synthesis run record (to be written)
+     - run record First synthesis of the whole block
    * - 11
      - The credit outputs keep 447 ps inside the block, not 490, and the macro
        read at SS is about 290 ps, not 218.
@@ -156,8 +157,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - A poisoned op is selected only while 256 less the FIFO span from head
        to tail, holes included, exceeds the reserved ops not yet written. The
        registered value is compared with a margin of one slot.
-     - ``test=restore``, restore with a mixed-checkpoint buffer (to be
-       written); messages model with the space rule broken (to be written)
+     - ``test=restore``, restore with a mixed-checkpoint buffer; messages
+       model with the space rule broken (to be written)
    * - 16
      - A load whose address source is poisoned issues poisoned and never
        accesses memory, so nothing ever broadcasts its destination and its
