@@ -5,7 +5,8 @@
 // A restore does not visit the slots. It moves a per-checkpoint mark to the
 // tail, so every slot of that checkpoint ahead of the mark reads as cleared,
 // and pulls the tail back to the last live slot of the other checkpoint.
-// A cleared slot is dropped when it reaches the head.
+// A cleared slot reaches the re-insertion queue like any other and leaves it
+// in its turn, unless nothing older is held, when the head skips it.
 module biq_bank_pair
   import biq_pkg::*;
 (
@@ -33,6 +34,7 @@ module biq_bank_pair
   input  logic [1:0]             reinsert_pending,
   output logic                   land_valid,
   output logic                   land_covered,
+  output logic                   land_cleared,
   output logic [DEFER_W-1:0]     land_word,
 
   // state
@@ -121,7 +123,8 @@ module biq_bank_pair
   assign room        = places_used < 4'(QUEUE_PLACES) + 4'(queue_pop_sure);
 
   assign not_empty  = head != tail_now;
-  assign skip       = not_empty & ((&cleared_if) | |(known_ckpt & cleared_if));
+  assign skip       = not_empty & ((&cleared_if) | |(known_ckpt & cleared_if))
+                    & ~queue_occupied & ~inflight1_valid & ~inflight2_valid & (reinsert_pending == 2'd0);
   assign bank_taken = write_now & (tail_now[0] == head[0]);
   assign read_now   = not_empty & ~skip & room & ~bank_taken & ~reset;
   assign advance    = skip | read_now;
@@ -312,14 +315,15 @@ module biq_bank_pair
     end
   end
 
-  // slot into the re-insertion queue, dropped if cleared on the way
+  // slot into the re-insertion queue, marked if cleared on the way
   logic               land_ckpt;
   logic [WORD_W-1:0]  landed;
 
   assign landed       = read_data[inflight2_bank];
   assign land_word    = landed[DEFER_W-1:0];
   assign land_ckpt    = landed[FW_CKPT];
-  assign land_valid   = inflight2_valid & ~inflight2_cleared[land_ckpt] & ~restore_apply[land_ckpt];
+  assign land_valid   = inflight2_valid;
+  assign land_cleared = inflight2_cleared[land_ckpt] | restore_apply[land_ckpt];
   assign land_covered = inflight2_covered;
 
   // state for the register file

@@ -1,7 +1,8 @@
 // Re-insertion queue of one bank pair: the oldest buffer slots, held in flops.
 // An entry filled from the banks looks up its waiting tag, and its second tag
 // for operand kind 2, in the scoreboard in the next cycle, and from then on
-// wakes only on clean broadcasts. An entry that the running drain covers
+// wakes only on clean broadcasts. A cleared slot or entry keeps its place
+// until it is the oldest, so the buffer's slots are freed in FIFO order. An entry that the running drain covers
 // requests its port's select ahead of the sub-queue, and the winner's word
 // goes through two stages so that it meets the issue register in the same
 // cycle as a payload read would.
@@ -17,6 +18,7 @@ module biq_reinsert_queue
   // slot read from the banks
   input  logic                              land_valid,
   input  logic                              land_covered,
+  input  logic                              land_cleared,
   input  logic [DEFER_W-1:0]                land_word,
 
   // scoreboard look-ups of the entry filled in the previous cycle
@@ -52,6 +54,7 @@ module biq_reinsert_queue
   logic [N-1:0]              entry_valid;
   logic [N-1:0]              fresh;
   logic [N-1:0]              covered;
+  logic [N-1:0]              cleared;
   logic [N-1:0][1:0]         ready;
   logic [N-1:0][DEFER_W-1:0] entry_word;
 
@@ -141,6 +144,7 @@ module biq_reinsert_queue
   logic [N-1:0]      restore_hit;
   logic [N-1:0]      requesting;
   logic [N-1:0]      sure;
+  logic [N-1:0]      leaving;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -154,8 +158,9 @@ module biq_reinsert_queue
 
       booking_block[e] = ((entry_wait[e] == 2'd1) & booked_one) | ((entry_wait[e] == 2'd2) & booked_two);
       restore_hit[e]   = restore_apply[entry_word[e][FW_CKPT]];
-      requesting[e]    = oldest[e] & ~fresh[e] & entry_covered[e] & (&ready_next[e]) & ~booking_block[e];
-      sure[e]          = oldest[e] & ~fresh[e] & entry_covered[e] & (&ready[e]) & ~booking_block[e];
+      requesting[e]    = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e] & (&ready_next[e]) & ~booking_block[e];
+      sure[e]          = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e] & (&ready[e]) & ~booking_block[e];
+      leaving[e]       = oldest[e] & (cleared[e] | restore_hit[e]);
     end
   end
 
@@ -178,7 +183,7 @@ module biq_reinsert_queue
       entry_valid <= '0;
       fresh       <= '0;
     end else begin
-      entry_valid <= allocate | (entry_valid & ~requesting & ~restore_hit);
+      entry_valid <= allocate | (entry_valid & ~requesting & ~leaving);
       fresh       <= allocate;
     end
   end
@@ -186,13 +191,14 @@ module biq_reinsert_queue
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       covered[e] <= allocate[e] ? (land_covered | miss_apply) : entry_covered[e];
+      cleared[e] <= allocate[e] ? land_cleared : (cleared[e] | restore_hit[e]);
       ready[e]   <= ready_next[e];
     end
   end
 
-  // The select frees a place for sure when a covered entry was ready at the
-  // start of the cycle and its broadcast cycle is free, or a restore clears one.
-  assign pop_sure = |sure | |(entry_valid & restore_hit);
+  // A place is freed for sure when the oldest entry is covered, was ready at
+  // the start of the cycle and its broadcast cycle is free, or is cleared.
+  assign pop_sure = |sure | |leaving;
 
   always_comb begin
     entry_count = '0;
@@ -201,7 +207,7 @@ module biq_reinsert_queue
     end
   end
 
-  assign covered_any = |(entry_valid & covered);
+  assign covered_any = |(entry_valid & covered & ~cleared);
   assign occupied    = |entry_valid;
 
   // winner's word, timed like a payload read

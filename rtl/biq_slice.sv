@@ -207,6 +207,7 @@ module biq_slice
   // re-insertion queue
   logic               land_valid;
   logic               land_covered;
+  logic               land_cleared;
   logic [DEFER_W-1:0] land_word;
   logic [2:0]         queue_count;
   logic               queue_pop_sure;
@@ -221,6 +222,7 @@ module biq_slice
     .miss_apply        (miss_apply),
     .land_valid        (land_valid),
     .land_covered      (land_covered),
+    .land_cleared      (land_cleared),
     .land_word         (land_word),
     .lookup_tag        (lookup_tag),
     .lookup_state      (lookup_state),
@@ -265,6 +267,7 @@ module biq_slice
     .reinsert_pending  (reinsert_pending),
     .land_valid        (land_valid),
     .land_covered      (land_covered),
+    .land_cleared      (land_cleared),
     .land_word         (land_word),
     .space_ok          (space_ok),
     .pair_empty        (pair_empty_now),
