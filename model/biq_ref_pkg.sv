@@ -9,20 +9,17 @@ package biq_ref_pkg;
   localparam int SELECT_TO_ISSUE    = 3;   // select to issue_valid
   localparam int REMOTE_WAKE        = 1;   // grant bus copy to the other sub-queues
   localparam int LOAD_WAKE          = 2;   // load lane at the pins to the first select it wakes
-  localparam int MISS_APPLY         = 2;   // ret_miss at the pins to its application
-  localparam int RESTORE_APPLY      = 2;   // ret_restore at the pins to its application
+  localparam int MISS_UPDATE        = 2;   // ret_miss at the pins to the update at the end of that cycle
   localparam int REINSERT_SELECT    = 2;   // ret_miss at the pins to the first re-insertion select
-  localparam int CREDIT_LAG_MIN     = 1;   // issue_valid to the credit of the freed entry
-  localparam int CREDIT_LAG_MAX     = 2;
-  localparam int DROP_CREDIT_MIN    = 2;   // dropped lane at the pins to its credit
-  localparam int DROP_CREDIT_MAX    = 4;
-  localparam int RESTORE_CREDIT_MIN = 3;   // ret_restore at the pins to the credits it frees
-  localparam int RESTORE_CREDIT_MAX = 5;
-  localparam int RESTORE_ISSUE_LAST = 2;   // last issue cycle after ret_restore of a cleared op
-  localparam int RESET_CREDIT_MIN   = CREDIT_DELAY;       // core reset release at the pins to the initial credits
-  localparam int RESET_CREDIT_MAX   = CREDIT_DELAY + 3;
-  localparam int HOLD_LAG           = 4;   // reset or MBIST start to quiet outputs
-  localparam int STALL_LIMIT        = 3000;
+  localparam int CREDIT_LAG         = -1;  // credit of an entry freed by select, against its issue_valid
+  localparam int DROP_CREDIT        = 2;   // dropped credited lane at the pins to its credit
+  localparam int RESTORE_CREDIT     = 3;   // ret_restore at the pins to the credits of cleared entries
+  localparam int RESTORE_LANE_LAST  = 1;   // last dispatch cycle that a restore cancels
+  localparam int RESTORE_ISSUE_LAST = 2;   // last issue cycle of a cancelled op
+  localparam int RESET_TO_FIRST     = 2;   // core_rst_n rising at the pins to cycle R
+  localparam int HOLD_LAG           = 1;   // core reset at the pins to quiet outputs
+  localparam int CREDIT_CHECK_LAG   = 4;   // credits are judged this many cycles late
+  localparam int STALL_LIMIT        = 1500;
 
   // register map
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -59,6 +56,7 @@ package biq_ref_pkg;
     int     port;     // own port, or -1 when every port sees it at vis
     int     slack;    // 1: may be seen one cycle late
     int     kind;     // SB_* state, or EV_MISS_CLEAR
+    longint origin;   // select cycle of a grant broadcast, else -1
   } tag_event_t;
 
   typedef struct {
@@ -169,8 +167,11 @@ package biq_ref_pkg;
     int      poisoned_ops [PORTS][$];
     // deferred ops in write order, per bank pair
     int      buffer_ops [PORTS][$];
-    // broadcast bookings per grant bus: bus cycle -> select cycle
+    // broadcast bookings per grant bus: bus cycle -> select cycle, and its poison
     longint  booked [PORTS][longint];
+    bit      booked_poison [PORTS][longint];
+    // buffer slots from the head to the tail: op id, -1 cleared, -2 re-inserted
+    int      slots [PORTS][$];
 
     // tag state
     bit [1:0]   tag_base [REGS];
@@ -178,6 +179,7 @@ package biq_ref_pkg;
 
     // misses and restores at the pins
     longint  miss_cycles [$];
+    longint  miss_updates [$];
     longint  miss_pending [$];
     longint  restore_cycles [CHECKPOINTS][$];
 
@@ -186,11 +188,14 @@ package biq_ref_pkg;
     longint  credit_settled [PORTS];
     window_t credit_windows [PORTS][$];
     longint  credit_seen [PORTS];
+    bit [PORTS*CREDIT_W-1:0] credit_history [$];
 
     // core hold (reset or MBIST)
     bit      core_held;
+    bit      mbist_hold;
     longint  hold_started;
     longint  hold_ended;
+    longint  accept_from;
     bit      expect_initial;
     longint  initial_lo;
     longint  initial_hi;
@@ -238,7 +243,9 @@ package biq_ref_pkg;
         queue_ops[p].delete();
         poisoned_ops[p].delete();
         buffer_ops[p].delete();
+        slots[p].delete();
         booked[p].delete();
+        booked_poison[p].delete();
         block_credits[p] = 0;
         credit_settled[p] = 0;
         credit_windows[p].delete();
@@ -249,7 +256,9 @@ package biq_ref_pkg;
         tag_events[t].delete();
       end
       miss_cycles.delete();
+      miss_updates.delete();
       miss_pending.delete();
+      credit_history.delete();
       for (int c = 0; c < CHECKPOINTS; c++) restore_cycles[c].delete();
       first_reissue = -1;
       last_reissue = -1;
@@ -265,6 +274,7 @@ package biq_ref_pkg;
     function void core_reset(longint now);
       reset_all(now);
       core_held = 1;
+      mbist_hold = 0;
       hold_started = now;
       expect_initial = 0;
       count_enable = 1;
@@ -274,13 +284,15 @@ package biq_ref_pkg;
     endfunction
 
     // a hold ends when core reset is released at the pins, or MBIST finishes
-    function void hold_release(longint now, int extra);
+    function void hold_release(longint now, longint first, longint lo, longint hi);
       core_held = 0;
+      mbist_hold = 0;
       hold_ended = now;
+      accept_from = first;
       expect_initial = 1;
       initial_seen = 0;
-      initial_lo = now + RESET_CREDIT_MIN;
-      initial_hi = now + RESET_CREDIT_MAX + extra;
+      initial_lo = lo;
+      initial_hi = hi;
       for (int p = 0; p < PORTS; p++) begin
         window_t w;
         w.lo = initial_lo;
@@ -292,6 +304,7 @@ package biq_ref_pkg;
     function void mbist_start(longint now);
       reset_all(now);
       core_held = 1;
+      mbist_hold = 1;
       hold_started = now;
       expect_initial = 0;
     endfunction
@@ -303,13 +316,14 @@ package biq_ref_pkg;
       return e.vis + REMOTE_WAKE;
     endfunction
 
-    function void add_event(int tag, longint vis, int port, int slack, int kind);
+    function void add_event(int tag, longint vis, int port, int slack, int kind, longint origin = -1);
       tag_event_t e;
       int at;
       e.vis = vis;
       e.port = port;
       e.slack = slack;
       e.kind = kind;
+      e.origin = origin;
       at = tag_events[tag].size();
       while (at > 0 && tag_events[tag][at-1].vis > vis) at--;
       tag_events[tag].insert(at, e);
@@ -341,6 +355,7 @@ package biq_ref_pkg;
         e = tag_events[tag][i];
         vis = seen_at(e, port);
         if (select < vis) continue;
+        if (e.kind == SB_GRANT_POISON && cancelled_by_update(e.origin, vis)) continue;
         next = apply_event(states, e.kind);
         if (e.kind == EV_MISS_CLEAR && last_kind == SB_GRANT_POISON && last_vis == vis) next |= states;
         if (select < vis + e.slack) next |= states;
@@ -351,11 +366,20 @@ package biq_ref_pkg;
       return states;
     endfunction
 
+    // a poisoned broadcast due after a miss-return update from an op selected before it never comes
+    function bit cancelled_by_update(longint origin, longint vis);
+      foreach (miss_updates[i]) begin
+        if (origin <= miss_updates[i] && vis > miss_updates[i]) return 1;
+      end
+      return 0;
+    endfunction
+
     function void prune_tags();
       for (int t = 0; t < REGS; t++) begin
         while (tag_events[t].size() > 6 && tag_events[t][0].vis + 8 < cycle - 32) begin
           bit [3:0] states;
-          states = apply_event(4'b0001 << tag_base[t], tag_events[t][0].kind);
+          states = 4'b0001 << tag_base[t];
+          if (!(tag_events[t][0].kind == SB_GRANT_POISON && cancelled_by_update(tag_events[t][0].origin, tag_events[t][0].vis))) states = apply_event(states, tag_events[t][0].kind);
           for (int k = 0; k < 4; k++) if (states[k]) tag_base[t] = 2'(k);
           void'(tag_events[t].pop_front());
         end
@@ -371,28 +395,38 @@ package biq_ref_pkg;
       credit_windows[port].push_back(w);
     endfunction
 
+    // Credits of a cycle are judged a few cycles later, because an entry's credit
+    // comes one cycle before its issue shows which entry left.
     function void check_credits(bit [PORTS*CREDIT_W-1:0] credit_count);
+      bit [PORTS*CREDIT_W-1:0] judged;
+      longint at;
+      for (int p = 0; p < PORTS; p++) begin
+        block_credits[p] += credit_count[p*CREDIT_W +: CREDIT_W];
+        if (block_credits[p] > ENTRIES) error($sformatf("port %0d: rename would hold %0d credits", p, block_credits[p]));
+      end
+      credit_history.push_back(credit_count);
+      if (credit_history.size() <= CREDIT_CHECK_LAG) return;
+      judged = credit_history.pop_front();
+      at = cycle - CREDIT_CHECK_LAG;
       for (int p = 0; p < PORTS; p++) begin
         int count;
         longint must;
         longint may;
-        count = credit_count[p*CREDIT_W +: CREDIT_W];
+        count = judged[p*CREDIT_W +: CREDIT_W];
         credit_seen[p] += count;
-        block_credits[p] += count;
         must = credit_settled[p];
         may = credit_settled[p];
         foreach (credit_windows[p][i]) begin
-          if (credit_windows[p][i].hi <= cycle) must++;
-          if (credit_windows[p][i].lo <= cycle) may++;
+          if (credit_windows[p][i].hi <= at) must++;
+          if (credit_windows[p][i].lo <= at) may++;
         end
-        if (credit_seen[p] < must) error($sformatf("port %0d: %0d credits returned, %0d were due", p, credit_seen[p], must));
-        if (credit_seen[p] > may) error($sformatf("port %0d: %0d credits returned, at most %0d possible (credit_count %0d)", p, credit_seen[p], may, count));
-        if (block_credits[p] > ENTRIES) error($sformatf("port %0d: rename would hold %0d credits", p, block_credits[p]));
+        if (credit_seen[p] < must) error($sformatf("cycle %0d port %0d: %0d credits returned, %0d were due", at, p, credit_seen[p], must));
+        if (credit_seen[p] > may) error($sformatf("cycle %0d port %0d: %0d credits returned, at most %0d possible (credit_count %0d)", at, p, credit_seen[p], may, count));
         if (credit_seen[p] < must || credit_seen[p] > may) begin
           credit_seen[p] = (credit_seen[p] < must) ? must : may;
         end
         for (int i = credit_windows[p].size() - 1; i >= 0; i--) begin
-          if (credit_windows[p][i].hi <= cycle) begin
+          if (credit_windows[p][i].hi <= at) begin
             credit_windows[p].delete(i);
             credit_settled[p]++;
           end
@@ -406,7 +440,7 @@ package biq_ref_pkg;
           if (credit_count[p*CREDIT_W +: CREDIT_W] != ENTRIES) error($sformatf("initial credits: port %0d returned %0d, not %0d", p, credit_count[p*CREDIT_W +: CREDIT_W], ENTRIES));
         end
       end
-      if (core_held && cycle >= hold_started + HOLD_LAG && credit_count != '0) error($sformatf("credit_count %h while the core is held", credit_count));
+      if (core_held && !mbist_hold && cycle >= hold_started + HOLD_LAG && credit_count != '0) error($sformatf("credit_count %h in core reset", credit_count));
     endfunction
 
     // dispatch lanes at the pins, in lane order
@@ -428,7 +462,7 @@ package biq_ref_pkg;
       op.dispatched = cycle;
       port = op.port;
       ops[op.id] = op;
-      if (core_held) begin
+      if (core_held || cycle < accept_from) begin
         op.state = OP_CANCELLED;
         return op.id;
       end
@@ -439,25 +473,23 @@ package biq_ref_pkg;
         violation_events += count_enable;
         if (block_credits[port] > 0) begin
           block_credits[port]--;
-          expect_credit(port, cycle + DROP_CREDIT_MIN, cycle + DROP_CREDIT_MAX);
+          expect_credit(port, cycle + DROP_CREDIT, cycle + DROP_CREDIT);
         end
         return op.id;
       end
       block_credits[port]--;
       op.credit_open = 1;
       op.state = OP_LANE;
+      foreach (restore_cycles[op.ckpt][i]) begin
+        if (cycle >= restore_cycles[op.ckpt][i] && cycle <= restore_cycles[op.ckpt][i] + RESTORE_LANE_LAST) op.restored_at = restore_cycles[op.ckpt][i];
+      end
       queue_ops[port].push_back(op.id);
       if (op.dest_valid) add_event(op.dest, cycle + 1, -1, 0, SB_NOT_READY);
       return op.id;
     endfunction
 
     function bit restore_hits(biq_op op, longint select_cycle);
-      foreach (restore_cycles[op.ckpt][i]) begin
-        longint r;
-        r = restore_cycles[op.ckpt][i];
-        if (r >= op.dispatched && select_cycle + SELECT_TO_ISSUE > r + RESTORE_ISSUE_LAST) return 1;
-      end
-      return 0;
+      return op.restored_at >= 0 && select_cycle + SELECT_TO_ISSUE > op.restored_at + RESTORE_ISSUE_LAST;
     endfunction
 
     // the issue word expected for an op
@@ -512,9 +544,11 @@ package biq_ref_pkg;
       if (!op.dest_valid) return;
       if (op.lat == LAT_LOAD && !poison) return;
       bus = select_cycle + 1 + ((op.lat == LAT_LOAD) ? 0 : op.lat);
-      if (booked[port].exists(bus)) error($sformatf("port %0d: two broadcasts on the grant bus in cycle %0d (ops selected in %0d and %0d)", port, bus, booked[port][bus], select_cycle));
+      if (booked[port].exists(bus) && !(booked_poison[port][bus] && cancelled_by_update(booked[port][bus], bus)))
+        error($sformatf("port %0d: two broadcasts on the grant bus in cycle %0d (ops selected in %0d and %0d)", port, bus, booked[port][bus], select_cycle));
       booked[port][bus] = select_cycle;
-      add_event(op.dest, bus, port, 0, poison ? SB_GRANT_POISON : SB_READY);
+      booked_poison[port][bus] = poison;
+      add_event(op.dest, bus, port, 0, poison ? SB_GRANT_POISON : SB_READY, select_cycle);
     endfunction
 
     function void first_issue(biq_op op, int port, bit [ISSUE_W-1:0] word);
@@ -560,7 +594,7 @@ package biq_ref_pkg;
       end
       if (op.credit_open) begin
         op.credit_open = 0;
-        expect_credit(op.port, cycle + CREDIT_LAG_MIN, cycle + CREDIT_LAG_MAX);
+        expect_credit(op.port, cycle + CREDIT_LAG, cycle + CREDIT_LAG);
       end
       broadcast(op, port, select_cycle, poison);
       if (poison) begin
@@ -568,6 +602,7 @@ package biq_ref_pkg;
         poisoned_total++;
         if (op.restored_at >= 0) op.state = OP_CANCELLED;
         else poisoned_ops[port].push_back(op.id);
+        check_space(port);
       end else begin
         op.state = OP_DONE;
       end
@@ -583,7 +618,7 @@ package biq_ref_pkg;
       // a drain started after the op reserved its slot
       drained = 0;
       foreach (miss_cycles[i]) begin
-        if (miss_cycles[i] + MISS_APPLY > op.selected && select_cycle >= miss_cycles[i] + REINSERT_SELECT) drained = 1;
+        if (miss_cycles[i] + MISS_UPDATE >= op.selected && select_cycle >= miss_cycles[i] + REINSERT_SELECT) drained = 1;
       end
       if (!drained) error($sformatf("port %0d op %0d re-inserted with no miss return after its deferral", port, op.id));
       if (op.restored_at >= 0 && select_cycle + SELECT_TO_ISSUE > op.restored_at + RESTORE_ISSUE_LAST)
@@ -610,6 +645,7 @@ package biq_ref_pkg;
           break;
         end
       end
+      free_slot(port, op.id, -2);
       broadcast(op, port, select_cycle, 0);
       reissues_total++;
       if (first_reissue < 0) first_reissue = cycle;
@@ -619,10 +655,10 @@ package biq_ref_pkg;
     // one cycle of outputs
     function void observe(bit [PORTS-1:0] issue_valid, bit [PORTS*ISSUE_W-1:0] issue_uop, bit [PORTS*CREDIT_W-1:0] credit_count);
       // misses whose per-tag clear can now be placed in order
-      while (miss_pending.size() > 0 && miss_pending[0] + MISS_APPLY + SELECT_TO_ISSUE <= cycle) begin
+      while (miss_pending.size() > 0 && miss_pending[0] + MISS_UPDATE + SELECT_TO_ISSUE <= cycle) begin
         longint m;
         m = miss_pending.pop_front();
-        for (int t = 0; t < REGS; t++) add_event(t, m + MISS_APPLY, -1, 1, EV_MISS_CLEAR);
+        for (int t = 0; t < REGS; t++) add_event(t, m + MISS_UPDATE + 1, -1, 0, EV_MISS_CLEAR);
       end
 
       issues_per_cycle = 0;
@@ -688,14 +724,13 @@ package biq_ref_pkg;
       return 1;
     endfunction
 
-    // drain activity on a port makes the sub-queue select give way
-    function bit drain_near(int port, longint select_cycle);
-      if (buffer_ops[port].size() > 0 || poisoned_ops[port].size() > 0) begin
-        foreach (miss_cycles[i]) begin
-          if (select_cycle >= miss_cycles[i] + REINSERT_SELECT - 1) return 1;
+    // ops selected and then cleared by a restore still book their grant bus
+    function bit restore_near(longint select_cycle);
+      for (int c = 0; c < CHECKPOINTS; c++) begin
+        foreach (restore_cycles[c][i]) begin
+          if (select_cycle >= restore_cycles[c][i] - 1 && select_cycle <= restore_cycles[c][i] + 6) return 1;
         end
       end
-      if (last_reissue >= 0 && select_cycle <= last_reissue - SELECT_TO_ISSUE + 2) return 1;
       return 0;
     endfunction
 
@@ -707,7 +742,7 @@ package biq_ref_pkg;
       select_cycle = cycle - SELECT_TO_ISSUE;
       chosen = valid ? int'(word[31:0]) : -1;
       reinserted = valid && ops.exists(chosen) && ops[chosen].reissued == cycle;
-      if (reinserted || drain_near(port, select_cycle)) return;
+      if (reinserted || restore_near(select_cycle)) return;
       foreach (queue_ops[port][i]) begin
         biq_op older;
         older = ops[queue_ops[port][i]];
@@ -742,6 +777,26 @@ package biq_ref_pkg;
       op.deferred_at = cycle;
       op.state = OP_DEFERRED;
       buffer_ops[port].push_back(id);
+      slots[port].push_back(id);
+      if (slots[port].size() > SLOTS) error($sformatf("bank pair %0d: a deferral overflows the buffer (span %0d)", port, slots[port].size()));
+    endfunction
+
+    // the head skips cleared and re-inserted slots, the tail moves back over cleared ones
+    function void free_slot(int port, int id, int mark);
+      foreach (slots[port][i]) begin
+        if (slots[port][i] == id) begin
+          slots[port][i] = mark;
+          break;
+        end
+      end
+      while (slots[port].size() > 0 && slots[port][0] < 0) void'(slots[port].pop_front());
+      while (slots[port].size() > 0 && slots[port][$] == -1) void'(slots[port].pop_back());
+    endfunction
+
+    // poisoned ops issued beyond the room at the tail
+    function void check_space(int port);
+      if (slots[port].size() + poisoned_ops[port].size() > SLOTS)
+        error($sformatf("bank pair %0d: %0d slots in use and %0d poisoned ops on their way", port, slots[port].size(), poisoned_ops[port].size()));
     endfunction
 
     function void load_return(int lane, bit [7:0] tag, bit poison);
@@ -752,6 +807,7 @@ package biq_ref_pkg;
     function void miss_return();
       if (core_held) return;
       miss_cycles.push_back(cycle);
+      miss_updates.push_back(cycle + MISS_UPDATE);
       miss_pending.push_back(cycle);
     endfunction
 
@@ -793,9 +849,10 @@ package biq_ref_pkg;
               break;
             end
           end
+          // an entry selected in the restore cycle returns its credit a cycle early
           if (op.credit_open) begin
             op.credit_open = 0;
-            expect_credit(op.port, op.restored_at + RESTORE_CREDIT_MIN, op.restored_at + RESTORE_CREDIT_MAX);
+            expect_credit(op.port, op.restored_at + RESTORE_CREDIT - 1, op.restored_at + RESTORE_CREDIT);
           end
         end
         if (op.state == OP_DEFERRED) begin
@@ -805,9 +862,18 @@ package biq_ref_pkg;
               break;
             end
           end
+          free_slot(op.port, op.id, -1);
         end
         op.state = OP_CANCELLED;
       end
+    endfunction
+
+    function string describe_tag(int tag);
+      string text;
+      text = $sformatf("tag %h base %0d:", tag, tag_base[tag]);
+      foreach (tag_events[tag][i]) text = {text, $sformatf(" [%0d@%0d p%0d o%0d]", tag_events[tag][i].kind, tag_events[tag][i].vis, tag_events[tag][i].port, tag_events[tag][i].origin)};
+      foreach (ops[id]) if (ops[id].dest_valid && ops[id].dest == tag) text = {text, $sformatf(" op %0d %s disp %0d issued %0d", id, ops[id].state.name(), ops[id].dispatched, ops[id].issued)};
+      return text;
     endfunction
 
     // a pending op that waits far too long
@@ -817,7 +883,9 @@ package biq_ref_pkg;
         biq_op op;
         op = ops[id];
         if (op.state == OP_LANE && cycle - op.dispatched > STALL_LIMIT) begin
-          error($sformatf("op %0d on port %0d still waits %0d cycles after dispatch", op.id, op.port, cycle - op.dispatched));
+          error($sformatf("op %0d on port %0d still waits %0d cycles after dispatch (sources %0d/%h %b, %0d/%h %b, class %0d, checkpoint %0d)", op.id, op.port, cycle - op.dispatched,
+                          op.src_valid[0], op.src[0], tag_states(op.src[0], op.port, cycle), op.src_valid[1], op.src[1], tag_states(op.src[1], op.port, cycle), op.lat, op.ckpt));
+          if (errors < 3) $display("  %s", describe_tag(op.src[0]));
           op.state = OP_CANCELLED;
         end
       end

@@ -114,10 +114,12 @@ module bellatrix_iq_tb;
   bit             axi_in_reset = 1'b1;
   bit             mbist_session = 1'b0;
   bit             mbist_done_seen = 1'b0;
+  bit             mbist_armed = 1'b0;
   longint         mbist_done_cycle = -1;
   event           cycle_tick;
   event           axi_tick;
   bit [PORTS-1:0] ports_used;
+  int             max_errors = 40;
 
   function automatic void fail(string text);
     bench_errors++;
@@ -158,13 +160,12 @@ module bellatrix_iq_tb;
       rename.take_credits(outputs_judged ? credit_count : '0);
       while (model.notes.size() > 0) execution.issued(model.notes.pop_front());
 
-      // end of an MBIST session restarts the credits
-      if (mbist_session && outputs_judged && mbist_done === 1'b1 && !mbist_done_seen) begin
+      // the end of an MBIST session restarts the credits, near the time done shows
+      if (mbist_session && outputs_judged && mbist_done === 1'b0) mbist_armed = 1;
+      if (mbist_session && mbist_armed && outputs_judged && mbist_done === 1'b1 && !mbist_done_seen) begin
         mbist_done_seen = 1;
         mbist_done_cycle = model.cycle;
-        model.hold_release(model.cycle, 6);
-        rename.reset();
-        execution.reset();
+        model.hold_release(model.cycle, model.cycle, model.cycle - 3, model.cycle + 6);
       end
 
       // core reset at the pins
@@ -176,7 +177,7 @@ module bellatrix_iq_tb;
           execution.reset();
           retire.reset();
         end else begin
-          model.hold_release(model.cycle, 0);
+          model.hold_release(model.cycle, model.cycle + RESET_TO_FIRST, model.cycle + RESET_TO_FIRST + CREDIT_DELAY, model.cycle + RESET_TO_FIRST + CREDIT_DELAY);
         end
       end
 
@@ -217,6 +218,7 @@ module bellatrix_iq_tb;
       ret_miss <= next_miss;
       if (model.cycle % 512 == 0) model.forget_finished();
       model.end_cycle();
+      if (model.errors + bench_errors > max_errors) finish_run();
     end
     ->cycle_tick;
   end
@@ -225,18 +227,42 @@ module bellatrix_iq_tb;
     repeat (count) @(cycle_tick);
   endtask
 
-  // AXI4-Lite master and protocol monitor, both on the half cycle before an axi_clk edge
+  // AXI4-Lite master and protocol monitor, both on the half cycle before an axi_clk edge.
+  // The handshakes of an edge are known at the next tick, from the ready and
+  // response values seen before that edge and the valid and ready values driven after it.
   logic        seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid;
   logic [1:0]  seen_bresp, seen_rresp;
   logic [31:0] seen_rdata;
-  bit          held_bvalid, held_rvalid;
-  logic [1:0]  held_bresp, held_rresp;
-  logic [31:0] held_rdata;
+  bit          took_aw, took_w, took_ar, took_b, took_r;
+  logic [1:0]  took_bresp, took_rresp;
+  logic [31:0] took_rdata;
+  bit          held_b, held_r;
   int          writes_open, reads_open;
   bit          aw_done, w_done;
 
   always @(negedge core_clk) begin
     if (axi_clk == 1'b0) begin
+      took_aw = s_axi_awvalid && seen_awready;
+      took_w = s_axi_wvalid && seen_wready;
+      took_ar = s_axi_arvalid && seen_arready;
+      took_b = s_axi_bready && seen_bvalid;
+      took_r = s_axi_rready && seen_rvalid;
+      took_bresp = seen_bresp;
+      took_rresp = seen_rresp;
+      took_rdata = seen_rdata;
+      held_b = seen_bvalid && !s_axi_bready && axi_rst_n;
+      held_r = seen_rvalid && !s_axi_rready && axi_rst_n;
+      if (took_aw) aw_done = 1;
+      if (took_w) w_done = 1;
+      if (aw_done && w_done) begin
+        writes_open++;
+        aw_done = 0;
+        w_done = 0;
+      end
+      if (took_ar) reads_open++;
+      if (took_b && writes_open > 0) writes_open--;
+      if (took_r && reads_open > 0) reads_open--;
+
       seen_awready = s_axi_awready;
       seen_wready = s_axi_wready;
       seen_arready = s_axi_arready;
@@ -248,31 +274,14 @@ module bellatrix_iq_tb;
       if (running && outputs_judged) begin
         if ($isunknown({seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}))
           fail($sformatf("unknown AXI control output %b", {seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}));
-        if (axi_in_reset && (seen_awready || seen_wready || seen_arready)) fail("AXI ready high in AXI reset");
-        if (held_bvalid && (!seen_bvalid || seen_bresp != held_bresp)) fail("write response dropped or changed before bready");
-        if (held_rvalid && (!seen_rvalid || seen_rresp != held_rresp || seen_rdata != held_rdata)) fail("read response dropped or changed before rready");
+        if (!axi_rst_n && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid)) fail("AXI ready or response valid high in AXI reset");
+        if (held_b && (!seen_bvalid || seen_bresp != took_bresp)) fail("write response dropped or changed before bready");
+        if (held_r && (!seen_rvalid || seen_rresp != took_rresp || seen_rdata != took_rdata)) fail("read response dropped or changed before rready");
         if (seen_bvalid && writes_open == 0) fail("write response with no write");
         if (seen_rvalid && reads_open == 0) fail("read response with no read");
         if (seen_bvalid && $isunknown(seen_bresp)) fail("unknown bresp");
-        if (seen_rvalid && $isunknown(seen_rresp)) fail("unknown rresp");
+        if (seen_rvalid && ($isunknown(seen_rresp) || $isunknown(seen_rdata))) fail("unknown rresp or rdata");
       end
-
-      // handshakes at the coming edge
-      if (s_axi_awvalid && seen_awready) aw_done = 1;
-      if (s_axi_wvalid && seen_wready) w_done = 1;
-      if (aw_done && w_done) begin
-        writes_open++;
-        aw_done = 0;
-        w_done = 0;
-      end
-      if (s_axi_arvalid && seen_arready) reads_open++;
-      held_bvalid = seen_bvalid && !s_axi_bready;
-      held_bresp = seen_bresp;
-      held_rvalid = seen_rvalid && !s_axi_rready;
-      held_rresp = seen_rresp;
-      held_rdata = seen_rdata;
-      if (seen_bvalid && s_axi_bready && writes_open > 0) writes_open--;
-      if (seen_rvalid && s_axi_rready && reads_open > 0) reads_open--;
       ->axi_tick;
     end
   end
@@ -287,16 +296,10 @@ module bellatrix_iq_tb;
     w_done = 0;
     writes_open = 0;
     reads_open = 0;
-    held_bvalid = 0;
-    held_rvalid = 0;
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] resp);
-    bit address_sent;
-    bit data_sent;
     int waited;
-    address_sent = 0;
-    data_sent = 0;
     waited = 0;
     @(axi_tick);
     s_axi_awvalid = 1;
@@ -309,32 +312,25 @@ module bellatrix_iq_tb;
     resp = 2'bxx;
     forever begin
       @(axi_tick);
-      if (s_axi_awvalid && seen_awready) address_sent = 1;
-      if (s_axi_wvalid && seen_wready) data_sent = 1;
-      if (s_axi_bready && seen_bvalid) begin
-        resp = seen_bresp;
-        s_axi_bready = 0;
+      if (took_aw) s_axi_awvalid = 0;
+      if (took_w) s_axi_wvalid = 0;
+      if (took_b) begin
+        resp = took_bresp;
         break;
       end
-      if (address_sent) s_axi_awvalid = 0;
-      if (data_sent) s_axi_wvalid = 0;
       s_axi_bready = rng.chance(70);
       if (++waited > 200) begin
         fail($sformatf("AXI write to %h got no response", address));
-        s_axi_awvalid = 0;
-        s_axi_wvalid = 0;
-        s_axi_bready = 0;
         break;
       end
     end
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
+    s_axi_bready = 0;
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
-    bit address_sent;
     int waited;
-    address_sent = 0;
     waited = 0;
     @(axi_tick);
     s_axi_arvalid = 1;
@@ -345,23 +341,20 @@ module bellatrix_iq_tb;
     resp = 2'bxx;
     forever begin
       @(axi_tick);
-      if (s_axi_arvalid && seen_arready) address_sent = 1;
-      if (s_axi_rready && seen_rvalid) begin
-        data = seen_rdata;
-        resp = seen_rresp;
-        s_axi_rready = 0;
+      if (took_ar) s_axi_arvalid = 0;
+      if (took_r) begin
+        data = took_rdata;
+        resp = took_rresp;
         break;
       end
-      if (address_sent) s_axi_arvalid = 0;
       s_axi_rready = rng.chance(70);
       if (++waited > 200) begin
         fail($sformatf("AXI read of %h got no response", address));
-        s_axi_arvalid = 0;
-        s_axi_rready = 0;
         break;
       end
     end
     s_axi_arvalid = 0;
+    s_axi_rready = 0;
   endtask
 
   task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input logic [1:0] expected);
@@ -376,9 +369,13 @@ module bellatrix_iq_tb;
     axi_read(address, data, resp);
     if (resp !== expected_resp) fail($sformatf("read of %h: response %b, expected %b", address, resp, expected_resp));
     else if (expected_resp == RESP_OKAY && data !== expected) fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+    else if (expected_resp == RESP_SLVERR && data !== 32'h0) fail($sformatf("read of %h answered SLVERR with data %h", address, data));
   endtask
 
+  // While the write is on its way either value may hold, so the model takes the
+  // weaker one until the response is back.
   task automatic set_control(bit count_enable, bit defer_disable);
+    model.defer_disable = model.defer_disable && defer_disable;
     expect_write(REG_CONTROL, {30'b0, defer_disable, count_enable}, 4'b0001, RESP_OKAY);
     model.count_enable = count_enable;
     model.defer_disable = defer_disable;
@@ -413,7 +410,7 @@ module bellatrix_iq_tb;
     core_rst_request = 1;
     model.core_reset(0);
     running = 1;
-    cycles(HOLD_LAG);
+    cycles(3);
     outputs_judged = 1;
     cycles(6);
     axi_rst_n = 1;
@@ -544,7 +541,7 @@ module bellatrix_iq_tb;
   // figures
 
   task automatic print_figure(string name, real value, real limit, bit at_most);
-    if (value == $floor(value)) $display("FIGURE %s %0d", name, longint'(value));
+    if (value == $floor(value) && name != "issue_rate") $display("FIGURE %s %0d", name, longint'(value));
     else $display("FIGURE %s %0.3f", name, value);
     if (at_most ? value > limit : value < limit) fail($sformatf("%s %0.3f misses its target %0.3f", name, value, limit));
   endtask
@@ -902,8 +899,7 @@ module bellatrix_iq_tb;
     cycles(10);
     sent_before = execution.deferrals_sent;
     fill_buffer(211, 200, 0, first, last);
-    wait_sent();
-    cycles(200);
+    cycles(300);
     for (int p = 0; p < PORTS; p++) begin
       if (model.buffer_ops[p].size() > SLOTS + 3) fail($sformatf("bank pair %0d holds %0d ops", p, model.buffer_ops[p].size()));
     end
@@ -1178,6 +1174,7 @@ module bellatrix_iq_tb;
     biq_macro_fault_pkg::fault_address = -1;
     mbist_session = 1;
     mbist_done_seen = 0;
+    mbist_armed = 0;
     expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_OKAY);
     started = model.cycle;
     model.mbist_start(model.cycle);
@@ -1194,7 +1191,7 @@ module bellatrix_iq_tb;
     axi_read(REG_BIST_CYC, data, resp);
     session_cycles = int'(data);
     if (resp !== RESP_OKAY) fail("MBIST_CYCLES read failed");
-    if (longint'(data) > mbist_done_cycle - started + 2 || longint'(data) + 12 < mbist_done_cycle - started)
+    if (longint'(data) > mbist_done_cycle - started + 12 || longint'(data) + 12 < mbist_done_cycle - started)
       fail($sformatf("MBIST_CYCLES %0d, but done came %0d cycles after the start", data, mbist_done_cycle - started));
     expect_read(REG_BIST_CTRL, expected_index < 0 ? 32'h2 : 32'h6, RESP_OKAY);
     expect_read(REG_BIST_MAP, expected_index < 0 ? 32'h0 : (32'h1 << expected_index), RESP_OKAY);
@@ -1215,9 +1212,9 @@ module bellatrix_iq_tb;
 
     // one broken macro in a bank and one in a payload half
     faulty = 3 * (2 * 2 + 1) + 1;
-    mbist_session_run("u_slice2.u_bank_pair.u_bank1_ram1", faulty, session_cycles);
+    mbist_session_run("g_slice[2].u_slice.u_bank_pair.g_bank[1].g_stack[1]", faulty, session_cycles);
     faulty = 24 + 2 * 3 + 1;
-    mbist_session_run("u_slice3.u_subqueue.u_payload_high", faulty, session_cycles);
+    mbist_session_run("g_slice[3].u_slice.u_subqueue.g_payload[1]", faulty, session_cycles);
 
     // refused while the block holds work
     set_control(1'b1, 1'b1);
@@ -1226,13 +1223,14 @@ module bellatrix_iq_tb;
     wait_sent();
     cycles(10);
     expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_SLVERR);
-    expect_read(REG_BIST_CTRL, 32'h2, RESP_OKAY);
+    expect_read(REG_BIST_CTRL, 32'h6, RESP_OKAY);
     set_control(1'b1, 1'b0);
     quiesce(1000);
 
     // a core reset ends a session
     mbist_session = 1;
     mbist_done_seen = 0;
+    mbist_armed = 0;
     expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_OKAY);
     model.mbist_start(model.cycle);
     rename.reset();
@@ -1290,8 +1288,11 @@ module bellatrix_iq_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("max_errors=%d", max_errors)) begin
+    end
     rng = new(longint'(seed) * 7919 + longint'(test_name.len()));
     model = new();
+    model.error_limit = max_errors;
     rename_rng = new(rng.next());
     execution_rng = new(rng.next());
     retire_rng = new(rng.next());

@@ -16,6 +16,9 @@ package biq_tb_pkg;
     bit        force_send;    // send even without a credit
   } op_spec_t;
 
+  // tags that stay ready from reset on and are never written
+  localparam int CONSTANT_TAGS = 20;
+
   class rename_agent;
     biq_model model;
     biq_rng   rng;
@@ -72,7 +75,7 @@ package biq_tb_pkg;
       free_tags.delete();
       quarantine.delete();
       directed.delete();
-      for (int t = 0; t < 32; t++) pool.push_back(t);
+      for (int t = CONSTANT_TAGS; t < 32; t++) pool.push_back(t);
       for (int t = 32; t < REGS; t++) free_tags.push_back(t);
       ckpt = 0;
       for (int c = 0; c < CHECKPOINTS; c++) ckpt_blocked[c] = -1000;
@@ -126,7 +129,7 @@ package biq_tb_pkg;
         for (int k = 0; k < 2; k++) if (op.src_valid[k]) named[op.src[k]] = 1;
       end
       foreach (quarantine[t]) if (quarantine[t] > model.cycle) named[t] = 1;
-      for (int t = 0; t < REGS; t++) begin
+      for (int t = CONSTANT_TAGS; t < REGS; t++) begin
         if (!named[t]) free_tags.push_back(t);
         if (!named[t] && quarantine.exists(t)) quarantine.delete(t);
       end
@@ -143,7 +146,7 @@ package biq_tb_pkg;
 
     function bit [7:0] pick_source();
       if (recent.size() > 0 && rng.chance(dep_percent)) return 8'(recent[rng.below(recent.size())]);
-      if (pool.size() == 0) return 8'(rng.below(32));
+      if (pool.size() == 0 || rng.chance(10)) return 8'(rng.below(CONSTANT_TAGS));
       return 8'(pool[rng.below(pool.size())]);
     endfunction
 
@@ -207,7 +210,7 @@ package biq_tb_pkg;
         s = directed[0];
         c = s.fixed_ckpt ? s.ckpt : ckpt;
         if (!s.force_send && (used[s.port] || credits[s.port] == 0)) break;
-        if (model.cycle < ckpt_blocked[c] + 4) break;
+        if (model.cycle < ckpt_blocked[c] + 2) break;
         void'(directed.pop_front());
         word = build_word(s, model.next_id + lane);
         valid[lane] = 1;
@@ -219,7 +222,7 @@ package biq_tb_pkg;
       end
 
       // random traffic
-      if (enabled && model.cycle >= ckpt_blocked[ckpt] + 4) begin
+      if (enabled && model.cycle >= ckpt_blocked[ckpt] + 2) begin
         int start;
         start = rng.below(PORTS);
         for (int i = 0; i < PORTS && lane < lanes_per_cycle; i++) begin
@@ -240,12 +243,13 @@ package biq_tb_pkg;
       retire_results();
     endfunction
 
-    // after a restore the younger results are gone
+    // after a restore the results of that checkpoint are gone, issued loads included,
+    // because execution drops their returns
     function void restored(bit [CHECKPOINTS-1:0] mask);
       foreach (model.ops[id]) begin
         biq_op op;
         op = model.ops[id];
-        if (mask[op.ckpt] && op.dest_valid && op.restored_at == model.cycle) forget_tag(op.dest);
+        if (mask[op.ckpt] && op.dest_valid && op.state != OP_DROPPED) forget_tag(op.dest);
       end
       for (int c = 0; c < CHECKPOINTS; c++) if (mask[c]) ckpt_blocked[c] = model.cycle;
     endfunction
@@ -259,7 +263,7 @@ package biq_tb_pkg;
 
     // a new checkpoint starts when the older one has nothing left in flight
     function void maybe_switch();
-      if (!ckpt_live(!ckpt) && model.cycle >= ckpt_blocked[!ckpt] + 4) ckpt = !ckpt;
+      if (!ckpt_live(!ckpt) && model.cycle >= ckpt_blocked[!ckpt] + 2) ckpt = !ckpt;
     endfunction
   endclass
 
@@ -267,6 +271,7 @@ package biq_tb_pkg;
   typedef struct {
     longint due;
     int     id;
+    bit     ckpt;
     bit [7:0] tag;
     bit     poison;
   } load_return_t;
@@ -289,7 +294,7 @@ package biq_tb_pkg;
     bit  hold_clean;          // keep missed loads outstanding until released
     load_return_t loads [$];
     deferral_t deferrals [PORTS][$];
-    int  missed [int];        // missed loads that still owe their clean return: id -> tag
+    int  missed [int];        // missed loads that still owe their clean return: id -> checkpoint
     bit [7:0] missed_tags [$];
     longint last_clean;
     int  deferrals_sent;
@@ -335,10 +340,11 @@ package biq_tb_pkg;
         load_return_t l;
         l.due = model.cycle + rng.range(load_delay_min, load_delay_max);
         l.id = note.id;
+        l.ckpt = op.ckpt;
         l.tag = op.dest;
         l.poison = rng.chance(miss_percent);
         loads.push_back(l);
-        if (l.poison) missed[note.id] = op.dest;
+        if (l.poison) missed[note.id] = op.ckpt;
       end
     endfunction
 
@@ -372,9 +378,9 @@ package biq_tb_pkg;
     function void restored(bit [CHECKPOINTS-1:0] mask);
       int gone [$];
       for (int i = loads.size() - 1; i >= 0; i--) begin
-        if (!model.ops.exists(loads[i].id) || mask[model.ops[loads[i].id].ckpt]) loads.delete(i);
+        if (mask[loads[i].ckpt]) loads.delete(i);
       end
-      foreach (missed[id]) if (!model.ops.exists(id) || mask[model.ops[id].ckpt]) gone.push_back(id);
+      foreach (missed[id]) if (mask[missed[id]]) gone.push_back(id);
       foreach (gone[i]) missed.delete(gone[i]);
     endfunction
 
