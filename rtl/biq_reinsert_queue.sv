@@ -270,12 +270,10 @@ module biq_reinsert_queue
   assign other_valid = (kind == KIND_TAG);
   assign other_tag   = other_valid ? stage2_word[FW_OPERAND_LSB +: TAG_W] : '0;
 
-  always_comb begin
-    rebuilt_tag[position]    = waiting_tag;
-    rebuilt_valid[position]  = 1'b1;
-    rebuilt_tag[~position]   = other_tag;
-    rebuilt_valid[~position] = other_valid;
-  end
+  assign rebuilt_tag[0]   = position ? other_tag : waiting_tag;
+  assign rebuilt_tag[1]   = position ? waiting_tag : other_tag;
+  assign rebuilt_valid[0] = position ? other_valid : 1'b1;
+  assign rebuilt_valid[1] = position ? 1'b1 : other_valid;
 
   always_comb begin
     issue_word = '0;
