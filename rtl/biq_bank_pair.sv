@@ -302,7 +302,7 @@ module biq_bank_pair
     assign bank_address = bank_write ? tail_now[7:1] : head[7:1];
 
     for (genvar m = 0; m < 3; m++) begin : g_stack
-      biq_sram_slice u_slice (
+      biq_sram_slice u_ram (
         .clk   (clk),
         .bist  (bist),
         .ce    (bank_write | bank_read),
