@@ -77,7 +77,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	touch $@
 
 # placement, scan stitching and the placed DEF
-$(eval $(call content_stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl,$(FLOW_DONT_USE)))
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
 
