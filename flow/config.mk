@@ -42,6 +42,7 @@ export PDN_TCL = $(BIQ_FLOW)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BIQ_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BIQ_FLOW)/place_repair.tcl
 
 # clock tree: port budgets follow the tree, so the constraints are read again
 # once it is built and timing is repaired from there

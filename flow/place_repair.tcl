@@ -1,0 +1,7 @@
+# Setup repair once the placement is legal, so that the timing of the placed
+# block shows the paths that sizing and buffering cannot mend
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
