@@ -39,3 +39,30 @@ does not give the figure.
      - \-
      - 11,874
      - 84,929
+   * - synth-3
+     - synthesis of the committed RTL, ENTRIES 32
+     - 1 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,867
+     - 84,956
+   * - place-0 (:doc:`placement`)
+     - detailed placement of synth-2, no setup repair
+     - -136.3
+     - -28,483
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - place-1 (:doc:`placement`)
+     - detailed placement of synth-3 with setup repair
+     - -78.4
+     - -6,998
+     - 9.7 (ideal clocks)
+     - 0.099 (global placement)
+     - \-
+     - 13,817
+     - 99,062
