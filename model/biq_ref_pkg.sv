@@ -4,7 +4,7 @@ package biq_ref_pkg;
 
   // Cycle offsets at the pins. Cycle 0 is the cycle a request is at the pins,
   // and an output "in cycle n" is the value after the clock edge that starts n.
-  localparam int ENTRIES            = 32;
+  localparam int ENTRIES            = QUEUE_ENTRIES;
   localparam int DISPATCH_TO_SELECT = 2;   // first select of a dispatched op
   localparam int SELECT_TO_ISSUE    = 3;   // select to issue_valid
   localparam int REMOTE_WAKE        = 1;   // grant bus copy to the other sub-queues

@@ -1,7 +1,7 @@
 module bellatrix_iq
   import biq_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = QUEUE_ENTRIES
 ) (
   // north: clock, reset, dispatch and credits
   input  logic                          core_clk,

@@ -1123,7 +1123,7 @@ module bellatrix_iq_tb;
       expect_read(REG_STATUS, {18'b0, 1'b1, 1'b0, 4'b0000, 4'b1111, 4'b0000}, RESP_OKAY);
 
       // lanes without a credit and second lanes to one sub-queue
-      for (int i = 0; i < 31; i++) send(make_op(0, LAT_ONE, 220, 16, -1));
+      for (int i = 0; i < ENTRIES - 1; i++) send(make_op(0, LAT_ONE, 220, 16, -1));
       wait_sent();
       cycles(4);
       begin
