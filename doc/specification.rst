@@ -74,9 +74,10 @@ The figures are planned. The first synthesis replaces them (section Sizes and
 margins).
 
 The sizing parameter ``ENTRIES`` sets the entries of each sub-queue. Its range
-is 16 to 40 and its planned value is 32. Its final value is chosen at the first
+is 16 to 40 and its planned value was 32. Its final value is chosen at the first
 synthesis, within that range, to come nearest the 80,000-cell estimate while the
-flops fit the scan chains and the netlist fits sign-off. Every unit is written
+flops fit the scan chains and the netlist fits sign-off. The first synthesis
+set it to 29 (section Sizes and margins). Every unit is written
 for any value in the range. Above 32 the payload moves to fakeregfile_64x64
 macros, still two for each sub-queue.
 
@@ -219,9 +220,10 @@ Re-inserted ops never use sub-queue entries, payload macros or credits. Each
 bank pair keeps a re-insertion queue of three flop entries that holds its
 oldest valid slots in FIFO order. The queue is filled from the banks in the
 background, so it is already full when a miss return arrives. Each entry looks
-up its waiting tag in the scoreboard in the cycle after it is filled, and its
-second tag too when the operand kind is 2, so both sources of an op whose two
-loads missed are checked. It then compares those tags against the six buses. A re-insertion
+up its waiting tag in the scoreboard in the cycle after it is filled, with the
+same bypass of the broadcasts that the scoreboard has not yet taken in as a
+dispatch look-up, and its second tag too when the operand kind is 2, so both
+sources of an op whose two loads missed are checked. It then compares those tags against the six buses. A re-insertion
 source wakes only on a clean broadcast. A source that the scoreboard marks
 poisoned waits for that tag's next broadcast and never wakes poisoned, so a
 re-inserted op always issues with poison 0 and reserves nothing.
@@ -531,7 +533,8 @@ core_clk flops have 31 chains of 500, or 15,500 places, which leaves about 1,100
 (7%). The first synthesis at ``ENTRIES`` 32 gave 15,408 scan flops, 68 of
 them on axi_clk, so 15,340 core_clk flops fill chains 0 to 30 at 495 each and
 leave 160 places (1%). This is the tightest budget, so every new flop is counted
-against it, and it weighs in the choice of ``ENTRIES``.
+against it. At 29 entries the same run record projects about 80,600 cells and
+14,650 flops, a scan margin of about 6%, which is why 29 was chosen.
 The deferral registers double as the banks' collar data registers, and the
 reserved dispatch bits are not registered, for this reason. The axi_clk flops
 fit chain 31 with room to spare.
