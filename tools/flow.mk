@@ -1,7 +1,8 @@
 # Synthesis (gatesyn) and layout (laypnr through OpenROAD-flow-scripts) of bellatrix_iq
 #
 # Included by the top Makefile. Targets: synth, floorplan, place, cts, route,
-# final, and place-report (timing per mode, the placed DEF and its picture).
+# final, views (hand-off views of the routed block) and place-report (timing
+# per mode at placement and the picture of the placed block).
 # A stage runs again when the content of its inputs changes: each stage reads
 # a stamp that is rewritten only when the checksums of its inputs differ.
 
@@ -23,8 +24,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := constraints/bellatrix_iq.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk $(addprefix flow/,floorplan.tcl pins.tcl slices.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
-SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
+FAST_LIBS = $(sort $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*))) $(MACRO_LIBS)
 
 # Cells the layout may not pick: the platform's list, flops without a scan
 # twin, falling-edge and asynchronous flops, latches and clock gates.
@@ -34,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final place-report FORCE
+.PHONY: synth floorplan place cts route final views place-report FORCE
 
 synth: $(SYNTH_DIR)/bellatrix_iq.v
 floorplan: $(STAMPS)/floorplan.done
@@ -105,6 +107,8 @@ $(STAMPS)/cts.inputs: $(FLOW_OUT)/placed.def
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
+	@mkdir -p $(FLOW_OUT)
+	DB_IN=$(ORFS_RESULTS)/4_cts.odb DEF_OUT=$(FLOW_OUT)/4_cts.def $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_DIR)/write_cts_def.log 2>&1
 	touch $@
 
 # global and detailed routing, fill cells
@@ -114,6 +118,8 @@ $(STAMPS)/route.inputs: $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-route
+	@mkdir -p $(FLOW_OUT)
+	DB_IN=$(ORFS_RESULTS)/5_route.odb DEF_OUT=$(FLOW_OUT)/5_route.def $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_DIR)/write_route_def.log 2>&1
 	touch $@
 
 # final report, GDS merge and the hand-off files
@@ -127,3 +133,17 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/final.inputs
 	cp $(ORFS_RESULTS)/6_final.def $(FLOW_OUT)/final.def
 	cp $(ORFS_RESULTS)/6_final.v $(FLOW_OUT)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views: parasitics and timing model at each corner, abstract,
+# netlist and constraints, beside the final DEF and GDS
+VIEWS_DIR := $(FLOW_DIR)/views
+
+views: $(FLOW_OUT)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	BIQ_SDC_MODE=func BIQ_SDC_VIEWS=1 DB_IN=$(ORFS_RESULTS)/6_final.odb SDC=$(SDC_FILES) VIEWS=$(VIEWS_DIR) \
+	LIBS="$(SLOW_LIBS)" VIEW_CORNER=slow PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1
+	BIQ_SDC_MODE=func BIQ_SDC_VIEWS=1 DB_IN=$(ORFS_RESULTS)/6_final.odb SDC=$(SDC_FILES) VIEWS=$(VIEWS_DIR) \
+	LIBS="$(FAST_LIBS)" VIEW_CORNER=fast PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1
+	cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.def $(VIEWS_DIR)/
