@@ -84,7 +84,11 @@ switch $mode {
 }
 
 # drive and load at every port
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers (BIQ_SDC_VIEWS),
+# because a timing model counts the slow library's driver into every arc.
+if {![info exists ::env(BIQ_SDC_VIEWS)] || $::env(BIQ_SDC_VIEWS) ne "1"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
