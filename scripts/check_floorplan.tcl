@@ -252,7 +252,7 @@ foreach bus {issue_uop defer_uop issue_valid defer_valid} {
             continue
         }
         set xs [dict get $lane_x $bus,$port]
-        set mean [expr {([join $xs +]) / double([llength $xs])}]
+        set mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
         if {$mean <= $previous} {
             lappend wrong "$bus port $port lies west of port [expr {$port - 1}]"
         }

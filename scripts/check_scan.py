@@ -13,6 +13,7 @@ build/scan/chains.tsv), where the simulated shift no longer matched.
 import argparse
 import csv
 import gzip
+import json
 import os
 import re
 import shutil
@@ -89,7 +90,7 @@ def simulate(folder, models, chains_expected, threads):
     obj = folder / "obj"
     bench = Path("tests/scan/scan_shift_tb.sv")
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "scan_shift_tb",
-               "-Mdir", str(obj), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING",
+               "-Mdir", str(obj), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING", "-Wno-TIMESCALEMOD",
                f"-GCHAINS={chains_expected}", f"-GLONGEST={2 * LONGEST}",
                *map(str, models), str(folder / "netlist.v"), str(bench)]
     with open(folder / "build.log", "w") as log:
@@ -114,8 +115,11 @@ def main():
 
     try:
         rows = structure(args.folder, args.chains, errors)
+        # the macro models read a package that the bench lists under macros/
         config = tomllib.loads(Path(args.config).read_text())
-        models = [Path(model) for macro in config.get("macro", []) for model in macro.get("model", [])]
+        bench = json.loads(Path("design.json").read_text())["bench"]["files"]
+        models = [Path(name) for name in bench if name.startswith("macros/")]
+        models += [Path(model) for macro in config.get("macro", []) for model in macro.get("model", [])]
         missing = [str(model) for model in models if not model.is_file()]
         if missing:
             raise RuntimeError(f"macro models missing: {', '.join(missing)}")
