@@ -26,7 +26,7 @@ endif
 SYNTH_NETLIST ?= build/synth/$(TOP).v
 PLACED_DEF ?= build/flow/out/placed.def
 FINAL_DEF ?= build/flow/out/final.def
-LAYOUT_DEFS ?= $(FINAL_DEF) $(PLACED_DEF)
+LAYOUT_DEFS ?= $(FINAL_DEF) build/flow/out/5_route.def build/flow/out/4_cts.def $(PLACED_DEF)
 LAST_DEF = $(firstword $(wildcard $(LAYOUT_DEFS)) $(PLACED_DEF))
 export FLOW_CONFIG := flow/config.mk
 
