@@ -27,7 +27,7 @@ SYNTH_NETLIST ?= build/synth/$(TOP).v
 PLACED_DEF ?= build/flow/out/placed.def
 FINAL_DEF ?= build/flow/out/final.def
 LAYOUT_DEFS ?= $(FINAL_DEF) build/flow/out/5_route.def build/flow/out/4_cts.def $(PLACED_DEF)
-LAST_DEF = $(firstword $(wildcard $(LAYOUT_DEFS)) $(PLACED_DEF))
+LAST_DEF = $(firstword $(shell ls -t $(wildcard $(LAYOUT_DEFS)) 2>/dev/null) $(PLACED_DEF))
 export FLOW_CONFIG := flow/config.mk
 
 # sources, as design.json and the sign-off configuration list them; the
@@ -108,12 +108,14 @@ layout-ci:
 	signoff run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/ci-layout -j $(THREADS)
 
 # CI: every step runs, each judged against signoff/pending, and all of them
-# end within CI_MINUTES
+# end within CI_MINUTES. The build folder is a cache shared between runs, so
+# CI starts the flow afresh and no check reads a layout of an earlier run.
 CI_STEP = scripts/ci_step.sh
 CI_MINUTES ?= 170
+CI_FRESH := build/ci build/synth build/flow build/scan build/equiv build/xprop build/xprop-netlist
 ci: export CI_DEADLINE := $(shell echo $$(( $$(date +%s) + $(CI_MINUTES) * 60 )))
 ci:
-	rm -rf build/ci
+	rm -rf $(CI_FRESH)
 	-$(CI_STEP) check-design 5 $(MAKE) check-design
 	-$(CI_STEP) lint 10 $(MAKE) lint
 	-$(CI_STEP) signoff-ci 40 $(MAKE) signoff-ci
