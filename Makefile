@@ -37,8 +37,9 @@ RTL = $(shell $(PYTHON) scripts/design_files.py rtl)
 BENCH = $(shell $(PYTHON) scripts/design_files.py bench)
 MODELS = $(filter macros/%,$(BENCH)) $(shell $(PYTHON) scripts/design_files.py models) $(wildcard macros/cells/*.sv)
 
-# sign-off checks in CI; set CI_MUTANTS=1 once every bench run passes
-CI_MUTANTS ?= 0
+# sign-off checks in CI; mutants run since every bench run passes
+# (CI_MUTANTS=0 leaves them out of a run by hand)
+CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 comma := ,
 

@@ -24,6 +24,57 @@ sdc = ["constraints/bellatrix_iq.sdc"]
 name = "shift"
 sdc = ["constraints/bellatrix_iq.sdc"]
 
+# Port budgets that the specification leaves to the block. Scan ports keep
+# a quarter of their clock's period on each side, and the MBIST status
+# outputs the credit budget. In mode shift the functional ports keep their
+# functional budgets against the 10 ns tester clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist", "shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist", "shift"]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["shift"]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "issue_*"
+modes = ["shift"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "defer_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "load_*"
+modes = ["shift"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.665]
+output_ns = [0.0, 0.665]
+
 # macros
 [[macro]]
 name = "fakeram7_128x64"
