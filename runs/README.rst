@@ -66,3 +66,12 @@ does not give the figure.
      - \-
      - 13,817
      - 99,062
+   * - route-0 (:doc:`first_route`)
+     - detailed routing of the committed RTL (ENTRIES 32)
+     - -92.3 (global route)
+     - \-
+     - 1.7 (after the tree, margin 15)
+     - 1,463 tracks (global route)
+     - 16
+     - \-
+     - \-

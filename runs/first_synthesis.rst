@@ -6,11 +6,11 @@ This is the first synthesis of ``bellatrix_iq`` with every unit in, at
 30 ps uncertainty, 5% derate, 10% on the macros). Its purpose is the cell
 and flop count from which ``ENTRIES`` is set, and a check of the scan budget.
 
-The sources did not compile as committed. The package declares the MBIST bus
-field ``checker``, while the collars, the bank pairs and the controller read
-``checkerboard``. For this run the field was renamed in a copy of the package
-outside the repository, and nothing else was changed. Until the names agree
-``make synth`` fails.
+At the time of this run the sources did not compile: the package declared the
+MBIST bus field ``checker``, while the collars, the bank pairs and the
+controller read ``checkerboard``. For this run the field was renamed in a copy
+of the package outside the repository, and nothing else was changed. The
+package has since taken the name ``checkerboard``.
 
 Counts
 ------
