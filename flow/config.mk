@@ -48,7 +48,10 @@ export POST_DETAIL_PLACE_TCL = $(BIQ_FLOW)/place_repair.tcl
 # once it is built and timing is repaired from there
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BIQ_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 15
+
+# Hold is repaired to 6 ps beyond the constraints' 8 ps uncertainty, the room
+# that timing across a parent level takes from a block's hold.
+export HOLD_SLACK_MARGIN = 6
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -20,12 +20,15 @@ proc snap {value origin step} {
     expr {$origin + round(($value - $origin) / $step) * $step}
 }
 
-# The number that follows a word in a hierarchical name, as in u_slice2 or g_bank[1].
-proc index_after {name word} {
-    if {![regexp "${word}\\\\?\\\[?(\\d+)" $name -> value]} {
-        error "macros.tcl: no $word index in $name"
+# The number that follows one of the words in a hierarchical name, as in
+# u_slice2 or g_bank[1].
+proc index_after {name words} {
+    foreach word $words {
+        if {[regexp "${word}\\\\?\\\[?(\\d+)" $name -> value]} {
+            return $value
+        }
     }
-    return $value
+    error "macros.tcl: no index after [join $words { or }] in $name"
 }
 
 proc size_of {inst} {
@@ -36,6 +39,10 @@ proc size_of {inst} {
 
 set channel 12.0
 set payload_channel 8.0
+
+# One grid step between the macros of a stack, because the pins next to the
+# edges of two abutted macros stand closer than the M4 spacing rule allows.
+set stack_gap $y_grid
 set placed 0
 
 # bank stacks
@@ -51,11 +58,12 @@ foreach name $rams {
     lassign [size_of $inst] ram_width ram_height
     set port [index_after $name slice]
     set parity [expr {[index_after $name bank] % 2}]
-    set position [index_after $name ram]
+    set position [index_after $name {stack ram}]
     lassign [slice_span $port] left right
-    set stack_bottom [snap [expr {($core_y0 + $core_y1) / 2.0 - 1.5 * $ram_height}] 0 $y_grid]
+    set stack_height [expr {3 * $ram_height + 2 * $stack_gap}]
+    set stack_bottom [snap [expr {($core_y0 + $core_y1 - $stack_height) / 2.0}] 0 $y_grid]
     set x [snap [expr {$left + $parity * ($ram_width + $channel)}] $core_x0 $site_width]
-    set y [expr {$stack_bottom + (2 - $position) * $ram_height}]
+    set y [expr {$stack_bottom + (2 - $position) * ($ram_height + $stack_gap)}]
     set orientation [expr {$parity == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     incr placed
@@ -73,7 +81,7 @@ foreach name $payloads {
     set inst [$block findInst $name]
     lassign [size_of $inst] payload_width payload_height
     set port [index_after $name slice]
-    set half [index_after $name half]
+    set half [index_after $name {payload half}]
     lassign [slice_span $port] left right
     set queue_left [expr {$left + 2 * $ram_width + $channel}]
     set pair_width [expr {2 * $payload_width + $payload_channel}]
