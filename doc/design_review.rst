@@ -131,7 +131,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - low
      - The axi_clk tree is built to the core_clk tree's latency at the
        crossing registers.
-     - clock tree run record, skew at the crossing registers (to be written)
+     - run record First clock tree and routing, which shows the fix not yet
+       made: the axi_clk tree is about 200 ps shorter than the core_clk tree
    * - 13
      - Restore and miss return were registered at the east edge and used
        about 300 um away in the next cycle.

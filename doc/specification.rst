@@ -475,7 +475,9 @@ east. A slice holds its bank pair, its sub-queue with the two payload macros,
 and its issue and deferral registers, so deferral, re-insertion and issue stay
 inside it. The six buffer macros of a slice stand in two stacks of three, one
 bank each, mirrored so that their pins (left edge, M4) face a shared channel of
-about 12 um that holds the collar registers and MBIST muxes. The sub-queue sits
+about 12 um that holds the collar registers and MBIST muxes. The macros of a
+stack stand one 2.16 um grid step apart, because abutted macros bring the M4
+pins at their seam closer than the M4 spacing rule allows. The sub-queue sits
 beside the stacks, with its payload macros at its southern edge next to the
 issue registers. The entries of a sub-queue are placed as one cluster, because
 the wakeup and select loop must close inside it.
@@ -548,9 +550,10 @@ utilization. The macros take 24 x 16.72 x 21.60 + 8 x 6.08 x 16.80 = 9,484 um²
 12,000 um² that gives (12,000 + 9,484) / 0.62 = 34,650 um², or about 372 um by
 93 um at 4:1. These are planned figures. The outline is fixed at RTL freeze
 from the synthesized area by the same formula, and the layout's run record
-gives the result. A stack of three buffer macros is 64.8 um tall, which leaves
-about 28 um of the strip's height for the lane and issue registers, and a
-slice's two stacks and channel take about 45 um of its 88 um width.
+gives the result. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
+um tall, which leaves about 24 um of the strip's height for the lane and issue
+registers, and a slice's two stacks and channel take about 45 um of its 88 um
+width.
 
 Timing
 ~~~~~~
