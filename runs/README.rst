@@ -75,3 +75,21 @@ does not give the figure.
      - 16
      - \-
      - \-
+   * - synth-4
+     - synthesis of the committed RTL, ENTRIES 29
+     - 5 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,203
+     - 80,324
+   * - place-2 (:doc:`placement`)
+     - detailed placement of synth-4 with setup repair
+     - -67.1
+     - -4,415
+     - 19.3 (ideal clocks)
+     - 0.100 (global placement)
+     - \-
+     - 13,142
+     - 94,390

@@ -1,9 +1,11 @@
 Placement of the first full netlist
 ===================================
 
-This is the first layout of the committed RTL at ``ENTRIES`` 32, taken
-through the floorplan, scan swap, macro placement, taps, power grid, global
-placement, scan stitching, repair and detailed placement (``make place``).
+This is the first layout of the committed RTL, at ``ENTRIES`` 32 and then
+29, each taken through the floorplan, scan swap, macro placement, taps, power
+grid, global placement, scan stitching, repair and detailed placement
+(``make place``). The sections below give the run at 32 and end with the one
+at 29.
 Timing is at the slow corner with ideal clocks, wires estimated from the
 placement, 5% derate, 10% on the macros and 30 ps setup uncertainty.
 
@@ -21,7 +23,7 @@ between their pin edges, and the payload regfiles face each other across an
 
 .. image:: ../doc/layout.png
 
-After the scan swap, repair and the port buffers, the placed block holds
+The picture shows the run at 29. After the scan swap, repair and the port buffers, the placed block holds
 99,062 cells (macros included, taps and end caps not) with 13,817 um2 of
 standard cells. Cells and macros fill 67.5% of the core. Global placement
 ended with an overflow of 0.099.
@@ -83,6 +85,35 @@ Stage times
 On 6 threads: floorplan 14 s, macros 8 s, taps 2 s, power grid 3 s, global
 placement 80 s (with scan stitching), repair 19 s, detailed placement and its
 setup repair 93 s.
+
+ENTRIES 29
+----------
+
+``ENTRIES`` was then set to 29 from the first synthesis. The rebuilt netlist
+has 80,324 cells and 14,636 registers, against a projection of 80,600 and
+14,650, and the same flow gives:
+
+=============================== ================= =================
+figure                          ENTRIES 32        ENTRIES 29
+=============================== ================= =================
+synthesized cells               84,956            80,324
+standard cells, synthesis       11,867 um2        11,203 um2
+core                            371.574 x 92.880  366.120 x 91.530
+die                             373.734 x 95.040  368.280 x 93.690
+placed cells                    99,062            94,390
+placed standard cells           13,817 um2        13,142 um2
+cells and macros in the core    67.5%             67.5%
+core_clk flops per chain        495 or 496        464 to 470
+func WNS / TNS                  -78.4 / -6,998    -67.1 / -4,415
+mbist WNS / TNS                 -78.4 / -5,597    -67.1 / -3,924
+shift WNS                       6,876             6,901
+=============================== ================= =================
+
+The smaller age matrices took 11 ps off the loop, which is still 19 ps short
+of the -48 ps target. The worst path is the same loop in sub-queue 1, now
+from ``u_booking.grant_valid`` to ``u_booking.grant_dest[7]`` through 25
+cells, with fan-outs of 31 and 26 where the booking state and the select
+spread over the entries.
 
 What was not checked
 --------------------
