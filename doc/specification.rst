@@ -563,7 +563,10 @@ the 5% late derate leaves (952 - 30 - 20) / 1.05 = 859 ps, about 860 ps, for
 clock-to-output, logic and wires. The wakeup and select loop with the booking
 gate is estimated at 31 FO4. At SS with LVT cells an FO4 is about 22 ps, so the
 loop takes about 690 ps, which leaves about 170 ps for the wires inside a
-sub-queue cluster. A grant copy to the farthest sub-queue (about 265 um) has a
+sub-queue cluster. The first placement (run record Placement of the first full
+netlist) found the loop at 30 cells and about 910 ps, a miss of 67 ps at 29
+entries. The estimate left out the buffer trees that carry the booking state
+and the select to every entry, so the loop still needs work in the RTL. A grant copy to the farthest sub-queue (about 265 um) has a
 full cycle.
 
 The macros have a typical-only timing view, with a read of 218 ps, and sign-off
