@@ -46,7 +46,7 @@ comma := ,
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv
 include tools/check.mk
 
-.PHONY: help lint sim model check-design check-scan check-vt check-floorplan early signoff-ci layout-ci ci signoff
+.PHONY: help lint sim model check-design check-scan check-vt check-floorplan early signoff-ci layout-ci signoff
 
 help:
 	@echo "make lint             Verilator lint of the RTL"
@@ -109,32 +109,62 @@ layout-ci:
 	signoff run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/ci-layout -j $(THREADS)
 
 # CI: every step runs, each judged against signoff/pending, and all of them
-# end within CI_MINUTES. The build folder is a cache shared between runs, so
-# CI starts the flow afresh and no check reads a layout of an earlier run.
+# end within CI_MINUTES. Steps that do not wait for each other run side by
+# side, CI_JOBS at a time. The build folder is a cache shared between runs,
+# so CI starts the flow afresh and no check reads a layout of an earlier run.
+# The checks of the layout wait for the whole flow, so that they read the
+# last layout it reached.
 CI_STEP = scripts/ci_step.sh
 CI_MINUTES ?= 170
+CI_JOBS ?= 3
 CI_FRESH := build/ci build/synth build/flow build/scan build/equiv build/xprop build/xprop-netlist
+CI_SOURCES := ci-check-design ci-lint ci-signoff-ci ci-check-xprop
+CI_FLOW := ci-synth ci-floorplan ci-place ci-early ci-cts ci-route ci-final
+CI_LAYOUT := ci-layout-ci ci-equiv ci-check-floorplan ci-check-scan ci-check-vt ci-check-xprop-netlist
+.PHONY: ci $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT)
+
 ci: export CI_DEADLINE := $(shell echo $$(( $$(date +%s) + $(CI_MINUTES) * 60 )))
 ci:
 	rm -rf $(CI_FRESH)
-	-$(CI_STEP) check-design 5 $(MAKE) check-design
-	-$(CI_STEP) lint 10 $(MAKE) lint
-	-$(CI_STEP) signoff-ci 40 $(MAKE) signoff-ci
-	-$(CI_STEP) check-xprop 15 $(MAKE) check-xprop
-	-$(CI_STEP) synth 20 $(MAKE) synth
-	-$(CI_STEP) floorplan 20 --needs synth $(MAKE) floorplan
-	-$(CI_STEP) place 30 --needs floorplan $(MAKE) place
-	-$(CI_STEP) early 20 --needs place $(MAKE) early
-	-$(CI_STEP) check-floorplan 10 --needs place $(MAKE) check-floorplan
-	-$(CI_STEP) cts 30 --needs place $(MAKE) cts
-	-$(CI_STEP) route 60 --needs cts $(MAKE) route
-	-$(CI_STEP) final 20 --needs route $(MAKE) final
-	-$(CI_STEP) layout-ci 40 --needs final $(MAKE) layout-ci
-	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv
-	-$(CI_STEP) check-xprop-netlist 20 --needs place $(MAKE) check-xprop-netlist
-	-$(CI_STEP) check-scan 20 --needs place $(MAKE) check-scan
-	-$(CI_STEP) check-vt 5 --needs place $(MAKE) check-vt
+	-$(MAKE) --output-sync=target -j $(CI_JOBS) $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT)
 	$(CI_STEP) --summary
+
+ci-check-design:
+	-$(CI_STEP) check-design 5 $(MAKE) check-design
+ci-lint:
+	-$(CI_STEP) lint 10 $(MAKE) lint
+ci-signoff-ci:
+	-$(CI_STEP) signoff-ci 40 $(MAKE) signoff-ci
+ci-check-xprop:
+	-$(CI_STEP) check-xprop 15 $(MAKE) check-xprop
+
+ci-synth:
+	-$(CI_STEP) synth 20 $(MAKE) synth
+ci-floorplan: ci-synth
+	-$(CI_STEP) floorplan 20 --needs synth $(MAKE) floorplan
+ci-place: ci-floorplan
+	-$(CI_STEP) place 30 --needs floorplan $(MAKE) place
+ci-early: ci-place
+	-$(CI_STEP) early 30 --needs place $(MAKE) early
+ci-cts: ci-place
+	-$(CI_STEP) cts 30 --needs place $(MAKE) cts
+ci-route: ci-cts
+	-$(CI_STEP) route 60 --needs cts $(MAKE) route
+ci-final: ci-route
+	-$(CI_STEP) final 20 --needs route $(MAKE) final
+
+ci-layout-ci: ci-final
+	-$(CI_STEP) layout-ci 40 --needs final $(MAKE) layout-ci
+ci-equiv: ci-final
+	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv
+ci-check-floorplan: ci-final
+	-$(CI_STEP) check-floorplan 10 --needs place $(MAKE) check-floorplan
+ci-check-scan: ci-final
+	-$(CI_STEP) check-scan 30 --needs place $(MAKE) check-scan
+ci-check-vt: ci-final
+	-$(CI_STEP) check-vt 5 --needs place $(MAKE) check-vt
+ci-check-xprop-netlist: ci-final
+	-$(CI_STEP) check-xprop-netlist 20 --needs place $(MAKE) check-xprop-netlist
 
 # Sign-off rebuilds the layout from the committed sources, then runs every
 # sign-off check and the project's own.
