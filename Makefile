@@ -67,6 +67,7 @@ help:
 # Style warnings are printed; errors and the warnings below fail.
 LINT_FATAL := %Error|%Warning-(MULTIDRIVEN|LATCH|BLKANDNBLK|IMPLICIT|PINNOTFOUND|WIDTHTRUNC|WIDTHEXPAND)
 lint:
+	mkdir -p build
 	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(MODELS) $(RTL) > build/lint.log 2>&1 || true
 	@grep -E '^%(Error|Warning)' build/lint.log | sed 's/:.*//' | sort | uniq -c
 	@! grep -E '^($(LINT_FATAL))' build/lint.log
@@ -110,8 +111,9 @@ layout-ci:
 
 # CI: every step runs, each judged against signoff/pending, and all of them
 # end within CI_MINUTES. Steps that do not wait for each other run side by
-# side, CI_JOBS at a time. The build folder is a cache shared between runs,
-# so CI starts the flow afresh and no check reads a layout of an earlier run.
+# side, CI_JOBS at a time. Where build is a link to a cache that outlives a
+# run, CI still starts the flow afresh, so that no check reads a layout of an
+# earlier run.
 # The checks of the layout wait for the whole flow, so that they read the
 # last layout it reached.
 CI_STEP = scripts/ci_step.sh
