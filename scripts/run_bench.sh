@@ -2,7 +2,8 @@
 # Build the testbench in Verilator and run every run that design.json lists
 #
 # A run passes when its last line is BENCH PASS and it printed no BENCH FAIL
-# and no error. It was seen to fail on a bench whose last line was removed.
+# and no error; Verilator's own closing report is left out. It was seen to
+# fail on every run against a top module with an empty body.
 set -u -o pipefail
 
 out=${1:-build/sim}
