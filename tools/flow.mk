@@ -123,7 +123,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	touch $@
 
 # final report, GDS merge and the hand-off files
-$(eval $(call content_stamp,final,$(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,final,$(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/final_report.tcl,$(FLOW_DONT_USE)))
 
 $(STAMPS)/final.inputs: $(STAMPS)/route.done
 
