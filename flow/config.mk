@@ -56,3 +56,6 @@ export HOLD_SLACK_MARGIN = 6
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(BIQ_FLOW)/final_report.tcl
