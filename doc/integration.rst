@@ -82,20 +82,22 @@ core cycles.
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database.
+``make views`` writes the views from the routed database into the build
+folder's ``flow/views``.
 
 =========  ==========================================================================
 View       Notes
 =========  ==========================================================================
-GDS        the routed block with the macros merged in
-LEF        abstract with pins on their layers, obstructions on M1 to M7 and the M9
-           supply pins
-Liberty    one timing model for each corner (SS, TT, FF). Arcs through the SRAM
-           macros are estimates, because the macros have a typical-only view, which
-           sign-off derates by 10% at every corner
+GDS        the routed block with the macros merged in, and its DEF
+LEF        abstract with pins on their layers, obstructions on the routing layers
+           and the M9 supply pins
+Liberty    one timing model for the slow corner and one for the fast corner. Arcs
+           through the SRAM macros are estimates, because the macros have a
+           typical-only view, which sign-off derates by 10% at every corner
 netlist    the routed gate-level netlist, with the macros as instances
-SPEF       parasitics of the routed block at each corner
-SDC        the block's constraints by mode (func, mbist, shift)
+SPEF       parasitics of the routed block at the slow and the fast corner
+SDC        the constraints of mode func as the timer read them. The constraints of
+           every mode (func, mbist, shift) are in the repository
 =========  ==========================================================================
 
 The power figures are estimates too. The macros are taken at 3 mW for each
