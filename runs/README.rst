@@ -93,3 +93,12 @@ does not give the figure.
      - \-
      - 13,142
      - 94,390
+   * - route-1 (:doc:`route_entries29`)
+     - GDS of synth-4, axi_clk balanced, stack gap, hold margin 6 ps
+     - -149.3
+     - -51,568
+     - 7.6
+     - 3,791 tracks (global route)
+     - 0
+     - 14,261
+     - 105,442

@@ -1,0 +1,79 @@
+Routed block at ENTRIES 29
+==========================
+
+This run took the placement at ``ENTRIES`` 29 (see :doc:`placement`) to a
+GDS, with the two changes that followed :doc:`first_route`: the macros of a
+stack stand 2.16 um apart, and hold is repaired to a 6 ps margin. It also
+balanced the axi_clk tree to the core_clk tree for the first time. All
+figures are the flow's own, at the slow corner with the flow's extraction,
+not sign-off's.
+
+Clock tree
+----------
+
+The core_clk tree reaches its registers in 324 to 362 ps by the tree
+builder's estimate. Eleven BUFx4 cells at the axi_clk root moved that tree's
+mean arrival from 77 ps to 340.5 ps, against 336.2 ps for core_clk, so the
+crossing registers now see the same clock edge within a few ps.
+
+=================================== =============== ===============
+figure                              route-0         route-1
+=================================== =============== ===============
+axi_clk mean arrival                77 ps           340.5 ps
+core_clk mean arrival               337 ps          336.2 ps
+hold buffers after the tree         8,582           5,746
+hold buffers after global routing   not counted     2,456 more
+setup WNS after the tree            -89.9 ps        -56.2 ps
+=================================== =============== ===============
+
+Shift paths still take most hold buffers after the tree (2,473), then data
+inputs of flops (1,053). The fakeram pins took 112 and the regfile pins 49.
+
+Routing and the final block
+---------------------------
+
+Global routing took 124 s, detailed routing 277 s and the GDS merge 35 s on 8
+threads. Detailed routing ended with no violation. Global routing still
+reported overflow on the way (3,791 tracks in its last pass), which detailed
+routing absorbed.
+
+=============================== ====================================
+figure                          route-1
+=============================== ====================================
+router violations               0
+signal wire                     1,017,620 um
+cells (no taps, fill or decap)  105,442, macros included
+standard-cell area              14,261 um2
+cells and macros in the core    70.9%
+setup WNS / TNS                 -149.3 ps / -51,568 ps (761 endpoints)
+hold WNS                        +7.6 ps, no violation
+slew violations                 23
+static drop (final report)      56.5 mV on VDD, 48.1 mV on VSS
+=============================== ====================================
+
+The routed block misses setup by far more than the placed one (-67 ps). The
+worst path shows why: it launches at ``u_dispatch.g_lane[3].word_q[92]``,
+whose clock comes through a clock gate and arrives at 398 ps, and it is
+captured at ``g_slice[0].u_slice.u_subqueue.source_state[73]``, whose clock
+arrives at 267 ps. The 131 ps between them is lost on top of 900 ps of
+dispatch and scoreboard logic. The tree builder had balanced the gated
+branches to within 38 ps on its own wire estimate, which the routed clock
+nets did not keep. The next run estimates clock wires on M5, as they are
+routed, and bounds the tree's skew to 30 ps.
+
+The cell count exceeds the specification's budget of about 105,000 cells for
+the final netlist by 442, and the 8,200 hold buffers are the largest share of
+the growth from 94,390 placed cells.
+
+The static drop of the final report is 9% of 0.63 V on VDD, against the
+specification's 2.5%. It comes from the flow's own power estimate with the
+supplies fed at the M9 straps, and has not been checked by sign-off; the
+grid (M5 and M6 at 5.4 um, M7 at 10.8 um, M8 at 21.6 um and M9 at 43.2 um)
+needs denser upper straps or wider rails before it can meet the limit.
+
+What was not checked
+--------------------
+
+Sign-off's timing, power, drop and layout checks were not run on this
+database. Hold at the fast corner was not examined apart from the final
+report's combined figure.
