@@ -131,8 +131,9 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - low
      - The axi_clk tree is built to the core_clk tree's latency at the
        crossing registers.
-     - run record First clock tree and routing, which shows the fix not yet
-       made: the axi_clk tree is about 200 ps shorter than the core_clk tree
+     - run records First clock tree and routing (axi_clk about 200 ps short)
+       and Routed block at ENTRIES 29 (mean arrivals 340.5 and 336.2 ps after
+       the fix)
    * - 13
      - Restore and miss return were registered at the east edge and used
        about 300 um away in the next cycle.

@@ -116,7 +116,12 @@ The requirements hold static IR drop to 2.5% of the supply on each rail, from
 the chip's bumps to every cell. In a hierarchy the drops of the levels add, so
 that budget is shared between them. The block takes 1.5%, measured from its M9
 supply pins to every cell and macro pin, and the chip keeps 1.0% for its grid
-from the bumps to the block's M9 straps. At the nominal 0.7 V that is 10.5 mV
-for the block and 7 mV for the chip on each rail. The block's sign-off applies
-the locked 2.5% limit, and the block's own 1.5% share is the tighter bar that the
-chip relies on.
+from the bumps to the block's M9 straps. At 0.63 V, the supply of the slow
+corner, that is 9.5 mV for the block and 6.3 mV for the chip on each rail. The
+block's sign-off applies the locked 2.5% limit, and the block's own 1.5% share
+is the tighter bar that the chip relies on.
+
+Neither is met yet. The first routed block reads 56.5 mV on VDD and 48.1 mV on
+VSS, about 9%, in the flow's own estimate with the supplies fed at the M9
+straps (run record Routed block at ENTRIES 29). Sign-off has not analysed it,
+and the grid needs denser upper straps or wider rails.
