@@ -525,7 +525,9 @@ The planned count is about 85,000 cells before buffering at ``ENTRIES`` 32,
 and the first synthesis gave 84,929 (run record First synthesis of the whole
 block). Sign-off fits about 110,000 synthesized cells at one level on the project's
 machine, so the final netlist must stay under about 105,000 cells. The locked
-ceiling is 160,000.
+ceiling is 160,000. The first routed block, at 29 entries, has 105,442 cells,
+and about 8,200 of them are hold buffers (run record Routed block at ENTRIES
+29).
 
 Flops against scan places
 ~~~~~~~~~~~~~~~~~~~~~~~~~
