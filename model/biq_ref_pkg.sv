@@ -172,6 +172,9 @@ package biq_ref_pkg;
     bit      booked_poison [PORTS][longint];
     // buffer slots from the head to the tail: op id, -1 cleared, -2 re-inserted
     int      slots [PORTS][$];
+    // first poisoned issues and re-issues of each port, by issue cycle
+    int      poisoned_at [PORTS][longint];
+    int      reissued_at [PORTS][longint];
 
     // tag state
     bit [1:0]   tag_base [REGS];
@@ -205,6 +208,7 @@ package biq_ref_pkg;
     bit      count_enable;
     bit      defer_disable;
     longint  mode_changed;
+    bit      mode_unsure;     // a CONTROL write is on its way
 
     // event counts since the last clear
     longint unsigned issue_events;
@@ -244,6 +248,8 @@ package biq_ref_pkg;
         poisoned_ops[p].delete();
         buffer_ops[p].delete();
         slots[p].delete();
+        poisoned_at[p].delete();
+        reissued_at[p].delete();
         booked[p].delete();
         booked_poison[p].delete();
         block_credits[p] = 0;
@@ -280,6 +286,7 @@ package biq_ref_pkg;
       count_enable = 1;
       defer_disable = 0;
       mode_changed = now;
+      mode_unsure = 0;
       clear_counts();
     endfunction
 
@@ -600,6 +607,7 @@ package biq_ref_pkg;
       if (poison) begin
         op.state = OP_POISONED;
         poisoned_total++;
+        poisoned_at[port][cycle] = poisoned_at[port].exists(cycle) ? poisoned_at[port][cycle] + 1 : 1;
         if (op.restored_at >= 0) op.state = OP_CANCELLED;
         else poisoned_ops[port].push_back(op.id);
         check_space(port);
@@ -646,6 +654,7 @@ package biq_ref_pkg;
         end
       end
       free_slot(port, op.id, -2);
+      reissued_at[port][cycle] = reissued_at[port].exists(cycle) ? reissued_at[port][cycle] + 1 : 1;
       broadcast(op, port, select_cycle, 0);
       reissues_total++;
       if (first_reissue < 0) first_reissue = cycle;
@@ -702,26 +711,92 @@ package biq_ref_pkg;
         for (int p = 0; p < PORTS; p++) check_select_cycle(p, issue_valid[p], issue_uop[p*ISSUE_W +: ISSUE_W]);
       end
       check_credits(credit_count);
-      if (cycle % 64 == 0) prune_tags();
+      if (cycle % 64 == 0) begin
+        prune_tags();
+        prune_space(cycle - 16);
+      end
       check_stalls();
+    endfunction
+
+    // Room for a poisoned select of a port in cycle t, from the state at the
+    // start of cycle t - 1: every op issued poisoned up to cycle t + 1 (selected
+    // up to t - 2) counts until its re-issue is at issue_valid, which must be in
+    // cycle t - 1 or earlier. Called in cycle t + 3, once its issues are noted.
+    function int buffer_free(int port, longint select_cycle);
+      int used;
+      used = slots[port].size() + poisoned_ops[port].size();
+      for (longint c = select_cycle + 2; c <= select_cycle + 3; c++) if (poisoned_at[port].exists(c)) used -= poisoned_at[port][c];
+      for (longint c = select_cycle; c <= select_cycle + 3; c++) if (reissued_at[port].exists(c)) used += reissued_at[port][c];
+      return SLOTS - used;
+    endfunction
+
+    // The count is exact while no restore is near and the buffer holds no
+    // cleared slot, whose skip at the head the specification leaves open.
+    function bit buffer_free_exact(int port, longint select_cycle);
+      foreach (slots[port][i]) if (slots[port][i] == -1) return 0;
+      for (int c = 0; c < CHECKPOINTS; c++) begin
+        foreach (restore_cycles[c][i]) begin
+          if (restore_cycles[c][i] >= select_cycle - 12 && restore_cycles[c][i] <= select_cycle + 3) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void prune_space(longint oldest);
+      for (int p = 0; p < PORTS; p++) begin
+        longint gone [$];
+        foreach (poisoned_at[p][c]) if (c < oldest) gone.push_back(c);
+        foreach (gone[i]) poisoned_at[p].delete(gone[i]);
+        gone.delete();
+        foreach (reissued_at[p][c]) if (c < oldest) gone.push_back(c);
+        foreach (gone[i]) reissued_at[p].delete(gone[i]);
+      end
     endfunction
 
     // an op requests in a select cycle whatever the design's choices left open
     function bit surely_requests(biq_op op, longint select_cycle);
       longint bus;
+      bit poisoned;
       if (op.state != OP_LANE) return 0;
       if (select_cycle < op.dispatched + DISPATCH_TO_SELECT) return 0;
       if (op.restored_at >= 0) return 0;
       foreach (restore_cycles[op.ckpt][i]) begin
         if (restore_cycles[op.ckpt][i] >= op.dispatched - 1) return 0;
       end
+
+      // every source in one known state, a poisoned op only with room and defer_disable surely 0
+      poisoned = 0;
       for (int k = 0; k < 2; k++) begin
-        if (op.src_valid[k] && tag_states(op.src[k], op.port, select_cycle) != 4'b0010) return 0;
+        bit [3:0] states;
+        if (!op.src_valid[k]) continue;
+        states = tag_states(op.src[k], op.port, select_cycle);
+        if (states == 4'b0100 || states == 4'b1000) poisoned = 1;
+        else if (states != 4'b0010) return 0;
+      end
+      // The RTL applies the miss-return update to the select of cycle U itself,
+      // where the specification says at the end of U, so a grant-poisoned
+      // source is left open in that cycle.
+      for (int k = 0; k < 2; k++) begin
+        if (op.src_valid[k] && tag_states(op.src[k], op.port, select_cycle) == 4'b1000) begin
+          foreach (miss_updates[i]) if (miss_updates[i] == select_cycle) return 0;
+        end
+      end
+      if (poisoned) begin
+        if (defer_disable || mode_unsure || select_cycle <= mode_changed + 4) return 0;
+        if (!buffer_free_exact(op.port, select_cycle) || buffer_free(op.port, select_cycle) < 2) return 0;
       end
       bus = select_cycle + 1 + ((op.lat == LAT_LOAD) ? 0 : op.lat);
       if (booked[op.port].exists(bus) && booked[op.port][bus] < select_cycle) return 0;
       if (booked[op.port].exists(select_cycle + 1) && booked[op.port][select_cycle + 1] < select_cycle) return 0;
       return 1;
+    endfunction
+
+    function string describe_request(biq_op op, longint select_cycle);
+      string text;
+      text = $sformatf(" (class %0d, dispatched %0d", op.lat, op.dispatched);
+      for (int k = 0; k < 2; k++) if (op.src_valid[k]) text = {text, $sformatf(", source %h in %b", op.src[k], tag_states(op.src[k], op.port, select_cycle))};
+      text = {text, $sformatf(", %0d free slots)", buffer_free(op.port, select_cycle))};
+      return text;
     endfunction
 
     // ops selected and then cleared by a restore still book their grant bus
@@ -742,6 +817,8 @@ package biq_ref_pkg;
       select_cycle = cycle - SELECT_TO_ISSUE;
       chosen = valid ? int'(word[31:0]) : -1;
       reinserted = valid && ops.exists(chosen) && ops[chosen].reissued == cycle;
+      if (valid && !reinserted && word[IW_POISON] && buffer_free_exact(port, select_cycle) && buffer_free(port, select_cycle) < 2)
+        error($sformatf("port %0d select %0d chose poisoned op %0d with %0d free slots", port, select_cycle, chosen, buffer_free(port, select_cycle)));
       if (reinserted || restore_near(select_cycle)) return;
       foreach (queue_ops[port][i]) begin
         biq_op older;
@@ -749,8 +826,8 @@ package biq_ref_pkg;
         if (valid && ops.exists(chosen) && ops[chosen].dispatched < older.dispatched) break;
         if (valid && ops.exists(chosen) && ops[chosen].dispatched == older.dispatched && ops[chosen].lane < older.lane) break;
         if (surely_requests(older, select_cycle)) begin
-          if (valid) error($sformatf("port %0d select %0d chose op %0d over the older ready op %0d", port, select_cycle, chosen, older.id));
-          else error($sformatf("port %0d select %0d chose nothing while op %0d was ready", port, select_cycle, older.id));
+          if (valid) error($sformatf("port %0d select %0d chose op %0d over the older ready op %0d%s", port, select_cycle, chosen, older.id, describe_request(older, select_cycle)));
+          else error($sformatf("port %0d select %0d chose nothing while op %0d was ready%s", port, select_cycle, older.id, describe_request(older, select_cycle)));
           return;
         end
       end

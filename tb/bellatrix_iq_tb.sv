@@ -116,6 +116,9 @@ module bellatrix_iq_tb;
   bit             mbist_done_seen = 1'b0;
   bit             mbist_armed = 1'b0;
   longint         mbist_done_cycle = -1;
+  longint         mbist_done_edge = -1;
+  longint         core_edges = 0;
+  longint         core_release_edge = -1;
   event           cycle_tick;
   event           axi_tick;
   bit [PORTS-1:0] ports_used;
@@ -138,6 +141,9 @@ module bellatrix_iq_tb;
       core_clk = 1'b0;
     end
   end
+
+  // core_clk rising edges so far, to place AXI events against core cycles
+  always @(posedge core_clk) core_edges++;
 
   // one core cycle: judge the outputs, then drive the next inputs
   always @(negedge core_clk) begin
@@ -165,7 +171,8 @@ module bellatrix_iq_tb;
       if (mbist_session && mbist_armed && outputs_judged && mbist_done === 1'b1 && !mbist_done_seen) begin
         mbist_done_seen = 1;
         mbist_done_cycle = model.cycle;
-        model.hold_release(model.cycle, model.cycle, model.cycle - 3, model.cycle + 6);
+        mbist_done_edge = core_edges;
+        model.hold_release(model.cycle, model.cycle, model.cycle + CREDIT_DELAY, model.cycle + CREDIT_DELAY);
       end
 
       // core reset at the pins
@@ -177,7 +184,10 @@ module bellatrix_iq_tb;
           execution.reset();
           retire.reset();
         end else begin
-          model.hold_release(model.cycle, model.cycle + RESET_TO_FIRST, model.cycle + RESET_TO_FIRST + CREDIT_DELAY, model.cycle + RESET_TO_FIRST + CREDIT_DELAY);
+          int first;
+          first = test_mode ? 0 : RESET_TO_FIRST;
+          core_release_edge = core_edges + first;
+          model.hold_release(model.cycle, model.cycle + first, model.cycle + first + CREDIT_DELAY, model.cycle + first + CREDIT_DELAY);
         end
       end
 
@@ -240,11 +250,59 @@ module bellatrix_iq_tb;
   int          writes_open, reads_open;
   bit          aw_done, w_done;
 
+  // AXI reset as the slave sees it: asserted at once, released on the second axi_clk edge
+  bit [1:0]    axi_sync = '0;
+
+  always @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) axi_sync = '0;
+    else axi_sync = {axi_sync[0], 1'b1};
+  end
+
+  // Timing of each access. A0 is the core_clk edge number of the axi_clk edge
+  // at which the slave took it (the later of address and data for a write).
+  longint      aw_edge, w_edge;
+  logic [11:0] aw_address;
+  longint      write_edge = -1;
+  longint      read_edge = -1;
+  logic [11:0] write_address, read_address;
+  bit          write_answer_due, read_answer_due;
+  bit          write_overlap, read_overlap;
+  bit          write_near_reset, read_near_reset;
+  bit          aw_held, w_held, ar_held;
+  bit          write_goes_first = 1'b1;
+  longint      last_write_edge = -1;
+  longint      last_read_edge = -1;
+
+  function automatic bit register_mapped(logic [11:0] address);
+    logic [9:0] word;
+    word = address[11:2];
+    return word inside {10'h000, 10'h001, 10'h002, 10'h004, 10'h005, 10'h006, 10'h007, 10'h008, 10'h040, 10'h041, 10'h042};
+  endfunction
+
+  // the slave answers ID and unmapped addresses itself, the register file the rest
+  function automatic void check_answer(string kind, logic [11:0] address, longint delay, logic [1:0] resp, bit overlap, bit near_reset);
+    bit own;
+    longint due;
+    own = !register_mapped(address) || address[11:2] == 10'h000;
+    due = own ? 2 : 4;
+    if (!register_mapped(address) && resp !== RESP_DECERR) fail($sformatf("%s of unmapped %h: response %b", kind, address, resp));
+    if (register_mapped(address) && resp === RESP_DECERR) fail($sformatf("%s of mapped %h answered DECERR", kind, address));
+    if (near_reset || overlap) begin
+      if (delay < 2) fail($sformatf("%s of %h answered %0d core cycles after it was taken", kind, address, delay));
+      return;
+    end
+    if (delay != due) fail($sformatf("%s of %h answered %0d core cycles after it was taken, expected %0d", kind, address, delay, due));
+  endfunction
+
   always @(negedge core_clk) begin
     if (axi_clk == 1'b0) begin
-      took_aw = s_axi_awvalid && seen_awready;
-      took_w = s_axi_wvalid && seen_wready;
-      took_ar = s_axi_arvalid && seen_arready;
+      longint edge_now;
+      bit     core_settled;
+      edge_now = core_edges - 1;
+      core_settled = core_rst_n && core_release_edge >= 0 && core_edges > core_release_edge + 8;
+      took_aw = s_axi_awvalid && seen_awready && axi_sync[1];
+      took_w = s_axi_wvalid && seen_wready && axi_sync[1];
+      took_ar = s_axi_arvalid && seen_arready && axi_sync[1];
       took_b = s_axi_bready && seen_bvalid;
       took_r = s_axi_rready && seen_rvalid;
       took_bresp = seen_bresp;
@@ -252,16 +310,61 @@ module bellatrix_iq_tb;
       took_rdata = seen_rdata;
       held_b = seen_bvalid && !s_axi_bready && axi_rst_n;
       held_r = seen_rvalid && !s_axi_rready && axi_rst_n;
-      if (took_aw) aw_done = 1;
-      if (took_w) w_done = 1;
+      if (took_aw) begin
+        aw_done = 1;
+        aw_edge = edge_now;
+        aw_address = s_axi_awaddr;
+        aw_held = 1;
+      end
+      if (took_w) begin
+        w_done = 1;
+        w_edge = edge_now;
+        w_held = 1;
+      end
       if (aw_done && w_done) begin
         writes_open++;
         aw_done = 0;
         w_done = 0;
+        write_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+        last_write_edge = write_edge;
+        write_address = aw_address;
+        write_answer_due = 1;
+        write_overlap = read_answer_due;
+        write_near_reset = !core_settled;
+        if (read_answer_due) read_overlap = 1;
       end
-      if (took_ar) reads_open++;
+      if (took_ar) begin
+        reads_open++;
+        read_edge = edge_now;
+        last_read_edge = read_edge;
+        read_address = s_axi_araddr;
+        read_answer_due = 1;
+        read_overlap = write_answer_due;
+        read_near_reset = !core_settled;
+        ar_held = 1;
+        if (write_answer_due) write_overlap = 1;
+      end
+      if (!core_settled) begin
+        if (write_answer_due) write_near_reset = 1;
+        if (read_answer_due) read_near_reset = 1;
+      end
       if (took_b && writes_open > 0) writes_open--;
       if (took_r && reads_open > 0) reads_open--;
+      if (took_b) begin
+        aw_held = 0;
+        w_held = 0;
+      end
+      if (took_r) ar_held = 0;
+
+      // an AXI reset abandons every access, and the write goes first after it
+      if (!axi_sync[1]) begin
+        aw_held = 0;
+        w_held = 0;
+        ar_held = 0;
+        write_answer_due = 0;
+        read_answer_due = 0;
+        write_goes_first = 1;
+      end
 
       seen_awready = s_axi_awready;
       seen_wready = s_axi_wready;
@@ -277,10 +380,31 @@ module bellatrix_iq_tb;
         if (!axi_rst_n && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid)) fail("AXI ready or response valid high in AXI reset");
         if (held_b && (!seen_bvalid || seen_bresp != took_bresp)) fail("write response dropped or changed before bready");
         if (held_r && (!seen_rvalid || seen_rresp != took_rresp || seen_rdata != took_rdata)) fail("read response dropped or changed before rready");
+        if (took_b && seen_bvalid) fail("write response still valid after its handshake");
+        if (took_r && seen_rvalid) fail("read response still valid after its handshake");
         if (seen_bvalid && writes_open == 0) fail("write response with no write");
         if (seen_rvalid && reads_open == 0) fail("read response with no read");
         if (seen_bvalid && $isunknown(seen_bresp)) fail("unknown bresp");
         if (seen_rvalid && ($isunknown(seen_rresp) || $isunknown(seen_rdata))) fail("unknown rresp or rdata");
+
+        // ready falls when its channel is taken and rises after the response handshake
+        if (seen_awready !== (axi_sync[1] && !aw_held)) fail($sformatf("awready %b, expected %b", seen_awready, axi_sync[1] && !aw_held));
+        if (seen_wready !== (axi_sync[1] && !w_held)) fail($sformatf("wready %b, expected %b", seen_wready, axi_sync[1] && !w_held));
+        if (seen_arready !== (axi_sync[1] && !ar_held)) fail($sformatf("arready %b, expected %b", seen_arready, axi_sync[1] && !ar_held));
+
+        // response times, and the order of a read and a write taken at one edge
+        if (seen_bvalid && write_answer_due) begin
+          check_answer("write", write_address, edge_now - write_edge, seen_bresp, write_overlap, write_near_reset);
+          if (read_answer_due && read_edge == write_edge && !write_goes_first) fail("a write taken with a read was served first, after a write");
+          write_answer_due = 0;
+          write_goes_first = 0;
+        end
+        if (seen_rvalid && read_answer_due) begin
+          check_answer("read", read_address, edge_now - read_edge, seen_rresp, read_overlap, read_near_reset);
+          if (write_answer_due && read_edge == write_edge && write_goes_first) fail("a read taken with a write was served first, after a read");
+          read_answer_due = 0;
+          write_goes_first = 1;
+        end
       end
       ->axi_tick;
     end
@@ -298,28 +422,35 @@ module bellatrix_iq_tb;
     reads_open = 0;
   endtask
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] resp);
+  // Address and data go out together, or a few ticks apart, unless the
+  // caller places the access at the next edge (at_tick).
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] resp, input bit at_tick = 0);
     int waited;
-    waited = 0;
-    @(axi_tick);
-    s_axi_awvalid = 1;
+    int skew;
+    if (!at_tick) @(axi_tick);
+    skew = (!at_tick && rng.chance(25)) ? rng.range(-2, 2) : 0;
+    s_axi_awvalid = skew >= 0;
     s_axi_awaddr = address;
     s_axi_awprot = 3'(rng.below(8));
-    s_axi_wvalid = 1;
+    s_axi_wvalid = skew <= 0;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
     s_axi_bready = rng.chance(70);
     resp = 2'bxx;
+    waited = 0;
     forever begin
       @(axi_tick);
+      waited++;
       if (took_aw) s_axi_awvalid = 0;
       if (took_w) s_axi_wvalid = 0;
+      if (skew < 0 && waited == -skew) s_axi_awvalid = 1;
+      if (skew > 0 && waited == skew) s_axi_wvalid = 1;
       if (took_b) begin
         resp = took_bresp;
         break;
       end
       s_axi_bready = rng.chance(70);
-      if (++waited > 200) begin
+      if (waited > 200) begin
         fail($sformatf("AXI write to %h got no response", address));
         break;
       end
@@ -329,10 +460,10 @@ module bellatrix_iq_tb;
     s_axi_bready = 0;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp, input bit at_tick = 0);
     int waited;
     waited = 0;
-    @(axi_tick);
+    if (!at_tick) @(axi_tick);
     s_axi_arvalid = 1;
     s_axi_araddr = address;
     s_axi_arprot = 3'(rng.below(8));
@@ -376,10 +507,12 @@ module bellatrix_iq_tb;
   // weaker one until the response is back.
   task automatic set_control(bit count_enable, bit defer_disable);
     model.defer_disable = model.defer_disable && defer_disable;
+    model.mode_unsure = 1;
     expect_write(REG_CONTROL, {30'b0, defer_disable, count_enable}, 4'b0001, RESP_OKAY);
     model.count_enable = count_enable;
     model.defer_disable = defer_disable;
     model.mode_changed = model.cycle;
+    model.mode_unsure = 0;
   endtask
 
   // counters and status of an idle block
@@ -825,6 +958,77 @@ module bellatrix_iq_tb;
       quiesce(500);
     end
 
+    // A load whose address source missed issues poisoned and broadcasts its
+    // destination poisoned, so its consumer is deferred too and waits for the
+    // re-inserted load's return on a load lane.
+    begin
+      int load;
+      int consumer;
+      missed_load(0, 208, 0, load_id);
+      load = model.next_id;
+      send(make_op(1, LAT_LOAD, 208, -1, 209));
+      consumer = model.next_id + 1;
+      send(make_op(2, LAT_ONE, 209, 11, 213));
+      wait_sent();
+      cycles(20);
+      if (model.ops[load].state != OP_DEFERRED) fail("the load with a poisoned address was not deferred");
+      if (model.ops[consumer].state != OP_DEFERRED) fail("the consumer of a poisoned load was not deferred");
+      execution.release_clean();
+      cycles(10);
+      retire.directed_miss = 1;
+      cycles(60);
+      if (model.ops[load].state != OP_DONE || model.ops[consumer].state != OP_DONE) fail("the poisoned load or its consumer was not re-inserted");
+      quiesce(500);
+    end
+
+    // A second ret_miss during a drain extends it to the ops issued poisoned up
+    // to five cycles after it, and ops issued poisoned later wait for the next
+    // one. Ports 0 and 1 hold long drains, so ports 2 and 3 are free to issue
+    // new poisoned ops while they run.
+    begin
+      int second_first;
+      int third_first;
+      int still_deferred;
+      missed_load(0, 196, 0, load_id);
+      sent_before = execution.deferrals_sent;
+      first = model.next_id;
+      for (int i = 0; i < 150; i++) begin
+        for (int p = 0; p < PORTS; p++) if (p < 2 || i < 10) send(make_op(p, LAT_ONE, 196, 10 + p, -1));
+      end
+      wait_sent();
+      wait_deferred(sent_before + 320, 1000);
+      cycles(10);
+      miss_and_drain(0, miss_cycle);
+      cycles(20);
+      missed_load(2, 197, 0, load_id);
+      second_first = model.next_id;
+      for (int i = 0; i < 5; i++) begin
+        send(make_op(2, LAT_ONE, 197, 12, -1));
+        send(make_op(3, LAT_ONE, 197, 13, -1));
+      end
+      wait_sent();
+      cycles(12);
+      still_deferred = 0;
+      for (int id = first; id < second_first; id++) if (model.ops.exists(id) && model.ops[id].state == OP_DEFERRED) still_deferred++;
+      if (still_deferred == 0) fail("bench: the first drain ended before the second ret_miss");
+      miss_and_drain(0, miss_cycle);
+      cycles(10);
+      missed_load(3, 198, 0, load_id);
+      third_first = model.next_id;
+      send(make_op(2, LAT_ONE, 198, 12, -1));
+      send(make_op(3, LAT_ONE, 198, 13, -1));
+      wait_sent();
+      cycles(250);
+      for (int id = first; id < second_first + 10; id++) begin
+        if (model.ops.exists(id) && model.ops[id].state != OP_DONE) fail($sformatf("op %0d of the first two misses did not finish (%s)", id, model.ops[id].state.name()));
+      end
+      for (int id = third_first; id < third_first + 2; id++) begin
+        if (model.ops[id].state != OP_DEFERRED) fail($sformatf("op %0d issued after the second miss return left the buffer (%s)", id, model.ops[id].state.name()));
+      end
+      miss_and_drain(500, miss_cycle);
+      quiesce(500);
+    end
+
     // stranded consumer: consumers of a deferred result dispatched around the miss return
     begin
       int producer;
@@ -922,6 +1126,46 @@ module bellatrix_iq_tb;
     execution.defer_delay_min = 2;
     execution.defer_delay_max = 5;
 
+    // Ops in the broadcast pipeline and a load in flight are cancelled, and
+    // their destination tags go at once to slow producers of the other
+    // checkpoint. Nothing of the cancelled ops may wake the new consumers.
+    begin
+      int slow_load;
+      int consumers;
+      longint at;
+      execution.load_delay_min = 40;
+      execution.load_delay_max = 40;
+      slow_load = model.next_id;
+      send(in_ckpt(make_op(0, LAT_LOAD, 1, -1, 190), 0));
+      send(in_ckpt(make_op(1, LAT_LOAD, 2, -1, 194), 1));
+      wait_sent();
+      wait_issue(slow_load, at);
+      cycles(4);
+
+      // selects in cycles 0 and 1 of the restore's application: a class 2 op
+      // in its first delay stage, a class 1 and a class 2 op in the grant register
+      send(in_ckpt(make_op(1, LAT_THREE, 2, 3, 191), 1));
+      cycles(1);
+      send(in_ckpt(make_op(2, LAT_TWO, 2, 3, 192), 1));
+      send(in_ckpt(make_op(3, LAT_THREE, 2, 3, 193), 1));
+      cycles(1);
+      retire.directed_restore = 2'b10;
+      for (int t = 191; t <= 194; t++) send(in_ckpt(make_op(t - 191, LAT_ONE, 190, -1, t), 0));
+      consumers = model.next_id + 4;
+      for (int t = 191; t <= 194; t++) send(in_ckpt(make_op((t - 190) % PORTS, LAT_ONE, t, 4, -1), 0));
+      wait_sent();
+      cycles(20);
+      for (int i = 0; i < 4; i++) begin
+        if (model.ops[consumers + i].issued >= 0 && model.ops[consumers + i].issued < model.ops[consumers + i - 4].issued)
+          fail($sformatf("op %0d issued ahead of the producer of its source", consumers + i));
+        if (model.ops[consumers + i].issued >= 0 && model.ops[consumers + i - 4].issued < 0)
+          fail($sformatf("op %0d issued before the producer of its source", consumers + i));
+      end
+      execution.load_delay_min = 2;
+      execution.load_delay_max = 5;
+      quiesce(500);
+    end
+
     // restores in the middle of random traffic
     rename.enabled = 1;
     rename.dep_percent = 40;
@@ -958,9 +1202,57 @@ module bellatrix_iq_tb;
     end
   endtask
 
+  // the tick just ahead of core_clk edge number edge_number, which must be an axi_clk edge
+  task automatic wait_axi_edge(longint edge_number);
+    do @(axi_tick); while (core_edges + 1 < edge_number);
+    if (core_edges + 1 != edge_number) fail($sformatf("bench: axi_clk edge %0d passed while waiting for it", edge_number));
+  endtask
+
+  // Release core reset so that the first axi_clk edge F after E2 (the edge that
+  // starts cycle R) comes phase edges after it, with one access taken at the
+  // axi_clk edge before F, answered SLVERR, and one taken at F, served.
+  task automatic release_with_accesses(int phase, bit write_first);
+    longint e2;
+    longint f;
+    logic [31:0] before_data;
+    logic [31:0] after_data;
+    logic [1:0] before_resp;
+    logic [1:0] after_resp;
+    while (((core_edges + 3) % 2 == 0) != (phase == 1)) cycles(1);
+    e2 = core_edges + 3;
+    f = (e2 % 2 == 0) ? e2 + 1 : e2 + 2;
+    core_rst_request = 0;
+    fork
+      begin
+        wait_axi_edge(f - 2);
+        if (write_first) axi_write(REG_CONTROL, 32'h3, 4'h1, before_resp, 1'b1);
+        else axi_read(REG_ISSUES, before_data, before_resp, 1'b1);
+      end
+      begin
+        wait_axi_edge(f);
+        if (write_first) axi_read(REG_CONTROL, after_data, after_resp, 1'b1);
+        else axi_write(REG_CONTROL, 32'h3, 4'h1, after_resp, 1'b1);
+      end
+    join
+    if (core_release_edge != e2) fail($sformatf("bench: core reset released for edge %0d, planned %0d", core_release_edge, e2));
+    if (last_write_edge != (write_first ? f - 2 : f) || last_read_edge != (write_first ? f : f - 2))
+      fail($sformatf("bench: accesses taken at edges %0d and %0d, planned %0d and %0d", last_write_edge, last_read_edge, f - 2, f));
+    if (before_resp !== RESP_SLVERR) fail($sformatf("%s taken one axi_clk edge before F answered %b, not SLVERR", write_first ? "write" : "read", before_resp));
+    if (!write_first && before_data !== 32'h0) fail($sformatf("read answered SLVERR with data %h", before_data));
+    if (after_resp !== RESP_OKAY) fail($sformatf("%s taken at F answered %b, not OKAY", write_first ? "read" : "write", after_resp));
+    if (write_first && after_data !== 32'h1) fail($sformatf("CONTROL reads %h at F after a refused write, expected 1", after_data));
+    wait_credits();
+    if (!write_first) begin
+      model.defer_disable = 1'b1;
+      expect_read(REG_CONTROL, 32'h3, RESP_OKAY);
+      set_control(1'b1, 1'b0);
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     logic [1:0] resp;
+    longint taken;
     power_on();
     set_control(1'b1, 1'b1);
     fork
@@ -979,15 +1271,55 @@ module bellatrix_iq_tb;
     expect_read(REG_ISSUES, 32'h0, RESP_SLVERR);
     expect_write(REG_CONTROL, 32'h2, 4'hF, RESP_SLVERR);
     cycles(10);
-    core_rst_request = 0;
 
-    // an access in the first cycle after the reset ends
-    @(axi_tick);
-    axi_read(REG_CONTROL, data, resp);
-    if (resp == RESP_OKAY && data !== 32'h1) fail($sformatf("CONTROL reads %h right after core reset", data));
-    if (resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("CONTROL read right after core reset: response %b", resp));
+    // accesses on either side of the first axi_clk edge after the reset, in both phases
+    release_with_accesses(1, 1'b1);
+    check_idle_registers();
+    random_traffic(300);
+    core_rst_request = 1;
+    cycles(10);
+    release_with_accesses(2, 1'b0);
+    random_traffic(300);
+    core_rst_request = 1;
+    cycles(10);
+    release_with_accesses(2, 1'b1);
+    random_traffic(300);
+    core_rst_request = 1;
+    cycles(10);
+    release_with_accesses(1, 1'b0);
+
+    // a core reset that starts between the request to the register file and its service
+    check_idle_registers();
+    cycles(1);
+    taken = (core_edges % 2 == 0) ? core_edges + 3 : core_edges + 4;
+    fork
+      begin
+        wait_axi_edge(taken);
+        axi_read(REG_ISSUES, data, resp, 1'b1);
+      end
+      begin
+        while (core_edges < taken + 1) cycles(1);
+        core_rst_request = 1;
+      end
+    join
+    if (resp !== RESP_SLVERR || data !== 32'h0) fail($sformatf("read cut off by core reset: response %b data %h", resp, data));
+    cycles(10);
+    core_rst_request = 0;
+    cycles(2);
     wait_credits();
     check_idle_registers();
+
+    // test_mode passes the reset pin around the synchronizer, so cycle R is the cycle in which the pin rises
+    random_traffic(200);
+    core_rst_request = 1;
+    cycles(4);
+    test_mode = 1'b1;
+    cycles(6);
+    core_rst_request = 0;
+    cycles(6);
+    test_mode = 1'b0;
+    wait_credits();
+
     random_traffic(600);
     quiesce(3000);
     check_idle_registers();
@@ -1004,6 +1336,7 @@ module bellatrix_iq_tb;
         // AXI reset alone, off the clock edges, with a write response still held
         s_axi_bready = 0;
         @(axi_tick);
+        model.mode_unsure = 1;
         s_axi_awvalid = 1;
         s_axi_awaddr = REG_CONTROL;
         s_axi_wvalid = 1;
@@ -1143,44 +1476,84 @@ module bellatrix_iq_tb;
       check_idle_registers();
     end
 
-    // a read and a write of one register in the same cycle
-    for (int i = 0; i < 4; i++) begin
-      logic [31:0] old_value;
-      logic [31:0] new_value;
-      old_value = {30'b0, model.defer_disable, model.count_enable};
-      new_value = {30'b0, 1'b0, !model.count_enable};
-      fork
-        axi_write(REG_CONTROL, new_value, 4'hF, resp);
-        axi_read(REG_CONTROL, data, resp);
-      join
-      if (data !== old_value && data !== new_value) fail($sformatf("CONTROL read beside a write gives %h, neither %h nor %h", data, old_value, new_value));
-      model.count_enable = new_value[0];
-      model.defer_disable = new_value[1];
-      expect_read(REG_CONTROL, new_value, RESP_OKAY);
+    // A read and a write of CONTROL taken at one edge. The kind that was not
+    // served last goes first, so the read sees the register wholly before or
+    // after the write. A write of the old value ahead of odd rounds makes the
+    // read go first there.
+    begin
+      int orders [2];
+      orders = '{0, 0};
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] read_value;
+        logic [1:0]  write_resp;
+        logic [1:0]  read_resp;
+        bit          write_first;
+        old_value = {30'b0, model.defer_disable, model.count_enable};
+        new_value = {30'b0, 1'b0, !model.count_enable};
+        if (i % 2 == 1) expect_write(REG_CONTROL, old_value, 4'h1, RESP_OKAY);
+        @(axi_tick);
+        write_first = write_goes_first;
+        orders[write_first]++;
+        fork
+          axi_write(REG_CONTROL, new_value, 4'hF, write_resp, 1'b1);
+          axi_read(REG_CONTROL, read_value, read_resp, 1'b1);
+        join
+        if (write_resp !== RESP_OKAY || read_resp !== RESP_OKAY) fail($sformatf("CONTROL read and write in one cycle: responses %b and %b", read_resp, write_resp));
+        if (read_value !== (write_first ? new_value : old_value))
+          fail($sformatf("CONTROL read beside a write gives %h, expected %h (%s first)", read_value, write_first ? new_value : old_value, write_first ? "write" : "read"));
+        model.count_enable = new_value[0];
+        model.defer_disable = new_value[1];
+        expect_read(REG_CONTROL, new_value, RESP_OKAY);
+      end
+      if (orders[0] == 0 || orders[1] == 0) fail($sformatf("bench: a read and a write met %0d times with the read first and %0d with the write first", orders[0], orders[1]));
     end
     set_control(1'b1, 1'b0);
     check_idle_registers();
   endtask
 
-  // one MBIST session from start to done
-  task automatic mbist_session_run(string broken, int expected_index, output int session_cycles);
+  // One MBIST session from start to done. The start is served at A0 + 3 of its
+  // write, MBIST_CYCLES counts from there, and done rises at the edge where it stops.
+  localparam int MBIST_SESSION = 2575;
+
+  task automatic mbist_session_run(string broken, int broken_bit, bit stuck_at, logic [31:0] expected_map, bit axi_reset_midway, output int session_cycles);
     logic [31:0] data;
     logic [1:0] resp;
-    longint started;
+    longint start_edge;
     int waited;
     biq_macro_fault_pkg::fault_instance = broken;
-    biq_macro_fault_pkg::fault_bit = 5;
-    biq_macro_fault_pkg::fault_value = 1'b1;
+    biq_macro_fault_pkg::fault_bit = broken_bit;
+    biq_macro_fault_pkg::fault_value = stuck_at;
     biq_macro_fault_pkg::fault_address = -1;
     mbist_session = 1;
     mbist_done_seen = 0;
     mbist_armed = 0;
     expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_OKAY);
-    started = model.cycle;
+    start_edge = last_write_edge + 3;
     model.mbist_start(model.cycle);
     rename.reset();
     expect_read(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+    expect_read(REG_BIST_MAP, 32'h0, RESP_OKAY);
+    axi_read(REG_BIST_CYC, data, resp);
+    if (resp !== RESP_OKAY || longint'(data) != last_read_edge + 3 - start_edge)
+      fail($sformatf("MBIST_CYCLES reads %0d (%b) during the session, expected %0d", data, resp, last_read_edge + 3 - start_edge));
     expect_write(REG_BIST_CTRL, 32'h1, 4'h1, RESP_SLVERR);
+
+    // an AXI reset alone neither ends nor disturbs the session
+    if (axi_reset_midway) begin
+      cycles(300);
+      axi_rst_n = 0;
+      axi_in_reset = 1;
+      axi_idle_master();
+      cycles(12);
+      if (mbist_done !== 1'b0) fail("an AXI reset ended the MBIST session");
+      axi_rst_n = 1;
+      cycles(6);
+      axi_in_reset = 0;
+      expect_read(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+    end
+
     waited = 0;
     while (!mbist_done_seen && waited < 14000) begin
       cycles(1);
@@ -1191,11 +1564,11 @@ module bellatrix_iq_tb;
     axi_read(REG_BIST_CYC, data, resp);
     session_cycles = int'(data);
     if (resp !== RESP_OKAY) fail("MBIST_CYCLES read failed");
-    if (longint'(data) > mbist_done_cycle - started + 12 || longint'(data) + 12 < mbist_done_cycle - started)
-      fail($sformatf("MBIST_CYCLES %0d, but done came %0d cycles after the start", data, mbist_done_cycle - started));
-    expect_read(REG_BIST_CTRL, expected_index < 0 ? 32'h2 : 32'h6, RESP_OKAY);
-    expect_read(REG_BIST_MAP, expected_index < 0 ? 32'h0 : (32'h1 << expected_index), RESP_OKAY);
-    if (mbist_done !== 1'b1 || mbist_fail !== (expected_index >= 0)) fail($sformatf("mbist_done %b mbist_fail %b after the session", mbist_done, mbist_fail));
+    if (longint'(data) != mbist_done_edge - start_edge || data != MBIST_SESSION)
+      fail($sformatf("MBIST_CYCLES %0d, but done rose %0d cycles after the start (expected %0d)", data, mbist_done_edge - start_edge, MBIST_SESSION));
+    expect_read(REG_BIST_CTRL, expected_map == 0 ? 32'h2 : 32'h6, RESP_OKAY);
+    expect_read(REG_BIST_MAP, expected_map, RESP_OKAY);
+    if (mbist_done !== 1'b1 || mbist_fail !== (expected_map != 0)) fail($sformatf("mbist_done %b mbist_fail %b after the session", mbist_done, mbist_fail));
     biq_macro_fault_pkg::fault_instance = "";
     wait_credits();
   endtask
@@ -1207,14 +1580,16 @@ module bellatrix_iq_tb;
     power_on();
 
     // clean session
-    mbist_session_run("", -1, session_cycles);
+    mbist_session_run("", 5, 1'b1, 32'h0, 1'b0, session_cycles);
     print_figure("mbist_cycles", session_cycles, 11999, 1);
 
-    // one broken macro in a bank and one in a payload half
-    faulty = 3 * (2 * 2 + 1) + 1;
-    mbist_session_run("g_slice[2].u_slice.u_bank_pair.g_bank[1].g_stack[1]", faulty, session_cycles);
-    faulty = 24 + 2 * 3 + 1;
-    mbist_session_run("g_slice[3].u_slice.u_subqueue.g_payload[1]", faulty, session_cycles);
+    // Broken macros, named by their path in the RTL. A key that matches no
+    // macro gives a clean map and fails. Keys that match one macro in every
+    // slice check the order of the fail map.
+    mbist_session_run("g_slice[2].u_slice.u_bank_pair.g_bank[1].g_stack[1].u_ram", 5, 1'b1, 32'h1 << (3 * (2 * 2 + 1) + 1), 1'b0, session_cycles);
+    mbist_session_run("g_slice[3].u_slice.u_subqueue.g_payload[1].u_payload", 45, 1'b0, 32'h1 << (24 + 2 * 3 + 1), 1'b1, session_cycles);
+    mbist_session_run("u_bank_pair.g_bank[0].g_stack[2].u_ram", 63, 1'b1, 32'h0010_4104, 1'b0, session_cycles);
+    mbist_session_run("g_slice[1].u_slice", 0, 1'b0, 32'h0C00_0FC0, 1'b0, session_cycles);
 
     // refused while the block holds work
     set_control(1'b1, 1'b1);
