@@ -101,7 +101,7 @@ place-report: $(FLOW_OUT)/placed.def flow/report_timing.tcl flow/picture.py
 		-rd def_in=$(FLOW_OUT)/placed.def -rd out=$(FLOW_REPORTS)/placed.png > $(FLOW_REPORTS)/picture.log 2>&1
 
 # clock tree, with timing repaired against the constraints read again
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts.tcl,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/cts.tcl,$(FLOW_DONT_USE)))
 
 $(STAMPS)/cts.inputs: $(FLOW_OUT)/placed.def
 
