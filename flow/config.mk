@@ -45,7 +45,10 @@ export POST_GLOBAL_PLACE_TCL = $(BIQ_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BIQ_FLOW)/place_repair.tcl
 
 # clock tree: port budgets follow the tree, so the constraints are read again
-# once it is built and timing is repaired from there
+# once it is built and timing is repaired from there. The skew bound keeps the
+# builder from spending skew on paths that routing then loses.
+export PRE_CTS_TCL = $(BIQ_FLOW)/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BIQ_FLOW)/cts.tcl
 

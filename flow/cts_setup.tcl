@@ -1,0 +1,3 @@
+# Clock wires are estimated as routed on M5, as the router takes them, so the
+# tree is balanced on the delays it will have after routing.
+set_wire_rc -clock -layer M5
