@@ -102,3 +102,12 @@ does not give the figure.
      - 0
      - 14,261
      - 105,442
+   * - route-2 (:doc:`route_entries29`)
+     - GDS of synth-4, clock wires on M5, skew bound 30 ps
+     - -70.7
+     - -18,714
+     - 0 violations
+     - \-
+     - 0
+     - 14,386
+     - 106,144

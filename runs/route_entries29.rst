@@ -71,6 +71,49 @@ supplies fed at the M9 straps, and has not been checked by sign-off; the
 grid (M5 and M6 at 5.4 um, M7 at 10.8 um, M8 at 21.6 um and M9 at 43.2 um)
 needs denser upper straps or wider rails before it can meet the limit.
 
+Clock wires on M5 and a skew bound
+----------------------------------
+
+The next run (route-2) changed only the clock tree: its wires are estimated
+on M5 (``set_wire_rc -clock -layer M5``) and its skew is bounded to 30 ps.
+The tree came out 358 to 381 ps deep with 22.8 ps of skew by the builder's
+estimate, and eleven buffers again balanced axi_clk (352.5 ps against
+360.4 ps).
+
+=============================== ================== ==================
+figure                          route-1            route-2
+=============================== ================== ==================
+setup WNS after the tree        -56.2 ps           -73.3 ps
+hold buffers (tree + routing)   5,746 + 2,456      6,811 + 2,705
+router violations               0                  0
+routed setup WNS / TNS          -149.3 / -51,568   -70.7 / -18,714
+endpoints missing setup         761                656
+hold violations                 0                  0
+slew violations                 23                 3
+cells (no taps, fill or decap)  105,442            106,144
+standard-cell area              14,261 um2         14,386 um2
+static drop VDD / VSS           8.96% / 7.65%      8.95% / 7.65%
+=============================== ================== ==================
+
+Routed, the worst path is now the wakeup and select loop across sub-queues:
+it starts at ``g_slice[0].u_slice.grant_copy_valid[1]``, the registered copy
+of sub-queue 1's grant, and ends at sub-queue 0's
+``u_booking.grant_valid``. Its clock arrives at 410 ps and the capture's at
+334 ps, so 76 ps of skew still stand on top of 913 ps of logic and wire:
+
+::
+
+    Startpoint: g_slice[0].u_slice.grant_copy_valid[1]$_SDFF_PP0_
+    Endpoint: g_slice[0].u_slice.u_subqueue.u_booking.grant_valid$_SDFF_PP0_
+       410.06 ^ g_slice[0].u_slice.grant_copy_valid[1]$_SDFF_PP0_/CLK
+      1323.47   data arrival time
+      1252.78   data required time
+       -70.69   slack (VIOLATED)
+
+Stage times on 8 threads: floorplan 17 s, global placement 60 s, detailed
+placement with repair 72 s, clock tree with repair 153 s, global routing
+105 s, detailed routing 194 s, final report 25 s, GDS merge 34 s.
+
 What was not checked
 --------------------
 
