@@ -170,7 +170,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        like a single-cycle op, so the miss-return update makes its tag not
        ready until the re-inserted load returns. The load lanes carry only loads
        that accessed memory.
-     - ``test=defer``, load with a poisoned address (to be written)
+     - ``test=defer``, load with a poisoned address
    * - 17
      - A load return for a load cancelled by a restore arrives after rename
        has reused its destination tag, and wakes the consumers of the new
@@ -179,8 +179,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - Neighbour rule: from the cycle ``ret_restore`` is at the pins,
        execution sends no load return, hit or miss, and no deferral for an op
        that the restore cancels.
-     - ``test=restore``, restore with loads in flight and reused tags (to be
-       written)
+     - ``test=restore``, restore with a load in flight whose destination tag
+       is reused at once
 
 Model checking later added two rules of its own: a clean load return wakes a
 load-poisoned source clean, and the miss-return update cancels the poisoned
