@@ -329,14 +329,21 @@ Rules found by model checking
 
 The poison, deferral, re-insertion, restore and credit rules are checked in two
 Murphi models, one of the messages and one of the pipeline, described in the
-model checking document (Bellatrix-IQ model checking). Two rules above came
-from them:
+model checking document. Each rule below came from a counterexample of those
+models, and each model keeps a switch that brings back the rule as first
+written, to repeat it:
 
-* A clean load return wakes a load-poisoned source clean again (section Wakeup
-  and select). Without it an op that woke poisoned before its load's data
-  returned could issue poisoned after the miss return.
-* The miss-return update cancels poisoned broadcasts still to come from ops
+* A clean broadcast, from a load lane or a grant bus, wakes a poisoned source
+  clean again, not only a source that is not ready (section Wakeup and select).
+  Without it an op that woke poisoned before its load's data returned could
+  issue poisoned after the miss return and be stranded.
+* The miss-return update cancels the poisoned broadcasts still to come from ops
   selected up to that cycle (rule 3 of section Miss return and poison).
+* A dispatch look-up in the update cycle turns grant poison into not ready,
+  like the entries already in the sub-queue (rule 2).
+* The drain takes in a reservation made in the update cycle itself (rule 4).
+* The re-insertion look-up bypasses the broadcasts that the scoreboard has not
+  yet taken in, as the dispatch look-up does (section Re-insertion and drain).
 
 Memories
 --------
