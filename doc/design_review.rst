@@ -182,7 +182,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - ``test=restore``, restore with a load in flight whose destination tag
        is reused at once
 
-Model checking later added two rules of its own: a clean load return wakes a
-load-poisoned source clean, and the miss-return update cancels the poisoned
-broadcasts still to come. The specification states both in section Rules found
-by model checking, and the model checking document gives their counterexamples.
+Model checking later added five rules of its own, among them that a clean
+broadcast wakes a poisoned source clean and that the miss-return update cancels
+the poisoned broadcasts still to come. The specification states them in section
+Rules found by model checking, and the model checking document gives their
+counterexamples.
