@@ -1,7 +1,7 @@
 // Grant register and the delayed broadcasts of one grant bus.
 // The grant register takes the winner of each select. Its destination goes out
-// on the bus in the next cycle for a one-cycle op, or moves through one or two
-// delay registers for longer ops, so the bus carries at most one tag a cycle.
+// on the bus in the next cycle for a one-cycle op, or one or two cycles later
+// for longer ops, so the bus carries at most one tag a cycle.
 // The booked flags tell select which of the next two bus cycles are taken.
 module biq_booking
   import biq_pkg::*;
@@ -45,12 +45,6 @@ module biq_booking
   logic             delay1_three;
   logic             delay1_silent;
 
-  logic             delay2_valid;
-  logic [TAG_W-1:0] delay2_dest;
-  logic             delay2_poison;
-  logic             delay2_ckpt;
-  logic             delay2_silent;
-
   logic             grant_cancelled;
   logic             delay1_cancelled;
 
@@ -79,10 +73,8 @@ module biq_booking
   always_ff @(posedge clk) begin
     if (reset) begin
       delay1_valid <= 1'b0;
-      delay2_valid <= 1'b0;
     end else begin
       delay1_valid <= grant_valid & grant_wait[1] & ~grant_cancelled;
-      delay2_valid <= delay1_valid & delay1_three & ~delay1_cancelled;
     end
   end
 
@@ -92,25 +84,33 @@ module biq_booking
     delay1_ckpt   <= grant_ckpt;
     delay1_three  <= grant_wait[0];
     delay1_silent <= grant_silent | (grant_poison & miss_apply);
-    delay2_dest   <= delay1_dest;
-    delay2_poison <= delay1_poison;
-    delay2_ckpt   <= delay1_ckpt;
-    delay2_silent <= delay1_silent | (delay1_poison & miss_apply);
   end
 
   // bus
-  logic grant_sends;
-  logic delay1_sends;
-  logic delay2_sends;
+  // The bus is a register of its own, loaded with the broadcast of the next
+  // cycle. This keeps the send decision and the three-way tag mux out of the
+  // wakeup and select loop, which starts at the bus in the next cycle.
+  logic select_sends_next;
+  logic grant_sends_next;
+  logic delay1_sends_next;
 
-  assign grant_sends  = grant_valid & (grant_wait == 2'd1) & ~grant_silent;
-  assign delay1_sends = delay1_valid & ~delay1_three & ~delay1_silent;
-  assign delay2_sends = delay2_valid & ~delay2_silent;
+  assign select_sends_next = select_valid & ~restore_apply[select_ckpt] & (select_wait == 2'd1) & ~(select_poison & miss_apply);
+  assign grant_sends_next  = grant_valid & (grant_wait == 2'd2) & ~grant_cancelled & ~grant_silent & ~(grant_poison & miss_apply);
+  assign delay1_sends_next = delay1_valid & delay1_three & ~delay1_cancelled & ~delay1_silent & ~(delay1_poison & miss_apply);
 
-  assign bus_valid  = grant_sends | delay1_sends | delay2_sends;
-  assign bus_tag    = ({TAG_W{grant_sends}} & grant_dest) | ({TAG_W{delay1_sends}} & delay1_dest) | ({TAG_W{delay2_sends}} & delay2_dest);
-  assign bus_poison = (grant_sends & grant_poison) | (delay1_sends & delay1_poison) | (delay2_sends & delay2_poison);
-  assign bus_ckpt   = (grant_sends & grant_ckpt) | (delay1_sends & delay1_ckpt) | (delay2_sends & delay2_ckpt);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= select_sends_next | grant_sends_next | delay1_sends_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_tag    <= ({TAG_W{select_sends_next}} & select_dest) | ({TAG_W{grant_sends_next}} & grant_dest) | ({TAG_W{delay1_sends_next}} & delay1_dest);
+    bus_poison <= (select_sends_next & select_poison) | (grant_sends_next & grant_poison) | (delay1_sends_next & delay1_poison);
+    bus_ckpt   <= (select_sends_next & select_ckpt) | (grant_sends_next & grant_ckpt) | (delay1_sends_next & delay1_ckpt);
+  end
 
   // booking
   assign booked_one = (grant_valid & (grant_wait == 2'd2)) | (delay1_valid & delay1_three);
@@ -118,6 +118,6 @@ module biq_booking
 
   // one broadcast a cycle
   a_one_broadcast: assert property (@(posedge clk) disable iff (reset)
-    !(grant_sends && delay1_sends) && !(grant_sends && delay2_sends) && !(delay1_sends && delay2_sends));
+    $onehot0({select_sends_next, grant_sends_next, delay1_sends_next}));
 
 endmodule
