@@ -53,8 +53,9 @@ built to the core_clk tree's latency at the registers that cross between the
 domains, so the crossing is timed as ordinary synchronous paths.
 
 The port budgets count from the mean clock arrival at the block's registers. The
-Liberty view gives the block's clock latency, and the chip's clock tree should
-balance the block's clock pins against the neighbours' registers with it. Scan
+arcs of the Liberty view include the block's own clock latency, so the chip
+times the ports from the block's clock pins and balances those pins against the
+neighbours' registers. Scan
 shift runs both clocks at 10 ns.
 
 Resets and test
@@ -76,8 +77,8 @@ each macro and the responses are in the interface document, sections AXI4-Lite
 and MBIST registers. A session is started with rename and execution idle.
 Rename drops its credits when the session starts and takes the credits that the
 block returns when it ends. ``mbist_done`` and ``mbist_fail`` carry the result
-to a test controller that does not use the bus. A session takes about 2,600
-core cycles.
+to a test controller that does not use the bus. A session takes 2,575 core
+cycles.
 
 Hand-off views
 --------------
