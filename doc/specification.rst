@@ -125,8 +125,8 @@ Wakeup and select
 Each source of an entry is in one of four states: not ready, ready, ready and
 poisoned by a load lane, or ready and poisoned by a grant bus. A broadcast of
 the source's tag sets the state it carries, clean or poisoned, and the latest
-broadcast wins. In particular a clean load return makes a load-poisoned source
-ready and clean again. An entry requests when both of its valid sources are
+broadcast wins. In particular a clean broadcast makes a poisoned source ready
+and clean again. An entry requests when both of its valid sources are
 ready, poisoned or not, and no mask holds it. The booking below masks any entry,
 and the buffer space rule and CONTROL.defer_disable mask a poisoned one
 (section Deferral and buffer space). An entry's poison is the OR of its sources'
@@ -202,11 +202,11 @@ while its bank pair has room for it at the tail:
     free = 256 - span - reserved
 
 where ``span`` is the number of slots from the oldest slot whose op has not yet
-been issued again to the tail, cleared slots included, and ``reserved`` is the
-sum of both counters. Slots already read into the re-insertion queue thus still
-count. The value is registered,
-so select in cycle ``t`` sees ``free`` as it stood at the start of cycle
-``t - 1``, and a poisoned op is selected only while that value is at least 2.
+reached the issue register again to the tail, cleared slots included, and
+``reserved`` is the sum of both counters. Slots already read into the
+re-insertion queue thus still count. The value is registered, so select in cycle
+``t`` sees ``free`` as it stood at the start of cycle ``t - 1``, and a poisoned
+op is selected only while that value is at least 2.
 The extra slot covers the select of cycle ``t - 1``, which the registered value
 does not yet count. With this rule a bank pair fills to exactly 256 and never
 overflows. The span is counted rather than the valid slots, because a restore
