@@ -111,3 +111,12 @@ does not give the figure.
      - 0
      - 14,386
      - 106,144
+   * - route-3 (:doc:`route_entries29`)
+     - GDS of the registered-grant RTL, denser upper straps, regfile grid
+     - -61.9
+     - -11,809
+     - 0 violations
+     - \-
+     - 0
+     - 14,503
+     - 107,202

@@ -32,8 +32,8 @@ inputs of flops (1,053). The fakeram pins took 112 and the regfile pins 49.
 Routing and the final block
 ---------------------------
 
-Global routing took 124 s, detailed routing 277 s and the GDS merge 35 s on 8
-threads. Detailed routing ended with no violation. Global routing still
+Global routing took 124 s and detailed routing 277 s on 4 threads, and the
+GDS merge 35 s. Detailed routing ended with no violation. Global routing still
 reported overflow on the way (3,791 tracks in its last pass), which detailed
 routing absorbed.
 
@@ -113,6 +113,47 @@ of sub-queue 1's grant, and ends at sub-queue 0's
 Stage times on 8 threads: floorplan 17 s, global placement 60 s, detailed
 placement with repair 72 s, clock tree with repair 153 s, global routing
 105 s, detailed routing 194 s, final report 25 s, GDS merge 34 s.
+
+Denser upper straps
+-------------------
+
+route-2's drop was worst at the payload regfiles (56 mV at their supply
+pins, against 33 mV at the worst standard cell): a regfile is 6 um wide, so
+the M5 straps at 5.4 um crossed each one about once per net. The next run
+(route-3) gave the regfiles a macro grid of their own, with M5 straps every
+1.08 um joined to their M4 bars and to M6, and halved the pitch of the M7,
+M8 and M9 straps (5.4, 10.8 and 21.6 um). It also took up a new RTL, in which
+the grant bus is registered (81,780 cells and 14,632 registers after
+synthesis), so its timing does not compare one to one with route-2.
+
+=============================== ================== ==================
+figure                          route-2            route-3
+=============================== ================== ==================
+static drop VDD / VSS           8.95% / 7.65%      2.07% / 2.14%
+placed func WNS / TNS           \-                 -89.6 / -12,166
+routed setup WNS / TNS          -70.7 / -18,714    -61.9 / -11,809
+endpoints missing setup         656                550
+slew violations                 3                  0
+router violations               0                  0
+hold buffers (tree + routing)   6,811 + 2,705      6,342 + 2,768
+cells (no taps, fill or decap)  106,144            107,202
+cells and macros in the core    71.2%              71.6%
+signal wire                     not kept           1,006,240 um
+=============================== ================== ==================
+
+The drop of the final report is now under the specification's 2.5% on both
+rails, by the flow's own power estimate (180 mW, 118 mW of it in the macros'
+Liberty, where the specification estimates 88 mW). The routed worst path is
+in the bank pair's space check, from ``g_slice[2].u_slice.u_bank_pair.head[1]``
+to ``space_ok`` (-61.9 ps); at placement the worst is the new grant bus
+register, from an entry's ``source_tag_q`` to ``u_booking.bus_tag[5]``
+(-89.6 ps). Both are RTL depth. The cell count is 2% over the budget of about
+105,000.
+
+Stage times of route-3 on 8 threads: floorplan 9 s, power grid 2 s, global
+placement 40 s, detailed placement with repair 51 s, clock tree with repair
+109 s, global routing 112 s, detailed routing 75 s, final report 15 s, GDS
+merge 32 s.
 
 What was not checked
 --------------------
