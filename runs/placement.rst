@@ -23,7 +23,7 @@ between their pin edges, and the payload regfiles face each other across an
 
 .. image:: ../doc/layout.png
 
-The picture shows the run at 29. After the scan swap, repair and the port buffers, the placed block holds
+The picture shows the latest run at 29. After the scan swap, repair and the port buffers, the placed block holds
 99,062 cells (macros included, taps and end caps not) with 13,817 um2 of
 standard cells. Cells and macros fill 67.5% of the core. Global placement
 ended with an overflow of 0.099.
@@ -110,7 +110,10 @@ shift WNS                       6,876             6,901
 =============================== ================= =================
 
 The smaller age matrices took 11 ps off the loop, which is still 19 ps short
-of the -48 ps target. The worst path is the same loop in sub-queue 1, now
+of the -48 ps target. A later RTL that registers the grant bus placed at
+-89.6 ps (TNS -12,166 ps), its worst path ending at the new register
+``u_booking.bus_tag``; :doc:`route_entries29` has that run (route-3), and the
+picture shows it. The worst path is the same loop in sub-queue 1, now
 from ``u_booking.grant_valid`` to ``u_booking.grant_dest[7]`` through 25
 cells, with fan-outs of 31 and 26 where the booking state and the select
 spread over the entries.
