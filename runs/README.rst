@@ -120,3 +120,21 @@ does not give the figure.
      - 0
      - 14,503
      - 107,202
+   * - synth-5
+     - synthesis of the registered-grant RTL, ENTRIES 29
+     - 3 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 81,780
+   * - place-3 (:doc:`placement`)
+     - detailed placement of synth-5 with setup repair
+     - -89.6
+     - -12,166
+     - 19.8 (ideal clocks)
+     - 0.100 (global placement)
+     - \-
+     - \-
+     - \-

@@ -110,10 +110,11 @@ shift WNS                       6,876             6,901
 =============================== ================= =================
 
 The smaller age matrices took 11 ps off the loop, which is still 19 ps short
-of the -48 ps target. A later RTL that registers the grant bus placed at
--89.6 ps (TNS -12,166 ps), its worst path ending at the new register
-``u_booking.bus_tag``; :doc:`route_entries29` has that run (route-3), and the
-picture shows it. The worst path is the same loop in sub-queue 1, now
+of the -48 ps target. A later RTL that registers the grant bus (81,780
+cells and 14,632 registers after synthesis) placed at -89.6 ps (TNS
+-12,166 ps), its worst path running from an entry's ``source_tag_q`` to the
+new register ``u_booking.bus_tag[5]``. That is place-3 in the runs table, and
+the picture shows it. The worst path is the same loop in sub-queue 1, now
 from ``u_booking.grant_valid`` to ``u_booking.grant_dest[7]`` through 25
 cells, with fan-outs of 31 and 26 where the booking state and the select
 spread over the entries.

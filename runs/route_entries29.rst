@@ -122,15 +122,13 @@ pins, against 33 mV at the worst standard cell): a regfile is 6 um wide, so
 the M5 straps at 5.4 um crossed each one about once per net. The next run
 (route-3) gave the regfiles a macro grid of their own, with M5 straps every
 1.08 um joined to their M4 bars and to M6, and halved the pitch of the M7,
-M8 and M9 straps (5.4, 10.8 and 21.6 um). It also took up a new RTL, in which
-the grant bus is registered (81,780 cells and 14,632 registers after
-synthesis), so its timing does not compare one to one with route-2.
+M8 and M9 straps (5.4, 10.8 and 21.6 um). The netlist is the same as in
+route-2.
 
 =============================== ================== ==================
 figure                          route-2            route-3
 =============================== ================== ==================
 static drop VDD / VSS           8.95% / 7.65%      2.07% / 2.14%
-placed func WNS / TNS           \-                 -89.6 / -12,166
 routed setup WNS / TNS          -70.7 / -18,714    -61.9 / -11,809
 endpoints missing setup         656                550
 slew violations                 3                  0
@@ -144,11 +142,10 @@ signal wire                     not kept           1,006,240 um
 The drop of the final report is now under the specification's 2.5% on both
 rails, by the flow's own power estimate (180 mW, 118 mW of it in the macros'
 Liberty, where the specification estimates 88 mW). The routed worst path is
-in the bank pair's space check, from ``g_slice[2].u_slice.u_bank_pair.head[1]``
-to ``space_ok`` (-61.9 ps); at placement the worst is the new grant bus
-register, from an entry's ``source_tag_q`` to ``u_booking.bus_tag[5]``
-(-89.6 ps). Both are RTL depth. The cell count is 2% over the budget of about
-105,000.
+now in the bank pair's space check, from
+``g_slice[2].u_slice.u_bank_pair.head[1]`` to ``space_ok`` (-61.9 ps), with
+the wakeup and select loop close behind. Both are RTL depth. The cell count
+is 2% over the budget of about 105,000.
 
 Stage times of route-3 on 8 threads: floorplan 9 s, power grid 2 s, global
 placement 40 s, detailed placement with repair 51 s, clock tree with repair
