@@ -1,10 +1,4 @@
 # Synthesis (gatesyn) and layout (laypnr through OpenROAD-flow-scripts) of bellatrix_iq
-#
-# Included by the top Makefile. Targets: synth, floorplan, place, cts, route,
-# final, views (hand-off views of the routed block) and place-report (timing
-# per mode at placement and the picture of the placed block).
-# A stage runs again when the content of its inputs changes: each stage reads
-# a stamp that is rewritten only when the checksums of its inputs differ.
 
 FLOW_THREADS ?= 8
 GATESYN ?= gatesyn
@@ -45,8 +39,9 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(FLOW_OUT)/final.gds
 
+# A stage runs again when the content of its inputs changes, not their dates.
 # $(call content_stamp,NAME,FILES,WORDS): the stamp's date moves only when
-# the content of the files or the words change
+# the content of the files or the words change.
 define content_stamp
 $(STAMPS)/$(1).inputs: FORCE
 	@mkdir -p $(STAMPS)

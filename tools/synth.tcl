@@ -1,6 +1,4 @@
-# gatesyn script for bellatrix_iq, run by tools/flow.mk as: gatesyn tools/synth.tcl
-# Inputs come from the environment: PLATFORM_DIR, SYNTH_RTL (files in order),
-# SYNTH_SDC, SYNTH_OUT (folder), SYNTH_THREADS, and ENTRIES if it is overridden.
+# Synthesis of bellatrix_iq in gatesyn; tools/flow.mk passes the inputs in the environment
 
 set platform $::env(PLATFORM_DIR)/lib/NLDM
 set out $::env(SYNTH_OUT)
