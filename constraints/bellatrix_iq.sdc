@@ -1,11 +1,8 @@
-# Bellatrix-IQ timing constraints (ps, fF), one file for every mode
-#
-# The mode comes from SIGNOFF_MODE (func, mbist, shift) or BIQ_SDC_MODE. Mode
-# flow is the one synthesis and the layout are built in: functional clocks
-# with scan_en and test_mode left free, so that repair sees both the
-# functional paths and the shift paths. The sign-off modes hold the two by
-# case analysis.
+# Bellatrix-IQ constraints for every mode (ps, fF)
 
+# The mode comes from SIGNOFF_MODE (func, mbist, shift) or BIQ_SDC_MODE. Mode
+# flow, for synthesis and layout, leaves scan_en and test_mode free, so that
+# repair sees the shift paths too. The sign-off modes hold both.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)

@@ -1,7 +1,7 @@
-# After the clock tree: port budgets count from the mean clock arrival, so the
-# constraints are read again now that the tree exists, and timing is repaired
-# against them.
+# Clock balance and timing repair after the clock tree
 
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again now that the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(BIQ_SDC)
 estimate_parasitics -placement

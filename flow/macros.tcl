@@ -1,11 +1,4 @@
 # Macro placement by port slice
-#
-# Each slice holds its bank pair as two stacks of three fakeram7_128x64 (even
-# bank west, odd bank east), mirrored so that the pins on their left edges face
-# a shared channel for the collar registers. The stacks sit in the middle of
-# the strip, with bands north and south for the lane, scoreboard, deferral
-# and issue registers. The sub-queue takes the rest of the slice, with its two
-# payload regfiles facing each other at the southern edge.
 
 source $::env(BIQ_FLOW)/slices.tcl
 
@@ -46,6 +39,10 @@ set stack_gap $y_grid
 set placed 0
 
 # bank stacks
+# The even bank's stack is mirrored, so the pins on the left edge of every
+# macro face the channel between the two stacks, where the collar registers
+# go. The stacks stand in the middle of the strip, which leaves bands north
+# and south for the lane, scoreboard, deferral and issue registers.
 set rams [lsort [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
     $inst getName
@@ -69,7 +66,7 @@ foreach name $rams {
     incr placed
 }
 
-# payload regfiles
+# payload regfiles, facing each other at the southern edge of the sub-queue
 set payloads [lsort [lmap inst [$block getInsts] {
     if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
     $inst getName

@@ -1,12 +1,7 @@
 # Scan stitching by location after global placement
-#
-# 32 chains of at most 500 flops. Chain 31 holds the axi_clk flops, chains 0
-# to 30 the core_clk flops, split into vertical strips from west to east and
-# run north to south and back in turn. Every chain starts at scan_in[i] and
-# ends at scan_out[i]. SDFH has only QN, so each chain inverts at every stage.
-# The synchronizer stages are no scan flops and sit on no chain.
 
 set block [ord::get_db_block]
+# Chain 31 takes the axi_clk flops, so no chain crosses between clocks.
 set chains 32
 set axi_chain 31
 set longest 500
@@ -38,7 +33,8 @@ if {$per_chain > $longest || [llength $axi_flops] > $longest} {
     error "scan_stitch.tcl: [llength $core_flops] core_clk and [llength $axi_flops] axi_clk flops do not fit chains of $longest"
 }
 
-# order: strips by x, alternately down and up each strip
+# order: core_clk flops in vertical strips from west to east, run north to
+# south and back in turn
 set order {}
 set core_flops [lsort -integer -index 1 $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -118,6 +114,7 @@ proc scan_output {block name chain_net} {
 }
 
 # stitch
+# SDFH has only QN, so the shifted data is inverted at every stage.
 set stitched 0
 foreach {chain flops} $order {
     set previous [scan_input $block "scan_in\[$chain\]"]

@@ -1,8 +1,4 @@
 # Scan swap: every plain flop becomes its scan twin, with SE on scan_en
-#
-# DFFHQNxN and SDFHxN share D, CLK and QN, so the swap keeps every connection.
-# The shift inputs stay open until the chains are stitched after global
-# placement. The reset synchronizers (DFFASRHQN) have no scan twin and stay.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -13,6 +9,7 @@ if {$scan_enable eq "NULL"} {
     [$block findBTerm scan_en] connect $scan_enable
 }
 
+# The shift inputs stay open until the chains are stitched after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -35,7 +32,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# every flop left must be a synchronizer stage
+# every flop left must be a reset synchronizer stage, which has no scan twin
 set left {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

@@ -1,8 +1,4 @@
 # Well taps and row ends
-#
-# The sign-off rule is a tap within 30 um of every cell along its row. The
-# taps come every 25 um, and the pass below adds one wherever a row piece
-# (such as the short rows in the collar channels) is left with a longer gap.
 
 set tap_master $::env(TAP_CELL_NAME)
 set reach 30.0
@@ -14,6 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $tap_master]
 set tap_width [$master getWidth]
+
+# A cell must lie within 30 um of a tap along its row. A short row piece
+# (in a collar channel, say) can be left with a longer gap, and gets a tap here.
 
 # tap centres by row
 set taps {}
