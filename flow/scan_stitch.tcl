@@ -1,6 +1,7 @@
 # Scan stitching by location after global placement
 
 set block [ord::get_db_block]
+
 # Chain 31 takes the axi_clk flops, so no chain crosses between clocks.
 set chains 32
 set axi_chain 31
