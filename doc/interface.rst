@@ -169,8 +169,9 @@ re-inserted op always has poison 0, and its sources are rebuilt from its deferra
 word as the next section shows.
 
 A ready op that is dispatched into an empty sub-queue in cycle 0 is issued in
-cycle 5, unless a re-inserted op of that port takes the select. Dependent single-cycle ops issue in consecutive cycles within one
-sub-queue and two cycles apart across sub-queues. A consumer issues 2 (or 3
+cycle 5, unless a re-inserted op of that port takes the select. Dependent
+single-cycle ops issue in consecutive cycles within one sub-queue and two cycles
+apart across sub-queues. A consumer issues 2 (or 3
 across sub-queues) cycles after a class 1 producer and 3 (or 4) after a class 2
 producer. A consumer that waits only for a load-return lane that is at the pins
 in cycle 0 is issued in cycle 5 at the earliest, on any port.
