@@ -181,6 +181,16 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        that the restore cancels.
      - ``test=restore``, restore with a load in flight whose destination tag
        is reused at once
+   * - 18
+     - With the scoreboard look-up registered, a slot read takes four cycles
+       from its request to a filled, looked-up re-insertion entry. The plan's
+       three entries then sustain only three ops in four cycles, and a full
+       buffer drains in about 345 cycles against 270.
+     - high
+     - The re-insertion queue has four entries, with reads in flight counted
+       against them (an architecture change after the review, about 680 flops
+       more, within the scan margin).
+     - ``test=defer``, figure drain_cycles (260)
 
 Model checking later added five rules of its own, among them that a clean
 broadcast wakes a poisoned source clean and that the miss-return update cancels

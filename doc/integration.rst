@@ -74,7 +74,7 @@ record.
 
 MBIST is run over the AXI4-Lite slave. The register map, the fail-map index of
 each macro and the responses are in the interface document, sections AXI4-Lite
-and MBIST registers. A session is started with rename and execution idle.
+and MBIST registers. A session is started with rename and execution idle. Rename must drop the credits it holds when it starts a session, because the block returns the full set of credits again when the session ends.
 Rename drops its credits when the session starts and takes the credits that the
 block returns when it ends. ``mbist_done`` and ``mbist_fail`` carry the result
 to a test controller that does not use the bus. A session takes 2,575 core

@@ -63,7 +63,7 @@ sub-queue (4)               entries, wakeup compare, age matrix, broadcast booki
                             select, grant register, payload macros, issue register
 bank pair (4)               deferral register, two banks of three macros, FIFO pointers,      4 x 1,350     4 x 4,000
                             slot valid and checkpoint bits, reservation counters,
-                            re-insertion queue of three entries
+                            re-insertion queue of four entries
 checkpoint control          restore and miss-return registers and their fan-out               40            600
 MBIST                       controller and 32 collars                                         150           6,000
 register file               AXI4-Lite slave, mode, status, counters, MBIST registers          350           1,500
@@ -217,8 +217,10 @@ Re-insertion and drain
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Re-inserted ops never use sub-queue entries, payload macros or credits. Each
-bank pair keeps a re-insertion queue of three flop entries that holds its
-oldest valid slots in FIFO order. The queue is filled from the banks in the
+bank pair keeps a re-insertion queue of four flop entries that holds its
+oldest valid slots in FIFO order. The plan had three. We use four because the
+look-up is registered, so a slot read takes four cycles from its request to a
+filled, looked-up entry (section Drain and re-insertion). The queue is filled from the banks in the
 background, so it is already full when a miss return arrives. Each entry looks
 up its waiting tag in the scoreboard in the cycle after it is filled, with the
 same bypass of the broadcasts that the scoreboard has not yet taken in as a
@@ -610,8 +612,10 @@ last one issues in cycle 5 + 255 = 260, which leaves 10 cycles against the
 target of 270 for reads delayed by deferral writes. The rate of one a cycle
 holds only while the re-insertion queue hides the bank read. A read that takes
 ``L`` cycles from its request to a filled, looked-up entry, with reads in flight
-counted against the three places, limits the rate to ``3 / L``. At ``L`` = 4 the
-drain would take about 345 cycles, so ``L`` must stay at 3.
+counted against the ``Q`` places of the queue, limits the rate to ``Q / L``. The
+registered scoreboard look-up makes ``L`` = 4, so with the plan's three places
+the drain would take about 345 cycles. The queue therefore has four places, and
+the defer run measures a full drain in 260 cycles.
 
 Power
 ~~~~~
