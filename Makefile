@@ -106,8 +106,10 @@ signoff-ci:
 # The routed layout against sign-off's placement, macro, grid, routing and
 # slack checks, so that CI fails on an illegal macro, an unconnected supply,
 # an unrouted net, a router violation or negative slack.
+ROUTED_DEF = $(firstword $(wildcard $(FINAL_DEF) build/flow/out/5_route.def) $(FINAL_DEF))
 layout-ci:
-	signoff run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/ci-layout -j $(THREADS)
+	signoff run $(CONFIG) -D layout=$(ROUTED_DEF) --only placement,macros,grid,routing,slack \
+	    --out build/signoff/ci-layout -j $(THREADS)
 
 # CI: every step runs, each judged against signoff/pending, and all of them
 # end within CI_MINUTES. Steps that do not wait for each other run side by
@@ -156,7 +158,7 @@ ci-final: ci-route
 	-$(CI_STEP) final 20 --needs route $(MAKE) final
 
 ci-layout-ci: ci-final
-	-$(CI_STEP) layout-ci 40 --needs final $(MAKE) layout-ci
+	-$(CI_STEP) layout-ci 40 --needs route $(MAKE) layout-ci
 ci-equiv: ci-final
 	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv
 ci-check-floorplan: ci-final

@@ -58,7 +58,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/biq_ref_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeregfile_32x46"],
+  "macros": ["fakeram7_128x64", "fakeregfile_32x46", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",

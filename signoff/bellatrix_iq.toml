@@ -6,9 +6,14 @@ patience = 2
 # axi_clk is the chip's divide-by-two of core_clk, edge aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
+# the layout to judge; CI names the routed DEF where the flow stops short of
+# its final stage
+[vars]
+layout = "build/flow/out/final.def"
+
 [files]
 synth = "build/synth/bellatrix_iq.v"
-def = "build/flow/out/final.def"
+def = "$layout"
 gds = "build/flow/out/final.gds"
 
 # modes
@@ -83,6 +88,11 @@ model = ["macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
+
+# payload macro for ENTRIES above 32
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
 
 # scan
 [[inserted]]
