@@ -138,3 +138,12 @@ does not give the figure.
      - \-
      - \-
      - \-
+   * - route-4 (:doc:`route_entries29`)
+     - GDS of synth-5 (registered grant) with the route-3 flow
+     - -92.8
+     - -10,804
+     - 0 violations
+     - \-
+     - 0
+     - 14,332
+     - 106,182

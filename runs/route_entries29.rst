@@ -147,6 +147,15 @@ now in the bank pair's space check, from
 the wakeup and select loop close behind. Both are RTL depth. The cell count
 is 2% over the budget of about 105,000.
 
+The registered-grant RTL (synth-5, place-3) then went through the same flow
+as route-4: setup WNS -92.8 ps and TNS -10,804 ps over 399 endpoints, no
+router, hold or slew violation, the same drop (2.07% and 2.14%), 106,182
+cells and 70.6% of the core. Eleven buffers balanced axi_clk (343.4 ps
+against 346.8 ps), and hold took 5,588 buffers after the tree and 2,054
+after global routing. Its worst path runs from the grant copy
+``g_slice[1].u_slice.grant_copy_tag[21]`` into the new register
+``u_booking.bus_tag[1]``: fewer endpoints miss, but the worst one by more.
+
 Stage times of route-3 on 8 threads: floorplan 9 s, power grid 2 s, global
 placement 40 s, detailed placement with repair 51 s, clock tree with repair
 109 s, global routing 112 s, detailed routing 75 s, final report 15 s, GDS
