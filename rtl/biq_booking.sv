@@ -18,6 +18,12 @@ module biq_booking
   input  logic                   select_ckpt,
   input  logic [1:0]             select_wait,      // 0 no broadcast, else cycles to the broadcast
 
+  // the winner's broadcast in the next cycle, already masked by its send bit
+  input  logic                   send_valid,
+  input  logic [TAG_W-1:0]       send_tag,
+  input  logic                   send_poison,
+  input  logic                   send_ckpt,
+
   // grant register
   output logic                   grant_valid,
   output logic                   grant_poison,
@@ -90,11 +96,9 @@ module biq_booking
   // The bus is a register of its own, loaded with the broadcast of the next
   // cycle. This keeps the send decision and the three-way tag mux out of the
   // wakeup and select loop, which starts at the bus in the next cycle.
-  logic select_sends_next;
   logic grant_sends_next;
   logic delay1_sends_next;
 
-  assign select_sends_next = select_valid & ~restore_apply[select_ckpt] & (select_wait == 2'd1) & ~(select_poison & miss_apply);
   assign grant_sends_next  = grant_valid & (grant_wait == 2'd2) & ~grant_cancelled & ~grant_silent & ~(grant_poison & miss_apply);
   assign delay1_sends_next = delay1_valid & delay1_three & ~delay1_cancelled & ~delay1_silent & ~(delay1_poison & miss_apply);
 
@@ -102,15 +106,19 @@ module biq_booking
     if (reset) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= select_sends_next | grant_sends_next | delay1_sends_next;
+      bus_valid <= send_valid | grant_sends_next | delay1_sends_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    bus_tag    <= ({TAG_W{select_sends_next}} & select_dest) | ({TAG_W{grant_sends_next}} & grant_dest) | ({TAG_W{delay1_sends_next}} & delay1_dest);
-    bus_poison <= (select_sends_next & select_poison) | (grant_sends_next & grant_poison) | (delay1_sends_next & delay1_poison);
-    bus_ckpt   <= (select_sends_next & select_ckpt) | (grant_sends_next & grant_ckpt) | (delay1_sends_next & delay1_ckpt);
+    bus_tag    <= send_tag | ({TAG_W{grant_sends_next}} & grant_dest) | ({TAG_W{delay1_sends_next}} & delay1_dest);
+    bus_poison <= send_poison | (grant_sends_next & grant_poison) | (delay1_sends_next & delay1_poison);
+    bus_ckpt   <= send_ckpt | (grant_sends_next & grant_ckpt) | (delay1_sends_next & delay1_ckpt);
   end
+
+  // the send bits agree with the winner's own fields
+  a_send_bit: assert property (@(posedge clk) disable iff (reset)
+    send_valid == (select_valid & ~restore_apply[select_ckpt] & (select_wait == 2'd1) & ~(select_poison & miss_apply)));
 
   // booking
   assign booked_one = (grant_valid & (grant_wait == 2'd2)) | (delay1_valid & delay1_three);
@@ -118,6 +126,6 @@ module biq_booking
 
   // one broadcast a cycle
   a_one_broadcast: assert property (@(posedge clk) disable iff (reset)
-    $onehot0({select_sends_next, grant_sends_next, delay1_sends_next}));
+    $onehot0({send_valid, grant_sends_next, delay1_sends_next}));
 
 endmodule

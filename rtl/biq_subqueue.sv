@@ -163,6 +163,7 @@ module biq_subqueue
   logic [ENTRIES-1:0][1:0] entry_wait;
   logic [ENTRIES-1:0]      request;
   logic [ENTRIES-1:0]      restore_hit;
+  logic [ENTRIES-1:0]      entry_sends;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -183,6 +184,9 @@ module biq_subqueue
       end
 
       restore_hit[e] = restore_apply[entry_ckpt[e]];
+
+      // broadcasts in the cycle after its select, unless cancelled or silenced
+      entry_sends[e] = (entry_wait[e] == 2'd1) & ~restore_hit[e] & ~(entry_poison[e] & miss_apply);
 
       request[e] = entry_valid[e] & ~selected[e] & entry_ready[e]
                  & ~((entry_wait[e] == 2'd1) & booked_one)
@@ -227,6 +231,30 @@ module biq_subqueue
     end
   end
 
+  // Broadcast of the next cycle when the winner is a one-cycle op. The send
+  // bit is folded into the winner mux, so the grant bus register gets it no
+  // later than the grant register gets the destination.
+  logic [TAG_W-1:0] oldest_bus_tag;
+  logic             oldest_bus_poison;
+  logic             oldest_bus_ckpt;
+  logic             oldest_sends;
+  logic             reinsert_sends;
+
+  always_comb begin
+    oldest_bus_tag    = '0;
+    oldest_bus_poison = 1'b0;
+    oldest_bus_ckpt   = 1'b0;
+    oldest_sends      = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      oldest_bus_tag    = oldest_bus_tag | ({TAG_W{oldest[e] & entry_sends[e]}} & entry_dest[e]);
+      oldest_bus_poison = oldest_bus_poison | (oldest[e] & entry_sends[e] & entry_poison[e]);
+      oldest_bus_ckpt   = oldest_bus_ckpt | (oldest[e] & entry_sends[e] & entry_ckpt[e]);
+      oldest_sends      = oldest_sends | (oldest[e] & entry_sends[e]);
+    end
+  end
+
+  assign reinsert_sends = (reinsert_wait == 2'd1) & ~restore_apply[reinsert_ckpt];
+
   // grant register and broadcasts
   biq_booking u_booking (
     .clk           (clk),
@@ -238,6 +266,10 @@ module biq_subqueue
     .select_poison (~reinsert_request & oldest_poison),
     .select_ckpt   (reinsert_request ? reinsert_ckpt : oldest_ckpt),
     .select_wait   (reinsert_request ? reinsert_wait : oldest_wait),
+    .send_valid    (reinsert_request ? reinsert_sends : oldest_sends),
+    .send_tag      (reinsert_request ? ({TAG_W{reinsert_sends}} & reinsert_dest) : oldest_bus_tag),
+    .send_poison   (~reinsert_request & oldest_bus_poison),
+    .send_ckpt     (reinsert_request ? (reinsert_sends & reinsert_ckpt) : oldest_bus_ckpt),
     .grant_valid   (grant_valid),
     .grant_poison  (grant_poison),
     .grant_ckpt    (grant_ckpt),
