@@ -213,12 +213,24 @@ module biq_axi_slave (
     end
   end
 
+  // The response codes are reset too, so that no AXI control output is
+  // unknown between reset and the first response.
   always_ff @(posedge clk) begin
-    if (respond && respond_write) begin
-      s_axi_bresp <= response;
+    if (!rst_n) begin
+      s_axi_bresp <= 2'b00;
+      s_axi_rresp <= 2'b00;
+    end else begin
+      if (respond && respond_write) begin
+        s_axi_bresp <= response;
+      end
+      if (respond && !respond_write) begin
+        s_axi_rresp <= response;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (respond && !respond_write) begin
-      s_axi_rresp <= response;
       s_axi_rdata <= response_data;
     end
   end
