@@ -795,7 +795,9 @@ package biq_ref_pkg;
       string text;
       text = $sformatf(" (class %0d, dispatched %0d", op.lat, op.dispatched);
       for (int k = 0; k < 2; k++) if (op.src_valid[k]) text = {text, $sformatf(", source %h in %b", op.src[k], tag_states(op.src[k], op.port, select_cycle))};
-      text = {text, $sformatf(", %0d free slots)", buffer_free(op.port, select_cycle))};
+      text = {text, $sformatf(", %0d free slots", buffer_free(op.port, select_cycle))};
+      foreach (miss_cycles[i]) if (miss_cycles[i] > select_cycle - 16 && miss_cycles[i] < select_cycle + 4) text = {text, $sformatf(", miss return %0d", miss_cycles[i])};
+      text = {text, ")"};
       return text;
     endfunction
 

@@ -1029,6 +1029,72 @@ module bellatrix_iq_tb;
       quiesce(500);
     end
 
+    // Rules found by model checking. A clean load return wakes a load-poisoned
+    // source clean, so an op that waits for another source issues clean.
+    begin
+      int slow;
+      int waiter;
+      longint at;
+      missed_load(0, 180, 0, load_id);
+      execution.load_delay_min = 20;
+      execution.load_delay_max = 20;
+      slow = model.next_id;
+      send(make_op(1, LAT_LOAD, 1, -1, 181));
+      wait_sent();
+      wait_issue(slow, at);
+      execution.load_delay_min = 2;
+      execution.load_delay_max = 5;
+      waiter = model.next_id;
+      send(make_op(2, LAT_ONE, 180, 181, 182));
+      wait_sent();
+      execution.release_clean();
+      wait_issue(waiter, at);
+      if (model.ops[waiter].poison) fail("an op issued poisoned after the clean return of its load-poisoned source");
+      quiesce(500);
+    end
+
+    // The miss-return update cancels the poisoned broadcasts still to come,
+    // and the drain takes in an op selected poisoned in cycle U itself. A class
+    // 2 op has a source that a load return wakes in cycle U, and a
+    // load-poisoned one of a miss that this ret_miss does not report, so it is
+    // selected poisoned in U. Its consumer must wait for its clean re-issue.
+    begin
+      int outstanding;
+      int waker;
+      int producer;
+      int consumer;
+      longint at;
+      missed_load(3, 184, 0, outstanding);
+      execution.load_delay_min = 20;
+      execution.load_delay_max = 20;
+      waker = model.next_id;
+      send(make_op(0, LAT_LOAD, 6, -1, 185));
+      producer = waker + 1;
+      send(make_op(1, LAT_THREE, 184, 185, 186));
+      consumer = waker + 2;
+      send(make_op(2, LAT_ONE, 186, 5, 187));
+      wait_sent();
+      wait_issue(waker, at);
+      execution.load_delay_min = 2;
+      execution.load_delay_max = 5;
+      while (model.cycle < at + 20) cycles(1);
+      retire.allow_outstanding = 1;
+      retire.directed_miss = 1;
+      cycles(1);
+      miss_cycle = model.miss_cycles[$];
+      retire.allow_outstanding = 0;
+      wait_issue(producer, at);
+      if (model.ops[producer].selected != miss_cycle + MISS_UPDATE) fail($sformatf("bench: the class 2 op was selected in cycle %0d, not in cycle U %0d", model.ops[producer].selected, miss_cycle + MISS_UPDATE));
+      if (!model.ops[producer].poison) fail("bench: the class 2 op was not selected poisoned");
+      cycles(30);
+      if (model.ops[consumer].issued >= 0) fail("the consumer of an op selected poisoned in cycle U issued before its re-issue");
+      execution.release_clean_of(outstanding);
+      cycles(40);
+      if (model.ops[producer].state != OP_DONE) fail("an op selected poisoned in cycle U was not taken into the drain");
+      if (model.ops[consumer].state != OP_DONE || model.ops[consumer].poison) fail("the consumer of an op selected poisoned in cycle U did not issue clean");
+      quiesce(500);
+    end
+
     // stranded consumer: consumers of a deferred result dispatched around the miss return
     begin
       int producer;
@@ -1242,6 +1308,11 @@ module bellatrix_iq_tb;
     if (after_resp !== RESP_OKAY) fail($sformatf("%s taken at F answered %b, not OKAY", write_first ? "read" : "write", after_resp));
     if (write_first && after_data !== 32'h1) fail($sformatf("CONTROL reads %h at F after a refused write, expected 1", after_data));
     wait_credits();
+
+    // the MBIST registers start from 0, read in either phase of core_clk against cycle R
+    expect_read(REG_BIST_CTRL, 32'h0, RESP_OKAY);
+    expect_read(REG_BIST_MAP, 32'h0, RESP_OKAY);
+    expect_read(REG_BIST_CYC, 32'h0, RESP_OKAY);
     if (!write_first) begin
       model.defer_disable = 1'b1;
       expect_read(REG_CONTROL, 32'h3, RESP_OKAY);
@@ -1618,6 +1689,8 @@ module bellatrix_iq_tb;
     cycles(2);
     wait_credits();
     expect_read(REG_BIST_CTRL, 32'h0, RESP_OKAY);
+    expect_read(REG_BIST_MAP, 32'h0, RESP_OKAY);
+    expect_read(REG_BIST_CYC, 32'h0, RESP_OKAY);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("MBIST status survives core reset");
     rename.enabled = 1;
     cycles(200);
@@ -1673,6 +1746,7 @@ module bellatrix_iq_tb;
     retire_rng = new(rng.next());
     rename = new(model, rename_rng);
     execution = new(model, execution_rng);
+    rename.execution = execution;
     retire = new(model, retire_rng, execution);
     biq_macro_fault_pkg::fault_instance = "";
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);

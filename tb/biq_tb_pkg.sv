@@ -19,9 +19,12 @@ package biq_tb_pkg;
   // tags that stay ready from reset on and are never written
   localparam int CONSTANT_TAGS = 20;
 
+  typedef class execution_agent;
+
   class rename_agent;
     biq_model model;
     biq_rng   rng;
+    execution_agent execution;   // its load returns still to come hold their tags
 
     // the credits rename holds, usable from the cycle after they arrive
     int  credits [PORTS];
@@ -92,11 +95,24 @@ package biq_tb_pkg;
       return credits[port] + arriving[port];
     endfunction
 
+    // A tag whose old load return is still to come, or was at the pins in the
+    // last few cycles, waits at the back of the list, so that the return cannot
+    // meet the dispatch of its new producer.
+    function bit load_pending(int tag);
+      if (execution == null) return 0;
+      if (execution.returned_at.exists(tag) && execution.returned_at[tag] > model.cycle - 4) return 1;
+      foreach (execution.loads[i]) if (execution.loads[i].tag == tag) return 1;
+      return 0;
+    endfunction
+
     function int new_tag();
       int tag;
-      if (free_tags.size() == 0) return -1;
-      tag = free_tags.pop_front();
-      return tag;
+      for (int tries = free_tags.size(); tries > 0; tries--) begin
+        tag = free_tags.pop_front();
+        if (!load_pending(tag)) return tag;
+        free_tags.push_back(tag);
+      end
+      return -1;
     endfunction
 
     // results of ops that a restore or a reset took back must not be read
@@ -129,6 +145,7 @@ package biq_tb_pkg;
         for (int k = 0; k < 2; k++) if (op.src_valid[k]) named[op.src[k]] = 1;
       end
       foreach (quarantine[t]) if (quarantine[t] > model.cycle) named[t] = 1;
+      if (execution != null) foreach (execution.loads[i]) named[execution.loads[i].tag] = 1;
       for (int t = CONSTANT_TAGS; t < REGS; t++) begin
         if (!named[t]) free_tags.push_back(t);
         if (!named[t] && quarantine.exists(t)) quarantine.delete(t);
@@ -296,6 +313,7 @@ package biq_tb_pkg;
     deferral_t deferrals [PORTS][$];
     int  missed [int];        // missed loads that still owe their clean return: id -> checkpoint
     bit [7:0] missed_tags [$];
+    longint returned_at [int];   // last load return of each tag at the pins
     longint last_clean;
     int  deferrals_sent;
 
@@ -417,6 +435,7 @@ package biq_tb_pkg;
         if (loads[i].due > model.cycle) continue;
         load_valid[lane] = 1;
         load_tag[lane*TAG_W +: TAG_W] = loads[i].tag;
+        returned_at[loads[i].tag] = model.cycle;
         load_poison[lane] = loads[i].poison;
         if (loads[i].poison) begin
           load_return_t l;
@@ -432,6 +451,11 @@ package biq_tb_pkg;
         i--;
         lane++;
       end
+    endfunction
+
+    // send the held clean return of one load now
+    function void release_clean_of(int id);
+      foreach (loads[i]) if (loads[i].id == id && !loads[i].poison && loads[i].due > model.cycle + 1000) loads[i].due = model.cycle + rng.range(1, 4);
     endfunction
 
     // send every held clean return now
@@ -453,6 +477,7 @@ package biq_tb_pkg;
     longint next_miss;
     bit [CHECKPOINTS-1:0] directed_restore;
     bit  directed_miss;
+    bit  allow_outstanding;   // a miss return that leaves another miss outstanding
 
     function new(biq_model model, biq_rng rng, execution_agent execution);
       this.model = model;
@@ -470,6 +495,7 @@ package biq_tb_pkg;
       next_miss = -1;
       directed_restore = '0;
       directed_miss = 0;
+      allow_outstanding = 0;
     endfunction
 
     function void step(bit current_ckpt, output bit [CHECKPOINTS-1:0] restore, output bit miss);
@@ -486,7 +512,7 @@ package biq_tb_pkg;
           next_miss = -1;
         end
       end
-      if (miss && execution.outstanding_misses() != 0) begin
+      if (miss && execution.outstanding_misses() != 0 && !allow_outstanding) begin
         $display("ERROR cycle %0d: bench: miss return with a missed load outstanding", model.cycle);
         model.errors++;
       end
