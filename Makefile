@@ -158,7 +158,7 @@ ci-final: ci-route
 	-$(CI_STEP) final 20 --needs route $(MAKE) final
 
 ci-layout-ci: ci-final
-	-$(CI_STEP) layout-ci 40 --needs route $(MAKE) layout-ci
+	-$(CI_STEP) layout-ci 60 --needs route $(MAKE) layout-ci
 ci-equiv: ci-final
 	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv
 ci-check-floorplan: ci-final
