@@ -13,9 +13,9 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(BIQ_ROOT)/constraints/bellatrix_iq.sdc
 export BIQ_SDC = $(SDC_FILE)
 
-# libraries: LVT first for flops and clock buffers, RVT for relaxed logic,
-# slow and fast corners with the macros' typical views in both
-export ASAP7_USE_VT = LVT RVT
+# libraries: LVT first for flops, clock buffers and logic, SLVT for repair
+# only, slow and fast corners with the macros' typical views in both
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 BIQ_MACROS = fakeram7_128x64 fakeregfile_32x46
 export ADDITIONAL_LEFS = $(foreach macro,$(BIQ_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -48,7 +48,11 @@ export POST_DETAIL_PLACE_TCL = $(BIQ_FLOW)/place_repair.tcl
 # once it is built and timing is repaired from there. The skew bound keeps the
 # builder from spending skew on paths that routing then loses.
 export PRE_CTS_TCL = $(BIQ_FLOW)/cts_setup.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# The tree is built from LVT buffers only, because the builder otherwise
+# takes any flavour that the libraries offer.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+	-buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+	-root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BIQ_FLOW)/cts.tcl
 

@@ -1,5 +1,10 @@
 # Outline from the synthesized cell area and the macros at the planned utilization
 
+# The stage's own setup repair runs after this script without the list of
+# cells to avoid, so the list is set here. Otherwise repair swaps flops to
+# other flavours and picks cells that the platform bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0

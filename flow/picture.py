@@ -7,6 +7,7 @@ options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [platform + "/lef/" + name for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram7_128x64.lef", "fakeregfile_32x46.lef")]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
