@@ -23,8 +23,9 @@ SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_n
 FAST_LIBS = $(sort $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*))) $(MACRO_LIBS)
 
 # Cells the layout may not pick: the platform's list, flops without a scan
-# twin, falling-edge and asynchronous flops, latches and clock gates.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# twin, falling-edge and asynchronous flops, latches, clock gates, and any
+# SLVT flop (flops stay LVT, SLVT is for logic only).
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \

@@ -4,9 +4,9 @@ set platform $::env(PLATFORM_DIR)/lib/NLDM
 set out $::env(SYNTH_OUT)
 set_thread_count $::env(SYNTH_THREADS)
 
-# libraries: slow corner, LVT first (it sets the units and gives the flops),
-# RVT for the relaxed logic, macros last
-foreach vt {LVT RVT} {
+# libraries: slow corner, LVT only (flops and logic), macros last. SLVT is
+# left to the layout's repair, which the specification caps at 35% of cells.
+foreach vt {LVT} {
     foreach group {SEQ_%s_SS_nldm_220123.lib INVBUF_%s_SS_nldm_220122.lib.gz
                    SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
                    OA_%s_SS_nldm_211120.lib.gz} {
@@ -25,7 +25,7 @@ foreach macro $macros {
 # LVT DFFHQN, which SDFH replaces pin for pin after the floorplan. DFFASRHQN
 # stays free for the reset synchronizers, the only registers with an
 # asynchronous reset, and instantiated clock gates stay as written.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFHQN*_ASAP7_75t_R}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # registers pair by name with the RTL, for the equivalence and rtl checks
 set_register_policy keep
