@@ -439,7 +439,7 @@ end;
 
 -- one core_clk cycle
 
-procedure cycle(dispatch: 0..4; load_event: array[lane_index_t] of 0..2;
+procedure cycle(dispatch: 0..3; load_event: array[lane_index_t] of 0..2;
                 deferral: array[port_t] of boolean; miss: boolean; restore: restore_t);
 var
   next: block_t;
@@ -509,20 +509,16 @@ begin
       endif;
     endfor;
 
-    -- select: ready re-insertion entries first while a drain runs
+    -- select: the oldest re-insertion entry first while a drain runs
     found := false;
     from_reinsert := false;
     position := ENTRIES;
-    if drain_active(p) then
-      for r: reinsert_index_t do
-        if !found & reinsert_requesting(p, r) then
-          found := true;
-          from_reinsert := true;
-          winner := block.port[p].reinsert[r].op;
-          undefine next.port[p].reinsert[r];
-          next.port[p].reinsert[r].valid := false;
-        endif;
-      endfor;
+    if drain_active(p) & reinsert_requesting(p, 0) then
+      found := true;
+      from_reinsert := true;
+      winner := block.port[p].reinsert[0].op;
+      undefine next.port[p].reinsert[0];
+      next.port[p].reinsert[0].valid := false;
     endif;
     if !found then
       for e: entry_index_t do
@@ -879,7 +875,7 @@ begin
     for n: 0..1 do
       if n = 0 | dispatch >= 3 then
         k := next_op;
-        if dispatch = 1 | (dispatch = 3 & n = 0) | (dispatch = 4 & n = 1) then
+        if dispatch = 1 | (dispatch = 3 & n = 0) then
           lane_port := 0;
         else
           lane_port := 1;
@@ -925,13 +921,16 @@ end;
 -- what the neighbours may present in a cycle
 
 -- dispatch: 0 none, 1 next op to port 0, 2 next op to port 1, 3 next two
--- ops to ports 0 and 1, 4 next two ops to ports 1 and 0
+-- ops to ports 0 and 1. The ports are alike, so the older lane of a pair
+-- always goes to port 0.
+-- An op of a restored checkpoint at the pins one cycle after the restore
+-- would be cancelled too, so rename sends the new path from cycle 2 on.
 function held_off(k: op_t): boolean;
 begin
-  return restored(k, block.restore_pin) | restored(k, block.restore_slice);
+  return restored(k, block.restore_pin);
 end;
 
-function dispatch_allowed(dispatch: 0..4): boolean;
+function dispatch_allowed(dispatch: 0..3): boolean;
 begin
   switch dispatch
   case 0: return true;
@@ -1185,7 +1184,7 @@ endruleset;
 
 -- one rule for each cycle, over every input the neighbours may present
 
-ruleset dispatch: 0..4; load0: 0..2; load1: 0..2; defer0: boolean; defer1: boolean;
+ruleset dispatch: 0..3; load0: 0..2; load1: 0..2; defer0: boolean; defer1: boolean;
         miss: boolean; restore: restore_t do
 rule "cycle"
   (load0 = 0 | load[0] != NO_LOAD) & (load1 = 0 | load[1] != NO_LOAD)
@@ -1294,6 +1293,6 @@ cover "a drain waits for a reservation"
 cover "re-insertion and the sub-queue request together"
   exists p: port_t do
     drain_active(p)
-    & (exists r: reinsert_index_t do reinsert_requesting(p, r) end)
+    & reinsert_requesting(p, 0)
     & (exists e: entry_index_t do requesting(p, e) end)
   end;
