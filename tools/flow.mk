@@ -31,13 +31,14 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final views place-report FORCE
+.PHONY: synth floorplan place cts route eco final views place-report FORCE
 
 synth: $(SYNTH_DIR)/bellatrix_iq.v
 floorplan: $(STAMPS)/floorplan.done
 place: $(FLOW_OUT)/placed.def
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(FLOW_OUT)/final.gds
 
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -108,20 +109,32 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	touch $@
 
 # global and detailed routing, fill cells
+# The router's own result is kept as 5_route_router.odb, which the ECO reads.
 $(eval $(call content_stamp,route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk,$(FLOW_DONT_USE)))
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_router.odb
 	@mkdir -p $(FLOW_OUT)
 	DB_IN=$(ORFS_RESULTS)/5_route.odb DEF_OUT=$(FLOW_OUT)/5_route.def $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_DIR)/write_route_def.log 2>&1
+	touch $@
+
+# timing ECO on the routed block, written back as 5_route.odb
+$(eval $(call content_stamp,eco,$(ORFS_RESULTS)/5_route_router.odb flow/config.mk flow/eco.tcl tools/eco_repair.tcl,$(FLOW_DONT_USE)))
+
+$(STAMPS)/eco.inputs: $(STAMPS)/route.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl
+	DB_IN=$(ORFS_RESULTS)/5_route.odb DEF_OUT=$(FLOW_OUT)/5_route.def $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_DIR)/write_eco_def.log 2>&1
 	touch $@
 
 # final report, GDS merge and the hand-off files
 $(eval $(call content_stamp,final,$(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/final_report.tcl,$(FLOW_DONT_USE)))
 
-$(STAMPS)/final.inputs: $(STAMPS)/route.done
+$(STAMPS)/final.inputs: $(STAMPS)/eco.done
 
 $(FLOW_OUT)/final.gds: $(STAMPS)/final.inputs
 	$(ORFS) do-finish do-gds
