@@ -1120,6 +1120,56 @@ module bellatrix_iq_tb;
     check_idle_registers();
   endtask
 
+  // Ops of checkpoint 1 on every port are selected in cycles 0 and 1 of a
+  // restore's application (early and late), and a load of checkpoint 1 is in
+  // flight. Their destination tags go at once to slow producers of checkpoint
+  // 0, so any broadcast of a cancelled op would wake the new consumers early.
+  task automatic restore_with_reused_tags(int early_class, int late_class, int base_tag);
+    int slow_load;
+    int reused [$];
+    int first_producer;
+    longint at;
+    execution.load_delay_min = 40;
+    execution.load_delay_max = 40;
+    slow_load = model.next_id;
+    send(in_ckpt(make_op(0, LAT_LOAD, 1, -1, base_tag), 0));
+    send(in_ckpt(make_op(1, LAT_LOAD, 2, -1, base_tag + 1), 1));
+    wait_sent();
+    wait_issue(slow_load, at);
+    cycles(4);
+    if (early_class >= 0) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(in_ckpt(make_op(p, 2'(early_class), 2, 3, base_tag + 2 + p), 1));
+        reused.push_back(base_tag + 2 + p);
+      end
+    end
+    cycles(1);
+    for (int p = 0; p < PORTS; p++) begin
+      send(in_ckpt(make_op(p, 2'(late_class), 2, 3, base_tag + 6 + p), 1));
+      reused.push_back(base_tag + 6 + p);
+    end
+    cycles(1);
+    retire.directed_restore = 2'b10;
+    reused.push_back(base_tag + 1);
+    first_producer = model.next_id;
+    foreach (reused[i]) send(in_ckpt(make_op(i % PORTS, LAT_ONE, base_tag, -1, reused[i]), 0));
+    foreach (reused[i]) send(in_ckpt(make_op((i + 1) % PORTS, LAT_ONE, reused[i], 4, -1), 0));
+    wait_sent();
+    cycles(15);
+    foreach (reused[i]) begin
+      int producer;
+      int consumer;
+      producer = first_producer + i;
+      consumer = first_producer + reused.size() + i;
+      if (model.ops[consumer].issued >= 0 && (model.ops[producer].issued < 0 || model.ops[consumer].issued < model.ops[producer].issued))
+        fail($sformatf("op %0d issued before the producer of its reused source tag %0d", consumer, reused[i]));
+      if (model.ops[producer].issued >= 0) fail($sformatf("bench: producer %0d did not wait for the slow load", producer));
+    end
+    execution.load_delay_min = 2;
+    execution.load_delay_max = 5;
+    quiesce(500);
+  endtask
+
   task automatic test_restore();
     int load_id;
     int first;
@@ -1192,45 +1242,9 @@ module bellatrix_iq_tb;
     execution.defer_delay_min = 2;
     execution.defer_delay_max = 5;
 
-    // Ops in the broadcast pipeline and a load in flight are cancelled, and
-    // their destination tags go at once to slow producers of the other
-    // checkpoint. Nothing of the cancelled ops may wake the new consumers.
-    begin
-      int slow_load;
-      int consumers;
-      longint at;
-      execution.load_delay_min = 40;
-      execution.load_delay_max = 40;
-      slow_load = model.next_id;
-      send(in_ckpt(make_op(0, LAT_LOAD, 1, -1, 190), 0));
-      send(in_ckpt(make_op(1, LAT_LOAD, 2, -1, 194), 1));
-      wait_sent();
-      wait_issue(slow_load, at);
-      cycles(4);
-
-      // selects in cycles 0 and 1 of the restore's application: a class 2 op
-      // in its first delay stage, a class 1 and a class 2 op in the grant register
-      send(in_ckpt(make_op(1, LAT_THREE, 2, 3, 191), 1));
-      cycles(1);
-      send(in_ckpt(make_op(2, LAT_TWO, 2, 3, 192), 1));
-      send(in_ckpt(make_op(3, LAT_THREE, 2, 3, 193), 1));
-      cycles(1);
-      retire.directed_restore = 2'b10;
-      for (int t = 191; t <= 194; t++) send(in_ckpt(make_op(t - 191, LAT_ONE, 190, -1, t), 0));
-      consumers = model.next_id + 4;
-      for (int t = 191; t <= 194; t++) send(in_ckpt(make_op((t - 190) % PORTS, LAT_ONE, t, 4, -1), 0));
-      wait_sent();
-      cycles(20);
-      for (int i = 0; i < 4; i++) begin
-        if (model.ops[consumers + i].issued >= 0 && model.ops[consumers + i].issued < model.ops[consumers + i - 4].issued)
-          fail($sformatf("op %0d issued ahead of the producer of its source", consumers + i));
-        if (model.ops[consumers + i].issued >= 0 && model.ops[consumers + i - 4].issued < 0)
-          fail($sformatf("op %0d issued before the producer of its source", consumers + i));
-      end
-      execution.load_delay_min = 2;
-      execution.load_delay_max = 5;
-      quiesce(500);
-    end
+    // ops in the broadcast pipeline and a load in flight cancelled, their tags reused at once
+    restore_with_reused_tags(LAT_THREE, LAT_THREE, 160);
+    restore_with_reused_tags(-1, LAT_TWO, 170);
 
     // restores in the middle of random traffic
     rename.enabled = 1;
