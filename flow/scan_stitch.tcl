@@ -84,6 +84,13 @@ proc new_net {block name} {
     odb::dbNet_create $block "$name$suffix"
 }
 
+# Buffers and chain nets are named without the port's brackets (scan_in_3_buffer),
+# because a bracket inside a name is read back from the parasitics as a
+# different object, which leaves the chain's first wire unannotated.
+proc flat_name {name} {
+    string map {[ _ ] ""} $name
+}
+
 proc scan_input {block name} {
     set bterm [$block findBTerm $name]
     set port_net [$bterm getNet]
@@ -91,8 +98,8 @@ proc scan_input {block name} {
         set port_net [new_net $block $name]
         $bterm connect $port_net
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "${name}_buffer"]
-    set chain_net [new_net $block "${name}_chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "[flat_name $name]_buffer"]
+    set chain_net [new_net $block "[flat_name $name]_chain"]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $chain_net
     place_at_pin $block $buffer $bterm
@@ -108,7 +115,7 @@ proc scan_output {block name chain_net} {
     }
     set port_net [new_net $block $name]
     $bterm connect $port_net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "${name}_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "[flat_name $name]_buffer"]
     [$buffer findITerm A] connect $chain_net
     [$buffer findITerm Y] connect $port_net
     place_at_pin $block $buffer $bterm
