@@ -147,3 +147,51 @@ does not give the figure.
      - 0
      - 14,332
      - 106,182
+   * - synth-6
+     - synthesis of the folded-select RTL, ENTRIES 29, LVT alone
+     - 4 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,193
+     - 79,623
+   * - place-4 (:doc:`slvt_and_eco`)
+     - detailed placement of synth-6 with LVT and SLVT, repair without the
+       list of cells to avoid (SLVT flops, barred cells), discarded
+     - +114.4
+     - 0
+     - 10.8 (ideal clocks)
+     - 0.100 (global placement)
+     - \-
+     - \-
+     - \-
+   * - place-5 (:doc:`slvt_and_eco`)
+     - detailed placement of synth-6, repair with the list, 20.3% SLVT
+     - +84.8
+     - 0
+     - 10.8 (ideal clocks)
+     - 0.100 (global placement)
+     - \-
+     - \-
+     - 89,141
+   * - route-5 (:doc:`slvt_and_eco`)
+     - GDS of place-5 with an LVT clock tree, 17.3% SLVT; sign-off setup
+       +31.6, hold -12.5 on scan inputs
+     - +24.8
+     - 0
+     - 0 violations
+     - \-
+     - 0
+     - 14,743
+     - 104,328
+   * - route-7 (:doc:`slvt_and_eco`)
+     - GDS with scan buffers named without brackets, after the timing ECO
+       (1,890 hold buffers), 17.0% SLVT
+     - +24.8
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - 14,889
+     - 106,218
