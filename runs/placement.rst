@@ -23,7 +23,8 @@ between their pin edges, and the payload regfiles face each other across an
 
 .. image:: ../doc/layout.png
 
-The picture shows the latest run at 29. After the scan swap, repair and the port buffers, the placed block holds
+The picture shows the latest routed block (route-7, :doc:`slvt_and_eco`).
+After the scan swap, repair and the port buffers, the placed block holds
 99,062 cells (macros included, taps and end caps not) with 13,817 um2 of
 standard cells. Cells and macros fill 67.5% of the core. Global placement
 ended with an overflow of 0.099.
@@ -113,10 +114,9 @@ The smaller age matrices took 11 ps off the loop, which is still 19 ps short
 of the -48 ps target. A later RTL that registers the grant bus (81,780
 cells and 14,632 registers after synthesis) placed at -89.6 ps (TNS
 -12,166 ps), its worst path running from an entry's ``source_tag_q`` to the
-new register ``u_booking.bus_tag[5]``. That is place-3 in the runs table, and
-the picture shows it. The worst path is the same loop in sub-queue 1, now
-from ``u_booking.grant_valid`` to ``u_booking.grant_dest[7]`` through 25
-cells, with fan-outs of 31 and 26 where the booking state and the select
+new register ``u_booking.bus_tag[5]``. That is place-3 in the runs table. The
+worst path is the same loop in sub-queue 1, now from ``u_booking.grant_valid`` to ``u_booking.grant_dest[7]`` through
+25 cells, with fan-outs of 31 and 26 where the booking state and the select
 spread over the entries.
 
 What was not checked
