@@ -115,8 +115,8 @@ of the -48 ps target. A later RTL that registers the grant bus (81,780
 cells and 14,632 registers after synthesis) placed at -89.6 ps (TNS
 -12,166 ps), its worst path running from an entry's ``source_tag_q`` to the
 new register ``u_booking.bus_tag[5]``. That is place-3 in the runs table. The
-worst path is the same loop in sub-queue 1, now from ``u_booking.grant_valid`` to ``u_booking.grant_dest[7]`` through
-25 cells, with fan-outs of 31 and 26 where the booking state and the select
+worst path is the same loop in sub-queue 1, now from
+``u_booking.grant_valid`` to ``u_booking.grant_dest[7]`` through 25 cells, with fan-outs of 31 and 26 where the booking state and the select
 spread over the entries.
 
 What was not checked
