@@ -51,8 +51,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        drain covers every op that reserved space up to that update.
        Execution broadcasts a missed load's clean tag no later than its
        ``ret_miss``.
-     - ``test=defer``, stranded consumer case; pipeline model of the model
-       checking document (to be written)
+     - ``test=defer``, stranded consumer case; pipeline model of
+       Bellatrix-IQ model checking
    * - 4
      - An op whose two sources both missed is deferred, and only one tag is
        looked up at re-insertion. It waits for a broadcast that has passed or
@@ -122,8 +122,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        read at SS is about 290 ps, not 218.
      - low
      - Both figures corrected. Neither changes the design.
-     - specification, section Sizes and margins; placement timing run record
-       (to be written)
+     - specification, section Sizes and margins; run record Placement of the
+       first full netlist
    * - 12
      - The axi_clk tree serves a few hundred sinks at the west end and the
        core_clk tree about 14,000 across the strip. A latency gap of 150 to
@@ -160,7 +160,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        to tail, holes included, exceeds the reserved ops not yet written. The
        registered value is compared with a margin of one slot.
      - ``test=restore``, restore with a mixed-checkpoint buffer; messages
-       model with the space rule broken (to be written)
+       model with the space rule broken (Bellatrix-IQ model checking)
    * - 16
      - A load whose address source is poisoned issues poisoned and never
        accesses memory, so nothing ever broadcasts its destination and its

@@ -1,5 +1,5 @@
-Model checking
-==============
+Bellatrix-IQ model checking
+===========================
 
 The poison, deferral, re-insertion, restore and credit rules of Bellatrix-IQ
 are checked in two Murphi models under ``murphi/``. The messages model

@@ -273,6 +273,10 @@ Let ``U`` be cycle 2 after ``ret_miss`` was at the pins. At the end of cycle
    Entries written later for ops selected after ``U`` stay in the buffer for the
    next ``ret_miss``.
 
+Rules 1 and 2 already act on the select of cycle ``U``: an entry whose source
+is grant-poisoned is not ready in that cycle, so no grant-poisoned op is
+selected in ``U``.
+
 Load-poisoned tags and sources keep their state, because their miss is still
 outstanding. Every deferred op will run again and broadcast again, so every
 state that a grant bus poisoned must wait for that broadcast. Rule 3 closes the
@@ -331,7 +335,7 @@ Rules found by model checking
 
 The poison, deferral, re-insertion, restore and credit rules are checked in two
 Murphi models, one of the messages and one of the pipeline, described in the
-model checking document. Each rule below came from a counterexample of those
+model checking document (Bellatrix-IQ model checking). Each rule below came from a counterexample of those
 models, and each model keeps a switch that brings back the rule as first
 written, to repeat it:
 
