@@ -312,10 +312,10 @@ poisoned ops wait in their sub-queue until their sources are ready and clean.
 STATUS bit q is 1 while sub-queue q holds no valid entry. Bit 4 + p is 1 while
 bank pair p holds no valid slot, no reservation and no re-insertion entry. Bit
 8 + p is 1 while bank pair p drains. Bit 12 is the MBIST busy bit. Bit 13 is 0
-from core reset, and from the start of an MBIST session, until the block
-returns its initial credits, and 1 after that. The register file serves its
-first access after core reset no earlier than the cycle in which the initial
-credits are returned, so a read of STATUS then already sees bit 13 set.
+from core reset until the block returns its initial credits, and 1 after
+that. An MBIST session does not clear it. The register file serves its first
+access after core reset no earlier than the cycle in which the initial credits
+are returned, so a read of STATUS always sees bit 13 set.
 
 ISSUE_COUNT adds one for each ``issue_valid`` bit, re-inserted ops included.
 DEFER_COUNT adds one for each deferral written into a bank pair. VIOLATION_COUNT
