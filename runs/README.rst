@@ -187,7 +187,7 @@ does not give the figure.
      - 104,328
    * - route-7 (:doc:`slvt_and_eco`)
      - GDS with scan buffers named without brackets, after the timing ECO
-       (1,890 hold buffers), 17.0% SLVT
+       (1,890 hold buffers), 17.0% SLVT; sign-off setup +32.3, hold +6.3
      - +24.8
      - 0
      - +6.3

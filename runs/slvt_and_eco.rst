@@ -62,9 +62,9 @@ SLVT share of cells               0%                 17.3%
 static drop VDD / VSS             2.07% / 2.14%      2.11% / 2.14%
 ================================= ================== ==================
 
-Sign-off's own slack on route-5 (``--only slack,electrical``) gave func
-setup +96.5 ps at the slow corner, but five hold misses at the fast corner
-in func and mbist, the worst -12.5 ps:
+Sign-off's own slack on route-5 (``--only slack,electrical``) met setup by
+31.6 ps, but missed hold on five endpoints at the fast corner in every mode,
+the worst by 12.5 ps:
 
 ::
 
@@ -100,6 +100,33 @@ margin, and the ECO added 1,890 hold buffers to reach +6.3 ps. Setup stayed
 at +24.8 ps, no new router violation was left, and the block grew to
 106,186 cells (17.0% SLVT).
 
+Sign-off slack of the routed block (route-7)
+--------------------------------------------
+
+route-7 is route-5's flow from placement on, with the renamed scan buffers
+and the ECO. It routed with no router violation, also after the ECO's
+reroute, and sign-off's slack and electrical checks (``--only
+slack,electrical``) passed in every mode and corner:
+
+================================== ================== ==================
+figure (sign-off)                  route-5            route-7
+================================== ================== ==================
+setup WNS, worst mode and corner   +31.6 ps           +32.3 ps
+hold WNS, worst mode and corner    -12.5 ps (FF)      +6.3 ps (FF)
+hold misses                        5 (func, mbist)    0
+slew, capacitance                  pass               pass
+================================== ================== ==================
+
+The worst setup path left is an input port, ``defer_valid[2]`` into the
+bank pair's ``clear_mark`` registers of slice 2 (+32.3 ps at the slow corner
+against the specification's 380 ps budget). The worst hold paths are from
+the re-insertion queue into the bank pair's data register, +6.3 ps at the
+fast corner. The worst hold into a macro pin is +6.5 ps at the fast corner
+(``data_register[2]`` into bank 0, stack 0 of slice 0), reached with hold
+buffers rather than a clock lead (see below). Of the 14,843 hold buffers in
+the block, about 6,400 drive a scan input, so the order of the chains is
+where the cell count can be won back.
+
 Macro clock taps
 ----------------
 
@@ -122,7 +149,8 @@ step.
 What was not checked
 --------------------
 
-Sign-off was run on route-5 before the ECO and on route-7 (below), not on
-route-5 with the ECO. Leakage was not compared between the old and new
-libraries. The hold buffers after the tree are not broken down by kind in
-this round.
+Sign-off was run with slack and electrical checks only, on route-5 before
+the ECO and on route-7, and not on route-5 with the ECO. Leakage was not
+compared between the old and new libraries. The early check passed on
+route-7's placed DEF. The cell count of route-7 (106,218) is over the
+specification's budget of about 105,000 for the final netlist.
