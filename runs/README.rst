@@ -195,3 +195,13 @@ does not give the figure.
      - 0
      - 14,889
      - 106,218
+   * - sign-off run 1 (:doc:`signoff_1`)
+     - whole sign-off of route-7, started at commit f6a063d; FAIL on
+       structure (37 unlisted unread AXI inputs) and reset crossings
+     - +96.5 (sign-off, func SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - \-
+     - 0
+     - 14,889
+     - 106,218
