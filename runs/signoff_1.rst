@@ -17,6 +17,8 @@ design        pass     14 of 14 items
 bench         pass     eleven runs; issue_rate 4.000, issue_latency 5, dep gaps 1 and 2,
                        reinsert_latency 5, drain_cycles 260, mbist_cycles 2575
 coverage      pass     3 of 3 items
+gatesim       pass     22 of 22 items: every bench run, the MBIST session among them, on
+                       the synthesized and the routed netlist
 size          pass     78,141 logic cells in the synthesized netlist
 equiv         pass     6 of 6 items, with scan_en and test_mode held at 0
 rtl           pass     7 of 7 items; 45 of 47,311 compare points rest on 20,000 random cycles
@@ -93,5 +95,5 @@ the bench change with it.
 Not run or not finished
 -----------------------
 
-The checks drc, gatesim, mutants, clocks, sdc, constrained, exceptions,
+The checks drc, mutants, clocks, sdc, constrained, exceptions,
 goals, faults and record had not finished when this record was written.
