@@ -17,6 +17,10 @@ design        pass     14 of 14 items
 bench         pass     eleven runs; issue_rate 4.000, issue_latency 5, dep gaps 1 and 2,
                        reinsert_latency 5, drain_cycles 260, mbist_cycles 2575
 coverage      pass     3 of 3 items
+mutants       pass     2 of 2 items; survivors: STATUS bit 13 (credits_returned) stuck
+                       at 1, and the bank pair's full flag stuck at 0 in its write enable
+drc           pass     3 of 3 items, on 74 of the die's 370 windows; 92,806 markers in 14
+                       rules that stock blocks break too, not judged
 gatesim       pass     22 of 22 items: every bench run, the MBIST session among them, on
                        the synthesized and the routed netlist
 size          pass     78,141 logic cells in the synthesized netlist
@@ -95,5 +99,5 @@ the bench change with it.
 Not run or not finished
 -----------------------
 
-The checks drc, mutants, clocks, sdc, constrained, exceptions,
+The checks clocks, sdc, constrained, exceptions,
 goals, faults and record had not finished when this record was written.

@@ -29,7 +29,7 @@ The macro timing views are typical only, so every path through a macro is an est
 
 ## Closed and open
 
-Closed: the bench's seven figures, every bench run (the MBIST session among them) on the synthesized and the routed netlist from random starts, coverage (99.8% of lines, 99.7% of branches) over eleven runs; mutants (28 of 30, 20 of 20 in control logic, in a sign-off run of the bench, coverage and mutants alone at commit d3d9d07); equivalence of the routed netlist with the synthesized one and with the RTL; placement, macros, grid, LVS, routing with no violation, slack, electrical rules, power and IR drop within the specification's 2.5%.
+Closed: the bench's seven figures, every bench run (the MBIST session among them) on the synthesized and the routed netlist from random starts, coverage (99.8% of lines, 99.7% of branches) over eleven runs; mutants (28 of 30, 20 of 20 in control logic, in a sign-off run of the bench, coverage and mutants alone at commit d3d9d07, and passed again in sign-off run 1); equivalence of the routed netlist with the synthesized one and with the RTL; placement, macros, grid, DRC, LVS, routing with no violation, slack, electrical rules, power and IR drop within the specification's 2.5%.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
