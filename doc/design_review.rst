@@ -147,9 +147,11 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        corner, which leaves a few ps to 20 ps of hold margin.
      - low
      - The lead is checked at the fast corner and lengthened if the margin
-       falls under 15 ps.
-     - sign-off run record, hold slack at the fast corner on macro pins (to be
-       written)
+       falls under 15 ps. Not built yet: the taps that the finished tree
+       offers lie away from the macros, so the macros stay on leaf nets and
+       hold buffers pad their inputs (open).
+     - run record LVT flops, SLVT repair and the routed ECO: macro-pin hold
+       +6.5 ps at the fast corner, with no clock lead
    * - 15
      - After a restore, the reservation counters free slots that sit in holes
        between live entries of the other checkpoint. Select then lets more

@@ -50,7 +50,10 @@ end. ``axi_clk`` must be the chip's divide-by-two of ``core_clk``, edge aligned,
 with its rising edges on every other rising edge of ``core_clk``, and the two
 must be balanced to each other at the block's pins. Inside, the axi_clk tree is
 built to the core_clk tree's latency at the registers that cross between the
-domains, so the crossing is timed as ordinary synchronous paths.
+domains, so the crossing is timed as ordinary synchronous paths. In the routed
+block (route-7) the core_clk tree reaches its registers in 288 to 310 ps at
+the slow corner, and four buffers at the axi_clk root bring that tree to
+285 ps.
 
 The port budgets count from the mean clock arrival at the block's registers. The
 arcs of the Liberty view include the block's own clock latency, so the chip
