@@ -4,7 +4,8 @@ Sign-off run 1
 This is the first whole sign-off run, ``signoff run signoff/bellatrix_iq.toml
 -j 4 --record``, started at commit f6a063d on layout route-7 (see
 :doc:`slvt_and_eco`). The netlist of route-7 was synthesized from the RTL of
-that commit. The verdict was FAIL.
+that commit. Two checks failed, so the verdict is FAIL, although the run had
+not printed its last line when this record was written.
 
 Results
 -------
@@ -99,5 +100,9 @@ the bench change with it.
 Not run or not finished
 -----------------------
 
-The checks clocks, sdc, constrained, exceptions,
-goals, faults and record had not finished when this record was written.
+The checks clocks, sdc, constrained, exceptions, goals, faults and record had
+not finished when this record was written, 1 hour 45 minutes into the run,
+with the timing audits of modes func and mbist at the slow corner still
+running. Their results are unknown, and runs/signoff.csv (written by
+``--record``) does not exist yet. The early run on the placed layout had
+passed sdc, constrained and exceptions on the same constraints.
