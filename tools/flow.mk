@@ -27,7 +27,11 @@ FAST_LIBS = $(sort $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/N
 # SLVT flop (flops stay LVT, SLVT is for logic only).
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's make runs its goals (do-1_synth do-floorplan, do-finish
+# do-gds) and its sub-steps in order. Under a parallel parent make, such as
+# make ci, they would otherwise start side by side, and the floorplan read a
+# synthesis database that was not written yet.
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 

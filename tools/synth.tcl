@@ -22,10 +22,10 @@ foreach macro $macros {
 }
 
 # Cells that have no scan twin or no room on the tracks. Plain flops map to
-# LVT DFFHQN, which SDFH replaces pin for pin after the floorplan. DFFASRHQN
-# stays free for the reset synchronizers, the only registers with an
-# asynchronous reset, and instantiated clock gates stay as written.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# LVT DFFHQN, which SDFH replaces pin for pin after the floorplan, except the
+# reset synchronizers' stages. No register has an asynchronous reset, so
+# DFFASRHQN is barred too, and instantiated clock gates stay as written.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # registers pair by name with the RTL, for the equivalence and rtl checks
 set_register_policy keep
