@@ -365,32 +365,40 @@ synchronizer pass its pin, so the reset pins control reset during shift.
 Resets
 ------
 
-Each reset pin is synchronized in its own domain. The synchronizer asserts at
-once and releases on the second rising edge of its clock after the pin rises.
-Each reset must be held low for at least 8 cycles of its clock, with the clock
+Each reset pin is synchronized in its own domain by two flops on its clock.
+The synchronized reset asserts at the second rising edge of the clock after the
+pin falls and releases at the second rising edge after the pin rises. Each
+reset must be held low for at least 8 cycles of its clock, with the clock
 running.
 
-From the first rising edge of core_clk after ``core_rst_n`` falls,
-``issue_valid``, ``credit_count``, ``mbist_done`` and ``mbist_fail`` are 0, and
-the block ignores its lanes, deferrals, load-return lanes, restore and miss
-return. Every queue, buffer and pipeline empties, every register of the core
-domain takes its reset value, and a running MBIST session ends. The AXI slave
-goes on and answers SLVERR for every register but ID. If ``core_rst_n`` rises a
-setup time before rising edge E1, the first cycle out of reset, ``R``, starts at
-the next rising edge E2. Inputs at the pins in cycle ``R`` are taken. The
-initial credits are at the pins in cycle ``R + 4``, so rename can send its first
-lanes in cycle ``R + 5``, and a lane before that is a violation. On the AXI
-side, let F be the first axi_clk edge after E2. A core-domain access that the
-slave takes at F or later is served normally, and one taken before F is answered
-SLVERR.
+Let ``core_rst_n`` fall a setup time before rising edge A1 of core_clk, and let
+A2 and A3 be the next two rising edges. The core domain's reset asserts at A2,
+and every register of the core domain takes its reset value at A3. Inputs at
+the pins at A1 and A2 are taken as usual and then lost at A3, and outputs up to
+A3 still show the block's normal work, which rename, execution and the retire
+unit, reset by the same pin, may ignore. From A3 on, ``issue_valid``,
+``credit_count``, ``mbist_done`` and ``mbist_fail`` are 0, and the block
+ignores its lanes, deferrals, load-return lanes, restore and miss return. Every
+queue, buffer and pipeline empties, and a running MBIST session ends. The AXI
+slave goes on and answers SLVERR for every register but ID. If ``core_rst_n``
+rises a setup time before rising edge E1, the first cycle out of reset, ``R``,
+starts at the next rising edge E2. Inputs at the pins in cycle ``R`` are taken.
+The initial credits are at the pins in cycle ``R + 4``, so rename can send its
+first lanes in cycle ``R + 5``, and a lane before that is a violation. On the
+AXI side, let F be the first axi_clk edge after E2. A core-domain access that
+the slave takes at F or later is served normally, and one taken before F is
+answered SLVERR.
 
-From the moment ``axi_rst_n`` falls, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A transfer in
-progress is abandoned without a response. If the register file served it before
-the reset, it has taken effect. Queue traffic, the core-domain registers and a
-running MBIST session go on. The AXI domain leaves reset by the same two-edge
-rule on axi_clk, and the ready outputs are 1 in its first cycle out of reset, so
-a request in that cycle is taken.
+Let ``axi_rst_n`` fall a setup time before rising edge B1 of axi_clk, and let
+B2 and B3 be the next two rising edges. The AXI domain's reset asserts at B2.
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are 0 from just after B2, because they are gated by the
+synchronized reset, and the slave's registers clear at B3. A transfer taken at
+B1 or B2, or in progress, is abandoned without a response. If the register
+file served it before the reset, it has taken effect. Queue traffic, the
+core-domain registers and a running MBIST session go on. The AXI domain leaves
+reset by the same two-edge rule on axi_clk, and the ready outputs are 1 in its
+first cycle out of reset, so a request in that cycle is taken.
 
 While an MBIST session runs, the functional ports behave as in core reset.
 When it ends, by done or by core reset, every valid bit is cleared and the

@@ -403,15 +403,20 @@ in every mode, with a 5% derate early and late, and 10% on the macros, whose
 views are typical only.
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
-synchronized in its own domain by two flops with an asynchronous reset, which
-assert at once and release on the second clock edge. Every other flop has a
-synchronous reset or none, because the ASAP7 scan flops have no asynchronous
-reset. Rename is reset by the same ``core_rst_n``.
+synchronized in its own domain by two plain flops on its clock, so the domain's
+reset asserts and releases at the second rising edge after the pin changes.
+Every other flop has a synchronous reset or none, because the ASAP7 scan flops
+have no asynchronous reset. A synchronizer with an asynchronous clear would
+carry the raw pin through its clear-to-output arc into the next-state logic of
+every synchronous-reset flop, at any time within the cycle, so the assertion
+is taken on the clock too. The price is two cycles of latency and a clock that
+must run while the pin is low. Rename is reset by the same ``core_rst_n``.
 
 A core reset alone clears every queue, buffer, pipeline, counter and mode bit,
 sets every scoreboard tag ready and ends an MBIST session. The AXI slave keeps
 working and answers SLVERR for every register in the core domain. An AXI reset
-alone clears the slave and drops its ready outputs at once. Mode, status,
+alone clears the slave and drops its ready outputs as soon as the synchronized
+reset asserts. Mode, status,
 counters and MBIST control live in the core domain, so an AXI reset neither
 loses an event nor disturbs a running session, and queue traffic goes on.
 

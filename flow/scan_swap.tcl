@@ -14,6 +14,9 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} continue
+    # The reset synchronizers' stages stay plain flops, out of every chain: in
+    # test mode the reset pins bypass them, and no chain may end on a first stage.
+    if {[regexp {reset_sync\.stage[12]\M} [$inst getName]]} continue
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     if {$scan_master eq "NULL"} {
         error "scan_swap.tcl: no scan twin SDFHx${drive}_ASAP7_75t_$vt for $master_name"
@@ -32,13 +35,20 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# every flop left must be a reset synchronizer stage, which has no scan twin
+# every flop left must be one of the four reset synchronizer stages
 set left {}
+set stages 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]} {
+    if {![string match DFF* $master_name]} continue
+    if {[regexp {reset_sync\.stage[12]\M} [$inst getName]]} {
+        incr stages
+    } else {
         lappend left "[$inst getName] ($master_name)"
     }
+}
+if {$stages != 4} {
+    error "scan_swap.tcl: $stages reset synchronizer stages found, 4 expected"
 }
 if {[llength $left]} {
     error "scan_swap.tcl: [llength $left] flops have no scan twin, such as [lrange $left 0 4]"

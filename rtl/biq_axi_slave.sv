@@ -111,8 +111,8 @@ module biq_axi_slave (
     end
   end
 
-  // Ready and valid outputs fall as soon as the reset is asserted, ahead of
-  // the first clock edge in reset.
+  // Ready and valid outputs fall with the synchronized reset, so no transfer
+  // is taken at the first clock edge in reset, where the registers clear.
   logic write_response_valid;
   logic read_response_valid;
 

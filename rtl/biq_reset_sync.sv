@@ -1,4 +1,7 @@
-// Reset synchronizer: asynchronous assertion, release on the second clock edge
+// Reset synchronizer: two flops on the clock, so the reset both asserts and
+// releases on the second rising clock edge after the pin changes. Nothing
+// downstream sees the raw pin outside test mode, so every synchronous-reset
+// flop of the domain takes its reset at a clock edge, never between edges.
 module biq_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -9,14 +12,9 @@ module biq_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // In test mode the pin drives the reset directly, so scan shift controls it.
