@@ -65,8 +65,9 @@ Resets and test
 ---------------
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
-synchronized inside, and each must be held low for at least 8 cycles of its own
-clock with the clock running. The effect of each reset alone is in the interface
+synchronized inside, on its clock, so the block enters and leaves reset two
+clock edges after the pin changes. Each must be held low for at least 8 cycles
+of its own clock with the clock running. The effect of each reset alone is in the interface
 document, section Resets.
 
 The block has 32 scan chains of at most 500 flops, ``scan_in[i]`` to
@@ -77,9 +78,9 @@ record.
 
 MBIST is run over the AXI4-Lite slave. The register map, the fail-map index of
 each macro and the responses are in the interface document, sections AXI4-Lite
-and MBIST registers. A session is started with rename and execution idle. Rename must drop the credits it holds when it starts a session, because the block returns the full set of credits again when the session ends.
-Rename drops its credits when the session starts and takes the credits that the
-block returns when it ends. ``mbist_done`` and ``mbist_fail`` carry the result
+and MBIST registers. A session is started with rename and execution idle.
+Rename must drop the credits it holds when the session starts, because the block
+returns the full set of credits again when the session ends. ``mbist_done`` and ``mbist_fail`` carry the result
 to a test controller that does not use the bus. A session takes 2,575 core
 cycles.
 
