@@ -72,7 +72,7 @@ document, section Resets.
 
 The block has 32 scan chains of at most 500 flops, ``scan_in[i]`` to
 ``scan_out[i]``, with the axi_clk flops alone on chain 31. In shift,
-``scan_en`` and ``test_mode`` are 1, and the reset pins control reset directly.
+``scan_en`` and ``test_mode`` are 1, and the reset pins assert reset directly.
 In every other use both are 0. The chain lengths come with the layout's run
 record.
 

@@ -358,8 +358,9 @@ shift both are 1, and both clocks run at 10 ns. The block has 32 chains of at
 most 500 flops, ``scan_in[i]`` to ``scan_out[i]``. Chain 31 holds only the
 axi_clk flops. The chains are stitched after placement, so their lengths and
 their order come with the layout's run record, and a chain may invert its
-data. ``test_mode`` makes each reset
-synchronizer pass its pin, so the reset pins control reset during shift.
+data. With ``test_mode`` at 1 a reset pin asserts its domain's reset at once,
+without the synchronizer, and the release still takes the two clock edges of
+section Resets.
 ``scan_out`` has no meaning outside shift.
 
 Resets

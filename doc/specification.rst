@@ -448,8 +448,9 @@ Every flop except the reset synchronizers is a scan flop. The flops are
 stitched by location after the first global placement into 32 chains of at most
 500 flops. The axi_clk flops form chain 31 on their own, which leaves 31 chains
 (15,500 places) for the core_clk flops. Clock gates are the kit's ICG cells with
-their test enable on ``scan_en``. In shift, ``test_mode`` makes each reset
-synchronizer pass its pin.
+their test enable on ``scan_en``. With ``test_mode`` at 1 each reset pin also
+asserts its domain's reset directly, so the tester holds the domain in reset
+from the pin. Release still comes through the synchronizer.
 
 The MBIST controller sits at the west end. It runs march C- (ten accesses a
 word) over the 128 addresses of every macro, once with a solid background and

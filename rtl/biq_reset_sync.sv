@@ -1,7 +1,7 @@
 // Reset synchronizer: two flops on the clock, so the reset both asserts and
-// releases on the second rising clock edge after the pin changes. Nothing
-// downstream sees the raw pin outside test mode, so every synchronous-reset
-// flop of the domain takes its reset at a clock edge, never between edges.
+// releases at the second rising clock edge after the pin changes. Outside test
+// mode nothing downstream sees the raw pin, so every synchronous-reset flop of
+// the domain takes its reset at a clock edge, never between edges.
 module biq_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -17,7 +17,10 @@ module biq_reset_sync (
     stage2 <= stage1;
   end
 
-  // In test mode the pin drives the reset directly, so scan shift controls it.
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // In test mode the pin also asserts the reset directly, so the tester holds
+  // the domain in reset from the pin; release still comes through the stages.
+  // Written as an AND rather than a mux: the pin enters once, unate, so
+  // synthesis adds no consensus term that would carry it past test_mode 0.
+  assign rst_n_sync = stage2 & (rst_n | !test_mode);
 
 endmodule

@@ -112,7 +112,7 @@ reason = "asynchronous resets, each synchronized in its own clock domain"
 scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
-reason = "test_mode 1 passes the raw reset around each synchronizer, so the tester controls reset from the pin during shift"
+reason = "test_mode 1 lets each raw reset pin assert its domain reset directly, so the tester holds reset from the pin during shift"
 
 # unread inputs
 [[allow]]
