@@ -1,7 +1,9 @@
 # Bellatrix-IQ sign-off configuration
 include = "signoff/bellatrix_iq.limits.toml"
 design = "design.json"
-patience = 2
+# the timing audits trace each of the 2,283 ports alone in every mode, which
+# took over an hour a mode in sign-off run 1
+patience = 4
 
 # axi_clk is the chip's divide-by-two of core_clk, edge aligned
 related_clocks = [["core_clk", "axi_clk"]]
