@@ -17,7 +17,9 @@ package biq_ref_pkg;
   localparam int RESTORE_LANE_LAST  = 1;   // last dispatch cycle that a restore cancels
   localparam int RESTORE_ISSUE_LAST = 2;   // last issue cycle of a cancelled op
   localparam int RESET_TO_FIRST     = 2;   // core_rst_n rising at the pins to cycle R
-  localparam int HOLD_LAG           = 1;   // core reset at the pins to quiet outputs
+  localparam int RESET_TO_CLEAR     = 3;   // core_rst_n falling at the pins to the cycle that A3 starts
+  localparam int TEST_MODE_CLEAR    = 1;   // the same with test_mode at 1, where the pin asserts at once
+  localparam int HOLD_LAG           = 1;   // MBIST start noted to quiet outputs
   localparam int CREDIT_CHECK_LAG   = 4;   // credits are judged this many cycles late
   localparam int STALL_LIMIT        = 1500;
 
@@ -196,7 +198,8 @@ package biq_ref_pkg;
     // core hold (reset or MBIST)
     bit      core_held;
     bit      mbist_hold;
-    longint  hold_started;
+    longint  quiet_from;
+    longint  reset_due;
     longint  hold_ended;
     longint  accept_from;
     bit      expect_initial;
@@ -229,6 +232,7 @@ package biq_ref_pkg;
     function new();
       error_limit = 20;
       check_select = 1;
+      reset_due = -1;
       reset_all(0);
     endfunction
 
@@ -277,11 +281,19 @@ package biq_ref_pkg;
       restore_events = 0;
     endfunction
 
+    // The pin falls in cycle now. The block works on through A2, so the model
+    // steps normally until the cycle that A3 starts and resets there. With
+    // test_mode at 1 the block clears at A1 instead.
+    function void core_pin_fell(longint now, bit test_mode);
+      reset_due = now + (test_mode ? TEST_MODE_CLEAR : RESET_TO_CLEAR);
+    endfunction
+
     function void core_reset(longint now);
+      judge_credits_left();
       reset_all(now);
       core_held = 1;
       mbist_hold = 0;
-      hold_started = now;
+      quiet_from = now;
       expect_initial = 0;
       count_enable = 1;
       defer_disable = 0;
@@ -312,7 +324,7 @@ package biq_ref_pkg;
       reset_all(now);
       core_held = 1;
       mbist_hold = 1;
-      hold_started = now;
+      quiet_from = now + HOLD_LAG;
       expect_initial = 0;
     endfunction
 
@@ -405,16 +417,25 @@ package biq_ref_pkg;
     // Credits of a cycle are judged a few cycles later, because an entry's credit
     // comes one cycle before its issue shows which entry left.
     function void check_credits(bit [PORTS*CREDIT_W-1:0] credit_count);
-      bit [PORTS*CREDIT_W-1:0] judged;
-      longint at;
       for (int p = 0; p < PORTS; p++) begin
         block_credits[p] += credit_count[p*CREDIT_W +: CREDIT_W];
         if (block_credits[p] > ENTRIES) error($sformatf("port %0d: rename would hold %0d credits", p, block_credits[p]));
       end
       credit_history.push_back(credit_count);
-      if (credit_history.size() <= CREDIT_CHECK_LAG) return;
-      judged = credit_history.pop_front();
-      at = cycle - CREDIT_CHECK_LAG;
+      if (credit_history.size() > CREDIT_CHECK_LAG) judge_credits(credit_history.pop_front(), cycle - CREDIT_CHECK_LAG, 1'b1);
+
+      // initial credits arrive in one cycle on every port
+      if (expect_initial && !initial_seen && credit_count != '0) begin
+        initial_seen = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (credit_count[p*CREDIT_W +: CREDIT_W] != ENTRIES) error($sformatf("initial credits: port %0d returned %0d, not %0d", p, credit_count[p*CREDIT_W +: CREDIT_W], ENTRIES));
+        end
+      end
+      if (core_held && !mbist_hold && cycle >= quiet_from && credit_count != '0) error($sformatf("credit_count %h in core reset", credit_count));
+    endfunction
+
+    // the running total of each port against the credits due and possible by cycle at
+    function void judge_credits(bit [PORTS*CREDIT_W-1:0] judged, longint at, bit upper);
       for (int p = 0; p < PORTS; p++) begin
         int count;
         longint must;
@@ -428,8 +449,8 @@ package biq_ref_pkg;
           if (credit_windows[p][i].lo <= at) may++;
         end
         if (credit_seen[p] < must) error($sformatf("cycle %0d port %0d: %0d credits returned, %0d were due", at, p, credit_seen[p], must));
-        if (credit_seen[p] > may) error($sformatf("cycle %0d port %0d: %0d credits returned, at most %0d possible (credit_count %0d)", at, p, credit_seen[p], may, count));
-        if (credit_seen[p] < must || credit_seen[p] > may) begin
+        if (upper && credit_seen[p] > may) error($sformatf("cycle %0d port %0d: %0d credits returned, at most %0d possible (credit_count %0d)", at, p, credit_seen[p], may, count));
+        if (credit_seen[p] < must || (upper && credit_seen[p] > may)) begin
           credit_seen[p] = (credit_seen[p] < must) ? must : may;
         end
         for (int i = credit_windows[p].size() - 1; i >= 0; i--) begin
@@ -439,15 +460,19 @@ package biq_ref_pkg;
           end
         end
       end
+    endfunction
 
-      // initial credits arrive in one cycle on every port
-      if (expect_initial && !initial_seen && credit_count != '0) begin
-        initial_seen = 1;
-        for (int p = 0; p < PORTS; p++) begin
-          if (credit_count[p*CREDIT_W +: CREDIT_W] != ENTRIES) error($sformatf("initial credits: port %0d returned %0d, not %0d", p, credit_count[p*CREDIT_W +: CREDIT_W], ENTRIES));
-        end
+    // When the core reset takes effect, the credits still waiting for judgement
+    // are judged at once. The last cycle before it can return the credit of a
+    // select whose issue the reset cut off, so that cycle is held only to the
+    // credits that were due.
+    function void judge_credits_left();
+      longint at;
+      at = cycle - credit_history.size();
+      while (credit_history.size() > 0) begin
+        judge_credits(credit_history.pop_front(), at, at < cycle - 1);
+        at++;
       end
-      if (core_held && !mbist_hold && cycle >= hold_started + HOLD_LAG && credit_count != '0) error($sformatf("credit_count %h in core reset", credit_count));
     endfunction
 
     // dispatch lanes at the pins, in lane order
@@ -671,7 +696,7 @@ package biq_ref_pkg;
       end
 
       issues_per_cycle = 0;
-      if (core_held && cycle >= hold_started + HOLD_LAG && issue_valid != '0) error($sformatf("issue_valid %b while the core is held", issue_valid));
+      if (core_held && cycle >= quiet_from && issue_valid != '0) error($sformatf("issue_valid %b while the core is held", issue_valid));
       for (int p = 0; p < PORTS; p++) begin
         bit [ISSUE_W-1:0] word;
         int id;
@@ -974,6 +999,10 @@ package biq_ref_pkg;
     function void end_cycle();
       settle_restores();
       cycle++;
+      if (reset_due >= 0 && cycle >= reset_due) begin
+        reset_due = -1;
+        core_reset(cycle);
+      end
     endfunction
 
     // everything that was sent has finished

@@ -111,7 +111,6 @@ module bellatrix_iq_tb;
   bit             running = 1'b0;
   bit             core_rst_request = 1'b0;
   bit             outputs_judged = 1'b0;
-  bit             axi_in_reset = 1'b1;
   bit             mbist_session = 1'b0;
   bit             mbist_done_seen = 1'b0;
   bit             mbist_armed = 1'b0;
@@ -119,6 +118,8 @@ module bellatrix_iq_tb;
   longint         mbist_done_edge = -1;
   longint         core_edges = 0;
   longint         core_release_edge = -1;
+  longint         core_clear_edge = 0;
+  longint         core_fall_cycle = 0;
   event           cycle_tick;
   event           axi_tick;
   bit [PORTS-1:0] ports_used;
@@ -161,10 +162,19 @@ module bellatrix_iq_tb;
       if (outputs_judged) begin
         if ($isunknown(issue_valid) || $isunknown(credit_count) || $isunknown(mbist_done) || $isunknown(mbist_fail))
           fail($sformatf("unknown control output: issue_valid %b credit_count %h mbist %b%b", issue_valid, credit_count, mbist_done, mbist_fail));
+        if (model.core_held && !model.mbist_hold && model.cycle >= model.quiet_from && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+          fail($sformatf("mbist_done %b mbist_fail %b in core reset", mbist_done, mbist_fail));
         model.observe(issue_valid, issue_uop, credit_count);
       end
-      rename.take_credits(outputs_judged ? credit_count : '0);
-      while (model.notes.size() > 0) execution.issued(model.notes.pop_front());
+
+      // Rename and execution are reset by the pin itself, so they ignore what
+      // the block still shows up to A3.
+      rename.take_credits((outputs_judged && core_rst_n) ? credit_count : '0);
+      while (model.notes.size() > 0) begin
+        issue_note_t note;
+        note = model.notes.pop_front();
+        if (core_rst_n) execution.issued(note);
+      end
 
       // the end of an MBIST session restarts the credits, near the time done shows
       if (mbist_session && outputs_judged && mbist_done === 1'b0) mbist_armed = 1;
@@ -179,15 +189,16 @@ module bellatrix_iq_tb;
       if (core_rst_request != !core_rst_n) begin
         core_rst_n <= !core_rst_request;
         if (core_rst_request) begin
-          model.core_reset(model.cycle);
+          core_fall_cycle = model.cycle;
+          model.core_pin_fell(model.cycle, test_mode);
+          core_clear_edge = core_edges + (model.reset_due - model.cycle);
           rename.reset();
           execution.reset();
           retire.reset();
         end else begin
-          int first;
-          first = test_mode ? 0 : RESET_TO_FIRST;
-          core_release_edge = core_edges + first;
-          model.hold_release(model.cycle, model.cycle + first, model.cycle + first + CREDIT_DELAY, model.cycle + first + CREDIT_DELAY);
+          if (model.cycle - core_fall_cycle < 8) fail($sformatf("bench: core_rst_n held low for %0d cycles", model.cycle - core_fall_cycle));
+          core_release_edge = core_edges + RESET_TO_FIRST;
+          model.hold_release(model.cycle, model.cycle + RESET_TO_FIRST, model.cycle + RESET_TO_FIRST + CREDIT_DELAY, model.cycle + RESET_TO_FIRST + CREDIT_DELAY);
         end
       end
 
@@ -250,12 +261,30 @@ module bellatrix_iq_tb;
   int          writes_open, reads_open;
   bit          aw_done, w_done;
 
-  // AXI reset as the slave sees it: asserted at once, released on the second axi_clk edge
-  bit [1:0]    axi_sync = '0;
+  // AXI reset as the slave sees it, through two flops on axi_clk, so it
+  // asserts and releases at the second axi_clk edge after the pin changes
+  localparam int AXI_SYNC_STAGES = 2;
+  bit [3:0]    axi_pin_history = '0;
+  bit          axi_out_of_reset = 1'b0;
+  bit          seen_out_of_reset = 1'b0;
+  int          axi_low_edges = 0;
 
-  always @(posedge axi_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) axi_sync = '0;
-    else axi_sync = {axi_sync[0], 1'b1};
+  always @(posedge axi_clk) begin
+    axi_pin_history = {axi_pin_history[2:0], axi_rst_n};
+    axi_out_of_reset = axi_pin_history[AXI_SYNC_STAGES-1];
+    axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
+  end
+
+  always @(posedge axi_rst_n) begin
+    if (axi_low_edges < 8) fail($sformatf("bench: axi_rst_n held low for %0d axi_clk edges", axi_low_edges));
+  end
+
+  // Ready and response valid are gated by the synchronized reset, so they
+  // are 0 just after the edge at which it asserts.
+  always @(posedge axi_clk) begin
+    #(period_ns * 0.05);
+    if (running && outputs_judged && !axi_out_of_reset && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      fail("AXI ready or response valid high just after an axi_clk edge in AXI reset");
   end
 
   // Timing of each access. A0 is the core_clk edge number of the axi_clk edge
@@ -299,17 +328,17 @@ module bellatrix_iq_tb;
       longint edge_now;
       bit     core_settled;
       edge_now = core_edges - 1;
-      core_settled = core_rst_n && core_release_edge >= 0 && core_edges > core_release_edge + 8;
-      took_aw = s_axi_awvalid && seen_awready && axi_sync[1];
-      took_w = s_axi_wvalid && seen_wready && axi_sync[1];
-      took_ar = s_axi_arvalid && seen_arready && axi_sync[1];
+      core_settled = core_release_edge >= 0 && core_edges > core_release_edge + 8 && (core_rst_n || core_edges <= core_clear_edge);
+      took_aw = s_axi_awvalid && seen_awready && seen_out_of_reset;
+      took_w = s_axi_wvalid && seen_wready && seen_out_of_reset;
+      took_ar = s_axi_arvalid && seen_arready && seen_out_of_reset;
       took_b = s_axi_bready && seen_bvalid;
       took_r = s_axi_rready && seen_rvalid;
       took_bresp = seen_bresp;
       took_rresp = seen_rresp;
       took_rdata = seen_rdata;
-      held_b = seen_bvalid && !s_axi_bready && axi_rst_n;
-      held_r = seen_rvalid && !s_axi_rready && axi_rst_n;
+      held_b = seen_bvalid && !s_axi_bready && axi_out_of_reset;
+      held_r = seen_rvalid && !s_axi_rready && axi_out_of_reset;
       if (took_aw) begin
         aw_done = 1;
         aw_edge = edge_now;
@@ -357,7 +386,7 @@ module bellatrix_iq_tb;
       if (took_r) ar_held = 0;
 
       // an AXI reset abandons every access, and the write goes first after it
-      if (!axi_sync[1]) begin
+      if (!axi_out_of_reset) begin
         aw_held = 0;
         w_held = 0;
         ar_held = 0;
@@ -374,10 +403,11 @@ module bellatrix_iq_tb;
       seen_bresp = s_axi_bresp;
       seen_rresp = s_axi_rresp;
       seen_rdata = s_axi_rdata;
+      seen_out_of_reset = axi_out_of_reset;
       if (running && outputs_judged) begin
         if ($isunknown({seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}))
           fail($sformatf("unknown AXI control output %b", {seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}));
-        if (!axi_rst_n && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid)) fail("AXI ready or response valid high in AXI reset");
+        if (!axi_out_of_reset && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid)) fail("AXI ready or response valid high in AXI reset");
         if (held_b && (!seen_bvalid || seen_bresp != took_bresp)) fail("write response dropped or changed before bready");
         if (held_r && (!seen_rvalid || seen_rresp != took_rresp || seen_rdata != took_rdata)) fail("read response dropped or changed before rready");
         if (took_b && seen_bvalid) fail("write response still valid after its handshake");
@@ -388,9 +418,9 @@ module bellatrix_iq_tb;
         if (seen_rvalid && ($isunknown(seen_rresp) || $isunknown(seen_rdata))) fail("unknown rresp or rdata");
 
         // ready falls when its channel is taken and rises after the response handshake
-        if (seen_awready !== (axi_sync[1] && !aw_held)) fail($sformatf("awready %b, expected %b", seen_awready, axi_sync[1] && !aw_held));
-        if (seen_wready !== (axi_sync[1] && !w_held)) fail($sformatf("wready %b, expected %b", seen_wready, axi_sync[1] && !w_held));
-        if (seen_arready !== (axi_sync[1] && !ar_held)) fail($sformatf("arready %b, expected %b", seen_arready, axi_sync[1] && !ar_held));
+        if (seen_awready !== (axi_out_of_reset && !aw_held)) fail($sformatf("awready %b, expected %b", seen_awready, axi_out_of_reset && !aw_held));
+        if (seen_wready !== (axi_out_of_reset && !w_held)) fail($sformatf("wready %b, expected %b", seen_wready, axi_out_of_reset && !w_held));
+        if (seen_arready !== (axi_out_of_reset && !ar_held)) fail($sformatf("arready %b, expected %b", seen_arready, axi_out_of_reset && !ar_held));
 
         // response times, and the order of a read and a write taken at one edge
         if (seen_bvalid && write_answer_due) begin
@@ -535,22 +565,20 @@ module bellatrix_iq_tb;
     else if (longint'(data) + 8 < longint'(32'(low_bound)) || longint'(data) > longint'(32'(high_bound))) fail($sformatf("counter %h reads %0d, between %0d and %0d expected", address, data, low_bound, high_bound));
   endtask
 
-  // reset both domains and wait for the first credits
+  // Reset both domains and wait for the first credits. The AXI pin stays low
+  // for 8 axi_clk cycles, the least that the interface allows.
   task automatic power_on();
     axi_idle_master();
     axi_rst_n = 0;
-    axi_in_reset = 1;
     core_rst_request = 1;
     model.core_reset(0);
     running = 1;
     cycles(3);
     outputs_judged = 1;
     cycles(6);
-    axi_rst_n = 1;
     core_rst_request = 0;
-    cycles(1);
-    cycles(4);
-    axi_in_reset = 0;
+    cycles(8);
+    axi_rst_n = 1;
     wait_credits();
   endtask
 
@@ -1334,11 +1362,75 @@ module bellatrix_iq_tb;
     end
   endtask
 
-  task automatic test_reset_core();
+  // Core reset in a stream of ready ops on every port. The block works on
+  // until the edge at which it clears (A3, or A1 with test_mode at 1), so every
+  // port issues and returns one credit in each cycle before that edge, and
+  // neither from it on. The release takes two edges in both modes.
+  task automatic reset_in_stream(bit test);
+    int clear;
+    int steady;
+    clear = test ? TEST_MODE_CLEAR : RESET_TO_CLEAR;
+    for (int i = 0; i < 400; i++) send(make_op(i % PORTS, LAT_ONE, 1 + i % 3, 4 + i % 5, -1));
+    cycles(40);
+    steady = 0;
+    for (int i = 0; i < 8; i++) begin
+      cycles(1);
+      if (issue_valid === '1) steady++;
+    end
+    if (steady != 8 || rename.directed.size() == 0) fail("bench: the stream is not steady before the core reset");
+
+    test_mode = test;
+    core_rst_request = 1;
+    for (int i = 0; i <= clear + 2; i++) begin
+      bit active;
+      cycles(1);
+      active = i < clear;
+      if (issue_valid !== (active ? 4'b1111 : 4'b0000)) fail($sformatf("issue_valid %b in cycle %0d after core_rst_n fell (test_mode %b)", issue_valid, i, test));
+      if (credit_count !== (active ? {PORTS{CREDIT_W'(1)}} : '0)) fail($sformatf("credit_count %h in cycle %0d after core_rst_n fell (test_mode %b)", credit_count, i, test));
+    end
+    cycles(10);
+    core_rst_request = 0;
+    cycles(6);
+    test_mode = 1'b0;
+    wait_credits();
+  endtask
+
+  // A read of CONTROL taken at edge T is served by the register file at T + 3.
+  // The core reset pin falls so that this is edge A1 or A3 of the reset: at A1
+  // the read is served as usual, at A3 it is cut off and answered SLVERR.
+  task automatic read_across_core_reset(int service);
     logic [31:0] data;
     logic [1:0] resp;
+    logic [31:0] expected;
     longint taken;
+    expected = model.idle_register(REG_CONTROL, 1'b0, 1'b1);
+    taken = (core_edges % 2 == 0) ? core_edges + 3 : core_edges + 4;
+    fork
+      begin
+        wait_axi_edge(taken);
+        axi_read(REG_CONTROL, data, resp, 1'b1);
+      end
+      begin
+        while (core_edges < taken + 2 - service) cycles(1);
+        core_rst_request = 1;
+      end
+    join
+    if (core_clear_edge - RESET_TO_CLEAR + service != taken + 3) fail($sformatf("bench: core_rst_n fell for A1 at edge %0d, planned %0d", core_clear_edge - RESET_TO_CLEAR + 1, taken + 4 - service));
+    if (service < RESET_TO_CLEAR && (resp !== RESP_OKAY || data !== expected)) fail($sformatf("read served at A%0d of a core reset: response %b data %h, expected OKAY %h", service, resp, data, expected));
+    if (service >= RESET_TO_CLEAR && (resp !== RESP_SLVERR || data !== 32'h0)) fail($sformatf("read cut off by core reset at A%0d: response %b data %h", service, resp, data));
+    cycles(10);
+    core_rst_request = 0;
+    cycles(2);
+    wait_credits();
+    check_idle_registers();
+  endtask
+
+  task automatic test_reset_core();
     power_on();
+
+    // issues and credits of a ready stream through A2, none from A3
+    reset_in_stream(1'b0);
+
     set_control(1'b1, 1'b1);
     fork
       random_traffic(600);
@@ -1373,41 +1465,62 @@ module bellatrix_iq_tb;
     cycles(10);
     release_with_accesses(1, 1'b0);
 
-    // a core reset that starts between the request to the register file and its service
+    // a core reset that starts between the request to the register file and
+    // its service, and one that starts just after the service
     check_idle_registers();
     cycles(1);
-    taken = (core_edges % 2 == 0) ? core_edges + 3 : core_edges + 4;
-    fork
-      begin
-        wait_axi_edge(taken);
-        axi_read(REG_ISSUES, data, resp, 1'b1);
-      end
-      begin
-        while (core_edges < taken + 1) cycles(1);
-        core_rst_request = 1;
-      end
-    join
-    if (resp !== RESP_SLVERR || data !== 32'h0) fail($sformatf("read cut off by core reset: response %b data %h", resp, data));
-    cycles(10);
-    core_rst_request = 0;
-    cycles(2);
-    wait_credits();
-    check_idle_registers();
+    read_across_core_reset(RESET_TO_CLEAR);
+    cycles(1);
+    read_across_core_reset(1);
 
-    // test_mode passes the reset pin around the synchronizer, so cycle R is the cycle in which the pin rises
-    random_traffic(200);
-    core_rst_request = 1;
-    cycles(4);
-    test_mode = 1'b1;
-    cycles(6);
-    core_rst_request = 0;
-    cycles(6);
-    test_mode = 1'b0;
-    wait_credits();
+    // with test_mode at 1 the pin asserts the core reset at once
+    reset_in_stream(1'b1);
 
     random_traffic(600);
     quiesce(3000);
     check_idle_registers();
+  endtask
+
+  // An AXI reset in which a write and a read are taken at edge B1 or B2
+  // (taken_at 1 or 2). Both are abandoned, so no response comes in the reset
+  // or after it. With own set they are an unmapped write and a read of ID,
+  // which the slave answers itself at A0 + 2, so the answer to an access taken
+  // at B1 would be due at B2. Otherwise both go to the register file, and the
+  // write puts back the value that CONTROL holds, because it may or may not
+  // be served.
+  task automatic reset_axi_at_handshake(int taken_at, bit own);
+    @(axi_tick);
+    if (aw_held || w_held || ar_held || write_answer_due || read_answer_due) fail("bench: an AXI access is open before the AXI reset");
+    if (taken_at == 2) begin
+      axi_rst_n = 0;
+      @(axi_tick);
+    end
+    s_axi_awvalid = 1;
+    s_axi_awaddr = own ? 12'h800 : REG_CONTROL;
+    s_axi_wvalid = 1;
+    s_axi_wdata = {30'b0, model.defer_disable, model.count_enable};
+    s_axi_wstrb = 4'h1;
+    s_axi_arvalid = 1;
+    s_axi_araddr = own ? REG_ID : REG_CONTROL;
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    if (taken_at == 1) axi_rst_n = 0;
+    @(axi_tick);
+    if (!(took_aw && took_w && took_ar)) fail($sformatf("write and read not taken at B%0d of an AXI reset (taken %b%b%b)", taken_at, took_aw, took_w, took_ar));
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+
+    // any response from here on has no access, and the pin rises after B8
+    writes_open = 0;
+    reads_open = 0;
+    for (int i = 1; i <= 16; i++) begin
+      @(axi_tick);
+      if (took_b || took_r) fail($sformatf("a %s taken at B%0d of an AXI reset was answered", took_b ? "write" : "read", taken_at));
+      if (i == 8 - taken_at) axi_rst_n = 1;
+    end
+    axi_idle_master();
+    expect_read(REG_CONTROL, {30'b0, model.defer_disable, model.count_enable}, RESP_OKAY);
   endtask
 
   task automatic test_reset_axi();
@@ -1418,7 +1531,9 @@ module bellatrix_iq_tb;
       begin
         cycles(200);
 
-        // AXI reset alone, off the clock edges, with a write response still held
+        // AXI reset alone, off the clock edges, with a served write whose
+        // response is due at B1. The response shows and is held through B2,
+        // then drops without its handshake.
         s_axi_bready = 0;
         @(axi_tick);
         model.mode_unsure = 1;
@@ -1433,15 +1548,16 @@ module bellatrix_iq_tb;
         s_axi_wvalid = 0;
         #(period_ns * 0.3);
         axi_rst_n = 0;
-        axi_in_reset = 1;
+        @(axi_tick);
+        if (s_axi_bvalid !== 1'b1 || s_axi_arready !== 1'b1) fail($sformatf("AXI outputs between B1 and B2: bvalid %b arready %b, expected 1 and 1", s_axi_bvalid, s_axi_arready));
+        @(posedge axi_clk);
         #(period_ns * 0.01);
-        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) fail("AXI ready outputs not low as AXI reset is asserted");
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) fail("AXI ready outputs or write response not low just after B2");
         axi_idle_master();
-        cycles(12);
+        cycles(16);
         if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("AXI responses survive AXI reset");
         axi_rst_n = 1;
         @(axi_tick);
-        axi_in_reset = 0;
         model.count_enable = 1'b1;
         model.defer_disable = 1'b1;
         expect_read(REG_ID, ID_VALUE, RESP_OKAY);
@@ -1452,6 +1568,12 @@ module bellatrix_iq_tb;
           check_running_counter(REG_RESTORES);
           cycles(40);
         end
+
+        // accesses taken at B1 and at B2
+        reset_axi_at_handshake(1, 1'b1);
+        reset_axi_at_handshake(2, 1'b1);
+        reset_axi_at_handshake(1, 1'b0);
+        reset_axi_at_handshake(2, 1'b0);
       end
     join
     quiesce(3000);
@@ -1629,13 +1751,11 @@ module bellatrix_iq_tb;
     if (axi_reset_midway) begin
       cycles(300);
       axi_rst_n = 0;
-      axi_in_reset = 1;
       axi_idle_master();
-      cycles(12);
+      cycles(16);
       if (mbist_done !== 1'b0) fail("an AXI reset ended the MBIST session");
       axi_rst_n = 1;
       cycles(6);
-      axi_in_reset = 0;
       expect_read(REG_BIST_CTRL, 32'h1, RESP_OKAY);
     end
 
@@ -1686,6 +1806,19 @@ module bellatrix_iq_tb;
     expect_read(REG_BIST_CTRL, 32'h6, RESP_OKAY);
     set_control(1'b1, 1'b0);
     quiesce(1000);
+
+    // done and fail of the last session show through A2 of a core reset and are 0 from A3
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) fail("bench: done and fail are not both set before the core reset");
+    core_rst_request = 1;
+    cycles(1);
+    for (int i = 1; i <= RESET_TO_CLEAR + 1; i++) begin
+      cycles(1);
+      if ({mbist_done, mbist_fail} !== ((i < RESET_TO_CLEAR) ? 2'b11 : 2'b00)) fail($sformatf("mbist_done %b mbist_fail %b in cycle %0d after core_rst_n fell", mbist_done, mbist_fail, i));
+    end
+    cycles(8);
+    core_rst_request = 0;
+    cycles(2);
+    wait_credits();
 
     // a core reset ends a session
     mbist_session = 1;
