@@ -14,7 +14,8 @@ check-xprop:
 	mkdir -p build/xprop
 	printf '%s\n' $(MODELS) $(RTL) $(XPROP_TB) > build/xprop/files.f
 	poppy sim -f build/xprop/files.f --top bellatrix_iq_xprop_tb --seed $(XPROP_SEED) --threads 1 \
-	    2>&1 | tee build/xprop/run.log
+	    > build/xprop/run.log 2>&1; status=$$?; cat build/xprop/run.log; \
+	    if [ $$status -ne 0 ]; then echo "check-xprop: the simulator exited $$status"; exit 1; fi
 	@grep -q '^XPROP PASS' build/xprop/run.log
 
 # The same bench on the netlist of the last layout, with the kit's cell
@@ -28,7 +29,8 @@ check-xprop-netlist: $(LAST_DEF)
 	printf '%s\n' build/xprop-netlist/cells.v $(filter-out macros/cells/%,$(MODELS)) $(filter %_pkg.sv,$(RTL)) \
 	    build/xprop-netlist/netlist.v $(XPROP_TB) > build/xprop-netlist/files.f
 	poppy sim -f build/xprop-netlist/files.f --top bellatrix_iq_xprop_tb --seed $(XPROP_SEED) --threads 1 -nospecify \
-	    2>&1 | grep -v 'warning: ifnone' | tee build/xprop-netlist/run.log
+	    > build/xprop-netlist/run.log 2>&1; status=$$?; grep -v 'warning: ifnone' build/xprop-netlist/run.log; \
+	    if [ $$status -ne 0 ]; then echo "check-xprop-netlist: the simulator exited $$status"; exit 1; fi
 	@grep -q '^XPROP PASS' build/xprop-netlist/run.log
 
 # equivalence of the flow's last netlist against the RTL
