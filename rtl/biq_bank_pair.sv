@@ -342,9 +342,9 @@ module biq_bank_pair
                     & ~inflight1_valid & ~inflight2_valid & ~queue_occupied;
 
   // the reservations keep the FIFO from overflowing
-  a_no_overflow: assert property (@(posedge clk) disable iff (reset)
+  a_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(defer_valid && full));
-  a_reserved: assert property (@(posedge clk) disable iff (reset)
+  a_reserved: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(write_now && reserved[write_ckpt] == '0));
 
 endmodule

@@ -117,7 +117,7 @@ module biq_booking
   end
 
   // the send bits agree with the winner's own fields
-  a_send_bit: assert property (@(posedge clk) disable iff (reset)
+  a_send_bit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     send_valid == (select_valid & ~restore_apply[select_ckpt] & (select_wait == 2'd1) & ~(select_poison & miss_apply)));
 
   // booking
@@ -125,7 +125,7 @@ module biq_booking
   assign booked_two = grant_valid & (grant_wait == 2'd3);
 
   // one broadcast a cycle
-  a_one_broadcast: assert property (@(posedge clk) disable iff (reset)
+  a_one_broadcast: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot0({send_valid, grant_sends_next, delay1_sends_next}));
 
 endmodule

@@ -229,7 +229,7 @@ module biq_dispatch
 
   // rename never holds more credits than there are entries
   for (genvar q = 0; q < PORTS; q++) begin : g_check
-    a_credit_bound: assert property (@(posedge clk) disable iff (reset)
+    a_credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       held[q] <= CREDIT_W'(ENTRIES));
   end
 

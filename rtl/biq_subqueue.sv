@@ -440,7 +440,7 @@ module biq_subqueue
   assign reinsert_pending = 2'(grant_valid & grant_reinsert) + 2'(side_valid & side_reinsert);
 
   // an accepted lane always finds a free entry
-  a_entry_free: assert property (@(posedge clk) disable iff (reset)
+  a_entry_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !write_valid || (free != '0));
 
 endmodule
