@@ -266,8 +266,11 @@ OKAY (0), SLVERR (2) or DECERR (3):
 * DECERR for an address that is not in the map, for reads and writes, also
   during core reset.
 * SLVERR for every register but ID while the core domain is in reset, and for an
-  access that the register file has not yet served when a core reset starts.
-  The access has no effect and the read data are 0.
+  access that the register file would serve at edge A3 of a core reset (section
+  Resets) or later. The access has no effect and the read data are 0. An access
+  served at A2 or earlier is answered normally. An access taken while the core
+  domain is in reset is answered by the slave itself, like ID, and one cut off
+  by the reset is answered once the reset reaches the slave.
 * SLVERR for a start written to MBIST_CONTROL while a session runs or while the
   block is not empty. Nothing starts.
 
@@ -370,7 +373,8 @@ Each reset pin is synchronized in its own domain by two flops on its clock.
 The synchronized reset asserts at the second rising edge of the clock after the
 pin falls and releases at the second rising edge after the pin rises. Each
 reset must be held low for at least 8 cycles of its clock, with the clock
-running.
+running, and ``test_mode`` must not change while a reset pin is low or in the
+two clock edges after it rises.
 
 Let ``core_rst_n`` fall a setup time before rising edge A1 of core_clk, and let
 A2 and A3 be the next two rising edges. The core domain's reset asserts at A2,
@@ -395,8 +399,10 @@ B2 and B3 be the next two rising edges. The AXI domain's reset asserts at B2.
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are 0 from just after B2, because they are gated by the
 synchronized reset, and the slave's registers clear at B3. A transfer taken at
-B1 or B2, or in progress, is abandoned without a response. If the register
-file served it before the reset, it has taken effect. Queue traffic, the
+B1 or B2, or in progress, is abandoned without a response. A write that the
+register file served before B3 has taken effect, and because a write taken at
+B1 or B2 may or may not reach the register file before B3, the master must
+treat its effect as unknown. Queue traffic, the
 core-domain registers and a running MBIST session go on. The AXI domain leaves
 reset by the same two-edge rule on axi_clk, and the ready outputs are 1 in its
 first cycle out of reset, so a request in that cycle is taken.
