@@ -70,8 +70,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        credited lane dropped, using the block's own count of rename's credits.
        The initial credits come ``CREDIT_DELAY`` cycles after reset, and rename
        shares ``core_rst_n``.
-     - ``test=restore`` and ``test=reset_core``, with the reference model's
-       check of every credit
+     - ``test=restore``, ``test=reset_core`` and ``test=axi`` (dropped extra
+       lanes), with the reference model's check of every credit
    * - 6
      - A poisoned op reserves buffer space and is then cancelled by a restore,
        so the reservation is never released. A restore also cleared slots
@@ -92,9 +92,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        is refused unless the block is empty, the ports act as in reset during a
        session, and each end of a session clears the select and every valid
        bit. Ready outputs fall with reset. The select is timed in mode func.
-     - ``test=mbist`` (start refused while the block holds work, core reset
-       during a session) and ``test=reset_axi``; start while busy (to be
-       written)
+     - ``test=mbist`` (start refused while the block holds work and while a
+       session runs, core reset during a session) and ``test=reset_axi``
    * - 8
      - The deferral word as first planned needed 169 bits before the source
        flags, which need at least two more.
