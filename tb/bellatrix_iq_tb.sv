@@ -889,6 +889,187 @@ module bellatrix_iq_tb;
     end
   endtask
 
+  // A deferral at the pins in cycle d is written at the end of d + 1. The read
+  // of its slot is requested in d + 1 at the earliest, so that the macro reads
+  // after the write, and the registered look-up then makes the filled entry
+  // look up its tags in d + 4. A load lane at the pins in cycle c sits in the
+  // load pin registers in c + 1, which the scoreboard takes in at the end of
+  // that cycle. The first holds only for a lone deferral into an empty bank
+  // pair and re-insertion queue.
+  localparam int DEFER_TO_LOOK_UP = 4;
+  localparam int LOAD_PIN_LAG = 1;
+
+  // A lone op deferred while its drain already runs, with its source clean
+  // long before, re-issues at d + 4 + 1 + 3. That places the look-up cycle
+  // that the next case aims at.
+  task automatic reinsert_look_up_cycle();
+    int load_id;
+    int op;
+    longint at;
+    longint miss_cycle;
+    int gap;
+    missed_load(0, 175, 0, load_id);
+    execution.defer_delay_min = 12;
+    execution.defer_delay_max = 12;
+    op = model.next_id;
+    send(make_op(1, LAT_ONE, 175, 12, -1));
+    wait_sent();
+    wait_issue(op, at);
+    execution.defer_delay_min = 2;
+    execution.defer_delay_max = 5;
+    execution.release_clean();
+    while (model.cycle < at + 7) cycles(1);
+    retire.directed_miss = 1;
+    cycles(1);
+    miss_cycle = model.miss_cycles[$];
+    cycles(30);
+    if (model.ops[op].deferred_at <= miss_cycle + MISS_UPDATE) fail("bench: the lone deferral came before the miss-return update");
+    else if (model.ops[op].state != OP_DONE) fail("a lone deferral in a running drain was not re-inserted");
+    else begin
+      gap = int'(model.ops[op].reissued - model.ops[op].deferred_at);
+      if (gap != DEFER_TO_LOOK_UP + 1 + SELECT_TO_ISSUE) fail($sformatf("a lone deferral in a running drain re-issued %0d cycles after the pins, expected %0d", gap, DEFER_TO_LOOK_UP + 1 + SELECT_TO_ISSUE));
+      $display("lone deferral at the pins in cycle %0d, re-issued in cycle %0d, look-up in cycle d + %0d", model.ops[op].deferred_at, model.ops[op].reissued, gap - 1 - SELECT_TO_ISSUE);
+    end
+    quiesce(500);
+  endtask
+
+  // Re-insertion look-up in the load-return cycle. Op x waits for load a and
+  // captures a clean second source. Op y waits for a and b. Both are selected
+  // poisoned and deferred, and the clean returns of a and b are placed so that
+  // they sit in the load pin registers in exactly the cycle in which x and y
+  // look up their tags, while the scoreboard still holds the load poison.
+  // ret_miss follows one cycle later. The plusarg load_return_shift moves the
+  // clean returns, and the case then fails.
+  task automatic reinsert_in_load_return_cycle(int shift);
+    int load_a;
+    int load_b;
+    int ops [2];
+    int ports [2];
+    bit scheduled [2];
+    longint look_up [2];
+    longint clean_at;
+    longint miss_cycle;
+    int waited;
+    missed_load(0, 176, 0, load_a);
+    missed_load(3, 177, 0, load_b);
+    ports = '{1, 2};
+    ops[0] = model.next_id;
+    send(make_op(ports[0], LAT_ONE, 176, 13, 178));
+    ops[1] = model.next_id + 1;
+    send(make_op(ports[1], LAT_ONE, 176, 177, 179));
+    wait_sent();
+
+    // each clean return goes out as soon as the deferral it aims at is seen
+    scheduled = '{0, 0};
+    look_up = '{-1, -1};
+    waited = 0;
+    while (!(scheduled[0] && scheduled[1]) && waited < 60) begin
+      cycles(1);
+      waited++;
+      for (int k = 0; k < 2; k++) begin
+        if (scheduled[k] || model.ops[ops[k]].state != OP_DEFERRED) continue;
+        scheduled[k] = 1;
+        look_up[k] = model.ops[ops[k]].deferred_at + DEFER_TO_LOOK_UP;
+        if (model.buffer_ops[ports[k]].size() != 1 || model.poisoned_ops[ports[k]].size() != 0)
+          fail($sformatf("bench: bank pair %0d was not empty for the look-up case", ports[k]));
+        clean_at = look_up[k] - LOAD_PIN_LAG + shift;
+        if (clean_at < model.cycle) clean_at = model.cycle;
+        if (k == 0 && !execution.release_clean_at(load_a, clean_at)) fail("bench: the clean return of load a was not held");
+        if (k == 1 && !execution.release_clean_at(load_b, clean_at)) fail("bench: the clean return of load b was not held");
+      end
+    end
+    if (!(scheduled[0] && scheduled[1])) begin
+      fail("the ops of the look-up case were not deferred");
+      return;
+    end
+    if (model.ops[ops[0]].defer_word[FW_KIND_LSB +: 2] != KIND_VALUE || model.ops[ops[1]].defer_word[FW_KIND_LSB +: 2] != KIND_TAG)
+      fail("bench: the look-up case did not defer a captured value and a second tag");
+
+    // ret_miss one cycle after the last clean return
+    while (execution.outstanding_misses() > 0 && waited < 80) begin
+      cycles(1);
+      waited++;
+    end
+    retire.directed_miss = 1;
+    cycles(1);
+    miss_cycle = model.miss_cycles[$];
+
+    // the look-up of x (tag a) and of y (tag b) against the cycle in the pin registers
+    for (int k = 0; k < 2; k++) begin
+      int tag;
+      longint at_pins;
+      tag = (k == 0) ? 176 : 177;
+      at_pins = execution.returned_at[tag];
+      if (look_up[k] != at_pins + LOAD_PIN_LAG)
+        fail($sformatf("op %0d looks up tag %0d in cycle %0d, but its clean return is in the load pin registers in cycle %0d", ops[k], tag, look_up[k], at_pins + LOAD_PIN_LAG));
+      else
+        $display("re-insertion look-up of op %0d in cycle %0d coincides with the clean return of tag %0d in the load pin registers (at the pins in cycle %0d, ret_miss in %0d)",
+                 ops[k], look_up[k], tag, at_pins, miss_cycle);
+    end
+
+    // both re-issue at once, clean, with their operand rebuilt
+    cycles(REINSERT_SELECT + SELECT_TO_ISSUE + 10);
+    for (int k = 0; k < 2; k++) begin
+      if (model.ops[ops[k]].state != OP_DONE) fail($sformatf("op %0d looked up in the load-return cycle was not re-inserted", ops[k]));
+      else if (model.ops[ops[k]].reissued != miss_cycle + REINSERT_SELECT + SELECT_TO_ISSUE)
+        fail($sformatf("op %0d looked up in the load-return cycle re-issued in cycle %0d, expected %0d", ops[k], model.ops[ops[k]].reissued, miss_cycle + REINSERT_SELECT + SELECT_TO_ISSUE));
+    end
+    quiesce(500);
+  endtask
+
+  function automatic string cycle_name(int offset);
+    if (offset == 0) return "U";
+    return $sformatf("U %s %0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // A producer on port 1 with a load-poisoned source of a miss that this
+  // ret_miss does not report is selected poisoned in cycle U + select_offset,
+  // woken there by a load return. Its consumer is at the pins in cycle
+  // U + consumer_offset, so its dispatch look-up sees the producer's poisoned
+  // broadcast, or the cycle in which that broadcast was cancelled. The
+  // consumer must not issue before the producer's clean re-issue.
+  task automatic update_cycle_case(bit [1:0] producer_class, int select_offset, int consumer_port, int consumer_offset, int base_tag);
+    int outstanding;
+    int waker;
+    int producer;
+    int consumer;
+    longint at;
+    longint miss_cycle;
+    missed_load(3, base_tag, 0, outstanding);
+    execution.load_delay_min = 20;
+    execution.load_delay_max = 20;
+    waker = model.next_id;
+    send(make_op(0, LAT_LOAD, 6, -1, base_tag + 1));
+    producer = waker + 1;
+    send(make_op(1, producer_class, base_tag, base_tag + 1, base_tag + 2));
+    wait_sent();
+    wait_issue(waker, at);
+    execution.load_delay_min = 2;
+    execution.load_delay_max = 5;
+    while (model.cycle < at + 20 - select_offset) cycles(1);
+    retire.allow_outstanding = 1;
+    retire.directed_miss = 1;
+    while (model.cycle < at + 20 - select_offset + MISS_UPDATE + consumer_offset) cycles(1);
+    consumer = model.next_id;
+    send(make_op(consumer_port, LAT_ONE, base_tag + 2, 5, base_tag + 3));
+    wait_sent();
+    retire.allow_outstanding = 0;
+    miss_cycle = model.miss_cycles[$];
+    if (model.ops[consumer].dispatched != miss_cycle + MISS_UPDATE + consumer_offset)
+      fail($sformatf("bench: the consumer was at the pins in cycle %0d, not in cycle %s", model.ops[consumer].dispatched, cycle_name(consumer_offset)));
+    wait_issue(producer, at);
+    if (model.ops[producer].selected != miss_cycle + MISS_UPDATE + select_offset)
+      fail($sformatf("bench: the producer was selected in cycle %0d, not in cycle %s", model.ops[producer].selected, cycle_name(select_offset)));
+    if (!model.ops[producer].poison) fail("bench: the producer was not selected poisoned");
+    cycles(30);
+    if (model.ops[consumer].issued >= 0) fail($sformatf("a consumer at the pins in cycle %s issued before the re-issue of its producer selected poisoned in %s", cycle_name(consumer_offset), cycle_name(select_offset)));
+    execution.release_clean_of(outstanding);
+    cycles(40);
+    if (model.ops[producer].state != OP_DONE) fail($sformatf("a producer selected poisoned in cycle %s was not taken into the drain", cycle_name(select_offset)));
+    if (model.ops[consumer].state != OP_DONE || model.ops[consumer].poison) fail($sformatf("a consumer at the pins in cycle %s did not issue clean", cycle_name(consumer_offset)));
+    quiesce(500);
+  endtask
+
   task automatic test_defer();
     int load_id;
     int first;
@@ -1145,6 +1326,19 @@ module bellatrix_iq_tb;
       for (int i = 0; i < 6; i++) if (model.ops.exists(consumers[i]) && model.ops[consumers[i]].state != OP_DONE) fail($sformatf("stranded consumer: op %0d did not finish", consumers[i]));
       quiesce(500);
     end
+
+    // re-insertion look-up in the load-return cycle
+    begin
+      int shift;
+      if (!$value$plusargs("load_return_shift=%d", shift)) shift = 0;
+      reinsert_look_up_cycle();
+      reinsert_in_load_return_cycle(shift);
+    end
+
+    // poisoned broadcast after the miss return, and dispatch in the update cycle
+    update_cycle_case(LAT_LOAD, 0, 2, 0, 188);
+    update_cycle_case(LAT_ONE, -1, 1, -1, 192);
+    update_cycle_case(LAT_ONE, -1, 2, -1, 164);
     check_idle_registers();
   endtask
 

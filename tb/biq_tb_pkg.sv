@@ -458,6 +458,17 @@ package biq_tb_pkg;
       foreach (loads[i]) if (loads[i].id == id && !loads[i].poison && loads[i].due > model.cycle + 1000) loads[i].due = model.cycle + rng.range(1, 4);
     endfunction
 
+    // put the held clean return of one load at the pins in exactly one cycle
+    function bit release_clean_at(int id, longint due);
+      foreach (loads[i]) begin
+        if (loads[i].id == id && !loads[i].poison && loads[i].due > model.cycle + 1000) begin
+          loads[i].due = due;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // send every held clean return now
     function void release_clean();
       hold_clean = 0;
