@@ -37,10 +37,11 @@ RTL = $(shell $(PYTHON) scripts/design_files.py rtl)
 BENCH = $(shell $(PYTHON) scripts/design_files.py bench)
 MODELS = $(filter macros/%,$(BENCH)) $(shell $(PYTHON) scripts/design_files.py models) $(wildcard macros/cells/*.sv)
 
-# sign-off checks in CI; mutants run since every bench run passes
+# sign-off checks in CI; coverage runs since the RTL freeze, and mutants since
+# every bench run passes
 # (CI_MUTANTS=0 leaves them out of a run by hand)
 CI_MUTANTS ?= 1
-CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 comma := ,
 
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv

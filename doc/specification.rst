@@ -570,8 +570,14 @@ utilization. The macros take 24 x 16.72 x 21.60 + 8 x 6.08 x 16.80 = 9,484 um²
 (10,540 um² with 64x64 payload macros). With the planned cell area of about
 12,000 um² that gives (12,000 + 9,484) / 0.62 = 34,650 um², or about 372 um by
 93 um at 4:1. These are planned figures. The outline is fixed at RTL freeze
-from the synthesized area by the same formula, and the layout's run record
-gives the result. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
+from the synthesized area by the same formula.
+
+The RTL is frozen at commit ccfaae6. Its synthesis (synth-8 in the runs table,
+79,892 cells) has 11,209 um² of cells, so (11,209 + 9,485) / 0.62 = 33,376 um²,
+which the floorplan rounds up to whole rows and sites: a core of 366.120 um by
+91.530 um (4.0:1, 33,511 um²) inside a die of 368.280 um by 93.690 um, which is
+34,504 um² of die area. Route-9 and route-10 have this outline. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
 um tall, which leaves about 24 um of the strip's height for the lane and issue
 registers, and a slice's two stacks and channel take about 45 um of its 88 um
 width.

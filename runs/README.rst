@@ -205,3 +205,61 @@ does not give the figure.
      - 0
      - 14,889
      - 106,218
+   * - synth-7 (:doc:`reset_sync`)
+     - synthesis with clock-asserted reset synchronizers, bypass as a mux
+     - 3 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 79,559
+   * - route-8 (:doc:`reset_sync`)
+     - GDS of synth-7; sign-off crossings still fail through the bypass
+       mux's consensus term
+     - +26.8
+     - 0
+     - +6.8
+     - \-
+     - 0
+     - \-
+     - 106,515
+   * - synth-8 (:doc:`reset_sync`)
+     - synthesis with the unate test-mode bypass (RTL of a0153d2; ccfaae6
+       gives the same netlist)
+     - 2 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 79,892
+   * - route-9 (:doc:`reset_sync`)
+     - GDS of synth-8, 22.6% SLVT; crossings pass
+     - +37.7
+     - 0
+     - +6.6
+     - \-
+     - 0
+     - 14,891
+     - 108,057
+   * - sign-off run 2 (:doc:`signoff_2`)
+     - whole sign-off of route-9, started at a0153d2, not ended: timing
+       audits unfinished; electrical fails on the port buffer of core_rst_n,
+       bench checks on an old testbench
+     - +37.2 (sign-off, func SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - \-
+     - 0
+     - 14,891
+     - 108,057
+   * - route-10 (:doc:`signoff_2`)
+     - route-9 with the ECO's buffer at core_rst_n, at 34c9cdb
+     - +37.7
+     - 0
+     - +6.6
+     - \-
+     - 0
+     - \-
+     - 108,058
