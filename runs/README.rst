@@ -244,9 +244,9 @@ does not give the figure.
      - 14,891
      - 108,057
    * - sign-off run 2 (:doc:`signoff_2`)
-     - whole sign-off of route-9, started at a0153d2, not ended: timing
-       audits unfinished; electrical fails on the port buffer of core_rst_n,
-       bench checks on an old testbench
+     - whole sign-off of route-9, started at a0153d2, stopped after 105
+       minutes with the timing audits unfinished; electrical fails on the port
+       buffer of core_rst_n, bench checks on an old testbench
      - +37.2 (sign-off, func SS)
      - 0
      - +6.5 (sign-off, FF)

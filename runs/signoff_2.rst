@@ -6,8 +6,9 @@ synchronizers on the clock (:doc:`reset_sync`). It was started at commit
 a0153d2 with ``signoff run signoff/bellatrix_iq.toml -j 4 --record``, before
 the testbench had caught up with the new reset timing, so its bench checks ran
 the old testbench. Those checks were run again at later commits with ``--only``
-and their own output folders. The run had not ended when the session closed,
-so it has no verdict and ``runs/signoff.csv`` was not written.
+and their own output folders. The run was stopped after 105 minutes, with the
+timing audits far from their end (see below), so it has no verdict and
+``runs/signoff.csv`` was not written.
 
 Results
 -------
@@ -32,9 +33,9 @@ bench            fail         old testbench: reset_core, reset_axi and mbist exp
 coverage         error        the same reset_core failure
 mutants          error        the same reset_core failure, with no mutant on
 gatesim          fail         the same three runs, on both netlists
-clocks, sdc,     not finished the timing audits of modes func and mbist had reached 717
-constrained,                  and 63 of the 2,283 ports of their first pass after
-exceptions                    about 40 minutes
+clocks, sdc,     not finished the timing audits of modes func and mbist had reached
+constrained,                  1,106 and 452 of the 2,283 ports of their first pass
+exceptions                    after about 55 minutes, when the run was stopped
 goals, record    not finished
 ================ ============ ============================================================
 
@@ -71,6 +72,14 @@ flow's setup at +37.7 ps and hold at +6.6 ps afterwards (route-10).
 
 The timing audits
 -----------------
+
+Before the run was stopped, the audits of modes func and mbist had listed the
+reset pins as inputs with no input delay and the first stages of both reset
+synchronizers as unconstrained endpoints, in their pass without the
+exceptions. The constraints bound both pins by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, as the check asks for
+asynchronous inputs, but whether the check accepts these endpoints was not
+seen.
 
 The checks clocks, sdc, constrained and exceptions rest on one audit a mode, in
 which the timer traces each port alone, once before and once after the

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-The block is **not signed off**. Sign-off run 2 (whole, started at commit a0153d2 on layout route-9, record `runs/signoff_2.rst`) had not ended when the session closed: its timing audits (checks clocks, sdc, constrained and exceptions) and the checks goals and record were not finished, so it has no verdict. Every other check passed except electrical (one unbuffered input port, fixed in route-10) and the bench checks, which ran a testbench older than the reset change and pass on the current one in runs of their own.
+The block is **not signed off**. Sign-off run 2 (whole, started at commit a0153d2 on layout route-9, record `runs/signoff_2.rst`) was stopped after 105 minutes, because its timing audits (checks clocks, sdc, constrained and exceptions) could not end within the session; those checks and goals and record are unjudged, so the run has no verdict. Every other check passed except electrical (one unbuffered input port, fixed in route-10) and the bench checks, which ran a testbench older than the reset change and pass on the current one in runs of their own.
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
