@@ -78,8 +78,11 @@ reset pins as inputs with no input delay and the first stages of both reset
 synchronizers as unconstrained endpoints, in their pass without the
 exceptions. The constraints bound both pins by ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``, as the check asks for
-asynchronous inputs, but whether the check accepts these endpoints was not
-seen.
+asynchronous inputs. The early run (``make early``, on the placed DEF of
+route-9 and route-10) passed sdc, constrained and exceptions in every mode, with
+the note "timed by set_max_delay alone, with no port budget: axi_rst_n,
+core_rst_n". It traces the bits of a bus together, so it took 14 minutes. The
+whole run's verdict on these checks is still to come.
 
 The checks clocks, sdc, constrained and exceptions rest on one audit a mode, in
 which the timer traces each port alone, once before and once after the
