@@ -67,8 +67,19 @@ pin then met its synchronizer's first flop and the test-mode gate directly::
     fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
 
 The routed ECO now gives a buffer to each input port that meets a flop or a
-gate. On a copy of route-9 it added exactly one, at ``core_rst_n``, with the
-flow's setup at +37.7 ps and hold at +6.6 ps afterwards (route-10).
+gate. On route-9's routed database it added exactly one, at ``core_rst_n``,
+with the flow's setup at +37.7 ps and hold at +6.6 ps afterwards (route-10).
+Sign-off on route-10 with ``--only electrical,slack,routing`` (own output
+folder, commit 34c9cdb's ECO script) passed all three:
+
+================ ========================= =========================
+figure           route-9 (run 2)           route-10 (``--only``)
+================ ========================= =========================
+electrical       18 of 19 (port_buffers)   19 of 19
+setup slack      +37.2 ps                  +35.0 ps
+hold slack       +6.5 ps                   +6.5 ps
+routing          6 of 6                    6 of 6
+================ ========================= =========================
 
 The timing audits
 -----------------

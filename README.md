@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-The block is **not signed off**. Sign-off run 2 (whole, started at commit a0153d2 on layout route-9, record `runs/signoff_2.rst`) was stopped after 105 minutes, because its timing audits (checks clocks, sdc, constrained and exceptions) could not end within the session; those checks and goals and record are unjudged, so the run has no verdict. Every other check passed except electrical (one unbuffered input port, fixed in route-10) and the bench checks, which ran a testbench older than the reset change and pass on the current one in runs of their own.
+The block is **not signed off**. Sign-off run 2 (whole, started at commit a0153d2 on layout route-9, record `runs/signoff_2.rst`) was stopped after 105 minutes, because its timing audits (checks clocks, sdc, constrained and exceptions) could not end within the session; those checks and goals and record are unjudged, so the run has no verdict. Every other check passed except electrical (one unbuffered input port, fixed in route-10, which passes it) and the bench checks, which ran a testbench older than the reset change and pass on the current one in runs of their own.
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
@@ -33,12 +33,11 @@ The macro timing views are typical only, so every path through a macro is an est
 
 ## Closed and open
 
-Closed: reset crossings (both synchronizers now assert on the clock, and the test-mode bypass is a unate gate that synthesis can't route the pin around; sign-off run 2); unread AXI inputs listed (structure, run 2); the bench's seven figures and every bench run with the new reset timing (bench 15 of 15, coverage 3 of 3 and mutants 2 of 2 at ccfaae6, gatesim 22 of 22 on route-9's netlists, bench and coverage again at eb9b036 with the new directed cases); equivalence and rtl; placement, macros, grid, DRC, LVS, routing, parasitics, slack, corners, power and IR drop within the specification's 2.5% (run 2).
+Closed: reset crossings (both synchronizers now assert on the clock, and the test-mode bypass is a unate gate that synthesis can't route the pin around; sign-off run 2); unread AXI inputs listed (structure, run 2); the bench's seven figures and every bench run with the new reset timing (bench 15 of 15, coverage 3 of 3 and mutants 2 of 2 at ccfaae6, gatesim 22 of 22 on route-9's netlists, bench and coverage again at eb9b036 with the new directed cases); the port buffer of core_rst_n, which repair after placement had removed (route-10 gets it back in the routed ECO and passes electrical 19 of 19, slack with setup +35.0 ps and hold +6.5 ps, and routing, in a sign-off run of those checks alone); equivalence and rtl; placement, macros, grid, DRC, LVS, routing, parasitics, slack, corners, power and IR drop within the specification's 2.5% (run 2).
 
 Open, each with its figure in `runs/`:
 
 - **A whole sign-off run with a verdict.** The timing audits take one to three seconds a port at each of 2,283 ports in every mode, so a whole run needs about four hours and must start early in a session. Until one ends, clocks, sdc, constrained, exceptions, goals and record are unjudged on this layout.
-- **Port buffer of core_rst_n.** Route-9 failed electrical because repair after placement removed the pin's buffer. The routed ECO now puts one back (route-10); the check has not yet passed in a sign-off run on route-10.
 - **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; sign-off measures 2.18% on VDD. No check holds the 1.5% share, because the locked limit can't be tightened in the project's configuration.
 - **Macro clock lead.** The macros' clock pins are not hung on the register tree with the planned 60 ps lead (design review finding 14); hold buffers pad their inputs instead.
 - **Cell count.** 108,057 routed cells, over the plan's budget of about 105,000; most of the growth is hold buffers, many on scan shift paths.
