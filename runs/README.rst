@@ -263,3 +263,12 @@ does not give the figure.
      - 0
      - \-
      - 108,058
+   * - sign-off run 3 (:doc:`signoff_3`)
+     - whole sign-off of route-10 at 322d5f7: SIGNOFF PASS, 28 checks
+     - +35.0 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - \-
+     - 0
+     - 14,892 (sign-off)
+     - \-
