@@ -527,9 +527,16 @@ that budget.
 The core_clk tree starts at the middle of the north edge. The macros' clock
 pins are hung on the register tree after it is built, at taps that lead their
 collar registers by about 60 ps. That meets the macros' 50 ps hold without
-delay cells, and the register-to-macro paths have the setup slack to pay for it.
-The lead is checked at the fast corner, where it shrinks, and lengthened if the
-hold margin there falls under 15 ps. Registers at the ports are balanced to
+delay cells, and the register-to-macro paths have the setup slack to pay for
+it. The tree builder gives each macro clock pin a leaf buffer of its
+own; once the tree is built, the input of that buffer moves up the tree, through
+the buffers that feed it, to the net whose arrival brings the pin closest to
+60 ps ahead of the mean arrival at the macro's collar registers at the slow
+corner. The lead is checked at the fast corner, where it shrinks, and
+lengthened: while the worst hold slack over the inputs that a clock pin times
+is under 15 ps before hold repair, the pin moves one net further up the tree,
+as long as the worst setup slack over those inputs stays above 150 ps. Hold
+repair pads any input still short after that. Registers at the ports are balanced to
 within 30 ps of the mean arrival. The axi_clk tree is built to the core_clk
 tree's latency at the registers that cross between the two domains. Flops map
 to LVT, and SLVT is used in repair for at most 35% of cells.

@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(BIQ_SDC)
 estimate_parasitics -placement
 
+# The macros' clock pins move up the tree, ahead of their collar registers.
+source $::env(BIQ_FLOW)/macro_clock.tcl
+
 # Balance axi_clk to core_clk at the registers. The axi_clk tree serves only
 # the AXI slave at the west end and comes out some 250 ps shorter than the
 # core_clk tree, so buffers at its root delay it to the core tree's mean
