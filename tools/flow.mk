@@ -19,8 +19,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 SDC_FILES := constraints/bellatrix_iq.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk $(addprefix flow/,floorplan.tcl pins.tcl slices.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
-SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
-FAST_LIBS = $(sort $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*))) $(MACRO_LIBS)
+# The flavours that the layout uses (flow/config.mk): LVT and SLVT.
+FLOW_VTS := LVT SLVT
+SLOW_LIBS = $(sort $(foreach vt,$(FLOW_VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) $(MACRO_LIBS)
+FAST_LIBS = $(sort $(filter-out %_250407.lib.gz,$(foreach vt,$(FLOW_VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))) $(MACRO_LIBS)
 
 # Cells the layout may not pick: the platform's list, flops without a scan
 # twin, falling-edge and asynchronous flops, latches, clock gates, and any
@@ -102,7 +104,7 @@ place-report: $(FLOW_OUT)/placed.def flow/report_timing.tcl flow/picture.py
 		-rd def_in=$(FLOW_OUT)/placed.def -rd out=$(FLOW_REPORTS)/placed.png > $(FLOW_REPORTS)/picture.log 2>&1
 
 # clock tree, with timing repaired against the constraints read again
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/cts.tcl,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/cts.tcl flow/macro_clock.tcl,$(FLOW_DONT_USE)))
 
 $(STAMPS)/cts.inputs: $(FLOW_OUT)/placed.def
 
