@@ -27,6 +27,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export CORE_UTILIZATION = 62
+# the outline fixed at RTL freeze from synth-8 (specification, outline)
+export BIQ_CORE_WIDTH = 366.120
+export BIQ_CORE_HEIGHT = 91.530
 export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(BIQ_FLOW)/floorplan.tcl

@@ -1,4 +1,5 @@
-# Outline from the synthesized cell area and the macros at the planned utilization
+# Outline: fixed at RTL freeze, from the synthesized cell area and the macros
+# at the planned utilization
 
 # The stage's own setup repair runs after this script without the list of
 # cells to avoid, so the list is set here. Otherwise repair swaps flops to
@@ -29,8 +30,21 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set utilization $::env(CORE_UTILIZATION)
 set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
 set rows [expr {int(ceil(sqrt($core_area / 4.0) / $row_height))}]
+set sites [expr {int(ceil(4.0 * $rows * $row_height / $site_width))}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, at %s%% a core of %.0f um2, %.3f x %.3f um" \
+    $cell_area $macro_area $utilization $core_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+
+# The frozen outline (specification, outline) stands in BIQ_CORE_WIDTH and
+# BIQ_CORE_HEIGHT, on whole sites and rows. Without them the formula's
+# outline is taken, as before the freeze.
+if {[info exists ::env(BIQ_CORE_WIDTH)] && $::env(BIQ_CORE_WIDTH) ne ""} {
+    set rows [expr {round($::env(BIQ_CORE_HEIGHT) / $row_height)}]
+    set sites [expr {round($::env(BIQ_CORE_WIDTH) / $site_width)}]
+    if {abs($rows * $row_height - $::env(BIQ_CORE_HEIGHT)) > 1e-6 || abs($sites * $site_width - $::env(BIQ_CORE_WIDTH)) > 1e-6} {
+        error "floorplan.tcl: the outline $::env(BIQ_CORE_WIDTH) x $::env(BIQ_CORE_HEIGHT) um is not on whole sites and rows"
+    }
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil(4.0 * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 set margin $::env(CORE_MARGIN)
@@ -40,7 +54,6 @@ set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, at %s%% a core of %.0f um2" \
-    $cell_area $macro_area $utilization $core_area]
-puts [format "Floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
-    $core_width $core_height $rows $die_width $die_height]
+puts [format "Floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.1f%%" \
+    $core_width $core_height $rows $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
