@@ -139,18 +139,24 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - low
      - Each crosses the strip to a register in each slice and is used a cycle
        later. Re-insertion still issues in cycle 5, against 7.
-     - reinsert_latency from ``test=defer``; placement timing run record (to
-       be written)
+     - reinsert_latency from ``test=defer``; run record Macro clock lead,
+       frozen outline and placement timing: the worst of these paths has
+       +462.6 ps at placement
    * - 14
      - The 60 ps clock lead of the macros shrinks to about 35 ps at the fast
        corner, which leaves a few ps to 20 ps of hold margin.
      - low
      - The lead is checked at the fast corner and lengthened if the margin
-       falls under 15 ps. Not built yet: the taps that the finished tree
-       offers lie away from the macros, so the macros stay on leaf nets and
-       hold buffers pad their inputs (open).
-     - run record LVT flops, SLVT repair and the routed ECO: macro-pin hold
-       +6.5 ps at the fast corner, with no clock lead
+       falls under 15 ps. Built in route-13: a tap buffer in front of each
+       macro's leaf buffer takes the tree net that brings the pin closest to
+       60 ps ahead of its collar registers at the slow corner, and one net
+       further up while the hold slack of its inputs before repair is under
+       15 ps. Leads of 49 to 104 ps at the slow corner and 31 to 66 ps at the
+       fast corner; worst macro-pin hold after routing +16.0 ps at the fast
+       corner with the flow's parasitics (closed)
+     - run record Macro clock lead, frozen outline and placement timing:
+       leads at both corners, hold buffers at the clock-tree stage 8,049
+       against 10,475 without the lead
    * - 15
      - After a restore, the reservation counters free slots that sit in holes
        between live entries of the other checkpoint. Select then lets more

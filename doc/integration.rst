@@ -51,11 +51,11 @@ with its rising edges on every other rising edge of ``core_clk``, and the two
 must be balanced to each other at the block's pins. Inside, the axi_clk tree is
 built to the core_clk tree's latency at the registers that cross between the
 domains, so the crossing is timed as ordinary synchronous paths. In the routed
-block (route-12, with the flow's extracted parasitics) the core_clk tree
-reaches its flops in 292 to 359 ps at the slow corner (mean 315 ps) and in 175
-to 225 ps at the fast corner, and eight buffers at the axi_clk root bring that
-tree to 298 to 300 ps. The macros' clock pins lead their collar registers by 54
-to 124 ps at the slow corner and by 25 to 75 ps at the fast corner.
+block (route-13, with the flow's extracted parasitics) the core_clk tree
+reaches its flops in 287 to 336 ps at the slow corner (mean 308 ps) and in 170
+to 207 ps at the fast corner, and eight buffers at the axi_clk root bring that
+tree to 298 to 300 ps. The macros' clock pins lead their collar registers by 49
+to 104 ps at the slow corner and by 31 to 66 ps at the fast corner.
 
 The port budgets count from the mean clock arrival at the block's registers. The
 arcs of the Liberty view include the block's own clock latency, so the chip

@@ -528,11 +528,13 @@ The core_clk tree starts at the middle of the north edge. The macros' clock
 pins are hung on the register tree after it is built, at taps that lead their
 collar registers by about 60 ps. That meets the macros' 50 ps hold without
 delay cells, and the register-to-macro paths have the setup slack to pay for
-it. The tree builder gives each macro clock pin a leaf buffer of its
-own; once the tree is built, the input of that buffer moves up the tree, through
-the buffers that feed it, to the net whose arrival brings the pin closest to
-60 ps ahead of the mean arrival at the macro's collar registers at the slow
-corner. The lead is checked at the fast corner, where it shrinks, and
+it. The tree builder gives each macro clock pin a leaf buffer of its own.
+Once the tree is built, a small tap buffer goes in front of that leaf buffer,
+next to the driver of the net further up the tree whose arrival brings the
+pin closest to 60 ps ahead of the mean arrival at the macro's collar
+registers, at the slow corner. The tap, not the tree's net, drives the long
+wire to the macro, so the registers under that net keep their arrival.
+The lead is checked at the fast corner, where it shrinks, and
 lengthened: while the worst hold slack over the inputs that a clock pin times
 is under 15 ps before hold repair, the pin moves one net further up the tree,
 as long as the worst setup slack over those inputs stays above 150 ps. Hold

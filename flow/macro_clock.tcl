@@ -5,14 +5,20 @@
 # before the registers that drive its inputs, at the slow corner. The lead
 # pays the macros' 50 ps hold time without delay cells, and the flop-to-macro
 # paths have the setup slack to give. The tree builder gives every macro
-# clock pin a leaf buffer of its own. That buffer stays where it is, and its
-# input moves up the tree, through the buffers that feed it, to the net whose
-# arrival brings the pin closest to 60 ps ahead of the mean arrival at its
-# collar registers. The lead shrinks at the fast corner: it is reported there
-# too, with the least lead of all pins.
+# clock pin a leaf buffer of its own. That buffer stays where it is, and a
+# tap buffer is put in front of it, next to the driver of a net further up
+# the tree: the net whose arrival brings the pin closest to 60 ps ahead of
+# the mean arrival at its collar registers. The tap buffer is small, so the
+# net it taps, and the registers below that net, barely slow down; the long
+# wire to the macro hangs on the tap. The lead shrinks at the fast corner: it
+# is reported there too, with the least lead of all pins.
 
 set ::macro_clock_lead 60.0
 set ::macro_clock_pins {clk rclk wclk}
+set ::macro_clock_tap_cell BUFx4_ASAP7_75t_L
+# a first guess of the tap buffer's delay at the slow corner, which the
+# rounds below replace by measurement
+set ::macro_clock_tap_delay 20.0
 
 proc macro_clock_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
@@ -81,8 +87,22 @@ proc macro_collar_arrival {registers scene} {
     expr {$sum / [llength $registers]}
 }
 
+proc macro_clock_driver_location {net fallback} {
+    set driver [macro_clock_driver $net]
+    if {$driver eq "NULL"} {
+        return $fallback
+    }
+    set box [[$driver getInst] getBBox]
+    list [$box xMin] [$box yMin]
+}
+
 set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster $::macro_clock_tap_cell]
+if {$tap_master eq "NULL"} {
+    error "macro_clock.tcl: no cell $::macro_clock_tap_cell"
+}
 set moves {}
+set taps 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set collars [macro_collar_registers $macro]
@@ -111,9 +131,12 @@ foreach macro [$block getInsts] {
 
         # The nets up the tree, through buffers, from the leaf buffer's own
         # input net up, and the one whose arrival is estimated closest.
+        set leaf_box [$leaf_inst getBBox]
+        set leaf_location [list [$leaf_box xMin] [$leaf_box yMin]]
+        set delay [expr {$leaf_delay + $::macro_clock_tap_delay}]
         set candidates [list [$leaf_input getNet]]
         set best 0
-        set best_error [expr {abs([macro_clock_arrival $leaf_input_pin slow] + $leaf_delay - $target)}]
+        set best_error [expr {abs([macro_clock_arrival $leaf_input_pin slow] + $delay - $target)}]
         set net [$leaf_input getNet]
         while {1} {
             set driver [macro_clock_driver $net]
@@ -122,28 +145,56 @@ foreach macro [$block getInsts] {
             set driver_input [macro_clock_input $driver_inst]
             set arrival [macro_clock_arrival [get_pins [$driver_inst getName]/[[$driver_input getMTerm] getName]] slow]
             set net [$driver_input getNet]
+            # The clock port's own net is no candidate: a tap there would
+            # load the port and slow the whole tree.
+            set above [macro_clock_driver $net]
+            if {$above eq "NULL" || ![macro_clock_is_buffer [$above getInst]]} break
             lappend candidates $net
-            set error [expr {abs($arrival + $leaf_delay - $target)}]
+            set error [expr {abs($arrival + $delay - $target)}]
             if {$error < $best_error} {
                 set best [expr {[llength $candidates] - 1}]
                 set best_error $error
             }
         }
-        dict set moves $pin_label [dict create leaf_input $leaf_input collars $collars target $target \
-            candidates $candidates choice $best tried {}]
+
+        set locations [lmap net $candidates { macro_clock_driver_location $net $leaf_location }]
+        dict set moves $pin_label [dict create leaf_input $leaf_input leaf_location $leaf_location \
+            collars $collars target $target candidates $candidates locations $locations choice $best tried {}]
     }
 }
 
-proc macro_clock_hang {move} {
+# the tap buffers, each between its pin's chosen net and its leaf buffer
+dict for {pin_label move} $moves {
     set leaf_input [dict get $move leaf_input]
+    set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$taps"]
+    set tap_net [odb::dbNet_create $block "macro_clock_tap_net_$taps"]
+    $tap_net setSigType CLOCK
+    incr taps
+    set original_net [$leaf_input getNet]
+    $leaf_input disconnect
+    $leaf_input connect $tap_net
+    [$tap findITerm Y] connect $tap_net
+    [$tap findITerm A] connect $original_net
+    $tap setLocation {*}[dict get $move leaf_location]
+    $tap setPlacementStatus PLACED
+    dict set moves $pin_label tap $tap
+}
+global_connect
+
+# The tap buffer's input goes onto the chosen net, and the buffer next to
+# that net's driver, where detailed placement later finds it a site.
+proc macro_clock_hang {move} {
+    set tap [dict get $move tap]
+    set tap_input [$tap findITerm A]
     set net [lindex [dict get $move candidates] [dict get $move choice]]
-    if {[$leaf_input getNet] ne $net} {
-        $leaf_input disconnect
-        $leaf_input connect $net
+    if {[$tap_input getNet] ne $net} {
+        $tap_input disconnect
+        $tap_input connect $net
     }
+    $tap setLocation {*}[lindex [dict get $move locations] [dict get $move choice]]
 }
 
-# The estimate leaves out the wire from the new net to the leaf buffer. Each
+# The estimate leaves out the wire from the tap to the leaf buffer. Each
 # round measures the lead and steps a pin that is more than 10 ps off one net
 # up or down the tree; at the end every pin keeps the net that came closest.
 for {set round 0} {$round < 3} {incr round} {
@@ -253,4 +304,5 @@ dict for {pin_label move} $moves {
     puts [format "Macro clock: %s from %s, lead %.1f ps (slow), %.1f ps (fast), inputs: hold slack %.1f ps, setup slack %.1f ps" \
         $pin_label $net_name {*}$leads [macro_worst_slack $inputs min] [macro_worst_slack $inputs max]]
 }
-puts [format "Macro clock: %d pins, least lead at the fast corner %.1f ps" [dict size $moves] $least_lead]
+puts [format "Macro clock: %d pins, %d tap buffers, least lead at the fast corner %.1f ps" \
+    [dict size $moves] $taps $least_lead]
