@@ -158,7 +158,8 @@ does not give the figure.
      - 79,623
    * - place-4 (:doc:`slvt_and_eco`)
      - detailed placement of synth-6 with LVT and SLVT, repair without the
-       list of cells to avoid (SLVT flops, barred cells), discarded
+       list of cells to avoid (SLVT flops, barred cells), discarded; WNS
+       read without the SLVT timing views (:doc:`clock_lead`)
      - +114.4
      - 0
      - 10.8 (ideal clocks)
@@ -167,7 +168,8 @@ does not give the figure.
      - \-
      - \-
    * - place-5 (:doc:`slvt_and_eco`)
-     - detailed placement of synth-6, repair with the list, 20.3% SLVT
+     - detailed placement of synth-6, repair with the list, 20.3% SLVT; WNS
+       read without the SLVT timing views (:doc:`clock_lead`)
      - +84.8
      - 0
      - 10.8 (ideal clocks)
@@ -272,3 +274,42 @@ does not give the figure.
      - 0
      - 14,892 (sign-off)
      - \-
+   * - place-6 (:doc:`clock_lead`)
+     - detailed placement of synth-8 (that of route-9 to route-12), timed
+       with the LVT and SLVT views
+     - +35.9
+     - 0
+     - +10.4 (ideal clocks)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route-11 (:doc:`clock_lead`)
+     - route-10 with the macro clock lead (60 ps at the slow corner) and the
+       frozen outline, not kept
+     - +41.6
+     - 0
+     - +6.7
+     - 3,521 tracks (global route)
+     - 0
+     - 14,893
+     - 106,649
+   * - route-12 (:doc:`clock_lead`)
+     - route-11 with the lead lengthened where macro hold is short; port
+       registers up to 43.8 ps from the mean, not kept
+     - +25.8
+     - 0
+     - +6.7
+     - 3,307 tracks (global route)
+     - 0
+     - 14,799
+     - 105,714
+   * - route-13 (:doc:`clock_lead`)
+     - route-12 with a tap buffer in front of each macro's leaf buffer
+     - +22.5
+     - 0
+     - +6.2
+     - 3,518 tracks (global route)
+     - 0
+     - 14,700
+     - 104,239

@@ -35,6 +35,10 @@ SLVT share of cells        0%                 20.3%
 cells (no taps or fill)    not kept           89,109
 ========================== ================== ==================
 
+These placement figures were read by a report that had the LVT and RVT
+timing views but not the SLVT ones, so they are too good; the run record Macro
+clock lead, frozen outline and placement timing has the correction.
+
 The placed worst paths are now the bank pair's ``space_ok`` (+84.8 ps in
 slice 3) and dispatch's ``held`` (+102 ps). The wakeup and select loop no
 longer shows in the first thirty endpoints.
