@@ -275,7 +275,7 @@ does not give the figure.
      - 14,892 (sign-off)
      - \-
    * - place-6 (:doc:`clock_lead`)
-     - detailed placement of synth-8 (that of route-9 to route-12), timed
+     - detailed placement of synth-8 (that of route-9 to route-13), timed
        with the LVT and SLVT views
      - +35.9
      - 0

@@ -122,10 +122,18 @@ configuration (core 366.120 x 91.530 um), checks that it lies on whole sites
 and rows, and still prints what the formula would give. The floorplan DEF of
 route-11 to route-13 is byte-identical to route-10's.
 
-Checks on route-12
+Checks on route-13
 ------------------
 
-check-scan (32 chains, longest 470 flops), check-vt (SLVT 22.7%),
-check-floorplan (9 of 9 items), the equivalence of the routed netlist with the
-RTL, and the four-state run of the routed netlist: see the runs table for the
-results of each, and the sign-off runs of single checks below.
+check-scan (32 chains, longest 470 flops), check-vt (SLVT 20.0% of 104,207
+cells), check-floorplan (9 of 9 items), ``make equiv`` (the routed netlist
+equal to the RTL, exit 0) and the four-state run of the routed netlist pass.
+A sign-off run of single checks (``--only``, output folder s3-route13) passed
+placement, size, design, structure, grid, lvs, macros, equiv, parasitics,
+electrical (19 of 19), slack (54 of 54), corners, routing, power, ir, gatesim
+(22 of 22) and drc: setup +30.1 ps at the slow corner (``defer_valid[3]``
+into slice 3's ``end_mark[8]``), hold +6.0 ps at the fast corner, drop 2.18%
+on VDD and 1.84% on VSS, 234.0 mW. Its timing audits were not run (see
+:doc:`signoff_3`). CI's steps, run with an empty home folder in a fresh clone
+of the flow's commit, passed 17 of 17 in about 40 minutes, and the final DEF that CI
+built is byte-identical to route-13's.
