@@ -116,4 +116,8 @@ structure, grid, lvs, macros, equiv, parasitics, electrical (19 of 19), slack
 (54 of 54), corners, routing, power, ir, gatesim (22 of 22, the MBIST session
 among them) and drc, with setup +30.1 ps at the slow corner and hold +6.0 ps
 at the fast corner, and the same drop (2.18% and 1.84%). Its timing audits
-were not run.
+were not run. A run of size, design, placement and routing on route-13 with
+``--record`` (output folder rec13) then renewed the cell area (14,497.7 um2
+against 14,891.6) and the wire length (1.01979e6 um against 1.03451e6 um) in
+``runs/signoff.csv``; the other figures are run 3's, and route-13's setup
+(+30.1 ps against +35.0 ps), hold and power lie within the record's 2%.

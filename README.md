@@ -38,7 +38,7 @@ Closed: a whole sign-off run with its verdict (run 3, SIGNOFF PASS on route-10, 
 
 Open, each with its figure in `runs/`:
 
-- **A whole sign-off run of route-13.** The committed flow builds route-13, which passed 17 single checks (setup +30.1 ps, hold +6.0 ps) but not the timing audits, bench checks and goals, which need the four-hour whole run. `runs/signoff.csv` holds run 3's figures on route-10 except where the single-check record below renewed them.
+- **A whole sign-off run of route-13.** The committed flow builds route-13, which passed 17 single checks (setup +30.1 ps, hold +6.0 ps) but not the timing audits, bench checks and goals, which need the four-hour whole run. `runs/signoff.csv` holds run 3's figures on route-10, except the cell area (14,498 um2) and wire length, which a run of size, design, placement and routing with `--record` renewed on route-13 (output folder rec13); its slack and power figures are within the record's 2% of route-13's.
 - **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; sign-off measures 2.18% on VDD, at the pins of the payload register files (standard cells: 1.37%). A trial of denser straps over the register files did not lower it (run record Macro clock lead). No check holds the 1.5% share, because the locked limit can't be tightened in the project's configuration.
 - **Global-route overflow.** Every route ends global routing with 2,900 to 3,500 tracks of overflow against the router's reduced capacities (route-13: 3,518, horizontal, most on M6 over the bank stacks of slices 1 and 2), with no gcell edge short of real tracks; detailed routing then ends with no violation.
 - **Two register-file clock pins at the top of the tree.** In route-13 the write clocks of two payload register files reached the net below the root buffer with the hold slack of their inputs still under 15 ps before repair; hold repair meets them.
