@@ -109,3 +109,8 @@ max = 7
 [[goal]]
 figure = "bench_mbist_cycles"      # one session, all 32 macros
 max = 11999
+
+# outline fixed at RTL freeze: die 368.280 x 93.690 um (core 366.120 x 91.530 um, 4:1)
+[[goal]]
+figure = "die_area_um2"
+max = 34505
