@@ -66,6 +66,7 @@ export HOLD_SLACK_MARGIN = 6
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(BIQ_FLOW)/global_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(BIQ_FLOW)/final_report.tcl
