@@ -116,7 +116,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 
 # global and detailed routing, fill cells
 # The router's own result is kept as 5_route_router.odb, which the ECO reads.
-$(eval $(call content_stamp,route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/global_route.tcl,$(FLOW_DONT_USE)))
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done
 
