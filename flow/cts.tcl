@@ -37,6 +37,10 @@ puts [format "Clock balance: %d buffers at the axi_clk root, mean arrival %.1f p
 read_sdc $::env(BIQ_SDC)
 estimate_parasitics -placement
 
+# scan chains in clock-tree order, ahead of hold repair
+source $::env(BIQ_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
