@@ -37,7 +37,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco final views place-report FORCE
+.PHONY: synth floorplan place cts route eco final views place-report hold-classes FORCE
 
 synth: $(SYNTH_DIR)/bellatrix_iq.v
 floorplan: $(STAMPS)/floorplan.done
@@ -103,8 +103,17 @@ place-report: $(FLOW_OUT)/placed.def flow/report_timing.tcl flow/picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) \
 		-rd def_in=$(FLOW_OUT)/placed.def -rd out=$(FLOW_REPORTS)/placed.png > $(FLOW_REPORTS)/picture.log 2>&1
 
+# hold buffers that the tree stage added, by the paths they serve
+hold-classes: scripts/hold_classes.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	NAMES_ONLY=1 DB_IN=$(ORFS_RESULTS)/3_place.odb OUT=$(FLOW_REPORTS)/place_hold.txt \
+		$(LAYPNR) -exit scripts/hold_classes.tcl > $(FLOW_REPORTS)/hold_classes.log 2>&1
+	EARLIER=$(FLOW_REPORTS)/place_hold.txt DB_IN=$(ORFS_RESULTS)/4_cts.odb OUT=$(FLOW_REPORTS)/hold_classes.tsv \
+		$(LAYPNR) -exit scripts/hold_classes.tcl >> $(FLOW_REPORTS)/hold_classes.log 2>&1
+	grep '^hold' $(FLOW_REPORTS)/hold_classes.log
+
 # clock tree, with timing repaired against the constraints read again
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/cts.tcl flow/macro_clock.tcl,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_restitch.tcl,$(FLOW_DONT_USE)))
 
 $(STAMPS)/cts.inputs: $(FLOW_OUT)/placed.def
 
