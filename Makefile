@@ -62,6 +62,7 @@ help:
 	@echo "make equiv            the last netlist of the flow against the RTL"
 	@echo "make early            sign-off's early checks on the placed DEF"
 	@echo "make synth ... final  the flow, stage by stage; make views writes the hand-off views"
+	@echo "make hold-classes     hold buffers of the tree stage by path class"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild from a clean checkout to GDS and sign off"
 
