@@ -446,7 +446,8 @@ Test logic
 
 Every flop except the reset synchronizers is a scan flop. The flops are
 stitched by location after the first global placement into 32 chains of at most
-500 flops. The axi_clk flops form chain 31 on their own, which leaves 31 chains
+500 flops, and stitched again in clock-tree order once the tree is built, so
+that each flop shifts into one that is clocked no later than itself. The axi_clk flops form chain 31 on their own, which leaves 31 chains
 (15,500 places) for the core_clk flops. Clock gates are the kit's ICG cells with
 their test enable on ``scan_en``. With ``test_mode`` at 1 each reset pin also
 asserts its domain's reset directly, so the tester holds the domain in reset

@@ -101,7 +101,7 @@ model = ["macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+reason = "flops are swapped for scan flops after the floorplan, stitched by location after global placement and again in clock-tree order after the tree"
 
 # crossings
 [[crossing]]
