@@ -32,7 +32,7 @@ set leaves [dict create]
 set axi_flops {}
 set core_count 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     set flop [list $inst [restitch_arrival $inst] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[dict exists $axi_names [$inst getName]]} {
