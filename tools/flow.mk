@@ -113,7 +113,7 @@ hold-classes: scripts/hold_classes.tcl
 	grep '^hold' $(FLOW_REPORTS)/hold_classes.log
 
 # clock tree, with timing repaired against the constraints read again
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_restitch.tcl,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/spares.tcl flow/slices.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_restitch.tcl,$(FLOW_DONT_USE)))
 
 $(STAMPS)/cts.inputs: $(FLOW_OUT)/placed.def
 
