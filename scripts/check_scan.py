@@ -3,11 +3,14 @@
 
 Reads FOLDER/chains.tsv, flops.tsv and netlist.v from scripts/scan_trace.tcl.
 Every chain must end on its own scan output, hold at most 500 flops of one
-clock, and shift in the simulation by exactly its traced length. The netlist
+clock, and shift in the simulation by exactly its traced length. Spare flops
+(spare_*) are counted apart, and every other scan flop must be on a chain. The netlist
 runs in Verilator with cell models that Yosys builds from the kit's Liberty.
 
 Seen to fail on a corrupted copy of the trace (one length changed by one in
-build/scan/chains.tsv), where the simulated shift no longer matched.
+build/scan/chains.tsv), where the simulated shift no longer matched, and on
+one in which a spare flop was counted as an ordinary scan flop (flops.tsv),
+which then lay on no chain.
 """
 
 import argparse
@@ -56,7 +59,8 @@ def structure(folder, chains_expected, errors):
         print(f"chain {chain:>2}: {length:>4} flops, clock {row['clocks'] or '-'}, inverted {row['inverted']}")
     if int(counts["chained_flops"]) != int(counts["scan_flops"]):
         errors.append(f"{int(counts['scan_flops']) - int(counts['chained_flops'])} scan flops are on no chain")
-    print(f"scan flops {counts['scan_flops']}, on chains {counts['chained_flops']}, plain flops {counts['plain_flops']}"
+    print(f"scan flops {counts['scan_flops']}, on chains {counts['chained_flops']}, spare flops {counts['spare_flops']},"
+          f" plain flops {counts['plain_flops']}"
           f" ({counts.get('plain_flop_names', '')[:200]})")
     return rows
 

@@ -167,11 +167,15 @@ foreach row $rows {
 close $file
 
 # flop counts
+# Spare flops (spare_*) belong on no chain, so they are counted apart.
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[is_scan_flop $master]} {
+    if {[is_scan_flop $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[is_scan_flop $master]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend plain_flops [$inst getName]
@@ -180,6 +184,7 @@ foreach inst [$block getInsts] {
 set file [open $out/flops.tsv w]
 puts $file "scan_flops\t$scan_flops"
 puts $file "chained_flops\t$chained"
+puts $file "spare_flops\t$spare_flops"
 puts $file "plain_flops\t[llength $plain_flops]"
 puts $file "plain_flop_names\t[join [lsort $plain_flops] ,]"
 close $file
