@@ -43,4 +43,4 @@ view.save_image(out, 2400, 640)
 box = view.active_cellview().cell.dbbox()
 middle = (box.left + box.right) / 2
 view.zoom_box(pya.DBox(middle - 15, 0, middle + 15, 15))
-view.save_image(zoom_out, 1600, 800)
+view.save_image(zoom_out, 1400, 700)
