@@ -116,6 +116,11 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test_mode 1 lets each raw reset pin assert its domain reset directly, so the tester holds reset from the pin during shift"
 
+# pin order files of the four edges, generated from the final DEF (make pins)
+[[rebuilt]]
+committed = "doc/pins/*.txt"
+built = "build/pins/*.txt"
+
 # unread inputs
 [[allow]]
 what = "unread_input"
