@@ -35,6 +35,7 @@
     "top": "bellatrix_iq_tb",
     "files": [
       "macros/biq_macro_fault_pkg.sv",
+      "tb/biq_reg_map_pkg.sv",
       "model/biq_ref_pkg.sv",
       "tb/biq_tb_pkg.sv",
       "tb/bellatrix_iq_tb.sv"

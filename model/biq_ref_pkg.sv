@@ -23,18 +23,18 @@ package biq_ref_pkg;
   localparam int CREDIT_CHECK_LAG   = 4;   // credits are judged this many cycles late
   localparam int STALL_LIMIT        = 1500;
 
-  // register map
-  localparam logic [11:0] REG_ID         = 12'h000;
-  localparam logic [11:0] REG_CONTROL    = 12'h004;
-  localparam logic [11:0] REG_STATUS     = 12'h008;
-  localparam logic [11:0] REG_ISSUES     = 12'h010;
-  localparam logic [11:0] REG_DEFERRALS  = 12'h014;
-  localparam logic [11:0] REG_VIOLATIONS = 12'h018;
-  localparam logic [11:0] REG_RESTORES   = 12'h01C;
-  localparam logic [11:0] REG_CLEAR      = 12'h020;
-  localparam logic [11:0] REG_BIST_CTRL  = 12'h100;
-  localparam logic [11:0] REG_BIST_MAP   = 12'h104;
-  localparam logic [11:0] REG_BIST_CYC   = 12'h108;
+  // register map, from the generated package that the test software's header shares
+  localparam logic [11:0] REG_ID         = biq_reg_map_pkg::ID_ADDRESS;
+  localparam logic [11:0] REG_CONTROL    = biq_reg_map_pkg::CONTROL_ADDRESS;
+  localparam logic [11:0] REG_STATUS     = biq_reg_map_pkg::STATUS_ADDRESS;
+  localparam logic [11:0] REG_ISSUES     = biq_reg_map_pkg::ISSUE_COUNT_ADDRESS;
+  localparam logic [11:0] REG_DEFERRALS  = biq_reg_map_pkg::DEFER_COUNT_ADDRESS;
+  localparam logic [11:0] REG_VIOLATIONS = biq_reg_map_pkg::VIOLATION_COUNT_ADDRESS;
+  localparam logic [11:0] REG_RESTORES   = biq_reg_map_pkg::RESTORE_COUNT_ADDRESS;
+  localparam logic [11:0] REG_CLEAR      = biq_reg_map_pkg::COUNTER_CLEAR_ADDRESS;
+  localparam logic [11:0] REG_BIST_CTRL  = biq_reg_map_pkg::MBIST_CONTROL_ADDRESS;
+  localparam logic [11:0] REG_BIST_MAP   = biq_reg_map_pkg::MBIST_FAIL_MAP_ADDRESS;
+  localparam logic [11:0] REG_BIST_CYC   = biq_reg_map_pkg::MBIST_CYCLES_ADDRESS;
   localparam logic [31:0] ID_VALUE       = {24'h424951, 8'(ENTRIES)};
   localparam logic [1:0]  RESP_OKAY      = 2'b00;
   localparam logic [1:0]  RESP_SLVERR    = 2'b10;

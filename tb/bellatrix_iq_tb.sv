@@ -1916,7 +1916,7 @@ module bellatrix_iq_tb;
 
   // One MBIST session from start to done. The start is served at A0 + 3 of its
   // write, MBIST_CYCLES counts from there, and done rises at the edge where it stops.
-  localparam int MBIST_SESSION = 2575;
+  localparam int MBIST_SESSION = biq_reg_map_pkg::MBIST_SESSION_CYCLES;
 
   task automatic mbist_session_run(string broken, int broken_bit, bit stuck_at, logic [31:0] expected_map, bit axi_reset_midway, output int session_cycles);
     logic [31:0] data;
