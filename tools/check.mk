@@ -1,5 +1,6 @@
-# Checks that call the simulator and the equivalence checker by name:
-# check-xprop (poppy) and equiv (gatesyn ref, eqcheck)
+# Checks that call the simulator, the equivalence checker or the timer by
+# name: check-xprop (poppy), equiv (gatesyn ref, eqcheck) and check-views
+# (laypnr)
 
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -8,7 +9,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 XPROP_TB := tests/xprop/bellatrix_iq_xprop_tb.sv
 XPROP_SEED ?= 1
 
-.PHONY: check-xprop check-xprop-netlist equiv
+.PHONY: check-xprop check-xprop-netlist equiv check-views
 
 check-xprop:
 	mkdir -p build/xprop
@@ -40,7 +41,8 @@ check-xprop-netlist: $(LAST_DEF)
 # netlist comes from the last layout database, or from synthesis before the
 # floorplan exists. Scan outputs come off both sides and scan_en is held at 0.
 # Only exit 0 passes. Seen to fail (exit 1) on a copy of a netlist in which
-# one AND2 cell was turned into an OR2.
+# one AND2 cell was turned into an OR2. A proof leaves the SHA-256 of the
+# netlist it proved in proved.sha256, which check-views reads.
 EQUIV_DIR = $(realpath build)/equiv
 SYNTH_STAGES ?= build/synth/stages
 EQUIV_SOURCE = $(firstword $(wildcard $(LAYOUT_DEFS)) $(SYNTH_NETLIST))
@@ -91,4 +93,36 @@ equiv:
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    grep -E 'Verdict|diagnosis' eqcheck.log | tail -5; \
 	    echo "equiv: $(EQUIV_SOURCE) against the RTL, exit $$status"; \
+	    if [ $$status -eq 0 ]; then sha256sum in/layout.v | cut -d' ' -f1 > proved.sha256; fi; \
 	    exit $$status
+
+# hand-off views: the timing model of each mode and corner against the flat
+# block under the specification's budgets, the abstract against the DEF and
+# the pin order files, the netlist against the one that equivalence and the
+# netlist simulation passed, and the SPEF against the DEF's nets
+CHECK_VIEWS := build/check-views
+VIEW_CASES := tests/cases/views
+PORT_SLACK = CASES=$(VIEW_CASES) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/port_slack.tcl
+
+check-views: $(VIEWS_DIR)/views.done build/pins/north.txt
+	rm -rf $(CHECK_VIEWS)
+	mkdir -p $(CHECK_VIEWS)
+	$(PYTHON) scripts/check_timing_model.py wrapper $(VIEWS_DIR)/bellatrix_iq.v $(CHECK_VIEWS)/top.v
+	status=0; \
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	    name=$$mode.$$corner; libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    ROLE=flat LIBS="$$libs" OUT=$(CHECK_VIEWS)/flat.$$name.tsv DB_IN=$(ORFS_RESULTS)/6_final.odb \
+	        SPEF=$(VIEWS_DIR)/bellatrix_iq_$$corner.spef SDC=$(SDC_FILES) BIQ_SDC_MODE=$$mode BIQ_SDC_VIEWS=1 \
+	        $(PORT_SLACK) > $(CHECK_VIEWS)/flat.$$name.log 2>&1 || { tail -5 $(CHECK_VIEWS)/flat.$$name.log; status=1; continue; }; \
+	    ROLE=model LIBS=$(VIEWS_DIR)/bellatrix_iq_$${mode}_$$corner.lib OUT=$(CHECK_VIEWS)/model.$$name.tsv \
+	        TOP_NETLIST=$(CHECK_VIEWS)/top.v OFFSETS=$(CHECK_VIEWS)/flat.$$name.tsv.offsets \
+	        $(PORT_SLACK) > $(CHECK_VIEWS)/model.$$name.log 2>&1 || { tail -5 $(CHECK_VIEWS)/model.$$name.log; status=1; continue; }; \
+	    $(PYTHON) scripts/check_timing_model.py compare $(CHECK_VIEWS)/flat.$$name.tsv $(CHECK_VIEWS)/model.$$name.tsv \
+	        $$name || status=1; \
+	done; done; \
+	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/bellatrix_iq.lef $(VIEWS_DIR)/bellatrix_iq.def doc/pins || status=1; \
+	$(PYTHON) scripts/check_netlist_spef.py $(VIEWS_DIR)/bellatrix_iq.v $(VIEWS_DIR)/bellatrix_iq.def \
+	    $(VIEWS_DIR)/bellatrix_iq_slow.spef $(VIEWS_DIR)/bellatrix_iq_typ.spef $(VIEWS_DIR)/bellatrix_iq_fast.spef \
+	    --proved build/equiv/proved.sha256 --simulated build/xprop-netlist || status=1; \
+	if [ $$status -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; fi; \
+	exit $$status

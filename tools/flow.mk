@@ -158,16 +158,42 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/final.inputs
 	cp $(ORFS_RESULTS)/6_final.v $(FLOW_OUT)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# hand-off views: parasitics and timing model at each corner, abstract,
-# netlist and constraints, beside the final DEF and GDS
-VIEWS_DIR := $(FLOW_DIR)/views
+# hand-off views from the final database: GDS and DEF, netlist, SPEF, the
+# SDC of every mode, the abstract, and a timing model for each corner and for
+# each mode whose port arcs differ (func, mbist)
+#
+# Each model gets a laypnr session of its own, because with several corners
+# loaded the fast model takes the slow clock-to-output. Models are written
+# without the port drivers (BIQ_SDC_VIEWS), since a model would count the
+# clock driver into every arc; the SDCs keep them. The kit's extraction rules
+# hold one RC model, so the three corners share one extraction.
+VIEWS_DIR := build/views
+VIEW_MODES := func mbist
+VIEW_SCRIPTS := flow/views.tcl flow/views_abstract.tcl scripts/def_to_verilog.tcl scripts/read_layout.tcl $(SDC_FILES)
+VIEW_SESSION = DB_IN=$(ORFS_RESULTS)/6_final.odb SDC=$(SDC_FILES) VIEWS=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit
 
-views: $(FLOW_OUT)/final.gds flow/views.tcl
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/views.done: $(FLOW_OUT)/final.gds $(VIEW_SCRIPTS)
+	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
-	BIQ_SDC_MODE=func BIQ_SDC_VIEWS=1 DB_IN=$(ORFS_RESULTS)/6_final.odb SDC=$(SDC_FILES) VIEWS=$(VIEWS_DIR) \
-	LIBS="$(SLOW_LIBS)" VIEW_CORNER=slow PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1
-	BIQ_SDC_MODE=func BIQ_SDC_VIEWS=1 DB_IN=$(ORFS_RESULTS)/6_final.odb SDC=$(SDC_FILES) VIEWS=$(VIEWS_DIR) \
-	LIBS="$(FAST_LIBS)" VIEW_CORNER=fast PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1
-	cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.def $(VIEWS_DIR)/
+	cp $(FLOW_OUT)/final.gds $(VIEWS_DIR)/bellatrix_iq.gds
+	cp $(FLOW_OUT)/final.def $(VIEWS_DIR)/bellatrix_iq.def
+	DEF=$(FLOW_OUT)/final.def NETLIST=$(VIEWS_DIR)/bellatrix_iq.v \
+		$(OPENROAD) -exit -no_init -no_splash scripts/def_to_verilog.tcl > $(VIEWS_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+		extract=$$([ $$mode = func ] && echo 1 || echo 0); \
+		BIQ_SDC_MODE=$$mode BIQ_SDC_VIEWS=1 VIEW_CORNER=slow VIEW_EXTRACT=$$extract LIBS="$(SLOW_LIBS)" $(VIEW_SESSION) flow/views.tcl \
+			> $(VIEWS_DIR)/$${mode}_slow.log 2>&1 || { tail -20 $(VIEWS_DIR)/$${mode}_slow.log; exit 1; }; \
+	done
+	cp $(VIEWS_DIR)/bellatrix_iq_slow.spef $(VIEWS_DIR)/bellatrix_iq_typ.spef
+	cp $(VIEWS_DIR)/bellatrix_iq_slow.spef $(VIEWS_DIR)/bellatrix_iq_fast.spef
+	for mode in $(VIEW_MODES); do \
+		BIQ_SDC_MODE=$$mode BIQ_SDC_VIEWS=1 VIEW_CORNER=fast VIEW_EXTRACT=0 LIBS="$(FAST_LIBS)" $(VIEW_SESSION) flow/views.tcl \
+			> $(VIEWS_DIR)/$${mode}_fast.log 2>&1 || { tail -20 $(VIEWS_DIR)/$${mode}_fast.log; exit 1; }; \
+	done
+	LIBS="$(SLOW_LIBS)" $(VIEW_SESSION) flow/views_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	touch $@
