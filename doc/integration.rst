@@ -4,131 +4,279 @@ Bellatrix-IQ integration notes
 Bellatrix-IQ is delivered as one routed hard block for each core, so the chip
 carries 64 instances. It fills a strip between rename to the north and register
 read and execution to the south, with the retire unit at its east end and the
-chip's control bus and test access at its west end. These notes are for the
-chip team. The port behaviour is specified in the interface document
-(Bellatrix-IQ interface), and the design in the specification.
+chip's control bus and test access at its west end. The port behaviour is
+specified in the interface document (Bellatrix-IQ interface), the design in the
+specification. Every figure below names the layout or run it comes from. They
+are from route-13 and will be renewed on the final layout.
 
-Neighbours
-----------
+Placement and orientation
+-------------------------
 
-Each neighbour has rules of its own to keep, and the block does not check them.
-They are listed in the interface document, section Rules for the neighbours.
-In short, rename shares ``core_rst_n`` with the block and spends only the
-credits it is given. Execution returns every poisoned op once, in issue order,
-and sends nothing for ops that a restore has cancelled. The retire unit reports
-a miss only after the load's clean result has been broadcast, and restores both
-checkpoints by raising both bits together. The outcome wherever two requests
-meet is in section Where requests meet of the same document.
+The block is 368.280 um by 93.690 um (34,504 um²), with its core of 366.120 um
+by 91.530 um inside. It must be placed unmirrored (orientation N). Its pins are
+assigned to the edge that faces each neighbour, so a mirror about the x axis
+would put dispatch on the execution side, and one about the y axis would put the
+retire pins on the control-bus side. The x position must put the block's M9
+supply pins on the chip's M9 straps (section Power).
 
-Pins
-----
+Pins and budgets
+----------------
 
 Every input is registered next to its pin and every output leaves from a
-register, so the chip sees the block one register deep on every edge.
+register, so each neighbour sees the block one register deep. Signal pins are
+0.024 um wide and stand on a 0.096 um grid. The files in ``doc/pins`` give the exact
+order of each edge, one row a pin with its layer and the offset of its centre
+from the south-west corner along the edge. They are generated from the final
+DEF (``make pins``), and sign-off holds them equal to rebuilt ones.
 
-=====  =====  ==============================================================================
-Edge   Pins   Order
-=====  =====  ==============================================================================
-north  670    dispatch lane i and ``credit_count`` for sub-queue i above slice i, slices 0
-              to 3 from west to east, and ``core_clk`` and ``core_rst_n`` in the middle
-south  1,428  ``issue_*`` and ``defer_*`` for port i under slice i, and ``load_*`` in the
-              middle
-east   3      ``ret_restore[1:0]``, ``ret_miss``
-west   182    ``s_axi_*``, ``axi_clk`` and ``axi_rst_n`` in the northern half, ``scan_*``,
-              ``test_mode``, ``mbist_done`` and ``mbist_fail`` in the southern half
-=====  =====  ==============================================================================
+=====  ==========================  =====  =====  ==============  ===============================
+Edge   Neighbour                   Pins   Layer  Span (um)       Groups, west to east or
+                                                                 south to north
+=====  ==========================  =====  =====  ==============  ===============================
+north  rename                      670    M5     15.1 to 363.2   ``disp_*``, ``credit_count``,
+                                                                 ``core_rst_n`` and ``core_clk``
+                                                                 at 182.2 and 182.3
+south  register read, execution    1,428  M5     15.1 to 362.5   ``issue_*`` and ``defer_*`` of
+                                                                 port i under slice i, ``load_*``
+                                                                 at 186.0 to 192.1
+east   retire unit                 3      M4     34.4 to 83.0    ``ret_miss``, ``ret_restore``
+west   control bus, test access    182    M4     1.2 to 92.6     ``scan_*``, ``test_mode`` and
+                                                                 ``mbist_*`` below 47, ``s_axi_*``,
+                                                                 ``axi_rst_n`` and ``axi_clk``
+                                                                 above
+=====  ==========================  =====  =====  ==============  ===============================
 
-The exact pin order and layers are those of the block's LEF, which the
-pin-placement script of the layout writes by query. Signals use M1 to M7 inside
-the block. M8 and M9 carry the chip's power straps across it.
+The budgets are the specification's, plus the block's own for MBIST status and
+scan. Each is the delay outside the block, counted from the mean clock arrival
+at the block's registers, and every port also accepts 0 ps as its least delay
+outside (hold). The margin is the worst port slack of the flat block at these
+budgets, setup at the slow corner and hold at the fast one (route-13,
+``make check-views``, mode func).
+
+=================================  ========  ==========  ============  ===========
+Ports                              Clock     Budget      Setup margin  Hold margin
+=================================  ========  ==========  ============  ===========
+``disp_*`` in                      core_clk  475 ps      146.8 ps      14.5 ps
+``credit_count`` out               core_clk  475 ps      247.9 ps      35.8 ps
+``issue_*`` out                    core_clk  430 ps      235.8 ps      34.6 ps
+``defer_*`` in                     core_clk  380 ps      58.8 ps       2.2 ps
+``load_*`` in                      core_clk  520 ps      227.6 ps      13.8 ps
+``ret_*`` in                       core_clk  520 ps      271.7 ps      18.2 ps
+``s_axi_*`` in and out             axi_clk   665 ps      888.1 ps      14.0 ps
+``mbist_done``, ``mbist_fail``     core_clk  475 ps      169.6 ps      95.2 ps
+``scan_in``, ``scan_out``          both      1/4 period  137.2 ps      12.1 ps
+=================================  ========  ==========  ============  ===========
+
+Signals use M1 to M7 inside the block, and the abstract blocks those layers over
+the whole outline. M8 and M9 are left to the chip except where the block has
+its own straps.
 
 Clocks
 ------
 
-``core_clk`` enters at the middle of the north edge and ``axi_clk`` at the west
-end. ``axi_clk`` must be the chip's divide-by-two of ``core_clk``, edge aligned,
-with its rising edges on every other rising edge of ``core_clk``, and the two
-must be balanced to each other at the block's pins. Inside, the axi_clk tree is
-built to the core_clk tree's latency at the registers that cross between the
-domains, so the crossing is timed as ordinary synchronous paths. In the routed
-block (route-13, with the flow's extracted parasitics) the core_clk tree
-reaches its flops in 287 to 336 ps at the slow corner (mean 308 ps) and in 170
-to 207 ps at the fast corner, and eight buffers at the axi_clk root bring that
-tree to 298 to 300 ps. The macros' clock pins lead their collar registers by 49
-to 104 ps at the slow corner and by 31 to 66 ps at the fast corner.
+``core_clk`` (952 ps) enters at the middle of the north edge and ``axi_clk``
+(1,904 ps) on the west edge. ``axi_clk`` must be the chip's divide-by-two of
+``core_clk``, edge aligned, with its rising edges on every other rising edge of
+``core_clk``. The crossings between the two are timed as ordinary synchronous
+paths against the two clock pins, so the chip must balance the pins to each
+other. The worst crossing paths leave room for ``axi_clk`` to reach its pin up to
+27 ps later or 52 ps earlier than ``core_clk`` (hold of the crossings at the fast
+corner, route-13, ``make check-views``).
 
-The port budgets count from the mean clock arrival at the block's registers. The
-arcs of the Liberty view include the block's own clock latency, so the chip
-times the ports from the block's clock pins and balances those pins against the
-neighbours' registers. Scan
-shift runs both clocks at 10 ns.
+The block's own tree then adds the insertion delay below, read from the timing
+models (zero input slew, rising edge, route-13). The least core_clk figure is
+that of the SRAM macros' clock pins, which lead their collar registers.
 
-Resets and test
----------------
+=======  ========  =================  ==========================
+Corner   Clock     Insertion delay    Mean arrival at registers
+=======  ========  =================  ==========================
+slow     core_clk  160.4 to 292.8 ps  260.0 ps
+slow     axi_clk   271.0 to 279.2 ps  275.3 ps
+fast     core_clk  95.9 to 185.2 ps   161.3 ps
+fast     axi_clk   159.9 to 165.1 ps  162.8 ps
+=======  ========  =================  ==========================
 
-``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
-synchronized inside, on its clock, so the block enters and leaves reset two
-clock edges after the pin changes. Each must be held low for at least 8 cycles
-of its own clock with the clock running. The effect of each reset alone is in the interface
-document, section Resets.
+The port budgets count from the mean arrival, so the chip's tree must bring
+``core_clk`` to the block's pin that much ahead of the neighbours' registers at
+each corner, which means a source latency of -260 ps at the slow corner and
+-161 ps at the fast one against those registers. The timing models carry the
+block's latency in their arcs, so the chip times them with propagated clocks
+and no latency of its own for the block.
 
-The block has 32 scan chains of at most 500 flops, ``scan_in[i]`` to
-``scan_out[i]``, with the axi_clk flops alone on chain 31. In shift,
-``scan_en`` and ``test_mode`` are 1, and the reset pins assert reset directly.
-In every other use both are 0. The chain lengths come with the layout's run
-record.
+Resets
+------
 
-MBIST is run over the AXI4-Lite slave. The register map, the fail-map index of
-each macro and the responses are in the interface document, sections AXI4-Lite
-and MBIST registers. A session is started with rename and execution idle.
-Rename must drop the credits it holds when the session starts, because the block
-returns the full set of credits again when the session ends. ``mbist_done`` and ``mbist_fail`` carry the result
-to a test controller that does not use the bus. A session takes 2,575 core
-cycles.
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low, each
+synchronized by two flops on its own clock. A domain enters reset at the second
+rising edge of its clock after the pin falls and leaves it at the second rising
+edge after the pin rises. Each pin must be held low for at least 8 cycles of its
+clock with the clock running, and ``test_mode`` must be steady from the fall of
+a reset pin until two clock edges after its rise. Rename, execution and the
+retire unit share ``core_rst_n`` with the block.
 
-Hand-off views
---------------
+At power-up both pins are held low with both clocks running, and they may be
+released in either order. The block returns its initial credits in cycle R + 4,
+where R is the first core cycle out of reset, and rename may send from R + 5.
+STATUS bit 13 reads 1 once the credits are out. A reset of one domain alone
+leaves the other running, as the interface document describes in its section
+Resets.
 
-``make views`` writes the views from the routed database into the build
-folder's ``flow/views``.
+In the timing model the reset pins have a setup arc to their synchronizer,
+which counts the block's clock latency. The block bounds each reset pin to one
+core cycle from the pin to its synchronizer without clock latency, so the chip
+must bound these pins by 952 ps less the maximum insertion delay above (660 ps)
+to keep the same margin.
 
-=========  ==========================================================================
-View       Notes
-=========  ==========================================================================
-GDS        the routed block with the macros merged in, and its DEF
-LEF        abstract with pins on their layers, obstructions on the routing layers
-           and the M9 supply pins
-Liberty    one timing model for the slow corner and one for the fast corner. Arcs
-           through the SRAM macros are estimates, because the macros have a
-           typical-only view, which sign-off derates by 10% at every corner
-netlist    the routed gate-level netlist, with the macros as instances
-SPEF       parasitics of the routed block at the slow and the fast corner
-SDC        the constraints of mode func as the timer read them. The constraints of
-           every mode (func, mbist, shift) are in the repository
-=========  ==========================================================================
+Modes
+-----
 
-The power figures are estimates too. The macros are taken at 3 mW for each
-fakeram7_128x64 and 2 mW for each fakeregfile_32x46 at 1.05 GHz, 88 mW in all.
-The logic is estimated at 60 to 100 mW, from the activity of the testbench's
-workload run.
+The SDC of each mode is written from the final database into
+``build/views/bellatrix_iq_MODE.sdc``, with the case analysis below.
+
+=====  ============  ===========  =============  ================================
+Mode   Clocks        ``scan_en``  ``test_mode``  Case analysis
+=====  ============  ===========  =============  ================================
+func   952, 1904 ps  0            0              the MBIST select is left free
+mbist  952, 1904 ps  0            0              select bit 12 of the MBIST bus
+                                                 register held on, in the
+                                                 controller and its copy in each
+                                                 of the four slices
+shift  10 ns, 10 ns  1            1              each reset pin resets its domain
+                                                 directly
+=====  ============  ===========  =============  ================================
+
+In mode mbist the deferral registers, which double as the collars' write data
+registers, take the test data, so 676 of the ``defer_uop`` pins have no timed
+path (1,378 timed ports, against 2,054 in func). The block therefore has a
+timing model of its own for that mode.
+
+Scan
+----
+
+The block has 32 chains, ``scan_in[i]`` to ``scan_out[i]``, 14,628 scan flops in
+all. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
+No chain inverts its data (route-13, ``make check-scan``).
+
+=========  =====  ========  ==========================================
+Chains     Flops  Clock     Ports
+=========  =====  ========  ==========================================
+0 to 29    470    core_clk  ``scan_in[0..29]``, ``scan_out[0..29]``
+30         460    core_clk  ``scan_in[30]``, ``scan_out[30]``
+31         68     axi_clk   ``scan_in[31]``, ``scan_out[31]``
+=========  =====  ========  ==========================================
+
+The four reset synchronizer flops are on no chain. In func and mbist the scan
+ports keep a quarter of their clock's period on each side, 238 ps on core_clk
+and 476 ps on axi_clk.
+
+MBIST
+-----
+
+A session march-tests all 32 macros at speed on core_clk and takes exactly
+2,575 core cycles (2.45 us at 1.05 GHz). The register offsets and fields are in
+``doc/bellatrix_iq_regs.h``, generated with the testbench's package from
+``doc/registers.toml`` (``make registers``). A session runs over the AXI4-Lite
+slave as follows:
+
+#. Stop rename and execution and let the block empty. STATUS bits 7:0 read all
+   ones once no sub-queue or bank pair holds an entry. Rename gives up the
+   credits it holds, because the block returns the full set again when the
+   session ends.
+#. Write 1 to MBIST_CONTROL (0x100). OKAY starts the session. SLVERR means that
+   the block was not yet empty or a session was running, and nothing starts.
+#. Poll MBIST_CONTROL until bit 1 (done) reads 1. Bit 0 reads 1 while the
+   session runs.
+#. Read bit 2 (fail) and MBIST_FAIL_MAP (0x104). Bit 3b + m of the map is stack
+   position m of slice buffer bank b, and bit 24 + 2q + h is half h of the payload
+   of sub-queue q. MBIST_CYCLES (0x108) reads 2,575.
+
+Done and fail stay until the next start or core reset, and ``mbist_done`` and
+``mbist_fail`` carry them to a test controller that does not use the bus. A
+core reset ends a running session. The session passed on the routed netlist in
+sign-off's netlist simulation (output folder s3-route13).
 
 Power
 -----
 
-The block's supply pins are its M9 straps, which join the chip's M8 and M9
-straps at the chip's pitch. Below them the block has M7 straps, M5 and M6 straps
-over the whole core and M1 rails.
+The block's supply pins are 17 VDD and 17 VSS straps on M9, 1.6 um wide,
+running the full height of the block (1.071 um to 92.619 um). Each net's straps
+stand 21.6 um apart, the VSS straps from x = 8.28 um and the VDD straps from x =
+19.08 um (left edges). The chip's M9 straps must land on them at the same pitch.
+Below them the block has its own horizontal M8 straps, 1.6 um wide every 10.8
+um, which the abstract shows as obstructions, so the chip's M8 straps stop at
+the block's edges and the block is fed through M9 alone. Inside, M7 straps at
+5.4 um, M5 and M6 straps over the whole core and M1 and M2 rails complete the
+grid.
 
-The requirements hold static IR drop to 2.5% of the supply on each rail, from
-the chip's bumps to every cell. In a hierarchy the drops of the levels add, so
-that budget is shared between them. The block takes 1.5%, measured from its M9
-supply pins to every cell and macro pin, and the chip keeps 1.0% for its grid
-from the bumps to the block's M9 straps. At 0.63 V, the supply of the slow
-corner, that is 9.5 mV for the block and 6.3 mV for the chip on each rail. The
-block's sign-off applies the locked 2.5% limit, and the block's own 1.5% share
-is the tighter bar that the chip relies on.
+The requirements hold static IR drop to 2.5% on each rail from the chip's bumps
+to every cell, and the drops of the levels add. Fed at its M9 pins, the block
+drops 2.18% on VDD and 1.84% on VSS (sign-off run 3 on route-10, and the same in
+the single-check run s3-route13 on route-13), worst at the pins of the payload
+register files. That leaves the chip 0.32% on VDD and 0.66% on VSS from the
+bumps to the block's M9 pins. The planned share of 1.5% for the block and 1.0%
+for the chip is not met on VDD or VSS.
 
-Neither is met yet. The first routed block reads 56.5 mV on VDD and 48.1 mV on
-VSS, about 9%, in the flow's own estimate with the supplies fed at the M9
-straps (run record Routed block at ENTRIES 29). Sign-off has not analysed it,
-and the grid needs denser upper straps or wider rails.
+The analysis takes the macros at 3 mW for each fakeram7_128x64 and 2 mW for
+each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and the block drew 234.0 mW
+in s3-route13.
+
+Spare cells
+-----------
+
+Route-13 holds no spare cells.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into ``build/views``,
+and ``make check-views`` checks them. Each check was seen to fail on a bad
+input, as its script says.
+
+=======  ===================================================  ================================
+View     Contents (``build/views/bellatrix_iq*``)              Check on route-13
+=======  ===================================================  ================================
+GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs
+         DEF                                                  (s3-route13)
+LEF      outline, every signal pin on its edge and layer, M1  pins, sides, layers, offsets,
+         to M7 blocked, the M8 straps, the M9 supply pins     obstructions and supply pins
+                                                              equal the DEF's: pass
+Liberty  timing models of modes func and mbist at the slow    every port's setup and hold
+         and the fast corner (``_MODE_CORNER.lib``)           slack within 2 ps of the flat
+                                                              block's: pass
+netlist  routed, without taps, fill and decap                 the netlist that equivalence
+                                                              proved and the four-state
+                                                              simulation passed: pass
+SPEF     slow, typ and fast (``_CORNER.spef``)                every one of the DEF's 107,818
+                                                              nets: pass
+SDC      modes func, mbist and shift (``_MODE.sdc``), as
+         read on the routed block at the slow corner
+=======  ===================================================  ================================
+
+In the model check each model is timed in a chip top that holds one instance,
+under the budgets above with propagated clocks and the chip's 5% derates, and
+each port's slack is compared with that of the flat block under the same
+budgets. The worst differences are -0.64 ps (setup, ``issue_uop[255]``) and
+-0.70 ps (hold, ``s_axi_rdata[0]``) at the slow corner, and -0.38 ps and -0.32 ps
+at the fast corner, all with the model the more pessimistic. The clock pins are
+not compared, since their slack is the block's worst inner path, which the
+model holds as a minimum period (921.4 ps on core_clk at the slow corner). The
+reset pins are not compared for the reason in section Resets.
+
+The delay arcs of the models carry no derate, and their check arcs already
+include the block's own derated paths, so the chip applies its 5% derates to
+the instance as to any cell. No port path passes through a macro, so the
+typical-only macro views do not enter the models, and no typical model is
+written. The kit's extraction rules hold one RC model, so the three SPEF files
+come from one extraction.
+
+Estimates and open items
+------------------------
+
+* The SRAM macros are the kit's fakeram7 and fakeregfile models, with a
+  typical-only Liberty view (derated by 10%) and an empty cell in the GDS.
+  Inner timing through them, power and the drop at their pins are estimates.
+* The IR-drop share above leaves the chip 0.32% on VDD.
+* The figures are route-13's. The final layout will renew them, the pin order
+  files included if a pin moves.
+* Sign-off's timing audits (clocks, sdc, constrained, exceptions) have not run
+  on route-13.
