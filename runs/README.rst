@@ -313,3 +313,6 @@ does not give the figure.
      - 0
      - 14,700
      - 104,239
+
+The hand-off views of route-13 and their checks have a record of their own
+(:doc:`hand_off_views`).
