@@ -218,8 +218,9 @@ ci-check-xprop-netlist: ci-final
 	-$(CI_STEP) check-xprop-netlist 20 --needs place $(MAKE) check-xprop-netlist
 
 # Sign-off rebuilds the layout from the committed sources, then runs every
-# sign-off check and the project's own.
-SIGNOFF_SCRIPTS := check-scan check-xprop check-xprop-netlist check-vt check-floorplan equiv
+# sign-off check and the project's own. check-views comes last, because it
+# reads what equiv and check-xprop-netlist leave.
+SIGNOFF_SCRIPTS := check-scan check-xprop check-xprop-netlist check-vt check-floorplan equiv check-views
 signoff:
 	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
 	rm -rf build/synth build/flow build/scan build/pins
