@@ -305,6 +305,11 @@ Address  Register         Type  Reset        Bits
                                              session
 =======  ===============  ====  ===========  ===============================================
 
+The same map stands in ``doc/registers.toml``, from which ``make registers``
+generates the C header ``doc/bellatrix_iq_regs.h`` for test software and the
+package that the testbench reads. ``make check-registers`` holds this table
+to it.
+
 Every register but ID sits in the core domain. Its reset value is taken at core
 reset, and an AXI reset alone leaves it as it is.
 
