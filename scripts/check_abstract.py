@@ -109,6 +109,18 @@ def read_def_supply(path):
     return placed, straps
 
 
+def def_directions(path):
+    directions = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("END PINS"):
+                break
+            match = re.match(r"\s*- (\S+) .*\+ DIRECTION (\w+)", line)
+            if match:
+                directions[match.group(1)] = match.group(2)
+    return directions
+
+
 def read_pin_files(folder):
     rows = {}
     for edge in EDGES:
@@ -130,6 +142,7 @@ def main():
     die, units, def_pins = read_pins(def_path)
     def_supply, def_straps = read_def_supply(def_path)
     order = read_pin_files(pin_folder)
+    directions = def_directions(def_path)
     if units != 1000:
         raise SystemExit(f"check_abstract: the DEF has {units} units a micron, not 1000")
     faults = []
@@ -154,6 +167,8 @@ def main():
         lef_layer, box = shapes[0]
         if lef_layer != layer or box != (x0, y0, x1, y1):
             faults.append(f"pin {name}: LEF {lef_layer} {box}, DEF {layer} {(x0, y0, x1, y1)}")
+        if lef_signals[name]["direction"] != directions.get(name):
+            faults.append(f"pin {name} is {lef_signals[name]['direction']} in the LEF, {directions.get(name)} in the DEF")
         if lef_layer not in SIGNAL_LAYERS:
             faults.append(f"pin {name} is on {lef_layer}, outside M1 to M7")
         edge = edge_of(die, (lef_layer, 0, 0) + box)
