@@ -105,6 +105,13 @@ Class   Latency         Broadcast of the destination
                         consumers), like class 0 when it issues poisoned
 ======  ==============  ===============================================================
 
+A re-inserted op selected in cycle ``s`` is never held back by the grant bus. It
+broadcasts in the first cycle from the one that its class gives up to
+``s + 3`` in which the bus is free, so its consumers may wake up to two cycles
+later than the table gives. For example, three re-inserted class 2 ops selected
+in cycles 10 to 12 broadcast in 13 to 15, and the class 0 ops selected after
+them in 13, 14 and 15 broadcast in 16, 17 and 18.
+
 Each sub-queue takes at most one op a cycle, and only against a credit. The
 block keeps its own count of the credits that rename holds for each sub-queue.
 It takes the lanes of one cycle in lane order, and each lane to sub-queue ``q``
@@ -164,9 +171,12 @@ Bits        Width  Field
 
 An op from a sub-queue carries the sources, latency class and checkpoint of its
 dispatch word. Its poison bit is the OR of the poison of its valid sources when
-it was selected. Its operand use is 0 and its operand field is 0. A
-re-inserted op always has poison 0, and its sources are rebuilt from its deferral
-word as the next section shows.
+it was selected. Its operand use is 0 and its operand field is 0. The sources of
+a re-inserted op are rebuilt from its deferral word as the next section shows.
+Its poison bit is 0 unless one of its sources was still poisoned when it was
+selected, by a load whose miss has not returned or by the broadcast of an op
+that was itself issued poisoned again. It is then 1, and execution returns the
+op on its deferral lane like any other poisoned op.
 
 A ready op that is dispatched into an empty sub-queue in cycle 0 is issued in
 cycle 5, unless a re-inserted op of that port takes the select. Dependent
@@ -198,6 +208,18 @@ Bits        Width  Field
 
 The word has exactly 170 bits. It carries no port field, because the lane is the
 port.
+
+Each bank pair has 256 slots, and the block reserves one for every op that it
+issues poisoned, so a deferral that keeps the rules always finds one. A deferral
+for which no slot was reserved breaks the rules below. It is written while the
+bank pair has a slot that holds no unread op, and dropped when all 256 slots do.
+A dropped deferral is not counted in DEFER_COUNT and is never re-inserted, and
+no live slot is overwritten. The four ops in a port's re-insertion queue have
+already left their slots. For example, after 256 deferrals that keep the rules
+into an idle bank pair, five more without a reservation are sent. The first
+four are written and the fifth is dropped, DEFER_COUNT reads 260, and the next
+``ret_miss`` re-inserts 260 ops on that port. While the pair holds more than 254
+ops, the block selects no poisoned op of that port's sub-queue.
 
 ====  =============  ==================================================================
 Kind  Meaning        Re-inserted issue word
@@ -245,7 +267,13 @@ cancels it. Ops issued poisoned after that wait in the buffer for the next
 ``ret_miss``. With the re-insertion queue full and ready, the first re-inserted
 op is at ``issue_valid`` in cycle ``m + 5``. Each port then issues one
 re-inserted op a cycle, so a full buffer (256 ops a port) drains in about 260
-cycles. The specification's limit is 270.
+cycles. The specification's limit is 270. The ops of a port are re-inserted in
+the order in which they were deferred. One whose source waits for a broadcast
+that is still to come holds the port's later ones until that broadcast. One
+whose source is still poisoned issues with poison 1, is deferred again and waits
+for the next ``ret_miss``, and the ops behind it go on. A re-inserted op issued
+with poison 1 in cycle ``m + 5`` or earlier is covered by the same ``ret_miss``
+and is re-inserted once more before the drain ends.
 
 AXI4-Lite
 ---------
@@ -290,8 +318,7 @@ Address  Register         Type  Reset        Bits
                                              by the AXI domain, also during core reset
 0x004    CONTROL          RW    0x00000001   [0] count_enable, [1] defer_disable
 0x008    STATUS           RO    see text     [3:0] sub-queue empty, [7:4] bank pair empty,
-                                             [11:8] drain active, [12] MBIST busy,
-                                             [13] credits returned since the last core reset
+                                             [11:8] drain active, [12] MBIST busy
 0x010    ISSUE_COUNT      RO    0            ops issued, 32 bits, wraps
 0x014    DEFER_COUNT      RO    0            deferral writes, 32 bits, wraps
 0x018    VIOLATION_COUNT  RO    0            lanes dropped as violations, 32 bits, wraps
@@ -319,11 +346,10 @@ poisoned ops wait in their sub-queue until their sources are ready and clean.
 
 STATUS bit q is 1 while sub-queue q holds no valid entry. Bit 4 + p is 1 while
 bank pair p holds no valid slot, no reservation and no re-insertion entry. Bit
-8 + p is 1 while bank pair p drains. Bit 12 is the MBIST busy bit. Bit 13 is 0
-from core reset until the block returns its initial credits, and 1 after
-that. An MBIST session does not clear it. The register file serves its first
-access after core reset no earlier than the cycle in which the initial credits
-are returned, so a read of STATUS always sees bit 13 set.
+8 + p is 1 while bank pair p drains. Bit 12 is the MBIST busy bit. Bits [31:13]
+are reserved and read 0. Bit 13 used to report that the initial credits had
+been returned, but the register file serves no core-domain access before that
+cycle, so no read could ever see it at 0, and it was removed.
 
 ISSUE_COUNT adds one for each ``issue_valid`` bit, re-inserted ops included.
 DEFER_COUNT adds one for each deferral written into a bank pair. VIOLATION_COUNT
@@ -428,6 +454,14 @@ two or more lanes to one sub-queue in a cycle   the first lane is written if it 
                                                 others are dropped and counted (section Dispatch)
 dispatch and re-insertion on one port's select  while a drain runs, a ready re-insertion entry wins and
                                                 the sub-queue waits for that cycle
+re-inserted op and a booked grant bus cycle     the re-inserted op is selected and broadcasts in the next
+                                                free cycle, at most two cycles late (section Dispatch)
+re-inserted op with a poisoned source           issued with poison 1, deferred again, and re-inserted by
+                                                the next ``ret_miss``. The ops behind it go on
+re-deferral into a bank pair that holds 256     allowed. The re-deferred op gives up its own slot, so the
+ops                                             pair stays at 256 and no slot is overwritten
+deferral without a reservation                  written if a slot holds no unread op, dropped and not
+                                                counted if all 256 do (section Deferral)
 deferral write and drain read on one bank       the write takes the cycle and the read follows one cycle
                                                 later, which the re-insertion queue absorbs
 restore and dispatch at the pins in one cycle   the lane of that checkpoint is cancelled and its credit
@@ -441,7 +475,11 @@ restore and ``ret_miss`` in one cycle           both apply in cycle 2, and the d
 both ``ret_restore`` bits in one cycle          both checkpoints are cleared in cycle 2, and
                                                 RESTORE_COUNT adds two
 ``ret_miss`` during a drain                     the drain goes on to cover the ops issued poisoned up to
-                                                five cycles after the new ``ret_miss``
+                                                five cycles after the new ``ret_miss``, re-inserted ops
+                                                issued poisoned included
+restore during a re-deferral                    a re-deferred op of the restored checkpoint that has not
+                                                issued by cycle 2 never issues, and none is deferred
+                                                again. Ops of the other checkpoint go on
 load return and ``ret_miss`` in one cycle       allowed. The clean broadcast and the drain take effect
                                                 in the same cycle
 AXI read and write to one register              see section AXI4-Lite

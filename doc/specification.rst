@@ -47,7 +47,9 @@ turn. Execution returns each poisoned op on the deferral lane of its port, and
 the op is written into that port's bank pair of the slice buffer. When the
 retire unit raises ``ret_miss``, every bank pair drains. Its oldest entries sit
 ready in a small re-insertion queue of flops, and they take their port's select
-ahead of the sub-queue, one a cycle, and issue clean.
+ahead of the sub-queue, one a cycle, and issue clean. An op whose source still
+waits for a load that has not returned issues poisoned again and goes back to
+the buffer for the next miss return.
 
 Units
 -----
@@ -147,10 +149,29 @@ in cycle ``s + 1`` (class 0), ``s + 2`` (class 1) or ``s + 3`` (class 2). A load
 that issues poisoned broadcasts in ``s + 1``, with poison 1, like a class 0 op. A
 load that issues clean, and any op without a valid destination, broadcasts
 nothing. A grant bus carries one tag a cycle, so each sub-queue keeps a
-three-cycle shift register of booked broadcast cycles. An entry's request is
-masked while the cycle its broadcast needs is booked. For example, a class 2 op
-selected in cycle 10 books cycle 13, and a class 0 op that could be selected in
-cycle 12 waits until cycle 13. The mask is one gate in the loop.
+three-cycle shift register of booked broadcast cycles. A sub-queue entry's
+request is masked while the cycle its broadcast needs is booked. For example, a
+class 2 op selected in cycle 10 books cycle 13, and a class 0 op that could be
+selected in cycle 12 waits until cycle 13. The mask is one gate in the loop.
+
+A re-inserted op is never masked. It books the first free cycle from the one its
+class needs up to ``s + 3``. Cycle ``s + 3`` is always free, because only the
+selects of cycles ``s - 1`` and ``s - 2`` can have booked a cycle after ``s``,
+and none of them later than ``s + 2``. The broadcast may thus come up to two
+cycles after the op's result, which only makes its consumers wake later.
+
+==========================  ==============  ==========================================
+Re-inserted op              Cycle it needs  Cycle it books when that one is taken
+==========================  ==============  ==========================================
+class 0, or load poisoned   ``s + 1``       ``s + 2``, or ``s + 3`` if both are taken
+class 1                     ``s + 2``       ``s + 3``
+class 2                     ``s + 3``       never taken
+==========================  ==============  ==========================================
+
+We do this because the re-insertion queue lets only its oldest entry go. Under
+the mask, a class 0 op behind class 2 ops in the buffer waits for their
+broadcast cycles, and every op behind it waits too (section Drain and
+re-insertion).
 
 Across sub-queues
 ~~~~~~~~~~~~~~~~~
@@ -187,31 +208,69 @@ Deferral and buffer space
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A poisoned op issues like any other. Execution returns it on deferral lane
-``p``, the port that issued it, in issue order. The deferral register at the
-pins is also the write data register of the bank pair's six macros. A deferral
-at the pins in cycle ``d`` is written at the FIFO tail, into the even or odd
-bank by the slot's parity, at the end of cycle ``d + 1``. The slot's valid and
-checkpoint bits are flops.
+``p``, the port that issued it, in issue order, and a re-inserted op that issues
+poisoned is returned in the same way (section Re-insertion and drain). The
+deferral register at the pins is also the write data register of the bank
+pair's six macros. A deferral at the pins in cycle ``d`` is written at the FIFO
+tail, into the even or odd bank by the slot's parity, at the end of cycle
+``d + 1``. The slot's valid and checkpoint bits are flops.
 
 The deferral lanes have no back-pressure, so space is reserved at select. Each
 bank pair keeps one reservation counter for each checkpoint. A poisoned op of
 checkpoint ``c`` adds one when it is selected, its deferral write takes one
-away, and a restore of ``c`` clears the counter. A poisoned op is selected only
-while its bank pair has room for it at the tail:
+away, and a restore of ``c`` clears the counter. A poisoned op of a sub-queue is
+selected only while its bank pair has room for it at the tail:
 
     free = 256 - span - reserved
 
-where ``span`` is the number of slots from the oldest slot whose op has not yet
-reached the issue register again to the tail, cleared slots included, and
-``reserved`` is the sum of both counters. Slots already read into the
-re-insertion queue thus still count. The value is registered, so select in cycle
-``t`` sees ``free`` as it stood at the start of cycle ``t - 1``, and a poisoned
-op is selected only while that value is at least 2.
-The extra slot covers the select of cycle ``t - 1``, which the registered value
-does not yet count. With this rule a bank pair fills to exactly 256 and never
-overflows. The span is counted rather than the valid slots, because a restore
-leaves holes between live entries of the other checkpoint that the tail cannot
-reuse. While CONTROL.defer_disable is 1, no poisoned op is selected at all.
+where ``span`` is the number of slots from the oldest op that the pair still
+holds to the tail, cleared slots included, and ``reserved`` is the sum of both
+counters. The pair holds an op from its write until the op is at the issue
+register again, so slots already read into the re-insertion queue still count.
+An op that is re-inserted and selected poisoned leaves the span in the cycle
+after its select, which is the cycle in which its reservation is counted. The
+value is registered, so select in cycle ``t`` sees ``free`` as it stood at the
+start of cycle ``t - 1``, and a poisoned op is selected only while that value is
+at least 2. The extra slot covers the select of cycle ``t - 1``, which the
+registered value does not yet count. The span is counted rather than the valid
+slots, because a restore leaves holes between live entries of the other
+checkpoint that the tail cannot reuse. While CONTROL.defer_disable is 1, no
+poisoned op is selected at all, re-inserted ones included.
+
+A re-inserted op that is selected poisoned (a re-deferral) needs no free slot
+and is not held by the rule. Its place in the span passes to its reservation
+in one cycle, and its deferral write passes it back to the span, so
+``span + reserved`` does not change. Only a poisoned select of a sub-queue
+raises the sum, and it needs two free slots, one for itself and one for the
+select before it. The sum therefore never exceeds 256, and a bank pair fills to
+exactly 256. Every slot between the head and the tail is part of the span, and
+every deferral was reserved, so a deferral always finds a slot at the tail that
+holds no unread op, and the tail never overwrites a live slot.
+
+A completely full pair (256 ops, free = 0) does not deadlock. The sub-queue's
+poisoned ops wait until free is 2 again, but nothing in the drain waits for
+free. The banks go on reading into the re-insertion queue, each clean re-issue
+frees a slot, and a re-deferral keeps the count where it was. For example, a
+full pair holds 252 ops in its banks and the four oldest in its re-insertion
+queue, and every one of them waits for load B. A ``ret_miss`` for load A
+re-defers all 256 in turn. The first one is selected in cycle ``U``, and from
+cycle ``U + 1`` it counts as a reservation instead of a held op (``span`` 255,
+``reserved`` 1). Once its deferral is written it counts in the span again
+(``span`` 256, ``reserved`` 0). The write goes to the slot at the tail, which is
+free because the head left it when the oldest op was read into the queue. The pair stays at 256 until B returns, and its sub-queue's
+poisoned ops wait with it.
+
+A deferral that no reservation covers breaks the neighbour rules. The bank pair
+writes a deferral while one of its 256 slots holds no unread op, and drops it
+when all 256 do. A dropped deferral is not written, DEFER_COUNT does not count
+it and it is never re-inserted, and no live slot is overwritten. Note that the
+ops in the re-insertion queue have left their slots. For example, 256 legal
+deferrals into an idle pair leave the four oldest in the re-insertion queue and
+252 in the banks. Of five more deferrals without reservations, the first four
+are written and the fifth is dropped. DEFER_COUNT then reads 260, and the next
+``ret_miss`` re-inserts 260 ops. The space rule counts the four extra ops as
+well, so no poisoned op of the sub-queue is selected until the drain has made
+room.
 
 Re-insertion and drain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -220,23 +279,37 @@ Re-inserted ops never use sub-queue entries, payload macros or credits. Each
 bank pair keeps a re-insertion queue of four flop entries that holds its
 oldest valid slots in FIFO order. The plan had three. We use four because the
 look-up is registered, so a slot read takes four cycles from its request to a
-filled, looked-up entry (section Drain and re-insertion). The queue is filled from the banks in the
-background, so it is already full when a miss return arrives. Each entry looks
-up its waiting tag in the scoreboard in the cycle after it is filled, with the
-same bypass of the broadcasts that the scoreboard has not yet taken in as a
-dispatch look-up, and its second tag too when the operand kind is 2, so both
-sources of an op whose two loads missed are checked. It then compares those tags against the six buses. A re-insertion
-source wakes only on a clean broadcast. A source that the scoreboard marks
-poisoned waits for that tag's next broadcast and never wakes poisoned, so a
-re-inserted op always issues with poison 0 and reserves nothing.
+filled, looked-up entry (section Drain and re-insertion). The queue is filled
+from the banks in the background, so it is already full when a miss return
+arrives.
+
+Each entry looks up its waiting tag in the scoreboard in the cycle after it is
+filled, and its second tag too when the operand kind is 2, so both sources of an
+op whose two loads missed are checked. From then on each source has the four
+states of a sub-queue source and compares its tag against the six buses, and
+the miss-return update turns a grant-poisoned source into not ready (rule 2 of
+section Miss return and poison).
+
+The look-up also sees the scoreboard's copy of the port's own grant bus, which
+the array has not yet taken in. That copy carries the broadcast of the cycle in
+which the entry was filled, which neither the array nor the entry's own compare
+sees. The look-up takes nothing else from outside the array, because the entry
+sees the other ports' copies in the look-up cycle itself and the load pin
+registers one cycle later on its load bus, before it can request. For example,
+when the queue streams one op a cycle, the entry filled in cycle ``s + 3`` is
+selected in ``s + 5``. If the op selected in ``s`` is a class 2 op P, it
+broadcasts in ``s + 3``, and a consumer of P five places behind it in the same
+bank pair sees that broadcast only through the copy. Without it the consumer
+would wait for a broadcast that never comes, and the drain would stop.
 
 While a drain runs, the oldest entry of the port's re-insertion queue takes the
-port's select ahead of every sub-queue entry as soon as it is ready. Only the
-oldest entry may go, so the slots are freed in FIFO order and a younger ready
-entry waits behind an older one. It books its broadcast
-like any other op, and its payload, operand and rebuilt sources reach the issue
-register through flops timed like a payload read. The banks stream one entry a
-cycle for each port, reading the even and odd banks in turn.
+port's select ahead of every sub-queue entry as soon as the drain covers it and
+all its valid sources are ready, poisoned or not. Only the oldest entry may go,
+so the slots are freed in FIFO order and a younger ready entry waits behind an
+older one. Its broadcast cycle never holds it (section Broadcast booking). Its
+payload, operand and rebuilt sources reach the issue register through flops
+timed like a payload read. The banks stream one entry a cycle for each port,
+reading the even and odd banks in turn.
 
 =====  ===================================================================================
 Cycle  Work
@@ -249,9 +322,48 @@ Cycle  Work
 5      ``issue_valid`` of the first re-inserted op, against a target of seven
 =====  ===================================================================================
 
+An entry's poison is the OR of its sources' poison, and a poisoned entry issues
+poisoned. This happens when a source waits for a load whose miss has not yet
+returned, or was woken by a poisoned broadcast of an op that was itself
+re-deferred. The op then goes round again like a poisoned op of a sub-queue:
+
+=======  ==========================================================================
+Cycle    Re-deferral of an op selected poisoned from the re-insertion queue in ``s``
+=======  ==========================================================================
+s        the op leaves the re-insertion queue
+s + 1    grant register. The op counts as a reservation instead of a held op, and
+         its broadcast, with poison 1, is in the cycle it booked (``s + 1`` to
+         ``s + 3``)
+s + 3    ``issue_valid`` with poison 1
+d        its deferral at the pins, from execution, in issue order with the others
+d + 1    written at the tail, and the reservation counter takes one away
+=======  ==========================================================================
+
+It then waits in the buffer for the next ``ret_miss``, so an op whose load has
+not returned no longer holds up the ops behind it. An entry with a source that
+is not ready waits at the head for that source's broadcast. The producer of such
+a source was selected earlier, in this pair or another, and the drain covers it
+(rule 4 of section Miss return and poison), so the broadcast comes. While
+CONTROL.defer_disable is 1, a poisoned entry waits at the head until its sources
+are clean.
+
+For example, loads A (destination p10) and B (p20) both miss. X adds 1 to p20
+and Y adds 1 to p10, both on port 0, and both issue poisoned, X first. They are
+written to slots 0 and 1 of bank pair 0, and the re-insertion queue holds them.
+A's data returns, so p10 is broadcast clean on a load lane and wakes Y's entry,
+and the retire unit raises ``ret_miss`` in cycle 0. In cycle 2 X's source is
+still load-poisoned, so X is selected poisoned. Y is selected clean in cycle 3.
+X is at ``issue_valid`` in cycle 5 with poison 1 and Y in cycle 6 with poison 0.
+Execution returns X, which is written at the tail. Because X was selected in the
+update cycle itself, rule 3 cancels its poisoned broadcast and rule 4 takes it
+into this drain, so it is re-inserted once more at the drain's end. There it
+re-defers again, broadcasts p21 with poison 1 and waits for B's ``ret_miss``.
+Before this change X stayed at the head until B returned, and Y waited behind
+it.
+
 A deferral write and a drain read that need one bank in one cycle give the write
 the cycle and delay the read by one. Writes and reads then fall on opposite
-banks, so the loss is one cycle, which the re-insertion queue absorbs.
+banks, so a run of writes costs one cycle.
 
 Miss return and poison
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -261,14 +373,17 @@ Let ``U`` be cycle 2 after ``ret_miss`` was at the pins. At the end of cycle
 
 1. Every scoreboard tag in grant poison becomes not ready, including one set
    in cycle ``U``.
-2. Every sub-queue source poisoned by a grant bus becomes not ready, including
-   sources woken in cycle ``U`` and entries written in cycle ``U``.
+2. Every source poisoned by a grant bus becomes not ready, in the sub-queues
+   and in the re-insertion queues, including sources woken in cycle ``U``,
+   entries written in cycle ``U`` and entries looked up in cycle ``U``.
 3. Every poisoned broadcast still to come of an op selected in cycle ``U`` or
-   earlier is cancelled: a poisoned grant register, a booked poisoned
+   earlier, from a sub-queue or from a re-insertion queue, is cancelled: a
+   poisoned grant register, a booked poisoned
    broadcast and a poisoned grant copy. From cycle ``U + 1`` no bus carries
    such a broadcast. The cancelled broadcast's cycle stays booked.
 4. Each bank pair's drain takes in every op of its port that was selected
-   poisoned in cycle ``U`` or earlier and has not been cancelled by a restore.
+   poisoned in cycle ``U`` or earlier, re-deferred ops included, and has not
+   been cancelled by a restore.
    The drain goes on until each of them has been written and re-inserted.
    Entries written later for ops selected after ``U`` stay in the buffer for the
    next ``ret_miss``.
@@ -286,7 +401,14 @@ then, be selected after ``U``, fall outside the drain and wait for a miss return
 that never comes.
 
 A second ``ret_miss`` during a drain extends it to the ops selected poisoned up
-to its own update cycle. A load that issues poisoned broadcasts its destination
+to its own update cycle, so the ops that the first drain re-deferred before
+that cycle are re-inserted again in the same drain. Each ``ret_miss`` covers a
+fixed set of ops, and an op that re-defers after the last update waits for the
+next one, so a drain always ends. A re-inserted op that is selected poisoned in
+``U`` is re-inserted once more at the end of the drain of ``U``, and its
+poisoned broadcast is cancelled like any other. A re-deferred op broadcasts
+poison on the grant bus, so its consumers wake grant-poisoned and follow it
+into the buffer, behind it in each bank pair. A load that issues poisoned broadcasts its destination
 with poison 1, so its consumers are grant-poisoned, and at the update they wait
 for the load's next result. The re-inserted load then either hits and
 broadcasts clean on a load lane, or misses and broadcasts with poison 1 there.
@@ -311,6 +433,13 @@ or earlier. At the end of cycle 2:
 * the reservation counter of ``c`` is cleared, including a reservation made in
   cycle 2.
 
+A re-deferral of ``c`` in flight is cancelled like any poisoned op. If it was
+selected in cycle 1 or 2, or is still in the grant register or the issue
+pipeline, it does not issue. If it issued earlier, execution sends no deferral
+for it. Its reservation is cleared with the counter in either case, so the
+span and the reservation count both drop it. A re-deferral of the other
+checkpoint goes on and is written as usual.
+
 The scoreboard is not changed. The destination tags of cancelled ops go back to
 rename, and a later dispatch that reuses one sets it not ready. Restoring
 ``c`` never touches ops of the other checkpoint. The retire unit restores both
@@ -330,6 +459,16 @@ session the count and ``credit_count`` are 0, and ``CREDIT_DELAY`` (4) cycles
 after either ends the block returns ``ENTRIES`` credits for every sub-queue in
 one cycle.
 
+A sub-queue never holds more than ``ENTRIES`` ops, because each written op
+spent one of the count's credits and each freed entry gives one back, so the
+count and the valid entries of a sub-queue add up to at most ``ENTRIES``. An
+MBIST session starts only while the block is empty and clears every entry and
+the count, and rename drops its credits when it starts. For example, with
+``ENTRIES`` 29 a session started while rename holds 29 credits for sub-queue 0
+leaves rename with none and the count at 0, a lane sent during the session is
+ignored, and four cycles after the session ends 29 credits come back on every
+port. A lane before them finds the count at 0 and is dropped as a violation.
+
 Rules found by model checking
 -----------------------------
 
@@ -348,8 +487,8 @@ written, to repeat it:
 * A dispatch look-up in the update cycle turns grant poison into not ready,
   like the entries already in the sub-queue (rule 2).
 * The drain takes in a reservation made in the update cycle itself (rule 4).
-* The re-insertion look-up bypasses the broadcasts that the scoreboard has not
-  yet taken in, as the dispatch look-up does (section Re-insertion and drain).
+* The re-insertion look-up sees the scoreboard's copy of the port's own grant
+  bus (section Re-insertion and drain).
 
 Memories
 --------
@@ -633,15 +772,52 @@ cycle of their own to cross the strip to each slice.
 Drain and re-insertion
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A full bank pair holds 256 ops. At one re-insertion a cycle from cycle 2 on, the
-last one issues in cycle 5 + 255 = 260, which leaves 10 cycles against the
-target of 270 for reads delayed by deferral writes. The rate of one a cycle
-holds only while the re-insertion queue hides the bank read. A read that takes
-``L`` cycles from its request to a filled, looked-up entry, with reads in flight
-counted against the ``Q`` places of the queue, limits the rate to ``Q / L``. The
-registered scoreboard look-up makes ``L`` = 4, so with the plan's three places
-the drain would take about 345 cycles. The queue therefore has four places, and
-the defer run measures a full drain in 260 cycles.
+A full bank pair holds 256 ops. The drain issues one re-inserted op a cycle
+while three things hold: the banks deliver one slot a cycle, the oldest entry is
+ready when its turn comes, and nothing else holds its select. With the first
+select in cycle 2 and the first issue in cycle 5, the last of 256 ops then
+issues in cycle 5 + 255 = 260, which leaves 10 cycles against the target of 270.
+
+The bank reads keep up. A read that takes ``L`` cycles from its request to a
+filled, looked-up entry, with reads in flight counted against the ``Q`` places of
+the queue, limits the rate to ``Q / L``. The registered scoreboard look-up makes
+``L`` = 4 (the read request, the macro read, the fill and the look-up). With the
+plan's three places the drain would take about 256 x 4 / 3 = 341 cycles, so the
+queue has four places and the rate is one a cycle.
+
+The broadcast cycle no longer holds a re-inserted op (section Broadcast
+booking). Under the mask of the sub-queue, a buffer made of groups of three
+class 2 ops and three class 0 ops took eight cycles a group, 256 x 8 / 6 = 341
+cycles in all:
+
+=====  ==============================  ==============================
+Cycle  Masked: select, bus cycle       Never masked: select, bus cycle
+=====  ==============================  ==============================
+10     class 2 a, 13                   class 2 a, 13
+11     class 2 b, 14                   class 2 b, 14
+12     class 2 c, 15                   class 2 c, 15
+13     none (14 is booked)             class 0 a, 16
+14     none (15 is booked)             class 0 b, 17
+15     class 0 a, 16                   class 0 c, 18
+16     class 0 b, 17                   class 2 d, 19
+17     class 0 c, 18                   class 2 e, 20
+18     class 2 d, 21                   class 2 f, 21
+=====  ==============================  ==============================
+
+Every re-inserted op takes one select, clean or poisoned, so re-deferrals do not
+slow the drain by themselves. A source that is not ready does: the oldest entry
+waits for its broadcast, which in a drain of independent ops never happens.
+
+The remaining 10 cycles are for deferral writes. A write that meets a drain
+read on its bank delays the read by one cycle, and at one read a cycle the queue
+has no spare place, so the drain ends one cycle later. Writes in consecutive
+cycles alternate banks as the reads do, so after the first delay the two fall on
+opposite banks and the whole run costs one cycle. Writes that come every other
+cycle can meet a read every time. Writes during a drain come from ops issued
+poisoned after the update and from re-deferrals, so a drain of 256 ops takes 260
+cycles plus one for each write that meets a read. A full buffer of ops that all
+issue clean drains in 260 cycles, and one in which every op re-defers, one a
+cycle, in 261.
 
 Power
 ~~~~~
