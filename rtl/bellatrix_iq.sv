@@ -130,7 +130,8 @@ module bellatrix_iq
   logic [PORTS-1:0][1:0][1:0]        reinsert_lookup_state;
 
   biq_scoreboard #(
-    .LOOKUPS (2*LANES + 2*PORTS)
+    .LOOKUPS          (2*LANES + 2*PORTS),
+    .DISPATCH_LOOKUPS (2*LANES)
   ) u_scoreboard (
     .clk              (core_clk),
     .reset            (block_reset),
@@ -159,7 +160,6 @@ module bellatrix_iq
   logic [PORTS-1:0][1:0]             write_latency;
   logic [PORTS-1:0][CREDIT_W-1:0]    freed_count;
   logic [LANES-1:0]                  violation_event;
-  logic                              credits_returned;
   logic                              lanes_busy;
 
   biq_dispatch #(
@@ -167,7 +167,6 @@ module bellatrix_iq
   ) u_dispatch (
     .clk                (core_clk),
     .reset              (block_reset),
-    .core_reset         (core_reset),
     .scan_en            (scan_en),
     .restore_apply      (restore_apply),
     .disp_valid         (disp_valid),
@@ -186,7 +185,6 @@ module bellatrix_iq
     .write_latency      (write_latency),
     .freed_count        (freed_count),
     .violation_event    (violation_event),
-    .credits_returned   (credits_returned),
     .lanes_busy         (lanes_busy)
   );
 
@@ -300,7 +298,6 @@ module bellatrix_iq
     .pair_empty       (pair_empty),
     .drain_active     (drain_active),
     .block_empty      (block_empty),
-    .credits_returned (credits_returned),
     .issue_event      (issue_valid),
     .defer_event      (defer_event),
     .violation_event  (violation_event),

@@ -11,7 +11,6 @@ module biq_dispatch
 ) (
   input  logic                              clk,
   input  logic                              reset,
-  input  logic                              core_reset,
   input  logic                              scan_en,
   input  logic [CHECKPOINTS-1:0]            restore_apply,
 
@@ -38,7 +37,6 @@ module biq_dispatch
   // freed entries and state
   input  logic [PORTS-1:0][CREDIT_W-1:0]    freed_count,
   output logic [LANES-1:0]                  violation_event,
-  output logic                              credits_returned,
   output logic                              lanes_busy
 );
 
@@ -176,14 +174,6 @@ module biq_dispatch
       credit_wait <= '0;
     end else if (credit_wait != 3'(CREDIT_DELAY)) begin
       credit_wait <= credit_wait + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      credits_returned <= 1'b0;
-    end else if (initial_credits && !reset) begin
-      credits_returned <= 1'b1;
     end
   end
 

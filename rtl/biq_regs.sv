@@ -29,7 +29,6 @@ module biq_regs
   input  logic [PORTS-1:0]       pair_empty,
   input  logic [PORTS-1:0]       drain_active,
   input  logic                   block_empty,
-  input  logic                   credits_returned,
   input  logic [PORTS-1:0]       issue_event,
   input  logic [PORTS-1:0]       defer_event,
   input  logic [LANES-1:0]       violation_event,
@@ -163,7 +162,7 @@ module biq_regs
     case (request_address)
       ADDR_ID:            read_data = {ID_CODE, 8'(ENTRIES)};
       ADDR_CONTROL:       read_data = {30'b0, defer_disable, count_enable};
-      ADDR_STATUS:        read_data = {18'b0, credits_returned, mbist_busy, drain_active, pair_empty, queue_empty};
+      ADDR_STATUS:        read_data = {19'b0, mbist_busy, drain_active, pair_empty, queue_empty};
       ADDR_ISSUE_COUNT:   read_data = issue_count;
       ADDR_DEFER_COUNT:   read_data = defer_count;
       ADDR_VIOLATION:     read_data = violation_count;

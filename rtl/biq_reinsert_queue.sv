@@ -1,10 +1,11 @@
 // Re-insertion queue of one bank pair: the oldest buffer slots, held in flops.
 // An entry filled from the banks looks up its waiting tag, and its second tag
 // for operand kind 2, in the scoreboard in the next cycle, and from then on
-// wakes only on clean broadcasts. A cleared slot or entry keeps its place
-// until it is the oldest, so the buffer's slots are freed in FIFO order. An entry that the running drain covers
-// requests its port's select ahead of the sub-queue, and the winner's word
-// goes through two stages so that it meets the issue register in the same
+// tracks both sources like a sub-queue entry. Only the oldest entry may go, so
+// the buffer's slots are freed in FIFO order. It requests its port's select
+// once the running drain covers it and its sources are ready, poisoned or not,
+// and a poisoned one goes back to the buffer through execution. The winner's
+// word goes through two stages so that it meets the issue register in the same
 // cycle as a payload read would.
 module biq_reinsert_queue
   import biq_pkg::*;
@@ -14,6 +15,7 @@ module biq_reinsert_queue
   input  logic                              scan_en,
   input  logic [CHECKPOINTS-1:0]            restore_apply,
   input  logic                              miss_apply,
+  input  logic                              defer_disable,
 
   // slot read from the banks
   input  logic                              land_valid,
@@ -38,6 +40,7 @@ module biq_reinsert_queue
   // select
   output logic                              request,
   output logic [TAG_W-1:0]                  select_dest,
+  output logic                              select_poison,
   output logic                              select_ckpt,
   output logic [1:0]                        select_wait,
   output logic [ISSUE_W-1:0]                issue_word,
@@ -55,7 +58,7 @@ module biq_reinsert_queue
   logic [N-1:0]              fresh;
   logic [N-1:0]              covered;
   logic [N-1:0]              cleared;
-  logic [N-1:0][1:0]         ready;
+  logic [N-1:0][1:0][1:0]    state;
   logic [N-1:0][DEFER_W-1:0] entry_word;
 
   // fill the lowest free entry
@@ -96,14 +99,17 @@ module biq_reinsert_queue
   logic [N-1:0][1:0][TAG_W-1:0] wake_tag;
   logic [N-1:0][1:0][1:0]       wake_state;
   logic [N-1:0][1:0][1:0]       woken_state;
-  logic [N-1:0][1:0]            ready_next;
+  logic [N-1:0][1:0]            source_valid;
 
   for (genvar e = 0; e < N; e++) begin : g_wake
     assign wake_tag[e][0] = entry_word[e][FW_WAIT_LSB +: TAG_W];
     assign wake_tag[e][1] = entry_word[e][FW_OPERAND_LSB +: TAG_W];
 
+    assign source_valid[e][0] = 1'b1;
+    assign source_valid[e][1] = entry_word[e][FW_KIND_LSB +: 2] == KIND_TAG;
+
     for (genvar s = 0; s < 2; s++) begin : g_source
-      assign wake_state[e][s] = fresh[e] ? lookup_state[s] : (ready[e][s] ? SB_READY : SB_NOT_READY);
+      assign wake_state[e][s] = fresh[e] ? lookup_state[s] : state[e][s];
 
       biq_source_wakeup u_wake (
         .tag          (wake_tag[e][s]),
@@ -118,10 +124,6 @@ module biq_reinsert_queue
         .state_next   (woken_state[e][s])
       );
     end
-
-    assign ready_next[e][0] = (ready[e][0] & ~fresh[e]) | (woken_state[e][0] == SB_READY);
-    assign ready_next[e][1] = (ready[e][1] & ~fresh[e]) | (woken_state[e][1] == SB_READY)
-                            | (entry_word[e][FW_KIND_LSB +: 2] != KIND_TAG);
   end
 
   // Only the oldest entry may go, so the buffer frees its slots in order and
@@ -139,8 +141,12 @@ module biq_reinsert_queue
 
   // requests
   logic [N-1:0]      entry_covered;
+  logic [N-1:0]      entry_ready;
+  logic [N-1:0]      entry_poison;
+  logic [N-1:0]      held_ready;
+  logic [N-1:0]      held_poison;
+  logic [N-1:0]      held_grant_poison;
   logic [N-1:0][1:0] entry_wait;
-  logic [N-1:0]      booking_block;
   logic [N-1:0]      restore_hit;
   logic [N-1:0]      requesting;
   logic [N-1:0]      sure;
@@ -148,32 +154,68 @@ module biq_reinsert_queue
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      entry_covered[e] = covered[e] | miss_apply;
+      entry_covered[e]     = covered[e] | miss_apply;
+      entry_ready[e]       = 1'b1;
+      entry_poison[e]      = 1'b0;
+      held_ready[e]        = 1'b1;
+      held_poison[e]       = 1'b0;
+      held_grant_poison[e] = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        entry_ready[e]       = entry_ready[e] & (~source_valid[e][s] | (woken_state[e][s] != SB_NOT_READY));
+        entry_poison[e]      = entry_poison[e] | (source_valid[e][s] & woken_state[e][s][1]);
+        held_ready[e]        = held_ready[e] & (~source_valid[e][s] | (state[e][s] != SB_NOT_READY));
+        held_poison[e]       = held_poison[e] | (source_valid[e][s] & state[e][s][1]);
+        held_grant_poison[e] = held_grant_poison[e] | (source_valid[e][s] & (state[e][s] == SB_GRANT_POISON));
+      end
 
-      if (!entry_word[e][PL_DEST_VALID] || entry_word[e][FW_LAT_LSB +: 2] == LAT_LOAD) begin
+      // cycles from select to the broadcast its class needs, 0 for none
+      if (!entry_word[e][PL_DEST_VALID]) begin
         entry_wait[e] = 2'd0;
+      end else if (entry_word[e][FW_LAT_LSB +: 2] == LAT_LOAD) begin
+        entry_wait[e] = {1'b0, entry_poison[e]};
       end else begin
         entry_wait[e] = entry_word[e][FW_LAT_LSB +: 2] + 2'd1;
       end
 
-      booking_block[e] = ((entry_wait[e] == 2'd1) & booked_one) | ((entry_wait[e] == 2'd2) & booked_two);
-      restore_hit[e]   = restore_apply[entry_word[e][FW_CKPT]];
-      requesting[e]    = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e] & (&ready_next[e]) & ~booking_block[e];
-      sure[e]          = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e] & (&ready[e]) & ~booking_block[e];
-      leaving[e]       = oldest[e] & (cleared[e] | restore_hit[e]);
+      restore_hit[e] = restore_apply[entry_word[e][FW_CKPT]];
+      requesting[e]  = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
+                     & entry_ready[e] & ~(entry_poison[e] & defer_disable);
+      leaving[e]     = oldest[e] & (cleared[e] | restore_hit[e]);
+
+      // Ready at the start of the cycle stays ready, except grant poison under
+      // the miss-return update. A poisoned source may still turn clean, so
+      // defer_disable makes no pop sure while any source is poisoned.
+      sure[e] = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e] & held_ready[e]
+              & ~(held_grant_poison[e] & miss_apply) & ~(held_poison[e] & defer_disable);
     end
   end
 
   assign request = |requesting;
 
+  // The oldest entry books the first free bus cycle from the one its class
+  // needs. Cycle three is never booked, so a re-inserted op never waits for
+  // the bus.
+  logic [1:0] needed_wait;
+
   always_comb begin
-    select_dest = '0;
-    select_ckpt = 1'b0;
-    select_wait = '0;
+    select_dest   = '0;
+    select_poison = 1'b0;
+    select_ckpt   = 1'b0;
+    needed_wait   = '0;
     for (int e = 0; e < N; e++) begin
-      select_dest = select_dest | ({TAG_W{oldest[e]}} & entry_word[e][PL_DEST_LSB +: TAG_W]);
-      select_ckpt = select_ckpt | (oldest[e] & entry_word[e][FW_CKPT]);
-      select_wait = select_wait | ({2{oldest[e]}} & entry_wait[e]);
+      select_dest   = select_dest | ({TAG_W{oldest[e]}} & entry_word[e][PL_DEST_LSB +: TAG_W]);
+      select_poison = select_poison | (oldest[e] & entry_poison[e]);
+      select_ckpt   = select_ckpt | (oldest[e] & entry_word[e][FW_CKPT]);
+      needed_wait   = needed_wait | ({2{oldest[e]}} & entry_wait[e]);
+    end
+  end
+
+  always_comb begin
+    select_wait = needed_wait;
+    if (needed_wait == 2'd1 && booked_one) begin
+      select_wait = booked_two ? 2'd3 : 2'd2;
+    end else if (needed_wait == 2'd2 && booked_two) begin
+      select_wait = 2'd3;
     end
   end
 
@@ -192,13 +234,15 @@ module biq_reinsert_queue
     for (int e = 0; e < N; e++) begin
       covered[e] <= allocate[e] ? (land_covered | miss_apply) : entry_covered[e];
       cleared[e] <= allocate[e] ? land_cleared : (cleared[e] | restore_hit[e]);
-      ready[e]   <= ready_next[e];
+      state[e]   <= woken_state[e];
     end
   end
 
-  // A place is freed for sure when the oldest entry is covered, was ready at
-  // the start of the cycle and its broadcast cycle is free, or is cleared.
+  // a place freed for sure in this cycle
   assign pop_sure = |sure | |leaving;
+
+  a_pop_sure: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !pop_sure || request || |leaving);
 
   always_comb begin
     entry_count = '0;
@@ -282,7 +326,6 @@ module biq_reinsert_queue
     issue_word[IW_SRC1_VALID]        = rebuilt_valid[0];
     issue_word[IW_SRC2_LSB +: TAG_W] = rebuilt_tag[1];
     issue_word[IW_SRC2_VALID]        = rebuilt_valid[1];
-    issue_word[IW_POISON]            = 1'b0;
     issue_word[IW_LAT_LSB +: 2]      = stage2_word[FW_LAT_LSB +: 2];
     issue_word[IW_CKPT]              = stage2_word[FW_CKPT];
     if (kind == KIND_VALUE) begin

@@ -2,12 +2,15 @@
 // Each tag holds not ready, ready, load poison or grant poison. The state is
 // updated from a registered copy of every grant bus and from the load lanes
 // as registered at the pins, and a dispatch that writes a tag sets it not
-// ready ahead of any broadcast in the same cycle. Look-ups see the broadcasts
-// that the array has not taken yet.
+// ready ahead of any broadcast in the same cycle. Dispatch look-ups see the
+// broadcasts that the array has not taken yet. The re-insertion look-ups, two
+// for each port after the dispatch ones, see only their own port's copy,
+// because their entries compare the other copies and the load bus themselves.
 module biq_scoreboard
   import biq_pkg::*;
 #(
-  parameter int LOOKUPS = 16
+  parameter int LOOKUPS          = 16,
+  parameter int DISPATCH_LOOKUPS = 8
 ) (
   input  logic                              clk,
   input  logic                              reset,
@@ -112,8 +115,8 @@ module biq_scoreboard
     end
   end
 
-  // look-ups with the copies and load lanes of this cycle
-  for (genvar k = 0; k < LOOKUPS; k++) begin : g_lookup
+  // dispatch look-ups with the copies and load lanes of this cycle
+  for (genvar k = 0; k < DISPATCH_LOOKUPS; k++) begin : g_lookup
     biq_source_wakeup u_bypass (
       .tag          (lookup_tag[k]),
       .state        (tag_state[lookup_tag[k]]),
@@ -123,6 +126,25 @@ module biq_scoreboard
       .load_valid   (load_pin_valid),
       .load_tag     (load_pin_tag),
       .load_poison  (load_pin_poison),
+      .miss_apply   (miss_apply),
+      .state_next   (lookup_state[k])
+    );
+  end
+
+  // The copy of a port's own grant bus carries the broadcast of the cycle in
+  // which the entry was filled, which nothing else shows the entry.
+  for (genvar k = DISPATCH_LOOKUPS; k < LOOKUPS; k++) begin : g_reinsert_lookup
+    localparam int OWN = (k - DISPATCH_LOOKUPS) / 2;
+
+    biq_source_wakeup u_bypass (
+      .tag          (lookup_tag[k]),
+      .state        (tag_state[lookup_tag[k]]),
+      .grant_valid  (PORTS'(copy_valid[OWN]) << OWN),
+      .grant_tag    (copy_tag),
+      .grant_poison (copy_poison),
+      .load_valid   ('0),
+      .load_tag     ('0),
+      .load_poison  ('0),
       .miss_apply   (miss_apply),
       .state_next   (lookup_state[k])
     );

@@ -144,6 +144,7 @@ module biq_slice
   // sub-queue
   logic               reinsert_request;
   logic [TAG_W-1:0]   reinsert_dest;
+  logic               reinsert_poison;
   logic               reinsert_ckpt;
   logic [1:0]         reinsert_wait;
   logic [ISSUE_W-1:0] reinsert_word;
@@ -183,6 +184,7 @@ module biq_slice
     .wake_load_poison   (load_bus_poison),
     .reinsert_request   (reinsert_request),
     .reinsert_dest      (reinsert_dest),
+    .reinsert_poison    (reinsert_poison),
     .reinsert_ckpt      (reinsert_ckpt),
     .reinsert_wait      (reinsert_wait),
     .reinsert_word      (reinsert_word),
@@ -220,6 +222,7 @@ module biq_slice
     .scan_en           (scan_en),
     .restore_apply     (restore_apply),
     .miss_apply        (miss_apply),
+    .defer_disable     (defer_disable),
     .land_valid        (land_valid),
     .land_covered      (land_covered),
     .land_cleared      (land_cleared),
@@ -236,6 +239,7 @@ module biq_slice
     .booked_two        (booked_two),
     .request           (reinsert_request),
     .select_dest       (reinsert_dest),
+    .select_poison     (reinsert_poison),
     .select_ckpt       (reinsert_ckpt),
     .select_wait       (reinsert_wait),
     .issue_word        (reinsert_word),

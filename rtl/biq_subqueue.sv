@@ -38,6 +38,7 @@ module biq_subqueue
   // re-insertion queue
   input  logic                              reinsert_request,
   input  logic [TAG_W-1:0]                  reinsert_dest,
+  input  logic                              reinsert_poison,
   input  logic                              reinsert_ckpt,
   input  logic [1:0]                        reinsert_wait,
   input  logic [ISSUE_W-1:0]                reinsert_word,
@@ -253,7 +254,7 @@ module biq_subqueue
     end
   end
 
-  assign reinsert_sends = (reinsert_wait == 2'd1) & ~restore_apply[reinsert_ckpt];
+  assign reinsert_sends = (reinsert_wait == 2'd1) & ~restore_apply[reinsert_ckpt] & ~(reinsert_poison & miss_apply);
 
   // grant register and broadcasts
   biq_booking u_booking (
@@ -263,12 +264,12 @@ module biq_subqueue
     .miss_apply    (miss_apply),
     .select_valid  (reinsert_request | queue_wins),
     .select_dest   (reinsert_request ? reinsert_dest : oldest_dest),
-    .select_poison (~reinsert_request & oldest_poison),
+    .select_poison (reinsert_request ? reinsert_poison : oldest_poison),
     .select_ckpt   (reinsert_request ? reinsert_ckpt : oldest_ckpt),
     .select_wait   (reinsert_request ? reinsert_wait : oldest_wait),
     .send_valid    (reinsert_request ? reinsert_sends : oldest_sends),
     .send_tag      (reinsert_request ? ({TAG_W{reinsert_sends}} & reinsert_dest) : oldest_bus_tag),
-    .send_poison   (~reinsert_request & oldest_bus_poison),
+    .send_poison   (reinsert_request ? (reinsert_sends & reinsert_poison) : oldest_bus_poison),
     .send_ckpt     (reinsert_request ? (reinsert_sends & reinsert_ckpt) : oldest_bus_ckpt),
     .grant_valid   (grant_valid),
     .grant_poison  (grant_poison),
@@ -409,7 +410,6 @@ module biq_subqueue
     queue_word[IW_SRC1_VALID]           = side_source_valid[0];
     queue_word[IW_SRC2_LSB +: TAG_W]    = side_source_tag[1];
     queue_word[IW_SRC2_VALID]           = side_source_valid[1];
-    queue_word[IW_POISON]               = side_poison;
     queue_word[IW_LAT_LSB +: 2]         = side_latency;
     queue_word[IW_CKPT]                 = side_ckpt;
     queue_word[IW_USE_LSB +: 2]         = USE_NONE;
@@ -430,14 +430,28 @@ module biq_subqueue
     .gated_clk   (issue_clk)
   );
 
+  // a re-inserted op takes its poison from the select, like a sub-queue op
+  logic [ISSUE_W-1:0] issue_next;
+
+  always_comb begin
+    issue_next            = side_reinsert ? reinsert_word : queue_word;
+    issue_next[IW_POISON] = side_poison;
+  end
+
   always_ff @(posedge issue_clk) begin
-    issue_word <= side_reinsert ? reinsert_word : queue_word;
+    issue_word <= issue_next;
   end
 
   assign pipeline_busy = grant_valid | side_valid | issue_valid;
 
-  // re-inserted ops selected and not yet at the issue register
-  assign reinsert_pending = 2'(grant_valid & grant_reinsert) + 2'(side_valid & side_reinsert);
+  // Re-inserted ops selected clean and not yet at the issue register. One
+  // selected poisoned is counted by its reservation instead.
+  logic grant_pending;
+  logic side_pending;
+
+  assign grant_pending    = grant_valid & grant_reinsert & ~grant_poison;
+  assign side_pending     = side_valid & side_reinsert & ~side_poison;
+  assign reinsert_pending = 2'(grant_pending) + 2'(side_pending);
 
   // an accepted lane always finds a free entry
   a_entry_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
