@@ -15,7 +15,7 @@ module biq_bank_pair
   input  logic                   scan_en,
   input  mbist_bus_t             bist,
   input  logic [CHECKPOINTS-1:0] restore_apply,
-  input  logic                   miss_apply,
+  input  logic                   cover_apply,       // miss-return update, or a rotation
 
   // deferral lane at the pins
   input  logic                   defer_valid,
@@ -146,7 +146,7 @@ module biq_bank_pair
     for (int c = 0; c < CHECKPOINTS; c++) begin
       reserve[c]      = grant_valid & grant_poison & (grant_ckpt == 1'(c));
       written[c]      = write_now & (write_ckpt == 1'(c));
-      owed_base[c]    = miss_apply ? (reserved[c] + (SLOT_W + 1)'(reserve[c])) : (owed[c] + (SLOT_W + 1)'(covering & reserve[c]));
+      owed_base[c]    = cover_apply ? (reserved[c] + (SLOT_W + 1)'(reserve[c])) : (owed[c] + (SLOT_W + 1)'(covering & reserve[c]));
       owed_written[c] = written[c] & (owed_base[c] != '0);
     end
   end
@@ -178,9 +178,9 @@ module biq_bank_pair
     end else begin
       tail     <= tail_next;
       head     <= head_next;
-      covering <= miss_apply;
+      covering <= cover_apply;
 
-      if (miss_apply || |owed_written) begin
+      if (cover_apply || |owed_written) begin
         end_mark <= tail_next;
       end else begin
         end_mark <= keep_in_range(end_mark);
@@ -243,10 +243,10 @@ module biq_bank_pair
 
   always_ff @(posedge clk) begin
     inflight1_bank    <= head[0];
-    inflight1_covered <= (end_mark != head) | miss_apply;
+    inflight1_covered <= (end_mark != head) | cover_apply;
     inflight1_cleared <= cleared_if;
     inflight2_bank    <= inflight1_bank;
-    inflight2_covered <= inflight1_covered | miss_apply;
+    inflight2_covered <= inflight1_covered | cover_apply;
     inflight2_cleared <= inflight1_cleared | restore_apply;
   end
 

@@ -4,9 +4,11 @@
 // tracks both sources like a sub-queue entry. Only the oldest entry may go, so
 // the buffer's slots are freed in FIFO order. It requests its port's select
 // once the running drain covers it and its sources are ready, poisoned or not,
-// and a poisoned one goes back to the buffer through execution. The winner's
-// word goes through two stages so that it meets the issue register in the same
-// cycle as a payload read would.
+// and a poisoned one goes back to the buffer through execution. An oldest entry
+// that has waited four cycles for a source goes round the same way, silently,
+// and the drain covers everything in the pair again. The winner's word goes
+// through two stages so that it meets the issue register in the same cycle as a
+// payload read would.
 module biq_reinsert_queue
   import biq_pkg::*;
 (
@@ -15,6 +17,7 @@ module biq_reinsert_queue
   input  logic                              scan_en,
   input  logic [CHECKPOINTS-1:0]            restore_apply,
   input  logic                              miss_apply,
+  input  logic                              cover_apply,
   input  logic                              defer_disable,
 
   // slot read from the banks
@@ -43,6 +46,7 @@ module biq_reinsert_queue
   output logic                              select_poison,
   output logic                              select_ckpt,
   output logic [1:0]                        select_wait,
+  output logic                              rotated,
   output logic [ISSUE_W-1:0]                issue_word,
 
   // occupancy for the bank reads
@@ -95,10 +99,13 @@ module biq_reinsert_queue
     end
   end
 
-  // wakeup: source 0 is the waiting tag, source 1 the second tag of kind 2
+  // Wakeup: source 0 is the waiting tag, source 1 the second tag of kind 2.
+  // Requests take the held state only, which keeps the look-up of a fresh
+  // entry out of the select path.
   logic [N-1:0][1:0][TAG_W-1:0] wake_tag;
   logic [N-1:0][1:0][1:0]       wake_state;
   logic [N-1:0][1:0][1:0]       woken_state;
+  logic [N-1:0][1:0][1:0]       request_state;
   logic [N-1:0][1:0]            source_valid;
 
   for (genvar e = 0; e < N; e++) begin : g_wake
@@ -122,6 +129,19 @@ module biq_reinsert_queue
         .load_poison  (wake_load_poison),
         .miss_apply   (miss_apply),
         .state_next   (woken_state[e][s])
+      );
+
+      biq_source_wakeup u_request_wake (
+        .tag          (wake_tag[e][s]),
+        .state        (state[e][s]),
+        .grant_valid  (wake_grant_valid),
+        .grant_tag    (wake_grant_tag),
+        .grant_poison (wake_grant_poison),
+        .load_valid   (wake_load_valid),
+        .load_tag     (wake_load_tag),
+        .load_poison  (wake_load_poison),
+        .miss_apply   (miss_apply),
+        .state_next   (request_state[e][s])
       );
     end
   end
@@ -149,20 +169,22 @@ module biq_reinsert_queue
   logic [N-1:0][1:0] entry_wait;
   logic [N-1:0]      restore_hit;
   logic [N-1:0]      requesting;
+  logic [N-1:0]      rotate;
   logic [N-1:0]      sure;
   logic [N-1:0]      leaving;
+  logic              rotation_due;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      entry_covered[e]     = covered[e] | miss_apply;
+      entry_covered[e]     = covered[e] | cover_apply;
       entry_ready[e]       = 1'b1;
       entry_poison[e]      = 1'b0;
       held_ready[e]        = 1'b1;
       held_poison[e]       = 1'b0;
       held_grant_poison[e] = 1'b0;
       for (int s = 0; s < 2; s++) begin
-        entry_ready[e]       = entry_ready[e] & (~source_valid[e][s] | (woken_state[e][s] != SB_NOT_READY));
-        entry_poison[e]      = entry_poison[e] | (source_valid[e][s] & woken_state[e][s][1]);
+        entry_ready[e]       = entry_ready[e] & (~source_valid[e][s] | (request_state[e][s] != SB_NOT_READY));
+        entry_poison[e]      = entry_poison[e] | (source_valid[e][s] & request_state[e][s][1]);
         held_ready[e]        = held_ready[e] & (~source_valid[e][s] | (state[e][s] != SB_NOT_READY));
         held_poison[e]       = held_poison[e] | (source_valid[e][s] & state[e][s][1]);
         held_grant_poison[e] = held_grant_poison[e] | (source_valid[e][s] & (state[e][s] == SB_GRANT_POISON));
@@ -178,15 +200,46 @@ module biq_reinsert_queue
       end
 
       restore_hit[e] = restore_apply[entry_word[e][FW_CKPT]];
-      requesting[e]  = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
-                     & entry_ready[e] & ~(entry_poison[e] & defer_disable);
+      rotate[e]      = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
+                     & ~entry_ready[e] & rotation_due & ~defer_disable;
+      requesting[e]  = (oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
+                     & entry_ready[e] & ~(entry_poison[e] & defer_disable)) | rotate[e];
       leaving[e]     = oldest[e] & (cleared[e] | restore_hit[e]);
 
       // Ready at the start of the cycle stays ready, except grant poison under
       // the miss-return update. A poisoned source may still turn clean, so
-      // defer_disable makes no pop sure while any source is poisoned.
-      sure[e] = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e] & held_ready[e]
-              & ~(held_grant_poison[e] & miss_apply) & ~(held_poison[e] & defer_disable);
+      // defer_disable makes no pop sure while any source is poisoned. Once a
+      // rotation is due, the entry goes whatever its sources do.
+      sure[e] = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
+              & ((held_ready[e] & ~(held_grant_poison[e] & miss_apply) & ~(held_poison[e] & defer_disable))
+              | (rotation_due & ~defer_disable));
+    end
+  end
+
+  // Cycles the covered oldest entry has waited for a source. Four cover a
+  // producer selected just before it, whose broadcast may slide to three
+  // cycles after its select and reach another port one cycle later.
+  localparam int ROTATE_AFTER = 4;
+
+  logic       head_waits;
+  logic [2:0] head_wait_count;
+
+  assign head_waits   = |(oldest & ~fresh & ~cleared & ~restore_hit & entry_covered & ~entry_ready) & ~|rotate;
+  assign rotation_due = head_wait_count == 3'(ROTATE_AFTER);
+
+  always_ff @(posedge clk) begin
+    if (reset || !head_waits) begin
+      head_wait_count <= '0;
+    end else if (!rotation_due) begin
+      head_wait_count <= head_wait_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotated <= 1'b0;
+    end else begin
+      rotated <= |rotate;
     end
   end
 
@@ -204,15 +257,18 @@ module biq_reinsert_queue
     needed_wait   = '0;
     for (int e = 0; e < N; e++) begin
       select_dest   = select_dest | ({TAG_W{oldest[e]}} & entry_word[e][PL_DEST_LSB +: TAG_W]);
-      select_poison = select_poison | (oldest[e] & entry_poison[e]);
+      select_poison = select_poison | (oldest[e] & (entry_poison[e] | rotate[e]));
       select_ckpt   = select_ckpt | (oldest[e] & entry_word[e][FW_CKPT]);
       needed_wait   = needed_wait | ({2{oldest[e]}} & entry_wait[e]);
     end
   end
 
+  // a rotation broadcasts nothing
   always_comb begin
     select_wait = needed_wait;
-    if (needed_wait == 2'd1 && booked_one) begin
+    if (|rotate) begin
+      select_wait = 2'd0;
+    end else if (needed_wait == 2'd1 && booked_one) begin
       select_wait = booked_two ? 2'd3 : 2'd2;
     end else if (needed_wait == 2'd2 && booked_two) begin
       select_wait = 2'd3;
@@ -232,7 +288,7 @@ module biq_reinsert_queue
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      covered[e] <= allocate[e] ? (land_covered | miss_apply) : entry_covered[e];
+      covered[e] <= allocate[e] ? (land_covered | cover_apply) : entry_covered[e];
       cleared[e] <= allocate[e] ? land_cleared : (cleared[e] | restore_hit[e]);
       state[e]   <= woken_state[e];
     end

@@ -206,6 +206,13 @@ module biq_slice
     .payload_fail       (payload_fail)
   );
 
+  // The drain covers the whole pair again after a rotation, as after a miss
+  // return, because the rotated op is written behind ops it did not cover.
+  logic               rotated;
+  logic               cover_apply;
+
+  assign cover_apply = miss_apply | rotated;
+
   // re-insertion queue
   logic               land_valid;
   logic               land_covered;
@@ -222,6 +229,7 @@ module biq_slice
     .scan_en           (scan_en),
     .restore_apply     (restore_apply),
     .miss_apply        (miss_apply),
+    .cover_apply       (cover_apply),
     .defer_disable     (defer_disable),
     .land_valid        (land_valid),
     .land_covered      (land_covered),
@@ -242,6 +250,7 @@ module biq_slice
     .select_poison     (reinsert_poison),
     .select_ckpt       (reinsert_ckpt),
     .select_wait       (reinsert_wait),
+    .rotated           (rotated),
     .issue_word        (reinsert_word),
     .entry_count       (queue_count),
     .pop_sure          (queue_pop_sure),
@@ -258,7 +267,7 @@ module biq_slice
     .scan_en           (scan_en),
     .bist              (bist),
     .restore_apply     (restore_apply),
-    .miss_apply        (miss_apply),
+    .cover_apply       (cover_apply),
     .defer_valid       (defer_valid),
     .defer_word        (defer_word),
     .grant_valid       (grant_valid),
