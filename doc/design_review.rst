@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed its
 budgets and reported the faults they could show, each with its failing case. A
 second review of the plan then added three cases. Every fix below is part of
-the specification, and every finding names the test or run that covers it. A
+the specification, and every finding names the test or run that covers it.
+Rows 19 on come from a review of the re-insertion and drain path after the RTL
+freeze, of the change that it led to and of a pipeline model of that change. A
 test or run that does not exist yet is marked "to be written".
 
 The bench runs are named by their plusargs (``test=defer``, ``test=random
@@ -198,6 +200,140 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        against them (an architecture change after the review, about 680 flops
        more, within the scan margin).
      - ``test=defer``, figure drain_cycles (260)
+   * - 19
+     - A full bank pair of repeating groups of three class 2 and three class 0
+       ops drains in 343 cycles. The three class 2 ops book bus cycles
+       ``s + 3`` to ``s + 5``, the next class 0 op needs ``s + 4`` and then
+       ``s + 5``, and because only the oldest re-insertion entry may go the
+       port idles for two cycles in every group of six.
+     - medium
+     - A re-inserted op is never masked by the booking. It books the first
+       free bus cycle from the one its class needs up to ``s + 3``, which is
+       always free. A full buffer of independent ops drains in 260 cycles for
+       any class mix.
+     - ``test=defer``, figures drain_cycles_groups and drain_cycles_random
+   * - 20
+     - Two misses are outstanding and the later one (A) returns first. The
+       oldest entry of each re-insertion queue holds a dependent of B, which
+       waits for B's clean broadcast, so A's dependents wait in the banks
+       until B returns (first re-inserted issue 110 cycles after
+       ``ret_miss``).
+     - high
+     - Re-insertion entries keep the four source states. A poisoned oldest
+       entry issues poisoned, reserves a slot, broadcasts poison and is
+       deferred again to wait for a later ``ret_miss``. Its consumers follow it
+       into the buffer. The space rule hands its count from the span to its
+       reservation, so a re-deferral needs no free slot and a full pair
+       neither overflows nor deadlocks.
+     - ``test=defer``, figure reinsert_latency_overlap
+   * - 21
+     - Credits across an MBIST session: a sub-queue must never hold more than
+       ``ENTRIES`` ops, and exactly ``ENTRIES`` credits must come back per
+       sub-queue after the session.
+     - \-
+     - Holds as specified, no change. The block's count of rename's credits
+       is cleared by the session and refilled once, ``CREDIT_DELAY`` cycles
+       after it ends.
+     - ``test=mbist``, credits across a session
+   * - 22
+     - STATUS bit 13 reads 1 on every access, because no core-domain access is
+       served before the initial credits, so a mutant that holds it at 1
+       survives.
+     - low
+     - Bit 13 is reserved and reads 0, and its flop is removed.
+     - STATUS reads in ``test=axi`` and ``test=reset_core``
+   * - 23
+     - The bypass of the re-insertion look-up cannot be seen at the ports.
+     - low
+     - Only the scoreboard copy of the port's own grant bus is kept, because
+       it carries the broadcast of the fill cycle, which nothing else shows
+       the entry. A class 2 op re-inserted in ``s`` broadcasts in ``s + 3``,
+       and its consumer five places behind it is filled in that cycle. Without
+       the copy the drain would stop. The other copies and the load pins are
+       seen by the entry itself and were removed from these look-ups.
+     - ``test=defer``, consumer five places behind a re-inserted class 2 op
+   * - 24
+     - The full flag in the bank pair's write enable is unreachable under the
+       reservations, so a mutant that removes it survives.
+     - low
+     - The design keeps it. A deferral without a reservation is written while
+       a slot holds no unread op and dropped when all 256 do, and never
+       overwrites a live slot. 256 legal and five extra deferrals into an idle
+       pair write four and drop the fifth.
+     - ``test=defer``, deferrals beyond the reservations
+   * - 25
+     - A producer re-deferred in the update cycle is written behind its own
+       consumer in the same bank pair. The update makes the consumer not
+       ready, it waits at the head for the producer, and the drain never
+       ends. A second ``ret_miss`` does the same to a consumer that a
+       re-deferral had poisoned, and across pairs the consumer holds its port
+       for a whole drain.
+     - high
+     - An oldest entry that has waited four cycles with a source not ready is
+       rotated: selected poisoned with no broadcast, deferred again, and one
+       cycle later its pair is covered again like a miss return, so it comes
+       back behind its producer in the same drain. Also found by the pipeline
+       model.
+     - ``test=defer``, producer and consumer in one bank pair with one and
+       two ``ret_miss``; pipeline model of Bellatrix-IQ model checking
+   * - 26
+     - Deferral writes every other cycle, as when every second op of a full
+       pair re-defers, each delay a drain read by one cycle, and the drain
+       takes 335 cycles.
+     - medium
+     - None yet. A register that holds a write for one cycle would remove the
+       loss at 680 flops, which the scan margin does not have. The bound (260
+       cycles plus one for each write that meets a read) is stated, and the
+       case is open.
+     - to be written (scratch measurement only)
+   * - 27
+     - A chain of class 0 ops behind class 2 ops in one pair gains nothing
+       from the unmasked booking, because each waits for the slid broadcast of
+       the one before (eight cycles a group of six).
+     - medium
+     - None. Dependent ops in a pair are held by their latency in any scheme.
+       The drain figure is stated for ops that do not wait for each other.
+     - \-
+   * - 28
+     - The interface did not give the space rule, so the issue cycle of a
+       poisoned sub-queue op after a restore that leaves holes could not be
+       checked from it.
+     - medium
+     - The interface gives ``free``, its registered timing and the threshold
+       of 2, with a restore example.
+     - ``test=restore`` and ``test=random``, the model's space check
+   * - 29
+     - With deferrals beyond the reservations, a counter that wraps below 0 or
+       an unsigned ``free`` would block or overfill the pair for good.
+     - medium
+     - A counter stops at 0, and the rule is stated as ``span + reserved`` at
+       most 254, so ``free`` below 0 holds the sub-queue until the drain has
+       made room. The RTL already did both.
+     - ``test=defer``, deferrals beyond the reservations
+   * - 30
+     - After a restore pulls the tail back, the documents did not say where
+       the bank read pointer goes.
+     - low
+     - The tail never moves behind the next slot to be read, and reads in
+       flight of the restored checkpoint are cleared at the fill. The RTL
+       already did this.
+     - ``test=restore``
+   * - 31
+     - Wording: history sentences, which written slots a drain covers, a
+       restore row, the flop count, and whether a restore frees a booked bus
+       cycle.
+     - low
+     - Reworded. Rule 4 names the slots held at the update. A cycle booked by
+       a cancelled op is free from cycle 3 of a restore and stays booked after
+       a miss-return cancel.
+     - \-
+   * - 32
+     - The interface said the re-insertion queue absorbs a write-read bank
+       conflict, the specification that the drain ends one cycle later.
+     - medium
+     - The interface states that every later re-inserted op of the port issues
+       one cycle later.
+     - ``test=defer``, drain with deferrals in flight
 
 Model checking later added five rules of its own, among them that a clean
 broadcast wakes a poisoned source clean and that the miss-return update cancels

@@ -175,8 +175,9 @@ it was selected. Its operand use is 0 and its operand field is 0. The sources of
 a re-inserted op are rebuilt from its deferral word as the next section shows.
 Its poison bit is 0 unless one of its sources was still poisoned when it was
 selected, by a load whose miss has not returned or by the broadcast of an op
-that was itself issued poisoned again. It is then 1, and execution returns the
-op on its deferral lane like any other poisoned op.
+that was itself issued poisoned again, or it was rotated (section Restore and
+miss return). It is then 1, and execution returns the op on its deferral lane
+like any other poisoned op.
 
 A ready op that is dispatched into an empty sub-queue in cycle 0 is issued in
 cycle 5, unless a re-inserted op of that port takes the select. Dependent
@@ -210,16 +211,38 @@ The word has exactly 170 bits. It carries no port field, because the lane is the
 port.
 
 Each bank pair has 256 slots, and the block reserves one for every op that it
-issues poisoned, so a deferral that keeps the rules always finds one. A deferral
-for which no slot was reserved breaks the rules below. It is written while the
-bank pair has a slot that holds no unread op, and dropped when all 256 slots do.
-A dropped deferral is not counted in DEFER_COUNT and is never re-inserted, and
-no live slot is overwritten. The four ops in a port's re-insertion queue have
-already left their slots. For example, after 256 deferrals that keep the rules
-into an idle bank pair, five more without a reservation are sent. The first
-four are written and the fifth is dropped, DEFER_COUNT reads 260, and the next
-``ret_miss`` re-inserts 260 ops on that port. While the pair holds more than 254
-ops, the block selects no poisoned op of that port's sub-queue.
+issues poisoned, so a deferral that keeps the rules always finds one. Space
+decides when a poisoned op of a sub-queue may issue. For bank pair ``p`` let
+
+    free = 256 - span - reserved
+
+where ``span`` counts the slots from the oldest op that the pair still holds to
+the newest one written, holes left by a restore included, and ``reserved`` the
+ops that port ``p`` has issued poisoned and whose deferral is not yet written.
+The pair holds an op from its deferral write until the op is at ``issue_valid``
+again with poison 0, so the ops in the re-insertion queue and those on their way
+to the issue pins count. A re-inserted op issued with poison 1 moves from
+``span`` to ``reserved`` one cycle after its select, and back with its deferral
+write. A poisoned op of the sub-queue is selected in cycle ``t`` (and is at
+``issue_valid`` in ``t + 3``) only if ``free`` was at least 2 at the start of
+cycle ``t - 1``. The re-inserted ops are never held by this rule. For example,
+a pair full of 256 ops alternating checkpoints 0 and 1 keeps ``span`` 255 after
+a restore of checkpoint 1, because only the last slot is at the tail end, so
+``free`` is 1 and a poisoned op of sub-queue ``p`` waits until the drain has
+freed a slot.
+
+A deferral for which no slot was reserved breaks the rules below. It is written
+while the bank pair has a slot that holds no unread op, and dropped when all 256
+slots do. A dropped deferral is not counted in DEFER_COUNT and is never
+re-inserted, and no live slot is overwritten. The four ops in a port's
+re-insertion queue have already left their slots. ``reserved`` does not go below
+0, so an unreserved write makes ``span + reserved`` larger than 256 and
+``free`` negative. For example, after 256 deferrals that keep the rules into an
+idle bank pair, five more without a reservation are sent. The first four are
+written and the fifth is dropped, DEFER_COUNT reads 260, and the next
+``ret_miss`` re-inserts 260 ops on that port. ``free`` is -4 until the drain
+has issued six of them clean, and no poisoned op of sub-queue ``p`` is selected
+before that.
 
 ====  =============  ==================================================================
 Kind  Meaning        Re-inserted issue word
@@ -268,12 +291,24 @@ cancels it. Ops issued poisoned after that wait in the buffer for the next
 op is at ``issue_valid`` in cycle ``m + 5``. Each port then issues one
 re-inserted op a cycle, so a full buffer (256 ops a port) drains in about 260
 cycles. The specification's limit is 270. The ops of a port are re-inserted in
-the order in which they were deferred. One whose source waits for a broadcast
-that is still to come holds the port's later ones until that broadcast. One
-whose source is still poisoned issues with poison 1, is deferred again and waits
-for the next ``ret_miss``, and the ops behind it go on. A re-inserted op issued
-with poison 1 in cycle ``m + 5`` or earlier is covered by the same ``ret_miss``
-and is re-inserted once more before the drain ends.
+the order in which they were deferred. One whose source is still poisoned issues
+with poison 1, is deferred again and waits for a later ``ret_miss``, and the ops
+behind it go on. One whose source waits for a broadcast that is still to come
+holds the port's later ones until that broadcast, for four cycles at most. If
+the source is still not ready in the fifth cycle, the op is rotated: it is
+issued with poison 1 and broadcasts nothing, execution returns it like any
+other poisoned op, and the same drain re-inserts it once more, together with
+every op that the pair holds one cycle after the rotation's select. A
+re-inserted op issued with poison 1 in cycle ``m + 5`` or earlier is covered by
+the same ``ret_miss`` and is re-inserted once more before the drain ends.
+
+Each deferral write that needs the bank of the drain's next read delays that
+read, and every later re-inserted op of that port, by one cycle. Writes in
+consecutive cycles cost one cycle in all, but writes every other cycle can
+each cost one. A full buffer of ops that do not depend on each other and issue
+clean drains in 260 cycles. A buffer in which every second op is re-deferred
+takes longer, for example 335 cycles when execution returns each deferral three
+cycles after its issue.
 
 AXI4-Lite
 ---------
@@ -347,9 +382,9 @@ poisoned ops wait in their sub-queue until their sources are ready and clean.
 STATUS bit q is 1 while sub-queue q holds no valid entry. Bit 4 + p is 1 while
 bank pair p holds no valid slot, no reservation and no re-insertion entry. Bit
 8 + p is 1 while bank pair p drains. Bit 12 is the MBIST busy bit. Bits [31:13]
-are reserved and read 0. Bit 13 used to report that the initial credits had
-been returned, but the register file serves no core-domain access before that
-cycle, so no read could ever see it at 0, and it was removed.
+are reserved and read 0. There is no bit for the return of the initial credits,
+because the register file serves no core-domain access before that return, so
+such a bit would read 1 on every access.
 
 ISSUE_COUNT adds one for each ``issue_valid`` bit, re-inserted ops included.
 DEFER_COUNT adds one for each deferral written into a bank pair. VIOLATION_COUNT
@@ -456,14 +491,18 @@ dispatch and re-insertion on one port's select  while a drain runs, a ready re-i
                                                 the sub-queue waits for that cycle
 re-inserted op and a booked grant bus cycle     the re-inserted op is selected and broadcasts in the next
                                                 free cycle, at most two cycles late (section Dispatch)
-re-inserted op with a poisoned source           issued with poison 1, deferred again, and re-inserted by
-                                                the next ``ret_miss``. The ops behind it go on
+re-inserted op with a poisoned source           issued with poison 1, deferred again, and re-inserted by a
+                                                later drain (the same one if it was selected in cycle 2
+                                                of the ``ret_miss``). The ops behind it go on
+re-inserted op with a source not ready          waits up to four cycles for the broadcast, then is
+                                                rotated (section Restore and miss return)
 re-deferral into a bank pair that holds 256     allowed. The re-deferred op gives up its own slot, so the
 ops                                             pair stays at 256 and no slot is overwritten
 deferral without a reservation                  written if a slot holds no unread op, dropped and not
                                                 counted if all 256 do (section Deferral)
-deferral write and drain read on one bank       the write takes the cycle and the read follows one cycle
-                                                later, which the re-insertion queue absorbs
+deferral write and drain read on one bank       the write takes the cycle, the read follows one cycle later,
+                                                and every later re-inserted op of that port issues one
+                                                cycle later (section Restore and miss return)
 restore and dispatch at the pins in one cycle   the lane of that checkpoint is cancelled and its credit
                                                 returned in cycle 3, as is a lane in cycle 1
 restore and deferral                            a deferral of the restored checkpoint before the restore
@@ -478,8 +517,10 @@ both ``ret_restore`` bits in one cycle          both checkpoints are cleared in 
                                                 five cycles after the new ``ret_miss``, re-inserted ops
                                                 issued poisoned included
 restore during a re-deferral                    a re-deferred op of the restored checkpoint that has not
-                                                issued by cycle 2 never issues, and none is deferred
-                                                again. Ops of the other checkpoint go on
+                                                issued by cycle 2 never issues. One that issued is not
+                                                deferred again, except a deferral already at the pins
+                                                before cycle 0, which is written and then cleared. Ops of
+                                                the other checkpoint go on
 load return and ``ret_miss`` in one cycle       allowed. The clean broadcast and the drain take effect
                                                 in the same cycle
 AXI read and write to one register              see section AXI4-Lite

@@ -231,7 +231,10 @@ An op that is re-inserted and selected poisoned leaves the span in the cycle
 after its select, which is the cycle in which its reservation is counted. The
 value is registered, so select in cycle ``t`` sees ``free`` as it stood at the
 start of cycle ``t - 1``, and a poisoned op is selected only while that value is
-at least 2. The extra slot covers the select of cycle ``t - 1``, which the
+at least 2, that is while ``span + reserved`` was at most 254. A deferral write
+takes one from a counter only while it is above 0, and ``span + reserved`` can
+exceed 256 only after a neighbour rule was broken (see below), when free is
+below 0 and no poisoned op of the sub-queue is selected. The extra slot covers the select of cycle ``t - 1``, which the
 registered value does not yet count. The span is counted rather than the valid
 slots, because a restore leaves holes between live entries of the other
 checkpoint that the tail cannot reuse. While CONTROL.defer_disable is 1, no
@@ -256,8 +259,9 @@ queue, and every one of them waits for load B. A ``ret_miss`` for load A
 re-defers all 256 in turn. The first one is selected in cycle ``U``, and from
 cycle ``U + 1`` it counts as a reservation instead of a held op (``span`` 255,
 ``reserved`` 1). Once its deferral is written it counts in the span again
-(``span`` 256, ``reserved`` 0). The write goes to the slot at the tail, which is
-free because the head left it when the oldest op was read into the queue. The pair stays at 256 until B returns, and its sub-queue's
+(``span`` 256, ``reserved`` 0). The write needs a slot that holds no unread op,
+and there are at least four, because the ops in the re-insertion queue are
+counted in the span but were read out of their slots. The pair stays at 256 until B returns, and its sub-queue's
 poisoned ops wait with it.
 
 A deferral that no reservation covers breaks the neighbour rules. The bank pair
@@ -277,9 +281,9 @@ Re-insertion and drain
 
 Re-inserted ops never use sub-queue entries, payload macros or credits. Each
 bank pair keeps a re-insertion queue of four flop entries that holds its
-oldest valid slots in FIFO order. The plan had three. We use four because the
-look-up is registered, so a slot read takes four cycles from its request to a
-filled, looked-up entry (section Drain and re-insertion). The queue is filled
+oldest valid slots in FIFO order. It has four entries because the look-up is
+registered, so a slot read takes four cycles from its request to a filled,
+looked-up entry (section Drain and re-insertion). The queue is filled
 from the banks in the background, so it is already full when a miss return
 arrives.
 
@@ -340,12 +344,38 @@ d + 1    written at the tail, and the reservation counter takes one away
 =======  ==========================================================================
 
 It then waits in the buffer for the next ``ret_miss``, so an op whose load has
-not returned no longer holds up the ops behind it. An entry with a source that
-is not ready waits at the head for that source's broadcast. The producer of such
-a source was selected earlier, in this pair or another, and the drain covers it
-(rule 4 of section Miss return and poison), so the broadcast comes. While
-CONTROL.defer_disable is 1, a poisoned entry waits at the head until its sources
-are clean.
+not returned does not hold up the ops behind it.
+
+An oldest entry with a source that is not ready waits for that source's
+broadcast, but for four cycles at most. The producer of such a source was
+selected poisoned up to the last update and the drain covers it (rule 4 of
+section Miss return and poison), but it may now stand behind the waiting entry.
+This happens when the producer was itself re-deferred: its new slot is at the
+tail, behind consumers that were still in the buffer, and the update made those
+consumers not ready. So in its fifth cycle of waiting the entry is rotated. It
+is selected with poison 1 and books and broadcasts nothing, so its consumers
+keep waiting for its real result. It reserves a slot and goes round like a
+re-deferral, and one cycle after its select the drain covers the whole pair
+again, as at a miss-return update: every op in the banks, in the re-insertion
+queue and in flight, and every reservation of the pair. Rules 1 to 3 are not
+applied. The rotated op thus comes back in the same drain, behind its producer.
+Four cycles of waiting cover a producer selected just before the entry, whose
+broadcast may slide to three cycles after its select and reaches another port
+one cycle later. A rotation costs a select and a slot write, and covering ops
+that did not need it only re-inserts them early, which is harmless: each is
+issued clean if its sources are ready, and re-deferred otherwise.
+
+For example, take the previous example with a third op Z on port 0 that adds 1
+to p21. Z issued poisoned after X, from X's poisoned broadcast, and sits in
+slot 1, between X and Y. In cycle 2 X is selected poisoned. The update makes
+p21 not ready, so Z waits as the oldest entry in cycles 3 to 6 and is rotated in
+cycle 7. Y is selected clean in cycle 8. X comes back first, still waits for B
+and re-defers with its broadcast. Z then finds p21 grant-poisoned, re-defers
+behind X and waits with it for B. Without the rotation, Z would wait at the
+head for X, which stands behind it.
+
+While CONTROL.defer_disable is 1, a poisoned entry and a rotation wait at the
+head until the entry's sources are clean.
 
 For example, loads A (destination p10) and B (p20) both miss. X adds 1 to p20
 and Y adds 1 to p10, both on port 0, and both issue poisoned, X first. They are
@@ -358,8 +388,6 @@ Execution returns X, which is written at the tail. Because X was selected in the
 update cycle itself, rule 3 cancels its poisoned broadcast and rule 4 takes it
 into this drain, so it is re-inserted once more at the drain's end. There it
 re-defers again, broadcasts p21 with poison 1 and waits for B's ``ret_miss``.
-Before this change X stayed at the head until B returned, and Y waited behind
-it.
 
 A deferral write and a drain read that need one bank in one cycle give the write
 the cycle and delay the read by one. Writes and reads then fall on opposite
@@ -381,9 +409,10 @@ Let ``U`` be cycle 2 after ``ret_miss`` was at the pins. At the end of cycle
    poisoned grant register, a booked poisoned
    broadcast and a poisoned grant copy. From cycle ``U + 1`` no bus carries
    such a broadcast. The cancelled broadcast's cycle stays booked.
-4. Each bank pair's drain takes in every op of its port that was selected
-   poisoned in cycle ``U`` or earlier, re-deferred ops included, and has not
-   been cancelled by a restore.
+4. Each bank pair's drain takes in every op that the pair holds at the end of
+   cycle ``U``, in its banks, its re-insertion queue or in flight, and every op
+   of its port that was selected poisoned in cycle ``U`` or earlier and is not
+   yet written, re-deferred ops included, unless a restore cancels it.
    The drain goes on until each of them has been written and re-inserted.
    Entries written later for ops selected after ``U`` stay in the buffer for the
    next ``ret_miss``.
@@ -408,7 +437,9 @@ next one, so a drain always ends. A re-inserted op that is selected poisoned in
 ``U`` is re-inserted once more at the end of the drain of ``U``, and its
 poisoned broadcast is cancelled like any other. A re-deferred op broadcasts
 poison on the grant bus, so its consumers wake grant-poisoned and follow it
-into the buffer, behind it in each bank pair. A load that issues poisoned broadcasts its destination
+into the buffer, behind it in each bank pair. A rotation (section Re-insertion
+and drain) extends the drain of its own pair in the same way as rule 4, one
+cycle after its select, but applies none of rules 1 to 3. A load that issues poisoned broadcasts its destination
 with poison 1, so its consumers are grant-poisoned, and at the update they wait
 for the load's next result. The re-inserted load then either hits and
 broadcasts clean on a load lane, or misses and broadcasts with poison 1 there.
@@ -428,12 +459,15 @@ or earlier. At the end of cycle 2:
 * grant registers, booked broadcasts, grant copies and issue pipeline stages
   that hold an op of ``c`` are cleared, so no cancelled op issues or broadcasts
   from cycle 3 on;
-* every buffer slot and re-insertion entry of ``c`` is cleared, the head skips
-  cleared slots and the tail moves back over cleared slots at the tail end;
+* every buffer slot, slot read in flight and re-insertion entry of ``c`` is
+  cleared, the head skips cleared slots and the tail moves back over cleared
+  slots at the tail end, but never behind the next slot to be read;
 * the reservation counter of ``c`` is cleared, including a reservation made in
   cycle 2.
 
-A re-deferral of ``c`` in flight is cancelled like any poisoned op. If it was
+A booked broadcast cycle that a restore clears is free for selects from cycle 3 on, unlike
+one cancelled by the miss-return update, which stays booked. A re-deferral of
+``c`` in flight is cancelled like any poisoned op. If it was
 selected in cycle 1 or 2, or is still in the grant register or the issue
 pipeline, it does not issue. If it issued earlier, execution sends no deferral
 for it. Its reservation is cleared with the counter in either case, so the
@@ -489,6 +523,11 @@ written, to repeat it:
 * The drain takes in a reservation made in the update cycle itself (rule 4).
 * The re-insertion look-up sees the scoreboard's copy of the port's own grant
   bus (section Re-insertion and drain).
+* An oldest re-insertion entry that has waited four cycles for a source that is
+  not ready is rotated, and the rotation covers its pair again (section
+  Re-insertion and drain). Without it a producer that re-defers in an update
+  cycle, or is re-deferred before a second ``ret_miss``, stands behind its own
+  consumer, which the update made not ready, and the drain never ends.
 
 Memories
 --------
@@ -806,7 +845,12 @@ Cycle  Masked: select, bus cycle       Never masked: select, bus cycle
 
 Every re-inserted op takes one select, clean or poisoned, so re-deferrals do not
 slow the drain by themselves. A source that is not ready does: the oldest entry
-waits for its broadcast, which in a drain of independent ops never happens.
+waits for its broadcast, for up to four cycles before it is rotated. Ops that
+depend on each other within a pair are held by their latency, and in addition
+by the slide of the broadcast. For example, if the three class 0 ops of each
+group above form a chain, the second one wakes on the first one's broadcast in
+cycle 16, and a group again takes eight cycles. The drain figure is therefore
+given for a buffer whose ops do not wait for each other.
 
 The remaining 10 cycles are for deferral writes. A write that meets a drain
 read on its bank delays the read by one cycle, and at one read a cycle the queue
@@ -817,7 +861,13 @@ cycle can meet a read every time. Writes during a drain come from ops issued
 poisoned after the update and from re-deferrals, so a drain of 256 ops takes 260
 cycles plus one for each write that meets a read. A full buffer of ops that all
 issue clean drains in 260 cycles, and one in which every op re-defers, one a
-cycle, in 261.
+cycle, in 261. Re-deferrals every other cycle do not meet that figure. A full
+buffer in which the dependents of two missed loads alternate, with the second
+load still out, drains in 335 cycles (execution returning each deferral three
+cycles after its issue), because every re-deferral write delays a read. A
+register that holds a write for one cycle while the read takes its bank would
+remove the loss, at 170 flops a pair, which the scan budget does not have room
+for at present. This case is listed as open in the design review.
 
 Power
 ~~~~~
@@ -842,8 +892,12 @@ dep_gap_local         test=chains     cycles between dependent single-cycle issu
                                       sub-queue
 dep_gap_remote        test=chains     the same across sub-queues                          <= 2
 drain_cycles          test=defer      ``ret_miss`` to the last re-inserted issue of a     <= 270
-                                      full buffer
-reinsert_latency      test=defer      ``ret_miss`` to the first re-inserted issue         <= 7
+                                      full buffer of independent ops, the worst of one
+                                      class, groups of three class 2 and three class 0,
+                                      and a random mix of classes
+reinsert_latency      test=defer      ``ret_miss`` to the first re-inserted issue, the    <= 7
+                                      worst of one miss and of two misses returning in
+                                      the opposite order
 mbist_cycles          test=mbist      start to done of one session, all 32 macros         <= 11,999
 ====================  ==============  ==================================================  =========
 
