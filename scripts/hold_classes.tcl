@@ -22,7 +22,7 @@ if {[info exists ::env(NAMES_ONLY)]} {
         if {[string match hold* [$inst getName]]} { puts $out [$inst getName] }
     }
     close $out
-    return
+    exit 0
 }
 set earlier {}
 foreach name [split [string trim [read [open $::env(EARLIER)]]] "\n"] {
