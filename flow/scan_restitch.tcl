@@ -179,17 +179,22 @@ proc restitch_head {block chain} {
 }
 
 # The pin that the last flop's QN feeds on the way to scan_out: the input
-# of the first buffer or inverter after the flop, or the port itself.
+# of the first buffer or inverter after the flop, or the port itself. Synthesis
+# and repair let the way out share a flop's inverter or buffer with the logic,
+# so the walk stops at the first net that has other loads: cutting behind it
+# would take that logic off its flop.
 proc restitch_tail {block chain} {
     set toward [$block findBTerm "scan_out\[$chain\]"]
     set net [$toward getNet]
     for {set depth 0} {$depth < 20} {incr depth} {
         set driver NULL
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isInputSignal]} { incr loads }
         }
         if {$driver eq "NULL"} break
-        if {[string match SDFH* [[$driver getMaster] getName]]} {
+        if {[string match SDFH* [[$driver getMaster] getName]] || $loads > 1} {
             return $toward
         }
         if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
