@@ -18,7 +18,6 @@ module biq_reinsert_queue
   input  logic [CHECKPOINTS-1:0]            restore_apply,
   input  logic                              miss_apply,
   input  logic                              cover_apply,
-  input  logic                              defer_disable,
 
   // slot read from the banks
   input  logic                              land_valid,
@@ -164,7 +163,6 @@ module biq_reinsert_queue
   logic [N-1:0]      entry_ready;
   logic [N-1:0]      entry_poison;
   logic [N-1:0]      held_ready;
-  logic [N-1:0]      held_poison;
   logic [N-1:0]      held_grant_poison;
   logic [N-1:0][1:0] entry_wait;
   logic [N-1:0]      restore_hit;
@@ -180,13 +178,11 @@ module biq_reinsert_queue
       entry_ready[e]       = 1'b1;
       entry_poison[e]      = 1'b0;
       held_ready[e]        = 1'b1;
-      held_poison[e]       = 1'b0;
       held_grant_poison[e] = 1'b0;
       for (int s = 0; s < 2; s++) begin
         entry_ready[e]       = entry_ready[e] & (~source_valid[e][s] | (request_state[e][s] != SB_NOT_READY));
         entry_poison[e]      = entry_poison[e] | (source_valid[e][s] & request_state[e][s][1]);
         held_ready[e]        = held_ready[e] & (~source_valid[e][s] | (state[e][s] != SB_NOT_READY));
-        held_poison[e]       = held_poison[e] | (source_valid[e][s] & state[e][s][1]);
         held_grant_poison[e] = held_grant_poison[e] | (source_valid[e][s] & (state[e][s] == SB_GRANT_POISON));
       end
 
@@ -201,18 +197,18 @@ module biq_reinsert_queue
 
       restore_hit[e] = restore_apply[entry_word[e][FW_CKPT]];
       rotate[e]      = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
-                     & ~entry_ready[e] & rotation_due & ~defer_disable;
+                     & ~entry_ready[e] & rotation_due;
       requesting[e]  = (oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
-                     & entry_ready[e] & ~(entry_poison[e] & defer_disable)) | rotate[e];
+                     & entry_ready[e]) | rotate[e];
       leaving[e]     = oldest[e] & (cleared[e] | restore_hit[e]);
 
       // Ready at the start of the cycle stays ready, except grant poison under
-      // the miss-return update. A poisoned source may still turn clean, so
-      // defer_disable makes no pop sure while any source is poisoned. Once a
-      // rotation is due, the entry goes whatever its sources do.
+      // the miss-return update. Once a rotation is due, the entry goes whatever
+      // its sources do. CONTROL.defer_disable does not hold these entries,
+      // because a head held for a clean source can wait for a producer that
+      // was re-deferred behind it.
       sure[e] = oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
-              & ((held_ready[e] & ~(held_grant_poison[e] & miss_apply) & ~(held_poison[e] & defer_disable))
-              | (rotation_due & ~defer_disable));
+              & ((held_ready[e] & ~(held_grant_poison[e] & miss_apply)) | rotation_due);
     end
   end
 

@@ -230,7 +230,6 @@ module biq_slice
     .restore_apply     (restore_apply),
     .miss_apply        (miss_apply),
     .cover_apply       (cover_apply),
-    .defer_disable     (defer_disable),
     .land_valid        (land_valid),
     .land_covered      (land_covered),
     .land_cleared      (land_cleared),
