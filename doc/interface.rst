@@ -210,36 +210,58 @@ Bits        Width  Field
 The word has exactly 170 bits. It carries no port field, because the lane is the
 port.
 
+Execution returns every op issued with poison 1, also a rotated op (section
+Restore and miss return) whose source registers are all clean when it executes.
+The word must then name one of the op's valid register sources as waiting, and
+the block takes any such word. For example, execution names source 1 (waiting
+position 0) when it is valid, and source 2 otherwise. The other source is
+captured as usual (kind 1), or its tag is sent with kind 2, or the kind is 0
+when the op has one register source. An operand that the issue word already
+carries (operand use 1 or 2) is captured again as kind 1. A rotated op that is
+not returned keeps its reservation until a restore of its checkpoint, and the
+bank pair then has one slot less for every such op.
+
 Each bank pair has 256 slots, and the block reserves one for every op that it
 issues poisoned, so a deferral that keeps the rules always finds one. Space
 decides when a poisoned op of a sub-queue may issue. For bank pair ``p`` let
 
     free = 256 - span - reserved
 
-where ``span`` counts the slots from the oldest op that the pair still holds to
-the newest one written, holes left by a restore included, and ``reserved`` the
-ops that port ``p`` has issued poisoned and whose deferral is not yet written.
-The pair holds an op from its deferral write until the op is at ``issue_valid``
-again with poison 0, so the ops in the re-insertion queue and those on their way
-to the issue pins count. A re-inserted op issued with poison 1 moves from
-``span`` to ``reserved`` one cycle after its select, and back with its deferral
-write. A poisoned op of the sub-queue is selected in cycle ``t`` (and is at
-``issue_valid`` in ``t + 3``) only if ``free`` was at least 2 at the start of
-cycle ``t - 1``. The re-inserted ops are never held by this rule. For example,
+where ``span`` counts the ops that bank pair ``p`` holds, unread slots between
+them that a restore cleared included, and ``reserved`` counts the ops of port
+``p`` selected poisoned whose deferral is not yet written. Both are counts, so
+``free`` can go below 0 (see below). The cycles in which an op counts are fixed
+at the pins:
+
+=========================================================  =====================  =====================
+Op                                                         In ``span``            In ``reserved``
+=========================================================  =====================  =====================
+deferral at the pins in cycle ``d``                        from ``d + 2``         until ``d + 1``
+re-inserted op at ``issue_valid`` in ``i`` with poison 0   until ``i - 1``        never
+re-inserted op at ``issue_valid`` in ``i`` with poison 1   until ``i - 3``        from ``i - 2``
+sub-queue op at ``issue_valid`` in ``i`` with poison 1     never                  from ``i - 2``
+ops of ``c`` at a restore at the pins in cycle 0           see the example below  until 2
+=========================================================  =====================  =====================
+
+A poisoned op of sub-queue ``p`` is at ``issue_valid`` in cycle ``i`` only if
+``free``, computed from the counts of cycle ``i - 4``, was at least 2. So
+``span + reserved`` stays at most 256 while the neighbours keep the rules
+below. The re-inserted ops are never held by this rule. For example,
 a pair full of 256 ops alternating checkpoints 0 and 1 keeps ``span`` 255 after
 a restore of checkpoint 1, because only the last slot is at the tail end, so
 ``free`` is 1 and a poisoned op of sub-queue ``p`` waits until the drain has
 freed a slot.
 
 A deferral for which no slot was reserved breaks the rules below. It is written
-while the bank pair has a slot that holds no unread op, and dropped when all 256
-slots do. A dropped deferral is not counted in DEFER_COUNT and is never
+if the slot at the tail holds no unread op, that is, while fewer than 256 slots
+of the pair hold unread ops, cleared ones included, and dropped otherwise. A dropped deferral is not counted in DEFER_COUNT and is never
 re-inserted, and no live slot is overwritten. The four ops in a port's
 re-insertion queue have already left their slots. ``reserved`` does not go below
 0, so an unreserved write makes ``span + reserved`` larger than 256 and
 ``free`` negative. For example, after 256 deferrals that keep the rules into an
 idle bank pair, five more without a reservation are sent. The first four are
-written and the fifth is dropped, DEFER_COUNT reads 260, and the next
+written and the fifth is dropped (the re-insertion queue holds the four
+oldest ops), DEFER_COUNT reads 260, and the next
 ``ret_miss`` re-inserts 260 ops on that port. ``free`` is -4 until the drain
 has issued six of them clean, and no poisoned op of sub-queue ``p`` is selected
 before that.
@@ -287,28 +309,43 @@ Each cycle in which ``ret_miss`` is 1 starts a drain of every bank pair. A
 ``ret_miss`` at the pins in cycle ``m`` re-inserts every deferred op that was at
 ``issue_valid`` with poison 1 in cycle ``m + 5`` or earlier, unless a restore
 cancels it. Ops issued poisoned after that wait in the buffer for the next
-``ret_miss``. With the re-insertion queue full and ready, the first re-inserted
-op is at ``issue_valid`` in cycle ``m + 5``. Each port then issues one
-re-inserted op a cycle, so a full buffer (256 ops a port) drains in about 260
-cycles. The specification's limit is 270. The ops of a port are re-inserted in
-the order in which they were deferred. One whose source is still poisoned issues
-with poison 1, is deferred again and waits for a later ``ret_miss``, and the ops
-behind it go on. One whose source waits for a broadcast that is still to come
-holds the port's later ones until that broadcast, for four cycles at most. If
-the source is still not ready in the fifth cycle, the op is rotated: it is
-issued with poison 1 and broadcasts nothing, execution returns it like any
-other poisoned op, and the same drain re-inserts it once more, together with
-every op that the pair holds one cycle after the rotation's select. A
-re-inserted op issued with poison 1 in cycle ``m + 5`` or earlier is covered by
-the same ``ret_miss`` and is re-inserted once more before the drain ends.
+``ret_miss``. The ops of a port are re-inserted in the order in which they were
+deferred, at most one a cycle. When the oldest op of a pair had its deferral at
+the pins in cycle ``m - 3`` or earlier and its sources are ready at the
+update, it is at ``issue_valid`` in cycle ``m + 5``. A deferral at the pins in
+cycle ``d`` during a drain that covers it is at ``issue_valid`` again in
+``d + 8`` at the earliest.
+
+A re-inserted op whose source is still poisoned issues with poison 1, is
+deferred again and waits for a later ``ret_miss``, and the ops behind it go on.
+One issued with poison 1 in cycle ``m + 5`` or earlier is covered by the same
+``ret_miss`` and is re-inserted once more before the drain ends.
+
+A re-inserted op whose source is not ready waits for the broadcast that makes
+it ready and holds the later ops of its port. It is selected in the cycle in
+which that broadcast reaches it (section Dispatch gives the cycles), provided it
+has waited at most four cycles before, and is at ``issue_valid`` three cycles
+later. The wait counts from the first cycle in which the op is the oldest of
+its port, covered by a drain and looked up. If the op has waited four cycles
+and its source is still not ready in the fifth, it is rotated in that fifth
+cycle: it is at ``issue_valid`` three cycles later with poison 1, it
+broadcasts nothing, and execution returns it like any other poisoned op. One
+cycle after the rotation's select the drain of that pair covers everything the
+pair then holds or has reserved: its slots, its re-insertion queue, the ops on
+their way to the issue pins and every op of the port selected poisoned up to
+that cycle whose deferral is not yet written. The same drain therefore
+re-inserts the rotated op once more, together with the ops that had re-deferred
+and would otherwise have waited for a later ``ret_miss``. A rotation selected in
+cycle 1 of a restore of its own checkpoint does not issue, but its cover still
+applies. The wait count of an op cleared by a restore ends with it.
+
+Re-insertion ignores CONTROL.defer_disable, so re-deferrals and rotations
+happen with the bit at 1 as at 0.
 
 Each deferral write that needs the bank of the drain's next read delays that
-read, and every later re-inserted op of that port, by one cycle. Writes in
-consecutive cycles cost one cycle in all, but writes every other cycle can
-each cost one. A full buffer of ops that do not depend on each other and issue
-clean drains in 260 cycles. A buffer in which every second op is re-deferred
-takes longer, for example 335 cycles when execution returns each deferral three
-cycles after its issue.
+read, and every later re-inserted op of that port, by one cycle, while the
+drain streams one op a cycle. The specification gives the drain times that
+follow (section Sizes and margins).
 
 AXI4-Lite
 ---------
@@ -373,15 +410,25 @@ package that the testbench reads. ``make check-registers`` holds this table
 to it.
 
 Every register but ID sits in the core domain. Its reset value is taken at core
-reset, and an AXI reset alone leaves it as it is.
+reset, and an AXI reset alone leaves it as it is. An MBIST session resets the
+functional logic but not the register file, so CONTROL and the four counters
+keep their values across a session.
 
 CONTROL bit 0 (count_enable) lets the four event counters run. Bit 1
-(defer_disable) is a chicken bit: while it is 1, no poisoned op is selected, and
-poisoned ops wait in their sub-queue until their sources are ready and clean.
+(defer_disable) is a chicken bit: while it is 1, no poisoned op of a sub-queue
+is selected, and such ops wait in their sub-queue until their sources are ready
+and clean. The bit does not act on re-inserted ops (section Restore and miss
+return). A write takes effect in the slices one core cycle after the register
+file serves it.
 
 STATUS bit q is 1 while sub-queue q holds no valid entry. Bit 4 + p is 1 while
 bank pair p holds no valid slot, no reservation and no re-insertion entry. Bit
-8 + p is 1 while bank pair p drains. Bit 12 is the MBIST busy bit. Bits [31:13]
+8 + p is 1 while bank pair p drains: from cycle ``m + 4`` after a ``ret_miss``
+in cycle ``m``, up to and including the cycle after the select of the last op
+that the drain covers, so it reads 0 from the cycle before that op is at
+``issue_valid``. A rotation
+extends it in the same way. For a pair with nothing to drain the bit is 1 for
+cycle ``m + 4`` alone. Bit 12 is the MBIST busy bit. Bits [31:13]
 are reserved and read 0. There is no bit for the return of the initial credits,
 because the register file serves no core-domain access before that return, so
 such a bit would read 1 on every access.
@@ -492,17 +539,23 @@ dispatch and re-insertion on one port's select  while a drain runs, a ready re-i
 re-inserted op and a booked grant bus cycle     the re-inserted op is selected and broadcasts in the next
                                                 free cycle, at most two cycles late (section Dispatch)
 re-inserted op with a poisoned source           issued with poison 1, deferred again, and re-inserted by a
-                                                later drain (the same one if it was selected in cycle 2
-                                                of the ``ret_miss``). The ops behind it go on
+                                                later drain. The same drain re-inserts it once more if
+                                                it was selected in cycle 2 of a ``ret_miss`` of that
+                                                drain, or before a later rotation on its pair. The ops
+                                                behind it go on
 re-inserted op with a source not ready          waits up to four cycles for the broadcast, then is
-                                                rotated (section Restore and miss return)
+                                                rotated (section Restore and miss return). A wake in
+                                                the fifth cycle selects it as usual
+re-inserted op and CONTROL.defer_disable        the bit is ignored, and the op re-defers or rotates as
+                                                with the bit at 0
 re-deferral into a bank pair that holds 256     allowed. The re-deferred op gives up its own slot, so the
 ops                                             pair stays at 256 and no slot is overwritten
-deferral without a reservation                  written if a slot holds no unread op, dropped and not
-                                                counted if all 256 do (section Deferral)
+deferral without a reservation                  written if the tail slot holds no unread op, dropped and
+                                                not counted otherwise (section Deferral)
 deferral write and drain read on one bank       the write takes the cycle, the read follows one cycle later,
-                                                and every later re-inserted op of that port issues one
-                                                cycle later (section Restore and miss return)
+                                                and while the drain streams, every later re-inserted op
+                                                of that port issues one cycle later (section Restore and
+                                                miss return)
 restore and dispatch at the pins in one cycle   the lane of that checkpoint is cancelled and its credit
                                                 returned in cycle 3, as is a lane in cycle 1
 restore and deferral                            a deferral of the restored checkpoint before the restore
@@ -544,7 +597,13 @@ The block does not check these rules, and the testbench keeps them.
 * Rename drops every credit it holds when core reset starts or an MBIST session
   starts, and starts again from the credits the block returns.
 * Execution returns every op issued with poison 1 on the deferral lane of its
-  port, exactly once, and the deferrals of one port in issue order.
+  port, exactly once, and the deferrals of one port in issue order. This
+  includes a rotated op whose sources are clean in execution (section
+  Deferral).
+* ``ret_restore[c]`` is raised alone only while no live op of the other
+  checkpoint is younger than an op of ``c``. A restore of the older checkpoint
+  raises both bits. A consumer of a cancelled op that stayed in the buffer would
+  otherwise wait for a broadcast that never comes, and its drain would not end.
 * From the cycle in which ``ret_restore[c]`` is at the pins, execution sends no
   deferral and no load return, hit or miss, for an op of checkpoint ``c`` that
   the restore cancels.

@@ -217,28 +217,39 @@ tail, into the even or odd bank by the slot's parity, at the end of cycle
 
 The deferral lanes have no back-pressure, so space is reserved at select. Each
 bank pair keeps one reservation counter for each checkpoint. A poisoned op of
-checkpoint ``c`` adds one when it is selected, its deferral write takes one
-away, and a restore of ``c`` clears the counter. A poisoned op of a sub-queue is
-selected only while its bank pair has room for it at the tail:
+checkpoint ``c`` counts in it from the cycle after its select, its deferral
+write takes one away, and a restore of ``c`` clears the counter. A poisoned op
+of a sub-queue is selected only while its bank pair has room for it at the tail:
 
     free = 256 - span - reserved
 
-where ``span`` is the number of slots from the oldest op that the pair still
-holds to the tail, cleared slots included, and ``reserved`` is the sum of both
-counters. The pair holds an op from its write until the op is at the issue
-register again, so slots already read into the re-insertion queue still count.
-An op that is re-inserted and selected poisoned leaves the span in the cycle
-after its select, which is the cycle in which its reservation is counted. The
-value is registered, so select in cycle ``t`` sees ``free`` as it stood at the
-start of cycle ``t - 1``, and a poisoned op is selected only while that value is
-at least 2, that is while ``span + reserved`` was at most 254. A deferral write
-takes one from a counter only while it is above 0, and ``span + reserved`` can
-exceed 256 only after a neighbour rule was broken (see below), when free is
-below 0 and no poisoned op of the sub-queue is selected. The extra slot covers the select of cycle ``t - 1``, which the
-registered value does not yet count. The span is counted rather than the valid
-slots, because a restore leaves holes between live entries of the other
-checkpoint that the tail cannot reuse. While CONTROL.defer_disable is 1, no
-poisoned op is selected at all, re-inserted ones included.
+where ``reserved`` is the sum of both counters and ``span`` is a count of the
+ops that the pair holds: the slots from the read pointer to the tail, cleared
+slots included, the slot reads in flight, the entries of the re-insertion queue
+and the re-inserted ops selected clean that have not yet reached the issue
+register. An op thus counts in the span from its write until it is at the issue
+register again, and one that is re-inserted and selected poisoned leaves the
+span in the cycle after its select, which is the cycle in which its reservation
+is counted. The value is registered, so select in cycle ``t`` sees ``free`` as
+it stood in cycle ``t - 1``, and a poisoned op is selected only while that value
+is at least 2, that is while ``span + reserved`` was at most 254. The extra
+slot covers the select of cycle ``t - 1``, which the registered value does not
+yet count. The span is counted rather than the valid slots, because a restore
+leaves holes between live entries of the other checkpoint that the tail cannot
+reuse. The interface document gives these cycles at the pins (section
+Deferral).
+
+A deferral write takes one from a counter only while it is above 0. Each
+counter has nine bits, because one checkpoint can hold all 256 reservations,
+and ``span + reserved`` is formed in ten bits and compared as a whole, so
+``free`` behaves as a signed value and nothing wraps. The sum can exceed 256
+only after a neighbour rule was broken (see below). ``free`` is then below 0
+and no poisoned op of the sub-queue is selected. The span itself reaches at
+most 262: 256 slots, four places of the re-insertion queue and two clean
+re-issues on their way to the issue register.
+
+While CONTROL.defer_disable is 1, no poisoned op of a sub-queue is selected.
+The bit does not act on re-inserted ops (section Re-insertion and drain).
 
 A re-inserted op that is selected poisoned (a re-deferral) needs no free slot
 and is not held by the rule. Its place in the span passes to its reservation
@@ -265,8 +276,10 @@ counted in the span but were read out of their slots. The pair stays at 256 unti
 poisoned ops wait with it.
 
 A deferral that no reservation covers breaks the neighbour rules. The bank pair
-writes a deferral while one of its 256 slots holds no unread op, and drops it
-when all 256 do. A dropped deferral is not written, DEFER_COUNT does not count
+writes it if the tail slot holds no unread op, and otherwise drops it and
+leaves the tail where it is. Every slot from the read pointer to the tail is
+unread, cleared ones included, so the tail slot is unread exactly when 256
+slots are. A dropped deferral is not written, DEFER_COUNT does not count
 it and it is never re-inserted, and no live slot is overwritten. Note that the
 ops in the re-insertion queue have left their slots. For example, 256 legal
 deferrals into an idle pair leave the four oldest in the re-insertion queue and
@@ -346,37 +359,6 @@ d + 1    written at the tail, and the reservation counter takes one away
 It then waits in the buffer for the next ``ret_miss``, so an op whose load has
 not returned does not hold up the ops behind it.
 
-An oldest entry with a source that is not ready waits for that source's
-broadcast, but for four cycles at most. The producer of such a source was
-selected poisoned up to the last update and the drain covers it (rule 4 of
-section Miss return and poison), but it may now stand behind the waiting entry.
-This happens when the producer was itself re-deferred: its new slot is at the
-tail, behind consumers that were still in the buffer, and the update made those
-consumers not ready. So in its fifth cycle of waiting the entry is rotated. It
-is selected with poison 1 and books and broadcasts nothing, so its consumers
-keep waiting for its real result. It reserves a slot and goes round like a
-re-deferral, and one cycle after its select the drain covers the whole pair
-again, as at a miss-return update: every op in the banks, in the re-insertion
-queue and in flight, and every reservation of the pair. Rules 1 to 3 are not
-applied. The rotated op thus comes back in the same drain, behind its producer.
-Four cycles of waiting cover a producer selected just before the entry, whose
-broadcast may slide to three cycles after its select and reaches another port
-one cycle later. A rotation costs a select and a slot write, and covering ops
-that did not need it only re-inserts them early, which is harmless: each is
-issued clean if its sources are ready, and re-deferred otherwise.
-
-For example, take the previous example with a third op Z on port 0 that adds 1
-to p21. Z issued poisoned after X, from X's poisoned broadcast, and sits in
-slot 1, between X and Y. In cycle 2 X is selected poisoned. The update makes
-p21 not ready, so Z waits as the oldest entry in cycles 3 to 6 and is rotated in
-cycle 7. Y is selected clean in cycle 8. X comes back first, still waits for B
-and re-defers with its broadcast. Z then finds p21 grant-poisoned, re-defers
-behind X and waits with it for B. Without the rotation, Z would wait at the
-head for X, which stands behind it.
-
-While CONTROL.defer_disable is 1, a poisoned entry and a rotation wait at the
-head until the entry's sources are clean.
-
 For example, loads A (destination p10) and B (p20) both miss. X adds 1 to p20
 and Y adds 1 to p10, both on port 0, and both issue poisoned, X first. They are
 written to slots 0 and 1 of bank pair 0, and the re-insertion queue holds them.
@@ -389,9 +371,65 @@ update cycle itself, rule 3 cancels its poisoned broadcast and rule 4 takes it
 into this drain, so it is re-inserted once more at the drain's end. There it
 re-defers again, broadcasts p21 with poison 1 and waits for B's ``ret_miss``.
 
+An oldest entry with a source that is not ready waits for that source's
+broadcast, but for four cycles at most. The producer of such a source was
+selected poisoned up to the last update and the drain covers it (rule 4 of
+section Miss return and poison), but it may now stand behind the waiting entry.
+This happens when the producer was itself re-deferred: its new slot is at the
+tail, behind consumers that were still in the buffer, and the update made those
+consumers not ready.
+
+Each re-insertion queue therefore counts the cycles in which its oldest entry
+waits, that is, the entry is covered, looked up and not cleared, and a valid
+source is not ready. The count restarts whenever the oldest entry changes,
+which includes an entry cleared by a restore, and a wait before the drain
+covers the entry does not count. An entry that waited in each of cycles
+``t - 4`` to ``t - 1`` and is still not ready in cycle ``t`` is rotated in
+``t``. If a broadcast wakes it in ``t``, it is selected as usual instead. Four
+cycles cover a producer selected clean in the cycle before the entry starts to
+wait or in the same cycle: its broadcast may slide to three cycles after its
+select and reaches another port one cycle later, so the entry wakes in ``t`` at
+the latest.
+
+A rotated entry is selected with poison 1 and books and broadcasts nothing, so
+its consumers keep waiting for its real result. It reserves a slot and goes
+round like a re-deferral, and one cycle after its select the drain covers the
+whole pair again, as at a miss-return update: every op in the banks, in the
+re-insertion queue and in flight, and every reservation of the pair. Rules 1 to
+3 are not applied. The rotated op thus comes back in the same drain, behind its
+producer. A rotation selected in cycle 1 of a restore of its own checkpoint
+never issues, but its cover still applies in cycle 2. In cycle 2 the restore
+has already cleared the entry, so no rotation of that checkpoint is selected.
+
+For example, take the previous example with a third op Z on port 0 that adds 1
+to p21. Z issued poisoned after X, from X's poisoned broadcast, and sits in
+slot 1, between X and Y. In cycle 2 X is selected poisoned. The update makes
+p21 not ready, so Z waits as the oldest entry in cycles 3 to 6 and is rotated in
+cycle 7. Y is selected clean in cycle 8. X comes back first, still waits for B
+and re-defers with its broadcast. Z then finds p21 grant-poisoned, re-defers
+behind X and waits with it for B. Without the rotation, Z would wait at the
+head for X, which stands behind it.
+
+CONTROL.defer_disable does not act on the re-insertion queues, whose entries
+re-defer and rotate with the bit at 1 as at 0. If the bit held them, Z above
+would wait at the head for X with the bit set in cycle 3, since it could be
+neither selected poisoned nor rotated, and its pair would stop until the bit
+is cleared.
+
+A rotation costs a select and a slot write, and the cover re-inserts every op
+of the pair again, also those that re-deferred after the update and still wait
+for another miss. Each of them takes one more select and is re-deferred again.
+While the pair drains, the port's sub-queue gets the select only in the cycles
+in which the head waits. The common case is a re-inserted load. It issues clean and broadcasts
+nothing on the grant bus, and its result comes on a load lane, so a consumer
+right behind it in the pair waits longer than four cycles and is rotated. For
+example, a pair of 128 re-inserted loads, each followed by its consumer, takes
+about six cycles a pair on the first pass and 128 more for the rotated
+consumers, roughly 900 cycles in all (an estimate, not measured).
+
 A deferral write and a drain read that need one bank in one cycle give the write
-the cycle and delay the read by one. Writes and reads then fall on opposite
-banks, so a run of writes costs one cycle.
+the cycle and delay the read by one. Section Drain and re-insertion gives what
+this costs a drain.
 
 Miss return and poison
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -406,8 +444,8 @@ Let ``U`` be cycle 2 after ``ret_miss`` was at the pins. At the end of cycle
    entries written in cycle ``U`` and entries looked up in cycle ``U``.
 3. Every poisoned broadcast still to come of an op selected in cycle ``U`` or
    earlier, from a sub-queue or from a re-insertion queue, is cancelled: a
-   poisoned grant register, a booked poisoned
-   broadcast and a poisoned grant copy. From cycle ``U + 1`` no bus carries
+   poisoned grant register, a booked poisoned broadcast and a poisoned grant
+   copy, in a slice or next to the scoreboard. From cycle ``U + 1`` no bus carries
    such a broadcast. The cancelled broadcast's cycle stays booked.
 4. Each bank pair's drain takes in every op that the pair holds at the end of
    cycle ``U``, in its banks, its re-insertion queue or in flight, and every op
@@ -421,6 +459,23 @@ Rules 1 and 2 already act on the select of cycle ``U``: an entry whose source
 is grant-poisoned is not ready in that cycle, so no grant-poisoned op is
 selected in ``U``.
 
+Rule 4 needs to know which deferrals still to come belong to the drain. Each
+bank pair keeps, for each checkpoint, a nine-bit count of covered ops whose
+deferral is not yet written. The update sets it to the checkpoint's
+reservations made up to cycle ``U - 1``, and a poisoned select of cycle ``U``
+adds one in ``U + 1``. Execution returns a port's deferrals in issue order, so
+the covered ones of each checkpoint come before every later one, and each
+deferral write of that checkpoint takes one from its count while the count is
+above 0. The drain ends at the slot of the last write that took one. A restore
+of ``c`` clears the count of ``c`` together with its reservation counter. A
+cancelled op thus never holds the drain open, and an op selected after the
+update is never taken in, even when the tail moves back over cleared slots and
+a later deferral is written into one of them. For example, with two covered
+reservations a and b of checkpoint 0 and a restore of checkpoint 0 applied
+after a's deferral is written, the count drops to 1 at a's write and to 0 at
+the restore, and an op e of checkpoint 1 selected poisoned after the update is
+written behind the drain's end.
+
 Load-poisoned tags and sources keep their state, because their miss is still
 outstanding. Every deferred op will run again and broadcast again, so every
 state that a grant bus poisoned must wait for that broadcast. Rule 3 closes the
@@ -431,9 +486,7 @@ that never comes.
 
 A second ``ret_miss`` during a drain extends it to the ops selected poisoned up
 to its own update cycle, so the ops that the first drain re-deferred before
-that cycle are re-inserted again in the same drain. Each ``ret_miss`` covers a
-fixed set of ops, and an op that re-defers after the last update waits for the
-next one, so a drain always ends. A re-inserted op that is selected poisoned in
+that cycle are re-inserted again in the same drain. A re-inserted op that is selected poisoned in
 ``U`` is re-inserted once more at the end of the drain of ``U``, and its
 poisoned broadcast is cancelled like any other. A re-deferred op broadcasts
 poison on the grant bus, so its consumers wake grant-poisoned and follow it
@@ -443,6 +496,22 @@ cycle after its select, but applies none of rules 1 to 3. A load that issues poi
 with poison 1, so its consumers are grant-poisoned, and at the update they wait
 for the load's next result. The re-inserted load then either hits and
 broadcasts clean on a load lane, or misses and broadcasts with poison 1 there.
+
+A drain ends while the neighbours keep their rules. Each ``ret_miss`` covers a
+fixed set of ops, and an op that re-defers after the last update waits for the
+next one. A rotation covers its pair again, but an entry is rotated only while
+the producer of one of its sources has still to broadcast, and it then goes
+behind every op that the pair holds, its producer included when that is in the
+same pair. A producer is older than its consumers, so the oldest op of a chain
+of dependent ops is never rotated, and each op issues in the first pass through
+its pair that it starts after its producers have broadcast. A pass takes at
+most five cycles an op (four of waiting and a select) plus its bank conflicts.
+The number of passes is at most the length of the longest such chain among the
+covered ops, plus one for every pass that ends before a re-inserted load's
+result is back on a load lane. A restore that cancels a producer and leaves its
+consumer in the other checkpoint would break this, because that producer never
+broadcasts and the consumer is rotated in every pass. The neighbour rules of
+the interface document rule it out (section Restore).
 
 Restore
 ~~~~~~~
@@ -462,8 +531,10 @@ or earlier. At the end of cycle 2:
 * every buffer slot, slot read in flight and re-insertion entry of ``c`` is
   cleared, the head skips cleared slots and the tail moves back over cleared
   slots at the tail end, but never behind the next slot to be read;
-* the reservation counter of ``c`` is cleared, including a reservation made in
-  cycle 2.
+* the reservation counter of ``c`` and its count of covered ops not yet
+  written are cleared, including a reservation made in cycle 2;
+* the wait count of a re-insertion queue whose oldest entry is of ``c``
+  restarts.
 
 A booked broadcast cycle that a restore clears is free for selects from cycle 3 on, unlike
 one cancelled by the miss-return update, which stays booked. A re-deferral of
@@ -477,7 +548,10 @@ checkpoint goes on and is written as usual.
 The scoreboard is not changed. The destination tags of cancelled ops go back to
 rename, and a later dispatch that reuses one sets it not ready. Restoring
 ``c`` never touches ops of the other checkpoint. The retire unit restores both
-by raising both bits in one cycle. The neighbour rules of the interface document
+by raising both bits in one cycle, and it must do so whenever the other
+checkpoint holds ops younger than those of ``c`` (interface document, section
+Rules for the neighbours). Those ops may be consumers of cancelled ops, and a
+consumer left in the buffer would wait for a broadcast that never comes. The neighbour rules of the interface document
 keep cancelled ops from coming back: from the cycle the restore is at the pins,
 execution sends no deferral and no load return for them.
 
@@ -822,7 +896,13 @@ filled, looked-up entry, with reads in flight counted against the ``Q`` places o
 the queue, limits the rate to ``Q / L``. The registered scoreboard look-up makes
 ``L`` = 4 (the read request, the macro read, the fill and the look-up). With the
 plan's three places the drain would take about 256 x 4 / 3 = 341 cycles, so the
-queue has four places and the rate is one a cycle.
+queue has four places. Four places give one read a cycle only because a place
+freed by a select is requested again in the cycle of that select. The bank pair
+counts a place as free when the oldest entry is sure to go in this cycle, which
+it knows from the entry's state at the start of the cycle (ready and not undone
+by the update, or a rotation due), so the read request does not wait for the
+wakeup compare of the select. Without this hand-off the rate would be 4/5 and a
+full pair would take about 320 cycles.
 
 The broadcast cycle no longer holds a re-inserted op (section Broadcast
 booking). Under the mask of the sub-queue, a buffer made of groups of three
@@ -854,20 +934,52 @@ given for a buffer whose ops do not wait for each other.
 
 The remaining 10 cycles are for deferral writes. A write that meets a drain
 read on its bank delays the read by one cycle, and at one read a cycle the queue
-has no spare place, so the drain ends one cycle later. Writes in consecutive
-cycles alternate banks as the reads do, so after the first delay the two fall on
-opposite banks and the whole run costs one cycle. Writes that come every other
-cycle can meet a read every time. Writes during a drain come from ops issued
-poisoned after the update and from re-deferrals, so a drain of 256 ops takes 260
-cycles plus one for each write that meets a read. A full buffer of ops that all
-issue clean drains in 260 cycles, and one in which every op re-defers, one a
-cycle, in 261. Re-deferrals every other cycle do not meet that figure. A full
-buffer in which the dependents of two missed loads alternate, with the second
-load still out, drains in 335 cycles (execution returning each deferral three
-cycles after its issue), because every re-deferral write delays a read. A
-register that holds a write for one cycle while the read takes its bank would
-remove the loss, at 170 flops a pair, which the scan budget does not have room
-for at present. This case is listed as open in the design review.
+has no spare place, so every later op of the pair issues one cycle later.
+Writes during a drain come from ops issued poisoned after the update and from
+re-deferrals. A delayed read leaves a cycle without a select, which reaches the
+write stream ``k + 4`` cycles later (``k`` from an op's issue to its deferral at
+the pins) and can put a write back on the bank of a read. A run of
+re-deferrals therefore does not cost a single cycle, as first assumed, and a
+drain of 256 ops takes 260 cycles plus one for each write that meets a read.
+
+The figures below were counted on the RTL of commit f5c8da9 in a directed
+simulation outside the testbench: one bank pair filled with 256 (or 255)
+single-source ops, ``ret_miss`` with every op ready or waiting as stated, and
+execution returning each deferral ``k`` cycles after its issue. They give
+``ret_miss`` to the last re-inserted issue of the pair, and the first
+re-inserted op issued in cycle 5 in every case.
+
+====================================================  =============  ==================
+Buffer                                                ``k`` 2 to 6   ``k`` = 3
+====================================================  =============  ==================
+every op issues clean                                 260            260
+every op re-defers (the second miss still out)        260 to 288     260 or 286
+every second op re-defers                             326 to 350     335 or 336
+====================================================  =============  ==================
+
+Where two values are given, they depend on the parity of the tail at the
+update. Only the first row meets the target of 270, and it is the case that
+the drain_cycles figure measures. The other two are the specification's
+stated worst cases for a full pair with re-deferrals, and the design review
+lists them as open. Dependent ops and rotations add to them (section
+Re-insertion and drain). A register that holds a write for one cycle while the
+read takes its bank would remove the loss, at 170 flops a pair. The four pairs
+need 680 flops, which would leave about 170 of the 850 scan places that the
+29-entry figures above leave, so it is not planned.
+
+The first re-inserted issue is in cycle 5 when the oldest entry of some pair
+is covered, looked up and ready at the update. A covered op whose deferral is
+still on its way at ``ret_miss`` issues at the earliest 8 cycles after its
+deferral is at the pins (written in ``d + 1``, read, filled and looked up by
+``d + 4``, selected in ``d + 5``). With two misses close together this gives
+more than 7. For example, an op X alone in its pair that waits for load A is
+re-deferred by the ``ret_miss`` of load B in cycle 0, issues in 5 and is at the
+deferral pins in 8, so it issues again in 16 at the earliest. A ``ret_miss``
+of A in cycles 1 to 9 then sees its first re-inserted issue 7 to 15 cycles
+later. An oldest entry that is not ready at the update is rotated in cycle 6
+and issues poisoned in 9, and the port's next op issues in 10. The
+reinsert_latency figure is measured where neither happens (section
+Verification figures).
 
 Power
 ~~~~~
@@ -892,12 +1004,16 @@ dep_gap_local         test=chains     cycles between dependent single-cycle issu
                                       sub-queue
 dep_gap_remote        test=chains     the same across sub-queues                          <= 2
 drain_cycles          test=defer      ``ret_miss`` to the last re-inserted issue of a     <= 270
-                                      full buffer of independent ops, the worst of one
-                                      class, groups of three class 2 and three class 0,
-                                      and a random mix of classes
-reinsert_latency      test=defer      ``ret_miss`` to the first re-inserted issue, the    <= 7
-                                      worst of one miss and of two misses returning in
-                                      the opposite order
+                                      full buffer of independent ops that are all ready
+                                      at the return, the worst of one class, groups of
+                                      three class 2 and three class 0, and a random mix
+                                      of classes
+reinsert_latency      test=defer      ``ret_miss`` to the first re-inserted op at         <= 7
+                                      ``issue_valid`` on any port, poisoned or not, the
+                                      worst of one miss and of two outstanding misses
+                                      with the later one returning first, every covered
+                                      op written before ``ret_miss`` and the oldest
+                                      entries ready at the update
 mbist_cycles          test=mbist      start to done of one session, all 32 macros         <= 11,999
 ====================  ==============  ==================================================  =========
 
