@@ -7,8 +7,11 @@ budgets and reported the faults they could show, each with its failing case. A
 second review of the plan then added three cases. Every fix below is part of
 the specification, and every finding names the test or run that covers it.
 Rows 19 on come from a review of the re-insertion and drain path after the RTL
-freeze, of the change that it led to and of a pipeline model of that change. A
-test or run that does not exist yet is marked "to be written".
+freeze, of the change that it led to and of a pipeline model of that change.
+Rows 33 on come from a second review of the specification and interface of that
+change. A test or run that does not exist yet is marked "to be written", and a
+fix that only states behaviour that no test checks yet is marked "specified, no
+test".
 
 The bench runs are named by their plusargs (``test=defer``, ``test=random
 +seed=N`` and so on). Run records are in ``runs/``.
@@ -334,6 +337,176 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - The interface states that every later re-inserted op of the port issues
        one cycle later.
      - ``test=defer``, drain with deferrals in flight
+   * - 33
+     - CONTROL.defer_disable set while a drain runs, in the X, Z, Y example
+       with the bit set in cycles 3 to 6: X is re-deferred behind Z, Z waits
+       at the head for X and may not rotate, so pair 0 stops and the core
+       hangs until software clears the bit.
+     - high
+     - RTL fixed. The bit now masks only poisoned selects of the sub-queues.
+       Re-insertion entries re-defer and rotate whatever its value. A directed
+       simulation outside the testbench showed the pair stop before the fix,
+       and Y issue clean in cycle 11 after it.
+     - to be written: ``test=defer``, the X, Z, Y drain with the bit set in
+       cycles 3 to 6
+   * - 34
+     - When every op of a full pair re-defers, a read delayed by a write
+       leaves a select gap that comes back to the write stream ``k + 4``
+       cycles later, so the conflict repeats and the drain takes up to 288
+       cycles, not 261. The alternating case ranges over 326 to 350 cycles,
+       not one value.
+     - medium
+     - Specification reworded. The figures, counted on the RTL for ``k`` 2 to
+       6, are stated as the specification's worst cases for a full pair with
+       re-deferrals, and only the all-clean case (260) is held to the 270-cycle
+       target. Open with row 26.
+     - to be written (directed simulation outside the testbench only)
+   * - 35
+     - Across a restore, the drain did not say how many covered deferrals are
+       still to come. Counting "the tail at the update plus the reservations"
+       would wait for a slot that is never written, or take in an op selected
+       after the update.
+     - medium
+     - Specified. The RTL already kept, for each checkpoint, a count of
+       covered ops not yet written, set at the update and at a rotation's
+       cover, taken down by each deferral write of that checkpoint and cleared
+       by its restore. STATUS bit 8 + p is given from ``m + 4`` to the cycle
+       after the last covered select.
+     - to be written: ``test=restore``, restore of one checkpoint with two
+       covered deferrals outstanding
+   * - 36
+     - reinsert_latency had no stated conditions. A ``ret_miss`` that follows
+       another by 1 to 9 cycles finds its only op still on its way back and
+       issues 7 to 15 cycles later, and a head that is not ready at the update
+       rotates and delays its port to ``m + 10``.
+     - medium
+     - Specified. The figure is the first re-inserted op on any port,
+       poisoned or not, with every covered op written before ``ret_miss`` and
+       the oldest entries ready. The close-miss and rotation cases and the
+       ``d + 8`` re-issue are stated as outside it.
+     - specified, no test
+   * - 37
+     - The four-cycle wait was not defined where it is tight. A clean producer
+       selected in the update cycle whose class 2 broadcast slides to
+       ``U + 3`` reaches another port in ``U + 4``, the fifth cycle.
+     - medium
+     - Specified. The count runs while the oldest entry is covered, looked up
+       and not ready, restarts when the oldest entry changes, and an entry
+       woken in the fifth cycle is selected as usual rather than rotated. The
+       RTL already did this.
+     - to be written: ``test=defer``, producer in another pair selected in
+       the update cycle behind two class 2 selects
+   * - 38
+     - The deferral word of a rotated op whose registers are all clean in
+       execution was not defined, and an op not returned would keep its
+       reservation until a restore.
+     - medium
+     - Interface specified. Every op issued with poison 1 is returned, a
+       rotated one included, naming any valid register source as waiting. The
+       block accepts any such word. An op not returned keeps its slot, which
+       is stated.
+     - specified, no test
+   * - 39
+     - Restoring one checkpoint while the other holds consumers of its ops
+       leaves a consumer waiting for a broadcast that never comes, so it is
+       rotated in every pass and the drain never ends.
+     - medium
+     - Neighbour rule added. The interface did not require it before:
+       ``ret_restore[c]`` is raised alone only while no live op of the other
+       checkpoint is younger than an op of ``c``, so a restore of the older
+       checkpoint raises both bits. The models already restored only
+       checkpoint 1 or both.
+     - specified, no test. The testbench keeps the rule.
+   * - 40
+     - Four places give one read a cycle only if a place freed by a select is
+       requested again in the same cycle, which was not stated. With the
+       select registered first the rate is 4/5, and a full pair takes about
+       320 cycles.
+     - medium
+     - Specified. The RTL already gives the place back in the cycle of the
+       select, from the oldest entry's state at the start of the cycle, so the
+       request stays out of the wakeup path.
+     - ``test=defer``, figure drain_cycles (260)
+   * - 41
+     - A consumer right behind a re-inserted load always rotates, since the
+       load broadcasts only on a load lane. Each rotation covers its pair
+       again, the pair's re-deferred ops take one more select each, and the
+       old argument that a drain ends ("each ``ret_miss`` covers a fixed set")
+       no longer held.
+     - medium
+     - Specified, no RTL change. A drain still ends while the neighbours keep
+       their rules: an op rotates only while a producer has still to
+       broadcast, the oldest op of a chain never rotates, a pass takes at most
+       five cycles an op, and the passes are bounded by the longest chain
+       plus the passes that a load's return spans. About 900 cycles for 128
+       load and consumer pairs is stated as an estimate. A wait that skips
+       loads in flight would need a tag register a port and is not planned.
+     - specified, no test
+   * - 42
+     - The interface said a rotation covers what the pair holds, which leaves
+       out reservations in flight that FIFO order still re-inserts, and the
+       re-deferral row missed a re-insertion caused by a later rotation.
+     - medium
+     - Interface reworded to the specification's cover, and the row extended.
+     - specified, no test
+   * - 43
+     - The interface and specification gave different cycles for when an op
+       leaves ``span`` and enters ``reserved``, so a model written from the
+       interface would differ from the RTL by a cycle after a full pair.
+     - medium
+     - One table at the pins, in the interface only: a deferral counts in the
+       span from ``d + 2``, a clean re-issue until ``i - 1``, a re-deferral
+       until ``i - 3`` and in ``reserved`` from ``i - 2``, and the select of a
+       poisoned sub-queue op at ``i`` reads ``free`` of ``i - 4``. This is what
+       the RTL did.
+     - ``test=restore`` and ``test=random`` against the model's space check,
+       once the model follows the table
+   * - 44
+     - Widths and ranges of ``span``, the counters and ``free`` were not
+       given. ``span`` reaches 260 in the interface's own example, so it is a
+       count and ``free`` is signed. The rule for an unreserved write named no
+       slot.
+     - medium
+     - Specified: nine-bit counters, ``span + reserved`` in ten bits, a span of
+       at most 262, and an unreserved deferral written if the tail slot holds
+       no unread op and dropped otherwise. The RTL already did this.
+     - ``test=defer``, deferrals beyond the reservations
+   * - 45
+     - Whether a rotation cancelled by a restore still covers its pair, and
+       whether the wait count restarts at a restore, were not stated.
+     - low
+     - Specified. A rotation selected in cycle 1 of a restore of its own
+       checkpoint does not issue but still covers its pair, and none is
+       selected in cycle 2. The count restarts. The RTL already did this.
+     - specified, no test
+   * - 46
+     - Whether an MBIST session resets CONTROL and the counters was not
+       stated.
+     - low
+     - Specified. The register file is reset by core reset only, so both keep
+       their values across a session.
+     - specified, no test
+   * - 47
+     - Rule 3 named only the slices' grant copies, not the scoreboard's.
+     - low
+     - Reworded to name both. The RTL cancels both.
+     - \-
+   * - 48
+     - Drain figures, the first-issue cycle and the bank-conflict cost were
+       stated in both documents, and the statement that a run of writes costs
+       one cycle was wrong.
+     - low
+     - The drain figures stand in the specification alone. The interface
+       keeps the port-visible cycles (``m + 5``, ``d + 8``, one op a cycle,
+       the four-cycle wait) and the conflict rule while the drain streams.
+     - \-
+   * - 49
+     - The reason given for leaving out the write hold register did not show
+       that the scan places are short.
+     - low
+     - The specification counts it: 680 flops against about 850 places left
+       at 29 entries, which would leave about 170.
+     - \-
 
 Model checking later added five rules of its own, among them that a clean
 broadcast wakes a poisoned source clean and that the miss-return update cancels
