@@ -603,7 +603,10 @@ package biq_ref_pkg;
         op.source_poisoned[k] = 0;
         if (!op.src_valid[k]) continue;
         states = tag_states(op.src[k], op.port, select_cycle);
-        if (states == 4'b0001) error($sformatf("port %0d op %0d issued with source %0d (tag %h) not ready", port, op.id, k + 1, op.src[k]));
+        if (states == 4'b0001) begin
+          error($sformatf("port %0d op %0d issued with source %0d (tag %h) not ready", port, op.id, k + 1, op.src[k]));
+          if (errors < 4) $display("  %s", describe_tag(op.src[k]));
+        end
         if (!states[SB_READY]) can_clean = 0;
         if (states[SB_LOAD_POISON] || states[SB_GRANT_POISON]) can_poison = 1;
         op.source_poisoned[k] = states[SB_LOAD_POISON] || states[SB_GRANT_POISON];

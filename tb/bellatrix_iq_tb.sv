@@ -124,6 +124,7 @@ module bellatrix_iq_tb;
   event           axi_tick;
   bit [PORTS-1:0] ports_used;
   int             max_errors = 40;
+  bit             keep_finished = 1'b0;
 
   function automatic void fail(string text);
     bench_errors++;
@@ -237,7 +238,7 @@ module bellatrix_iq_tb;
       defer_uop <= next_defer_uop;
       ret_restore <= next_restore;
       ret_miss <= next_miss;
-      if (model.cycle % 512 == 0) model.forget_finished();
+      if (model.cycle % 512 == 0 && !keep_finished) model.forget_finished();
       model.end_cycle();
       if (model.errors + bench_errors > max_errors) finish_run();
     end
@@ -1070,6 +1071,165 @@ module bellatrix_iq_tb;
     quiesce(500);
   endtask
 
+  // Every bank pair filled with SLOTS ops that all wake at the miss return,
+  // then drained. Each op writes a destination, so that its re-issue books its
+  // grant bus like any other select. The buffer keeps the order of the first
+  // selects, and a sub-queue passes over an op masked by a booking, so the
+  // groups of three class 0 ops and three class 2 ops are sent one group every
+  // eight cycles, which is as fast as the sub-queue selects them in order.
+  // Each group starts with its class 0 ops, so that the last group (four ops,
+  // as 256 is not a multiple of six) ends with two selects back to back. The
+  // random mix of classes 0 to 2 (no loads, whose clean returns could meet on
+  // the two lanes with the reused destination tags) is sent at full rate with
+  // 24 more ops a port that write nothing, so that the selects run back to back
+  // until the bank pair is full. A lone last select never finds the two free
+  // slots that the buffer space rule asks for.
+  task automatic mixed_drain(string pattern, int load_tag, output int drain, output int latency);
+    int load_id;
+    int first;
+    int last;
+    int sent_before;
+    longint miss_cycle;
+    longint last_reissue;
+    biq_rng mix;
+    mix = new(64'd6);
+    missed_load(0, load_tag, 0, load_id);
+    sent_before = execution.deferrals_sent;
+    first = model.next_id;
+    if (pattern == "groups") begin
+      for (int group = 0; group < (SLOTS + 5) / 6; group++) begin
+        for (int i = group * 6; i < group * 6 + 6 && i < SLOTS; i++) begin
+          for (int p = 0; p < PORTS; p++) send(make_op(p, (i % 6 < 3) ? LAT_ONE : LAT_THREE, load_tag, 10 + p, 64 + (i * PORTS + p) % 96));
+        end
+        wait_sent();
+        cycles(2);
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        for (int p = 0; p < PORTS; p++) send(make_op(p, 2'(mix.below(3)), load_tag, 10 + p, 64 + (i * PORTS + p) % 96));
+      end
+      for (int i = 0; i < 24; i++) begin
+        for (int p = 0; p < PORTS; p++) send(make_op(p, LAT_ONE, load_tag, 10 + p, -1));
+      end
+    end
+    last = first + SLOTS * PORTS - 1;
+    wait_sent();
+
+    // The destinations are reused and still on rename's free list, so random
+    // traffic later must not take them as sources.
+    for (int t = 64; t < 160; t++) repeat (4) rename.forget_tag(t);
+    wait_deferred(sent_before + PORTS * SLOTS, 3000);
+    cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.buffer_ops[p].size() != SLOTS) fail($sformatf("bench: bank pair %0d holds %0d ops before the %s drain", p, model.buffer_ops[p].size(), pattern));
+      if (pattern == "groups") begin
+        foreach (model.buffer_ops[p][k]) begin
+          if (model.ops[model.buffer_ops[p][k]].lat != ((k % 6 < 3) ? LAT_ONE : LAT_THREE)) begin
+            fail($sformatf("bench: slot %0d of bank pair %0d holds a class %0d op out of the group order", k, p, model.ops[model.buffer_ops[p][k]].lat));
+            break;
+          end
+        end
+      end
+    end
+    model.first_reissue = -1;
+    miss_and_drain(2000, miss_cycle);
+    latency = int'(model.first_reissue - miss_cycle);
+    last_reissue = -1;
+    for (int id = first; id <= last; id++) begin
+      if (model.ops.exists(id) && model.ops[id].reissued > last_reissue) last_reissue = model.ops[id].reissued;
+    end
+    drain = int'(last_reissue - miss_cycle);
+    begin
+      string line;
+      line = "";
+      for (int i = 0; i < 12; i++) begin
+        int id;
+        id = first + i * PORTS;
+        if (model.ops.exists(id)) line = {line, $sformatf(" %0d/c%0d", model.ops[id].reissued - miss_cycle, model.ops[id].lat)};
+      end
+      $display("%s drain, port 0, first twelve re-issues after ret_miss (cycle/class):%s", pattern, line);
+    end
+    if (model.deferred_ops() != 0) fail($sformatf("%0d ops left in the buffer after the %s drain", model.deferred_ops(), pattern));
+    quiesce(2000);
+  endtask
+
+  // Two misses outstanding, and the later one returns first. Load b misses
+  // and four ops a port are deferred behind it, then load a misses and four
+  // more a port are deferred behind those. The ret_miss of a follows its
+  // clean return while b is still outstanding. The ops of a must drain
+  // without waiting for b, whose clean return is held for 100 cycles.
+  localparam int OVERLAP_DEPENDENTS = 4;
+  localparam int OVERLAP_HOLD = 100;
+
+  task automatic overlapping_misses(output int latency);
+    int load_b;
+    int load_a;
+    int b_first;
+    int a_first;
+    int sent_before;
+    int late;
+    longint miss_cycle;
+    missed_load(0, 234, 0, load_b);
+    sent_before = execution.deferrals_sent;
+    b_first = model.next_id;
+    for (int i = 0; i < OVERLAP_DEPENDENTS; i++) begin
+      for (int p = 0; p < PORTS; p++) send(make_op(p, LAT_ONE, 234, 10 + p, -1));
+    end
+    wait_sent();
+    wait_deferred(sent_before + PORTS * OVERLAP_DEPENDENTS, 200);
+    missed_load(1, 235, 0, load_a);
+    a_first = model.next_id;
+    for (int i = 0; i < OVERLAP_DEPENDENTS; i++) begin
+      for (int p = 0; p < PORTS; p++) send(make_op(p, LAT_ONE, 235, 10 + p, -1));
+    end
+    wait_sent();
+    wait_deferred(sent_before + 2 * PORTS * OVERLAP_DEPENDENTS, 200);
+    cycles(10);
+    for (int id = b_first; id < a_first + PORTS * OVERLAP_DEPENDENTS; id++) begin
+      if (id >= b_first + PORTS * OVERLAP_DEPENDENTS && id < a_first) continue;
+      if (model.ops[id].state != OP_DEFERRED) fail($sformatf("bench: op %0d of the overlapping misses was not deferred (%s)", id, model.ops[id].state.name()));
+    end
+
+    // clean return of a, then its ret_miss
+    void'(execution.release_clean_at(load_a, model.cycle + 2));
+    cycles(4);
+    model.first_reissue = -1;
+    retire.allow_outstanding = 1;
+    retire.directed_miss = 1;
+    cycles(1);
+    retire.allow_outstanding = 0;
+    miss_cycle = model.miss_cycles[$];
+    cycles(OVERLAP_HOLD);
+    latency = (model.first_reissue < 0) ? -1 : int'(model.first_reissue - miss_cycle);
+    $display("overlapping misses: ret_miss of the later load in cycle %0d, first re-inserted issue in cycle %0d", miss_cycle, model.first_reissue);
+    late = 0;
+    for (int id = a_first; id < a_first + PORTS * OVERLAP_DEPENDENTS; id++) begin
+      if (model.ops[id].state != OP_DONE) begin
+        late++;
+        if (late == 1) fail($sformatf("op %0d of port %0d waits for the outstanding miss %0d cycles after the ret_miss that covers it (%s)", id, model.ops[id].port, OVERLAP_HOLD, model.ops[id].state.name()));
+      end
+    end
+    if (late > 0) fail($sformatf("%0d of the %0d ops of the returned miss did not drain before the outstanding miss returned", late, PORTS * OVERLAP_DEPENDENTS));
+
+    // clean return of b, then its own ret_miss
+    execution.release_clean_of(load_b);
+    cycles(6);
+    retire.directed_miss = 1;
+    cycles(60);
+    if (latency < 0) latency = int'(model.first_reissue - miss_cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      string line;
+      line = $sformatf("overlapping misses, port %0d, re-issues after the ret_miss of a:", p);
+      for (int i = 0; i < OVERLAP_DEPENDENTS; i++) line = {line, $sformatf(" b%0d", model.ops[b_first + i * PORTS + p].reissued - miss_cycle)};
+      for (int i = 0; i < OVERLAP_DEPENDENTS; i++) line = {line, $sformatf(" a%0d", model.ops[a_first + i * PORTS + p].reissued - miss_cycle)};
+      $display("%s", line);
+    end
+    for (int id = b_first; id < b_first + PORTS * OVERLAP_DEPENDENTS; id++) begin
+      if (model.ops[id].state != OP_DONE) fail($sformatf("op %0d of the earlier miss did not finish after its ret_miss (%s)", id, model.ops[id].state.name()));
+    end
+    quiesce(500);
+  endtask
+
   task automatic test_defer();
     int load_id;
     int first;
@@ -1077,9 +1237,19 @@ module bellatrix_iq_tb;
     int held [PORTS];
     longint miss_cycle;
     int sent_before;
+    int drain_single;
+    int drain_groups;
+    int drain_random;
+    int latency_single;
+    int latency_groups;
+    int latency_random;
+    int latency_overlap;
     power_on();
 
-    // every slot of every bank pair
+    // the directed cases below read back ops long after they finished
+    keep_finished = 1;
+
+    // every slot of every bank pair, single class
     missed_load(0, 200, 0, load_id);
     sent_before = execution.deferrals_sent;
     fill_buffer(200, 300, 0, first, last);
@@ -1093,16 +1263,20 @@ module bellatrix_iq_tb;
     model.first_reissue = -1;
     miss_and_drain(2000, miss_cycle);
     if (model.first_reissue < 0) fail("no op was re-inserted");
-    print_figure("reinsert_latency", model.first_reissue - miss_cycle, 7, 1);
+    latency_single = int'(model.first_reissue - miss_cycle);
     begin
       longint last_reissue;
       last_reissue = -1;
       for (int id = first; id <= last; id++) begin
         if (model.ops.exists(id) && model.ops[id].reissued > 0 && model.ops[id].deferred_at < miss_cycle && model.ops[id].reissued > last_reissue) last_reissue = model.ops[id].reissued;
       end
-      print_figure("drain_cycles", last_reissue - miss_cycle, 270, 1);
+      drain_single = int'(last_reissue - miss_cycle);
     end
     quiesce(2000);
+
+    // mixed latency classes, which book their grant buses
+    mixed_drain("groups", 232, drain_groups, latency_groups);
+    mixed_drain("random", 233, drain_random, latency_random);
 
     // drain while rename holds every credit
     missed_load(1, 201, 0, load_id);
@@ -1339,6 +1513,19 @@ module bellatrix_iq_tb;
     update_cycle_case(LAT_LOAD, 0, 2, 0, 188);
     update_cycle_case(LAT_ONE, -1, 1, -1, 192);
     update_cycle_case(LAT_ONE, -1, 2, -1, 164);
+
+    overlapping_misses(latency_overlap);
+
+    // each pattern on its own line, then the worst, which is judged
+    $display("FIGURE drain_cycles_single %0d", drain_single);
+    $display("FIGURE drain_cycles_groups %0d", drain_groups);
+    $display("FIGURE drain_cycles_random %0d", drain_random);
+    print_figure("drain_cycles", (drain_single > drain_groups) ? ((drain_single > drain_random) ? drain_single : drain_random) : ((drain_groups > drain_random) ? drain_groups : drain_random), 270, 1);
+    if (latency_groups > latency_single) latency_single = latency_groups;
+    if (latency_random > latency_single) latency_single = latency_random;
+    $display("FIGURE reinsert_latency_single %0d", latency_single);
+    $display("FIGURE reinsert_latency_overlap %0d", latency_overlap);
+    print_figure("reinsert_latency", (latency_single > latency_overlap) ? latency_single : latency_overlap, 7, 1);
     check_idle_registers();
   endtask
 
@@ -1972,6 +2159,63 @@ module bellatrix_iq_tb;
     wait_credits();
   endtask
 
+  // Credits across an MBIST session. The session has just ended, so rename
+  // holds the ENTRIES credits of each sub-queue that the block returned. One
+  // sub-queue is stalled on a missed load with defer_disable set and filled
+  // until rename has no credit left, then three lanes go without a credit.
+  // The block must take exactly ENTRIES ops into it and drop the three.
+  localparam int EXTRA_LANES = 3;
+
+  task automatic credits_after_session(int port);
+    int load_id;
+    int first;
+    int taken;
+    int dropped;
+    keep_finished = 1;
+    cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rename.total_credits(p) != ENTRIES) fail($sformatf("port %0d: rename holds %0d credits 20 cycles after the session, expected %0d", p, rename.total_credits(p), ENTRIES));
+    end
+
+    set_control(1'b1, 1'b1);
+    missed_load(port, 236, 0, load_id);
+    first = model.next_id;
+    for (int i = 0; i < ENTRIES; i++) send(make_op(port, LAT_ONE, 236, 3, -1));
+    wait_sent();
+    if (rename.total_credits(port) != 0) fail($sformatf("port %0d: rename holds %0d credits after %0d lanes", port, rename.total_credits(port), ENTRIES));
+    for (int i = 0; i < EXTRA_LANES; i++) begin
+      op_spec_t s;
+      s = make_op(port, LAT_ONE, 236, 3, -1);
+      s.force_send = 1;
+      send(s);
+      cycles(1);
+    end
+    wait_sent();
+    cycles(20);
+    taken = 0;
+    dropped = 0;
+    for (int id = first; id < first + ENTRIES + EXTRA_LANES; id++) begin
+      if (model.ops[id].state == OP_LANE) taken++;
+      if (model.ops[id].state == OP_DROPPED) dropped++;
+      if (model.ops[id].issued >= 0) fail($sformatf("op %0d issued while its load-poisoned source waits with defer_disable set", id));
+    end
+    if (taken != ENTRIES || dropped != EXTRA_LANES) fail($sformatf("bench: the model took %0d lanes and dropped %0d", taken, dropped));
+    if (rename.total_credits(port) != 0) fail($sformatf("port %0d: %0d credits came back from a full stalled sub-queue", port, rename.total_credits(port)));
+
+    // release the stall: every taken op issues once, and no dropped one
+    execution.release_clean();
+    cycles(10);
+    set_control(1'b1, 1'b0);
+    cycles(60);
+    taken = 0;
+    for (int id = first; id < first + ENTRIES + EXTRA_LANES; id++) begin
+      if (model.ops[id].issued >= 0) taken++;
+    end
+    if (taken != ENTRIES) fail($sformatf("port %0d: %0d ops of the stalled sub-queue issued, expected %0d", port, taken, ENTRIES));
+    keep_finished = 0;
+    quiesce(1000);
+  endtask
+
   task automatic test_mbist();
     int session_cycles;
     int load_id;
@@ -1981,6 +2225,7 @@ module bellatrix_iq_tb;
     // clean session
     mbist_session_run("", 5, 1'b1, 32'h0, 1'b0, session_cycles);
     print_figure("mbist_cycles", session_cycles, 11999, 1);
+    credits_after_session(2);
 
     // Broken macros, named by their path in the RTL. A key that matches no
     // macro gives a clean map and fails. Keys that match one macro in every
