@@ -22,6 +22,8 @@ package biq_ref_pkg;
   localparam int HOLD_LAG           = 1;   // MBIST start noted to quiet outputs
   localparam int CREDIT_CHECK_LAG   = 4;   // credits are judged this many cycles late
   localparam int STALL_LIMIT        = 1500;
+  localparam int ROTATE_WAIT        = 4;   // cycles an oldest re-insertion entry waits before it is rotated
+  localparam int OPTIONAL_EVENT     = 1 << 30;
 
   // register map, from the generated package that the test software's header shares
   localparam logic [11:0] REG_ID         = biq_reg_map_pkg::ID_ADDRESS;
@@ -118,6 +120,7 @@ package biq_ref_pkg;
     longint    deferred_at;
     longint    reissued;
     int        issue_count;
+    int        redeferrals;
     bit        credit_open;      // its entry still holds a credit
 
     function new(int id);
@@ -128,6 +131,7 @@ package biq_ref_pkg;
       deferred_at = -1;
       reissued = -1;
       issue_count = 0;
+      redeferrals = 0;
       credit_open = 0;
       state = OP_LANE;
     endfunction
@@ -172,6 +176,12 @@ package biq_ref_pkg;
     // broadcast bookings per grant bus: bus cycle -> select cycle, and its poison
     longint  booked [PORTS][longint];
     bit      booked_poison [PORTS][longint];
+    // bus cycles that a re-inserted op may have booked, when the model cannot tell
+    longint  booked_unsure [PORTS][longint];
+    // rotations by select cycle, each covering its pair again one cycle later
+    longint  rotations [PORTS][$];
+    longint  redeferrals_total;
+    longint  rotations_total;
     // buffer slots from the head to the tail: op id, -1 cleared, -2 re-inserted
     int      slots [PORTS][$];
     // first poisoned issues and re-issues of each port, by issue cycle
@@ -256,6 +266,8 @@ package biq_ref_pkg;
         reissued_at[p].delete();
         booked[p].delete();
         booked_poison[p].delete();
+        booked_unsure[p].delete();
+        rotations[p].delete();
         block_credits[p] = 0;
         credit_settled[p] = 0;
         credit_windows[p].delete();
@@ -566,8 +578,19 @@ package biq_ref_pkg;
         if (word[IW_USE_LSB +: 2] != use_expected) error($sformatf("%s: operand use %0d, expected %0d", who, word[IW_USE_LSB +: 2], use_expected));
         if (use_expected != USE_NONE && word[IW_OPERAND_LSB +: OPERAND_W] != operand)
           error($sformatf("%s: operand %h, expected %h", who, word[IW_OPERAND_LSB +: OPERAND_W], operand));
-        if (word[IW_POISON]) error($sformatf("%s: re-inserted op issued poisoned", who));
       end
+    endfunction
+
+    // a booking that a restored op may still hold for a select in this cycle
+    function bit restore_booking(longint select_cycle, longint bus);
+      for (int c = 0; c < CHECKPOINTS; c++) begin
+        foreach (restore_cycles[c][i]) begin
+          longint r;
+          r = restore_cycles[c][i];
+          if (select_cycle >= r + 1 && select_cycle <= r + RESTORE_ISSUE_LAST && bus >= r + 1 && bus <= select_cycle + 2) return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // book the grant bus and publish the destination
@@ -581,6 +604,44 @@ package biq_ref_pkg;
       booked[port][bus] = select_cycle;
       booked_poison[port][bus] = poison;
       add_event(op.dest, bus, port, 0, poison ? SB_GRANT_POISON : SB_READY, select_cycle);
+    endfunction
+
+    // A re-inserted op takes the first free bus cycle from the one its class
+    // needs up to s + 3. A booking the model cannot see (a restored op's, or a
+    // re-inserted op's that was itself unsure) widens the choice, and so does a
+    // rotation that the model cannot tell from a re-deferral (may_skip).
+    function void reinsert_broadcast(biq_op op, int port, longint select_cycle, bit poison, bit may_skip);
+      longint need;
+      longint first;
+      longint last;
+      bit sure;
+      if (!op.dest_valid) return;
+      if (op.lat == LAT_LOAD && !poison) return;
+      need = select_cycle + 1 + ((op.lat == LAT_LOAD) ? 0 : op.lat);
+      first = -1;
+      last = -1;
+      sure = !may_skip;
+      for (longint bus = need; bus <= select_cycle + 3; bus++) begin
+        bit unsure;
+        if (booked[port].exists(bus)) continue;
+        unsure = booked_unsure[port].exists(bus) || restore_booking(select_cycle, bus);
+        if (first < 0) first = bus;
+        last = bus;
+        if (!unsure) break;
+        sure = 0;
+      end
+      if (first < 0) begin
+        error($sformatf("port %0d: re-inserted op %0d selected in %0d finds every bus cycle up to %0d booked", port, op.id, select_cycle, select_cycle + 3));
+        return;
+      end
+      if (sure) begin
+        booked[port][first] = select_cycle;
+        booked_poison[port][first] = poison;
+        add_event(op.dest, first, port, 0, poison ? SB_GRANT_POISON : SB_READY, select_cycle);
+      end else begin
+        for (longint bus = first; bus <= last; bus++) if (!booked[port].exists(bus)) booked_unsure[port][bus] = select_cycle;
+        add_event(op.dest, first, port, may_skip ? OPTIONAL_EVENT : int'(last - first), poison ? SB_GRANT_POISON : SB_READY, select_cycle);
+      end
     endfunction
 
     function void first_issue(biq_op op, int port, bit [ISSUE_W-1:0] word);
@@ -644,37 +705,91 @@ package biq_ref_pkg;
       end
     endfunction
 
+    // covered by a miss-return update at or after its last poisoned select, or
+    // by a rotation of its pair one cycle after the rotation's select
+    function bit drain_covers(biq_op op, int port, longint select_cycle);
+      foreach (miss_cycles[i]) begin
+        if (miss_cycles[i] + MISS_UPDATE >= op.selected && select_cycle >= miss_cycles[i] + REINSERT_SELECT) return 1;
+      end
+      foreach (rotations[port][i]) begin
+        if (rotations[port][i] + 1 >= op.selected && select_cycle >= rotations[port][i] + 1) return 1;
+      end
+      return 0;
+    endfunction
+
     function void reissue(biq_op op, int port, bit [ISSUE_W-1:0] word);
       longint select_cycle;
-      bit drained;
+      bit poison;
+      bit can_clean;
+      bit can_poison;
+      bit can_rotate;
+      bit sources_valid [2];
+      bit [7:0] sources [2];
+      bit [3:0] states [2];
       select_cycle = cycle - SELECT_TO_ISSUE;
+      poison = word[IW_POISON];
       if (op.port != port) error($sformatf("re-inserted op %0d of port %0d issued on port %0d", op.id, op.port, port));
       check_word(op, word, 1, port);
 
-      // a drain started after the op reserved its slot
-      drained = 0;
-      foreach (miss_cycles[i]) begin
-        if (miss_cycles[i] + MISS_UPDATE >= op.selected && select_cycle >= miss_cycles[i] + REINSERT_SELECT) drained = 1;
-      end
-      if (!drained) error($sformatf("port %0d op %0d re-inserted with no miss return after its deferral", port, op.id));
+      if (!drain_covers(op, port, select_cycle)) error($sformatf("port %0d op %0d re-inserted with no miss return or rotation after its deferral", port, op.id));
       if (op.restored_at >= 0 && select_cycle + SELECT_TO_ISSUE > op.restored_at + RESTORE_ISSUE_LAST)
         error($sformatf("port %0d op %0d re-inserted after the restore of checkpoint %0d", port, op.id, op.ckpt));
 
-      // every source it waits on must be ready and clean
-      for (int k = 0; k < 2; k++) begin
-        bit valid;
-        bit [7:0] tag;
-        bit [3:0] states;
-        valid = (k == 0) ? word[IW_SRC1_VALID] : word[IW_SRC2_VALID];
-        tag = (k == 0) ? word[IW_SRC1_LSB +: TAG_W] : word[IW_SRC2_LSB +: TAG_W];
-        if (!valid) continue;
-        states = tag_states(tag, port, select_cycle);
-        if (!states[SB_READY]) error($sformatf("port %0d op %0d re-inserted with source %0d (tag %h) in state %b", port, op.id, k + 1, tag, states));
+      // only the oldest slot of the pair may go
+      foreach (buffer_ops[port][i]) begin
+        biq_op older;
+        older = ops[buffer_ops[port][i]];
+        if (older.id == op.id) break;
+        if (older.restored_at >= 0) continue;
+        error($sformatf("port %0d op %0d re-inserted ahead of the older op %0d of its bank pair", port, op.id, older.id));
+        break;
       end
+
+      // A clean issue needs every source ready. A poisoned one needs a
+      // poisoned source, or a source not ready through the four cycles of
+      // waiting and the select (a rotation).
+      can_clean = 1;
+      can_poison = 0;
+      can_rotate = 0;
+      for (int k = 0; k < 2; k++) begin
+        sources_valid[k] = (k == 0) ? word[IW_SRC1_VALID] : word[IW_SRC2_VALID];
+        sources[k] = (k == 0) ? word[IW_SRC1_LSB +: TAG_W] : word[IW_SRC2_LSB +: TAG_W];
+        op.source_poisoned[k] = 0;
+        states[k] = 4'b0000;
+        if (!sources_valid[k]) continue;
+        states[k] = tag_states(sources[k], port, select_cycle);
+        if (!states[k][SB_READY]) can_clean = 0;
+        if (states[k][SB_LOAD_POISON] || states[k][SB_GRANT_POISON]) can_poison = 1;
+        if (states[k][SB_NOT_READY]) begin
+          bit waited;
+          waited = 1;
+          for (int back = 1; back <= ROTATE_WAIT; back++) if (!tag_states(sources[k], port, select_cycle - back)[SB_NOT_READY]) waited = 0;
+          if (waited) can_rotate = 1;
+        end
+      end
+      if (!poison && !can_clean) begin
+        for (int k = 0; k < 2; k++) if (sources_valid[k] && !states[k][SB_READY])
+          error($sformatf("port %0d op %0d re-inserted clean with source %0d (tag %h) in state %b", port, op.id, k + 1, sources[k], states[k]));
+      end
+      if (poison && !can_poison && !can_rotate) begin
+        error($sformatf("port %0d op %0d re-inserted poisoned with no poisoned source and no source waiting %0d cycles", port, op.id, ROTATE_WAIT + 1));
+        if (errors < 6) begin
+          for (int k = 0; k < 2; k++) begin
+            string line;
+            if (!sources_valid[k]) continue;
+            line = $sformatf("  source %0d tag %h, states from select - %0d:", k + 1, sources[k], ROTATE_WAIT + 2);
+            for (int back = ROTATE_WAIT + 2; back >= 0; back--) line = {line, $sformatf(" %b", tag_states(sources[k], port, select_cycle - back))};
+            $display("%s", line);
+            $display("  %s", describe_tag(sources[k]));
+          end
+          $display("  deferred in %0d, selected poisoned in %0d, re-selected in %0d", op.deferred_at, op.selected, select_cycle);
+        end
+      end
+      if (poison && defer_disable && select_cycle > mode_changed + 4)
+        error($sformatf("port %0d op %0d re-inserted poisoned with defer_disable set", port, op.id));
 
       op.issue_count++;
       op.reissued = cycle;
-      op.state = (op.restored_at >= 0) ? OP_CANCELLED : OP_DONE;
       foreach (buffer_ops[port][i]) begin
         if (buffer_ops[port][i] == op.id) begin
           buffer_ops[port].delete(i);
@@ -682,11 +797,35 @@ package biq_ref_pkg;
         end
       end
       free_slot(port, op.id, -2);
-      reissued_at[port][cycle] = reissued_at[port].exists(cycle) ? reissued_at[port][cycle] + 1 : 1;
-      broadcast(op, port, select_cycle, 0);
       reissues_total++;
       if (first_reissue < 0) first_reissue = cycle;
       last_reissue = cycle;
+
+      if (!poison) begin
+        op.state = (op.restored_at >= 0) ? OP_CANCELLED : OP_DONE;
+        reissued_at[port][cycle] = reissued_at[port].exists(cycle) ? reissued_at[port][cycle] + 1 : 1;
+        reinsert_broadcast(op, port, select_cycle, 0, 0);
+        return;
+      end
+
+      // A re-deferral keeps span + reserved, so it counts in neither table of
+      // buffer_free. A rotation books nothing and covers its pair again.
+      redeferrals_total++;
+      op.redeferrals++;
+      op.selected = select_cycle;
+      op.poison = 1;
+      for (int k = 0; k < 2; k++) op.source_poisoned[k] = sources_valid[k] && !states[k][SB_READY] || sources_valid[k] && (states[k][SB_LOAD_POISON] || states[k][SB_GRANT_POISON]);
+      if (can_rotate) begin
+        rotations[port].push_back(select_cycle);
+        rotations_total++;
+      end
+      if (can_poison) reinsert_broadcast(op, port, select_cycle, 1, can_rotate);
+      if (op.restored_at >= 0) op.state = OP_CANCELLED;
+      else begin
+        op.state = OP_POISONED;
+        poisoned_ops[port].push_back(op.id);
+      end
+      check_space(port);
     endfunction
 
     // one cycle of outputs
@@ -816,6 +955,7 @@ package biq_ref_pkg;
       bus = select_cycle + 1 + ((op.lat == LAT_LOAD) ? 0 : op.lat);
       if (booked[op.port].exists(bus) && booked[op.port][bus] < select_cycle) return 0;
       if (booked[op.port].exists(select_cycle + 1) && booked[op.port][select_cycle + 1] < select_cycle) return 0;
+      if (booked_unsure[op.port].exists(bus) || booked_unsure[op.port].exists(select_cycle + 1)) return 0;
       return 1;
     endfunction
 
@@ -1038,11 +1178,11 @@ package biq_ref_pkg;
     endfunction
 
     // register values that the model knows exactly when the block is idle
-    function logic [31:0] idle_register(logic [11:0] address, bit busy, bit credits_returned);
+    function logic [31:0] idle_register(logic [11:0] address, bit busy);
       case (address)
         REG_ID:         return ID_VALUE;
         REG_CONTROL:    return {30'b0, defer_disable, count_enable};
-        REG_STATUS:     return {18'b0, credits_returned, busy, 4'b0000, 4'b1111, 4'b1111};
+        REG_STATUS:     return {19'b0, busy, 4'b0000, 4'b1111, 4'b1111};
         REG_ISSUES:     return 32'(issue_events);
         REG_DEFERRALS:  return 32'(defer_events);
         REG_VIOLATIONS: return 32'(violation_events);

@@ -550,7 +550,7 @@ module bellatrix_iq_tb;
   task automatic check_idle_registers();
     logic [11:0] addresses [$];
     addresses = '{REG_ID, REG_CONTROL, REG_STATUS, REG_ISSUES, REG_DEFERRALS, REG_VIOLATIONS, REG_RESTORES};
-    foreach (addresses[i]) expect_read(addresses[i], model.idle_register(addresses[i], 1'b0, 1'b1), RESP_OKAY);
+    foreach (addresses[i]) expect_read(addresses[i], model.idle_register(addresses[i], 1'b0), RESP_OKAY);
   endtask
 
   // a running counter lies between its value before and after the read
@@ -1062,12 +1062,18 @@ module bellatrix_iq_tb;
     if (model.ops[producer].selected != miss_cycle + MISS_UPDATE + select_offset)
       fail($sformatf("bench: the producer was selected in cycle %0d, not in cycle %s", model.ops[producer].selected, cycle_name(select_offset)));
     if (!model.ops[producer].poison) fail("bench: the producer was not selected poisoned");
+    // The drain of U re-inserts the producer, which re-defers because its load
+    // is still out, and the consumer may follow it poisoned. Both finish at the
+    // ret_miss after the clean return.
     cycles(30);
-    if (model.ops[consumer].issued >= 0) fail($sformatf("a consumer at the pins in cycle %s issued before the re-issue of its producer selected poisoned in %s", cycle_name(consumer_offset), cycle_name(select_offset)));
+    if (model.ops[consumer].issued >= 0 && !model.ops[consumer].poison) fail($sformatf("a consumer at the pins in cycle %s issued clean before the clean re-issue of its producer selected poisoned in %s", cycle_name(consumer_offset), cycle_name(select_offset)));
+    if (model.ops[producer].issue_count < 2) fail($sformatf("a producer selected poisoned in cycle %s was not taken into the drain", cycle_name(select_offset)));
     execution.release_clean_of(outstanding);
+    cycles(8);
+    retire.directed_miss = 1;
     cycles(40);
-    if (model.ops[producer].state != OP_DONE) fail($sformatf("a producer selected poisoned in cycle %s was not taken into the drain", cycle_name(select_offset)));
-    if (model.ops[consumer].state != OP_DONE || model.ops[consumer].poison) fail($sformatf("a consumer at the pins in cycle %s did not issue clean", cycle_name(consumer_offset)));
+    if (model.ops[producer].state != OP_DONE) fail($sformatf("a producer selected poisoned in cycle %s did not finish after the second ret_miss", cycle_name(select_offset)));
+    if (model.ops[consumer].state != OP_DONE) fail($sformatf("a consumer at the pins in cycle %s did not finish clean", cycle_name(consumer_offset)));
     quiesce(500);
   endtask
 
@@ -1470,11 +1476,14 @@ module bellatrix_iq_tb;
       if (model.ops[producer].selected != miss_cycle + MISS_UPDATE) fail($sformatf("bench: the class 2 op was selected in cycle %0d, not in cycle U %0d", model.ops[producer].selected, miss_cycle + MISS_UPDATE));
       if (!model.ops[producer].poison) fail("bench: the class 2 op was not selected poisoned");
       cycles(30);
-      if (model.ops[consumer].issued >= 0) fail("the consumer of an op selected poisoned in cycle U issued before its re-issue");
+      if (model.ops[consumer].issued >= 0 && !model.ops[consumer].poison) fail("the consumer of an op selected poisoned in cycle U issued clean before the clean re-issue of its producer");
+      if (model.ops[producer].issue_count < 2) fail("an op selected poisoned in cycle U was not taken into the drain");
       execution.release_clean_of(outstanding);
+      cycles(8);
+      retire.directed_miss = 1;
       cycles(40);
-      if (model.ops[producer].state != OP_DONE) fail("an op selected poisoned in cycle U was not taken into the drain");
-      if (model.ops[consumer].state != OP_DONE || model.ops[consumer].poison) fail("the consumer of an op selected poisoned in cycle U did not issue clean");
+      if (model.ops[producer].state != OP_DONE) fail("an op selected poisoned in cycle U did not finish after the second ret_miss");
+      if (model.ops[consumer].state != OP_DONE) fail("the consumer of an op selected poisoned in cycle U did not finish clean");
       quiesce(500);
     end
 
@@ -1784,7 +1793,7 @@ module bellatrix_iq_tb;
     logic [1:0] resp;
     logic [31:0] expected;
     longint taken;
-    expected = model.idle_register(REG_CONTROL, 1'b0, 1'b1);
+    expected = model.idle_register(REG_CONTROL, 1'b0);
     taken = (core_edges % 2 == 0) ? core_edges + 3 : core_edges + 4;
     fork
       begin
@@ -1970,7 +1979,7 @@ module bellatrix_iq_tb;
     // reset values
     expect_read(REG_ID, ID_VALUE, RESP_OKAY);
     expect_read(REG_CONTROL, 32'h1, RESP_OKAY);
-    expect_read(REG_STATUS, model.idle_register(REG_STATUS, 0, 1), RESP_OKAY);
+    expect_read(REG_STATUS, model.idle_register(REG_STATUS, 0), RESP_OKAY);
     expect_read(REG_ISSUES, 0, RESP_OKAY);
     expect_read(REG_DEFERRALS, 0, RESP_OKAY);
     expect_read(REG_VIOLATIONS, 0, RESP_OKAY);
@@ -2041,7 +2050,7 @@ module bellatrix_iq_tb;
       wait_sent();
       cycles(40);
       for (int i = 0; i < PORTS; i++) if (model.ops[first + i].issued >= 0) fail("a poisoned op issued with defer_disable set");
-      expect_read(REG_STATUS, {18'b0, 1'b1, 1'b0, 4'b0000, 4'b1111, 4'b0000}, RESP_OKAY);
+      expect_read(REG_STATUS, {19'b0, 1'b0, 4'b0000, 4'b1111, 4'b0000}, RESP_OKAY);
 
       // lanes without a credit and second lanes to one sub-queue
       for (int i = 0; i < ENTRIES - 1; i++) send(make_op(0, LAT_ONE, 220, 16, -1));

@@ -370,6 +370,7 @@ package biq_tb_pkg;
       bit [DEFER_W-1:0] word;
       bit position;
       bit other;
+      if (op.redeferrals > 0) return redeferral_word(op);
       word = '0;
       word[PAYLOAD_W-1:0] = op.payload;
       word[FW_CKPT] = op.ckpt;
@@ -389,6 +390,28 @@ package biq_tb_pkg;
         word[FW_KIND_LSB +: 2] = KIND_VALUE;
         word[FW_OPERAND_LSB +: OPERAND_W] = rng.next();
       end
+      return word;
+    endfunction
+
+    // A re-deferred op goes back with the word it came out with, except that
+    // a second tag whose source is now clean is captured as a value. A source
+    // that the model may see poisoned is kept as a tag.
+    function bit [DEFER_W-1:0] redeferral_word(biq_op op);
+      bit [DEFER_W-1:0] word;
+      bit position;
+      bit other;
+      word = op.defer_word;
+      if (word[FW_KIND_LSB +: 2] != KIND_TAG) return word;
+      position = word[FW_WAIT_POS];
+      other = !position;
+      if (op.source_poisoned[position] && op.source_poisoned[other]) return word;
+      if (!op.source_poisoned[position] && !op.source_poisoned[other]) return word;
+      if (!op.source_poisoned[position]) begin
+        word[FW_WAIT_POS] = other;
+        word[FW_WAIT_LSB +: TAG_W] = word[FW_OPERAND_LSB +: TAG_W];
+      end
+      word[FW_KIND_LSB +: 2] = KIND_VALUE;
+      word[FW_OPERAND_LSB +: OPERAND_W] = rng.next();
       return word;
     endfunction
 
