@@ -717,6 +717,16 @@ package biq_ref_pkg;
       return 0;
     endfunction
 
+    // Rules 1 and 2 already act on the select of the update cycle, so a
+    // grant-poisoned source is not ready there.
+    function bit waits_in(int tag, int port, longint select_cycle);
+      bit [3:0] states;
+      states = tag_states(tag, port, select_cycle);
+      if (states[SB_NOT_READY]) return 1;
+      if (states[SB_GRANT_POISON]) foreach (miss_updates[i]) if (miss_updates[i] == select_cycle) return 1;
+      return 0;
+    endfunction
+
     function void reissue(biq_op op, int port, bit [ISSUE_W-1:0] word);
       longint select_cycle;
       bit poison;
@@ -763,7 +773,7 @@ package biq_ref_pkg;
         if (states[k][SB_NOT_READY]) begin
           bit waited;
           waited = 1;
-          for (int back = 1; back <= ROTATE_WAIT; back++) if (!tag_states(sources[k], port, select_cycle - back)[SB_NOT_READY]) waited = 0;
+          for (int back = 1; back <= ROTATE_WAIT; back++) if (!waits_in(sources[k], port, select_cycle - back)) waited = 0;
           if (waited) can_rotate = 1;
         end
       end
