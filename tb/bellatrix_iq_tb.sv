@@ -1175,6 +1175,7 @@ module bellatrix_iq_tb;
     int sent_before;
     int late;
     longint miss_cycle;
+    longint first_of_a;
     missed_load(0, 234, 0, load_b);
     sent_before = execution.deferrals_sent;
     b_first = model.next_id;
@@ -1223,6 +1224,15 @@ module bellatrix_iq_tb;
     retire.directed_miss = 1;
     cycles(60);
     if (latency < 0) latency = int'(model.first_reissue - miss_cycle);
+
+    // The first re-inserted issue can be a dependent of the outstanding miss
+    // going round poisoned; the returned miss's own dependents come later.
+    first_of_a = -1;
+    for (int id = a_first; id < a_first + PORTS * OVERLAP_DEPENDENTS; id++) begin
+      if (model.ops[id].reissued > 0 && (first_of_a < 0 || model.ops[id].reissued < first_of_a)) first_of_a = model.ops[id].reissued;
+    end
+    if (first_of_a < 0) fail("no dependent of the returned miss issued");
+    $display("FIGURE reinsert_latency_overlap_returned %0d", int'(first_of_a - miss_cycle));
     for (int p = 0; p < PORTS; p++) begin
       string line;
       line = $sformatf("overlapping misses, port %0d, re-issues after the ret_miss of a:", p);
