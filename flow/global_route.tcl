@@ -2,11 +2,15 @@
 
 # The platform takes a quarter off every routing layer, which suits M2 and M3,
 # where the cell pins are reached. M4 and M6 hold no cell pin (the macros' M4
-# pins lie inside their own obstruction), and M6 is the only horizontal layer
-# over the bank stacks. The router rounds each gcell edge down to whole
-# tracks, so a quarter cost M6 a third of its free tracks (8 or 9 to an edge
-# of 0.57 um) and M4 3 of its 11 or 12. These shares keep one track an edge
-# for vias. Route-13's detailed routing filled M6 and M4 edges over and
-# beside the slice 2 stacks to the last track, with no violation.
+# pins lie inside their own obstruction). The router rounds each gcell edge
+# down to whole tracks, so a quarter cost M4 3 of its 11 or 12 tracks. Its
+# share keeps one track an edge for vias.
 set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M6 0.10
+
+# M6 is the only horizontal layer over the bank stacks, and every east-west
+# bus between the slices crosses them there. With any share above nothing the
+# router keeps 8 of the 9 tracks of an edge, and M6 over the slice 2 stacks
+# then overflowed by one track on 27 edges. M6 keeps its full capacity,
+# because detailed routing at that placement put a wire on all 9 tracks of 19
+# gcell rows over the slice 2 stack without a violation.
+set_global_routing_layer_adjustment M6 0.0
