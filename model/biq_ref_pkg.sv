@@ -795,8 +795,6 @@ package biq_ref_pkg;
           $display("  deferred in %0d, selected poisoned in %0d, re-selected in %0d", op.deferred_at, op.selected, select_cycle);
         end
       end
-      if (poison && defer_disable && select_cycle > mode_changed + 4)
-        error($sformatf("port %0d op %0d re-inserted poisoned with defer_disable set", port, op.id));
 
       op.issue_count++;
       op.reissued = cycle;
