@@ -2330,6 +2330,1009 @@ module bellatrix_iq_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- test=redefer
+
+  // This run drives the pins itself and keeps its own record of every op, so
+  // that its checks rest only on the cycles and rules of the documents. The
+  // reference model is not stepped here (running stays 0), which also leaves
+  // the AXI protocol monitor idle; the run checks each response it uses.
+  class direct_op;
+    int                 id;
+    int                 port;
+    bit [1:0]           lat;
+    bit                 ckpt;
+    bit                 src_valid [2];
+    bit [7:0]           src [2];
+    bit                 dest_valid;
+    bit [7:0]           dest;
+    bit [PAYLOAD_W-1:0] payload;
+    longint             dispatched;
+    longint             issues [$];
+    bit                 poisons [$];
+    longint             clean_at;
+    bit                 owes_deferral;
+    bit                 in_buffer;
+    bit [DEFER_W-1:0]   defer_word;
+    longint             deferred_at;
+    longint             cancelled_at;
+
+    function new(int id);
+      this.id = id;
+      dispatched = -1;
+      clean_at = -1;
+      deferred_at = -1;
+      cancelled_at = -1;
+    endfunction
+
+    function int poisoned_issues();
+      int count;
+      count = 0;
+      foreach (poisons[i]) count += poisons[i];
+      return count;
+    endfunction
+  endclass
+
+  typedef struct {
+    longint cycle;
+    int     id;
+    bit     poison;
+  } direct_issue_t;
+
+  typedef struct {
+    longint           due;
+    int               id;
+    bit [DEFER_W-1:0] word;
+  } direct_deferral_t;
+
+  typedef struct {
+    longint   at;
+    bit [7:0] tag;
+    bit       poison;
+  } direct_load_t;
+
+  bit               direct_active = 1'b0;
+  bit               direct_judged = 1'b0;
+  bit               direct_in_reset = 1'b1;
+  longint           direct_cycle = 0;
+  longint           direct_release_at = -1;
+  event             direct_tick;
+  direct_op         direct_ops [int];
+  int               direct_next_id = 1;
+  direct_op         direct_lanes [$];
+  int               direct_credits [PORTS];
+  int               direct_arriving [PORTS];
+  int               direct_credit_log [PORTS][longint];
+  direct_issue_t    direct_issues [PORTS][$];
+  direct_deferral_t direct_deferrals [PORTS][$];
+  direct_deferral_t direct_extra [$];
+  direct_load_t     direct_loads [$];
+  bit               direct_miss_at [longint];
+  bit [1:0]         direct_restore_at [longint];
+  bit               direct_tag_poison [REGS];
+  int               direct_defer_delay = 3;
+  int               direct_deferrals_sent [PORTS];
+
+  // issue word checks
+  function automatic void direct_check_first(direct_op op, bit [ISSUE_W-1:0] word);
+    string who;
+    who = $sformatf("port %0d op %0d", op.port, op.id);
+    if (word[IW_SRC1_VALID] != op.src_valid[0] || (op.src_valid[0] && word[IW_SRC1_LSB +: TAG_W] != op.src[0]))
+      fail($sformatf("%s: source 1 %0d/%h, dispatched %0d/%h", who, word[IW_SRC1_VALID], word[IW_SRC1_LSB +: TAG_W], op.src_valid[0], op.src[0]));
+    if (word[IW_SRC2_VALID] != op.src_valid[1] || (op.src_valid[1] && word[IW_SRC2_LSB +: TAG_W] != op.src[1]))
+      fail($sformatf("%s: source 2 %0d/%h, dispatched %0d/%h", who, word[IW_SRC2_VALID], word[IW_SRC2_LSB +: TAG_W], op.src_valid[1], op.src[1]));
+    if (word[IW_USE_LSB +: 2] != USE_NONE || word[IW_OPERAND_LSB +: OPERAND_W] != '0)
+      fail($sformatf("%s: operand use %0d, operand %h on a first issue", who, word[IW_USE_LSB +: 2], word[IW_OPERAND_LSB +: OPERAND_W]));
+  endfunction
+
+  function automatic void direct_check_rebuilt(direct_op op, bit [ISSUE_W-1:0] word);
+    string who;
+    bit [1:0] kind;
+    bit position;
+    bit [OPERAND_W-1:0] operand;
+    bit valid_expected [2];
+    bit [7:0] tag_expected [2];
+    bit [1:0] use_expected;
+    who = $sformatf("port %0d op %0d (re-inserted)", op.port, op.id);
+    kind = op.defer_word[FW_KIND_LSB +: 2];
+    position = op.defer_word[FW_WAIT_POS];
+    operand = op.defer_word[FW_OPERAND_LSB +: OPERAND_W];
+    valid_expected[position] = 1;
+    tag_expected[position] = op.defer_word[FW_WAIT_LSB +: TAG_W];
+    valid_expected[!position] = kind == KIND_TAG;
+    tag_expected[!position] = (kind == KIND_TAG) ? operand[TAG_W-1:0] : 8'h00;
+    use_expected = (kind == KIND_VALUE) ? (position ? USE_SRC1 : USE_SRC2) : USE_NONE;
+    if (word[IW_SRC1_VALID] != valid_expected[0] || word[IW_SRC1_LSB +: TAG_W] != tag_expected[0])
+      fail($sformatf("%s: source 1 %0d/%h, expected %0d/%h", who, word[IW_SRC1_VALID], word[IW_SRC1_LSB +: TAG_W], valid_expected[0], tag_expected[0]));
+    if (word[IW_SRC2_VALID] != valid_expected[1] || word[IW_SRC2_LSB +: TAG_W] != tag_expected[1])
+      fail($sformatf("%s: source 2 %0d/%h, expected %0d/%h", who, word[IW_SRC2_VALID], word[IW_SRC2_LSB +: TAG_W], valid_expected[1], tag_expected[1]));
+    if (word[IW_USE_LSB +: 2] != use_expected) fail($sformatf("%s: operand use %0d, expected %0d", who, word[IW_USE_LSB +: 2], use_expected));
+    if (word[IW_OPERAND_LSB +: OPERAND_W] != ((use_expected == USE_NONE) ? '0 : operand))
+      fail($sformatf("%s: operand %h, expected %h", who, word[IW_OPERAND_LSB +: OPERAND_W], (use_expected == USE_NONE) ? '0 : operand));
+  endfunction
+
+  // Execution captures the value of a clean other source, or names a poisoned
+  // one, as of the cycle in which the op is at the issue pins.
+  function automatic bit [DEFER_W-1:0] direct_deferral_word(bit [ISSUE_W-1:0] word);
+    bit [DEFER_W-1:0] deferral;
+    bit valid [2];
+    bit [7:0] tag [2];
+    bit poisoned [2];
+    bit position;
+    bit [1:0] use_now;
+    deferral = '0;
+    deferral[PAYLOAD_W-1:0] = word[PAYLOAD_W-1:0];
+    deferral[FW_CKPT] = word[IW_CKPT];
+    deferral[FW_LAT_LSB +: 2] = word[IW_LAT_LSB +: 2];
+    valid[0] = word[IW_SRC1_VALID];
+    tag[0] = word[IW_SRC1_LSB +: TAG_W];
+    valid[1] = word[IW_SRC2_VALID];
+    tag[1] = word[IW_SRC2_LSB +: TAG_W];
+    use_now = word[IW_USE_LSB +: 2];
+    for (int k = 0; k < 2; k++) poisoned[k] = valid[k] && direct_tag_poison[tag[k]];
+    if (use_now != USE_NONE) begin
+      position = use_now == USE_SRC1;
+      deferral[FW_KIND_LSB +: 2] = KIND_VALUE;
+      deferral[FW_OPERAND_LSB +: OPERAND_W] = word[IW_OPERAND_LSB +: OPERAND_W];
+    end else begin
+      position = poisoned[0] ? 1'b0 : poisoned[1] ? 1'b1 : !valid[0];
+      if (!valid[!position]) begin
+        deferral[FW_KIND_LSB +: 2] = KIND_NONE;
+        deferral[FW_OPERAND_LSB +: OPERAND_W] = rng.next();
+      end else if (poisoned[!position]) begin
+        deferral[FW_KIND_LSB +: 2] = KIND_TAG;
+        deferral[FW_OPERAND_LSB +: OPERAND_W] = {56'(rng.next()), tag[!position]};
+      end else begin
+        deferral[FW_KIND_LSB +: 2] = KIND_VALUE;
+        deferral[FW_OPERAND_LSB +: OPERAND_W] = rng.next();
+      end
+    end
+    deferral[FW_WAIT_POS] = position;
+    deferral[FW_WAIT_LSB +: TAG_W] = tag[position];
+    return deferral;
+  endfunction
+
+  // one issue at the pins
+  function automatic void direct_issue(int port, bit [ISSUE_W-1:0] word);
+    int id;
+    bit poison;
+    direct_op op;
+    id = int'(word[31:0]);
+    poison = word[IW_POISON];
+    if (!direct_ops.exists(id)) begin
+      fail($sformatf("port %0d issued an unknown op (immediate %h)", port, word[63:0]));
+      return;
+    end
+    op = direct_ops[id];
+    if (op.port != port) fail($sformatf("op %0d of port %0d issued on port %0d", id, op.port, port));
+    if (op.cancelled_at >= 0 && direct_cycle > op.cancelled_at + 2)
+      fail($sformatf("port %0d op %0d of checkpoint %0d issued after cycle 2 of its restore in cycle %0d", port, id, op.ckpt, op.cancelled_at));
+    if (word[PAYLOAD_W-1:0] != op.payload) fail($sformatf("port %0d op %0d: payload %h, expected %h", port, id, word[PAYLOAD_W-1:0], op.payload));
+    if (word[IW_LAT_LSB +: 2] != op.lat || word[IW_CKPT] != op.ckpt)
+      fail($sformatf("port %0d op %0d: class %0d checkpoint %0d, expected %0d and %0d", port, id, word[IW_LAT_LSB +: 2], word[IW_CKPT], op.lat, op.ckpt));
+    if (op.in_buffer) direct_check_rebuilt(op, word);
+    else if (op.issues.size() == 0) direct_check_first(op, word);
+    else fail($sformatf("port %0d op %0d issued again without a deferral since its issue in cycle %0d", port, id, op.issues[$]));
+    op.issues.push_back(direct_cycle);
+    op.poisons.push_back(poison);
+    op.in_buffer = 0;
+    direct_issues[port].push_back('{direct_cycle, id, poison});
+    if (!poison) begin
+      if (op.clean_at >= 0) fail($sformatf("port %0d op %0d issued clean again (first in cycle %0d)", port, id, op.clean_at));
+      op.clean_at = direct_cycle;
+    end
+    if (op.dest_valid && !(op.lat == LAT_LOAD && !poison)) direct_tag_poison[op.dest] = poison;
+    if (poison && op.cancelled_at < 0) begin
+      direct_deferral_t d;
+      d.due = direct_cycle + direct_defer_delay;
+      if (direct_deferrals[port].size() > 0 && direct_deferrals[port][$].due >= d.due) d.due = direct_deferrals[port][$].due + 1;
+      d.id = id;
+      d.word = direct_deferral_word(word);
+      direct_deferrals[port].push_back(d);
+      op.owes_deferral = 1;
+    end
+  endfunction
+
+  function automatic void direct_observe();
+    if ($isunknown(issue_valid) || $isunknown(credit_count)) fail($sformatf("unknown control output: issue_valid %b credit_count %h", issue_valid, credit_count));
+    for (int p = 0; p < PORTS; p++) begin
+      int returned;
+      returned = credit_count[p*CREDIT_W +: CREDIT_W];
+      direct_credits[p] += direct_arriving[p];
+      direct_arriving[p] = returned;
+      if (returned != 0) direct_credit_log[p][direct_cycle] = returned;
+      if (direct_credits[p] + direct_arriving[p] > ENTRIES)
+        fail($sformatf("port %0d: rename holds %0d credits, more than %0d", p, direct_credits[p] + direct_arriving[p], ENTRIES));
+    end
+    for (int p = 0; p < PORTS; p++) if (issue_valid[p]) direct_issue(p, issue_uop[p*ISSUE_W +: ISSUE_W]);
+  endfunction
+
+  function automatic bit [DISP_W-1:0] direct_dispatch_word(direct_op op);
+    bit [DISP_W-1:0] word;
+    word = '0;
+    word[31:0] = op.id;
+    word[63:32] = 32'(rng.next());
+    word[PL_OPCODE_LSB +: PL_OPCODE_W] = 11'(rng.next());
+    word[PL_DEST_LSB +: TAG_W] = op.dest;
+    word[PL_DEST_VALID] = op.dest_valid;
+    word[PL_ROB_LSB +: PL_ROB_W] = 8'(op.id);
+    word[DW_SRC1_LSB +: TAG_W] = op.src[0];
+    word[DW_SRC1_VALID] = op.src_valid[0];
+    word[DW_SRC2_LSB +: TAG_W] = op.src[1];
+    word[DW_SRC2_VALID] = op.src_valid[1];
+    word[DW_QUEUE_LSB +: 2] = 2'(op.port);
+    word[DW_CKPT] = op.ckpt;
+    word[DW_LAT_LSB +: 2] = op.lat;
+    word[DISP_W-1:DW_USED_W] = {rng.next(), rng.next()};
+    return word;
+  endfunction
+
+  // the inputs of one cycle
+  function automatic void direct_drive();
+    bit [LANES-1:0]            lane_valid;
+    bit [LANES*DISP_W-1:0]     lane_uop;
+    bit [PORTS-1:0]            defer_now;
+    bit [PORTS*DEFER_W-1:0]    defer_word_now;
+    bit [LOAD_LANES-1:0]       load_now;
+    bit [LOAD_LANES*TAG_W-1:0] load_tag_now;
+    bit [LOAD_LANES-1:0]       load_poison_now;
+    bit [CHECKPOINTS-1:0]      restore_now;
+    bit [PORTS-1:0]            used;
+    int                        lane;
+    lane_valid = '0;
+    lane_uop = '0;
+    defer_now = '0;
+    defer_word_now = '0;
+    load_now = '0;
+    load_tag_now = '0;
+    load_poison_now = '0;
+    restore_now = direct_restore_at.exists(direct_cycle) ? direct_restore_at[direct_cycle] : '0;
+
+    // retire unit first, so that execution drops what a restore cancels
+    if (restore_now != '0) begin
+      foreach (direct_ops[id]) begin
+        direct_op op;
+        op = direct_ops[id];
+        if (restore_now[op.ckpt] && op.dispatched >= 0 && op.clean_at < 0 && op.cancelled_at < 0) op.cancelled_at = direct_cycle;
+      end
+    end
+
+    // execution: deferrals in issue order, then the five extra words of one case
+    for (int p = 0; p < PORTS; p++) begin
+      while (direct_deferrals[p].size() > 0 && direct_ops[direct_deferrals[p][0].id].cancelled_at >= 0) begin
+        direct_ops[direct_deferrals[p][0].id].owes_deferral = 0;
+        void'(direct_deferrals[p].pop_front());
+      end
+      if (direct_deferrals[p].size() > 0 && direct_deferrals[p][0].due <= direct_cycle) begin
+        direct_deferral_t d;
+        direct_op op;
+        d = direct_deferrals[p].pop_front();
+        op = direct_ops[d.id];
+        defer_now[p] = 1;
+        defer_word_now[p*DEFER_W +: DEFER_W] = d.word;
+        op.owes_deferral = 0;
+        op.in_buffer = 1;
+        op.defer_word = d.word;
+        op.deferred_at = direct_cycle;
+        direct_deferrals_sent[p]++;
+      end
+    end
+    while (direct_extra.size() > 0 && direct_extra[0].due <= direct_cycle) begin
+      direct_deferral_t d;
+      int p;
+      d = direct_extra.pop_front();
+      p = direct_ops[d.id].port;
+      if (defer_now[p]) fail("bench: an extra deferral met a regular one on its lane");
+      defer_now[p] = 1;
+      defer_word_now[p*DEFER_W +: DEFER_W] = d.word;
+      direct_ops[d.id].in_buffer = 1;
+      direct_ops[d.id].defer_word = d.word;
+      direct_ops[d.id].deferred_at = direct_cycle;
+      break;
+    end
+
+    // load-return lanes
+    lane = 0;
+    for (int i = 0; i < direct_loads.size() && lane < LOAD_LANES; i++) begin
+      if (direct_loads[i].at > direct_cycle) continue;
+      load_now[lane] = 1;
+      load_tag_now[lane*TAG_W +: TAG_W] = direct_loads[i].tag;
+      load_poison_now[lane] = direct_loads[i].poison;
+      direct_tag_poison[direct_loads[i].tag] = direct_loads[i].poison;
+      direct_loads.delete(i);
+      i--;
+      lane++;
+    end
+
+    // rename, in order, one lane a sub-queue and only against a credit
+    used = '0;
+    lane = 0;
+    while (direct_lanes.size() > 0 && lane < LANES) begin
+      direct_op op;
+      op = direct_lanes[0];
+      if (used[op.port] || direct_credits[op.port] == 0) break;
+      void'(direct_lanes.pop_front());
+      lane_valid[lane] = 1;
+      lane_uop[lane*DISP_W +: DISP_W] = direct_dispatch_word(op);
+      op.payload = lane_uop[lane*DISP_W +: PAYLOAD_W];
+      op.dispatched = direct_cycle;
+      direct_credits[op.port]--;
+      used[op.port] = 1;
+      lane++;
+    end
+
+    if (direct_in_reset) begin
+      lane_valid = '0;
+      defer_now = '0;
+      load_now = '0;
+      restore_now = '0;
+    end
+    disp_valid <= lane_valid;
+    disp_uop <= lane_uop;
+    defer_valid <= defer_now;
+    defer_uop <= defer_word_now;
+    load_valid <= load_now;
+    load_tag <= load_tag_now;
+    load_poison <= load_poison_now;
+    ret_restore <= restore_now;
+    ret_miss <= !direct_in_reset && direct_miss_at.exists(direct_cycle);
+    if (direct_release_at == direct_cycle) core_rst_n <= 1'b1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (direct_active) begin
+      direct_cycle++;
+      model.cycle = direct_cycle;
+      if (direct_judged) direct_observe();
+      direct_drive();
+    end
+    ->direct_tick;
+  end
+
+  task automatic direct_cycles(int count);
+    repeat (count) @(direct_tick);
+  endtask
+
+  // directed ops
+  function automatic int direct_send(int port, bit [1:0] lat, int src1, int src2, int dest, bit ckpt = 1'b0);
+    direct_op op;
+    op = new(direct_next_id++);
+    op.port = port;
+    op.lat = lat;
+    op.ckpt = ckpt;
+    op.src_valid[0] = src1 >= 0;
+    op.src[0] = (src1 >= 0) ? 8'(src1) : 8'h00;
+    op.src_valid[1] = src2 >= 0;
+    op.src[1] = (src2 >= 0) ? 8'(src2) : 8'h00;
+    op.dest_valid = dest >= 0;
+    op.dest = (dest >= 0) ? 8'(dest) : 8'h00;
+    direct_ops[op.id] = op;
+    direct_lanes.push_back(op);
+    return op.id;
+  endfunction
+
+  task automatic direct_wait_sent();
+    int waited;
+    waited = 0;
+    while (direct_lanes.size() > 0 && waited < 3000) begin
+      direct_cycles(1);
+      waited++;
+    end
+    if (direct_lanes.size() > 0) fail("bench: directed ops were never sent");
+  endtask
+
+  task automatic direct_wait_issues(int id, int count, int limit);
+    int waited;
+    waited = 0;
+    while (direct_ops[id].issues.size() < count && waited < limit) begin
+      direct_cycles(1);
+      waited++;
+    end
+    if (direct_ops[id].issues.size() < count) fail($sformatf("op %0d issued %0d times in %0d cycles, expected %0d", id, direct_ops[id].issues.size(), limit, count));
+  endtask
+
+  function automatic void direct_load_return(int tag, bit poison, longint at);
+    direct_loads.push_back('{at, 8'(tag), poison});
+  endfunction
+
+  // a load that misses on its lane two cycles after its issue, its data still out
+  task automatic direct_missed_load(int port, int tag);
+    int id;
+    id = direct_send(port, LAT_LOAD, 1, -1, tag);
+    direct_wait_sent();
+    direct_wait_issues(id, 1, 40);
+    direct_load_return(tag, 1'b1, direct_cycle + 2);
+    direct_cycles(6);
+  endtask
+
+  task automatic direct_deferred_count(int port, int count, int limit);
+    int waited;
+    waited = 0;
+    while (direct_deferrals_sent[port] < count && waited < limit) begin
+      direct_cycles(1);
+      waited++;
+    end
+    if (direct_deferrals_sent[port] < count) fail($sformatf("port %0d sent %0d deferrals in %0d cycles, expected %0d", port, direct_deferrals_sent[port], limit, count));
+  endtask
+
+  // wait until no port has issued for 40 cycles and no deferral is due
+  task automatic direct_settle(int limit);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40 && waited < limit) begin
+      bit busy;
+      direct_cycles(1);
+      waited++;
+      busy = issue_valid != '0 || direct_lanes.size() > 0 || direct_extra.size() > 0;
+      for (int p = 0; p < PORTS; p++) if (direct_deferrals[p].size() > 0) busy = 1;
+      quiet = busy ? 0 : quiet + 1;
+    end
+    if (quiet < 40) fail($sformatf("the block was still busy after %0d cycles", limit));
+  endtask
+
+  // STATUS, whose bits [31:13] are reserved and must read 0 on every access
+  task automatic direct_status(output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(REG_STATUS, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("STATUS read answered %b", resp));
+    if (data[13] !== 1'b0) fail($sformatf("STATUS bit 13 reads %b (STATUS %h)", data[13], data));
+    if (data[31:14] !== '0) fail($sformatf("STATUS reserved bits [31:14] read %h", data[31:14]));
+  endtask
+
+  task automatic direct_expect_status(logic [31:0] expected, string when);
+    logic [31:0] data;
+    direct_status(data);
+    if (data !== expected) fail($sformatf("STATUS %s reads %h, expected %h", when, data, expected));
+  endtask
+
+  task automatic direct_counter(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("counter %h read answered %b", address, resp));
+  endtask
+
+  // each op of a case issued clean exactly once and owes nothing
+  function automatic void direct_expect_finished(int first, int last, string name);
+    int unfinished;
+    unfinished = 0;
+    for (int id = first; id <= last; id++) begin
+      direct_op op;
+      op = direct_ops[id];
+      if (op.cancelled_at >= 0) continue;
+      if (op.clean_at < 0 || op.in_buffer || op.owes_deferral) begin
+        unfinished++;
+        if (unfinished <= 4) fail($sformatf("%s: op %0d on port %0d did not finish (%0d issues, %0d poisoned, in buffer %0d)", name, id, op.port, op.issues.size(), op.poisoned_issues(), op.in_buffer));
+      end
+    end
+    if (unfinished > 4) fail($sformatf("%s: %0d ops did not finish", name, unfinished));
+  endfunction
+
+  function automatic void direct_expect_issue(int id, int index, longint cycle, bit poison, string name);
+    direct_op op;
+    op = direct_ops[id];
+    if (op.issues.size() <= index) fail($sformatf("%s: op %0d issued %0d times, expected an issue in cycle %0d", name, id, op.issues.size(), cycle));
+    else if ((cycle >= 0 && op.issues[index] != cycle) || op.poisons[index] != poison)
+      fail($sformatf("%s: issue %0d of op %0d in cycle %0d with poison %0d, expected cycle %0d with poison %0d", name, index + 1, id, op.issues[index], op.poisons[index], cycle, poison));
+  endfunction
+
+  // every port holds its credits again, and the block is empty
+  task automatic direct_expect_idle(string name);
+    for (int p = 0; p < PORTS; p++) begin
+      if (direct_credits[p] + direct_arriving[p] != ENTRIES) fail($sformatf("%s: port %0d: rename holds %0d credits, expected %0d", name, p, direct_credits[p] + direct_arriving[p], ENTRIES));
+    end
+    direct_expect_status(32'h0000_00FF, {"after ", name});
+  endtask
+
+  // Core reset, released so that the first axi_clk edge F after E2 comes one
+  // core_clk edge after it. The register file then serves a read taken at F
+  // at E2 + 4, which starts cycle R + 4, the cycle of the initial credits. A
+  // read taken one axi_clk edge earlier is answered SLVERR.
+  task automatic direct_power_on();
+    longint e2;
+    longint f;
+    longint r;
+    logic [31:0] before_data;
+    logic [31:0] at_data;
+    logic [1:0] before_resp;
+    logic [1:0] at_resp;
+    axi_idle_master();
+    axi_rst_n = 0;
+    core_rst_n = 0;
+    direct_active = 1;
+    direct_cycles(4);
+    direct_judged = 1;
+    direct_cycles(16);
+    axi_rst_n = 1;
+    direct_cycles(6);
+    axi_read(REG_STATUS, before_data, before_resp);
+    while (core_edges % 2 == 0) direct_cycles(1);
+    direct_release_at = direct_cycle + 1;
+    e2 = core_edges + 3;
+    f = (e2 % 2 == 0) ? e2 + 1 : e2 + 2;
+    r = direct_cycle + 3;
+    if (f != e2 + 1) fail("bench: F is not the edge after E2");
+    fork
+      begin
+        wait_axi_edge(f);
+        axi_read(REG_STATUS, at_data, at_resp, 1'b1);
+      end
+      begin
+        while (direct_cycle < r) direct_cycles(1);
+        direct_in_reset = 0;
+      end
+    join
+    if (last_read_edge != f) fail($sformatf("bench: the STATUS read was taken at edge %0d, planned %0d", last_read_edge, f));
+    if (before_resp !== RESP_SLVERR || before_data !== 32'h0) fail($sformatf("STATUS read in core reset answered %b with %h, expected SLVERR and 0", before_resp, before_data));
+    if (at_resp !== RESP_OKAY) fail($sformatf("STATUS read taken at F answered %b", at_resp));
+    else if (at_data !== 32'h0000_00FF) fail($sformatf("STATUS read taken at F (served at the start of cycle R + 4) reads %h, expected 000000ff, bit 13 %b", at_data, at_data[13]));
+    else $display("STATUS served at the start of cycle R + 4 (%0d), the cycle of the initial credits, reads %h", r + CREDIT_DELAY, at_data);
+    direct_cycles(8);
+    for (int p = 0; p < PORTS; p++) begin
+      int total;
+      total = 0;
+      foreach (direct_credit_log[p][c]) total += direct_credit_log[p][c];
+      if (!direct_credit_log[p].exists(r + CREDIT_DELAY) || direct_credit_log[p][r + CREDIT_DELAY] != ENTRIES || total != ENTRIES)
+        fail($sformatf("port %0d: initial credits not %0d in cycle R + 4 alone", p, ENTRIES));
+    end
+    direct_expect_status(32'h0000_00FF, "after the initial credits");
+  endtask
+
+  function automatic void direct_expect_order(int port, longint from, int ids [$], bit poison, string name);
+    int seen [$];
+    foreach (direct_issues[port][i]) begin
+      if (direct_issues[port][i].cycle < from) continue;
+      foreach (ids[k]) if (ids[k] == direct_issues[port][i].id && direct_issues[port][i].poison == poison) seen.push_back(ids[k]);
+    end
+    if (seen.size() < ids.size()) begin
+      fail($sformatf("%s: %0d of %0d ops issued on port %0d from cycle %0d with poison %0d", name, seen.size(), ids.size(), port, from, poison));
+      return;
+    end
+    for (int k = 0; k < ids.size(); k++) begin
+      if (seen[k] != ids[k]) begin
+        fail($sformatf("%s: issue %0d on port %0d from cycle %0d is op %0d, expected op %0d", name, k + 1, port, from, seen[k], ids[k]));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic direct_wait_buffered(int id, int limit);
+    int waited;
+    waited = 0;
+    while (!direct_ops[id].in_buffer && waited < limit) begin
+      direct_cycles(1);
+      waited++;
+    end
+    if (!direct_ops[id].in_buffer) fail($sformatf("bench: op %0d was not deferred within %0d cycles", id, limit));
+  endtask
+
+  // Case 1. 256 deferrals that keep the rules fill bank pair 3, four of them
+  // in its re-insertion queue. Of five more without a reservation, four are
+  // written and the fifth is dropped, and no live slot is overwritten.
+  task automatic redefer_beyond_reservations();
+    int first;
+    int last;
+    int extra [5];
+    int expected [$];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    longint miss;
+    direct_counter(REG_DEFERRALS, count_before);
+    direct_missed_load(0, 90);
+    first = direct_next_id;
+    for (int i = 0; i < SLOTS; i++) void'(direct_send(3, LAT_ONE, 90, 8, -1));
+    last = direct_next_id - 1;
+    direct_wait_sent();
+    direct_deferred_count(3, SLOTS, 800);
+    direct_cycles(20);
+    for (int id = first; id <= last; id++) begin
+      if (direct_ops[id].issues.size() != 1 || !direct_ops[id].poisons[0] || !direct_ops[id].in_buffer) begin
+        fail($sformatf("bench: op %0d of the full pair was not issued poisoned and deferred", id));
+        break;
+      end
+    end
+
+    for (int i = 0; i < 5; i++) begin
+      direct_op op;
+      bit [DEFER_W-1:0] word;
+      op = new(direct_next_id++);
+      op.port = 3;
+      op.lat = LAT_ONE;
+      op.ckpt = 0;
+      op.src_valid[0] = 1;
+      op.src[0] = 8'd9;
+      op.dispatched = direct_cycle;
+      word = '0;
+      word[31:0] = op.id;
+      word[63:32] = 32'(rng.next());
+      word[PL_OPCODE_LSB +: PL_OPCODE_W] = 11'(rng.next());
+      word[PL_ROB_LSB +: PL_ROB_W] = 8'(op.id);
+      word[FW_OPERAND_LSB +: OPERAND_W] = rng.next();
+      word[FW_WAIT_LSB +: TAG_W] = 8'd9;
+      word[FW_KIND_LSB +: 2] = KIND_NONE;
+      word[FW_LAT_LSB +: 2] = LAT_ONE;
+      op.payload = word[PAYLOAD_W-1:0];
+      direct_ops[op.id] = op;
+      direct_extra.push_back('{direct_cycle + 1 + i, op.id, word});
+      extra[i] = op.id;
+    end
+    direct_cycles(12);
+    direct_counter(REG_DEFERRALS, count_after);
+    if (count_after - count_before != SLOTS + 4) fail($sformatf("DEFER_COUNT rose by %0d, expected %0d (four extra written, the fifth dropped)", count_after - count_before, SLOTS + 4));
+    direct_status(status);
+    if (status[7] !== 1'b0 || status[11:8] !== 4'b0000) fail($sformatf("STATUS %h with bank pair 3 full and no drain", status));
+    direct_ops[extra[4]].in_buffer = 0;
+
+    direct_load_return(90, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    while (direct_cycle < miss + 20) direct_cycles(1);
+    direct_status(status);
+    if (status[11] !== 1'b1) fail($sformatf("STATUS %h in the drain of bank pair 3, bit 11 not set", status));
+    direct_settle(1000);
+
+    for (int id = first; id <= last; id++) expected.push_back(id);
+    for (int i = 0; i < 4; i++) expected.push_back(extra[i]);
+    direct_expect_order(3, miss, expected, 1'b0, "deferrals beyond the reservations");
+    direct_expect_issue(first, 1, miss + 5, 1'b0, "deferrals beyond the reservations");
+    direct_expect_finished(first, last, "deferrals beyond the reservations");
+    for (int i = 0; i < 4; i++) direct_expect_issue(extra[i], 0, -1, 1'b0, "extra deferral");
+    if (direct_ops[extra[4]].issues.size() != 0) fail($sformatf("the dropped fifth extra deferral (op %0d) was re-inserted in cycle %0d", extra[4], direct_ops[extra[4]].issues[0]));
+    $display("bank pair 3: %0d legal and 4 extra deferrals re-inserted from cycle %0d, the fifth dropped", SLOTS, miss + 5);
+    direct_expect_idle("deferrals beyond the reservations");
+  endtask
+
+  // Case 3. A class 2 op P re-inserted in cycle s broadcasts in s + 3. Its
+  // consumer five places behind it is filled in that cycle and sees the
+  // broadcast only through the look-up's copy of the port's own grant bus.
+  task automatic redefer_own_bus_bypass();
+    int producer;
+    int fillers [4];
+    int consumer;
+    int order [$];
+    longint start;
+    longint miss;
+    direct_missed_load(3, 100);
+    start = direct_cycle;
+    producer = direct_send(0, LAT_THREE, 100, 2, 101);
+    for (int i = 0; i < 4; i++) fillers[i] = direct_send(0, LAT_ONE, 100, 3, -1);
+    direct_wait_sent();
+    direct_cycles(2);
+    consumer = direct_send(0, LAT_ONE, 101, 4, -1);
+    direct_wait_sent();
+    direct_wait_buffered(consumer, 40);
+    order = '{producer, fillers[0], fillers[1], fillers[2], fillers[3], consumer};
+    direct_expect_order(0, start, order, 1'b1, "bench: own-bus case");
+    direct_cycles(10);
+    direct_load_return(100, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(producer, 1, miss + 5, 1'b0, "own-bus look-up");
+    for (int i = 0; i < 4; i++) direct_expect_issue(fillers[i], 1, miss + 6 + i, 1'b0, "own-bus look-up");
+    direct_expect_issue(consumer, 1, miss + 10, 1'b0, "own-bus look-up: consumer five places behind the class 2 producer");
+    if (direct_ops[consumer].issues.size() != 2) fail($sformatf("own-bus look-up: the consumer issued %0d times, expected 2", direct_ops[consumer].issues.size()));
+    direct_expect_finished(producer, consumer, "own-bus look-up");
+    $display("class 2 producer op %0d re-issued in cycle %0d, its consumer op %0d in cycle %0d", producer, direct_ops[producer].issues[$], consumer, direct_ops[consumer].issues[$]);
+    direct_expect_idle("own-bus look-up");
+  endtask
+
+  // Case 4, one ret_miss. X waits for load B, Z reads X's result and Y waits
+  // for load A, all on port 1 in that order. A returns. X is selected
+  // poisoned in the update cycle and lands behind Z, which the update made
+  // not ready. Z waits four cycles and is rotated, Y goes, and X and Z go
+  // round once more and wait for B. A second ret_miss then drains them.
+  task automatic redefer_rotation_one_miss();
+    int x;
+    int z;
+    int y;
+    longint start;
+    longint miss;
+    logic [31:0] status;
+    direct_missed_load(3, 110);
+    direct_missed_load(3, 111);
+    start = direct_cycle;
+    x = direct_send(1, LAT_ONE, 111, 5, 112);
+    z = direct_send(1, LAT_ONE, 112, 6, -1);
+    y = direct_send(1, LAT_ONE, 110, 7, -1);
+    direct_wait_sent();
+    direct_wait_buffered(y, 40);
+    direct_expect_order(1, start, '{x, z, y}, 1'b1, "bench: rotation case");
+    direct_cycles(10);
+    direct_load_return(110, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(x, 1, miss + 5, 1'b1, "rotation, one ret_miss: X in the update cycle");
+    direct_expect_issue(z, 1, miss + 10, 1'b1, "rotation, one ret_miss: Z rotated after four cycles");
+    direct_expect_issue(y, 1, miss + 11, 1'b0, "rotation, one ret_miss: Y after the rotation");
+    direct_expect_issue(x, 2, -1, 1'b1, "rotation, one ret_miss: X again in the same drain");
+    direct_expect_issue(z, 2, -1, 1'b1, "rotation, one ret_miss: Z again behind X");
+    if (direct_ops[x].issues.size() == 3 && direct_ops[z].issues.size() == 3 && direct_ops[z].issues[2] <= direct_ops[x].issues[2])
+      fail("rotation, one ret_miss: Z came back before X");
+    if (direct_ops[x].issues.size() != 3 || direct_ops[z].issues.size() != 3)
+      fail($sformatf("rotation, one ret_miss: X issued %0d and Z %0d times before B returned, expected 3 each", direct_ops[x].issues.size(), direct_ops[z].issues.size()));
+    direct_status(status);
+    if (status[11:8] !== 4'b0000 || status[5] !== 1'b0) fail($sformatf("STATUS %h after the first drain, expected no drain and pair 1 holding X and Z", status));
+
+    direct_load_return(111, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(x, 3, miss + 5, 1'b0, "rotation, second ret_miss: X");
+    direct_expect_issue(z, 3, miss + 6, 1'b0, "rotation, second ret_miss: Z on X's broadcast");
+    direct_expect_finished(x, y, "rotation, one ret_miss");
+    direct_expect_idle("rotation, one ret_miss");
+  endtask
+
+  // Case 4, two ret_miss. On port 2, F0 and twenty more ops wait for load A,
+  // X for load B and Z for X, in the order F0, X, F1 to F20, Z. X re-defers
+  // in the first drain one cycle after its update, and a second ret_miss for
+  // B comes while Z is still in the banks, so Z is not ready and stands in
+  // front of X. Z is rotated, X issues clean and Z follows it, clean.
+  task automatic redefer_rotation_two_misses();
+    int f0;
+    int x;
+    int fillers [20];
+    int z;
+    int order [$];
+    longint start;
+    longint miss;
+    longint rotation;
+    direct_missed_load(3, 120);
+    direct_missed_load(3, 121);
+    start = direct_cycle;
+    f0 = direct_send(2, LAT_ONE, 120, 5, -1);
+    x = direct_send(2, LAT_ONE, 121, 6, 122);
+    for (int i = 0; i < 20; i++) fillers[i] = direct_send(2, LAT_ONE, 120, 7, -1);
+    z = direct_send(2, LAT_ONE, 122, 8, -1);
+    direct_wait_sent();
+    direct_wait_buffered(z, 60);
+    order = '{f0, x};
+    foreach (fillers[i]) order.push_back(fillers[i]);
+    order.push_back(z);
+    direct_expect_order(2, start, order, 1'b1, "bench: two-miss rotation case");
+    direct_cycles(10);
+    direct_load_return(120, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_load_return(121, 1'b0, miss + 8);
+    direct_miss_at[miss + 10] = 1;
+    direct_settle(400);
+    direct_expect_issue(f0, 1, miss + 5, 1'b0, "rotation, two ret_miss: F0");
+    direct_expect_issue(x, 1, miss + 6, 1'b1, "rotation, two ret_miss: X re-deferred after the update");
+    order.delete();
+    foreach (fillers[i]) order.push_back(fillers[i]);
+    direct_expect_order(2, miss, order, 1'b0, "rotation, two ret_miss: F1 to F20");
+    direct_expect_issue(z, 1, -1, 1'b1, "rotation, two ret_miss: Z rotated");
+    if (direct_ops[z].issues.size() > 1 && direct_ops[fillers[19]].issues.size() > 1) begin
+      rotation = direct_ops[z].issues[1];
+      if (rotation != direct_ops[fillers[19]].issues[1] + 5)
+        fail($sformatf("rotation, two ret_miss: Z issued poisoned in cycle %0d, expected five cycles after F20 (%0d)", rotation, direct_ops[fillers[19]].issues[1] + 5));
+      if (rotation <= miss + 10 + 5) fail("bench: Z was re-inserted before the second update");
+    end
+    direct_expect_issue(x, 2, -1, 1'b0, "rotation, two ret_miss: X clean behind Z");
+    direct_expect_issue(z, 2, -1, 1'b0, "rotation, two ret_miss: Z clean behind X");
+    if (direct_ops[x].issues.size() == 3 && direct_ops[z].issues.size() == 3) begin
+      if (!(direct_ops[z].issues[1] < direct_ops[x].issues[2] && direct_ops[x].issues[2] < direct_ops[z].issues[2]))
+        fail($sformatf("rotation, two ret_miss: Z rotated %0d, X clean %0d, Z clean %0d, out of order", direct_ops[z].issues[1], direct_ops[x].issues[2], direct_ops[z].issues[2]));
+      $display("two ret_miss: Z rotated in cycle %0d, X clean in %0d, Z clean in %0d (ret_miss in %0d and %0d)", direct_ops[z].issues[1], direct_ops[x].issues[2], direct_ops[z].issues[2], miss, miss + 10);
+    end
+    if (direct_ops[x].issues.size() != 3 || direct_ops[z].issues.size() != 3)
+      fail($sformatf("rotation, two ret_miss: X issued %0d and Z %0d times, expected 3 each", direct_ops[x].issues.size(), direct_ops[z].issues.size()));
+    direct_expect_finished(f0, z, "rotation, two ret_miss");
+    direct_expect_idle("rotation, two ret_miss");
+  endtask
+
+  // Case 5. Checkpoint 1 is restored in cycle r = m + 7 of a drain with the
+  // deferral lanes one cycle behind issue. On port 1 the rotation of Z
+  // (checkpoint 1) is selected in r and never issues. On port 2 W1 to W5
+  // (checkpoint 1) re-defer from the update cycle on and issue up to r + 2,
+  // W1's deferral is at the pins in r - 1 and is written and cleared, and W6
+  // is selected in r and never issues. Five entries of sub-queue 3 return
+  // their credits in r + 3. Afterwards pairs 1 and 2 must each take exactly
+  // 256 poisoned ops again, so no reservation of the restored ops is left.
+  task automatic redefer_restore();
+    int x;
+    int z;
+    int y;
+    int load;
+    int waiting [5];
+    int w [8];
+    int v [4];
+    int first;
+    int fill_first;
+    int fill_last;
+    int poisoned [PORTS];
+    int unissued [PORTS];
+    longint miss;
+    longint restore;
+    logic [31:0] status;
+    direct_defer_delay = 1;
+    first = direct_next_id;
+    direct_missed_load(0, 130);
+    direct_missed_load(0, 131);
+    load = direct_send(3, LAT_LOAD, 1, -1, 133, 1'b1);
+    direct_wait_sent();
+    direct_wait_issues(load, 1, 40);
+    for (int i = 0; i < 5; i++) waiting[i] = direct_send(3, LAT_ONE, 133, 9, -1, 1'b1);
+    x = direct_send(1, LAT_ONE, 131, 5, 132, 1'b0);
+    z = direct_send(1, LAT_ONE, 132, 6, -1, 1'b1);
+    y = direct_send(1, LAT_ONE, 130, 7, -1, 1'b0);
+    for (int i = 0; i < 8; i++) w[i] = direct_send(2, LAT_ONE, 131, 10 + i % 4, -1, 1'b1);
+    for (int i = 0; i < 4; i++) v[i] = direct_send(2, LAT_ONE, 130, 14, -1, 1'b0);
+    direct_wait_sent();
+    direct_wait_buffered(y, 60);
+    direct_wait_buffered(v[3], 60);
+    direct_cycles(10);
+    foreach (waiting[i]) if (direct_ops[waiting[i]].issues.size() != 0) fail("bench: an op waiting for the held load issued");
+
+    direct_load_return(130, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    restore = miss + 7;
+    direct_miss_at[miss] = 1;
+    direct_restore_at[restore] = 2'b10;
+    direct_settle(300);
+    direct_expect_issue(x, 1, miss + 5, 1'b1, "restore: X in the update cycle");
+    if (direct_ops[z].issues.size() != 1) fail($sformatf("restore: the rotation of Z selected in the restore cycle issued in cycle %0d", direct_ops[z].issues[$]));
+    direct_expect_issue(y, 1, miss + 11, 1'b0, "restore: Y after the cancelled rotation");
+    for (int i = 0; i < 5; i++) direct_expect_issue(w[i], 1, miss + 5 + i, 1'b1, "restore: re-deferral of checkpoint 1 up to cycle 2");
+    for (int i = 5; i < 8; i++) if (direct_ops[w[i]].issues.size() != 1) fail($sformatf("restore: W%0d of checkpoint 1 issued in cycle %0d", i + 1, direct_ops[w[i]].issues[$]));
+    if (direct_ops[w[0]].deferred_at != restore - 1) fail($sformatf("bench: W1's deferral was at the pins in cycle %0d, not r - 1", direct_ops[w[0]].deferred_at));
+    for (int i = 1; i < 8; i++) if (direct_ops[w[i]].deferred_at > restore - 10) fail($sformatf("restore: execution deferred W%0d after the restore", i + 1));
+    foreach (v[i]) direct_expect_issue(v[i], 1, -1, 1'b0, "restore: checkpoint 0 behind the cleared slots");
+    for (int p = 1; p < PORTS; p++) begin
+      for (longint c = restore - 2; c <= restore + 8; c++) begin
+        int expected;
+        expected = (p == 3 && c == restore + RESTORE_CREDIT) ? 5 : 0;
+        if ((direct_credit_log[p].exists(c) ? direct_credit_log[p][c] : 0) != expected)
+          fail($sformatf("restore: port %0d returned %0d credits in cycle r %s %0d, expected %0d", p, direct_credit_log[p].exists(c) ? direct_credit_log[p][c] : 0, (c < restore) ? "-" : "+", (c < restore) ? restore - c : c - restore, expected));
+      end
+    end
+    foreach (waiting[i]) if (direct_ops[waiting[i]].issues.size() != 0) fail("restore: a cleared sub-queue entry issued");
+    direct_expect_issue(x, 2, -1, 1'b1, "restore: X again in the same drain");
+    direct_status(status);
+    if (status !== 32'h0000_00DF) fail($sformatf("STATUS %h after the restore, expected 000000df (pair 1 holds X, pair 2 empty)", status));
+    direct_load_return(131, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(x, 3, miss + 5, 1'b0, "restore: X after B");
+    direct_expect_finished(first, direct_next_id - 1, "restore");
+    direct_expect_idle("restore");
+    direct_defer_delay = 3;
+
+    // 256 poisoned ops a pair again, and no more
+    direct_missed_load(0, 134);
+    fill_first = direct_next_id;
+    for (int i = 0; i < SLOTS + 8; i++) begin
+      void'(direct_send(1, LAT_ONE, 134, 15, -1));
+      void'(direct_send(2, LAT_ONE, 134, 16, -1));
+    end
+    fill_last = direct_next_id - 1;
+    direct_wait_sent();
+    direct_cycles(80);
+    poisoned = '{0, 0, 0, 0};
+    unissued = '{0, 0, 0, 0};
+    for (int id = fill_first; id <= fill_last; id++) begin
+      if (direct_ops[id].issues.size() == 0) unissued[direct_ops[id].port]++;
+      else if (direct_ops[id].poisons[0]) poisoned[direct_ops[id].port]++;
+    end
+    for (int p = 1; p <= 2; p++) begin
+      if (poisoned[p] != SLOTS || unissued[p] != 8) fail($sformatf("restore: bank pair %0d took %0d poisoned ops after the restore (%0d waiting), expected %0d and 8", p, poisoned[p], unissued[p], SLOTS));
+      else $display("bank pair %0d took %0d poisoned ops after the restore, 8 wait in sub-queue %0d", p, poisoned[p], p);
+    end
+    direct_load_return(134, 1'b0, direct_cycle + 1);
+    direct_miss_at[direct_cycle + 4] = 1;
+    direct_settle(1200);
+    direct_expect_finished(fill_first, fill_last, "restore: refill");
+    direct_expect_idle("restore: refill");
+  endtask
+
+  // Case 6. Port 0 holds four ops of load A, then ten groups of one op each of
+  // loads B, C and A. A returns and ret_miss m1 starts the drain, B returns
+  // and ret_miss m2 follows ten cycles later while C is still out. Every op
+  // that issued poisoned in m2 + 5 or earlier is re-inserted again in the
+  // same drain, and one issued poisoned later waits for the next ret_miss.
+  task automatic redefer_two_misses_one_drain();
+    int head [4];
+    int b [10];
+    int c [10];
+    int a [10];
+    int first;
+    int covered_near;
+    int uncovered_near;
+    longint miss;
+    longint second;
+    logic [31:0] status;
+    direct_missed_load(3, 140);
+    direct_missed_load(3, 141);
+    direct_missed_load(3, 142);
+    first = direct_next_id;
+    for (int i = 0; i < 4; i++) head[i] = direct_send(0, LAT_ONE, 140, 5, -1);
+    for (int i = 0; i < 10; i++) begin
+      b[i] = direct_send(0, LAT_ONE, 141, 6, -1);
+      c[i] = direct_send(0, LAT_ONE, 142, 7, -1);
+      a[i] = direct_send(0, LAT_ONE, 140, 8, -1);
+    end
+    direct_wait_sent();
+    direct_wait_buffered(a[9], 60);
+    direct_cycles(10);
+    direct_load_return(140, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    second = miss + 10;
+    direct_miss_at[miss] = 1;
+    direct_load_return(141, 1'b0, miss + 8);
+    direct_miss_at[second] = 1;
+    direct_settle(600);
+
+    direct_expect_issue(head[0], 1, miss + 5, 1'b0, "two ret_miss: first re-issue");
+    foreach (b[i]) if (direct_ops[b[i]].clean_at < 0) fail($sformatf("two ret_miss: op B%0d (op %0d) was not issued clean in the drain", i, b[i]));
+    foreach (a[i]) if (direct_ops[a[i]].clean_at < 0) fail($sformatf("two ret_miss: op A%0d (op %0d) was not issued clean in the drain", i, a[i]));
+    covered_near = 0;
+    uncovered_near = 0;
+    foreach (c[i]) begin
+      direct_op op;
+      int expected;
+      op = direct_ops[c[i]];
+      if (op.issues.size() < 2) begin
+        fail($sformatf("two ret_miss: op C%0d was not re-inserted", i));
+        continue;
+      end
+      expected = (op.issues[1] <= second + 5) ? 3 : 2;
+      if (op.issues.size() != expected || op.poisoned_issues() != op.issues.size())
+        fail($sformatf("two ret_miss: op C%0d re-deferred in cycle %0d (m2 + %0d) issued %0d times (%0d poisoned), expected %0d, all poisoned", i, op.issues[1], op.issues[1] - second, op.issues.size(), op.poisoned_issues(), expected));
+      if (op.issues[1] <= second + 5 && op.issues[1] >= second - 1) covered_near++;
+      if (op.issues[1] > second + 5 && op.issues[1] <= second + 11) uncovered_near++;
+    end
+    if (covered_near == 0 || uncovered_near == 0) fail($sformatf("bench: %0d C ops re-deferred just before m2 + 5 and %0d just after", covered_near, uncovered_near));
+    else $display("two ret_miss: %0d C ops re-deferred in m2 - 1 to m2 + 5 came back in the drain, %0d in m2 + 6 to m2 + 11 wait", covered_near, uncovered_near);
+    direct_status(status);
+    if (status[11:8] !== 4'b0000 || status[4] !== 1'b0) fail($sformatf("STATUS %h after the drain, expected no drain and pair 0 holding the C ops", status));
+
+    direct_load_return(142, 1'b0, direct_cycle + 1);
+    direct_miss_at[direct_cycle + 4] = 1;
+    direct_settle(400);
+    direct_expect_finished(first, direct_next_id - 1, "two ret_miss");
+    direct_expect_idle("two ret_miss");
+  endtask
+
+  task automatic redefer_case(string name, int errors_before);
+    int errors;
+    errors = bench_errors - errors_before;
+    if (errors == 0) $display("redefer case %s: passed", name);
+    else $display("redefer case %s: %0d errors", name, errors);
+  endtask
+
+  task automatic test_redefer();
+    int errors;
+    errors = bench_errors;
+    direct_power_on();
+    redefer_case("status bit 13 at reset", errors);
+    errors = bench_errors;
+    redefer_own_bus_bypass();
+    redefer_case("own grant bus in the re-insertion look-up", errors);
+    errors = bench_errors;
+    redefer_rotation_one_miss();
+    redefer_case("rotation, one ret_miss", errors);
+    errors = bench_errors;
+    redefer_rotation_two_misses();
+    redefer_case("rotation, two ret_miss", errors);
+    errors = bench_errors;
+    redefer_restore();
+    redefer_case("restore during a re-deferral and a rotation", errors);
+    errors = bench_errors;
+    redefer_two_misses_one_drain();
+    redefer_case("two ret_miss in one drain", errors);
+
+    // last, because the bank pair's assertions stop the simulation on it
+    errors = bench_errors;
+    redefer_beyond_reservations();
+    redefer_case("deferrals beyond the reservations", errors);
+    $display("redefer: %0d cycles", direct_cycle);
+  endtask
+
   // watchdog
   initial begin
     #(period_ns * 60000.0);
@@ -2364,6 +3367,7 @@ module bellatrix_iq_tb;
       "reset_axi":  test_reset_axi();
       "axi":        test_axi();
       "mbist":      test_mbist();
+      "redefer":    test_redefer();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
