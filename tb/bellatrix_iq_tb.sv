@@ -2811,7 +2811,7 @@ module bellatrix_iq_tb;
   function automatic void direct_expect_issue(int id, int index, longint cycle, bit poison, string name);
     direct_op op;
     op = direct_ops[id];
-    if (op.issues.size() <= index) fail($sformatf("%s: op %0d issued %0d times, expected an issue in cycle %0d", name, id, op.issues.size(), cycle));
+    if (op.issues.size() <= index) fail($sformatf("%s: op %0d issued %0d times, expected issue %0d%s", name, id, op.issues.size(), index + 1, (cycle >= 0) ? $sformatf(" in cycle %0d", cycle) : ""));
     else if ((cycle >= 0 && op.issues[index] != cycle) || op.poisons[index] != poison)
       fail($sformatf("%s: issue %0d of op %0d in cycle %0d with poison %0d, expected cycle %0d with poison %0d", name, index + 1, id, op.issues[index], op.poisons[index], cycle, poison));
   endfunction
@@ -2839,6 +2839,12 @@ module bellatrix_iq_tb;
     axi_idle_master();
     axi_rst_n = 0;
     core_rst_n = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      direct_credits[p] = 0;
+      direct_arriving[p] = 0;
+      direct_deferrals_sent[p] = 0;
+    end
+    for (int t = 0; t < REGS; t++) direct_tag_poison[t] = 0;
     direct_active = 1;
     direct_cycles(4);
     direct_judged = 1;
