@@ -244,7 +244,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        survives.
      - low
      - Bit 13 is reserved and reads 0, and its flop is removed.
-     - STATUS reads in ``test=axi`` and ``test=reset_core``
+     - ``test=redefer``, STATUS reads in core reset, at the start of cycle
+       R + 4 and in every case
    * - 23
      - The bypass of the re-insertion look-up cannot be seen at the ports.
      - low
@@ -254,7 +255,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        and its consumer five places behind it is filled in that cycle. Without
        the copy the drain would stop. The other copies and the load pins are
        seen by the entry itself and were removed from these look-ups.
-     - ``test=defer``, consumer five places behind a re-inserted class 2 op
+     - ``test=redefer``, consumer five places behind a re-inserted class 2 op
    * - 24
      - The full flag in the bank pair's write enable is unreachable under the
        reservations, so a mutant that removes it survives.
@@ -263,7 +264,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        a slot holds no unread op and dropped when all 256 do, and never
        overwrites a live slot. 256 legal and five extra deferrals into an idle
        pair write four and drop the fifth.
-     - ``test=defer``, deferrals beyond the reservations
+     - ``test=redefer``, deferrals beyond the reservations (stopped by the
+       bank pair's assertions, an open sign-off item)
    * - 25
      - A producer re-deferred in the update cycle is written behind its own
        consumer in the same bank pair. The update makes the consumer not
@@ -277,7 +279,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        cycle later its pair is covered again like a miss return, so it comes
        back behind its producer in the same drain. Also found by the pipeline
        model.
-     - ``test=defer``, producer and consumer in one bank pair with one and
+     - ``test=redefer``, producer and consumer in one bank pair with one and
        two ``ret_miss``; pipeline model of Bellatrix-IQ model checking
    * - 26
      - Deferral writes every other cycle, as when every second op of a full
@@ -312,7 +314,9 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - A counter stops at 0, and the rule is stated as ``span + reserved`` at
        most 254, so ``free`` below 0 holds the sub-queue until the drain has
        made room. The RTL already did both.
-     - ``test=defer``, deferrals beyond the reservations
+     - ``test=redefer``, deferrals beyond the reservations, in part: the
+       drain after them is checked, the hold of poisoned ops while ``free``
+       is below 0 is not
    * - 30
      - After a restore pulls the tail back, the documents did not say where
        the bank read pointer goes.
