@@ -2358,6 +2358,8 @@ module bellatrix_iq_tb;
 
     function new(int id);
       this.id = id;
+      owes_deferral = 0;
+      in_buffer = 0;
       dispatched = -1;
       clean_at = -1;
       deferred_at = -1;
