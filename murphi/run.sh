@@ -5,19 +5,19 @@
 #   run.sh MODEL            one model, which must pass
 #   run.sh MODEL SWITCH     one model with SWITCH set true, which must fail
 #
-# MODEL_THREADS (at most 4) and MODEL_TIMEOUT (seconds) override the defaults.
+# MODEL_THREADS (at most 2) and MODEL_TIMEOUT (seconds) override the defaults.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/model"
-threads=${MODEL_THREADS:-4}
+threads=${MODEL_THREADS:-2}
 limit=${MODEL_TIMEOUT:-420}
 passed=0
 failed=0
 
-if [ "$threads" -gt 4 ]; then
-  threads=4
+if [ "$threads" -gt 2 ]; then
+  threads=2
 fi
 mkdir -p "$out"
 
