@@ -40,6 +40,7 @@ const
   OLD_DRAIN_COUNT: false;          -- the drain count leaves out a reservation made in the ret_miss cycle
   OLD_REINSERT_LOOK_UP: false;     -- the re-insertion look-up reads the scoreboard without bypass
   OLD_REINSERT_WAIT: false;        -- the head of the re-insertion queue waits until its sources are clean
+  OLD_FIRST_SELECT: false;         -- the first re-inserted select comes in the cycle after the update
   OLD_HEAD_WAIT: false;            -- a covered head with a source not ready waits, and never goes round
 
 type
@@ -331,13 +332,25 @@ begin
   return false;
 end;
 
+-- The update cycle's select already sees the drain and the grant poison
+-- cleared (cycle 2 after ret_miss at the pins).
+function updating(): boolean;
+begin
+  return block.miss_slice & !OLD_FIRST_SELECT;
+end;
+
+function waits(s: tag_state_t): boolean;
+begin
+  return s = NOT_READY | (s = GRANT_POISON & updating() & !BREAK_GRANT_POISON_CLEAR);
+end;
+
 function requesting(p: port_t; e: entry_index_t): boolean;
 var k: op_t; poison: boolean;
 begin
   if !block.port[p].entry[e].valid | block.port[p].entry[e].granted then return false; endif;
   k := block.port[p].entry[e].op;
   for i: 0..1 do
-    if block.port[p].entry[e].source[i] = NOT_READY then return false; endif;
+    if waits(block.port[p].entry[e].source[i]) then return false; endif;
   endfor;
   poison := block.port[p].entry[e].source[0] != READY | block.port[p].entry[e].source[1] != READY;
   if booked(p, latency(k, poison)) then return false; endif;
@@ -390,14 +403,14 @@ var s: slot_index_t;
 begin
   if block.port[p].span = 0 then return false; endif;
   s := block.port[p].head;
-  return block.port[p].slot[s].read & block.port[p].slot[s].covered;
+  return block.port[p].slot[s].read & (block.port[p].slot[s].covered | updating());
 end;
 
 function head_ready(p: port_t): boolean;
 var s: slot_index_t;
 begin
   s := block.port[p].head;
-  return block.port[p].slot[s].source[0] != NOT_READY & block.port[p].slot[s].source[1] != NOT_READY;
+  return !waits(block.port[p].slot[s].source[0]) & !waits(block.port[p].slot[s].source[1]);
 end;
 
 -- A covered head that has waited ROTATE_AFTER cycles for a source goes round
@@ -683,7 +696,7 @@ begin
       -- ret_miss
       if from_reinsert then
         if !check[k].cancelled then
-          assert check[k].deferred & check[k].covered "op re-inserted without a covering ret_miss";
+          assert check[k].deferred & (check[k].covered | updating()) "op re-inserted without a covering ret_miss";
         endif;
         check[k].deferred := false;
         clear_slot(next.port[p].slot[s]);
