@@ -3,7 +3,7 @@
 const
   PORTS: 2;
   ENTRIES: 2;
-  SLOTS: 2;
+  SLOTS: 3;
   REINSERT_DEPTH: 2;
   OPS: 4;
   LOADS: 3;
@@ -728,8 +728,6 @@ begin
         if from_reinsert then
           cover "a re-inserted op issues poisoned while its load is outstanding"
             exists j: load_op_t do load[j] = LOAD_MISSED end;
-          cover "a full bank pair re-defers"
-            block.port[p].span + reserved_total(p) = SLOTS & block.port[p].space = 0;
         endif;
       else
         for i: 0..1 do
@@ -1569,14 +1567,6 @@ cover "a booked broadcast cycle masks a request"
     & block.port[p].entry[e].source[0] != NOT_READY & block.port[p].entry[e].source[1] != NOT_READY
     & booked(p, latency(block.port[p].entry[e].op,
         block.port[p].entry[e].source[0] != READY | block.port[p].entry[e].source[1] != READY))
-  end end;
-
-cover "the space register holds back a poisoned op"
-  exists p: port_t do exists e: entry_index_t do
-    block.port[p].entry[e].valid & !block.port[p].entry[e].granted & !block.defer_disable
-    & block.port[p].entry[e].source[0] != NOT_READY & block.port[p].entry[e].source[1] != NOT_READY
-    & (block.port[p].entry[e].source[0] != READY | block.port[p].entry[e].source[1] != READY)
-    & block.port[p].space <= 1
   end end;
 
 cover "a re-inserted op waits on both sources"

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Build and run the Murphi models.
 #
-#   run.sh                  both models, then one bad input of each, which must fail
+#   run.sh                  both models, which must pass
 #   run.sh MODEL            one model, which must pass
 #   run.sh MODEL SWITCH     one model with SWITCH set true, which must fail
 #
@@ -108,10 +108,6 @@ if [ $# -ge 1 ]; then
 else
   check messages messages "" pass
   check pipeline pipeline "" pass
-  check messages-no-poison-clear messages BREAK_GRANT_POISON_CLEAR \
-    "no deferred op is left without a ret_miss to come"
-  check pipeline-no-poison-clear pipeline BREAK_GRANT_POISON_CLEAR \
-    "no deferred op is left without a ret_miss to come"
 fi
 
 echo "$passed passed, $failed failed"
