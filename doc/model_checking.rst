@@ -24,24 +24,35 @@ Both models check the same four things:
   come, no reserved slot leaks, a bank pair never overflows, and no run stops
   before every op has completed and every credit is back at rename.
 
-Both models use the same small program, at the smallest size at which requests
-collide. Op 0 is a load. Op 1 is either an op on the load's result, a load
-whose address is that result, or a second, independent load. Op 2 reads ops 1
-and 0, and op 3 reads op 0 or op 2. Register ``i`` is the destination of op
-``i``. Rename picks the port of every op, and the neighbours pick every timing.
+Both models run a small program of four ops, at the smallest size at which
+requests collide. Register ``i`` is the destination of op ``i``. Rename picks
+the port of every op, and the neighbours pick every timing.
+
+In the messages model op 0 is a load. Op 1 is either an op on the load's
+result, a load whose address is that result, or a second, independent load. Op
+2 reads ops 1 and 0, and op 3 reads op 0 or op 2.
+
+The pipeline model runs two outstanding misses. Op 0 is load B, and op 1 reads
+it (a three-cycle op, or a load whose address is B's value). Op 2 is load A,
+and op 3 reads A alone, or A and op 1. Both loads can miss, so op 1 is deferred
+on B and op 3 on A, behind op 1 when they share a port. The load unit then
+returns A first and B later, or B first, and the retire unit sends a
+``ret_miss`` after each return. An op whose load is still out is re-deferred
+when its pair drains, and op 3, which reads op 1, can find its producer
+re-deferred behind it.
 
 ========================  ========================  ========================
 Size                      messages model            pipeline model
 ========================  ========================  ========================
 ports                     2                         2
 entries a sub-queue       2                         2
-slots a bank pair         3                         2
+slots a bank pair         3                         3
 re-insertion entries      2                         2
 checkpoints               2                         2
 registers (ops)           4                         4
 missed loads              up to 2                   up to 2
 restores a run            1                         1
-program variants          48 (op 1, op 3,           6 (op 1, op 3)
+program variants          48 (op 1, op 3,           4 (op 1, op 3)
                           checkpoint split,
                           defer_disable)
 ========================  ========================  ========================
@@ -95,32 +106,53 @@ is selected only while the registered free space is at least 2. An entry is
 freed one cycle after its select and returns its credit in the next cycle, and
 rename can use a credit one cycle after it sees it.
 
+A re-inserted op takes the port's select while the drain covers it and its
+sources are ready, poisoned or not. With a poisoned source it issues poisoned,
+takes a reservation without the space rule, books its broadcast on the first
+free cycle and is deferred again at the tail. A covered head whose source is not
+ready counts its cycles of waiting, and in its fifth it is rotated: selected
+poisoned, with a reservation and no broadcast. One cycle later the rotation
+covers its pair again, every slot, every op in flight and every reservation,
+without the other steps of a miss-return update. The model keeps the wait
+count and a flag for the cycle after a rotation in each bank pair.
+
 A clock that always ticks hides a stuck state from Rumur, so the cycle rule
 checks it: a cycle with no input that leaves the state unchanged, while no
-neighbour has work and the program has not completed, is a deadlock. The two
+neighbour has work and the program has not completed, is a deadlock. A rotation can repeat while a neighbour still holds a
+deferral or a load result, so the cycle rule counts rotations only while the
+neighbours are idle, clears the count at every clean issue and every input, and
+flags a third rotation in a row as a drain that goes round without progress.
+The two
 ports are alike, so each state is stored with the busier port first
 (``SWAP_PORTS``). Set it false to keep port names in traces.
 
 Results
 -------
 
-``make model`` on this machine, four threads each, with other jobs running:
+``make model`` on this machine, two threads each, took 3 min 31 s in all,
+checkers' builds included:
 
 ==========  =========  ========  =======================================
 Model       States     Time (s)  Result
 ==========  =========  ========  =======================================
-messages    3,949,106  49        no error, five covers reached
-pipeline    2,932,194  264       no error, six covers reached
+messages    3,949,106  81        no error, five covers reached
+pipeline    456,078    91        no error, twelve covers reached
 ==========  =========  ========  =======================================
 
-The pipeline model is close to the five-minute limit. If it grows, the first cut
-is the variant of op 3 reading op 0.
+The pipeline model was cut to fit (section What the models leave out). Without
+restores it has 318,494 states at two slots, and restores at every cycle with
+both checkpoints took it to 1,245,644 states and over four minutes.
 
-Each ``cover`` line in a model names a case the checks must reach (a restore
-hole, a poisoned op held back for space, a re-inserted op waiting on both
-sources, a deferred poisoned load, a drain waiting for a reservation, a booked
-broadcast cycle masking a request, re-insertion and the sub-queue requesting
-together). A cover that is never reached fails the run.
+Each ``cover`` line in a model names a case the checks must reach, and a cover
+that is never reached fails the run. The pipeline model has twelve. Besides
+the cases of the one-miss model (a re-inserted op waiting on both sources, a deferred poisoned load, a drain
+waiting for a reservation, a booked broadcast cycle masking a request,
+re-insertion and the sub-queue requesting together, a ``ret_miss`` during a
+drain), they name the two-miss cases: A returning first and B returning first
+while the consumers of both misses are deferred, both consumers in one bank
+pair with both misses out, a re-inserted op issuing poisoned while its load is
+out, a rotation, and a re-inserted op whose broadcast slides past the cycle its
+class needs.
 
 Decisions the specification must state
 --------------------------------------
@@ -151,6 +183,17 @@ Writing the models needed these rules, and the specification must state each:
    has a miss outstanding.
 #. The free-space compare needs a margin of one slot for the register lag, and
    counts the span from head to tail with its holes.
+#. The select of the update cycle already sees the drain, so the oldest
+   re-insertion entry can go in cycle ``U``, and a grant-poisoned source is not
+   ready for it or for a sub-queue entry.
+#. A re-deferral is not held by the space rule but takes a reservation, so the
+   pair's ``span + reserved`` stays the same across it.
+#. The wait count of a head runs only while the drain covers the head and a
+   source is not ready. It restarts when the head changes, becomes ready or is
+   rotated.
+#. The rotation's cover of its pair takes in what a miss-return update takes in
+   (slots, ops in flight, reservations), one cycle after the rotating select,
+   and leaves every source and broadcast as it is.
 
 Counterexamples
 ---------------
@@ -208,12 +251,31 @@ but not yet in the scoreboard. Without the bypass op 1 waits for a broadcast
 that has gone, and the block stops. Fix: decision 6. Bench case:
 ``test=defer``, case re-insertion look-up in the load-return cycle.
 
+**Producer re-deferred behind its consumer** (``OLD_HEAD_WAIT``, pipeline). This
+is the deadlock that the rotation removes, and it needs three slots a bank pair:
+with two, the space rule keeps a second poisoned op of a sub-queue out of a
+pair that holds one. Load B misses (cycle 6), and op 1, a three-cycle op on B,
+is selected poisoned and broadcasts poison. Load A hits. Op 3, on A and op 1, is
+sent in cycle 12, wakes grant-poisoned and is selected poisoned in cycle 14.
+B's clean data and ``ret_miss`` are at the pins in cycle 13. Op 1, already in
+the re-insertion queue, still sees B load-poisoned in cycle 15, which is ``U``,
+and re-defers. Op 3's deferral is written in cycle 18 and op 1's in cycle 19,
+behind it. The update has made op 3's source not ready, so op 3 waits at the
+head for op 1, which stands behind it. The model first fails its order check
+(a deferred producer stands ahead of a consumer that waits for it), and a copy
+without that check stops in the deadlock. Fix: the rotation of a waiting head.
+Bench case: ``test=defer``, producer and consumer in one bank pair.
+
 Bad inputs
 ----------
 
-Each model must fail when a rule is broken on purpose. ``make model`` runs both
-with ``BREAK_GRANT_POISON_CLEAR`` (``ret_miss`` leaves grant poison alone) and
-passes only if both fail. The other switches were run once by hand:
+Each model must fail when a rule is broken on purpose. The switches were run
+by hand, each on a copy of the model outside the repository
+(``murphi/run.sh MODEL SWITCH`` does the same in ``build/model/``). ``make model``
+runs only the two models, because a failing run of each bad input does not fit
+in its five minutes as well. The pipeline rows from ``BREAK_SPACE_MARGIN`` to
+``BREAK_GRANT_POISON_CLEAR`` were run on the one-miss model with two slots and
+were not repeated on the present one:
 
 =========  ==========================  ============================================
 Model      Switch                      Failure
@@ -226,7 +288,21 @@ pipeline   BREAK_SPACE_MARGIN          reserved and written slots exceed the ban
                                        pair
 pipeline   BREAK_BOOKING               two broadcasts booked on one grant bus cycle
 pipeline   BREAK_GRANT_POISON_CLEAR    deferred op left without a ``ret_miss``
+pipeline   BREAK_REDEFER_RESERVATION   reservation counters no longer match the
+                                       ops that hold them (189,871 states)
+pipeline   OLD_HEAD_WAIT               a deferred producer behind a consumer that
+                                       waits for it (356,536 states), and without
+                                       that check a deadlock (414,466 states)
 =========  ==========================  ============================================
+
+In the ``BREAK_REDEFER_RESERVATION`` trace load B misses and op 1, a
+three-cycle op on B, is deferred. B's clean data and ``ret_miss`` are at the
+pins in cycle 13. In cycle 15, which is ``U``, op 1 is the covered head of the
+re-insertion queue and still sees B load-poisoned, because the clean data
+reaches it only at the end of that cycle. It is selected poisoned, and its
+reservation is not counted. With
+the rotation disabled (``OLD_HEAD_WAIT``) and two slots a pair the model
+passed, which is how the size of three slots was found (section Counterexamples).
 
 What the models leave out
 -------------------------
@@ -237,18 +313,30 @@ The models keep to the rules above, and a smaller size leaves some cases out:
   registers and the event counters are not modelled. The testbench covers them.
 * One restore a run and at most two misses. A second restore, and a third miss,
   are not explored.
-* The pipeline model has two slots a bank pair, so the holes of a restore between
-  live slots cannot occur there (with two entries a sub-queue, no op of the
-  later checkpoint can be deferred between two of the earlier one). The messages
-  model, with three slots, reaches them and checks the span rule against them.
+* In the pipeline model the retire unit restores only checkpoint 1 (op 3), only
+  in the program where op 3 reads op 1 and op 1 is a three-cycle op, and only
+  while op 3 holds a reservation or a slot. Rename then sends no new path, so a
+  tag reused after a restore is not checked there. A restore of both
+  checkpoints, at other times and with a new path, is left to the messages
+  model. With restores at every cycle of every program and a new path the
+  pipeline model took 1,245,644 states and over four minutes without the
+  new path alone, so it was cut to this.
+* The pipeline model has three slots a bank pair but at most two ops that can be
+  poisoned (ops 1 and 3), so its pairs never fill and the space register never
+  holds back a poisoned op there. The space rule, its margin and the holes of a
+  restore are checked by the messages model. The one-miss version of the
+  pipeline model had two slots and checked the margin (``BREAK_SPACE_MARGIN``),
+  but two slots cannot hold a producer and its consumer, which the rotation
+  needs, and the run cannot afford both sizes.
 * The pipeline model fixes the checkpoint split (ops 0 to 2 in checkpoint 0)
   and leaves CONTROL.defer_disable at 0. The messages model varies both.
-* The pipeline model's re-insertion queue has two entries, looks up its sources
-  in the cycle a slot is read, and frees the slot at that read. The
-  specification has four entries, a registered look-up in the next cycle, and a
-  span that still counts slots in the queue. Its rules are stricter than the
-  model's in each case, but the extra cycle of the registered look-up is not
-  checked.
+* The pipeline model's re-insertion queue is the first two read slots of the
+  pair, and it looks up their sources in the cycle a slot is read. A read slot
+  counts in the span until its op is selected, as in the specification. The
+  specification has four entries and a registered look-up in the next cycle,
+  and that extra cycle is not checked.
+* The rotation is checked with four cycles of waiting, the specification's
+  value. Whether fewer would do is not explored.
 * The pipeline model updates the scoreboard from the load buses in the slices,
   one cycle later than the specification's load pin registers, and has one
   issue stage less (``issue_valid`` one cycle after the grant register).
@@ -259,7 +347,7 @@ Running
 -------
 
 ``make model`` runs ``murphi/run.sh``, which needs the Debian package
-``rumur`` and a C compiler. It generates each checker with four threads, builds
+``rumur`` and a C compiler. It generates each checker with two threads, builds
 it with ``cc -O2 -mcx16``, runs it with a time-out of 420 s, and fails when a
 model finds an error, misses a cover, times out or cannot be built. The outputs
 go to ``build/model/``. ``murphi/run.sh MODEL`` runs one model, and
