@@ -251,6 +251,9 @@ but not yet in the scoreboard. Without the bypass op 1 waits for a broadcast
 that has gone, and the block stops. Fix: decision 6. Bench case:
 ``test=defer``, case re-insertion look-up in the load-return cycle.
 
+The five switches above were run on the one-miss model and have not been run
+again on the present one.
+
 **Producer re-deferred behind its consumer** (``OLD_HEAD_WAIT``, pipeline). This
 is the deadlock that the rotation removes, and it needs three slots a bank pair:
 with two, the space rule keeps a second poisoned op of a sub-queue out of a
@@ -303,6 +306,9 @@ reaches it only at the end of that cycle. It is selected poisoned, and its
 reservation is not counted. With
 the rotation disabled (``OLD_HEAD_WAIT``) and two slots a pair the model
 passed, which is how the size of three slots was found (section Counterexamples).
+The model also holds ``BREAK_REDEFER_SPACE`` (a re-deferral waits for free
+space) and ``OLD_REINSERT_WAIT`` (a poisoned head waits for clean sources), which
+have not been run on it.
 
 What the models leave out
 -------------------------
