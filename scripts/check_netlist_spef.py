@@ -6,8 +6,10 @@ usage: check_netlist_spef.py NETLIST DEF SPEF... --proved FILE --simulated FOLDE
 The netlist must have the content of the one that equivalence proved (FILE
 holds its SHA-256, written only when the proof passed) and of the one that the
 four-state netlist simulation passed. Every net of the DEF must have a D_NET
-in each SPEF. Seen to fail on a netlist written from the
-clock-tree DEF, and on a SPEF with one D_NET taken out.
+in each SPEF, except a net with one connection and no wire (a driver without
+a load), which has nothing to extract and is listed instead. Seen to fail on a
+netlist written from the clock-tree DEF, on a SPEF with one D_NET taken out,
+and on one without the D_NET of a routed clock net that has a single load.
 """
 
 import argparse
@@ -26,16 +28,32 @@ def digest(path):
 
 
 def def_nets(path):
-    nets = set()
+    """Nets of the DEF, each with its number of connections and whether it has wires."""
+    connection = re.compile(r"\( \S+ \S+ \)")
+    nets = {}
+    name = None
+    listing = False
     inside = False
     with open(path) as handle:
         for line in handle:
             if line.startswith("NETS "):
                 inside = True
-            elif line.startswith("END NETS"):
+                continue
+            if line.startswith("END NETS"):
                 break
-            elif inside and line.startswith("    - "):
-                nets.add(line.split()[1].replace("\\", ""))
+            if not inside:
+                continue
+            if line.startswith("    - "):
+                name = line.split()[1].replace("\\", "")
+                nets[name] = {"connections": 0, "wired": False}
+                listing = True
+            if listing:
+                text = line.rstrip()
+                head = re.split(r" \+ |;", text)[0]
+                nets[name]["connections"] += len(connection.findall(head))
+                listing = head == text
+            if name is not None and re.search(r"\+ (ROUTED|FIXED|COVER) ", line):
+                nets[name]["wired"] = True
     return nets
 
 
@@ -83,12 +101,17 @@ def main():
     nets = def_nets(args.def_file)
     if not nets:
         faults.append(f"{args.def_file} has no NETS")
+    bare = {name for name, net in nets.items() if net["connections"] == 1 and not net["wired"]}
     for spef in args.spef:
         design, annotated = spef_nets(spef)
-        missing = sorted(nets - set(annotated))
-        empty = sum(1 for net in nets & set(annotated) if annotated[net] <= 0)
+        missing = sorted(set(nets) - set(annotated) - bare)
+        unextracted = sorted(bare - set(annotated))
+        empty = sum(1 for net in set(nets) & set(annotated) if annotated[net] <= 0)
         print(f"check_netlist_spef: {spef}: {len(annotated)} nets for the DEF's {len(nets)}, "
               f"{len(missing)} missing, {empty} without capacitance")
+        if unextracted:
+            print(f"check_netlist_spef: {spef}: no D_NET for {len(unextracted)} of the DEF's {len(bare)} nets with one "
+                  f"connection and no wire, which hold nothing to extract: {', '.join(unextracted[:6])}")
         if design != "bellatrix_iq":
             faults.append(f"{spef} is of design {design}")
         if missing:
