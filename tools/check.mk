@@ -98,8 +98,14 @@ equiv:
 
 # hand-off views: the timing model of each mode and corner against the flat
 # block under the specification's budgets, the abstract against the DEF and
-# the pin order files, the netlist against the one that equivalence and the
-# netlist simulation passed, and the SPEF against the DEF's nets
+# the pin order files rebuilt from that DEF, the netlist against the one that
+# equivalence and the netlist simulation passed, and the SPEF against the DEF's
+# nets
+#
+# The abstract is held to build/pins, not to the committed doc/pins, which
+# may come from an earlier layout: place_pins orders the pins inside each
+# region afresh for every netlist. Sign-off holds doc/pins equal to
+# build/pins.
 CHECK_VIEWS := build/check-views
 VIEW_CASES := tests/cases/views
 PORT_SLACK = CASES=$(VIEW_CASES) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/port_slack.tcl
@@ -120,7 +126,7 @@ check-views: $(VIEWS_DIR)/views.done build/pins/north.txt
 	    $(PYTHON) scripts/check_timing_model.py compare $(CHECK_VIEWS)/flat.$$name.tsv $(CHECK_VIEWS)/model.$$name.tsv \
 	        $$name || status=1; \
 	done; done; \
-	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/bellatrix_iq.lef $(VIEWS_DIR)/bellatrix_iq.def doc/pins || status=1; \
+	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/bellatrix_iq.lef $(VIEWS_DIR)/bellatrix_iq.def build/pins || status=1; \
 	$(PYTHON) scripts/check_netlist_spef.py $(VIEWS_DIR)/bellatrix_iq.v $(VIEWS_DIR)/bellatrix_iq.def \
 	    $(VIEWS_DIR)/bellatrix_iq_slow.spef $(VIEWS_DIR)/bellatrix_iq_typ.spef $(VIEWS_DIR)/bellatrix_iq_fast.spef \
 	    --proved build/equiv/proved.sha256 --simulated build/xprop-netlist || status=1; \
