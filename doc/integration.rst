@@ -6,8 +6,11 @@ carries 64 instances. It fills a strip between rename to the north and register
 read and execution to the south, with the retire unit at its east end and the
 chip's control bus and test access at its west end. The port behaviour is
 specified in the interface document (Bellatrix-IQ interface), the design in the
-specification. Every figure below names the layout or run it comes from. They
-are from route-13 and will be renewed on the final layout.
+specification. Every figure below names the layout or run it comes from, and
+all of them are from route-13, the layout of commit 0abab4a. The RTL has
+changed since then (re-insertion booking and the STATUS register), so the
+figures describe that earlier netlist and not the current one. They are to be
+renewed from the signed-off run.
 
 Placement and orientation
 -------------------------
@@ -27,7 +30,11 @@ register, so each neighbour sees the block one register deep. Signal pins are
 0.024 um wide and stand on a 0.096 um grid. The files in ``doc/pins`` give the exact
 order of each edge, one row a pin with its layer and the offset of its centre
 from the south-west corner along the edge. They are generated from the final
-DEF (``make pins``), and sign-off holds them equal to rebuilt ones.
+DEF (``make pins``), and sign-off holds them equal to rebuilt ones. The groups
+keep their edges and spans, but the layout orders the pins inside each group
+afresh for every netlist, so a pin can move by a few microns whenever the RTL
+changes. The chip must take the pin order files from the same run as the LEF.
+The counts and spans in the table are route-13's.
 
 =====  ==========================  =====  =====  ==============  ===============================
 Edge   Neighbour                   Pins   Layer  Span (um)       Groups, west to east or
@@ -117,7 +124,7 @@ retire unit share ``core_rst_n`` with the block.
 At power-up both pins are held low with both clocks running, and they may be
 released in either order. The block returns its initial credits in cycle R + 4,
 where R is the first core cycle out of reset, and rename may send from R + 5.
-STATUS bit 13 reads 1 once the credits are out. A reset of one domain alone
+No STATUS bit shows their return. A reset of one domain alone
 leaves the other running, as the interface document describes in its section
 Resets.
 
@@ -252,6 +259,11 @@ SDC      modes func, mbist and shift (``_MODE.sdc``), as
          read on the routed block at the slow corner
 =======  ===================================================  ================================
 
+The abstract is compared with pin order files rebuilt from the same DEF, and
+sign-off compares the committed files with those. A net with one connection and
+no wire (a driver without a load) has nothing to extract, so the SPEF holds no
+D_NET for it, and the SPEF check lists such nets instead of failing on them.
+
 In the model check each model is timed in a chip top that holds one instance,
 under the budgets above with propagated clocks and the chip's 5% derates, and
 each port's slack is compared with that of the flat block under the same
@@ -276,7 +288,8 @@ Estimates and open items
   typical-only Liberty view (derated by 10%) and an empty cell in the GDS.
   Inner timing through them, power and the drop at their pins are estimates.
 * The IR-drop share above leaves the chip 0.32% on VDD.
-* The figures are route-13's. The final layout will renew them, the pin order
-  files included if a pin moves.
+* The figures are route-13's, whose netlist is older than the current RTL.
+  They are to be renewed from the signed-off run, and the committed pin order
+  files with them.
 * Sign-off's timing audits (clocks, sdc, constrained, exceptions) have not run
   on route-13.
