@@ -30,11 +30,13 @@ register, so each neighbour sees the block one register deep. Signal pins are
 0.024 um wide and stand on a 0.096 um grid. The files in ``doc/pins`` give the exact
 order of each edge, one row a pin with its layer and the offset of its centre
 from the south-west corner along the edge. They are generated from the final
-DEF (``make pins``), and sign-off holds them equal to rebuilt ones. The groups
-keep their edges and spans, but the layout orders the pins inside each group
-afresh for every netlist, so a pin can move by a few microns whenever the RTL
-changes. The chip must take the pin order files from the same run as the LEF.
-The counts and spans in the table are route-13's.
+DEF (``make pins``), and sign-off holds them equal to rebuilt ones. Each group
+keeps its edge and region, but the layout orders the pins inside each region
+afresh for every netlist, so pins move whenever the RTL changes. From route-13
+to the layout of commit f71aedf, 2,011 of the 2,283 pins moved, ``ret_miss`` by
+25 um. The chip must take the pin order files from the same run as the LEF.
+The committed files are from the layout of commit f71aedf, while the counts
+and spans in the table are route-13's.
 
 =====  ==========================  =====  =====  ==============  ===============================
 Edge   Neighbour                   Pins   Layer  Span (um)       Groups, west to east or
