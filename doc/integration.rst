@@ -7,7 +7,8 @@ read and execution to the south, with the retire unit at its east end and the
 chip's control bus and test access at its west end. The port behaviour is
 specified in the interface document (Bellatrix-IQ interface), the design in the
 specification. Every figure below names the layout or run it comes from, and
-all of them are from route-13, the layout of commit 0abab4a. The RTL has
+all but the pin moves in section Pins and budgets are from route-13, the layout
+of commit 0abab4a. The RTL has
 changed since then (re-insertion booking and the STATUS register), so the
 figures describe that earlier netlist and not the current one. They are to be
 renewed from the signed-off run.
