@@ -46,13 +46,13 @@ Results
 four-state netlist simulation passed, so the netlist item holds.
 
 =================================  ===================  ==================
-item                               before (route-13+1)  f71aedf
+item                               earlier layout       f71aedf
 =================================  ===================  ==================
 abstract                           2,013 faults         pass, 2,283 pins
 SPEF nets missing, each corner     4                    0 of 101,241
 netlist proved and simulated       no proof             pass (3b09ccc6)
-timing model, worst difference     not reached          -0.66 ps setup,
-                                                        -0.56 ps hold
+timing model, worst difference     -0.83 ps setup,      -0.66 ps setup,
+                                   -0.57 ps hold        -0.56 ps hold
 check-views                        FAIL                 PASS
 =================================  ===================  ==================
 
