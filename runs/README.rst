@@ -315,4 +315,5 @@ does not give the figure.
      - 104,239
 
 The hand-off views of route-13 and their checks have a record of their own
-(:doc:`hand_off_views`).
+(:doc:`hand_off_views`). So do those of the layout of commit f71aedf
+(:doc:`hand_off_views_f71aedf`).
