@@ -253,8 +253,10 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        it carries the broadcast of the fill cycle, which nothing else shows
        the entry. A class 2 op re-inserted in ``s`` broadcasts in ``s + 3``,
        and its consumer five places behind it is filled in that cycle. Without
-       the copy the drain would stop. The other copies and the load pins are
-       seen by the entry itself and were removed from these look-ups.
+       the copy the consumer never sees the broadcast, so it is rotated and
+       issues poisoned in ``m + 10`` and clean only on a later pass. The other
+       copies and the load pins are seen by the entry itself and were removed
+       from these look-ups.
      - ``test=redefer``, consumer five places behind a re-inserted class 2 op
    * - 24
      - The full flag in the bank pair's write enable is unreachable under the
