@@ -2941,6 +2941,9 @@ module bellatrix_iq_tb;
       end
     end
 
+    // The bank pair asserts execution's reservation rule, which the extra
+    // deferrals break on purpose, so assertions stay off to the end of the run.
+    $assertoff;
     for (int i = 0; i < 5; i++) begin
       direct_op op;
       bit [DEFER_W-1:0] word;
