@@ -266,8 +266,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        a slot holds no unread op and dropped when all 256 do, and never
        overwrites a live slot. 256 legal and five extra deferrals into an idle
        pair write four and drop the fifth.
-     - ``test=redefer``, deferrals beyond the reservations (stopped by the
-       bank pair's assertions, an open sign-off item)
+     - ``test=redefer``, deferrals beyond the reservations
    * - 25
      - A producer re-deferred in the update cycle is written behind its own
        consumer in the same bank pair. The update makes the consumer not
