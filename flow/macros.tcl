@@ -66,6 +66,23 @@ foreach name $rams {
     incr placed
 }
 
+# north band over the stacks
+# Over a stack only M6 runs east-west, so the band between the stack's top and
+# the core's edge is where M2 and M4 carry the dispatch, grant and wakeup
+# traffic from one slice to the next. A partial blockage holds cells there to
+# 40% of the band, so that their pins and local wires leave those tracks to the
+# buses. At 20% the cells moved into the collar channels below and overflowed
+# their M3 and M5. The blockage is soft because the band's taps are fixed.
+set band_density 40
+set core_top [[$block getCoreArea] yMax]
+foreach name $rams {
+    if {[index_after $name {stack ram}] != 0} continue
+    set box [[$block findInst $name] getBBox]
+    set band [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $core_top]
+    $band setSoft
+    $band setMaxDensity $band_density
+}
+
 # payload regfiles, facing each other at the southern edge of the sub-queue
 set payloads [lsort [lmap inst [$block getInsts] {
     if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
