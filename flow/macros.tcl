@@ -110,4 +110,24 @@ foreach name $payloads {
     incr placed
 }
 
+# sub-queue columns
+# Between one slice's stacks and the next the sub-queue logic is also the only
+# north-south path, for the payload writes and the issue buses. Cells there are
+# held to 60%, so that M3, M5 and M7 keep tracks for the crossing wires.
+set column_density 60
+set stack_tops [lsort -real -index 0 [lmap name $rams {
+    if {[index_after $name {stack ram}] != 0} continue
+    set box [[$block findInst $name] getBBox]
+    list [$box xMin] [$box xMax] [$box yMax]
+}]]
+set payload_top [lindex [lsort -integer [lmap name $payloads { [[$block findInst $name] getBBox] yMax }]] end]
+set core_right [[$block getCoreArea] xMax]
+for {set i 1} {$i < [llength $stack_tops]} {incr i 2} {
+    set west [lindex $stack_tops $i 1]
+    set east [expr {$i + 1 < [llength $stack_tops] ? [lindex $stack_tops [expr {$i + 1}] 0] : $core_right}]
+    set column [odb::dbBlockage_create $block $west $payload_top $east [lindex $stack_tops $i 2]]
+    $column setSoft
+    $column setMaxDensity $column_density
+}
+
 puts "Macro placement: $placed macros placed by slice"
