@@ -15,8 +15,9 @@ set_global_routing_layer_adjustment M4 0.05
 # gcell rows over the slice 2 stack without a violation.
 set_global_routing_layer_adjustment M6 0.0
 
-# M5 and M7 hold no cell pin either, so the quarter kept for pin access is cut
-# to 0.15, which leaves each gcell edge one more track on both. Before, single
-# tracks overflowed on them in the collar channels of slices 1 and 2.
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M7 0.15
+# M5 and M7 hold no cell pin either, and the vias they need between the
+# horizontal layers already have their tracks kept on M4 and M6. They keep
+# their full capacity: at 0.15, single tracks still overflowed on them south
+# of the sub-queues and in the collar channels of slices 1 and 2.
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M7 0.0
