@@ -220,12 +220,13 @@ ci-check-xprop-netlist: ci-final
 # Sign-off rebuilds the layout from the committed sources, then runs every
 # sign-off check and the project's own. check-views comes last, because it
 # reads what equiv and check-xprop-netlist leave.
+# SIGNOFF_ARGS passes options to the sign-off run, such as --record.
 SIGNOFF_SCRIPTS := check-scan check-xprop check-xprop-netlist check-vt check-floorplan equiv check-views
 signoff:
 	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
 	rm -rf build/synth build/flow build/scan build/pins
 	$(MAKE) final pins
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
