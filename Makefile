@@ -44,6 +44,16 @@ CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 comma := ,
 
+# Long sign-off runs of CI go as disjoint groups of checks side by side, each
+# with its own output folder and cores, since one run shares its cores out
+# among all its checks. The nine timing sessions of slack (three modes at
+# three corners, one core each) get a core each, so that they run as one wave.
+SIGNOFF_CI_THREADS ?= 3
+MUTANTS_CI_THREADS ?= 3
+EARLY_THREADS ?= 3
+LAYOUT_CI_THREADS ?= 3
+SLACK_CI_THREADS ?= 9
+
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv
 include tools/check.mk
 
@@ -105,18 +115,32 @@ check-floorplan: build/scan/chains.tsv
 	@grep -q '^check-floorplan: PASS' build/scan/floorplan.log
 
 early:
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(EARLY_THREADS)
 
+# signoff-ci runs the checks of CI_CHECKS in two runs, mutants apart
+SIGNOFF_CI_PARTS := signoff-ci-function $(if $(findstring mutants,$(CI_CHECKS)),signoff-ci-mutants)
+.PHONY: $(SIGNOFF_CI_PARTS) signoff-ci-function signoff-ci-mutants
 signoff-ci:
-	signoff run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
+	$(MAKE) -k -j 2 --output-sync=target --no-print-directory $(SIGNOFF_CI_PARTS)
+signoff-ci-function:
+	signoff run $(CONFIG) --only $(subst $(comma)mutants,,$(CI_CHECKS)) --out build/signoff/ci -j $(SIGNOFF_CI_THREADS)
+signoff-ci-mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/ci-mutants -j $(MUTANTS_CI_THREADS)
 
 # The routed layout against sign-off's placement, macro, grid, routing and
 # slack checks, so that CI fails on an illegal macro, an unconnected supply,
-# an unrouted net, a router violation or negative slack.
+# an unrouted net, a router violation or negative slack. Slack runs apart from
+# the other four.
 ROUTED_DEF = $(firstword $(wildcard $(FINAL_DEF) build/flow/out/5_route.def) $(FINAL_DEF))
+.PHONY: layout-ci-wires layout-ci-slack
 layout-ci:
-	signoff run $(CONFIG) -D layout=$(ROUTED_DEF) --only placement,macros,grid,routing,slack \
-	    --out build/signoff/ci-layout -j $(THREADS)
+	$(MAKE) -k -j 2 --output-sync=target --no-print-directory layout-ci-wires layout-ci-slack
+layout-ci-wires:
+	signoff run $(CONFIG) -D layout=$(ROUTED_DEF) --only placement,macros,grid,routing \
+	    --out build/signoff/ci-layout -j $(LAYOUT_CI_THREADS)
+layout-ci-slack:
+	signoff run $(CONFIG) -D layout=$(ROUTED_DEF) --only slack \
+	    --out build/signoff/ci-slack -j $(SLACK_CI_THREADS)
 
 # Pin order of each edge, from the final DEF. doc/pins holds the committed
 # copies, which sign-off holds equal to these ([[rebuilt]]).
@@ -157,15 +181,18 @@ picture: $(FINAL_DEF) $(FINAL_GDS) flow/picture_floorplan.py flow/picture_gds.py
 	cp build/picture/layout.png build/picture/layout_layers.png build/picture/layout_zoom.png doc/
 
 # CI: every step runs, each judged against signoff/pending, and all of them
-# end within CI_MINUTES. Steps that do not wait for each other run side by
-# side, CI_JOBS at a time. Where build is a link to a cache that outlives a
-# run, CI still starts the flow afresh, so that no check reads a layout of an
-# earlier run.
+# end within CI_MINUTES. Every step starts as soon as the steps it waits for
+# have ended, and the cores are shared out by the thread counts of the steps
+# rather than by CI_JOBS, which only has to exceed the number of steps that
+# can run at once. Where build is a link to a cache that outlives a run, CI
+# still starts the flow afresh, so that no check reads a layout of an earlier
+# run.
 # The checks of the layout wait for the whole flow, so that they read the
 # last layout it reached.
 CI_STEP = scripts/ci_step.sh
 CI_MINUTES ?= 170
-CI_JOBS ?= 3
+CI_JOBS ?= 16
+EQUIV_CI_THREADS ?= 3
 CI_FRESH := build/ci build/synth build/flow build/scan build/equiv build/xprop build/xprop-netlist
 CI_SOURCES := ci-check-design ci-check-registers ci-lint ci-signoff-ci ci-check-xprop
 CI_FLOW := ci-synth ci-floorplan ci-place ci-early ci-cts ci-route ci-final
@@ -207,7 +234,7 @@ ci-final: ci-route
 ci-layout-ci: ci-final
 	-$(CI_STEP) layout-ci 60 --needs route $(MAKE) layout-ci
 ci-equiv: ci-final
-	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv
+	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv THREADS=$(EQUIV_CI_THREADS)
 ci-check-floorplan: ci-final
 	-$(CI_STEP) check-floorplan 10 --needs place $(MAKE) check-floorplan
 ci-check-scan: ci-final
