@@ -48,10 +48,13 @@ comma := ,
 # with its own output folder and cores, since one run shares its cores out
 # among all its checks. The nine timing sessions of slack (three modes at
 # three corners, one core each) get a core each, so that they run as one wave.
+# The routing check runs the router's checker on 4 cores, one strip of the
+# die after the other, so the routed layout's other checks get no more than
+# that and never make it wait for a core.
 SIGNOFF_CI_THREADS ?= 3
 MUTANTS_CI_THREADS ?= 3
 EARLY_THREADS ?= 3
-LAYOUT_CI_THREADS ?= 3
+LAYOUT_CI_THREADS ?= 4
 SLACK_CI_THREADS ?= 9
 
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv
