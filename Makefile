@@ -52,7 +52,7 @@ comma := ,
 # die after the other, so the routed layout's other checks get no more than
 # that and never make it wait for a core.
 SIGNOFF_CI_THREADS ?= 3
-MUTANTS_CI_THREADS ?= 3
+MUTANTS_CI_THREADS ?= 4
 EARLY_THREADS ?= 3
 LAYOUT_CI_THREADS ?= 4
 SLACK_CI_THREADS ?= 9
