@@ -46,8 +46,9 @@ comma := ,
 
 # Long sign-off runs of CI go as disjoint groups of checks side by side, each
 # with its own output folder and cores, since one run shares its cores out
-# among all its checks. The nine timing sessions of slack (three modes at
-# three corners, one core each) get a core each, so that they run as one wave.
+# among all its checks. Slack times three modes at three corners, one core
+# and about 2.5 GB a session. Five cores run them in two waves, which end
+# with the routing check; nine, in one wave, took 22 GB at once.
 # The routing check runs the router's checker on 4 cores, one strip of the
 # die after the other, so the routed layout's other checks get no more than
 # that and never make it wait for a core.
@@ -55,7 +56,7 @@ SIGNOFF_CI_THREADS ?= 3
 MUTANTS_CI_THREADS ?= 4
 EARLY_THREADS ?= 3
 LAYOUT_CI_THREADS ?= 4
-SLACK_CI_THREADS ?= 9
+SLACK_CI_THREADS ?= 5
 
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv
 include tools/check.mk
