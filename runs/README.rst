@@ -317,3 +317,81 @@ does not give the figure.
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
 (:doc:`hand_off_views_f71aedf`).
+
+CI time
+-------
+
+``make ci`` runs 18 steps. Until commit fa87fa2 it ran at most three of them
+at a time (``CI_JOBS`` 3), so synthesis could wait for a slot behind the
+source checks, and it judged the routed layout in one sign-off run of
+placement, macros, grid, routing and slack on 4 cores. That CI took about 40
+to 45 minutes, of which ``layout-ci`` took 32 and ``early`` 15, and its
+critical path was the flow followed by ``layout-ci``.
+
+Inside ``layout-ci`` the routing check runs the router's checker strip by
+strip (4 strips at each of 3 tile sizes, 4 cores each, because the first
+size reports markers at tile edges that the other sizes must clear), and
+slack runs nine single-core timing sessions (three modes at three corners).
+Sharing 4 cores, each strip waited for a wave of timing sessions to end. Now
+every step starts as soon as the steps it waits for have ended, and the long
+sign-off runs go as disjoint groups side by side, each with its own output
+folder and cores: mutants apart from lock, design, bench and coverage, and
+slack apart from placement, macros, grid and routing. The thread counts are
+set in the Makefile (flow 8, routing group 4, slack 5, mutants 4, function
+checks 3, early 3, equivalence 3).
+
+Run ci-1 (commit 673baa6, slack on 9 cores, empty home folder) was stopped
+by the memory watch after 10.3 minutes, when the nine timing sessions of
+slack, about 2.5 GB each, and other work on the machine left under 8 GB free.
+Its step times and the progress of the stopped runs, read from their logs,
+are below. The strips of the routing check took 40 to 60 s each at a load
+of 20, and the slack sessions 5.7 minutes, so ``layout-ci`` would have ended
+about 15 minutes into the run. Slack has since run on 5 cores (b7d63e3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before (min)
+     - ci-1 (min)
+     - ci-1, end after start (min)
+   * - synth to final (flow)
+     - 5 to 8
+     - 4.5
+     - 4.5
+   * - signoff-ci
+     - \-
+     - 1.4 (bench fails)
+     - 1.4
+   * - early
+     - 15
+     - stopped at 9.9 (2 of 3 audits done)
+     - \-
+   * - layout-ci
+     - 32
+     - stopped at 6.9 (slack done, routing at tile size 21.3)
+     - about 15 (estimate)
+   * - equiv
+     - \-
+     - 2.2 (not equivalent)
+     - 6.7
+   * - check-scan
+     - \-
+     - 4.7
+     - 9.2
+   * - check-floorplan, check-vt, check-xprop-netlist
+     - \-
+     - 0.8, 0.0, 0.1
+     - 5.2
+   * - whole CI
+     - 40 to 45
+     - stopped at 10.3
+     - \-
+
+Run ci-1 does not show the time of a passing bench: at its commit every
+bench run fails (``reset_axi``, ``axi``, ``mbist`` and the random seeds), so
+bench, coverage and mutants ended after 85 s. Equivalence failed too (not
+equivalent, 12 golden registers without partner), after 2.2 minutes, where
+a passing proof takes longer. Both are failures of the design at that
+commit, not of CI, and their times with a passing bench and proof are not
+measured.
