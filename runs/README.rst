@@ -340,13 +340,19 @@ slack apart from placement, macros, grid and routing. The thread counts are
 set in the Makefile (flow 8, routing group 4, slack 5, mutants 4, function
 checks 3, early 3, equivalence 3).
 
-Run ci-1 (commit 673baa6, slack on 9 cores, empty home folder) was stopped
+Run ci-1 (commit 0fc8b37, slack on 9 cores, empty home folder) was stopped
 by the memory watch after 10.3 minutes, when the nine timing sessions of
 slack, about 2.5 GB each, and other work on the machine left under 8 GB free.
 Its step times and the progress of the stopped runs, read from their logs,
 are below. The strips of the routing check took 40 to 60 s each at a load
 of 20, and the slack sessions 5.7 minutes, so ``layout-ci`` would have ended
 about 15 minutes into the run. Slack has since run on 5 cores (b7d63e3).
+
+Run ci-2 (commit 848e03b, slack on 5 cores) was stopped by the same watch
+after 6.4 minutes, while another sign-off run with timing sessions of its own
+shared the machine. Its flow ended at 3.9 minutes, and the routed layout's
+runs had reached slack's first wave and the second strip of the routing
+check.
 
 .. list-table::
    :header-rows: 1
@@ -355,38 +361,52 @@ about 15 minutes into the run. Slack has since run on 5 cores (b7d63e3).
      - before (min)
      - ci-1 (min)
      - ci-1, end after start (min)
+     - ci-2 (min)
    * - synth to final (flow)
      - 5 to 8
      - 4.5
      - 4.5
+     - 3.9
    * - signoff-ci
      - \-
      - 1.4 (bench fails)
      - 1.4
+     - 1.4 (bench fails)
    * - early
      - 15
-     - stopped at 9.9 (2 of 3 audits done)
-     - \-
+     - stopped at 9.5 (2 of 3 audits done)
+     - about 11.7 (estimate)
+     - stopped at 4.8
    * - layout-ci
      - 32
      - stopped at 6.9 (slack done, routing at tile size 21.3)
      - about 15 (estimate)
+     - stopped at 2.5
    * - equiv
      - \-
      - 2.2 (not equivalent)
      - 6.7
+     - stopped
    * - check-scan
      - \-
      - 4.7
      - 9.2
+     - stopped
    * - check-floorplan, check-vt, check-xprop-netlist
      - \-
      - 0.8, 0.0, 0.1
      - 5.2
+     - 0.7, 0.0, 0.1
    * - whole CI
      - 40 to 45
      - stopped at 10.3
      - \-
+     - stopped at 6.4
+
+Among the steps measured, the critical path is now the flow followed by the
+routing check, which runs its 12 strips one after the other, about 15 minutes
+in all by ci-1. Before, it was the flow followed by the whole ``layout-ci``,
+about 40 minutes.
 
 Run ci-1 does not show the time of a passing bench: at its commit every
 bench run fails (``reset_axi``, ``axi``, ``mbist`` and the random seeds), so
