@@ -239,7 +239,9 @@ ci-layout-ci: ci-final
 	-$(CI_STEP) layout-ci 60 --needs route $(MAKE) layout-ci
 ci-equiv: ci-final
 	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv THREADS=$(EQUIV_CI_THREADS)
-ci-check-floorplan: ci-final
+# check-floorplan waits for check-scan, since both would otherwise trace the
+# chains into build/scan at once, and the shift bench read a half-written netlist
+ci-check-floorplan: ci-final ci-check-scan
 	-$(CI_STEP) check-floorplan 10 --needs place $(MAKE) check-floorplan
 ci-check-scan: ci-final
 	-$(CI_STEP) check-scan 30 --needs place $(MAKE) check-scan
