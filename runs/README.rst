@@ -362,56 +362,73 @@ check.
      - ci-1 (min)
      - ci-1, end after start (min)
      - ci-2 (min)
+     - ci-3 (min, end after start)
    * - synth to final (flow)
      - 5 to 8
      - 4.5
      - 4.5
      - 3.9
+     - 3.8, 3.8
    * - signoff-ci
      - \-
      - 1.4 (bench fails)
      - 1.4
      - 1.4 (bench fails)
+     - 1.5 (bench fails), 1.5
    * - early
      - 15
      - stopped at 9.5 (2 of 3 audits done)
      - about 11.7 (estimate)
      - stopped at 4.8
+     - 8.7, 10.3
    * - layout-ci
      - 32
      - stopped at 6.9 (slack done, routing at tile size 21.3)
      - about 15 (estimate)
      - stopped at 2.5
+     - 9.6 (slack 572 s, routing 357 s, macros 207 s), 13.4
    * - equiv
      - \-
      - 2.2 (not equivalent)
      - 6.7
      - stopped
+     - 2.1 (not equivalent), 6.0
    * - check-scan
      - \-
      - 4.7
      - 9.2
      - stopped
+     - 0.2 (fails, see below), 4.0
    * - check-floorplan, check-vt, check-xprop-netlist
      - \-
      - 0.8, 0.0, 0.1
      - 5.2
      - 0.7, 0.0, 0.1
+     - 0.8, 0.0, 0.1
    * - whole CI
      - 40 to 45
      - stopped at 10.3
      - \-
      - stopped at 6.4
+     - 13.5
 
-Among the steps measured, the critical path is now the flow followed by the
-routing check, which runs its 12 strips one after the other, about 15 minutes
-in all by ci-1. Before, it was the flow followed by the whole ``layout-ci``,
-about 40 minutes.
+Run ci-3 (commit 3bd2625, slack on 5 cores, empty home folder) ran to its
+end in 13.5 minutes, with at least 17 GB free throughout. Its critical path
+is the flow (3.8 minutes) followed by ``layout-ci`` (9.6), in which slack's
+two waves of timing sessions took 572 s and the routing check 357 s (here the
+markers of the first tile size all cleared at the second, so the third size
+did not run). Before, the critical path was the flow followed by the whole
+``layout-ci``, about 40 minutes. The early checks took 8.7 minutes against 15.
 
-Run ci-1 does not show the time of a passing bench: at its commit every
+In ci-3 ``check-scan`` failed after 0.2 minutes because ``check-floorplan``,
+started beside it, traced the scan chains into ``build/scan`` at the same
+time, and the shift bench read a half-written netlist. ``check-floorplan``
+now waits for ``check-scan`` (8b5a623), which was not measured again.
+
+No run shows the time of a passing bench: at these commits every
 bench run fails (``reset_axi``, ``axi``, ``mbist`` and the random seeds), so
-bench, coverage and mutants ended after 85 s. Equivalence failed too (not
-equivalent, 12 golden registers without partner), after 2.2 minutes, where
-a passing proof takes longer. Both are failures of the design at that
-commit, not of CI, and their times with a passing bench and proof are not
+bench, coverage and mutants ended after about 85 s. Equivalence failed too (not
+equivalent, 12 golden registers without partner) after 2.1 to 2.2 minutes, where
+a passing proof takes longer. Both are failures of the design at these
+commits, not of CI, and their times with a passing bench and proof are not
 measured.
