@@ -227,8 +227,12 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        deferred again to wait for a later ``ret_miss``. Its consumers follow it
        into the buffer. The space rule hands its count from the span to its
        reservation, so a re-deferral needs no free slot and a full pair
-       neither overflows nor deadlocks.
-     - ``test=defer``, figure reinsert_latency_overlap
+       neither overflows nor deadlocks. The first re-inserted issue comes in
+       ``m + 5`` (a dependent of B going round), and A's own dependents from
+       ``m + 9``, behind the four dependents of B in each pair, which is two
+       cycles over the single-miss bound and stays open.
+     - ``test=defer``, figures reinsert_latency_overlap (5) and
+       reinsert_latency_overlap_returned (9)
    * - 21
      - Credits across an MBIST session: a sub-queue must never hold more than
        ``ENTRIES`` ops, and exactly ``ENTRIES`` credits must come back per
