@@ -6,12 +6,11 @@ carries 64 instances. It fills a strip between rename to the north and register
 read and execution to the south, with the retire unit at its east end and the
 chip's control bus and test access at its west end. The port behaviour is
 specified in the interface document (Bellatrix-IQ interface), the design in the
-specification. Every figure below names the layout or run it comes from, and
-all but the pin moves in section Pins and budgets are from route-13, the layout
-of commit 0abab4a. The RTL has
-changed since then (re-insertion booking and the STATUS register), so the
-figures describe that earlier netlist and not the current one. They are to be
-renewed from the signed-off run.
+specification. Every figure below names the layout or run it comes from. The
+layout is route-14, which the flow builds from commit 44e3476 on with the
+current RTL (final DEF md5 e7ad7802), and the same layout that sign-off run 4
+checks. The drop and power figures in section Power are still those of earlier
+runs, as that section says, until run 4 has ended.
 
 Placement and orientation
 -------------------------
@@ -28,54 +27,69 @@ Pins and budgets
 
 Every input is registered next to its pin and every output leaves from a
 register, so each neighbour sees the block one register deep. Signal pins are
-0.024 um wide and stand on a 0.096 um grid. The files in ``doc/pins`` give the exact
-order of each edge, one row a pin with its layer and the offset of its centre
-from the south-west corner along the edge. They are generated from the final
-DEF (``make pins``), and sign-off holds them equal to rebuilt ones. Each group
-keeps its edge and region, but the layout orders the pins inside each region
-afresh for every netlist, so pins move whenever the RTL changes. From route-13
-to the layout of commit f71aedf, 2,011 of the 2,283 pins moved, ``ret_miss`` by
-25 um. The chip must take the pin order files from the same run as the LEF.
-The committed files are from the layout of commit f71aedf, while the counts
-and spans in the table are route-13's.
+0.024 um wide and stand on a 0.096 um grid. The files in ``doc/pins`` give the
+exact order of each edge, one row a pin with its layer and the offset of its
+centre from the south-west corner along the edge. They are generated from the
+final DEF (``make pins``), and sign-off holds them equal to rebuilt ones. The
+committed files are route-14's, and the table below is taken from them. Each
+group keeps its edge and region, but the layout orders the pins inside each
+region afresh for every netlist, so pins move whenever the RTL changes. From
+route-13 to route-14, 2,033 of the 2,283 pins moved, ``credit_count[7]`` by
+63 um and ``ret_miss`` by 49 um (from 34.4 to 83.1 um). The chip must
+therefore take the pin order files from the same run as the LEF.
+
+The lanes and ports are grouped by slice. Slice i spans 87.03 um of the core
+from x = 15.08 + 87.03i um, so slice 0 runs from 15.08 to 102.11 um and slice
+3 from 276.17 to 363.20 um.
 
 =====  ==========================  =====  =====  ==============  ===============================
 Edge   Neighbour                   Pins   Layer  Span (um)       Groups, west to east or
                                                                  south to north
 =====  ==========================  =====  =====  ==============  ===============================
-north  rename                      670    M5     15.1 to 363.2   ``disp_*``, ``credit_count``,
-                                                                 ``core_rst_n`` and ``core_clk``
-                                                                 at 182.2 and 182.3
-south  register read, execution    1,428  M5     15.1 to 362.5   ``issue_*`` and ``defer_*`` of
+north  rename                      670    M5     15.1 to 363.2   ``disp_*`` of lane i and
+                                                                 ``credit_count`` of sub-queue i
+                                                                 over slice i, ``core_rst_n``
+                                                                 and ``core_clk`` at 182.2 and
+                                                                 182.3
+south  register read, execution    1,428  M5     15.1 to 332.6   ``issue_*`` and ``defer_*`` of
                                                                  port i under slice i, ``load_*``
-                                                                 at 186.0 to 192.1
-east   retire unit                 3      M4     34.4 to 83.0    ``ret_miss``, ``ret_restore``
+                                                                 at 182.1 to 186.8
+east   retire unit                 3      M4     83.1 to 91.5    ``ret_miss`` at 83.1,
+                                                                 ``ret_restore`` at 88.5 and 91.5
 west   control bus, test access    182    M4     1.2 to 92.6     ``scan_*``, ``test_mode`` and
-                                                                 ``mbist_*`` below 47, ``s_axi_*``,
-                                                                 ``axi_rst_n`` and ``axi_clk``
-                                                                 above
+                                                                 ``mbist_*`` at 1.2 to 46.8,
+                                                                 ``axi_rst_n``, ``s_axi_*`` and
+                                                                 ``axi_clk`` (at 52.8) at 46.9
+                                                                 to 92.6
 =====  ==========================  =====  =====  ==============  ===============================
 
 The budgets are the specification's, plus the block's own for MBIST status and
 scan. Each is the delay outside the block, counted from the mean clock arrival
 at the block's registers, and every port also accepts 0 ps as its least delay
 outside (hold). The margin is the worst port slack of the flat block at these
-budgets, setup at the slow corner and hold at the fast one (route-13,
-``make check-views``, mode func).
+budgets, setup at the slow corner and hold at the fast one (route-14,
+``make check-views``, mode func, read from the flat block's port slack tables
+that the check writes).
 
 =================================  ========  ==========  ============  ===========
 Ports                              Clock     Budget      Setup margin  Hold margin
 =================================  ========  ==========  ============  ===========
-``disp_*`` in                      core_clk  475 ps      146.8 ps      14.5 ps
-``credit_count`` out               core_clk  475 ps      247.9 ps      35.8 ps
-``issue_*`` out                    core_clk  430 ps      235.8 ps      34.6 ps
-``defer_*`` in                     core_clk  380 ps      58.8 ps       2.2 ps
-``load_*`` in                      core_clk  520 ps      227.6 ps      13.8 ps
-``ret_*`` in                       core_clk  520 ps      271.7 ps      18.2 ps
-``s_axi_*`` in and out             axi_clk   665 ps      888.1 ps      14.0 ps
-``mbist_done``, ``mbist_fail``     core_clk  475 ps      169.6 ps      95.2 ps
-``scan_in``, ``scan_out``          both      1/4 period  137.2 ps      12.1 ps
+``disp_*`` in                      core_clk  475 ps      154.0 ps      9.9 ps
+``credit_count`` out               core_clk  475 ps      230.9 ps      29.4 ps
+``issue_*`` out                    core_clk  430 ps      253.3 ps      31.5 ps
+``defer_*`` in                     core_clk  380 ps      70.8 ps       16.1 ps
+``load_*`` in                      core_clk  520 ps      207.9 ps      28.2 ps
+``ret_*`` in                       core_clk  520 ps      203.6 ps      30.0 ps
+``s_axi_*`` in and out             axi_clk   665 ps      960.0 ps      14.7 ps
+``mbist_done``, ``mbist_fail``     core_clk  475 ps      270.4 ps      45.4 ps
+``scan_in``, ``scan_out``          both      1/4 period  140.5 ps      17.9 ps
 =================================  ========  ==========  ============  ===========
+
+Mode mbist gives the same margins, except 27.9 ps of hold on ``defer_*``,
+whose data pins are mostly untimed in that mode (section Modes). The worst
+setup port is ``defer_valid[0]`` and the worst hold port ``disp_uop[523]``.
+The reserved dispatch bits (bits 115 to 159 of each lane) and the unread AXI
+bits have no timed path and no margin.
 
 Signals use M1 to M7 inside the block, and the abstract blocks those layers over
 the whole outline. M8 and M9 are left to the chip except where the block has
@@ -90,26 +104,36 @@ Clocks
 ``core_clk``. The crossings between the two are timed as ordinary synchronous
 paths against the two clock pins, so the chip must balance the pins to each
 other. The worst crossing paths leave room for ``axi_clk`` to reach its pin up to
-27 ps later or 52 ps earlier than ``core_clk`` (hold of the crossings at the fast
-corner, route-13, ``make check-views``).
+32 ps later or 70 ps earlier than ``core_clk`` (hold of the crossings at the
+fast corner, 32.4 ps from core_clk to axi_clk and 70.7 ps back, route-14,
+``make check-views``). Their setup and their hold at the slow corner leave
+more.
 
 The block's own tree then adds the insertion delay below, read from the timing
-models (zero input slew, rising edge, route-13). The least core_clk figure is
-that of the SRAM macros' clock pins, which lead their collar registers.
+models (zero input slew, rising edge, route-14, ``make views``). The mean
+arrival is the one that ``make check-views`` counts the budgets from.
 
 =======  ========  =================  ==========================
 Corner   Clock     Insertion delay    Mean arrival at registers
 =======  ========  =================  ==========================
-slow     core_clk  160.4 to 292.8 ps  260.0 ps
-slow     axi_clk   271.0 to 279.2 ps  275.3 ps
-fast     core_clk  95.9 to 185.2 ps   161.3 ps
-fast     axi_clk   159.9 to 165.1 ps  162.8 ps
+slow     core_clk  135.7 to 331.4 ps  285.5 ps
+slow     axi_clk   293.0 to 301.1 ps  297.1 ps
+fast     core_clk  78.9 to 211.8 ps   177.9 ps
+fast     axi_clk   172.5 to 176.8 ps  174.7 ps
 =======  ========  =================  ==========================
+
+The least core_clk figures are those of the SRAM macros' clock pins, which are
+hung on the tree ahead of their collar registers. The tree stage puts each of
+the 40 macro clock pins 47.7 to 160.4 ps ahead of the mean arrival at its
+collar registers at the slow corner, and 30.9 to 104.5 ps ahead at the fast
+one (route-14, the macro clock report in the tree stage's log of ``make cts``,
+with placement parasitics). The four pins with the longest lead hang on the
+net below the root buffer.
 
 The port budgets count from the mean arrival, so the chip's tree must bring
 ``core_clk`` to the block's pin that much ahead of the neighbours' registers at
-each corner, which means a source latency of -260 ps at the slow corner and
--161 ps at the fast one against those registers. The timing models carry the
+each corner, which means a source latency of -286 ps at the slow corner and
+-178 ps at the fast one against those registers. The timing models carry the
 block's latency in their arcs, so the chip times them with propagated clocks
 and no latency of its own for the block.
 
@@ -127,15 +151,36 @@ retire unit share ``core_rst_n`` with the block.
 At power-up both pins are held low with both clocks running, and they may be
 released in either order. The block returns its initial credits in cycle R + 4,
 where R is the first core cycle out of reset, and rename may send from R + 5.
-No STATUS bit shows their return. A reset of one domain alone
+No STATUS bit shows their return, because the register file serves no
+core-domain access before it. STATUS bit 13, which showed it in route-13's
+RTL, is reserved and reads 0. A reset of one domain alone
 leaves the other running, as the interface document describes in its section
 Resets.
 
 In the timing model the reset pins have a setup arc to their synchronizer,
 which counts the block's clock latency. The block bounds each reset pin to one
 core cycle from the pin to its synchronizer without clock latency, so the chip
-must bound these pins by 952 ps less the maximum insertion delay above (660 ps)
-to keep the same margin.
+must bound these pins by 952 ps less the maximum insertion delay above, which
+is 620 ps on route-14, to keep the same margin.
+
+Rules for the neighbours
+------------------------
+
+The block does not check the rules of the interface document (Bellatrix-IQ
+interface, section Rules for the neighbours), so the chip must make rename,
+execution and the retire unit keep them. Two of them are new since route-13.
+The retire unit raises ``ret_restore[c]`` alone only while no live op of the
+other checkpoint is younger than an op of ``c``, and a restore of the older
+checkpoint raises both bits. Execution returns on its deferral lane every op
+that was issued with poison 1, which now includes re-inserted ops that issued
+poisoned again and rotated ops whose sources are clean when they execute. A
+rotated op that is never returned keeps its reserved slot until a restore of
+its checkpoint, so its bank pair has one slot less and never reads empty in
+STATUS.
+
+CONTROL.defer_disable holds back only the poisoned ops of the sub-queues.
+Re-inserted ops still issue poisoned and rotate with the bit at 1, so
+execution must return deferrals in that setting too.
 
 Modes
 -----
