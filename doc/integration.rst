@@ -208,35 +208,42 @@ timing model of its own for that mode.
 Scan
 ----
 
-The block has 32 chains, ``scan_in[i]`` to ``scan_out[i]``, 14,628 scan flops in
+The block has 32 chains, ``scan_in[i]`` to ``scan_out[i]``, 14,675 scan flops in
 all. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
-No chain inverts its data (route-13, ``make check-scan``).
+The chains are stitched again in clock-tree order after the tree is built, so
+their lengths and order change with every layout (route-14, ``make
+check-scan``, which traces every chain and shifts through it in simulation).
 
 =========  =====  ========  ==========================================
 Chains     Flops  Clock     Ports
 =========  =====  ========  ==========================================
-0 to 29    470    core_clk  ``scan_in[0..29]``, ``scan_out[0..29]``
-30         460    core_clk  ``scan_in[30]``, ``scan_out[30]``
+0 to 29    472    core_clk  ``scan_in[0..29]``, ``scan_out[0..29]``
+30         447    core_clk  ``scan_in[30]``, ``scan_out[30]``
 31         68     axi_clk   ``scan_in[31]``, ``scan_out[31]``
 =========  =====  ========  ==========================================
 
-The four reset synchronizer flops are on no chain. In func and mbist the scan
-ports keep a quarter of their clock's period on each side, 238 ps on core_clk
-and 476 ps on axi_clk.
+Nine chains invert their data between ``scan_in`` and ``scan_out``, because
+an odd number of their flops pass it on from QN: chains 5, 7, 14, 18, 20, 24,
+25, 26 and 30. The test patterns must take that from the layout of the same
+run. The four reset synchronizer flops and the four spare flops are on no
+chain. In func and mbist the scan ports keep a quarter of their clock's period
+on each side, 238 ps on core_clk and 476 ps on axi_clk.
 
 MBIST
 -----
 
 A session march-tests all 32 macros at speed on core_clk and takes exactly
-2,575 core cycles (2.45 us at 1.05 GHz). The register offsets and fields are in
+2,575 core cycles, 2.45 us at 1.05 GHz (testbench run test=mbist on the RTL of
+route-14). The register offsets and fields are in
 ``doc/bellatrix_iq_regs.h``, generated with the testbench's package from
 ``doc/registers.toml`` (``make registers``). A session runs over the AXI4-Lite
 slave as follows:
 
 #. Stop rename and execution and let the block empty. STATUS bits 7:0 read all
-   ones once no sub-queue or bank pair holds an entry. Rename gives up the
-   credits it holds, because the block returns the full set again when the
-   session ends.
+   ones once no sub-queue or bank pair holds an entry or a reservation. A
+   rotated op that execution has not returned keeps its pair's bit at 0
+   until a restore of its checkpoint. Rename gives up the credits it holds,
+   because the block returns the full set again when the session ends.
 #. Write 1 to MBIST_CONTROL (0x100). OKAY starts the session. SLVERR means that
    the block was not yet empty or a session was running, and nothing starts.
 #. Poll MBIST_CONTROL until bit 1 (done) reads 1. Bit 0 reads 1 while the
@@ -247,8 +254,9 @@ slave as follows:
 
 Done and fail stay until the next start or core reset, and ``mbist_done`` and
 ``mbist_fail`` carry them to a test controller that does not use the bus. A
-core reset ends a running session. The session passed on the routed netlist in
-sign-off's netlist simulation (output folder s3-route13).
+core reset ends a running session. The session passed on route-13's routed
+netlist in sign-off's gate-level simulation (output folder s3-route13). On
+route-14 that simulation is part of sign-off run 4.
 
 Power
 -----
@@ -257,23 +265,26 @@ The block's supply pins are 17 VDD and 17 VSS straps on M9, 1.6 um wide,
 running the full height of the block (1.071 um to 92.619 um). Each net's straps
 stand 21.6 um apart, the VSS straps from x = 8.28 um and the VDD straps from x =
 19.08 um (left edges). The chip's M9 straps must land on them at the same pitch.
-Below them the block has its own horizontal M8 straps, 1.6 um wide every 10.8
-um, which the abstract shows as obstructions, so the chip's M8 straps stop at
+Below them the block has its own 17 horizontal M8 straps, 1.6 um wide, VDD
+and VSS alternating 5.4 um apart from y = 4.28 um, so each net's straps stand
+10.8 um apart (route-14 abstract). The abstract shows them as obstructions, so the chip's M8 straps stop at
 the block's edges and the block is fed through M9 alone. Inside, M7 straps at
 5.4 um, M5 and M6 straps over the whole core and M1 and M2 rails complete the
 grid.
 
 The requirements hold static IR drop to 2.5% on each rail from the chip's bumps
-to every cell, and the drops of the levels add. Fed at its M9 pins, the block
+to every cell, and the drops of the levels add. Route-14's drop and power
+come from sign-off run 4, which has not ended, so the figures below are those
+of the earlier layouts. Fed at its M9 pins, the block
 drops 2.18% on VDD and 1.84% on VSS (sign-off run 3 on route-10, and the same in
 the single-check run s3-route13 on route-13), worst at the pins of the payload
-register files. That leaves the chip 0.32% on VDD and 0.66% on VSS from the
-bumps to the block's M9 pins. The planned share of 1.5% for the block and 1.0%
-for the chip is not met on VDD or VSS.
+register files. On those figures the chip keeps 0.32% on VDD and 0.66% on VSS
+from the bumps to the block's M9 pins (route-13). The planned share of 1.5%
+for the block and 1.0% for the chip is not met on VDD or VSS in route-13.
 
 The analysis takes the macros at 3 mW for each fakeram7_128x64 and 2 mW for
 each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and the block drew 234.0 mW
-in s3-route13.
+in s3-route13 on route-13.
 
 Spare cells
 -----------
