@@ -202,7 +202,7 @@ shift  10 ns, 10 ns  1            1              each reset pin resets its domai
 
 In mode mbist the deferral registers, which double as the collars' write data
 registers, take the test data, so 676 of the ``defer_uop`` pins have no timed
-path (1,378 timed ports, against 2,054 in func). The block therefore has a
+path (1,378 timed ports, against 2,054 in func, route-14). The block therefore has a
 timing model of its own for that mode.
 
 Scan
@@ -289,30 +289,59 @@ in s3-route13 on route-13.
 Spare cells
 -----------
 
-Route-13 holds no spare cells.
+Route-14 holds one group of spare cells in each slice, at its middle, for a
+metal-only change. Each group has four INVx2, two NAND2x1, two NOR2x1, two
+AO22x1 (a 2:1 mux with one of the inverters) and one SDFHx1, all LVT. Every
+input is tied low by the group's own TIELO cell, every output is open, and
+every cell is named ``spare_slice<i>_*``. The spare flop is clocked by a leaf
+of the core_clk tree, with its scan enable tied low, and is on no chain. The
+groups lie at these places in the final DEF (corners of the cells' box, in um
+from the block's south-west corner):
+
+=====  ========================  =============================
+Slice  Cells                     Box (x, y)
+=====  ========================  =============================
+0      ``spare_slice0_*``        61.72, 46.17 to 63.07, 48.33
+1      ``spare_slice1_*``        148.77, 45.90 to 150.12, 48.06
+2      ``spare_slice2_*``        235.76, 45.63 to 237.11, 48.33
+3      ``spare_slice3_*``        322.81, 45.90 to 324.38, 47.79
+=====  ========================  =============================
+
+A metal-only change reaches a spare by cutting its inputs from the group's
+tie net, wiring them and its output to the nets of the change on M1 to M7,
+and leaving the base layers as they are. The block's pins, outline and M8 and
+M9 straps stay, so the abstract and the pin order files do not change, while
+the GDS, netlist, SPEF and timing models are written again from the changed
+database. A change far from the middle of a slice pays for the wire to the
+group, which is at most about 44 um along the strip.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into ``build/views``,
 and ``make check-views`` checks them. Each check was seen to fail on a bad
-input, as its script says.
+input, as its script says. The checks below ran on route-14 with ``make
+equiv`` (exit 0) and ``make check-xprop-netlist`` (pass) in the same build.
 
 =======  ===================================================  ================================
-View     Contents (``build/views/bellatrix_iq*``)              Check on route-13
+View     Contents (``build/views/bellatrix_iq*``)              Check on route-14
 =======  ===================================================  ================================
-GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs
-         DEF                                                  (s3-route13)
+GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs in run 4,
+         DEF                                                  which has not ended
 LEF      outline, every signal pin on its edge and layer, M1  pins, sides, layers, offsets,
-         to M7 blocked, the M8 straps, the M9 supply pins     obstructions and supply pins
-                                                              equal the DEF's: pass
+         to M7 and the threshold-voltage layers blocked, the  obstructions and supply pins
+         M8 straps, the M9 supply pins                        equal the DEF's: pass, 2,283
+                                                              pins, 17 M8 straps, 17 VDD and
+                                                              17 VSS M9 shapes
 Liberty  timing models of modes func and mbist at the slow    every port's setup and hold
          and the fast corner (``_MODE_CORNER.lib``)           slack within 2 ps of the flat
-                                                              block's: pass
+                                                              block's: pass, 4,108 (func) and
+                                                              2,756 (mbist) slacks a corner
 netlist  routed, without taps, fill and decap                 the netlist that equivalence
                                                               proved and the four-state
-                                                              simulation passed: pass
-SPEF     slow, typ and fast (``_CORNER.spef``)                every one of the DEF's 107,818
+                                                              simulation passed (SHA-256
+                                                              831772f6): pass
+SPEF     slow, typ and fast (``_CORNER.spef``)                every one of the DEF's 101,684
                                                               nets: pass
 SDC      modes func, mbist and shift (``_MODE.sdc``), as
          read on the routed block at the slow corner
@@ -322,16 +351,19 @@ The abstract is compared with pin order files rebuilt from the same DEF, and
 sign-off compares the committed files with those. A net with one connection and
 no wire (a driver without a load) has nothing to extract, so the SPEF holds no
 D_NET for it, and the SPEF check lists such nets instead of failing on them.
+Route-14 has none.
 
 In the model check each model is timed in a chip top that holds one instance,
 under the budgets above with propagated clocks and the chip's 5% derates, and
 each port's slack is compared with that of the flat block under the same
-budgets. The worst differences are -0.64 ps (setup, ``issue_uop[255]``) and
--0.70 ps (hold, ``s_axi_rdata[0]``) at the slow corner, and -0.38 ps and -0.32 ps
-at the fast corner, all with the model the more pessimistic. The clock pins are
-not compared, since their slack is the block's worst inner path, which the
-model holds as a minimum period (921.4 ps on core_clk at the slow corner). The
-reset pins are not compared for the reason in section Resets.
+budgets. The worst differences are -0.53 ps (setup, ``scan_out[13]``) and
+-0.47 ps (hold, ``s_axi_rdata[30]``) at the slow corner, and -0.35 ps (setup,
+``s_axi_rdata[5]``) and -0.26 ps (hold, ``issue_uop[644]``) at the fast
+corner, all with the model the more pessimistic and the same in both modes
+(route-14). The clock pins are not compared, since their slack is the block's
+worst inner path, which the model holds as a minimum period (934.0 ps on
+core_clk at the slow corner, route-14). The reset pins are not compared for the
+reason in section Resets.
 
 The delay arcs of the models carry no derate, and their check arcs already
 include the block's own derated paths, so the chip applies its 5% derates to
@@ -346,9 +378,10 @@ Estimates and open items
 * The SRAM macros are the kit's fakeram7 and fakeregfile models, with a
   typical-only Liberty view (derated by 10%) and an empty cell in the GDS.
   Inner timing through them, power and the drop at their pins are estimates.
-* The IR-drop share above leaves the chip 0.32% on VDD.
-* The figures are route-13's, whose netlist is older than the current RTL.
-  They are to be renewed from the signed-off run, and the committed pin order
-  files with them.
-* Sign-off's timing audits (clocks, sdc, constrained, exceptions) have not run
-  on route-13.
+* Sign-off run 4 on route-14 has not ended. Its drop and power figures are to
+  replace the earlier runs' in section Power, and its DRC, LVS, gate-level
+  simulation (with the MBIST session) and timing audits are to confirm the
+  views above.
+* On route-13's figures the IR-drop share leaves the chip 0.32% on VDD.
+* The macro clock leads are the tree stage's, with placement parasitics, and
+  were not read again from the routed database.
