@@ -175,8 +175,8 @@ checkpoint raises both bits. Execution returns on its deferral lane every op
 that was issued with poison 1, which now includes re-inserted ops that issued
 poisoned again and rotated ops whose sources are clean when they execute. A
 rotated op that is never returned keeps its reserved slot until a restore of
-its checkpoint, so its bank pair has one slot less and never reads empty in
-STATUS.
+its checkpoint, so its bank pair has one slot less and does not read empty in
+STATUS until then.
 
 CONTROL.defer_disable holds back only the poisoned ops of the sub-queues.
 Re-inserted ops still issue poisoned and rotate with the bit at 1, so
