@@ -98,4 +98,11 @@ One attempt was made at the register files' supply pins, whose VDD rises
 through their own M5 straps, about three core M6 straps and usually one M7
 strap a net. Extra M7 straps in the register-file grid (0.544 um at 2.7 um
 pitch, joined to M6 and M8) raised the global-route overflow to 9 tracks at
-the same placement, so the change was not kept. Its drop was not measured.
+the placement of commit f2df5c2 and to 3 on route-14's netlist. Sign-off's ir
+check on the route-14 netlist with those straps (output folder so-ir of the
+trial build) read 2.29% on VDD (16.0 mV, at a payload register file of slice
+1) and 1.67% on VSS, against 2.19% and 1.84% for route-14 in sign-off run 4.
+VDD got worse, so the change was not kept. The drop stays at the register
+files' supply pins, which the extra M7 straps do not reach any better than
+the core's: their own M5 straps carry the current down, and those are 0.12 um
+wide.
