@@ -2917,7 +2917,7 @@ module bellatrix_iq_tb;
   // Case 1. 256 deferrals that keep the rules fill bank pair 3, four of them
   // in its re-insertion queue. Of five more without a reservation, four are
   // written and the fifth is dropped, and no live slot is overwritten.
-  task automatic redefer_beyond_reservations();
+  task automatic redefer_beyond_reservations(input int port);
     int first;
     int last;
     int extra [5];
@@ -2929,10 +2929,10 @@ module bellatrix_iq_tb;
     direct_counter(REG_DEFERRALS, count_before);
     direct_missed_load(0, 90);
     first = direct_next_id;
-    for (int i = 0; i < SLOTS; i++) void'(direct_send(3, LAT_ONE, 90, 8, -1));
+    for (int i = 0; i < SLOTS; i++) void'(direct_send(port, LAT_ONE, 90, 8, -1));
     last = direct_next_id - 1;
     direct_wait_sent();
-    direct_deferred_count(3, SLOTS, 800);
+    direct_deferred_count(port, SLOTS, 800);
     direct_cycles(20);
     for (int id = first; id <= last; id++) begin
       if (direct_ops[id].issues.size() != 1 || !direct_ops[id].poisons[0] || !direct_ops[id].in_buffer) begin
@@ -2948,7 +2948,7 @@ module bellatrix_iq_tb;
       direct_op op;
       bit [DEFER_W-1:0] word;
       op = new(direct_next_id++);
-      op.port = 3;
+      op.port = port;
       op.lat = LAT_ONE;
       op.ckpt = 0;
       op.src_valid[0] = 1;
@@ -2972,7 +2972,7 @@ module bellatrix_iq_tb;
     direct_counter(REG_DEFERRALS, count_after);
     if (count_after - count_before != SLOTS + 4) fail($sformatf("DEFER_COUNT rose by %0d, expected %0d (four extra written, the fifth dropped)", count_after - count_before, SLOTS + 4));
     direct_status(status);
-    if (status[7] !== 1'b0 || status[11:8] !== 4'b0000) fail($sformatf("STATUS %h with bank pair 3 full and no drain", status));
+    if (status[4 + port] !== 1'b0 || status[11:8] !== 4'b0000) fail($sformatf("STATUS %h with bank pair %0d full and no drain", status, port));
     direct_ops[extra[4]].in_buffer = 0;
 
     direct_load_return(90, 1'b0, direct_cycle + 1);
@@ -2980,17 +2980,17 @@ module bellatrix_iq_tb;
     direct_miss_at[miss] = 1;
     while (direct_cycle < miss + 20) direct_cycles(1);
     direct_status(status);
-    if (status[11] !== 1'b1) fail($sformatf("STATUS %h in the drain of bank pair 3, bit 11 not set", status));
+    if (status[8 + port] !== 1'b1) fail($sformatf("STATUS %h in the drain of bank pair %0d, bit %0d not set", status, port, 8 + port));
     direct_settle(1000);
 
     for (int id = first; id <= last; id++) expected.push_back(id);
     for (int i = 0; i < 4; i++) expected.push_back(extra[i]);
-    direct_expect_order(3, miss, expected, 1'b0, "deferrals beyond the reservations");
+    direct_expect_order(port, miss, expected, 1'b0, "deferrals beyond the reservations");
     direct_expect_issue(first, 1, miss + 5, 1'b0, "deferrals beyond the reservations");
     direct_expect_finished(first, last, "deferrals beyond the reservations");
     for (int i = 0; i < 4; i++) direct_expect_issue(extra[i], 0, -1, 1'b0, "extra deferral");
     if (direct_ops[extra[4]].issues.size() != 0) fail($sformatf("the dropped fifth extra deferral (op %0d) was re-inserted in cycle %0d", extra[4], direct_ops[extra[4]].issues[0]));
-    $display("bank pair 3: %0d legal and 4 extra deferrals re-inserted from cycle %0d, the fifth dropped", SLOTS, miss + 5);
+    $display("bank pair %0d: %0d legal and 4 extra deferrals re-inserted from cycle %0d, the fifth dropped", port, SLOTS, miss + 5);
     direct_expect_idle("deferrals beyond the reservations");
   endtask
 
@@ -3339,7 +3339,7 @@ module bellatrix_iq_tb;
 
     // last, because the bank pair's assertions stop the simulation on it
     errors = bench_errors;
-    redefer_beyond_reservations();
+    for (int port = 0; port < PORTS; port++) redefer_beyond_reservations(port);
     redefer_case("deferrals beyond the reservations", errors);
     $display("redefer: %0d cycles", direct_cycle);
   endtask
