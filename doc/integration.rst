@@ -8,9 +8,8 @@ chip's control bus and test access at its west end. The port behaviour is
 specified in the interface document (Bellatrix-IQ interface), the design in the
 specification. Every figure below names the layout or run it comes from. The
 layout is route-14, which the flow builds from commit 44e3476 on with the
-current RTL (final DEF md5 e7ad7802), and the same layout that sign-off run 4
-checks. The drop and power figures in section Power are still those of earlier
-runs, as that section says, until run 4 has ended.
+current RTL (final DEF md5 e7ad7802), the layout that sign-off run 4
+judged.
 
 Placement and orientation
 -------------------------
@@ -256,7 +255,9 @@ Done and fail stay until the next start or core reset, and ``mbist_done`` and
 ``mbist_fail`` carry them to a test controller that does not use the bus. A
 core reset ends a running session. The session passed on route-13's routed
 netlist in sign-off's gate-level simulation (output folder s3-route13). On
-route-14 that simulation is part of sign-off run 4.
+route-14 it passed in sign-off run 4's gate-level simulation (test=mbist on
+the synthesized and the routed netlist, from three random starts and from all
+ones).
 
 Power
 -----
@@ -273,18 +274,19 @@ the block's edges and the block is fed through M9 alone. Inside, M7 straps at
 grid.
 
 The requirements hold static IR drop to 2.5% on each rail from the chip's bumps
-to every cell, and the drops of the levels add. Route-14's drop and power
-come from sign-off run 4, which has not ended, so the figures below are those
-of the earlier layouts. Fed at its M9 pins, the block
-drops 2.18% on VDD and 1.84% on VSS (sign-off run 3 on route-10, and the same in
-the single-check run s3-route13 on route-13), worst at the pins of the payload
-register files. On those figures the chip keeps 0.32% on VDD and 0.66% on VSS
-from the bumps to the block's M9 pins (route-13). The planned share of 1.5%
-for the block and 1.0% for the chip is not met on VDD or VSS in route-13.
+to every cell, and the drops of the levels add. Fed at its M9 pins, route-14
+drops 2.19% on VDD (15.3 mV at 0.7 V) and 1.84% on VSS (12.9 mV), worst at the
+pins of the payload register files of slice 0 (sign-off run 4, ir check). The
+worst standard cell drops 1.82% on VDD. That leaves the chip 0.31% on VDD and
+0.66% on VSS from the bumps to the block's M9 pins. The planned share of 1.5%
+for the block and 1.0% for the chip is not met on VDD or VSS. Extra M7 straps
+over the register files raised the VDD drop to 2.29% in a trial (run record of
+route-14).
 
 The analysis takes the macros at 3 mW for each fakeram7_128x64 and 2 mW for
-each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and the block drew 234.0 mW
-in s3-route13 on route-13.
+each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and the block drew 232 mW
+in sign-off run 4 (144 mW in the standard cells, at the typical corner, with
+activity from the workload run).
 
 Spare cells
 -----------
@@ -326,8 +328,8 @@ equiv`` (exit 0) and ``make check-xprop-netlist`` (pass) in the same build.
 =======  ===================================================  ================================
 View     Contents (``build/views/bellatrix_iq*``)              Check on route-14
 =======  ===================================================  ================================
-GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs in run 4,
-         DEF                                                  which has not ended
+GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs in run 4:
+         DEF                                                  pass (drc on 74 of 370 windows)
 LEF      outline, every signal pin on its edge and layer, M1  pins, sides, layers, offsets,
          to M7 and the threshold-voltage layers blocked, the  obstructions and supply pins
          M8 straps, the M9 supply pins                        equal the DEF's: pass, 2,283
@@ -378,10 +380,7 @@ Estimates and open items
 * The SRAM macros are the kit's fakeram7 and fakeregfile models, with a
   typical-only Liberty view (derated by 10%) and an empty cell in the GDS.
   Inner timing through them, power and the drop at their pins are estimates.
-* Sign-off run 4 on route-14 has not ended. Its drop and power figures are to
-  replace the earlier runs' in section Power, and its DRC, LVS, gate-level
-  simulation (with the MBIST session) and timing audits are to confirm the
-  views above.
-* On route-13's figures the IR-drop share leaves the chip 0.32% on VDD.
+* The IR-drop share leaves the chip 0.31% on VDD and 0.66% on VSS (sign-off
+  run 4).
 * The macro clock leads are the tree stage's, with placement parasitics, and
   were not read again from the routed database.
