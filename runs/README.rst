@@ -432,3 +432,12 @@ equivalent, 12 golden registers without partner) after 2.1 to 2.2 minutes, where
 a passing proof takes longer. Both are failures of the design at these
 commits, not of CI, and their times with a passing bench and proof are not
 measured.
+
+Run ci-4 (commit ca385ad, ``.ci/run`` with an empty home folder, in a fresh
+clone) ran beside sign-off run 4, so it was given ``CI_JOBS=3`` and
+``FLOW_THREADS=4`` in place of 16 and 8. All 18 steps passed in 18.4 minutes,
+with the bench, coverage and mutants passing (``signoff-ci`` 14.2 minutes),
+equivalence proved (0.7), ``layout-ci`` 10.2, ``early`` 8.7 and
+``check-scan`` 6.2 after ``check-floorplan`` had waited for it. The flow took
+6.7 minutes at 4 threads. Its time at the Makefile's own settings on an idle
+machine, with the bench passing, was not measured.
