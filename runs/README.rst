@@ -313,6 +313,26 @@ does not give the figure.
      - 0
      - 14,700
      - 104,239
+   * - route-14 (:doc:`route_closure`, :doc:`signoff_4`)
+     - the changed RTL; chains stitched again after the tree, spare cells,
+       steering blockages, global-route capacities of M4 to M7
+     - +36.8 (sign-off run 4)
+     - 0
+     - +5.8 (FF, sign-off run 4)
+     - 2 tracks (global route)
+     - 0
+     - 14,050
+     - 98,137 (no taps or fill)
+   * - sign-off run 4 (:doc:`signoff_4`)
+     - whole sign-off of route-14 by make signoff at deeb2f4: SIGNOFF PASS,
+       29 checks, release 1.0
+     - +36.8 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - \-
+     - 0
+     - 14,050 (sign-off)
+     - \-
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
