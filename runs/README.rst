@@ -461,3 +461,10 @@ equivalence proved (0.7), ``layout-ci`` 10.2, ``early`` 8.7 and
 ``check-scan`` 6.2 after ``check-floorplan`` had waited for it. The flow took
 6.7 minutes at 4 threads. Its time at the Makefile's own settings on an idle
 machine, with the bench passing, was not measured.
+
+Run ci-5 (commit 4c838ce, ``.ci/run`` with an empty home folder, in a fresh
+clone, on the otherwise idle machine at the Makefile's own settings) passed
+all 18 steps in 15.8 minutes. The longest step is now ``signoff-ci`` (bench,
+coverage and mutants, 15.2 minutes), which starts at once, so it sets the
+critical path. The flow took 5.5 minutes and ``layout-ci`` 10.3 after it,
+``early`` 9.8, ``check-scan`` 5.0.

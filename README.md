@@ -41,7 +41,7 @@ Closed since sign-off run 3 (route-10):
 - **Spare cells**, one group a slice (four INVx2, two NAND2x1, two NOR2x1, two AO22x1 and an SDFHx1, tied low, named `spare_*`), with no new structure item.
 - **Global-route overflow** from 3,518 tracks to 2 (capacities of M4 to M7 and two soft placement blockages, each with its reason in the settings).
 - **Hand-off views**: `make views` and `make check-views` pass on route-14 (timing models one corner a session, abstract, SPEF, SDC a mode), the pin order files are rebuilt from its DEF, and the MBIST register map has one machine-readable source.
-- **CI** took 40 to 45 minutes. Its steps now start as their inputs are done and its long sign-off runs go as groups side by side, and ci-4 passed all 18 steps in 18.4 minutes beside sign-off run 4, with 3 jobs and the flow at 4 threads (runs record, CI time).
+- **CI** took 40 to 45 minutes. Its steps now start as their inputs are done and its long sign-off runs go as groups side by side, and ci-5 passed all 18 steps in 15.8 minutes at commit 4c838ce (runs record, CI time).
 
 Open, each with its figure:
 
