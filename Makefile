@@ -78,6 +78,7 @@ help:
 	@echo "make early            sign-off's early checks on the placed DEF"
 	@echo "make synth ... final  the flow, stage by stage; make views writes the hand-off views"
 	@echo "make hold-classes     hold buffers of the tree stage by path class"
+	@echo "make port-reach       distance from each pin to the first cell behind it"
 	@echo "make check-views      timing model, abstract, netlist and SPEF against the routed block"
 	@echo "make pins             pin order of each edge from the final DEF (committed in doc/pins)"
 	@echo "make registers        C header and testbench package from doc/registers.toml"
