@@ -37,7 +37,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco final views place-report hold-classes FORCE
+.PHONY: synth floorplan place cts route eco final views place-report hold-classes port-reach FORCE
 
 synth: $(SYNTH_DIR)/bellatrix_iq.v
 floorplan: $(STAMPS)/floorplan.done
@@ -111,6 +111,14 @@ hold-classes: scripts/hold_classes.tcl
 	EARLIER=$(FLOW_REPORTS)/place_hold.txt DB_IN=$(ORFS_RESULTS)/4_cts.odb OUT=$(FLOW_REPORTS)/hold_classes.tsv \
 		$(LAYPNR) -exit scripts/hold_classes.tcl >> $(FLOW_REPORTS)/hold_classes.log 2>&1
 	grep '^hold' $(FLOW_REPORTS)/hold_classes.log
+
+# distance from each pin to the first cell behind it, on the final layout
+port-reach: $(FLOW_OUT)/final.gds scripts/port_reach.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	DB_IN=$(ORFS_RESULTS)/6_final.odb OUT=$(FLOW_REPORTS)/port_reach.tsv \
+		$(LAYPNR) -exit scripts/port_reach.tcl > $(FLOW_REPORTS)/port_reach.txt 2>&1 \
+		|| { tail -5 $(FLOW_REPORTS)/port_reach.txt; exit 1; }
+	grep -v '^read\|generated-by' $(FLOW_REPORTS)/port_reach.txt
 
 # clock tree, with timing repaired against the constraints read again
 $(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts_setup.tcl flow/spares.tcl flow/slices.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_restitch.tcl,$(FLOW_DONT_USE)))
