@@ -24,8 +24,8 @@ supply pins on the chip's M9 straps (section Power).
 Pins and budgets
 ----------------
 
-Every input is registered next to its pin and every output leaves from a
-register, so each neighbour sees the block one register deep. Signal pins are
+Every input is registered in the cycle it arrives and every output leaves
+from a register, so each neighbour sees the block one register deep. Signal pins are
 0.024 um wide and stand on a 0.096 um grid. The files in ``doc/pins`` give the
 exact order of each edge, one row a pin with its layer and the offset of its
 centre from the south-west corner along the edge. They are generated from the
@@ -89,6 +89,32 @@ whose data pins are mostly untimed in that mode (section Modes). The worst
 setup port is ``defer_valid[0]`` and the worst hold port ``disp_uop[523]``.
 The reserved dispatch bits (bits 115 to 159 of each lane) and the unread AXI
 bits have no timed path and no margin.
+
+The first cell behind a pin is not always beside it, and the margins above
+already pay for the wire. Every dispatch lane reaches all four sub-queues
+through the crossbar, so the lane registers stand beside the scoreboard in the
+middle of the block, up to 185.5 um from the pins of lane 0. The retire inputs
+and the valid bits of the issue and deferral lanes fan out over a whole slice
+or the whole block. The table gives the Manhattan distance from a pin's centre
+to the centre of the first cell behind it that is not a buffer (route-14,
+``make port-reach``). A chip that places its own registers near the block's
+pins should count these wires to the block's side.
+
+=================================  ==================================  ========  ========
+Pins                               First cell                          Mean, um  Max, um
+=================================  ==================================  ========  ========
+``disp_uop`` (460 with a load)     lane registers                      71.9      185.5
+``disp_valid``                     lane clock gates, lane valid        60.7      89.1
+``credit_count``                   credit registers                    21.6      41.8
+``issue_uop``                      issue registers                     8.9       42.8
+``issue_valid``                    issue valid registers               52.0      87.5
+``defer_uop``                      muxes ahead of the registers        18.1      117.2
+``defer_valid``                    gates ahead of the registers        67.3      113.5
+``load_*``                         registers, gates ahead of them      34.9      50.7
+``ret_miss``, ``ret_restore``      gates ahead of the registers        118.6     131.2
+``s_axi_*``                        registers, gates ahead of them      9.9       17.0
+``scan_in``, ``scan_out``          first and last flop of each chain   212.5     405.4
+=================================  ==================================  ========  ========
 
 Signals use M1 to M7 inside the block, and the abstract blocks those layers over
 the whole outline. M8 and M9 are left to the chip except where the block has
