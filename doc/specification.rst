@@ -339,6 +339,10 @@ Cycle  Work
 5      ``issue_valid`` of the first re-inserted op, against a target of seven
 =====  ===================================================================================
 
+The table gives cycles, not places. On route-14 the register of cycle 0 stands
+127 um in from the east pins, where its loads are, and the wire from the pin
+is part of the ``ret_*`` budget (integration notes, section Pins and budgets).
+
 An entry's poison is the OR of its sources' poison, and a poisoned entry issues
 poisoned. This happens when a source waits for a load whose miss has not yet
 returned, or was woken by a poisoned broadcast of an op that was itself
