@@ -333,6 +333,16 @@ does not give the figure.
      - 0
      - 14,050 (sign-off)
      - \-
+   * - overflow-1 to overflow-12 (:doc:`route_overflow`)
+     - twelve trials on route-14's netlist against its 2 tracks of
+       global-route overflow, run to detailed routing or before; none kept
+     - \-
+     - \-
+     - \-
+     - 1 to 21 tracks (global route)
+     - \-
+     - \-
+     - \-
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf

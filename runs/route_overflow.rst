@@ -1,0 +1,85 @@
+Global-route overflow after route-14
+=====================================
+
+Route-14 starts detailed routing with 2 tracks of global-route overflow, on
+two horizontal gcell edges of M2 under the south-east and south-west corners
+of slice 1's stacks (x 116.9 and 130.5 um, y 8.6 to 10.8 um). The router
+reports both as over the adjusted capacity with free tracks left, and
+detailed routing ends with no violation. We ran twelve trials from route-14's
+netlist (commit 6544fff) to find the cause and reach zero. None did, and none
+is kept. The flow still builds route-14.
+
+What crosses the two edges
+--------------------------
+
+The congestion report names 49 nets on the two edges. Most of them are slice
+1's sub-queue logic, and several are long east-west wires.
+
+* The payload pin registers of every slice stand near the dispatch lanes, at
+  x 207 to 253 um, whatever their slice. Slice 0's ``wdata_pin`` registers sit
+  at x 207 to 225 um, 140 um from their macros at x 71 to 91 um, and their
+  wires to the macro pins run west along the south band under slice 1's
+  stacks. Each register takes the crossbar's word from all four lanes, so the
+  placer keeps it by the lanes.
+* The lane registers of all four dispatch lanes stand at x 207 to 242 um,
+  beside the scoreboard, while the pins of lane p lie over slice p. Lane 0's
+  word runs up to 185.5 um from its pins (``make port-reach``).
+* The scoreboard and the dispatch logic fill slice 1's sub-queue column, so
+  the placer put slice 1's sub-queue west of its own stacks. Its wires to its
+  payload pair and issue pins then run under the stacks, on the same band.
+
+Trials
+------
+
+Each trial changes route-14's flow as given and runs it from the stage that
+changed to detailed routing. The overflow is read from the router's log after
+each global route of the stage: the first route, and the incremental routes
+after design repair, timing repair and power recovery. The last figure is the
+one that detailed routing starts from. Where a row begins with dots, only the
+last three figures were kept. In overflow-6 only two routes logged an
+overflow.
+
+===========  ==========================================================  ===================  ==========================================
+trial        change from route-14                                        overflow, tracks     where the last overflow lies
+===========  ==========================================================  ===================  ==========================================
+route-14     none                                                        21, 7, 2, 2          M2 under slice 1's stack corners
+overflow-1   south band under each stack held to 40%, as the north band  ..., 3, 4, 2         slice 1's payload corner, north band
+overflow-2   the same at 60%                                             ..., 6, 5, 5         south band x 123 to 217, north band
+overflow-3   M2 capacity adjustment 0.20, not the platform's 0.25        9, 7, 4, 4           south band and slice 1's sub-queue
+overflow-4   south pins at least 3 tracks apart, not 2                   21, 7, 2, 2          the same edges as route-14
+overflow-5   south pins at least 4 tracks apart                          26, 24, 11, 11       both bands over slices 1 and 2
+overflow-6   overflow-1 and overflow-3 together                          3, 1 (see above)     not recorded
+overflow-7   overflow-1 with one band under each stack pair and channel  11, 11, 12, 11       both bands
+overflow-8   a region over each payload pair for its pin registers       24, 22, 4, 4         north band, x 120 to 206
+overflow-9   overflow-8 and overflow-1 together                          131, 38, 21, 21      both bands
+overflow-10  dispatch and credit pins over slices 1 and 2                18, 11, 11, 11       south band under slice 1
+overflow-11  a region over each slice for its own cells                  \-                   global placement stopped (GPL-0301)
+overflow-12  overflow-1, overflow-8 and overflow-10 together             13, 7, 3, 3          north band at slice 2's west stack
+===========  ==========================================================  ===================  ==========================================
+
+Overflow-8 held the pin registers beside their macros, and the crossbar's long
+wires moved to the north band. Overflow-10 follows the plan's "lane registers
+in the middle" with the pins as well. It cut the setup repair at global route
+from 246 endpoints and 2,546 buffers to 40 endpoints and 1,159 buffers, and the
+hold buffers of that stage from 1,811 to 695, but the overflow rose to 11. In
+overflow-11  the regions acted as fences: the rest of the logic had only the
+ends of the block left (515% utilization there).
+
+The overflow after repair moves with each change and stays between 1 and 21
+tracks. It is always single tracks over the adjusted capacity, with free
+tracks left, at the corners of the stacks and payload macros. The cause is the
+crowding of slice 1 and the east-west crossbar traffic on the two bands, not
+one setting. The fix that the trials point to is a floorplan revision: a
+column for the scoreboard and the dispatch lanes between slices 1 and 2, with
+the dispatch pins above it, so that slice 1's sub-queue keeps its own column.
+That changes the slice spans of the specification's floorplan, needs a review
+of the plan and a whole sign-off run, and was not done. The overflow stays
+open at route-14's 2 tracks.
+
+What was not checked
+--------------------
+
+The trials stopped at detailed routing or before it, and only overflow-10 and
+overflow-12  were read for timing at global route. The positions of
+overflow-6's last overflow were overwritten by a later trial before they were
+read.
