@@ -45,7 +45,7 @@ Closed since sign-off run 3 (route-10):
 
 Open, each with its figure:
 
-- **Global-route overflow of 2 tracks.** Route-14 starts detailed routing with 2 tracks of overflow at the south pin band near x 117 to 131 um (detailed routing then ends with no violation). The same settings gave 0 on the netlist before the last RTL change, so the zero is fragile (run record Route-14).
+- **Global-route overflow of 2 tracks.** Route-14 starts detailed routing with 2 tracks of overflow on M2 under the corners of slice 1's stacks, with free tracks left (detailed routing then ends with no violation). Twelve trials on its netlist (run record Global-route overflow after route-14) moved the overflow between 1 and 21 tracks and none is kept. Its cause is the crowding of slice 1, whose sub-queue column the scoreboard and dispatch lanes take, and the crossbar's east-west wires on the bands above and below the stacks. The fix that the trials point to, a column for the scoreboard and the dispatch lanes between slices 1 and 2 with the dispatch pins above it, changes the floorplan of the specification and was not made.
 - **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; route-14 drops 2.19% on VDD and 1.84% on VSS, worst at the supply pins of the payload register files (standard cells 1.82%). Extra M7 straps over the register files made VDD worse (2.29%) and were not kept. No sign-off check holds the 1.5% share; the locked limit is 2.5%.
 - **The returned miss's own dependents** in the overlapping-miss case first issue 9 cycles after its `ret_miss`, behind the four dependents of the outstanding miss in each bank pair that go round first. The figure that the goal reads, the first re-inserted issue, is 5.
 - **Drains with re-deferrals.** A full pair whose ops all re-defer drains in 260 to 288 cycles, and one in which every second op re-defers in 326 to 350 (specification, stated worst cases, from a scratch simulation rather than the bench). Rotations cost time when consumers stand right behind re-inserted loads (about 900 cycles estimated for 128 load and consumer pairs, not measured).
