@@ -50,7 +50,7 @@ Open, each with its figure:
 - **The returned miss's own dependents** in the overlapping-miss case first issue 9 cycles after its `ret_miss`, behind the four dependents of the outstanding miss in each bank pair that go round first. The figure that the goal reads, the first re-inserted issue, is 5.
 - **Drains with re-deferrals.** A full pair whose ops all re-defer drains in 260 to 288 cycles, and one in which every second op re-defers in 326 to 350 (specification, stated worst cases, from a scratch simulation rather than the bench). Rotations cost time when consumers stand right behind re-inserted loads (about 900 cycles estimated for 128 load and consumer pairs, not measured).
 - **Not tested or only specified**: design review rows 33, 35, 37 and 43; in `test=redefer`, that a rotated op broadcasts nothing, the exact cycles of second trips, and the hold of poisoned sub-queue ops while the free count is below 0. The Murphi pipeline model restores only in one program, sends no new path after a restore, and looks up sources a cycle earlier than the specification (`doc/model_checking.rst`).
-- **Weaknesses of the project's own checks.** `make check-registers` holds the register map to the interface document's register table field by field, but only where the table names a field or gives its value. It compares all 13 fields by bits and access, six by name and two by value, and lists 8 items as skipped: seven fields that the table describes without a name (the four STATUS fields, ID's code, the COUNTER_CLEAR bit and the MBIST start bit) and MBIST_FAIL_MAP, whose bits the table gives as "bit i". The SPEF check lets a net with one connection and no wire through, so a clock buffer that drives nothing would pass. The pin order changes with every netlist, so the neighbours must take the pin files of the same run as the abstract.
+- **Weaknesses of the project's own checks.** `make check-registers` holds the register map to the interface document's register table field by field, but only where the table names a field or gives its value. It compares all 13 fields by bits and access, six by name and two by value, and lists 8 items as skipped: seven fields that the table describes without a name (the four STATUS fields, ID's code, the COUNTER_CLEAR bit and the MBIST start bit) and MBIST_FAIL_MAP, whose bits the table gives as "bit i". The SPEF check accepts a net with one connection and no wire only as an unused input port (223 on route-14, 180 dispatch bits and 43 AXI4-Lite bits) or as an unloaded output of a cell that is neither a clock gate nor a clock buffer (none on route-14). It knows a clock buffer by its inputs, which all sit on nets that the DEF marks as clock nets, so a buffer fed from an unmarked clock net would still pass. The pin order changes with every netlist, so the neighbours must take the pin files of the same run as the abstract.
 - **Estimates.** The SRAM macros have typical-only timing views (derated by 10%) and an estimated power, so paths through them, power and the drop at their pins are estimates. Sign-off's DRC deck ran on 74 of the die's 370 windows.
 
 ## Tests
