@@ -129,6 +129,6 @@ check-views: $(VIEWS_DIR)/views.done build/pins/north.txt
 	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/bellatrix_iq.lef $(VIEWS_DIR)/bellatrix_iq.def build/pins || status=1; \
 	$(PYTHON) scripts/check_netlist_spef.py $(VIEWS_DIR)/bellatrix_iq.v $(VIEWS_DIR)/bellatrix_iq.def \
 	    $(VIEWS_DIR)/bellatrix_iq_slow.spef $(VIEWS_DIR)/bellatrix_iq_typ.spef $(VIEWS_DIR)/bellatrix_iq_fast.spef \
-	    --proved build/equiv/proved.sha256 --simulated build/xprop-netlist || status=1; \
+	    --proved build/equiv/proved.sha256 --simulated build/xprop-netlist --lef $(wildcard $(PLATFORM_LEF)/*.lef) || status=1; \
 	if [ $$status -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; fi; \
 	exit $$status
