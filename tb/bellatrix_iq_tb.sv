@@ -491,14 +491,14 @@ module bellatrix_iq_tb;
     s_axi_bready = 0;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp, input bit at_tick = 0);
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp, input bit at_tick = 0, input bit eager = 0);
     int waited;
     waited = 0;
     if (!at_tick) @(axi_tick);
     s_axi_arvalid = 1;
     s_axi_araddr = address;
     s_axi_arprot = 3'(rng.below(8));
-    s_axi_rready = rng.chance(70);
+    s_axi_rready = eager || rng.chance(70);
     data = 'x;
     resp = 2'bxx;
     forever begin
@@ -509,7 +509,7 @@ module bellatrix_iq_tb;
         resp = took_rresp;
         break;
       end
-      s_axi_rready = rng.chance(70);
+      s_axi_rready = eager || rng.chance(70);
       if (++waited > 200) begin
         fail($sformatf("AXI read of %h got no response", address));
         break;
@@ -2412,6 +2412,7 @@ module bellatrix_iq_tb;
   bit [1:0]         direct_restore_at [longint];
   bit               direct_tag_poison [REGS];
   int               direct_defer_delay = 3;
+  int               direct_port_delay [PORTS] = '{0, 0, 0, 0};
   int               direct_deferrals_sent [PORTS];
 
   // issue word checks
@@ -2525,7 +2526,7 @@ module bellatrix_iq_tb;
     if (op.dest_valid && !(op.lat == LAT_LOAD && !poison)) direct_tag_poison[op.dest] = poison;
     if (poison && op.cancelled_at < 0) begin
       direct_deferral_t d;
-      d.due = direct_cycle + direct_defer_delay;
+      d.due = direct_cycle + ((direct_port_delay[port] > 0) ? direct_port_delay[port] : direct_defer_delay);
       if (direct_deferrals[port].size() > 0 && direct_deferrals[port][$].due >= d.due) d.due = direct_deferrals[port][$].due + 1;
       d.id = id;
       d.word = direct_deferral_word(word);
@@ -2775,8 +2776,12 @@ module bellatrix_iq_tb;
 
   // STATUS, whose bits [31:13] are reserved and must read 0 on every access
   task automatic direct_status(output logic [31:0] data);
+    direct_status_read(data, 1'b0);
+  endtask
+
+  task automatic direct_status_read(output logic [31:0] data, input bit placed);
     logic [1:0] resp;
-    axi_read(REG_STATUS, data, resp);
+    axi_read(REG_STATUS, data, resp, placed, placed);
     if (resp !== RESP_OKAY) fail($sformatf("STATUS read answered %b", resp));
     if (data[13] !== 1'b0) fail($sformatf("STATUS bit 13 reads %b (STATUS %h)", data[13], data));
     if (data[31:14] !== '0) fail($sformatf("STATUS reserved bits [31:14] read %h", data[31:14]));
@@ -2792,6 +2797,42 @@ module bellatrix_iq_tb;
     logic [1:0] resp;
     axi_read(address, data, resp);
     if (resp !== RESP_OKAY) fail($sformatf("counter %h read answered %b", address, resp));
+  endtask
+
+  // A write of CONTROL, taken at the axi_clk edge that makes it act in cycle
+  // due (or the cycle before, by phase), or at once when due is -1. The slices
+  // see a write one cycle after the register file serves it at A0 + 3.
+  task automatic direct_control_write(logic [31:0] value, longint due, output longint acting);
+    logic [1:0] resp;
+    longint offset;
+    longint taken;
+    direct_cycles(1);
+    offset = direct_cycle - core_edges;
+    if (due >= 0) begin
+      taken = due - 4 - offset;
+      if (taken % 2 == 0) taken--;
+      wait_axi_edge(taken);
+      axi_write(REG_CONTROL, value, 4'b0001, resp, 1'b1);
+    end else begin
+      axi_write(REG_CONTROL, value, 4'b0001, resp);
+    end
+    if (resp !== RESP_OKAY) fail($sformatf("CONTROL write answered %b", resp));
+    acting = last_write_edge + 4 + offset;
+  endtask
+
+  // STATUS as the register file serves it in cycle due, or in the cycle after
+  // when due falls between two axi_clk edges
+  task automatic direct_status_in(longint due, output logic [31:0] data, output longint served);
+    longint offset;
+    longint taken;
+    direct_cycles(1);
+    offset = direct_cycle - core_edges;
+    taken = due - 3 - offset;
+    if (taken % 2 == 0) taken++;
+    wait_axi_edge(taken);
+    direct_status_read(data, 1'b1);
+    if (last_read_edge != taken) fail($sformatf("bench: STATUS read taken at edge %0d, planned %0d", last_read_edge, taken));
+    served = last_read_edge + 3 + offset;
   endtask
 
   // each op of a case issued clean exactly once and owes nothing
@@ -3030,31 +3071,44 @@ module bellatrix_iq_tb;
   endtask
 
   // Case 4, one ret_miss. X waits for load B, Z reads X's result and Y waits
-  // for load A, all on port 1 in that order. A returns. X is selected
+  // for load A, all on one port in that order. A returns. X is selected
   // poisoned in the update cycle and lands behind Z, which the update made
   // not ready. Z waits four cycles and is rotated, Y goes, and X and Z go
-  // round once more and wait for B. A second ret_miss then drains them.
-  task automatic redefer_rotation_one_miss();
+  // round once more and wait for B. A second ret_miss then drains them. With
+  // hold set, CONTROL.defer_disable is 1 from cycle m + 3 (or m + 2, by the
+  // axi_clk phase) to the end of the first drain, which must not change it.
+  task automatic redefer_rotation_one_miss(int port, int tags, bit hold);
     int x;
     int z;
     int y;
     longint start;
     longint miss;
+    longint hold_from;
+    longint hold_to;
     logic [31:0] status;
-    direct_missed_load(3, 110);
-    direct_missed_load(3, 111);
+    direct_missed_load(3, tags);
+    direct_missed_load(3, tags + 1);
     start = direct_cycle;
-    x = direct_send(1, LAT_ONE, 111, 5, 112);
-    z = direct_send(1, LAT_ONE, 112, 6, -1);
-    y = direct_send(1, LAT_ONE, 110, 7, -1);
+    x = direct_send(port, LAT_ONE, tags + 1, 5, tags + 2);
+    z = direct_send(port, LAT_ONE, tags + 2, 6, -1);
+    y = direct_send(port, LAT_ONE, tags, 7, -1);
     direct_wait_sent();
     direct_wait_buffered(y, 40);
-    direct_expect_order(1, start, '{x, z, y}, 1'b1, "bench: rotation case");
+    direct_expect_order(port, start, '{x, z, y}, 1'b1, "bench: rotation case");
     direct_cycles(10);
-    direct_load_return(110, 1'b0, direct_cycle + 1);
-    miss = direct_cycle + 4;
+    direct_load_return(tags, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + (hold ? 10 : 4);
     direct_miss_at[miss] = 1;
+    if (hold) begin
+      direct_control_write(32'h3, miss + 3, hold_from);
+      if (hold_from < miss + 2 || hold_from > miss + 3) fail($sformatf("bench: defer_disable set from cycle m + %0d, planned m + 3", hold_from - miss));
+    end
     direct_settle(300);
+    if (hold) begin
+      direct_control_write(32'h1, -1, hold_to);
+      if (hold_to <= direct_ops[z].issues[$]) fail("bench: defer_disable cleared before the end of the first drain");
+      $display("defer_disable 1 in cycles m + %0d to m + %0d of the rotation case on port %0d", hold_from - miss, hold_to - 1 - miss, port);
+    end
     direct_expect_issue(x, 1, miss + 5, 1'b1, "rotation, one ret_miss: X in the update cycle");
     direct_expect_issue(z, 1, miss + 10, 1'b1, "rotation, one ret_miss: Z rotated after four cycles");
     direct_expect_issue(y, 1, miss + 11, 1'b0, "rotation, one ret_miss: Y after the rotation");
@@ -3065,9 +3119,9 @@ module bellatrix_iq_tb;
     if (direct_ops[x].issues.size() != 3 || direct_ops[z].issues.size() != 3)
       fail($sformatf("rotation, one ret_miss: X issued %0d and Z %0d times before B returned, expected 3 each", direct_ops[x].issues.size(), direct_ops[z].issues.size()));
     direct_status(status);
-    if (status[11:8] !== 4'b0000 || status[5] !== 1'b0) fail($sformatf("STATUS %h after the first drain, expected no drain and pair 1 holding X and Z", status));
+    if (status[11:8] !== 4'b0000 || status[4 + port] !== 1'b0) fail($sformatf("STATUS %h after the first drain, expected no drain and pair %0d holding X and Z", status, port));
 
-    direct_load_return(111, 1'b0, direct_cycle + 1);
+    direct_load_return(tags + 1, 1'b0, direct_cycle + 1);
     miss = direct_cycle + 4;
     direct_miss_at[miss] = 1;
     direct_settle(300);
@@ -3309,6 +3363,172 @@ module bellatrix_iq_tb;
     direct_expect_idle("two ret_miss");
   endtask
 
+  // Case 7. P (port 0, class 0) waits for load A and is deferred, and its
+  // consumer C on port 1 follows it poisoned. Two class 2 ops of sub-queue 0
+  // are selected in U - 2 and U - 1, so P, re-inserted in U, finds U + 1 and
+  // U + 2 booked and broadcasts in U + 3. C, which the update made not ready,
+  // sees that broadcast in U + 4, the fifth cycle of its wait, and must be
+  // selected clean there rather than rotated.
+  task automatic redefer_fifth_cycle_wake();
+    int producer;
+    int consumer;
+    int slow [2];
+    longint miss;
+    direct_missed_load(3, 150);
+    producer = direct_send(0, LAT_ONE, 150, 5, 151);
+    consumer = direct_send(1, LAT_ONE, 151, 6, -1);
+    direct_wait_sent();
+    direct_wait_buffered(consumer, 40);
+    direct_cycles(10);
+    direct_load_return(150, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    while (direct_cycle < miss - 3) direct_cycles(1);
+    slow[0] = direct_send(0, LAT_THREE, 7, -1, 152);
+    slow[1] = direct_send(0, LAT_THREE, 8, -1, 153);
+    direct_settle(300);
+    direct_expect_issue(slow[0], 0, miss + 3, 1'b0, "bench: first class 2 op selected in U - 2");
+    direct_expect_issue(slow[1], 0, miss + 4, 1'b0, "bench: second class 2 op selected in U - 1");
+    direct_expect_issue(producer, 0, -1, 1'b1, "bench: P deferred");
+    direct_expect_issue(consumer, 0, -1, 1'b1, "bench: C deferred behind P");
+    direct_expect_issue(producer, 1, miss + 5, 1'b0, "fifth-cycle wake: P selected clean in the update cycle");
+    direct_expect_issue(consumer, 1, miss + 9, 1'b0, "fifth-cycle wake: C woken in U + 4, selected, not rotated");
+    if (direct_ops[consumer].issues.size() != 2) fail($sformatf("fifth-cycle wake: C issued %0d times, expected 2", direct_ops[consumer].issues.size()));
+    direct_expect_finished(producer, slow[1], "fifth-cycle wake");
+    direct_expect_idle("fifth-cycle wake");
+  endtask
+
+  // Case 8. On port 2, e (checkpoint 0) waits for load L. a (checkpoint 0)
+  // and b (checkpoint 1) issue poisoned on load A before its ret_miss, and
+  // execution returns port 2's deferrals 12 (phase 1: 13) cycles after
+  // issue, so both are covered and still unwritten at the update. a's
+  // deferral is at the pins in r - 1 = m + 3, and a restore of checkpoint 1
+  // in r cancels b's. The phase moves m by one cycle against axi_clk, so that
+  // a STATUS read planned for m + 3 is served in m + 3 in one run and m + 4 in
+  // the other (m + 9 and m + 10 for the fall). L misses on a
+  // load lane after the update, so e is selected poisoned after it and written
+  // behind a. The drain must end after a's select, with e left for the next
+  // ret_miss, and STATUS bit 10 must read 1 from m + 4 to the cycle after a's
+  // select and 0 after that.
+  task automatic redefer_restore_covered(int phase, int first_read);
+    int load;
+    int late;
+    int early;
+    int cancelled;
+    int first;
+    longint miss;
+    longint restore;
+    longint last_select;
+    longint served [$];
+    bit draining [$];
+    int targets [2];
+    logic [31:0] status;
+    first = direct_next_id;
+    direct_port_delay[2] = 12 + phase;
+    direct_missed_load(3, 160);
+    load = direct_send(3, LAT_LOAD, 1, -1, 161);
+    direct_wait_sent();
+    direct_wait_issues(load, 1, 40);
+    late = direct_send(2, LAT_ONE, 161, 9, -1, 1'b0);
+    direct_wait_sent();
+    direct_cycles(4);
+    early = direct_send(2, LAT_ONE, 160, 10, -1, 1'b0);
+    cancelled = direct_send(2, LAT_ONE, 160, 11, -1, 1'b1);
+    direct_wait_sent();
+    direct_wait_issues(cancelled, 1, 20);
+    direct_cycles(phase);
+    direct_load_return(160, 1'b0, direct_cycle + 5);
+    miss = direct_cycle + 8;
+    direct_miss_at[miss] = 1;
+    restore = direct_ops[cancelled].issues[0] + direct_port_delay[2];
+    direct_restore_at[restore] = 2'b10;
+    direct_load_return(161, 1'b1, miss + 3);
+    if (direct_ops[early].issues[0] + direct_port_delay[2] != restore - 1 || restore - 1 != miss + 3)
+      fail($sformatf("bench: a issued in m + %0d, its deferral not in r - 1 = m + 3", direct_ops[early].issues[0] - miss));
+
+    // STATUS at the rise or at the fall after a's select in d + 5 = m + 8,
+    // then after the drain
+    targets = '{first_read, 21};
+    foreach (targets[i]) begin
+      longint at;
+      direct_status_in(miss + targets[i], status, at);
+      served.push_back(at);
+      draining.push_back(status[10]);
+    end
+    direct_settle(300);
+
+    direct_expect_issue(early, 1, -1, 1'b0, "restore with covered deferrals: a re-issued clean");
+    if (direct_ops[early].issues.size() > 1 && direct_ops[early].issues[1] < restore + 7) fail($sformatf("restore with covered deferrals: a re-issued in r + %0d, before d + 8", direct_ops[early].issues[1] - restore));
+    if (direct_ops[cancelled].issues.size() != 1 || direct_ops[cancelled].deferred_at >= 0) fail("restore with covered deferrals: b was deferred or issued again after its restore");
+    direct_expect_issue(late, 0, -1, 1'b1, "restore with covered deferrals: e poisoned after the update");
+    if (direct_ops[late].issues.size() > 0 && direct_ops[late].issues[0] <= miss + 5) fail($sformatf("bench: e issued in m + %0d, inside the drain's cover", direct_ops[late].issues[0] - miss));
+    if (direct_ops[late].issues.size() != 1 || !direct_ops[late].in_buffer) fail($sformatf("restore with covered deferrals: e, selected after the update, was taken into the drain (%0d issues)", direct_ops[late].issues.size()));
+    last_select = (direct_ops[early].issues.size() > 1) ? direct_ops[early].issues[1] - 3 : miss + 1000;
+    foreach (served[i]) begin
+      bit expected;
+      expected = served[i] >= miss + 4 && served[i] <= last_select + 1;
+      if (draining[i] !== expected) fail($sformatf("restore with covered deferrals: STATUS bit 10 reads %0d in cycle m + %0d, expected %0d (a selected in m + %0d)", draining[i], served[i] - miss, expected, last_select - miss));
+    end
+    $display("restore with covered deferrals: a selected in m + %0d, r = m + %0d, STATUS bit 10 reads %0d in m + %0d and %0d in m + %0d", last_select - miss, restore - miss, draining[0], served[0] - miss, draining[1], served[1] - miss);
+    direct_status(status);
+    if (status[11:8] !== 4'b0000 || status[6] !== 1'b0) fail($sformatf("STATUS %h after the drain, expected no drain and pair 2 holding e", status));
+
+    direct_port_delay[2] = 0;
+    direct_load_return(161, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(late, 1, miss + 5, 1'b0, "restore with covered deferrals: e at the next ret_miss");
+    direct_expect_finished(first, direct_next_id - 1, "restore with covered deferrals");
+    direct_expect_idle("restore with covered deferrals");
+  endtask
+
+  // Drain of a full bank pair with re-deferrals, one port for each value of
+  // k (issue to deferral at the pins). In pattern 0 every op waits for load B,
+  // which is still out at the ret_miss of load A, so each re-defers. In
+  // pattern 1 every second op waits for A and issues clean. The figures go from
+  // ret_miss to the last re-inserted issue of the drain.
+  task automatic redefer_drain_times(int pattern, int delays [PORTS], int tags);
+    int first;
+    int last_issue [PORTS];
+    longint miss;
+    first = direct_next_id;
+    direct_missed_load(3, tags);
+    direct_missed_load(3, tags + 1);
+    for (int p = 0; p < PORTS; p++) direct_port_delay[p] = delays[p];
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (delays[p] > 0) void'(direct_send(p, LAT_ONE, (pattern == 1 && i % 2 == 1) ? tags : tags + 1, 20 + p, -1));
+      end
+    end
+    direct_wait_sent();
+    direct_cycles(40);
+    for (int p = 0; p < PORTS; p++) if (delays[p] > 0 && direct_deferrals_sent[p] < SLOTS) fail("bench: a bank pair was not filled");
+    direct_load_return(tags, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(1200);
+    for (int p = 0; p < PORTS; p++) begin
+      int reinserted;
+      if (delays[p] == 0) continue;
+      reinserted = 0;
+      last_issue[p] = -1;
+      foreach (direct_issues[p][i]) begin
+        if (direct_issues[p][i].cycle <= miss || direct_issues[p][i].id < first) continue;
+        reinserted++;
+        last_issue[p] = direct_issues[p][i].cycle - miss;
+      end
+      if (pattern == 0) $display("NOTE redefer_drain every_op k=%0d cycles=%0d issues=%0d", delays[p], last_issue[p], reinserted);
+      else $display("NOTE redefer_drain every_second_op k=%0d cycles=%0d issues=%0d", delays[p], last_issue[p], reinserted);
+    end
+    for (int p = 0; p < PORTS; p++) direct_port_delay[p] = 0;
+    direct_load_return(tags + 1, 1'b0, direct_cycle + 1);
+    direct_miss_at[direct_cycle + 4] = 1;
+    direct_settle(1200);
+    direct_expect_finished(first, direct_next_id - 1, "drain with re-deferrals");
+    direct_expect_idle("drain with re-deferrals");
+  endtask
+
   task automatic redefer_case(string name, int errors_before);
     int errors;
     errors = bench_errors - errors_before;
@@ -3325,8 +3545,11 @@ module bellatrix_iq_tb;
     redefer_own_bus_bypass();
     redefer_case("own grant bus in the re-insertion look-up", errors);
     errors = bench_errors;
-    redefer_rotation_one_miss();
+    redefer_rotation_one_miss(1, 110, 1'b0);
     redefer_case("rotation, one ret_miss", errors);
+    errors = bench_errors;
+    redefer_rotation_one_miss(0, 115, 1'b1);
+    redefer_case("rotation with defer_disable set in the drain", errors);
     errors = bench_errors;
     redefer_rotation_two_misses();
     redefer_case("rotation, two ret_miss", errors);
@@ -3336,6 +3559,21 @@ module bellatrix_iq_tb;
     errors = bench_errors;
     redefer_two_misses_one_drain();
     redefer_case("two ret_miss in one drain", errors);
+    errors = bench_errors;
+    redefer_fifth_cycle_wake();
+    redefer_case("wake in the fifth cycle of the wait", errors);
+    errors = bench_errors;
+    redefer_restore_covered(0, 3);
+    redefer_restore_covered(1, 3);
+    redefer_restore_covered(0, 9);
+    redefer_restore_covered(1, 9);
+    redefer_case("restore with two covered deferrals outstanding", errors);
+    errors = bench_errors;
+    redefer_drain_times(0, '{2, 3, 4, 5}, 170);
+    redefer_drain_times(0, '{6, 0, 0, 0}, 172);
+    redefer_drain_times(1, '{2, 3, 4, 5}, 174);
+    redefer_drain_times(1, '{0, 6, 0, 0}, 176);
+    redefer_case("drain of a full pair with re-deferrals", errors);
 
     // last, because the bank pair's assertions stop the simulation on it
     errors = bench_errors;
