@@ -295,7 +295,10 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        loss at 680 flops, which the scan margin does not have. The bound (260
        cycles plus one for each write that meets a read) is stated, and the
        case is open.
-     - to be written (scratch measurement only)
+     - ``test=redefer``, drain of a full pair with re-deferrals (run at
+       447c4dd): every second op re-defers, 326 to 350 cycles for ``k`` 2 to
+       6 (336 at ``k`` = 3), within the stated worst case and open against
+       270
    * - 27
      - A chain of class 0 ops behind class 2 ops in one pair gains nothing
        from the unmasked booking, because each waits for the slid broadcast of
@@ -356,8 +359,10 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        Re-insertion entries re-defer and rotate whatever its value. A directed
        simulation outside the testbench showed the pair stop before the fix,
        and Y issue clean in cycle 11 after it.
-     - to be written: ``test=defer``, the X, Z, Y drain with the bit set in
-       cycles 3 to 6
+     - ``test=redefer``, rotation with defer_disable: the X, Z, Y drain on
+       port 0 with the bit acting from cycle 2 or 3 (by the axi_clk phase) to
+       the end of the drain. X issues poisoned in cycle 5, Z rotated and
+       poisoned in 10, and Y clean in 11. Passes (run at 447c4dd)
    * - 34
      - When every op of a full pair re-defers, a read delayed by a write
        leaves a select gap that comes back to the write stream ``k + 4``
@@ -369,7 +374,10 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        6, are stated as the specification's worst cases for a full pair with
        re-deferrals, and only the all-clean case (260) is held to the 270-cycle
        target. Open with row 26.
-     - to be written (directed simulation outside the testbench only)
+     - ``test=redefer``, drain of a full pair with re-deferrals (run at
+       447c4dd, NOTE lines, no limit): every op re-defers 261, 286, 261, 282
+       and 261 cycles for ``k`` 2 to 6, every second op 326, 336, 342, 346 and
+       350, all within the stated worst cases (288, and 326 to 350)
    * - 35
      - Across a restore, the drain did not say how many covered deferrals are
        still to come. Counting "the tail at the update plus the reservations"
@@ -381,8 +389,12 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        cover, taken down by each deferral write of that checkpoint and cleared
        by its restore. STATUS bit 8 + p is given from ``m + 4`` to the cycle
        after the last covered select.
-     - to be written: ``test=restore``, restore of one checkpoint with two
-       covered deferrals outstanding
+     - ``test=redefer``, restore with covered deferrals: a and b covered
+       and unwritten at the update, b cancelled by a restore of checkpoint 1
+       after a's deferral. STATUS bit 10 reads 0 in ``m + 3``, 1 in ``m + 4``
+       and in the cycle after a's select, 0 in the cycle after that, and an
+       op selected after the update waits for the next ``ret_miss``. Passes
+       (run at 447c4dd)
    * - 36
      - reinsert_latency had no stated conditions. A ``ret_miss`` that follows
        another by 1 to 9 cycles finds its only op still on its way back and
@@ -403,8 +415,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        and not ready, restarts when the oldest entry changes, and an entry
        woken in the fifth cycle is selected as usual rather than rotated. The
        RTL already did this.
-     - to be written: ``test=defer``, producer in another pair selected in
-       the update cycle behind two class 2 selects
+     - ``test=redefer``, wake in the fifth cycle of the wait: the consumer
+       issues clean in ``m + 9``, not rotated. Passes (run at 447c4dd)
    * - 38
      - The deferral word of a rotated op whose registers are all clean in
        execution was not defined, and an op not returned would keep its
