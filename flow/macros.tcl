@@ -125,6 +125,11 @@ set core_right [[$block getCoreArea] xMax]
 for {set i 1} {$i < [llength $stack_tops]} {incr i 2} {
     set west [lindex $stack_tops $i 1]
     set east [expr {$i + 1 < [llength $stack_tops] ? [lindex $stack_tops [expr {$i + 1}] 0] : $core_right}]
+    # slice 1's column stops at its own edge, ahead of the middle column
+    set slice_right [expr {round([lindex [slice_span [expr {$i / 2}]] 1] * [$block getDbUnitsPerMicron])}]
+    if {$i + 1 < [llength $stack_tops] && $slice_right < $east} {
+        set east $slice_right
+    }
     set column [odb::dbBlockage_create $block $west $payload_top $east [lindex $stack_tops $i 2]]
     $column setSoft
     $column setMaxDensity $column_density

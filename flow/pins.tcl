@@ -17,14 +17,15 @@ proc port_names {pattern} {
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 
-# north: clock and reset in the middle, dispatch lane and credits of port p
-# above slice p
+# north: clock and reset in the middle, the dispatch lanes and credits over
+# the middle column, where the lane registers stand
+# Every lane reaches every sub-queue through the crossbar. The pins need about
+# 65 um of edge, a little more than the column, so they are centred on it.
 set_io_pin_constraint -pin_names {core_clk core_rst_n} -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
-for {set port 0} {$port < 4} {incr port} {
-    lassign [slice_span $port] left right
-    set names [concat "disp_valid\[$port\]" [bus_bits disp_uop $port 160] [bus_bits credit_count $port 6]]
-    set_io_pin_constraint -pin_names $names -region top:$left-$right
-}
+lassign [middle_span] middle_left middle_right
+set dispatch_centre [expr {($middle_left + $middle_right) / 2.0}]
+set dispatch_names [concat [port_names disp_valid*] [port_names disp_uop*] [port_names credit_count*]]
+set_io_pin_constraint -pin_names $dispatch_names -region top:[expr {$dispatch_centre - 40}]-[expr {$dispatch_centre + 40}]
 
 # south: issue and deferral lane p under slice p, load tags in the middle
 for {set port 0} {$port < 4} {incr port} {

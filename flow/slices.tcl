@@ -12,9 +12,21 @@ proc core_box {} {
     lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }
 }
 
+# The scoreboard and the dispatch lanes serve every slice and hold about as
+# many cells as one slice. They get a column of their own between slices 1
+# and 2. Without it they filled slice 1's sub-queue column, that sub-queue
+# moved west of its own stacks, and its wires overflowed global routing under
+# them. A 46 um column, whose area per cell would match a slice's, left the
+# slices 3 tracks short; 36 um left at most one.
+set ::middle_width 36.0
+
 proc slice_span {port} {
     lassign [core_box] x0 y0 x1 y1
-    set width [expr {($x1 - $x0 - $::west_reserve - $::east_reserve) / 4.0}]
-    set left [expr {$x0 + $::west_reserve + $port * $width}]
+    set width [expr {($x1 - $x0 - $::west_reserve - $::east_reserve - $::middle_width) / 4.0}]
+    set left [expr {$x0 + $::west_reserve + $port * $width + ($port >= 2 ? $::middle_width : 0.0)}]
     list $left [expr {$left + $width}]
+}
+
+proc middle_span {} {
+    list [lindex [slice_span 1] 1] [lindex [slice_span 2] 0]
 }
