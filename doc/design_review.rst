@@ -9,7 +9,8 @@ the specification, and every finding names the test or run that covers it.
 Rows 19 on come from a review of the re-insertion and drain path after the RTL
 freeze, of the change that it led to and of a pipeline model of that change.
 Rows 33 on come from a second review of the specification and interface of that
-change. A test or run that does not exist yet is marked "to be written", and a
+change. Rows 50 on come from a review of the floorplan's middle column, given
+only the requirements and the changed specification. A test or run that does not exist yet is marked "to be written", and a
 fix that only states behaviour that no test checks yet is marked "specified, no
 test".
 
@@ -527,6 +528,42 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - low
      - The specification counts it: 680 flops against about 850 places left
        at 29 entries, which would leave about 170.
+     - \-
+   * - 50
+     - The 668 dispatch and credit pins cannot stand over the 36 um middle
+       column at two M5 tracks a pin: the pin placer needs 64 um there and
+       stops (PPL-0111) on a 36 um region.
+     - medium
+     - The specification now centres the pins on the column over 80 um of
+       the north edge, as the layout's pin script already did.
+     - route-15, ``make check-floorplan`` (pins by edge), pin order files
+   * - 51
+     - ``core_clk`` and ``core_rst_n`` share their span with the dispatch
+       pins, next to 668 switching pins.
+     - low
+     - Stated in the pin table. The clock pins keep the middle 4 um of the
+       edge, and the tree's timing is held by sign-off's clock checks.
+     - route-15, sign-off run 5
+   * - 52
+     - The narrower slice makes the sub-queue cluster taller, which adds an
+       estimated 8 to 11 ps of wire to the wakeup and select loop.
+     - low
+     - Counted in section Sizes and margins. The layout's setup slack is the
+       measure.
+     - route-15, sign-off run 5 (setup at SS)
+   * - 53
+     - Two sentences of the floorplan were contradicted by the column: the
+       scoreboard look-ups and entry frees now leave the slice, and they run
+       east-west too.
+     - low
+     - Both sentences corrected.
+     - \-
+   * - 54
+     - The column's width and the slice width were cited to a runs record,
+       not derived.
+     - low
+     - Section Sizes and margins derives them from the cell counts of
+       route-14 and the layout trials.
      - \-
 
 Model checking later added five rules of its own, among them that a clean

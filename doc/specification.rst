@@ -339,9 +339,9 @@ Cycle  Work
 5      ``issue_valid`` of the first re-inserted op, against a target of seven
 =====  ===================================================================================
 
-The table gives cycles, not places. On route-14 the register of cycle 0 stands
-127 um in from the east pins, where its loads are, and the wire from the pin
-is part of the ``ret_*`` budget (integration notes, section Pins and budgets).
+The table gives cycles, not places. The placer puts the register of cycle 0
+where its loads are, well in from the east pins, and the wire from the pin is
+part of the ``ret_*`` budget (integration notes, section Pins and budgets).
 
 An entry's poison is the OR of its sources' poison, and a poisoned entry issues
 poisoned. This happens when a source waits for a load whose miss has not yet
@@ -739,17 +739,27 @@ synthesized cell area (section Sizes and margins).
 
 .. code-block:: text
 
-            north: dispatch lanes and credits, scoreboard in the middle, core_clk
-     +------+-----------------+-----------------+-----------------+-----------------+-----+
-     | AXI  | slice 0         | slice 1         | slice 2         | slice 3         | ret |
-     | MBIST| pair 0  SQ 0    | pair 1  SQ 1    | pair 2  SQ 2    | pair 3  SQ 3    |     |
-     +------+-----------------+-----------------+-----------------+-----------------+-----+
+                       north: dispatch lanes and credits over the middle column, core_clk
+     +------+----------------+----------------+--------+----------------+----------------+-----+
+     | AXI  | slice 0        | slice 1        | middle | slice 2        | slice 3        | ret |
+     | MBIST| pair 0  SQ 0   | pair 1  SQ 1   | SB, DL | pair 2  SQ 2   | pair 3  SQ 3   |     |
+     +------+----------------+----------------+--------+----------------+----------------+-----+
             south: issue port i and deferral lane i under slice i, load tags in the middle
 
-Each port is a vertical slice about 88 um wide, port 0 to port 3 from west to
+Each port is a vertical slice about 78 um wide, port 0 to port 3 from west to
 east. A slice holds its bank pair, its sub-queue with the two payload macros,
 and its issue and deferral registers, so deferral, re-insertion and issue stay
-inside it. The six buffer macros of a slice stand in two stacks of three, one
+inside it, apart from the look-ups that re-inserted ops and dispatched ops
+make in the scoreboard and the entry frees that reach the credit registers.
+The scoreboard (SB) and the dispatch lanes with their crossbar (DL)
+serve every slice and hold about as many cells as one slice, so they stand in
+a column of their own, 36 um wide, between slices 1 and 2. The 668 dispatch
+and credit pins need about 64 um of edge at two M5 tracks a pin, so they are
+centred on the column over 80 um of the north edge, and ``core_clk`` and
+``core_rst_n`` stand among them at the middle of the edge. Without that column the placer put them in slice
+1's sub-queue column and moved slice 1's sub-queue west of its own stacks
+(route-14). The column's width comes from the layout trials in the runs
+record Global-route overflow after route-14. The six buffer macros of a slice stand in two stacks of three, one
 bank each, mirrored so that their pins (left edge, M4) face a shared channel of
 about 12 um that holds the collar registers and MBIST muxes. The macros of a
 stack stand one 2.16 um grid step apart, because abutted macros bring the M4
@@ -758,15 +768,17 @@ beside the stacks, with its payload macros at its southern edge next to the
 issue registers. The entries of a sub-queue are placed as one cluster, because
 the wakeup and select loop must close inside it.
 
-Only the grant buses, the load buses, the dispatch crossbar, restore, miss
-return and the MBIST bus run east-west. They cross the macros on M6, since the
+Only the grant buses, the load buses, the dispatch crossbar, the scoreboard
+look-ups and entry frees, restore, miss return and the MBIST bus run
+east-west. They cross the macros on M6, since the
 macros block M1 to M4 only. North-south buses run on M5 and M7 and
 through the channels.
 
 =====  ======================================================================
 Edge   Pins
 =====  ======================================================================
-north  ``disp_*``, ``credit_*``, ``core_clk`` and ``core_rst_n`` in the middle
+north  ``disp_*`` and ``credit_*`` over 80 um centred on the middle column,
+       ``core_clk`` and ``core_rst_n`` among them at the middle of the edge
 south  ``issue_*``, ``defer_*`` (lane i under slice i), ``load_*`` in the middle
 east   ``ret_*``
 west   ``s_axi_*``, ``axi_clk``, ``axi_rst_n``, ``scan_*``, ``test_mode``,
@@ -844,9 +856,23 @@ which the floorplan rounds up to whole rows and sites: a core of 366.120 um by
 91.530 um (4.0:1, 33,511 um²) inside a die of 368.280 um by 93.690 um, which is
 34,504 um² of die area. Route-9 and route-10 have this outline. From the freeze on, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
-um tall, which leaves about 24 um of the strip's height for the lane and issue
-registers, and a slice's two stacks and channel take about 45 um of its 88 um
-width.
+um tall, which leaves about 22 um of the core's height for the deferral and
+issue registers, and a slice's two stacks and channel take about 45 um of its
+78 um width.
+
+The core's 366.12 um are shared as follows. The west end keeps 14 um for the
+AXI slave, the registers and the MBIST controller, and the east end 4 um for
+the retire inputs. Route-14, with four equal slices, had about 18,000 of its
+98,000 cells in the scoreboard and the dispatch lanes and about 18,800 in each
+slice. A column whose free area per cell matched a slice's would be about 46 um
+wide, but the bands over a slice's stacks are held to 40% for the east-west
+buses, so the slices need more than their share. The layout trials (runs
+record Global-route overflow after route-14) left the slices 3 tracks short of
+routing at 46 um and at most one track at 36 um. That gives four slices of
+(366.12 - 18 - 36) / 4 = 78.03 um and the column of 36 um between slices 1 and
+2. Each slice's sub-queue column is then about 32.6 um wide instead of 41.6,
+so the sub-queue cluster is taller and narrower, which adds an estimated 8 to
+11 ps of wire to the wakeup and select loop.
 
 Timing
 ~~~~~~
@@ -859,7 +885,7 @@ loop takes about 690 ps, which leaves about 170 ps for the wires inside a
 sub-queue cluster. The first placement (run record Placement of the first full
 netlist) found the loop at 30 cells and about 910 ps, a miss of 67 ps at 29
 entries. The estimate left out the buffer trees that carry the booking state
-and the select to every entry, so the loop still needs work in the RTL. A grant copy to the farthest sub-queue (about 265 um) has a
+and the select to every entry, so the loop still needs work in the RTL. A grant copy to the farthest sub-queue (about 270 um) has a
 full cycle.
 
 The macros have a typical-only timing view, with a read of 218 ps, and sign-off
@@ -883,8 +909,10 @@ Ports                 Clock     Budget  Inside
 ``s_axi_`` both ways  1,904 ps  665 ps  1,209 ps
 ====================  ========  ======  ========
 
-So every port is registered next to its pin, and restore and miss return get a
-cycle of their own to cross the strip to each slice.
+So every port is registered in the cycle it arrives, and restore and miss
+return get a cycle of their own to cross the strip to each slice. The register
+need not stand beside its pin: the placer puts it near its loads, and the wire
+from the pin counts against the port's budget.
 
 Drain and re-insertion
 ~~~~~~~~~~~~~~~~~~~~~~
