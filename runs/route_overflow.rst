@@ -6,8 +6,9 @@ two horizontal gcell edges of M2 under the south-east and south-west corners
 of slice 1's stacks (x 116.9 and 130.5 um, y 8.6 to 10.8 um). The router
 reports both as over the adjusted capacity with free tracks left, and
 detailed routing ends with no violation. We ran twelve trials from route-14's
-netlist (commit 6544fff) to find the cause and reach zero. None did, and none
-is kept. The flow still builds route-14.
+netlist (commit 6544fff) to find the cause, and then four with a column of
+its own for the scoreboard and the dispatch lanes. That column is kept, as
+route-15, which starts detailed routing with 1 track of overflow.
 
 What crosses the two edges
 --------------------------
@@ -72,9 +73,49 @@ crowding of slice 1 and the east-west crossbar traffic on the two bands, not
 one setting. The fix that the trials point to is a floorplan revision: a
 column for the scoreboard and the dispatch lanes between slices 1 and 2, with
 the dispatch pins above it, so that slice 1's sub-queue keeps its own column.
-That changes the slice spans of the specification's floorplan, needs a review
-of the plan and a whole sign-off run, and was not done. The overflow stays
-open at route-14's 2 tracks.
+
+The middle column
+-----------------
+
+Route-14 had about 18,000 of its 98,000 cells in the scoreboard and the
+dispatch lanes, and about 18,800 in each slice. A column whose free area per
+cell matched a slice's would be 46 um wide. The slices' bands over the stacks
+are held to 40%, so they need more than that share, and the trials settled
+the width.
+
+===========  ==========================================================  ===================  ==========================================
+trial        change from route-14                                        overflow, tracks     where the last overflow lies
+===========  ==========================================================  ===================  ==========================================
+overflow-13  a 46 um middle column, dispatch pins centred on it          0, 0, 5, 3           the slices
+overflow-14  the same at 36 um                                           0, 0, 0, 0           none, but the routed ECO left ``core_rst_n``
+                                                                                              open (see below)
+route-15     overflow-14 with a port buffer at every switching input     1, 1, 1, 1           M3, south band at slice 2's west stack
+             from placement on
+overflow-15  route-15 with the south band under each stack at 40%        4, 4, 4, 4           the south band
+===========  ==========================================================  ===================  ==========================================
+
+In overflow-14, design repair during placement had taken out the buffer at
+``core_rst_n``. The routed ECO adds one at every input that meets logic, and
+the router could not reach the new buffer's input on M2 in four rounds, so
+the net stayed open and extraction stopped. Route-15 adds those buffers right
+after placement, held by dont_touch, and the tree and routing stages wire them
+with the rest. That change alone turned overflow-14's zero into one track, so
+the zero was not robust either.
+
+=======================================  ==============  ==============
+global route, slow corner                route-14        route-15
+=======================================  ==============  ==============
+first route, overflow                    21 tracks       1 track
+die over 100% of what routing can fill   11.0%           6.8%
+wire length                              1,258,131 um    1,165,219 um
+setup repair, endpoints and buffers      246, 2,546      21, 0
+hold buffers                             1,811           1,606
+routed ECO, setup and hold WNS           +18.0, +6.2 ps  +31.8, +7.8 ps
+=======================================  ==============  ==============
+
+The tree stage adds 3,832 hold buffers in route-15, against 3,512 in
+route-14. Route-15 starts detailed routing with 1 track of overflow, which
+stays open.
 
 What was not checked
 --------------------
