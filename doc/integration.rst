@@ -7,9 +7,9 @@ read and execution to the south, with the retire unit at its east end and the
 chip's control bus and test access at its west end. The port behaviour is
 specified in the interface document (Bellatrix-IQ interface), the design in the
 specification. Every figure below names the layout or run it comes from. The
-layout is route-14, which the flow builds from commit 44e3476 on with the
-current RTL (final DEF md5 e7ad7802), the layout that sign-off run 4
-judged.
+layout is route-15, which the flow builds from commit ea20bf4 on with the
+current RTL (final DEF md5 b4342207). Its RTL is route-14's, and the figures
+credited to sign-off run 4 were measured on route-14.
 
 Placement and orientation
 -------------------------
@@ -30,35 +30,41 @@ from a register, so each neighbour sees the block one register deep. Signal pins
 exact order of each edge, one row a pin with its layer and the offset of its
 centre from the south-west corner along the edge. They are generated from the
 final DEF (``make pins``), and sign-off holds them equal to rebuilt ones. The
-committed files are route-14's, and the table below is taken from them. Each
+committed files are route-15's, and the table below is taken from them. Each
 group keeps its edge and region, but the layout orders the pins inside each
-region afresh for every netlist, so pins move whenever the RTL changes. From
-route-13 to route-14, 2,033 of the 2,283 pins moved, ``credit_count[7]`` by
-63 um and ``ret_miss`` by 49 um (from 34.4 to 83.1 um). The chip must
-therefore take the pin order files from the same run as the LEF.
+region afresh for every placement, so pins move whenever the RTL or the
+floorplan changes. From route-14 to route-15, with the same RTL, 2,184 of the
+2,283 pins moved. The dispatch and credit pins went to the middle column, by
+up to 209.8 um (``disp_uop[611]`` from 361.6 to 151.9 um), the retire pins by
+up to 65.8 um (``ret_restore[0]`` from 88.5 to 22.8 um), 1,420 south pins by
+up to 58.3 um and 92 west pins by up to 7.6 um. The chip must therefore take
+the pin order files from the same run as the LEF.
 
-The lanes and ports are grouped by slice. Slice i spans 87.03 um of the core
-from x = 15.08 + 87.03i um, so slice 0 runs from 15.08 to 102.11 um and slice
-3 from 276.17 to 363.20 um.
+The ports are grouped by slice. Slice i spans 78.03 um of the core from x =
+15.08 + 78.03i um, plus 36 um for slices 2 and 3, so the slices run from 15.08
+to 93.11, 93.11 to 171.14, 207.14 to 285.17 and 285.17 to 363.20 um. The
+middle column between slices 1 and 2, from 171.14 to 207.14 um, holds the
+scoreboard and the dispatch lanes (route-15, ``flow/slices.tcl``).
 
 =====  ==========================  =====  =====  ==============  ===============================
 Edge   Neighbour                   Pins   Layer  Span (um)       Groups, west to east or
                                                                  south to north
 =====  ==========================  =====  =====  ==============  ===============================
-north  rename                      670    M5     15.1 to 363.2   ``disp_*`` of lane i and
-                                                                 ``credit_count`` of sub-queue i
-                                                                 over slice i, ``core_rst_n``
-                                                                 and ``core_clk`` at 182.2 and
-                                                                 182.3
-south  register read, execution    1,428  M5     15.1 to 332.6   ``issue_*`` and ``defer_*`` of
+north  rename                      670    M5     149.2 to 229.1  ``disp_*`` of all four lanes
+                                                                 and ``credit_count``, centred
+                                                                 on the middle column,
+                                                                 ``credit_count`` at 157.1 to
+                                                                 181.4, ``core_rst_n`` and
+                                                                 ``core_clk`` at 182.2 and 186.1
+south  register read, execution    1,428  M5     15.1 to 362.6   ``issue_*`` and ``defer_*`` of
                                                                  port i under slice i, ``load_*``
-                                                                 at 182.1 to 186.8
-east   retire unit                 3      M4     83.1 to 91.5    ``ret_miss`` at 83.1,
-                                                                 ``ret_restore`` at 88.5 and 91.5
+                                                                 at 176.2 to 185.0
+east   retire unit                 3      M4     22.8 to 71.8    ``ret_restore`` at 22.8 and
+                                                                 60.4, ``ret_miss`` at 71.8
 west   control bus, test access    182    M4     1.2 to 92.6     ``scan_*``, ``test_mode`` and
                                                                  ``mbist_*`` at 1.2 to 46.8,
                                                                  ``axi_rst_n``, ``s_axi_*`` and
-                                                                 ``axi_clk`` (at 52.8) at 46.9
+                                                                 ``axi_clk`` (at 53.0) at 46.9
                                                                  to 92.6
 =====  ==========================  =====  =====  ==============  ===============================
 
