@@ -301,8 +301,9 @@ stand 21.6 um apart, the VSS straps from x = 8.28 um and the VDD straps from x =
 19.08 um (left edges). The chip's M9 straps must land on them at the same pitch.
 Below them the block has its own 17 horizontal M8 straps, 1.6 um wide, VDD
 and VSS alternating 5.4 um apart from y = 4.28 um, so each net's straps stand
-10.8 um apart (route-15 abstract, ``make views``). The abstract shows them as obstructions, so the chip's M8 straps stop at
-the block's edges and the block is fed through M9 alone. Inside, M7 straps at
+10.8 um apart (route-15 abstract, ``make views``). The abstract shows them as
+obstructions, so the chip's M8 straps stop at the block's edges and the block
+is fed through M9 alone. Inside, M7 straps at
 5.4 um, M5 and M6 straps over the whole core and M1 and M2 rails complete the
 grid.
 
@@ -330,8 +331,8 @@ AO22x1 (a 2:1 mux with one of the inverters) and one SDFHx1, all LVT. Every
 input is tied low by the group's own TIELO cell, every output is open, and
 every cell is named ``spare_slice<i>_*``. The spare flop is clocked by a leaf
 of the core_clk tree, with its scan enable tied low, and is on no chain. The
-groups lie at these places in route-15's final DEF (corners of the cells' box, in um
-from the block's south-west corner):
+groups lie at these places in route-15's final DEF (corners of the cells'
+box, in um from the block's south-west corner):
 
 =====  ========================  =============================
 Slice  Cells                     Box (x, y)
