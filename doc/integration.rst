@@ -40,9 +40,10 @@ up to 65.8 um (``ret_restore[0]`` from 88.5 to 22.8 um), 1,420 south pins by
 up to 58.3 um and 92 west pins by up to 7.6 um. The chip must therefore take
 the pin order files from the same run as the LEF.
 
-The ports are grouped by slice. Slice i spans 78.03 um of the core from x =
-15.08 + 78.03i um, plus 36 um for slices 2 and 3, so the slices run from 15.08
-to 93.11, 93.11 to 171.14, 207.14 to 285.17 and 285.17 to 363.20 um. The
+The issue and deferral ports are grouped by slice. Slice i spans 78.03 um of
+the core from x = 15.08 + 78.03i um, plus 36 um for slices 2 and 3, so the
+slices run from 15.08 to 93.11, 93.11 to 171.14, 207.14 to 285.17 and 285.17
+to 363.20 um. The
 middle column between slices 1 and 2, from 171.14 to 207.14 um, holds the
 scoreboard and the dispatch lanes (route-15, ``flow/slices.tcl``).
 
