@@ -101,11 +101,11 @@ The first cell behind a pin is not always beside it, and the margins above
 already pay for the wire. Every dispatch lane reaches all four sub-queues
 through the crossbar, so the lane registers stand beside the scoreboard in the
 middle column, under the dispatch pins and at most 63.4 um from them. The
-retire inputs and the valid bits of the issue and deferral lanes fan out over
-a whole slice or the whole block. The table gives the Manhattan distance from a pin's centre
-to the centre of the first cell behind it that is not a buffer (route-15,
-``make port-reach``). A chip that places its own registers near the block's
-pins should count these wires to the block's side.
+retire inputs and the valid bits of the issue and deferral lanes fan out over a
+whole slice or the whole block. The table gives the Manhattan distance from a
+pin's centre to the centre of the first cell behind it that is not a buffer
+(route-15, ``make port-reach``). A chip that places its own registers near the
+block's pins should count these wires to the block's side.
 
 =================================  ==================================  ========  ========
 Pins                               First cell                          Mean, um  Max, um
