@@ -68,6 +68,25 @@ package biq_ref_pkg;
     longint hi;
   } window_t;
 
+  // one slot write of a bank pair, with the cycles in which it counts in span
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  typedef struct {
+    int     id;
+    bit     ckpt;
+    longint from;       // first cycle in span
+    longint last;       // last cycle in span, unless cleared first
+    longint cleared;    // first cycle after a restore cleared it
+    bit     dropped;    // the tail moved back over it, so it never counts as a hole
+  } span_entry_t;
+
+  typedef struct {
+    int     id;
+    bit     ckpt;
+    longint from;
+    longint last;
+  } reserve_entry_t;
+
   // xorshift generator, the same in every simulator
   class biq_rng;
     longint unsigned state;
@@ -184,9 +203,14 @@ package biq_ref_pkg;
     longint  rotations_total;
     // buffer slots from the head to the tail: op id, -1 cleared, -2 re-inserted
     int      slots [PORTS][$];
-    // first poisoned issues and re-issues of each port, by issue cycle
-    int      poisoned_at [PORTS][longint];
-    int      reissued_at [PORTS][longint];
+    // span and reserved of each bank pair: slot writes in write order and
+    // reservations, with the cycles of the interface's table
+    span_entry_t    span_entries [PORTS][$];
+    reserve_entry_t reserve_entries [PORTS][$];
+    longint         space_restores [$];
+    longint         space_cycle [PORTS];
+    int             space_low [PORTS];
+    int             space_high [PORTS];
 
     // tag state
     bit [1:0]   tag_base [REGS];
@@ -262,8 +286,9 @@ package biq_ref_pkg;
         poisoned_ops[p].delete();
         buffer_ops[p].delete();
         slots[p].delete();
-        poisoned_at[p].delete();
-        reissued_at[p].delete();
+        span_entries[p].delete();
+        reserve_entries[p].delete();
+        space_cycle[p] = -1;
         booked[p].delete();
         booked_poison[p].delete();
         booked_unsure[p].delete();
@@ -280,6 +305,7 @@ package biq_ref_pkg;
       miss_cycles.delete();
       miss_updates.delete();
       miss_pending.delete();
+      space_restores.delete();
       credit_history.delete();
       for (int c = 0; c < CHECKPOINTS; c++) restore_cycles[c].delete();
       first_reissue = -1;
@@ -696,7 +722,7 @@ package biq_ref_pkg;
       if (poison) begin
         op.state = OP_POISONED;
         poisoned_total++;
-        poisoned_at[port][cycle] = poisoned_at[port].exists(cycle) ? poisoned_at[port][cycle] + 1 : 1;
+        reserve_space(port, op, cycle - 2);
         if (op.restored_at >= 0) op.state = OP_CANCELLED;
         else poisoned_ops[port].push_back(op.id);
         check_space(port);
@@ -811,13 +837,15 @@ package biq_ref_pkg;
 
       if (!poison) begin
         op.state = (op.restored_at >= 0) ? OP_CANCELLED : OP_DONE;
-        reissued_at[port][cycle] = reissued_at[port].exists(cycle) ? reissued_at[port][cycle] + 1 : 1;
+        leave_span(port, op.id, cycle - 1);
         reinsert_broadcast(op, port, select_cycle, 0, 0);
         return;
       end
 
-      // A re-deferral keeps span + reserved, so it counts in neither table of
-      // buffer_free. A rotation books nothing and covers its pair again.
+      // A re-deferral moves from span to reserved in one cycle. A rotation
+      // books nothing and covers its pair again.
+      leave_span(port, op.id, cycle - 3);
+      reserve_space(port, op, cycle - 2);
       redeferrals_total++;
       op.redeferrals++;
       op.selected = select_cycle;
@@ -888,44 +916,160 @@ package biq_ref_pkg;
       check_credits(credit_count);
       if (cycle % 64 == 0) begin
         prune_tags();
-        prune_space(cycle - 16);
+        prune_space(cycle - 32);
       end
       check_stalls();
     endfunction
 
-    // Room for a poisoned select of a port in cycle t, from the state at the
-    // start of cycle t - 1: every op issued poisoned up to cycle t + 1 (selected
-    // up to t - 2) counts until its re-issue is at issue_valid, which must be in
-    // cycle t - 1 or earlier. Called in cycle t + 3, once its issues are noted.
-    function int buffer_free(int port, longint select_cycle);
-      int used;
-      used = slots[port].size() + poisoned_ops[port].size();
-      for (longint c = select_cycle + 2; c <= select_cycle + 3; c++) if (poisoned_at[port].exists(c)) used -= poisoned_at[port][c];
-      for (longint c = select_cycle; c <= select_cycle + 3; c++) if (reissued_at[port].exists(c)) used += reissued_at[port][c];
-      return SLOTS - used;
+    // A sub-queue op at issue_valid in cycle i with poison 1, and a
+    // re-deferral, count in reserved from i - 2. A restore of their checkpoint
+    // at the pins in cycle r ends it after r + 2.
+    function void reserve_space(int port, biq_op op, longint from);
+      reserve_entry_t entry;
+      entry.id = op.id;
+      entry.ckpt = op.ckpt;
+      entry.from = from;
+      entry.last = (op.restored_at >= 0) ? op.restored_at + RESTORE_ISSUE_LAST : NEVER;
+      reserve_entries[port].push_back(entry);
+      space_cycle[port] = -1;
     endfunction
 
-    // The count is exact while no restore is near and the buffer holds no
-    // cleared slot, whose skip at the head the specification leaves open.
-    function bit buffer_free_exact(int port, longint select_cycle);
-      foreach (slots[port][i]) if (slots[port][i] == -1) return 0;
-      for (int c = 0; c < CHECKPOINTS; c++) begin
-        foreach (restore_cycles[c][i]) begin
-          if (restore_cycles[c][i] >= select_cycle - 12 && restore_cycles[c][i] <= select_cycle + 3) return 0;
+    // A deferral at the pins in cycle d leaves reserved after d + 1 and
+    // counts in span from d + 2.
+    function void write_space(int port, biq_op op);
+      span_entry_t entry;
+      for (int k = 0; k < reserve_entries[port].size(); k++) begin
+        if (reserve_entries[port][k].id == op.id && reserve_entries[port][k].last == NEVER) begin
+          reserve_entries[port][k].last = cycle + 1;
+          break;
         end
       end
-      return 1;
+      entry.id = op.id;
+      entry.ckpt = op.ckpt;
+      entry.from = cycle + 2;
+      entry.last = NEVER;
+      entry.cleared = NEVER;
+      entry.dropped = 0;
+      span_entries[port].push_back(entry);
+      space_cycle[port] = -1;
     endfunction
 
+    function void leave_span(int port, int id, longint last_cycle);
+      for (int k = span_entries[port].size() - 1; k >= 0; k--) begin
+        if (span_entries[port][k].id == id && span_entries[port][k].last == NEVER) begin
+          span_entries[port][k].last = last_cycle;
+          break;
+        end
+      end
+      space_cycle[port] = -1;
+    endfunction
+
+    function bit span_hole(span_entry_t entry);
+      return entry.cleared <= entry.last && !entry.dropped;
+    endfunction
+
+    // A restore of c at the pins in cycle r clears the slots of c from r + 3
+    // and ends the reservations of c after r + 2.
+    function void restore_space(int c);
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (reserve_entries[p][k]) begin
+          if (reserve_entries[p][k].ckpt == c && reserve_entries[p][k].last > cycle + RESTORE_ISSUE_LAST) reserve_entries[p][k].last = cycle + RESTORE_ISSUE_LAST;
+        end
+        foreach (span_entries[p][k]) begin
+          if (span_entries[p][k].ckpt == c && span_entries[p][k].cleared == NEVER) span_entries[p][k].cleared = cycle + RESTORE_ISSUE_LAST + 1;
+        end
+        space_cycle[p] = -1;
+      end
+      if (space_restores.size() == 0 || space_restores[$] != cycle) space_restores.push_back(cycle);
+    endfunction
+
+    // The tail moves back over the cleared slots at its end when the restore
+    // is applied, at the end of cycle r + 2, before a write of that edge.
+    function void restore_tail();
+      foreach (space_restores[i]) begin
+        if (space_restores[i] + RESTORE_ISSUE_LAST != cycle) continue;
+        for (int p = 0; p < PORTS; p++) begin
+          for (int k = span_entries[p].size() - 1; k >= 0; k--) begin
+            if (span_entries[p][k].from >= cycle + 1) continue;
+            if (!(span_entries[p][k].cleared <= cycle + 1 && span_hole(span_entries[p][k]))) break;
+            span_entries[p][k].dropped = 1;
+          end
+          space_cycle[p] = -1;
+        end
+      end
+    endfunction
+
+    // span + reserved of a bank pair in cycle x, from the interface's table.
+    // The low count takes the ops held and reserved. The high count adds the
+    // cleared slots that the head has not surely passed, because the
+    // interface gives no cycle in which the head skips them, and the
+    // reservations of ops selected in cycle 0 or 1 of a restore of their own
+    // checkpoint, which count in cycles 1 and 2 but never issue. Both are
+    // equal while no restore is near and no cleared slot is left.
+    function void space_counts(int port, longint x, output int low, output int high);
+      int held;
+      int holes;
+      int reserved;
+      int unseen;
+      bit passed;
+      if (space_cycle[port] == x) begin
+        low = space_low[port];
+        high = space_high[port];
+        return;
+      end
+      held = 0;
+      holes = 0;
+      passed = 0;
+      for (int k = span_entries[port].size() - 1; k >= 0; k--) begin
+        span_entry_t entry;
+        entry = span_entries[port][k];
+        if (entry.from > x) continue;
+        if (x <= entry.last && x < entry.cleared) held++;
+        else if (entry.cleared <= x && span_hole(entry) && !passed) holes++;
+        if (entry.last < x && entry.last < entry.cleared) passed = 1;
+      end
+      reserved = 0;
+      foreach (reserve_entries[port][k]) begin
+        if (reserve_entries[port][k].from <= x && x <= reserve_entries[port][k].last) reserved++;
+      end
+      unseen = 0;
+      foreach (space_restores[i]) begin
+        if (x == space_restores[i] + 1) unseen += 1;
+        if (x == space_restores[i] + 2) unseen += 2;
+      end
+      low = held + reserved;
+      high = held + holes + reserved + unseen;
+      space_cycle[port] = x;
+      space_low[port] = low;
+      space_high[port] = high;
+    endfunction
+
+    // Entries that no longer count go, from the front of the write order for
+    // slots so that the holes behind a live slot stay.
     function void prune_space(longint oldest);
       for (int p = 0; p < PORTS; p++) begin
-        longint gone [$];
-        foreach (poisoned_at[p][c]) if (c < oldest) gone.push_back(c);
-        foreach (gone[i]) poisoned_at[p].delete(gone[i]);
-        gone.delete();
-        foreach (reissued_at[p][c]) if (c < oldest) gone.push_back(c);
-        foreach (gone[i]) reissued_at[p].delete(gone[i]);
+        bit passed [$];
+        bit later;
+        later = 0;
+        passed = {};
+        for (int k = span_entries[p].size() - 1; k >= 0; k--) begin
+          passed.push_front(later);
+          if (span_entries[p][k].last < oldest && span_entries[p][k].last < span_entries[p][k].cleared) later = 1;
+        end
+        while (span_entries[p].size() > 0) begin
+          span_entry_t entry;
+          entry = span_entries[p][0];
+          if (entry.last >= oldest && entry.cleared >= oldest) break;
+          if (span_hole(entry) && !passed[0]) break;
+          void'(span_entries[p].pop_front());
+          void'(passed.pop_front());
+        end
+        for (int k = reserve_entries[p].size() - 1; k >= 0; k--) begin
+          if (reserve_entries[p][k].last < oldest) reserve_entries[p].delete(k);
+        end
+        space_cycle[p] = -1;
       end
+      while (space_restores.size() > 0 && space_restores[0] + RESTORE_ISSUE_LAST < oldest) void'(space_restores.pop_front());
     endfunction
 
     // an op requests in a select cycle whatever the design's choices left open
@@ -957,8 +1101,11 @@ package biq_ref_pkg;
         end
       end
       if (poisoned) begin
+        int low;
+        int high;
         if (defer_disable || mode_unsure || select_cycle <= mode_changed + 4) return 0;
-        if (!buffer_free_exact(op.port, select_cycle) || buffer_free(op.port, select_cycle) < 2) return 0;
+        space_counts(op.port, select_cycle - 1, low, high);
+        if (SLOTS - high < 2) return 0;
       end
       bus = select_cycle + 1 + ((op.lat == LAT_LOAD) ? 0 : op.lat);
       if (booked[op.port].exists(bus) && booked[op.port][bus] < select_cycle) return 0;
@@ -969,9 +1116,12 @@ package biq_ref_pkg;
 
     function string describe_request(biq_op op, longint select_cycle);
       string text;
+      int low;
+      int high;
       text = $sformatf(" (class %0d, dispatched %0d", op.lat, op.dispatched);
       for (int k = 0; k < 2; k++) if (op.src_valid[k]) text = {text, $sformatf(", source %h in %b", op.src[k], tag_states(op.src[k], op.port, select_cycle))};
-      text = {text, $sformatf(", %0d free slots", buffer_free(op.port, select_cycle))};
+      space_counts(op.port, select_cycle - 1, low, high);
+      text = {text, $sformatf(", %0d free slots", SLOTS - high)};
       foreach (miss_cycles[i]) if (miss_cycles[i] > select_cycle - 16 && miss_cycles[i] < select_cycle + 4) text = {text, $sformatf(", miss return %0d", miss_cycles[i])};
       text = {text, ")"};
       return text;
@@ -995,8 +1145,13 @@ package biq_ref_pkg;
       select_cycle = cycle - SELECT_TO_ISSUE;
       chosen = valid ? int'(word[31:0]) : -1;
       reinserted = valid && ops.exists(chosen) && ops[chosen].reissued == cycle;
-      if (valid && !reinserted && word[IW_POISON] && buffer_free_exact(port, select_cycle) && buffer_free(port, select_cycle) < 2)
-        error($sformatf("port %0d select %0d chose poisoned op %0d with %0d free slots", port, select_cycle, chosen, buffer_free(port, select_cycle)));
+      if (valid && !reinserted && word[IW_POISON]) begin
+        int low;
+        int high;
+        space_counts(port, select_cycle - 1, low, high);
+        if (SLOTS - low < 2)
+          error($sformatf("port %0d select %0d chose poisoned op %0d with %0d free slots in cycle %0d (span + reserved %0d to %0d)", port, select_cycle, chosen, SLOTS - low, select_cycle - 1, low, high));
+      end
       if (reinserted || restore_near(select_cycle)) return;
       foreach (queue_ops[port][i]) begin
         biq_op older;
@@ -1031,6 +1186,7 @@ package biq_ref_pkg;
       op.defer_word = word;
       op.deferred_at = cycle;
       op.state = OP_DEFERRED;
+      write_space(port, op);
       buffer_ops[port].push_back(id);
       slots[port].push_back(id);
       if (slots[port].size() > SLOTS) error($sformatf("bank pair %0d: a deferral overflows the buffer (span %0d)", port, slots[port].size()));
@@ -1072,6 +1228,7 @@ package biq_ref_pkg;
         if (!mask[c]) continue;
         restore_cycles[c].push_back(cycle);
         restore_events += count_enable;
+        restore_space(c);
         foreach (ops[id]) begin
           biq_op op;
           op = ops[id];
@@ -1149,6 +1306,7 @@ package biq_ref_pkg;
     // end-of-cycle housekeeping, after the inputs of the cycle were noted
     function void end_cycle();
       settle_restores();
+      restore_tail();
       cycle++;
       if (reset_due >= 0 && cycle >= reset_due) begin
         reset_due = -1;
