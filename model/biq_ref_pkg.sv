@@ -78,6 +78,7 @@ package biq_ref_pkg;
     longint last;       // last cycle in span, unless cleared first
     longint cleared;    // first cycle after a restore cleared it
     bit     dropped;    // the tail moved back over it, so it never counts as a hole
+    bit     unread;     // cleared before any drain covered it
   } span_entry_t;
 
   typedef struct {
@@ -950,6 +951,7 @@ package biq_ref_pkg;
       entry.last = NEVER;
       entry.cleared = NEVER;
       entry.dropped = 0;
+      entry.unread = 0;
       span_entries[port].push_back(entry);
       space_cycle[port] = -1;
     endfunction
@@ -984,11 +986,16 @@ package biq_ref_pkg;
     endfunction
 
     // The tail moves back over the cleared slots at its end when the restore
-    // is applied, at the end of cycle r + 2, before a write of that edge.
+    // is applied, at the end of cycle r + 2, before a write of that edge. A
+    // slot that no drain covered by then was never read.
     function void restore_tail();
       foreach (space_restores[i]) begin
         if (space_restores[i] + RESTORE_ISSUE_LAST != cycle) continue;
         for (int p = 0; p < PORTS; p++) begin
+          foreach (span_entries[p][k]) begin
+            if (span_entries[p][k].cleared != cycle + 1 || !ops.exists(span_entries[p][k].id)) continue;
+            span_entries[p][k].unread = !drain_covers(ops[span_entries[p][k].id], p, cycle);
+          end
           for (int k = span_entries[p].size() - 1; k >= 0; k--) begin
             if (span_entries[p][k].from >= cycle + 1) continue;
             if (!(span_entries[p][k].cleared <= cycle + 1 && span_hole(span_entries[p][k]))) break;
@@ -1000,15 +1007,18 @@ package biq_ref_pkg;
     endfunction
 
     // span + reserved of a bank pair in cycle x, from the interface's table.
-    // The low count takes the ops held and reserved. The high count adds the
-    // cleared slots that the head has not surely passed, because the
-    // interface gives no cycle in which the head skips them, and the
-    // reservations of ops selected in cycle 0 or 1 of a restore of their own
-    // checkpoint, which count in cycles 1 and 2 but never issue. Both are
-    // equal while no restore is near and no cleared slot is left.
+    // The low count takes the ops held and reserved and the unread cleared
+    // slots between held ones. The high count takes every cleared slot that
+    // the head has not surely passed, because the interface gives no cycle in
+    // which the head skips them, and adds the reservations of ops selected in
+    // cycle 0 or 1 of a restore of their own checkpoint, which count in cycles
+    // 1 and 2 but never issue. Both are equal while no restore is near and no
+    // cleared slot is left.
     function void space_counts(int port, longint x, output int low, output int high);
       int held;
       int holes;
+      int between;
+      int gap;
       int reserved;
       int unseen;
       bit passed;
@@ -1028,6 +1038,19 @@ package biq_ref_pkg;
         else if (entry.cleared <= x && span_hole(entry) && !passed) holes++;
         if (entry.last < x && entry.last < entry.cleared) passed = 1;
       end
+      between = 0;
+      gap = -1;
+      foreach (span_entries[port][k]) begin
+        span_entry_t entry;
+        entry = span_entries[port][k];
+        if (entry.from > x) continue;
+        if (x <= entry.last && x < entry.cleared) begin
+          if (gap > 0) between += gap;
+          gap = 0;
+        end else if (gap >= 0 && entry.cleared <= x && span_hole(entry) && entry.unread) begin
+          gap++;
+        end
+      end
       reserved = 0;
       foreach (reserve_entries[port][k]) begin
         if (reserve_entries[port][k].from <= x && x <= reserve_entries[port][k].last) reserved++;
@@ -1037,7 +1060,7 @@ package biq_ref_pkg;
         if (x == space_restores[i] + 1) unseen += 1;
         if (x == space_restores[i] + 2) unseen += 2;
       end
-      low = held + reserved;
+      low = held + between + reserved;
       high = held + holes + reserved + unseen;
       space_cycle[port] = x;
       space_low[port] = low;
