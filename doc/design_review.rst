@@ -481,8 +481,14 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        until ``i - 3`` and in ``reserved`` from ``i - 2``, and the select of a
        poisoned sub-queue op at ``i`` reads ``free`` of ``i - 4``. This is what
        the RTL did.
-     - ``test=restore`` and ``test=random`` against the model's space check,
-       once the model follows the table
+     - ``test=restore``, ``test=defer`` and ``test=random +seed=1`` to ``3``
+       against the model's space check, which follows the table from commits
+       156c7ba and 2fb8b09: every run of the bench passes on the RTL.
+       ``test=restore`` and ``test=defer`` fail on a scratch RTL that counts a
+       poisoned op in ``reserved`` from ``i - 1``. A scratch RTL that ends the
+       reservations of a restore after cycle 1 passes every run, since no run
+       fills a pair during a restore, so the restore rows are not yet covered.
+       ``test=redefer`` passes but does not step the model
    * - 44
      - Widths and ranges of ``span``, the counters and ``free`` were not
        given. ``span`` reaches 260 in the interface's own example, so it is a
