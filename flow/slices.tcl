@@ -17,8 +17,11 @@ proc core_box {} {
 # and 2. Without it they filled slice 1's sub-queue column, that sub-queue
 # moved west of its own stacks, and its wires overflowed global routing under
 # them. A 46 um column, whose area per cell would match a slice's, left the
-# slices 3 tracks short; 36 um left at most one.
-set ::middle_width 36.0
+# slices 3 tracks short of global routing. At 36 um one track stayed over on a
+# vertical gcell edge inside the column, where the dispatch and scoreboard
+# wires run north-south between the pins and the slices; 40 um gives the
+# column 11% more vertical tracks, and global routing ends with none over.
+set ::middle_width 40.0
 
 proc slice_span {port} {
     lassign [core_box] x0 y0 x1 y1
