@@ -746,14 +746,14 @@ synthesized cell area (section Sizes and margins).
      +------+----------------+----------------+--------+----------------+----------------+-----+
             south: issue port i and deferral lane i under slice i, load tags in the middle
 
-Each port is a vertical slice about 78 um wide, port 0 to port 3 from west to
+Each port is a vertical slice about 77 um wide, port 0 to port 3 from west to
 east. A slice holds its bank pair, its sub-queue with the two payload macros,
 and its issue and deferral registers, so deferral, re-insertion and issue stay
 inside it, apart from the look-ups that re-inserted ops and dispatched ops
 make in the scoreboard and the entry frees that reach the credit registers.
 The scoreboard (SB) and the dispatch lanes with their crossbar (DL)
 serve every slice and hold about as many cells as one slice, so they stand in
-a column of their own, 36 um wide, between slices 1 and 2. The 668 dispatch
+a column of their own, 40 um wide, between slices 1 and 2. The 668 dispatch
 and credit pins need about 64 um of edge at two M5 tracks a pin, so they are
 centred on the column over 80 um of the north edge, and ``core_clk`` and
 ``core_rst_n`` stand among them at the middle of the edge. Without that column the placer put them in slice
@@ -858,7 +858,7 @@ which the floorplan rounds up to whole rows and sites: a core of 366.120 um by
 needs a reason from a report, a review or a failing test, named in its commit. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
 um tall, which leaves about 22 um of the core's height for the deferral and
 issue registers, and a slice's two stacks and channel take about 45 um of its
-78 um width.
+77 um width.
 
 The core's 366.12 um are shared as follows. The west end keeps 14 um for the
 AXI slave, the registers and the MBIST controller, and the east end 4 um for
@@ -868,11 +868,14 @@ slice. A column whose free area per cell matched a slice's would be about 46 um
 wide, but the bands over a slice's stacks are held to 40% for the east-west
 buses, so the slices need more than their share. The layout trials (runs
 record Global-route overflow after route-14) left the slices 3 tracks short of
-routing at 46 um and at most one track at 36 um. That gives four slices of
-(366.12 - 18 - 36) / 4 = 78.03 um and the column of 36 um between slices 1 and
-2. Each slice's sub-queue column is then about 32.6 um wide instead of 41.6,
-so the sub-queue cluster is taller and narrower, which adds an estimated 8 to
-11 ps of wire to the wakeup and select loop.
+routing at 46 um and one track over inside the column at 36 um, on a vertical
+gcell edge that the dispatch and scoreboard wires cross between the pins and
+the slices. At 40 um global routing ends with no track over. That gives four
+slices of (366.12 - 18 - 40) / 4 = 77.03 um and the column of 40 um between
+slices 1 and 2. Each slice's sub-queue column is then about 31.6 um wide
+instead of 41.6, so the sub-queue cluster is taller and narrower, which adds
+wire to the wakeup and select loop (estimated at 8 to 11 ps for a column of
+32.6 um, and somewhat more at 31.6 um).
 
 Timing
 ~~~~~~
