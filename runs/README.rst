@@ -343,6 +343,39 @@ does not give the figure.
      - \-
      - \-
      - \-
+   * - overflow-13 to overflow-15 (:doc:`route_overflow`)
+     - a column between slices 1 and 2 for the scoreboard and the dispatch
+       lanes, at 46 and 36 um; run to detailed routing or before
+     - \-
+     - \-
+     - \-
+     - 0 to 5 tracks (global route)
+     - \-
+     - \-
+     - \-
+   * - route-15 (:doc:`route_overflow`)
+     - the 36 um column, dispatch pins over it, a port buffer at every
+       switching input
+     - +33.7 (sign-off slack check)
+     - 0
+     - +7.5 (FF, sign-off slack check)
+     - 1 track (global route)
+     - 0
+     - \-
+     - 94,506 (no taps or fill)
+   * - sign-off run 5
+     - whole sign-off of route-15 by make signoff at aa4384b, stopped after
+       10 checks had passed and 2 did not apply (lock to crossings), when
+       route-16 took its place; a first start at c0934b2 had been ended by a
+       stop of the machine after 19 checks had passed, and its output was
+       lost with the machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf

@@ -7,8 +7,9 @@ of slice 1's stacks (x 116.9 and 130.5 um, y 8.6 to 10.8 um). The router
 reports both as over the adjusted capacity with free tracks left, and
 detailed routing ends with no violation. We ran twelve trials from route-14's
 netlist (commit 6544fff) to find the cause, and then four with a column of
-its own for the scoreboard and the dispatch lanes. That column is kept, as
-route-15, which starts detailed routing with 1 track of overflow.
+its own for the scoreboard and the dispatch lanes. That column is kept. At
+36 um (route-15) it starts detailed routing with 1 track of overflow, and at
+40 um (route-16) with none.
 
 What crosses the two edges
 --------------------------
@@ -92,6 +93,7 @@ overflow-14  the same at 36 um                                           0, 0, 0
 route-15     overflow-14 with a port buffer at every switching input     1, 1, 1, 1           M3, south band at slice 2's west stack
              from placement on
 overflow-15  route-15 with the south band under each stack at 40%        4, 4, 4, 4           the south band
+route-16     route-15 with a column of 40 um and slices of 77.03 um      0, 0, 0, 0           none
 ===========  ==========================================================  ===================  ==========================================
 
 In overflow-14, design repair during placement had taken out the buffer at
@@ -102,20 +104,39 @@ after placement, held by dont_touch, and the tree and routing stages wire them
 with the rest. That change alone turned overflow-14's zero into one track, so
 the zero was not robust either.
 
-=======================================  ==============  ==============
-global route, slow corner                route-14        route-15
-=======================================  ==============  ==============
-first route, overflow                    21 tracks       1 track
-die over 100% of what routing can fill   11.0%           6.8%
-wire length                              1,258,131 um    1,165,219 um
-setup repair, endpoints and buffers      246, 2,546      21, 0
-hold buffers                             1,811           1,606
-routed ECO, setup and hold WNS           +18.0, +6.2 ps  +31.8, +7.8 ps
-=======================================  ==============  ==============
+Route-15's overflow lay in or next to the column. After the first route and
+after design repair it was one track on a vertical gcell edge inside the
+column (x 192.1 um, y 57.0 um), which 25 nets cross. They are the
+scoreboard's and the dispatch lanes' wires, with pins spread from y 48 to 90
+um, between the north pins and the slices. After timing repair and power
+recovery it was one track on a horizontal edge at the column's east side, in
+the south band under slice 2's west stack (x 208.6 um, y 5.1 um), where the
+column's wires turn east to slice 2. At global route the column held 2,355
+um2 of cells in its 3,295 um2 (71.5%), against about 55% in each slice
+outside the macros. A wider column gives those wires more tracks in both
+directions, so route-16 widens it by 4 um, 11% more, and takes 1 um from each
+slice. The placer then drew 2,614 um2 of cells into the column (71.4% of its
+area), and every global route of the stage ends with no track over.
 
-The tree stage adds 3,832 hold buffers in route-15, against 3,512 in
-route-14. Route-15 starts detailed routing with 1 track of overflow, which
-stays open.
+=======================================  ==============  ==============  ==============
+global route, slow corner                route-14        route-15        route-16
+=======================================  ==============  ==============  ==============
+first route, overflow                    21 tracks       1 track         0
+die over 100% of what routing can fill   11.0%           6.8%            7.1%
+wire length                              1,258,131 um    1,165,219 um    1,183,612 um
+setup repair, endpoints and buffers      246, 2,546      21, 0           4, 0
+hold buffers                             1,811           1,606           1,769
+routed ECO, setup and hold WNS           +18.0, +6.2 ps  +31.8, +7.8 ps  +48.8, +10.8 ps
+=======================================  ==============  ==============  ==============
+
+The tree stage adds 3,832 hold buffers in route-15 and 3,806 in route-16,
+against 3,512 in route-14. The SLVT share of route-16 is 24.8% of its 95,716
+cells (``make check-vt``), against 14.5% of 94,506 in route-15, from the
+sizing at global route and in the routed ECO, and within the specification's
+35%. Route-16 starts detailed routing with no overflow, and detailed routing
+ends with no violation. Like overflow-14's, its zero rests on single tracks:
+a change to the netlist or the placement can bring one track back, and the
+overflow is read again at every layout.
 
 What was not checked
 --------------------
@@ -123,4 +144,5 @@ What was not checked
 The trials stopped at detailed routing or before it, and only overflow-10 and
 overflow-12  were read for timing at global route. The positions of
 overflow-6's last overflow were overwritten by a later trial before they were
-read.
+read. Route-16 was tried at one width only, 40 um; no width between 36 and 40
+um, or above 40 um, was run.
