@@ -10,7 +10,8 @@ Rows 19 on come from a review of the re-insertion and drain path after the RTL
 freeze, of the change that it led to and of a pipeline model of that change.
 Rows 33 on come from a second review of the specification and interface of that
 change. Rows 50 on come from a review of the floorplan's middle column, given
-only the requirements and the changed specification. A test or run that does not exist yet is marked "to be written", and a
+only the requirements and the changed specification, and rows 55 on from a
+review of its widening from 36 to 40 um, given the same. A test or run that does not exist yet is marked "to be written", and a
 fix that only states behaviour that no test checks yet is marked "specified, no
 test".
 
@@ -542,21 +543,21 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - medium
      - The specification now centres the pins on the column over 80 um of
        the north edge, as the layout's pin script already did.
-     - route-15, ``make check-floorplan`` (pins by edge), pin order files
+     - route-16, ``make check-floorplan`` (pins by edge), pin order files
    * - 51
      - ``core_clk`` and ``core_rst_n`` share their span with the dispatch
        pins, next to 668 switching pins.
      - low
      - Stated in the pin table. The clock pins keep the middle 4 um of the
        edge, and the tree's timing is held by sign-off's clock checks.
-     - route-15, sign-off run 5
+     - route-16, sign-off run 6
    * - 52
      - The narrower slice makes the sub-queue cluster taller, which adds an
        estimated 8 to 11 ps of wire to the wakeup and select loop.
      - low
      - Counted in section Sizes and margins. The layout's setup slack is the
        measure.
-     - route-15, sign-off run 5 (setup at SS)
+     - route-16, sign-off run 6 (setup at SS)
    * - 53
      - Two sentences of the floorplan were contradicted by the column: the
        scoreboard look-ups and entry frees now leave the slice, and they run
@@ -570,6 +571,32 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - low
      - Section Sizes and margins derives them from the cell counts of
        route-14 and the layout trials.
+     - \-
+   * - 55
+     - The wire that the taller sub-queue cluster adds to the wakeup and
+       select loop was given for a 32.6 um sub-queue column only. At 31.6 um
+       a cluster of the same area is 1.15 to 1.17 times as much taller, so the
+       8 to 11 ps become about 9 to 13 ps.
+     - low
+     - Section Sizes and margins gives 9 to 13 ps for 31.6 um. The layout's
+       setup slack is the measure.
+     - route-16, sign-off run 6 (setup at SS)
+   * - 56
+     - 77.03 um is 1,426.5 placement sites, so four equal slices cannot stand
+       on the site grid, and the specification did not say how the floorplan
+       rounds.
+     - low
+     - The slice edges only bound the macro placement and the blockages, and
+       every macro snaps to a site. Section Sizes and margins says so.
+     - route-16, ``make check-floorplan``
+   * - 57
+     - The scan places left at 29 entries were given as about 6% (918 places,
+       with the axi_clk flops on their own chain) in one section and as 850
+       in another, and two area sums were off by one (9,484 for 9,485 um²,
+       33,376 for 33,377 um²).
+     - low
+     - The figures agree now (about 920 places, 240 of them left by the
+       write hold registers that are not planned).
      - \-
 
 Model checking later added five rules of its own, among them that a clean

@@ -844,14 +844,14 @@ Outline
 ~~~~~~~
 
 The outline area is the synthesized cell area plus the macro area, at 62%
-utilization. The macros take 24 x 16.72 x 21.60 + 8 x 6.08 x 16.80 = 9,484 um²
+utilization. The macros take 24 x 16.72 x 21.60 + 8 x 6.08 x 16.80 = 9,485 um²
 (10,540 um² with 64x64 payload macros). With the planned cell area of about
-12,000 um² that gives (12,000 + 9,484) / 0.62 = 34,650 um², or about 372 um by
+12,000 um² that gives (12,000 + 9,485) / 0.62 = 34,653 um², or about 372 um by
 93 um at 4:1. These are planned figures. The outline is fixed at RTL freeze
 from the synthesized area by the same formula.
 
 The RTL is frozen at commit ccfaae6. Its synthesis (synth-8 in the runs table,
-79,892 cells) has 11,209 um² of cells, so (11,209 + 9,485) / 0.62 = 33,376 um²,
+79,892 cells) has 11,209 um² of cells, so (11,209 + 9,485) / 0.62 = 33,377 um²,
 which the floorplan rounds up to whole rows and sites: a core of 366.120 um by
 91.530 um (4.0:1, 33,511 um²) inside a die of 368.280 um by 93.690 um, which is
 34,504 um² of die area. Route-9 and route-10 have this outline. From the freeze on, an RTL change
@@ -873,9 +873,13 @@ gcell edge that the dispatch and scoreboard wires cross between the pins and
 the slices. At 40 um global routing ends with no track over. That gives four
 slices of (366.12 - 18 - 40) / 4 = 77.03 um and the column of 40 um between
 slices 1 and 2. Each slice's sub-queue column is then about 31.6 um wide
-instead of 41.6, so the sub-queue cluster is taller and narrower, which adds
-wire to the wakeup and select loop (estimated at 8 to 11 ps for a column of
-32.6 um, and somewhat more at 31.6 um).
+instead of 41.6, so the sub-queue cluster is taller and narrower. The cluster
+keeps its area, so its height goes as one over the width, and the wire that
+this adds to the wakeup and select loop, estimated at 8 to 11 ps for a column
+of 32.6 um, becomes about 9 to 13 ps at 31.6 um. The slice edges fall between
+placement sites (77.03 um is 1,426.5 sites of 0.054 um), which does not matter,
+because they only bound the macro placement and the placement blockages, and
+every macro snaps to a site.
 
 Timing
 ~~~~~~
@@ -999,8 +1003,9 @@ stated worst cases for a full pair with re-deferrals, and the design review
 lists them as open. Dependent ops and rotations add to them (section
 Re-insertion and drain). A register that holds a write for one cycle while the
 read takes its bank would remove the loss, at 170 flops a pair. The four pairs
-need 680 flops, which would leave about 170 of the 850 scan places that the
-29-entry figures above leave, so it is not planned.
+need 680 flops, which would leave about 240 of the 920 core_clk scan places
+that the 29-entry figures above leave (15,500 less the 14,582 core_clk flops
+of 14,650), so it is not planned.
 
 The first re-inserted issue is in cycle 5 when the oldest entry of some pair
 is covered, looked up and ready at the update. A covered op whose deferral is
