@@ -7,8 +7,8 @@ read and execution to the south, with the retire unit at its east end and the
 chip's control bus and test access at its west end. The port behaviour is
 specified in the interface document (Bellatrix-IQ interface), the design in the
 specification. Every figure below names the layout or run it comes from. The
-layout is route-15, which the flow builds from commit ea20bf4 on with the
-current RTL (final DEF md5 b4342207). Its RTL is route-14's, and the figures
+layout is route-16, which the flow builds from commit 7a482d6 on with the
+current RTL (final DEF md5 bf80bb5a). Its RTL is route-14's, and the figures
 credited to sign-off run 4 were measured on route-14.
 
 Placement and orientation
@@ -30,22 +30,24 @@ from a register, so each neighbour sees the block one register deep. Signal pins
 exact order of each edge, one row a pin with its layer and the offset of its
 centre from the south-west corner along the edge. They are generated from the
 final DEF (``make pins``), and sign-off holds them equal to rebuilt ones. The
-committed files are route-15's, and the table below is taken from them. Each
+committed files are route-16's, and the table below is taken from them. Each
 group keeps its edge and region, but the layout orders the pins inside each
 region afresh for every placement, so pins move whenever the RTL or the
-floorplan changes. From route-14 to route-15, with the same RTL, 2,184 of the
-2,283 pins moved. The dispatch and credit pins went to the middle column, by
-up to 209.8 um (``disp_uop[611]`` from 361.6 to 151.9 um), the retire pins by
-up to 65.8 um (``ret_restore[0]`` from 88.5 to 22.8 um), 1,420 south pins by
-up to 58.3 um and 92 west pins by up to 7.6 um. The chip must therefore take
-the pin order files from the same run as the LEF.
+floorplan changes. From route-15 to route-16, with the same RTL and a wider
+middle column, 2,214 of the 2,283 pins moved. The dispatch and credit pins
+stayed over the middle column but 648 of them moved, by up to 48.4 um
+(``disp_uop[114]`` from 165.4 to 213.8 um). The retire pins moved by up to
+18.4 um (``ret_restore[1]`` from 60.4 to 78.8 um), 1,416 south pins by up to
+29.8 um and 147 west pins by up to 42.6 um (``scan_in[2]`` from 44.7 to
+2.0 um). The chip must therefore take the pin order files from the same run
+as the LEF.
 
-The issue and deferral ports are grouped by slice. Slice i spans 78.03 um of
-the core from x = 15.08 + 78.03i um, plus 36 um for slices 2 and 3, so the
-slices run from 15.08 to 93.11, 93.11 to 171.14, 207.14 to 285.17 and 285.17
-to 363.20 um. The
-middle column between slices 1 and 2, from 171.14 to 207.14 um, holds the
-scoreboard and the dispatch lanes (route-15, ``flow/slices.tcl``).
+The issue and deferral ports are grouped by slice. Slice i spans 77.03 um of
+the core from x = 15.08 + 77.03i um, plus 40 um for slices 2 and 3, so the
+slices run from 15.08 to 92.11, 92.11 to 169.14, 209.14 to 286.17 and 286.17
+to 363.20 um. The middle column between slices 1 and 2, from 169.14 to
+209.14 um, holds the scoreboard and the dispatch lanes (route-16,
+``flow/slices.tcl``).
 
 =====  ==========================  =====  =====  ==============  ===============================
 Edge   Neighbour                   Pins   Layer  Span (um)       Groups, west to east or
@@ -54,18 +56,18 @@ Edge   Neighbour                   Pins   Layer  Span (um)       Groups, west to
 north  rename                      670    M5     149.2 to 229.1  ``disp_*`` of all four lanes
                                                                  and ``credit_count``, centred
                                                                  on the middle column,
-                                                                 ``credit_count`` at 157.1 to
-                                                                 181.4, ``core_rst_n`` and
+                                                                 ``credit_count`` at 149.2 to
+                                                                 164.7, ``core_rst_n`` and
                                                                  ``core_clk`` at 182.2 and 186.1
-south  register read, execution    1,428  M5     15.1 to 362.6   ``issue_*`` and ``defer_*`` of
+south  register read, execution    1,428  M5     15.1 to 363.2   ``issue_*`` and ``defer_*`` of
                                                                  port i under slice i, ``load_*``
-                                                                 at 176.2 to 185.0
-east   retire unit                 3      M4     22.8 to 71.8    ``ret_restore`` at 22.8 and
-                                                                 60.4, ``ret_miss`` at 71.8
+                                                                 at 176.2 to 184.6
+east   retire unit                 3      M4     30.4 to 78.8    ``ret_restore`` at 30.4 and
+                                                                 78.8, ``ret_miss`` at 75.1
 west   control bus, test access    182    M4     1.2 to 92.6     ``scan_*``, ``test_mode`` and
                                                                  ``mbist_*`` at 1.2 to 46.8,
                                                                  ``axi_rst_n``, ``s_axi_*`` and
-                                                                 ``axi_clk`` (at 53.0) at 46.9
+                                                                 ``axi_clk`` (at 79.1) at 46.9
                                                                  to 92.6
 =====  ==========================  =====  =====  ==============  ===============================
 
