@@ -75,54 +75,54 @@ The budgets are the specification's, plus the block's own for MBIST status and
 scan. Each is the delay outside the block, counted from the mean clock arrival
 at the block's registers, and every port also accepts 0 ps as its least delay
 outside (hold). The margin is the worst port slack of the flat block at these
-budgets, setup at the slow corner and hold at the fast one (route-15,
+budgets, setup at the slow corner and hold at the fast one (route-16,
 ``make check-views``, mode func, read from the flat block's port slack tables
 that the check writes).
 
 =================================  ========  ==========  ============  ===========
 Ports                              Clock     Budget      Setup margin  Hold margin
 =================================  ========  ==========  ============  ===========
-``disp_*`` in                      core_clk  475 ps      225.9 ps      15.5 ps
-``credit_count`` out               core_clk  475 ps      232.9 ps      37.3 ps
-``issue_*`` out                    core_clk  430 ps      250.7 ps      34.9 ps
-``defer_*`` in                     core_clk  380 ps      66.5 ps       14.8 ps
-``load_*`` in                      core_clk  520 ps      199.7 ps      39.3 ps
-``ret_*`` in                       core_clk  520 ps      169.1 ps      27.9 ps
-``s_axi_*`` in and out             axi_clk   665 ps      972.2 ps      14.9 ps
-``mbist_done``, ``mbist_fail``     core_clk  475 ps      229.1 ps      53.2 ps
-``scan_in``, ``scan_out``          both      1/4 period  136.7 ps      19.7 ps
+``disp_*`` in                      core_clk  475 ps      216.9 ps      21.0 ps
+``credit_count`` out               core_clk  475 ps      241.2 ps      33.1 ps
+``issue_*`` out                    core_clk  430 ps      230.6 ps      34.4 ps
+``defer_*`` in                     core_clk  380 ps      79.1 ps       24.3 ps
+``load_*`` in                      core_clk  520 ps      193.1 ps      37.1 ps
+``ret_*`` in                       core_clk  520 ps      220.4 ps      26.7 ps
+``s_axi_*`` in and out             axi_clk   665 ps      952.5 ps      15.3 ps
+``mbist_done``, ``mbist_fail``     core_clk  475 ps      196.7 ps      63.6 ps
+``scan_in``, ``scan_out``          both      1/4 period  174.4 ps      22.1 ps
 =================================  ========  ==========  ============  ===========
 
-Mode mbist gives the same margins, except 31.5 ps of hold on ``defer_*``,
+Mode mbist gives the same margins, except 29.3 ps of hold on ``defer_*``,
 whose data pins are mostly untimed in that mode (section Modes). The worst
-setup port is ``defer_valid[3]`` and the worst hold port ``defer_uop[365]``.
+setup port is ``defer_valid[0]`` and the worst hold port ``s_axi_araddr[11]``.
 The reserved dispatch bits (bits 115 to 159 of each lane) and the unread AXI
 bits have no timed path and no margin.
 
 The first cell behind a pin is not always beside it, and the margins above
 already pay for the wire. Every dispatch lane reaches all four sub-queues
 through the crossbar, so the lane registers stand beside the scoreboard in the
-middle column, under the dispatch pins and at most 63.4 um from them. The
+middle column, under the dispatch pins and at most 66.3 um from them. The
 retire inputs and the valid bits of the issue and deferral lanes fan out over a
 whole slice or the whole block. The table gives the Manhattan distance from a
 pin's centre to the centre of the first cell behind it that is not a buffer
-(route-15, ``make port-reach``). A chip that places its own registers near the
+(route-16, ``make port-reach``). A chip that places its own registers near the
 block's pins should count these wires to the block's side.
 
 =================================  ==================================  ========  ========
 Pins                               First cell                          Mean, um  Max, um
 =================================  ==================================  ========  ========
-``disp_uop`` (460 with a load)     lane registers                      23.4      63.4
-``disp_valid``                     lane clock gates, lane valid        53.3      56.8
-``credit_count``                   credit registers                    14.8      27.8
-``issue_uop``                      issue registers                     11.5      75.6
-``issue_valid``                    issue valid registers               60.4      67.7
-``defer_uop``                      muxes ahead of the registers        22.1      85.6
-``defer_valid``                    gates ahead of the registers        55.6      89.0
-``load_*``                         registers, gates ahead of them      4.0       8.4
-``ret_miss``, ``ret_restore``      gates ahead of the registers        143.5     224.4
-``s_axi_*``                        registers, gates ahead of them      19.4      43.2
-``scan_in``, ``scan_out``          first and last flop of each chain   213.2     405.2
+``disp_uop`` (460 with a load)     lane registers                      26.9      66.3
+``disp_valid``                     lane clock gates, lane valid        60.6      63.0
+``credit_count``                   credit registers                    4.9       12.1
+``issue_uop``                      issue registers                     9.3       56.2
+``issue_valid``                    issue valid registers               62.4      81.2
+``defer_uop``                      muxes ahead of the registers        22.0      100.9
+``defer_valid``                    gates ahead of the registers        73.3      103.3
+``load_*``                         registers, gates ahead of them      13.4      49.1
+``ret_miss``, ``ret_restore``      gates ahead of the registers        110.6     131.5
+``s_axi_*``                        registers, gates ahead of them      14.1      26.7
+``scan_in``, ``scan_out``          first and last flop of each chain   210.9     418.3
 =================================  ==================================  ========  ========
 
 Signals use M1 to M7 inside the block, and the abstract blocks those layers over
