@@ -138,36 +138,37 @@ Clocks
 ``core_clk``. The crossings between the two are timed as ordinary synchronous
 paths against the two clock pins, so the chip must balance the pins to each
 other. The worst crossing paths leave room for ``axi_clk`` to reach its pin up to
-37 ps later or 68 ps earlier than ``core_clk`` (hold of the crossings at the
-fast corner, 37.4 ps from core_clk to axi_clk and 68.3 ps back, route-15,
+25 ps later or 46 ps earlier than ``core_clk`` (hold of the crossings at the
+fast corner, 25.2 ps from core_clk to axi_clk and 46.0 ps back, route-16,
 ``make check-views``). Their setup and their hold at the slow corner leave
 more.
 
 The block's own tree then adds the insertion delay below, read from the timing
-models (zero input slew, rising edge, route-15, ``make views``). The mean
+models (zero input slew, rising edge, route-16, ``make views``). The mean
 arrival is the one that ``make check-views`` counts the budgets from.
 
 =======  ========  =================  ==========================
 Corner   Clock     Insertion delay    Mean arrival at registers
 =======  ========  =================  ==========================
-slow     core_clk  168.6 to 302.4 ps  275.6 ps
-slow     axi_clk   276.6 to 285.0 ps  280.8 ps
-fast     core_clk  105.2 to 188.9 ps  172.0 ps
-fast     axi_clk   163.3 to 168.1 ps  165.6 ps
+slow     core_clk  131.2 to 293.8 ps  270.7 ps
+slow     axi_clk   292.8 to 301.0 ps  297.1 ps
+fast     core_clk  79.6 to 183.5 ps   166.4 ps
+fast     axi_clk   172.6 to 177.3 ps  175.1 ps
 =======  ========  =================  ==========================
 
 The least core_clk figures are those of the SRAM macros' clock pins, which are
 hung on the tree ahead of their collar registers. The tree stage puts each of
-the 40 macro clock pins 36.1 to 141.8 ps ahead of the mean arrival at its
-collar registers at the slow corner, and 25.9 to 93.9 ps ahead at the fast
-one (route-15, the macro clock report in the tree stage's log of ``make cts``,
-with placement parasitics). The two pins with the longest lead, the write
-clocks of slice 1's payload macros, hang on a net of the tree's first level.
+the 40 macro clock pins 53.1 to 140.5 ps ahead of the mean arrival at its
+collar registers at the slow corner, and 34.7 to 89.5 ps ahead at the fast
+one (route-16, the macro clock report in the tree stage's log of ``make cts``,
+with placement parasitics). The two pins with the longest lead, those of the
+first two slice buffer macros of bank 0 in slice 3, hang on the net below the
+root buffer.
 
 The port budgets count from the mean arrival, so the chip's tree must bring
 ``core_clk`` to the block's pin that much ahead of the neighbours' registers at
-each corner, which means a source latency of -276 ps at the slow corner and
--172 ps at the fast one against those registers. The timing models carry the
+each corner, which means a source latency of -271 ps at the slow corner and
+-166 ps at the fast one against those registers. The timing models carry the
 block's latency in their arcs, so the chip times them with propagated clocks
 and no latency of its own for the block.
 
@@ -195,7 +196,7 @@ In the timing model the reset pins have a setup arc to their synchronizer,
 which counts the block's clock latency. The block bounds each reset pin to one
 core cycle from the pin to its synchronizer without clock latency, so the chip
 must bound these pins by 952 ps less the maximum insertion delay above, which
-is 649 ps on route-15, to keep the same margin.
+is 651 ps on route-16, to keep the same margin.
 
 Rules for the neighbours
 ------------------------
