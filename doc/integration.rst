@@ -237,7 +237,7 @@ shift  10 ns, 10 ns  1            1              each reset pin resets its domai
 
 In mode mbist the deferral registers, which double as the collars' write data
 registers, take the test data, so 676 of the ``defer_uop`` pins have no timed
-path (1,378 timed ports, against 2,054 in func, route-15, ``make
+path (1,378 timed ports, against 2,054 in func, route-16, ``make
 check-views``). The block therefore has a timing model of its own for that
 mode.
 
@@ -247,7 +247,7 @@ Scan
 The block has 32 chains, ``scan_in[i]`` to ``scan_out[i]``, 14,675 scan flops in
 all. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 The chains are stitched again in clock-tree order after the tree is built, so
-their lengths and order change with every layout (route-15, ``make
+their lengths and order change with every layout (route-16, ``make
 check-scan``, which traces every chain and shifts through it in simulation).
 
 =========  =====  ========  ==========================================
@@ -258,12 +258,12 @@ Chains     Flops  Clock     Ports
 31         68     axi_clk   ``scan_in[31]``, ``scan_out[31]``
 =========  =====  ========  ==========================================
 
-Six chains invert their data between ``scan_in`` and ``scan_out``, because
-an odd number of their flops pass it on from QN: chains 6, 8, 13, 17, 24 and
-30. The test patterns must take that from the layout of the same
-run. The four reset synchronizer flops and the four spare flops are on no
-chain. In func and mbist the scan ports keep a quarter of their clock's period
-on each side, 238 ps on core_clk and 476 ps on axi_clk.
+Two chains invert their data between ``scan_in`` and ``scan_out``, because
+an odd number of their flops pass it on from QN: chains 26 and 30. The test
+patterns must take that from the layout of the same run. The four reset
+synchronizer flops and the four spare flops are on no chain. In func and mbist
+the scan ports keep a quarter of their clock's period on each side, 238 ps on
+core_clk and 476 ps on axi_clk.
 
 MBIST
 -----
@@ -305,7 +305,7 @@ stand 21.6 um apart, the VSS straps from x = 8.28 um and the VDD straps from x =
 19.08 um (left edges). The chip's M9 straps must land on them at the same pitch.
 Below them the block has its own 17 horizontal M8 straps, 1.6 um wide, VDD
 and VSS alternating 5.4 um apart from y = 4.28 um, so each net's straps stand
-10.8 um apart (route-15 abstract, ``make views``). The abstract shows them as
+10.8 um apart (route-16 abstract, ``make views``). The abstract shows them as
 obstructions, so the chip's M8 straps stop at the block's edges and the block
 is fed through M9 alone. Inside, M7 straps at
 5.4 um, M5 and M6 straps over the whole core and M1 and M2 rails complete the
@@ -329,22 +329,22 @@ activity from the workload run).
 Spare cells
 -----------
 
-Route-15 holds one group of spare cells in each slice, near its middle, for a
+Route-16 holds one group of spare cells in each slice, near its middle, for a
 metal-only change. Each group has four INVx2, two NAND2x1, two NOR2x1, two
 AO22x1 (a 2:1 mux with one of the inverters) and one SDFHx1, all LVT. Every
 input is tied low by the group's own TIELO cell, every output is open, and
 every cell is named ``spare_slice<i>_*``. The spare flop is clocked by a leaf
 of the core_clk tree, with its scan enable tied low, and is on no chain. The
-groups lie at these places in route-15's final DEF (corners of the cells'
+groups lie at these places in route-16's final DEF (corners of the cells'
 box, in um from the block's south-west corner):
 
 =====  ========================  =============================
 Slice  Cells                     Box (x, y)
 =====  ========================  =============================
 0      ``spare_slice0_*``        61.72, 45.63 to 63.07, 48.06
-1      ``spare_slice1_*``        139.75, 45.90 to 141.10, 48.06
-2      ``spare_slice2_*``        253.80, 45.90 to 255.15, 48.06
-3      ``spare_slice3_*``        331.83, 45.90 to 333.18, 48.06
+1      ``spare_slice1_*``        138.78, 45.63 to 140.13, 48.33
+2      ``spare_slice2_*``        255.80, 45.63 to 257.15, 48.06
+3      ``spare_slice3_*``        332.80, 45.63 to 334.15, 48.87
 =====  ========================  =============================
 
 A metal-only change reaches a spare by cutting its inputs from the group's
@@ -354,14 +354,14 @@ M9 straps stay, so the abstract and the pin order files do not change, while
 the GDS, netlist, SPEF and timing models are written again from the changed
 database. A change far from the middle of a slice pays for the wire to the
 group, which is at most about 47 um along the strip (from the west edge of
-slices 0 to 2 to their groups).
+each slice to its group).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into ``build/views``,
 and ``make check-views`` checks them. Each check was seen to fail on a bad
-input, as its script says. The checks below ran on route-15 with ``make
+input, as its script says. The checks below ran on route-16 with ``make
 equiv`` (exit 0) and ``make check-xprop-netlist`` (pass) in the same build,
 except those of the GDS, which sign-off run 4 made on route-14.
 
@@ -382,8 +382,8 @@ Liberty  timing models of modes func and mbist at the slow    every port's setup
 netlist  routed, without taps, fill and decap                 the netlist that equivalence
                                                               proved and the four-state
                                                               simulation passed (SHA-256
-                                                              ec90a531): pass
-SPEF     slow, typ and fast (``_CORNER.spef``)                every one of the DEF's 98,053
+                                                              f2256f0a): pass
+SPEF     slow, typ and fast (``_CORNER.spef``)                every one of the DEF's 99,263
                                                               nets: pass
 SDC      modes func, mbist and shift (``_MODE.sdc``), as
          read on the routed block at the slow corner
@@ -393,19 +393,19 @@ The abstract is compared with pin order files rebuilt from the same DEF, and
 sign-off compares the committed files with those. A net with one connection and
 no wire (a driver without a load) has nothing to extract, so the SPEF holds no
 D_NET for it, and the SPEF check lists such nets instead of failing on them.
-Route-15 has 223, all unused input ports (180 dispatch bits and 43 AXI4-Lite
+Route-16 has 223, all unused input ports (180 dispatch bits and 43 AXI4-Lite
 bits), and no unloaded cell output (``make check-views``).
 
 In the model check each model is timed in a chip top that holds one instance,
 under the budgets above with propagated clocks and the chip's 5% derates, and
 each port's slack is compared with that of the flat block under the same
-budgets. The worst differences are -0.48 ps (setup, ``issue_uop[482]``) and
--0.56 ps (hold, ``s_axi_rdata[22]``) at the slow corner, and -0.38 ps (setup,
-``s_axi_rdata[5]``) and -0.24 ps (hold, ``credit_count[18]``) at the fast
+budgets. The worst differences are -0.53 ps (setup, ``scan_out[12]``) and
+-0.56 ps (hold, ``s_axi_rdata[2]``) at the slow corner, and -0.33 ps (setup,
+``scan_out[13]``) and -0.23 ps (hold, ``issue_uop[503]``) at the fast
 corner, all with the model the more pessimistic and the same in both modes
-(route-15, ``make check-views``). The clock pins are not compared, since their
+(route-16, ``make check-views``). The clock pins are not compared, since their
 slack is the block's worst inner path, which the model holds as a minimum
-period (912.2 ps on core_clk at the slow corner, route-15, ``make views``).
+period (896.7 ps on core_clk at the slow corner, route-16, ``make views``).
 The reset pins are not compared for the reason in section Resets.
 
 The delay arcs of the models carry no derate, and their check arcs already
