@@ -130,7 +130,18 @@ routed ECO, setup and hold WNS           +18.0, +6.2 ps  +31.8, +7.8 ps  +48.8, 
 =======================================  ==============  ==============  ==============
 
 The tree stage adds 3,832 hold buffers in route-15 and 3,806 in route-16,
-against 3,512 in route-14. The SLVT share of route-16 is 24.8% of its 95,716
+against 3,512 in route-14. By class (``make hold-classes``), the port class
+grows with the column, since more input registers now stand close to their
+pins and need the specification's minimum input delays made up by buffers.
+
+=====================================  ========  ========  ========  ========  ========
+layout                                 scan      port      macro     other     total
+=====================================  ========  ========  ========  ========  ========
+route-14                               261       2,933     8         310       3,512
+route-15                               292       3,094     17        429       3,832
+route-16                               239       3,308     56        203       3,806
+=====================================  ========  ========  ========  ========  ========
+ The SLVT share of route-16 is 24.8% of its 95,716
 cells (``make check-vt``), against 14.5% of 94,506 in route-15, from the
 sizing at global route and in the routed ECO, and within the specification's
 35%. Route-16 starts detailed routing with no overflow, and detailed routing
