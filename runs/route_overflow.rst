@@ -131,8 +131,11 @@ routed ECO, setup and hold WNS           +18.0, +6.2 ps  +31.8, +7.8 ps  +48.8, 
 
 The tree stage adds 3,832 hold buffers in route-15 and 3,806 in route-16,
 against 3,512 in route-14. By class (``make hold-classes``), the port class
-grows with the column, since more input registers now stand close to their
-pins and need the specification's minimum input delays made up by buffers.
+grows with the column. We take it to come from the input registers that now
+stand closer to their pins (the dispatch lanes' registers at most 66 um away
+in route-16, against 185 um in route-14), so that less wire and more buffers
+make up the specification's minimum input delays. This was not traced path by
+path.
 
 =====================================  ========  ========  ========  ========  ========
 layout                                 scan      port      macro     other     total
