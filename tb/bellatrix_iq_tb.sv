@@ -1598,6 +1598,97 @@ module bellatrix_iq_tb;
     quiesce(500);
   endtask
 
+  // Every pair holds 252 deferrals of checkpoint 0 when four poisoned ops of
+  // checkpoint 1 take the last four slots as reservations. All four issue
+  // before the restore of checkpoint 1 in cycle r, and the first
+  // 4 - defer_delay of them are deferred before it. The pairs stay full
+  // through r + 2 and hold 252 from r + 3, so an older op of checkpoint 0,
+  // woken poisoned by a load miss, is selected in r + 4. Had the reservations
+  // of checkpoint 1 ended after r + 1, it would go in r + 3.
+  task automatic full_pair_across_restore(int held_tag, int late_tag, int defer_delay);
+    int load_id;
+    int first;
+    int last;
+    int sent_before;
+    int late_load;
+    int blocked;
+    int reserving;
+    int written;
+    bit placed;
+    longint first_issue;
+    longint restore_at;
+    longint miss_cycle;
+
+    // 252 deferrals a pair behind one missed load
+    missed_load(0, held_tag, 0, load_id);
+    sent_before = execution.deferrals_sent;
+    fill_buffer(held_tag, SLOTS - 4, 0, first, last);
+    wait_sent();
+    wait_deferred(sent_before + PORTS * (SLOTS - 4), 3000);
+    cycles(10);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.buffer_ops[p].size() != SLOTS - 4) fail($sformatf("bench: bank pair %0d holds %0d deferrals, not %0d", p, model.buffer_ops[p].size(), SLOTS - 4));
+    end
+
+    // a load that will miss, an op of checkpoint 0 on each port that waits
+    // for it, then four poisoned ops of checkpoint 1 a port
+    execution.miss_percent = 100;
+    execution.load_delay_min = 1000;
+    execution.load_delay_max = 1000;
+    execution.defer_delay_min = defer_delay;
+    execution.defer_delay_max = defer_delay;
+    late_load = model.next_id;
+    blocked = late_load + 1;
+    reserving = blocked + PORTS;
+    send(in_ckpt(make_op(0, LAT_LOAD, 1, -1, late_tag), 0));
+    for (int p = 0; p < PORTS; p++) send(in_ckpt(make_op(p, LAT_ONE, late_tag, 10 + p, -1), 0));
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < PORTS; p++) send(in_ckpt(make_op(p, LAT_ONE, held_tag, 13, -1), 1));
+    end
+    wait_sent();
+    wait_issue(reserving, first_issue);
+    execution.miss_percent = 0;
+    written = (defer_delay < 4) ? 4 - defer_delay : 0;
+
+    // The restore comes one cycle after the last of them issued. The miss of
+    // the load is at the pins in r - 1, so the waiting ops can be selected
+    // from r + 1 and are held by the space rule alone.
+    restore_at = first_issue + 4;
+    placed = 0;
+    foreach (execution.loads[i]) begin
+      if (execution.loads[i].id == late_load && execution.loads[i].poison) begin
+        execution.loads[i].due = restore_at - 1;
+        placed = 1;
+      end
+    end
+    if (!placed || model.cycle >= restore_at - 1) fail($sformatf("bench: the miss of load %0d can't be placed in cycle %0d", late_load, restore_at - 1));
+    while (model.cycle < restore_at) cycles(1);
+    retire.directed_restore = 2'b10;
+    cycles(1);
+    if (model.restore_cycles[1].size() == 0 || model.restore_cycles[1][$] != restore_at) fail($sformatf("bench: the restore was not at the pins in cycle %0d", restore_at));
+    cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        biq_op op;
+        op = model.ops[reserving + i * PORTS + p];
+        if (op.issued != first_issue + i || !op.poison) fail($sformatf("bench: op %0d of checkpoint 1 on port %0d issued in %0d (poison %0d), not poisoned in %0d", op.id, p, op.issued, op.poison, first_issue + i));
+        if ((op.deferred_at >= 0) != (i < written)) fail($sformatf("bench: op %0d of checkpoint 1 on port %0d deferred in %0d", op.id, p, op.deferred_at));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      biq_op op;
+      op = model.ops[blocked + p];
+      if (op.selected != restore_at + 4) fail($sformatf("port %0d: op %0d selected in %0d, the restore at %0d frees its pair for a select in %0d", p, op.id, op.selected, restore_at, restore_at + 4));
+      else $display("full pair across a restore, %0d deferred before it: port %0d op %0d selected in r + 4 (r = %0d)", written, p, op.id, restore_at);
+    end
+    execution.load_delay_min = 2;
+    execution.load_delay_max = 5;
+    execution.defer_delay_min = 2;
+    execution.defer_delay_max = 5;
+    miss_and_drain(2000, miss_cycle);
+    quiesce(2000);
+  endtask
+
   task automatic test_restore();
     int load_id;
     int first;
@@ -1653,6 +1744,11 @@ module bellatrix_iq_tb;
     end
     miss_and_drain(2000, miss_cycle);
     quiesce(2000);
+
+    // a full pair whose last reservations a restore ends, with none and with
+    // two of them deferred before it
+    full_pair_across_restore(213, 214, 8);
+    full_pair_across_restore(215, 216, 2);
 
     // two restores at once, with ops of both checkpoints in the sub-queues
     missed_load(2, 212, 0, load_id);
