@@ -486,9 +486,13 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        against the model's space check, which follows the table from commits
        156c7ba and 2fb8b09: every run of the bench passes on the RTL.
        ``test=restore`` and ``test=defer`` fail on a scratch RTL that counts a
-       poisoned op in ``reserved`` from ``i - 1``. A scratch RTL that ends the
-       reservations of a restore after cycle 1 passes every run, since no run
-       fills a pair during a restore, so the restore rows are not yet covered.
+       poisoned op in ``reserved`` from ``i - 1``. The restore rows are covered
+       by the case of a full pair across a restore in ``test=restore``, run at
+       0993b0c: every pair is at 256 with reservations of the restored
+       checkpoint until ``r + 2``, and an older poisoned op must be selected
+       in ``r + 4``. A scratch RTL that ends those reservations after cycle 1
+       selects it in ``r + 3`` with 0 free slots and fails there. The clearing
+       of slots from ``r + 3`` is seen on the RTL only.
        ``test=redefer`` passes but does not step the model
    * - 44
      - Widths and ranges of ``span``, the counters and ``free`` were not
