@@ -488,7 +488,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        ``test=restore`` and ``test=defer`` fail on a scratch RTL that counts a
        poisoned op in ``reserved`` from ``i - 1``. The restore rows are covered
        by the case of a full pair across a restore in ``test=restore``, run at
-       0993b0c: every pair is at 256 with reservations of the restored
+       fc56a99: every pair is at 256 with reservations of the restored
        checkpoint until ``r + 2``, and an older poisoned op must be selected
        in ``r + 4``. A scratch RTL that ends those reservations after cycle 1
        selects it in ``r + 3`` with 0 free slots and fails there. The clearing
