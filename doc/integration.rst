@@ -8,8 +8,8 @@ chip's control bus and test access at its west end. The port behaviour is
 specified in the interface document (Bellatrix-IQ interface), the design in the
 specification. Every figure below names the layout or run it comes from. The
 layout is route-16, which the flow builds from commit 7a482d6 on with the
-current RTL (final DEF md5 bf80bb5a). Its RTL is route-14's, and the figures
-credited to sign-off run 4 were measured on route-14.
+current RTL (final DEF md5 bf80bb5a). Its RTL is route-14's, and sign-off
+run 6 judged it.
 
 Placement and orientation
 -------------------------
@@ -269,8 +269,8 @@ MBIST
 -----
 
 A session march-tests all 32 macros at speed on core_clk and takes exactly
-2,575 core cycles, 2.45 us at 1.05 GHz (testbench run test=mbist on the RTL of
-route-14). The register offsets and fields are in
+2,575 core cycles, 2.45 us at 1.05 GHz (testbench run test=mbist on the RTL,
+sign-off run 6). The register offsets and fields are in
 ``doc/bellatrix_iq_regs.h``, generated with the testbench's package from
 ``doc/registers.toml`` (``make registers``). A session runs over the AXI4-Lite
 slave as follows:
@@ -292,7 +292,7 @@ Done and fail stay until the next start or core reset, and ``mbist_done`` and
 ``mbist_fail`` carry them to a test controller that does not use the bus. A
 core reset ends a running session. The session passed on route-13's routed
 netlist in sign-off's gate-level simulation (output folder s3-route13). On
-route-14 it passed in sign-off run 4's gate-level simulation (test=mbist on
+route-16 it passed in sign-off run 6's gate-level simulation (test=mbist on
 the synthesized and the routed netlist, from three random starts and from all
 ones).
 
@@ -312,18 +312,18 @@ is fed through M9 alone. Inside, M7 straps at
 grid.
 
 The requirements hold static IR drop to 2.5% on each rail from the chip's bumps
-to every cell, and the drops of the levels add. Fed at its M9 pins, route-14
-drops 2.19% on VDD (15.3 mV at 0.7 V) and 1.84% on VSS (12.9 mV), worst at the
-pins of the payload register files of slice 0 (sign-off run 4, ir check). The
-worst standard cell drops 1.82% on VDD. That leaves the chip 0.31% on VDD and
-0.66% on VSS from the bumps to the block's M9 pins. The planned share of 1.5%
+to every cell, and the drops of the levels add. Fed at its M9 pins, route-16
+drops 2.24% on VDD (15.7 mV at 0.7 V) and 1.89% on VSS (13.2 mV), worst at the
+pins of payload register files of slices 3 and 2 (sign-off run 6, ir check).
+The worst standard cell, a clock leaf buffer, drops 1.81% on VDD. That leaves
+the chip 0.26% on VDD and 0.61% on VSS from the bumps to the block's M9 pins. The planned share of 1.5%
 for the block and 1.0% for the chip is not met on VDD or VSS. Extra M7 straps
 over the register files raised the VDD drop to 2.29% in a trial (run record of
 route-14).
 
 The analysis takes the macros at 3 mW for each fakeram7_128x64 and 2 mW for
-each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and the block drew 232 mW
-in sign-off run 4 (144 mW in the standard cells, at the typical corner, with
+each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and the block drew 231.8 mW
+in sign-off run 6 (143.8 mW in the standard cells, at the typical corner, with
 activity from the workload run).
 
 Spare cells
@@ -363,12 +363,12 @@ Hand-off views
 and ``make check-views`` checks them. Each check was seen to fail on a bad
 input, as its script says. The checks below ran on route-16 with ``make
 equiv`` (exit 0) and ``make check-xprop-netlist`` (pass) in the same build,
-except those of the GDS, which sign-off run 4 made on route-14.
+and those of the GDS in sign-off run 6.
 
 =======  ===================================================  ================================
 View     Contents (``build/views/bellatrix_iq*``)              Check
 =======  ===================================================  ================================
-GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs in run 4:
+GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs in run 6:
          DEF                                                  pass (drc on 74 of 370 windows)
 LEF      outline, every signal pin on its edge and layer, M1  pins, sides, layers, offsets,
          to M7 and the threshold-voltage layers blocked, the  obstructions and supply pins
@@ -421,7 +421,7 @@ Estimates and open items
 * The SRAM macros are the kit's fakeram7 and fakeregfile models, with a
   typical-only Liberty view (derated by 10%) and an empty cell in the GDS.
   Inner timing through them, power and the drop at their pins are estimates.
-* The IR-drop share leaves the chip 0.31% on VDD and 0.66% on VSS (sign-off
-  run 4).
+* The IR-drop share leaves the chip 0.26% on VDD and 0.61% on VSS (sign-off
+  run 6).
 * The macro clock leads are the tree stage's, with placement parasitics, and
   were not read again from the routed database.

@@ -376,6 +376,25 @@ does not give the figure.
      - \-
      - \-
      - \-
+   * - route-16 (:doc:`route_overflow`, :doc:`signoff_6`)
+     - route-15 with a 40 um column and slices of 77.03 um
+     - +48.7 (sign-off run 6)
+     - 0
+     - +10.6 (FF, sign-off run 6)
+     - 0 (global route)
+     - 0
+     - 13,942
+     - 95,716 (no taps or fill)
+   * - sign-off run 6 (:doc:`signoff_6`)
+     - whole sign-off of route-16 by make signoff at 017543d: SIGNOFF PASS,
+       29 checks, release 1.1
+     - +48.7 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - \-
+     - 0
+     - 13,942 (sign-off)
+     - \-
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
@@ -511,3 +530,13 @@ all 18 steps in 15.8 minutes. The longest step is now ``signoff-ci`` (bench,
 coverage and mutants, 15.2 minutes), which starts at once, so it sets the
 critical path. The flow took 5.5 minutes and ``layout-ci`` 10.3 after it,
 ``early`` 9.8, ``check-scan`` 5.0.
+
+Run ci-6 (commit 8706456, ``.ci/run`` with an empty home folder, in a fresh
+clone, at the Makefile's own settings) ran beside the last hour of sign-off
+run 6, whose timing audits then held two cores. All 18 steps passed in 22.3
+minutes (1,336 s). ``signoff-ci`` set the critical path again: the bench took
+22 minutes there, against 8 in a run of sign-off's bench check alone at
+commit aa4384b, since its build shared the cores with the flow, ``early`` and
+``layout-ci``. The flow
+took 4.2 minutes, ``layout-ci`` 9.0 and ``early`` 8.4. CI's time on an idle
+machine was not measured again after ci-5.

@@ -12,16 +12,16 @@ bellatrix_iq,bench_reinsert_latency,5
 bellatrix_iq,bench_reinsert_latency_overlap,5
 bellatrix_iq,bench_reinsert_latency_overlap_returned,9
 bellatrix_iq,bench_reinsert_latency_single,5
-bellatrix_iq,cell_area_um2,14050.4
+bellatrix_iq,cell_area_um2,13942.4
 bellatrix_iq,core_area_um2,33511
 bellatrix_iq,die_area_um2,34504.2
 bellatrix_iq,excepted_endpoints,3642
 bellatrix_iq,exceptions,9
-bellatrix_iq,hold_slack_ns,0.005822
+bellatrix_iq,hold_slack_ns,0.010585
 bellatrix_iq,max_delays_ns,10.952
 bellatrix_iq,period_ns,0.952
-bellatrix_iq,power_mw,232.025
-bellatrix_iq,setup_slack_ns,0.036842
+bellatrix_iq,power_mw,231.775
+bellatrix_iq,setup_slack_ns,0.048708
 bellatrix_iq,synth_cells,79737
 bellatrix_iq,timed_endpoints,97638
-bellatrix_iq,wire_length_um,1.03641e+06
+bellatrix_iq,wire_length_um,971450
