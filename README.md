@@ -44,7 +44,7 @@ Open, each with its figure:
 
 - **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; route-16 drops 2.24% on VDD and 1.89% on VSS, worst at the supply pins of the payload register files (standard cells 1.81%, a clock leaf buffer). Extra M7 straps over the register files made route-14's VDD drop worse (2.29%) and were not kept. No sign-off check holds the 1.5% share; the locked limit is 2.5%.
 - **The returned miss's own dependents** in the overlapping-miss case first issue 9 cycles after its `ret_miss`, behind the four dependents of the outstanding miss in each bank pair that go round first. The figure that the goal reads, the first re-inserted issue, is 5.
-- **Drains with re-deferrals** are above the 270-cycle target of the full drain (261 to 286 and 326 to 350 cycles, above). The specification states them as worst cases and holds only the all-clean drain to 270. Rotations cost time when consumers stand right behind re-inserted loads (about 900 cycles estimated for 128 load and consumer pairs, not measured).
+- **Drains with re-deferrals** take up to 286 cycles when every op of a full pair re-defers and 326 to 350 when every second op does (above), over the 270 cycles of the full drain's target. The specification states them as worst cases and holds only the all-clean drain to 270. Rotations cost time when consumers stand right behind re-inserted loads (about 900 cycles estimated for 128 load and consumer pairs, not measured).
 - **Not tested or only specified**: design review row 36 (the close-miss and rotation cases of `reinsert_latency`), the slot clearing of a restore from cycle 3, which the bench checks on the RTL only; in `test=redefer`, that a rotated op broadcasts nothing, the exact cycles of second trips, and the hold of poisoned sub-queue ops while the free count is below 0. The Murphi pipeline model restores only in one program, sends no new path after a restore, and looks up sources a cycle earlier than the specification (`doc/model_checking.rst`).
 - **Weaknesses of the project's own checks.** `make check-registers` compares all 13 fields of the register map by bits and access, six by name and two by value, and lists 8 items as skipped: seven fields that the interface's register table describes without a name (the four STATUS fields, ID's code, the COUNTER_CLEAR bit and the MBIST start bit) and MBIST_FAIL_MAP, whose bits the table gives as "bit i". The SPEF check knows a clock buffer by its inputs, which all sit on nets that the DEF marks as clock nets, so a buffer fed from an unmarked clock net would still pass. `make check-views` needs `make equiv` and `make check-xprop-netlist` to have run on the same build. The project's checks that read the last layout take the newest DEF by date, so a rerun that changes only a comment can make them read an earlier stage's DEF.
 - **The pin order changes with every netlist and floorplan** (2,214 of 2,283 pins moved from route-15 to route-16), so the neighbours must take the pin files of the same run as the abstract.
