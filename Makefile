@@ -22,12 +22,14 @@ synth floorplan place cts route final views:
 endif
 .PHONY: views
 
-# layout files that the checks read
+# layout files; the checks of the layout read LAYOUT, the file that the
+# sign-off configuration's [vars] layout names, unless a run names another
 SYNTH_NETLIST ?= build/synth/$(TOP).v
 PLACED_DEF ?= build/flow/out/placed.def
 FINAL_DEF ?= build/flow/out/final.def
-LAYOUT_DEFS ?= $(FINAL_DEF) build/flow/out/5_route.def build/flow/out/4_cts.def $(PLACED_DEF)
-LAST_DEF = $(firstword $(shell ls -t $(wildcard $(LAYOUT_DEFS)) 2>/dev/null) $(PLACED_DEF))
+PINS_DIR ?= build/pins
+LAYOUT ?= $(FINAL_DEF)
+layout_needed = @test -f '$(LAYOUT)' || { echo "$(or $(MAKECMDGOALS),$@): FAIL, no layout at $(LAYOUT) (LAYOUT names the file to check)"; exit 1; }
 export FLOW_CONFIG := flow/config.mk
 
 # sources, as design.json and the sign-off configuration list them; the
@@ -61,6 +63,50 @@ SLACK_CI_THREADS ?= 5
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv
 include tools/check.mk
 
+# ECO 1 on route-16 (eco/), built after the frozen layout. The frozen
+# design's RTL and scripts are not touched: eco/rtl.patch and eco/bench.patch
+# apply to copies under build/eco1/src, and the ECO has its own design file
+# and sign-off configuration.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_OUT := $(ECO1_DIR)/out
+ECO1_CONFIG := signoff/bellatrix_iq_eco1.toml
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
+
+.PHONY: eco1-src eco1-sim
+
+eco1-src: $(ECO1_SRC)/applied $(ECO1_DESIGN)
+
+$(eval $(call content_stamp,eco1_src,$(wildcard rtl/*.sv tb/*.sv model/*.sv) eco/rtl.patch $(wildcard eco/bench.patch),))
+
+$(ECO1_SRC)/applied: $(STAMPS)/eco1_src.inputs
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	cd $(ECO1_SRC) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/rtl.patch
+	if [ -f eco/bench.patch ]; then cd $(ECO1_SRC) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/bench.patch; fi
+	touch $@
+
+$(ECO1_DESIGN): design.json eco/bench_runs.txt scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --src $(ECO1_SRC) --runs eco/bench_runs.txt --out $@
+
+# the bench on the patched RTL, every run of the frozen design and the ECO's
+eco1-sim: eco1-src
+	BIQ_DESIGN=$(ECO1_DESIGN) BIQ_CONFIG=$(ECO1_CONFIG) scripts/run_bench.sh $(ECO1_DIR)/sim
+
+# pin order files of the ECO's layout, which must equal release 1.1's
+.PHONY: eco1-pins
+eco1-pins: $(ECO1_DIR)/pins/north.txt
+
+$(ECO1_DIR)/pins/north.txt: $(ECO1_OUT)/final.def scripts/pin_order.py
+	mkdir -p $(ECO1_DIR)/pins
+	$(PYTHON) scripts/pin_order.py $(ECO1_OUT)/final.def $(ECO1_DIR)/pins
+
+ifneq ($(wildcard tools/eco.mk),)
+include tools/eco.mk
+endif
+
 .PHONY: help lint sim model check-design check-scan check-vt check-floorplan early signoff-ci layout-ci signoff \
 	pins registers check-registers
 
@@ -70,11 +116,12 @@ help:
 	@echo "make model            the Murphi models (outside CI)"
 	@echo "make check-design     design.json lists every RTL, bench and model file in order"
 	@echo "make check-xprop      four-state simulation: no unknown control output after reset"
-	@echo "make check-xprop-netlist  the same on the netlist of the last layout"
+	@echo "make check-xprop-netlist  the same on the netlist of the layout"
 	@echo "make check-scan       shift through every scan chain of the layout"
 	@echo "make check-vt         SLVT share of the layout's cells"
 	@echo "make check-floorplan  outline, pins, macros, halos, chains and layers of the layout"
-	@echo "make equiv            the last netlist of the flow against the RTL"
+	@echo "make equiv            the layout's netlist against the RTL"
+	@echo "  LAYOUT=FILE         the layout that these checks read (default $(FINAL_DEF))"
 	@echo "make early            sign-off's early checks on the placed DEF"
 	@echo "make synth ... final  the flow, stage by stage; make views writes the hand-off views"
 	@echo "make hold-classes     hold buffers of the tree stage by path class"
@@ -104,18 +151,28 @@ check-design:
 	$(PYTHON) scripts/check_design.py
 
 check-vt:
-	$(PYTHON) scripts/check_vt.py $(LAST_DEF)
+	$(layout_needed)
+	$(PYTHON) scripts/check_vt.py $(LAYOUT)
 
-build/scan/chains.tsv: $(LAST_DEF) scripts/scan_trace.tcl
+# The chains are traced again when LAYOUT names another file or its content
+# changes, whatever the dates.
+.PHONY: FORCE
+build/scan/layout.md5: FORCE
+	$(layout_needed)
 	mkdir -p build/scan
-	DEF=$(LAST_DEF) OUT=build/scan $(OPENROAD) -exit -no_init -no_splash scripts/scan_trace.tcl > build/scan/trace.log 2>&1 \
+	md5sum $(LAYOUT) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/scan/chains.tsv: build/scan/layout.md5 scripts/scan_trace.tcl
+	rm -f $@
+	DEF=$(LAYOUT) OUT=build/scan $(OPENROAD) -exit -no_init -no_splash scripts/scan_trace.tcl > build/scan/trace.log 2>&1 \
 	    || { tail -20 build/scan/trace.log; exit 1; }
 
 check-scan: build/scan/chains.tsv
 	$(PYTHON) scripts/check_scan.py build/scan
 
 check-floorplan: build/scan/chains.tsv
-	DEF=$(LAST_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) CHAINS=build/scan/chains.tsv \
+	DEF=$(LAYOUT) SYNTH_NETLIST=$(SYNTH_NETLIST) CHAINS=build/scan/chains.tsv \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee build/scan/floorplan.log
 	@grep -q '^check-floorplan: PASS' build/scan/floorplan.log
 
@@ -136,15 +193,16 @@ signoff-ci-mutants:
 # slack checks, so that CI fails on an illegal macro, an unconnected supply,
 # an unrouted net, a router violation or negative slack. Slack runs apart from
 # the other four.
-ROUTED_DEF = $(firstword $(wildcard $(FINAL_DEF) build/flow/out/5_route.def) $(FINAL_DEF))
 .PHONY: layout-ci-wires layout-ci-slack
 layout-ci:
 	$(MAKE) -k -j 2 --output-sync=target --no-print-directory layout-ci-wires layout-ci-slack
 layout-ci-wires:
-	signoff run $(CONFIG) -D layout=$(ROUTED_DEF) --only placement,macros,grid,routing \
+	$(layout_needed)
+	signoff run $(CONFIG) -D layout=$(LAYOUT) --only placement,macros,grid,routing \
 	    --out build/signoff/ci-layout -j $(LAYOUT_CI_THREADS)
 layout-ci-slack:
-	signoff run $(CONFIG) -D layout=$(ROUTED_DEF) --only slack \
+	$(layout_needed)
+	signoff run $(CONFIG) -D layout=$(LAYOUT) --only slack \
 	    --out build/signoff/ci-slack -j $(SLACK_CI_THREADS)
 
 # Pin order of each edge, from the final DEF. doc/pins holds the committed
@@ -192,22 +250,28 @@ picture: $(FINAL_DEF) $(FINAL_GDS) flow/picture_floorplan.py flow/picture_gds.py
 # can run at once. Where build is a link to a cache that outlives a run, CI
 # still starts the flow afresh, so that no check reads a layout of an earlier
 # run.
-# The checks of the layout wait for the whole flow, so that they read the
-# last layout it reached.
+# The checks of the layout wait for the whole flow, and then read the DEF of
+# the last stage that passed in this run (CI_DEF), since the flow may stop
+# short of its final stage. Equivalence takes the synthesized netlist when
+# no stage of the layout passed.
 CI_STEP = scripts/ci_step.sh
 CI_MINUTES ?= 170
 CI_JOBS ?= 16
 EQUIV_CI_THREADS ?= 3
-CI_FRESH := build/ci build/synth build/flow build/scan build/equiv build/xprop build/xprop-netlist
+CI_FRESH := build/ci build/synth build/flow build/scan build/equiv build/xprop build/xprop-netlist build/eco1
 CI_SOURCES := ci-check-design ci-check-registers ci-lint ci-signoff-ci ci-check-xprop
 CI_FLOW := ci-synth ci-floorplan ci-place ci-early ci-cts ci-route ci-final
 CI_LAYOUT := ci-layout-ci ci-equiv ci-check-floorplan ci-check-scan ci-check-vt ci-check-xprop-netlist
-.PHONY: picture ci $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT)
+CI_ECO1 := ci-eco1-sim ci-eco1 ci-eco1-frozen
+.PHONY: picture ci $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT) $(CI_ECO1)
+ci_passed = $(shell awk -F'\t' '$$1 == "$(1)" && $$2 == "PASS"' build/ci/results.tsv 2>/dev/null)
+CI_DEF = $(or $(if $(call ci_passed,final),$(FINAL_DEF)),$(if $(call ci_passed,route),build/flow/out/5_route.def), \
+	$(if $(call ci_passed,cts),build/flow/out/4_cts.def),$(if $(call ci_passed,place),$(PLACED_DEF)),$(SYNTH_NETLIST))
 
 ci: export CI_DEADLINE := $(shell echo $$(( $$(date +%s) + $(CI_MINUTES) * 60 )))
 ci:
 	rm -rf $(CI_FRESH)
-	-$(MAKE) --output-sync=target -j $(CI_JOBS) $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT)
+	-$(MAKE) --output-sync=target -j $(CI_JOBS) $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT) $(CI_ECO1)
 	$(CI_STEP) --summary
 
 ci-check-design:
@@ -237,26 +301,67 @@ ci-final: ci-route
 	-$(CI_STEP) final 20 --needs route $(MAKE) final
 
 ci-layout-ci: ci-final
-	-$(CI_STEP) layout-ci 60 --needs route $(MAKE) layout-ci
+	-$(CI_STEP) layout-ci 60 --needs route $(MAKE) layout-ci LAYOUT=$(CI_DEF)
 ci-equiv: ci-final
-	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv THREADS=$(EQUIV_CI_THREADS)
+	-$(CI_STEP) equiv 60 --needs synth $(MAKE) equiv THREADS=$(EQUIV_CI_THREADS) LAYOUT=$(CI_DEF)
 # check-floorplan waits for check-scan, since both would otherwise trace the
 # chains into build/scan at once, and the shift bench read a half-written netlist
 ci-check-floorplan: ci-final ci-check-scan
-	-$(CI_STEP) check-floorplan 10 --needs place $(MAKE) check-floorplan
+	-$(CI_STEP) check-floorplan 10 --needs place $(MAKE) check-floorplan LAYOUT=$(CI_DEF)
 ci-check-scan: ci-final
-	-$(CI_STEP) check-scan 30 --needs place $(MAKE) check-scan
+	-$(CI_STEP) check-scan 30 --needs place $(MAKE) check-scan LAYOUT=$(CI_DEF)
 ci-check-vt: ci-final
-	-$(CI_STEP) check-vt 5 --needs place $(MAKE) check-vt
+	-$(CI_STEP) check-vt 5 --needs place $(MAKE) check-vt LAYOUT=$(CI_DEF)
 ci-check-xprop-netlist: ci-final
-	-$(CI_STEP) check-xprop-netlist 20 --needs place $(MAKE) check-xprop-netlist
+	-$(CI_STEP) check-xprop-netlist 20 --needs place $(MAKE) check-xprop-netlist LAYOUT=$(CI_DEF)
 
-# Sign-off rebuilds the layout from the committed sources, then runs every
-# sign-off check and the project's own. check-views comes last, because it
-# reads what equiv and check-xprop-netlist leave.
+# ECO 1: its bench on the patched RTL, its layout on route-16 and the frozen
+# check against route-16
+ci-eco1-sim:
+	-$(CI_STEP) eco1-sim 15 $(MAKE) eco1-sim
+ci-eco1: ci-final
+	-$(CI_STEP) eco1 15 --needs final $(MAKE) eco1-src eco1 eco1-pins
+ci-eco1-frozen: ci-eco1
+	-$(CI_STEP) eco1-frozen 15 --needs eco1 signoff run $(ECO1_CONFIG) --only frozen --out build/signoff/ci-eco1-frozen -j 2
+
+# Sign-off rebuilds route-16 from the committed sources, then ECO 1 on it, and
+# signs off the ECO's layout in full with sign-off and the project's own
+# checks. check-views comes last, because it reads what equiv and
+# check-xprop-netlist leave. Route-16 itself is not signed off again: its
+# final DEF must have the content that sign-off run 6 passed (check-route16).
+# signoff-frozen signs off route-16 alone, as release 1.1 was.
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record.
 SIGNOFF_SCRIPTS := check-scan check-xprop check-xprop-netlist check-vt check-floorplan equiv check-views
+ROUTE16_DEF_MD5 := bf80bb5a97993f5c31ac0007f998539c
+ECO1_CHECKS = BIQ_DESIGN=$(ECO1_DESIGN) BIQ_CONFIG=$(ECO1_CONFIG) $(MAKE) LAYOUT=$(ECO1_OUT)/final.def \
+	SYNTH_NETLIST=$(ECO1_DIR)/synth/bellatrix_iq.v SYNTH_STAGES=$(ECO1_DIR)/synth/stages EQUIV_RENAME=eco/registers.map \
+	VIEWS_ODB=$(ECO1_RESULTS)/6_final.odb VIEWS_FROM=$(ECO1_OUT) VIEWS_DIR=$(ECO1_DIR)/views PINS_DIR=$(ECO1_DIR)/pins
+.PHONY: check-route16 signoff-frozen eco1-checks
+
+check-route16:
+	@test -f $(FINAL_DEF) || { echo "check-route16: FAIL, no layout at $(FINAL_DEF)"; exit 1; }
+	@md5=$$(md5sum < $(FINAL_DEF) | cut -d' ' -f1); \
+	if [ "$$md5" = "$(ROUTE16_DEF_MD5)" ]; then echo "check-route16: PASS, $(FINAL_DEF) md5 $$md5, as signed off in sign-off run 6"; \
+	else echo "check-route16: FAIL, $(FINAL_DEF) md5 $$md5, not $(ROUTE16_DEF_MD5): sign-off run 6 does not stand for it"; exit 1; fi
+
+# the project's checks on the ECO's layout, its patched RTL and its views
+eco1-checks:
+	status=0; \
+	for check in $(SIGNOFF_SCRIPTS); do $(ECO1_CHECKS) $$check || { echo "eco1-checks: $$check failed"; status=1; }; done; \
+	exit $$status
+
 signoff:
+	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
+	rm -rf build/synth build/flow build/scan build/pins $(ECO1_DIR)
+	$(MAKE) final pins
+	$(MAKE) check-route16
+	$(MAKE) eco1-src eco1-synth eco1 eco1-pins
+	status=0; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+signoff-frozen:
 	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
 	rm -rf build/synth build/flow build/scan build/pins
 	$(MAKE) final pins

@@ -1,6 +1,6 @@
 # Hold the layout and the flow's settings to the floorplan and scan targets
 #
-# Reads DEF (the last layout), SYNTH_NETLIST (for the starting utilization),
+# Reads DEF (the layout to check), SYNTH_NETLIST (for the starting utilization),
 # CHAINS (the scan trace) and FLOW_CONFIG. Seen to fail on a copy of the
 # placed DEF with one slice macro turned to R0, and on one with scan_in[3]
 # moved to the north edge.

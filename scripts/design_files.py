@@ -2,15 +2,18 @@
 """Print one list of the project's files for make: rtl, bench, models or runs."""
 
 import json
+import os
 import sys
 import tomllib
 from pathlib import Path
 
-CONFIG = Path("signoff/bellatrix_iq.toml")
+# An ECO names its own design file and configuration.
+DESIGN = Path(os.environ.get("BIQ_DESIGN") or "design.json")
+CONFIG = Path(os.environ.get("BIQ_CONFIG") or "signoff/bellatrix_iq.toml")
 
 
 def main(kind):
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(DESIGN.read_text())
     bench = design.get("bench") or {}
     if kind == "rtl":
         items = design["files"]
