@@ -19,11 +19,12 @@ check-xprop:
 	    if [ $$status -ne 0 ]; then echo "check-xprop: the simulator exited $$status"; exit 1; fi
 	@grep -q '^XPROP PASS' build/xprop/run.log
 
-# The same bench on the netlist of the last layout, with the kit's cell
+# The same bench on the netlist of the layout, with the kit's cell
 # models, which take the place of the project's own clock gate model.
-check-xprop-netlist: $(LAST_DEF)
+check-xprop-netlist:
+	$(layout_needed)
 	mkdir -p build/xprop-netlist
-	DEF=$(LAST_DEF) NETLIST=build/xprop-netlist/netlist.v \
+	DEF=$(LAYOUT) NETLIST=build/xprop-netlist/netlist.v \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/def_to_verilog.tcl > build/xprop-netlist/netlist.log 2>&1 \
 	    || { tail -20 build/xprop-netlist/netlist.log; exit 1; }
 	$(PYTHON) scripts/kit_cell_models.py build/xprop-netlist/cells.v
@@ -38,14 +39,18 @@ check-xprop-netlist: $(LAST_DEF)
 #
 # eqcheck refuses inputs in its own folder and paths through a link, so it
 # runs in the real folder behind build/equiv with its inputs in in/. The
-# netlist comes from the last layout database, or from synthesis before the
-# floorplan exists. Scan outputs come off both sides and scan_en is held at 0.
-# Only exit 0 passes. Seen to fail (exit 1) on a copy of a netlist in which
-# one AND2 cell was turned into an OR2. A proof leaves the SHA-256 of the
-# netlist it proved in proved.sha256, which check-views reads.
+# netlist is written from the layout that LAYOUT names, or taken as it is
+# where LAYOUT names a synthesized netlist. Scan outputs come off both sides
+# and scan_en is held at 0. EQUIV_RENAME names a map of instances to rename
+# in the copy that eqcheck reads, for an ECO whose RTL registers sit in spare
+# flops (eco/registers.map): eqcheck pairs them by name, and without the map
+# ECO 1 ended in no answer (exit 2). Only exit 0 passes. Seen to fail (exit 1) on a
+# copy of a netlist in which one AND2 cell was turned into an OR2. A proof
+# leaves the SHA-256 of the netlist it proved in proved.sha256, which
+# check-views reads.
 EQUIV_DIR = $(realpath build)/equiv
 SYNTH_STAGES ?= build/synth/stages
-EQUIV_SOURCE = $(firstword $(wildcard $(LAYOUT_DEFS)) $(SYNTH_NETLIST))
+EQUIV_SOURCE = $(LAYOUT)
 EQUIV_BUDGET_S ?= 3000
 EQUIV_VTS := LVT RVT SLVT
 EQUIV_GROUPS := SEQ_%_SS_nldm_220123.lib INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
@@ -54,7 +59,7 @@ EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),$(foreach group,$(EQUIV_GROUPS),$(PLATFOR
              $(PLATFORM_LIB)/fakeram7_128x64.lib $(PLATFORM_LIB)/fakeregfile_32x46.lib
 
 equiv:
-	@test -n "$(EQUIV_SOURCE)" -a -f "$(EQUIV_SOURCE)" || { echo "equiv: no netlist or layout to check"; exit 1; }
+	$(layout_needed)
 	@test -d $(SYNTH_STAGES) || { echo "equiv: $(SYNTH_STAGES) is missing; synthesis must keep its stages"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib
@@ -70,6 +75,8 @@ equiv:
 	    *) cp $(EQUIV_SOURCE) $(EQUIV_DIR)/in/layout.v ;; \
 	esac
 	$(PYTHON) scripts/strip_ports.py $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/net.v scan_out
+	$(if $(EQUIV_RENAME),$(PYTHON) scripts/rename_instances.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/renamed.v $(EQUIV_RENAME) \
+	    && mv $(EQUIV_DIR)/renamed.v $(EQUIV_DIR)/in/net.v)
 	gatesyn ref --top $(TOP) $$(for lib in $(EQUIV_DIR)/in/lib/*.lib; do printf -- '--lib %s ' $$lib; done) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
@@ -102,7 +109,7 @@ equiv:
 # equivalence and the netlist simulation passed, and the SPEF against the DEF's
 # nets
 #
-# The abstract is held to build/pins, not to the committed doc/pins, which
+# The abstract is held to PINS_DIR (build/pins), not to the committed doc/pins, which
 # may come from an earlier layout: place_pins orders the pins inside each
 # region afresh for every netlist. Sign-off holds doc/pins equal to
 # build/pins.
@@ -110,14 +117,14 @@ CHECK_VIEWS := build/check-views
 VIEW_CASES := tests/cases/views
 PORT_SLACK = CASES=$(VIEW_CASES) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/port_slack.tcl
 
-check-views: $(VIEWS_DIR)/views.done build/pins/north.txt
+check-views: $(VIEWS_DIR)/views.done $(PINS_DIR)/north.txt
 	rm -rf $(CHECK_VIEWS)
 	mkdir -p $(CHECK_VIEWS)
 	$(PYTHON) scripts/check_timing_model.py wrapper $(VIEWS_DIR)/bellatrix_iq.v $(CHECK_VIEWS)/top.v
 	status=0; \
 	for mode in $(VIEW_MODES); do for corner in slow fast; do \
 	    name=$$mode.$$corner; libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	    ROLE=flat LIBS="$$libs" OUT=$(CHECK_VIEWS)/flat.$$name.tsv DB_IN=$(ORFS_RESULTS)/6_final.odb \
+	    ROLE=flat LIBS="$$libs" OUT=$(CHECK_VIEWS)/flat.$$name.tsv DB_IN=$(VIEWS_ODB) \
 	        SPEF=$(VIEWS_DIR)/bellatrix_iq_$$corner.spef SDC=$(SDC_FILES) BIQ_SDC_MODE=$$mode BIQ_SDC_VIEWS=1 \
 	        $(PORT_SLACK) > $(CHECK_VIEWS)/flat.$$name.log 2>&1 || { tail -5 $(CHECK_VIEWS)/flat.$$name.log; status=1; continue; }; \
 	    ROLE=model LIBS=$(VIEWS_DIR)/bellatrix_iq_$${mode}_$$corner.lib OUT=$(CHECK_VIEWS)/model.$$name.tsv \
@@ -126,7 +133,7 @@ check-views: $(VIEWS_DIR)/views.done build/pins/north.txt
 	    $(PYTHON) scripts/check_timing_model.py compare $(CHECK_VIEWS)/flat.$$name.tsv $(CHECK_VIEWS)/model.$$name.tsv \
 	        $$name || status=1; \
 	done; done; \
-	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/bellatrix_iq.lef $(VIEWS_DIR)/bellatrix_iq.def build/pins || status=1; \
+	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/bellatrix_iq.lef $(VIEWS_DIR)/bellatrix_iq.def $(PINS_DIR) || status=1; \
 	$(PYTHON) scripts/check_netlist_spef.py $(VIEWS_DIR)/bellatrix_iq.v $(VIEWS_DIR)/bellatrix_iq.def \
 	    $(VIEWS_DIR)/bellatrix_iq_slow.spef $(VIEWS_DIR)/bellatrix_iq_typ.spef $(VIEWS_DIR)/bellatrix_iq_fast.spef \
 	    --proved build/equiv/proved.sha256 --simulated build/xprop-netlist --lef $(wildcard $(PLATFORM_LEF)/*.lef) || status=1; \

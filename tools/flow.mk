@@ -175,20 +175,23 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/final.inputs
 # without the port drivers (BIQ_SDC_VIEWS), since a model would count the
 # clock driver into every arc; the SDCs keep them. The kit's extraction rules
 # hold one RC model, so the three corners share one extraction.
-VIEWS_DIR := build/views
+# An ECO names its own database, its layout folder and its views folder.
+VIEWS_DIR ?= build/views
+VIEWS_ODB ?= $(ORFS_RESULTS)/6_final.odb
+VIEWS_FROM ?= $(FLOW_OUT)
 VIEW_MODES := func mbist
 VIEW_SCRIPTS := flow/views.tcl flow/views_abstract.tcl scripts/def_to_verilog.tcl scripts/read_layout.tcl $(SDC_FILES)
-VIEW_SESSION = DB_IN=$(ORFS_RESULTS)/6_final.odb SDC=$(SDC_FILES) VIEWS=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+VIEW_SESSION = DB_IN=$(VIEWS_ODB) SDC=$(SDC_FILES) VIEWS=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit
 
 views: $(VIEWS_DIR)/views.done
 
-$(VIEWS_DIR)/views.done: $(FLOW_OUT)/final.gds $(VIEW_SCRIPTS)
+$(VIEWS_DIR)/views.done: $(VIEWS_FROM)/final.gds $(VIEW_SCRIPTS)
 	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_OUT)/final.gds $(VIEWS_DIR)/bellatrix_iq.gds
-	cp $(FLOW_OUT)/final.def $(VIEWS_DIR)/bellatrix_iq.def
-	DEF=$(FLOW_OUT)/final.def NETLIST=$(VIEWS_DIR)/bellatrix_iq.v \
+	cp $(VIEWS_FROM)/final.gds $(VIEWS_DIR)/bellatrix_iq.gds
+	cp $(VIEWS_FROM)/final.def $(VIEWS_DIR)/bellatrix_iq.def
+	DEF=$(VIEWS_FROM)/final.def NETLIST=$(VIEWS_DIR)/bellatrix_iq.v \
 		$(OPENROAD) -exit -no_init -no_splash scripts/def_to_verilog.tcl > $(VIEWS_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
 	for mode in $(VIEW_MODES); do \
