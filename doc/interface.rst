@@ -252,19 +252,23 @@ a restore of checkpoint 1, because only the last slot is at the tail end, so
 ``free`` is 1 and a poisoned op of sub-queue ``p`` waits until the drain has
 freed a slot.
 
-A deferral for which no slot was reserved breaks the rules below. It is written
-if the slot at the tail holds no unread op, that is, while fewer than 256 slots
-of the pair hold unread ops, cleared ones included, and dropped otherwise. A dropped deferral is not counted in DEFER_COUNT and is never
-re-inserted, and no live slot is overwritten. The four ops in a port's
-re-insertion queue have already left their slots. ``reserved`` does not go below
-0, so an unreserved write makes ``span + reserved`` larger than 256 and
-``free`` negative. For example, after 256 deferrals that keep the rules into an
-idle bank pair, five more without a reservation are sent. The first four are
-written and the fifth is dropped (the re-insertion queue holds the four
-oldest ops), DEFER_COUNT reads 260, and the next
-``ret_miss`` re-inserts 260 ops on that port. ``free`` is -4 until the drain
-has issued six of them clean, and no poisoned op of sub-queue ``p`` is selected
-before that.
+A deferral for which no slot was reserved breaks the rules below. Every
+deferral, reserved or not, is written if the slot at the tail holds no unread
+op, that is, while fewer than 256 slots of the pair hold unread ops, cleared
+ones included, and dropped otherwise. A dropped deferral is not counted in
+DEFER_COUNT and is never re-inserted, no live slot is overwritten, and it sets
+STATUS.defer_drop (section AXI4-Lite). The block counts reservations and does
+not match them to ops, so after unreserved deferrals a later deferral that
+keeps the rules can also find the tail slot unread, and it is dropped in the
+same way. The four ops in a port's re-insertion queue have already left their
+slots. ``reserved`` does not go below 0, so an unreserved write makes
+``span + reserved`` larger than 256 and ``free`` negative. For example, after
+256 deferrals that keep the rules into an idle bank pair, five more without a
+reservation are sent. The first four are written and the fifth is dropped (the
+re-insertion queue holds the four oldest ops) and sets STATUS.defer_drop.
+DEFER_COUNT reads 260, and the next ``ret_miss`` re-inserts 260 ops on that
+port. ``free`` is -4 until the drain has issued six of them clean, and no
+poisoned op of sub-queue ``p`` is selected before that.
 
 ====  =============  ==================================================================
 Kind  Meaning        Re-inserted issue word
@@ -390,13 +394,14 @@ Address  Register         Type  Reset        Bits
                                              by the AXI domain, also during core reset
 0x004    CONTROL          RW    0x00000001   [0] count_enable, [1] defer_disable
 0x008    STATUS           RO    see text     [3:0] sub-queue empty, [7:4] bank pair empty,
-                                             [11:8] drain active, [12] MBIST busy
+                                             [11:8] drain active, [12] MBIST busy,
+                                             [13] defer_drop
 0x010    ISSUE_COUNT      RO    0            ops issued, 32 bits, wraps
 0x014    DEFER_COUNT      RO    0            deferral writes, 32 bits, wraps
 0x018    VIOLATION_COUNT  RO    0            lanes dropped as violations, 32 bits, wraps
 0x01C    RESTORE_COUNT    RO    0            restores applied, each checkpoint bit once
-0x020    COUNTER_CLEAR    WO    0            write 1 to [0] to clear the four counters,
-                                             reads 0
+0x020    COUNTER_CLEAR    WO    0            write 1 to [0] to clear the four counters
+                                             and STATUS.defer_drop, reads 0
 0x100    MBIST_CONTROL    RW    0            write [0] = 1 starts a session. Read [0] busy,
                                              [1] done, [2] fail
 0x104    MBIST_FAIL_MAP   RO    0            bit i: macro i failed in the last session
@@ -428,10 +433,58 @@ in cycle ``m``, up to and including the cycle after the select of the last op
 that the drain covers, so it reads 0 from the cycle before that op is at
 ``issue_valid``. A rotation
 extends it in the same way. For a pair with nothing to drain the bit is 1 for
-cycle ``m + 4`` alone. Bit 12 is the MBIST busy bit. Bits [31:13]
-are reserved and read 0. There is no bit for the return of the initial credits,
-because the register file serves no core-domain access before that return, so
-such a bit would read 1 on every access.
+cycle ``m + 4`` alone. Bit 12 is the MBIST busy bit. Bit 13 (defer_drop) is 1
+once a deferral has been dropped (section Deferral). Bits [31:14] are reserved
+and read 0. There is no bit for the return of the initial credits, because the
+register file serves no core-domain access before that return, so such a bit
+would read 1 on every access.
+
+The defer_drop flag is sticky. A deferral at the pins in cycle ``d`` that the
+block drops sets it, and it reads 1 from cycle ``d + 1``, so a STATUS read
+that the register file serves at the edge that ends cycle ``d``, or at any
+later edge, returns 1 until the flag is cleared. Drops on several bank pairs in
+one cycle set it once. The flag is set whatever CONTROL.count_enable is.
+
+A write of 1 to COUNTER_CLEAR bit 0 clears the four counters and the flag, but
+not at the same edge. If the register file serves it at edge E, the counters
+clear at E and the flag at E + 1. For the counters the clear wins over an event
+in the cycle that ends at E. For the flag a drop in the cycle that ends at E,
+or in an earlier one, is cleared in the same way, but a drop in the cycle that
+ends at E + 1 is kept, and the flag reads 1 after the clear. We keep it because
+a lost deferral matters more than a stale flag, so software that reads 1 after
+its clear knows that a deferral was lost after the clear took effect. The
+register file serves one access at a time, so no read falls between E and
+E + 1. There is no read-and-clear. If software last read STATUS at edge S, a
+drop in a cycle that ends after S and no later than E is cleared without
+software having seen it.
+
+A core reset clears the flag at the edge after A3 (section Resets), one edge
+after the other registers take their reset value. No access sees the flag
+between those edges, because the register file serves none from A3 on, and a
+drop at the pins at A1 or A2 is cleared with the rest. Deferrals at the pins
+from A3 on, up to and including the cycle before ``R``, are ignored, and an
+ignored deferral is no drop. Every bank pair is empty in cycle ``R`` and takes
+at most one deferral a cycle, and a drop needs 256 unread slots in its pair, so
+no drop can happen at the pins before cycle ``R + 256``. A STATUS read served
+after a core reset returns defer_drop 0 until the first drop.
+
+An AXI reset alone neither sets nor clears the flag, and a STATUS read served
+after it returns the flag as it stands at the serving edge, with any drop or
+clear during the AXI reset included. A COUNTER_CLEAR taken at B1 or B2 may or
+may not be served (section Resets). If it is served, the counters and the flag
+are both cleared, the flag one edge later, and otherwise neither is. Once a
+clear has been served at E, the flag clears at E + 1 whatever the AXI reset
+does, because the pending clear is held in the core domain.
+
+An MBIST session by itself neither sets nor clears the flag. Deferrals at the
+pins while a session runs are ignored as in core reset (sections MBIST
+registers and Resets give those cycles), so none is dropped. A COUNTER_CLEAR
+served during a session clears the flag as usual.
+
+Release 1.1 of the block has no defer_drop flag and reads bit 13 as 0, and ID
+reads the same in releases 1.1 and 1.2. A 0 in bit 13 of release 1.1 does not
+show that no deferral was dropped, so software must know the block's release
+from the chip's own revision before it reads bit 13.
 
 ISSUE_COUNT adds one for each ``issue_valid`` bit, re-inserted ops included.
 DEFER_COUNT adds one for each deferral written into a bank pair. VIOLATION_COUNT
@@ -548,18 +601,32 @@ re-inserted op with a source not ready          waits up to four cycles for the 
                                                 the fifth cycle selects it as usual
 re-inserted op and CONTROL.defer_disable        the bit is ignored, and the op re-defers or rotates as
                                                 with the bit at 0
-re-deferral into a bank pair that holds 256     allowed. The re-deferred op gives up its own slot, so the
-ops                                             pair stays at 256 and no slot is overwritten
-deferral without a reservation                  written if the tail slot holds no unread op, dropped and
-                                                not counted otherwise (section Deferral)
+re-deferral into a pair that holds 256 ops      allowed. The re-deferred op gives up its own slot, so the
+                                                pair stays at 256 and no slot is overwritten
+deferral when the tail slot holds an unread op  dropped, reserved or not, not counted, and
+                                                STATUS.defer_drop set. After unreserved deferrals a later
+                                                deferral that keeps the rules can be dropped (section
+                                                Deferral)
+drops on several bank pairs in one cycle        none is counted, and defer_drop is set once
 deferral write and drain read on one bank       the write takes the cycle, the read follows one cycle later,
                                                 and while the drain streams, every later re-inserted op
                                                 of that port issues one cycle later (section Restore and
                                                 miss return)
+deferral and drain read at a full pair          a deferral at the pins in cycle ``d`` is dropped if 256
+                                                slots of its pair hold unread ops at the start of cycle
+                                                ``d``. A drain read in cycle ``d`` frees its slot for a
+                                                deferral at the pins from ``d + 1``. A drop takes no bank
+                                                cycle, and the read goes on. The specification gives the
+                                                first read after a ``ret_miss`` (section Drain and
+                                                re-insertion)
 restore and dispatch at the pins in one cycle   the lane of that checkpoint is cancelled and its credit
                                                 returned in cycle 3, as is a lane in cycle 1
 restore and deferral                            a deferral of the restored checkpoint before the restore
                                                 is written and then cleared. None may follow it
+restore and a deferral into a full pair         a deferral in cycle 2 of the restore sees the tail pulled
+                                                back. It is written if that frees the tail slot and
+                                                dropped otherwise, which sets defer_drop. A deferral in
+                                                cycle 0 or 1 finds the tail where it was
 restore during a drain                          cleared slots and re-insertion entries are skipped, and
                                                 the drain goes on with the ops that remain
 restore and ``ret_miss`` in one cycle           both apply in cycle 2, and the drain covers only the ops
@@ -578,11 +645,21 @@ load return and ``ret_miss`` in one cycle       allowed. The clean broadcast and
                                                 in the same cycle
 AXI read and write to one register              see section AXI4-Lite
 MBIST start while a session runs                SLVERR, and the running session goes on
+deferral during core reset or an MBIST session  ignored, so it is no drop and leaves defer_drop as it is
+                                                (section AXI4-Lite)
 first cycle after core reset                    inputs are taken. A lane has no credit yet and is a
-                                                violation. An AXI access follows section Resets
-first cycle after AXI reset                     the request is taken and served normally
+                                                violation. An AXI access follows section Resets, and
+                                                STATUS.defer_drop reads 0 until the first drop (section
+                                                AXI4-Lite)
+first cycle after AXI reset                     the request is taken and served normally. A STATUS read
+                                                returns defer_drop as it stands, since an AXI reset
+                                                neither sets nor clears it
 core reset during an MBIST session              the session ends, busy and done read 0
 COUNTER_CLEAR and an event in one cycle         the clear wins and the event is not counted
+COUNTER_CLEAR and a dropped deferral            the flag clears one edge after the counters. A drop up to
+                                                the edge at which the counters clear is cleared, and a
+                                                drop in the cycle after that edge is kept (section
+                                                AXI4-Lite)
 restore of a checkpoint that has no ops         RESTORE_COUNT adds one and nothing else changes
 ==============================================  ==========================================================
 

@@ -22,6 +22,8 @@ package biq_reg_map_pkg;
   localparam int STATUS_DRAIN_ACTIVE_WIDTH = 4;
   localparam int STATUS_MBIST_BUSY_LSB = 12;
   localparam int STATUS_MBIST_BUSY_WIDTH = 1;
+  localparam int STATUS_DEFER_DROP_LSB = 13;
+  localparam int STATUS_DEFER_DROP_WIDTH = 1;
   localparam logic [11:0] ISSUE_COUNT_ADDRESS = 12'h010;
   localparam logic [31:0] ISSUE_COUNT_RESET = 32'h00000000;
   localparam logic [11:0] DEFER_COUNT_ADDRESS = 12'h014;
