@@ -11,7 +11,9 @@ freeze, of the change that it led to and of a pipeline model of that change.
 Rows 33 on come from a second review of the specification and interface of that
 change. Rows 50 on come from a review of the floorplan's middle column, given
 only the requirements and the changed specification, and rows 55 on from a
-review of its widening from 36 to 40 um, given the same. A test or run that does not exist yet is marked "to be written", and a
+review of its widening from 36 to 40 um, given the same. Rows 58 on come from
+the review of ECO 1, the dropped-deferral flag of release 1.2, given only the
+requirements and the changed rows of the interface. A test or run that does not exist yet is marked "to be written", and a
 fix that only states behaviour that no test checks yet is marked "specified, no
 test".
 
@@ -602,6 +604,117 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - The figures agree now (about 920 places, 240 of them left by the
        write hold registers that are not planned).
      - \-
+   * - 58
+     - Software cannot tell release 1.1 from release 1.2. ID reads the same
+       in both, and release 1.1 reads STATUS bit 13 as 0 whatever was
+       dropped, so a 0 there means nothing unless the release is known.
+     - high
+     - None to the registers, because the change keeps every other bit and
+       port as it is. The interface states that software must know the
+       block's release from the chip's own revision before it reads bit 13.
+       Open.
+     - none. The release shows at no port or register of the block, so no
+       bench case can tell the two apart.
+   * - 59
+     - COUNTER_CLEAR clears the flag without reading it, so a drop after the
+       last STATUS read and before the clear is lost, and software cannot
+       read and clear in one access.
+     - medium
+     - None, because the change defines the clear by COUNTER_CLEAR. The
+       interface states the window: a drop in a cycle that ends after the
+       last STATUS read and no later than the clear's serving edge is
+       cleared unseen. Open.
+     - ``test=defer_drop``, a drop one cycle before the clear's cycle (to be
+       written)
+   * - 60
+     - The interface said that the first STATUS read served after a core
+       reset returns defer_drop 0, which is false when a drop comes before
+       that read.
+     - medium
+     - Reworded. A read returns 0 after a core reset until the first drop,
+       and no drop can be at the pins before cycle ``R + 256``, because every
+       pair is empty in cycle ``R`` and takes at most one deferral a cycle.
+     - ``test=defer_drop``, each reset alone in mid-traffic and an access in
+       the first cycle after each reset (to be written). No case reaches the
+       ``R + 256`` bound.
+   * - 61
+     - The interface said that a STATUS read after an AXI reset returns
+       defer_drop as it was before the reset, which is wrong when a drop or
+       a clear comes during the AXI reset.
+     - medium
+     - Reworded. The read returns the flag as it stands, and an AXI reset
+       neither sets nor clears it.
+     - ``test=defer_drop``, each reset alone in mid-traffic and an access in
+       the first cycle after each reset (to be written)
+   * - 62
+     - A COUNTER_CLEAR taken at B1 or B2 "may or may not" clear the flag,
+       which left open whether the counters and the flag can disagree, and
+       whether an AXI reset after the clear is served stops the flag's clear.
+     - low to medium
+     - Stated. The counters and the flag are cleared together or not at all,
+       the flag one edge later, and a clear served at E clears the flag at
+       E + 1 whatever the AXI reset does, because the pending clear is held
+       in the core domain.
+     - ``test=defer_drop``, a drop and a clear in one cycle, for the flag's
+       clear one edge after the counters' (to be written). No case takes a
+       clear at B1 or B2.
+   * - 63
+     - The row for a deferral and a drain read at a full pair was not given
+       in pin cycles, so the cycle from which a read lets a deferral in could
+       not be checked.
+     - medium
+     - Restated at the pins. A deferral at the pins in cycle ``d`` is dropped
+       if 256 slots of its pair hold unread ops at the start of cycle ``d``,
+       and a drain read in cycle ``d`` frees its slot for a deferral from
+       ``d + 1``. The row cites the specification, section Drain and
+       re-insertion, for the first read after ``ret_miss``.
+     - ``test=defer_drop``, a drop on each pair (to be written). No case puts
+       a deferral in the cycle of a drain read at a full pair.
+   * - 64
+     - The drop rule was given for an unreserved deferral only. The block
+       counts reservations and does not match them to ops, so after
+       unreserved writes a reserved deferral can also find the tail slot
+       unread and be dropped.
+     - low to medium
+     - Stated. Any deferral whose pair's tail slot holds an unread op is
+       dropped, not counted and sets defer_drop, and an unreserved deferral
+       can cause a later reserved one to be dropped.
+     - none. No case sends a reserved deferral behind unreserved ones into a
+       full pair.
+   * - 65
+     - ``R`` was called the last cycle of core reset, against section Resets,
+       where it is the first cycle out of reset, and the earliest drop cycle
+       was given twice.
+     - low
+     - ``R`` is used as section Resets defines it, and cycle ``R + 256`` is
+       given once, in section AXI4-Lite.
+     - none, wording only (row 60 gives the cases)
+   * - 66
+     - The flag's text did not say which pin cycles belong to an MBIST
+       session, nor what becomes of a deferral in them.
+     - low
+     - The interface cites sections MBIST registers and Resets for the cycles
+       of a session, and states that deferrals in them are ignored as in
+       core reset, not dropped.
+     - ``test=defer_drop``, MBIST keeps the flag (to be written)
+   * - 67
+     - Whether CONTROL.count_enable acts on the flag was not stated.
+     - low
+     - Stated. defer_drop is set whatever count_enable is.
+     - none. No case drops a deferral with count_enable at 0.
+   * - 68
+     - The flag's cycles were repeated in table rows, the interface named a
+       layout for release 1.1, and "the drop wins" read as if the flag's
+       clear differed from the counters', where the clear wins.
+     - low
+     - Each cycle is given once, in section AXI4-Lite, and the rows cite it.
+       The release is named release 1.1. The text says that for the counters
+       a clear served at E wins over an event in the cycle that ends at E,
+       and that the flag clears at E + 1, so a drop in the cycle that ends at
+       E is cleared like an event, and a drop in the cycle that ends at
+       E + 1 is kept.
+     - ``test=defer_drop``, a drop and a clear in one cycle and a drop one
+       cycle before the clear's cycle (to be written)
 
 Model checking later added five rules of its own, among them that a clean
 broadcast wakes a poisoned source clean and that the miss-return update cancels
