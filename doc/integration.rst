@@ -42,6 +42,11 @@ stayed over the middle column but 648 of them moved, by up to 48.4 um
 2.0 um). The chip must therefore take the pin order files from the same run
 as the LEF.
 
+The neighbours take release 1.1's pin order files, which are route-16's in
+``doc/pins``. ECO 1, a metal-only change planned on route-16, keeps them,
+since the frozen checks of its own sign-off configuration hold its pins, their
+order and the outline to route-16's.
+
 The issue and deferral ports are grouped by slice. Slice i spans 77.03 um of
 the core from x = 15.08 + 77.03i um, plus 40 um for slices 2 and 3, so the
 slices run from 15.08 to 92.11, 92.11 to 169.14, 209.14 to 286.17 and 286.17
@@ -187,8 +192,9 @@ At power-up both pins are held low with both clocks running, and they may be
 released in either order. The block returns its initial credits in cycle R + 4,
 where R is the first core cycle out of reset, and rename may send from R + 5.
 No STATUS bit shows their return, because the register file serves no
-core-domain access before it. STATUS bit 13, which showed it in route-13's
-RTL, is reserved and reads 0. A reset of one domain alone
+core-domain access before it. STATUS bit 13 showed it in route-13's RTL;
+release 1.1 reads it as 0, and from release 1.2 (ECO 1) it is the defer_drop
+flag, which has nothing to do with the credits. A reset of one domain alone
 leaves the other running, as the interface document describes in its section
 Resets.
 
@@ -355,6 +361,11 @@ the GDS, netlist, SPEF and timing models are written again from the changed
 database. A change far from the middle of a slice pays for the wire to the
 group, which is at most about 47 um along the strip (from the west edge of
 each slice to its group).
+
+ECO 1 (release 1.2) used 37 of the 44 spare cells, every flop and every AO22
+among them. Left for a later change are three inverters, one NAND2 and one
+NOR2 in slice 0, one NOR2 in slice 1 and one inverter in slice 3, still tied
+low. The run record of ECO 1 gives each cell's use.
 
 Hand-off views
 --------------

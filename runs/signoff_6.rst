@@ -107,6 +107,84 @@ Against route-14 in sign-off run 4, setup at SS is 11.9 ps better (+36.8), hold
 at FF 4.8 ps better (+5.8), the wire 6% shorter (971,450 um against 1,036,410)
 and the cell area 0.8% smaller (13,942 um2 against 14,050).
 
+Worst paths
+-----------
+
+Run 6's record keeps only the worst slack of each mode and corner, so we ran
+its slack check again on route-16 to read the paths: ``signoff run
+signoff/bellatrix_iq.toml --only slack --out build/so/slack16 -j 4`` at commit
+f4f3ec4, whose RTL, constraints and layout scripts are those of 017543d, on a
+build with the same final DEF (md5 bf80bb5a). It passed 54 of 54 items in
+834 s::
+
+    PASS  slack        54 of 54 items passed, 834 s
+            note: paths that touch fakeram7_128x64, fakeregfile_32x46 are estimates: the timing views are typical only
+    figures: period_ns=0.952 setup_slack_ns=0.048708 hold_slack_ns=0.010585
+
+Its worst slack at every mode and corner equals the table above to 0.1 ps,
+so the run agrees with run 6. The five worst setup paths in mode func at the
+slow corner (``timing/func/SS/setup.rpt``) are these, in ps. Mode mbist has
+the same five.
+
+=  =====  ==================  =======================================  ================  ======  ======  =====  ====  =======
+#  Slack  Start               End (in ``g_slice[i].u_slice``)          Class             Launch  Budget  Cells  Wire  Capture
+=  =====  ==================  =======================================  ================  ======  ======  =====  ====  =======
+1  +48.7  ``defer_valid[1]``  ``u_bank_pair.end_mark[5]``, slice 1     port to register  305.5   380.0   424.6  12.0  265.1
+2  +49.1  ``defer_valid[0]``  ``u_bank_pair.clear_mark[10]``, slice 0  port to register  305.5   380.0   412.5  10.4  252.6
+3  +49.9  ``defer_valid[0]``  ``u_bank_pair.clear_mark[12]``, slice 0  port to register  305.5   380.0   411.8  10.4  252.6
+4  +50.1  ``defer_valid[0]``  ``u_bank_pair.clear_mark[9]``, slice 0   port to register  305.5   380.0   411.8  10.4  252.6
+5  +50.3  ``defer_valid[0]``  ``u_bank_pair.clear_mark[11]``, slice 0  port to register  305.5   380.0   411.7  10.3  252.5
+=  =====  ==================  =======================================  ================  ======  ======  =====  ====  =======
+
+All five run from a deferral valid input to a pointer mark of the same
+slice's bank pair (the end mark, and bits 0 to 3 of checkpoint 1's clear
+mark). Launch is the clock's arrival at the register that the input budget
+counts from (``g_slice[0].u_slice.u_reinsert.stage1_word[80]``), Budget the
+specification's 380 ps for the deferral inputs, and Capture the clock's
+arrival at the end register. Launch and Capture differ by 40 to 53 ps,
+about 28 ps of it from the 5% derates (late on the launch clock, early on the
+capture clock). The arrival is Launch + Budget + Cells + Wire (1,122.1 ps on path 1),
+and the required time 952 ps + Capture - 30 ps of uncertainty - the flop's
+setup time (16.2 ps on path 1, 1,170.8 ps in all).
+
+The report lists only the output pin of each cell, so the Delay of a line is
+the wire into that cell plus the cell's own arc, and the split is not given.
+We took each cell's arc from the kit's table at the slow corner, for the input
+pin that the routed netlist connects to the line before, at that line's Slew
+and this line's Cap, times the 1.05 late derate, and counted the rest of the
+line as wire. The D pin's line is wire alone, and the port's line (its
+driver, 14.7 ps on ``defer_valid[1]``) counts as cell. On 10 of the 14 cells
+of path 1 the tables give the report's Delay to within 0.3 ps, so nearly all
+of the data path is cells. Because a table read at the net's whole
+capacitance rather than its effective one comes out a little high on a long
+net (3 ps at the port buffer of path 1), the wire figures are low by a few
+ps. Of path 1's 12 ps of wire, 10 ps lie on the net from the port buffer to
+its four loads.
+
+The worst hold path at the fast corner (``timing/func/FF/hold.rpt``, the same
+in mode mbist) is an AXI4-Lite input:
+
+=====  ====================  ==========================================  ================  ======  ======  =====  ====  =======
+Slack  Start                 End                                         Class             Launch  Budget  Cells  Wire  Capture
+=====  ====================  ==========================================  ================  ======  ======  =====  ====  =======
++10.6  ``s_axi_awaddr[10]``  ``u_control.u_axi_slave.write_address[8]``  port to register  166.6   0.0     43.9   0.4   188.0
+=====  ====================  ==========================================  ================  ======  ======  =====  ====  =======
+
+Its 43.9 ps of cells include a 14.0 ps hold buffer, and the required time is
+Capture + 8 ps of uncertainty + 4.2 ps of hold time.
+
+The five setup paths take the same logic in their slices. In the RTL it is the
+cone from the deferral valid bit through the bank conflict of the write
+(``write_now``, ``bank_taken``, ``advance``) into the next head pointer and
+the range check of the marks, 13 to 16 gates after the port buffer with about
+12 ps of wire, so moving cells would not help. To move path 1 we would change
+the bank pair's RTL to compute each mark's next value for both values of
+``advance`` from the registered pointers and select with ``advance`` in the
+last stage, which takes the incrementer and the comparison out from behind the
+port. Without an RTL change, swapping the seven LVT cells of path 1 for their
+SLVT twins would save about 45 ps at the same slews and loads (from the same
+tables, an estimate), and the SLVT share is 24.8% against 35%.
+
 Static drop
 -----------
 

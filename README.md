@@ -25,7 +25,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 | SLVT share | at most 35% of cells | 24.8% | `make check-vt` in run 6 |
 | Static IR drop | at most 2.5% on each rail | 2.24% on VDD, 1.89% on VSS (estimate: macro power is the specification's estimate) | run 6 |
 | Outline | 4:1, long side east-west, die area at most 34,505 um2 | core 366.120 x 91.530 um in a die of 368.280 x 93.690 um (34,504 um2), as fixed at RTL freeze | run 6 |
-| Cells | planned 160,000, at most 1.5 times that | 78,019 synthesized (sign-off's count), 95,716 routed without taps and fill | run 6; `make check-vt` |
+| Cells | about 80,000 (estimate) | 79,737 synthesized, 95,716 routed without taps and fill. Sign-off's size check counts 78,019 against the 160,000 that it calls the planned size, which is only the locked ceiling at twice the estimate | run 6; `make check-vt` |
 | Global-route overflow | no limit; the layout aims at none before detailed routing | none at any of the four global routes (route-14: 2 tracks, route-15: 1); detailed routing 0 violations | route-16, run record Global-route overflow after route-14 |
 | Power | no limit | 231.8 mW at the typical corner (143.8 mW in the standard cells, 88 mW the macros' estimate) | run 6 |
 
@@ -46,7 +46,7 @@ Open, each with its figure:
 - **The returned miss's own dependents** in the overlapping-miss case first issue 9 cycles after its `ret_miss`, behind the four dependents of the outstanding miss in each bank pair that go round first. The figure that the goal reads, the first re-inserted issue, is 5.
 - **Drains with re-deferrals** take up to 286 cycles when every op of a full pair re-defers and 326 to 350 when every second op does (above), over the 270 cycles of the full drain's target. The specification states them as worst cases and holds only the all-clean drain to 270. Rotations cost time when consumers stand right behind re-inserted loads (about 900 cycles estimated for 128 load and consumer pairs, not measured).
 - **Not tested or only specified**: design review row 36 (the close-miss and rotation cases of `reinsert_latency`), the slot clearing of a restore from cycle 3, which the bench checks on the RTL only; in `test=redefer`, that a rotated op broadcasts nothing, the exact cycles of second trips, and the hold of poisoned sub-queue ops while the free count is below 0. The Murphi pipeline model restores only in one program, sends no new path after a restore, and looks up sources a cycle earlier than the specification (`doc/model_checking.rst`).
-- **Weaknesses of the project's own checks.** `make check-registers` compares all 13 fields of the register map by bits and access, six by name and two by value, and lists 8 items as skipped: seven fields that the interface's register table describes without a name (the four STATUS fields, ID's code, the COUNTER_CLEAR bit and the MBIST start bit) and MBIST_FAIL_MAP, whose bits the table gives as "bit i". The SPEF check knows a clock buffer by its inputs, which all sit on nets that the DEF marks as clock nets, so a buffer fed from an unmarked clock net would still pass. `make check-views` needs `make equiv` and `make check-xprop-netlist` to have run on the same build. The project's checks that read the last layout take the newest DEF by date, so a rerun that changes only a comment can make them read an earlier stage's DEF.
+- **Weaknesses of the project's own checks.** `make check-registers` compares all 13 fields of the register map by bits and access, six by name and two by value, and lists 8 items as skipped: seven fields that the interface's register table describes without a name (the four STATUS fields, ID's code, the COUNTER_CLEAR bit and the MBIST start bit) and MBIST_FAIL_MAP, whose bits the table gives as "bit i". The SPEF check knows a clock buffer by its inputs, which all sit on nets that the DEF marks as clock nets, so a buffer fed from an unmarked clock net would still pass. `make check-views` needs `make equiv` and `make check-xprop-netlist` to have run on the same build.
 - **The pin order changes with every netlist and floorplan** (2,214 of 2,283 pins moved from route-15 to route-16), so the neighbours must take the pin files of the same run as the abstract.
 - **Estimates.** The SRAM macros have typical-only timing views (derated by 10%) and an estimated power, so paths through them, power and the drop at their pins are estimates. Sign-off's DRC deck ran on 74 of the die's 370 windows.
 
@@ -56,7 +56,7 @@ Open, each with its figure:
 make ci
 ```
 
-runs what CI runs: the design, bench, coverage and mutant checks of sign-off, the register map, the four-state simulation, the flow at full size through detailed routing and the routed ECO, sign-off's early checks on the placed layout, its placement, macro, grid, routing and slack checks on the routed one, the equivalence of the last netlist with the RTL, and the project's scan, floorplan and threshold-voltage checks. Independent steps run side by side, and the long sign-off runs go as disjoint groups, each with its own output folder. A step that fails is allowed only where `signoff/pending` lists it. `make help` lists the single steps, `make model` runs the Murphi models, and `make signoff` rebuilds the block from a clean checkout and runs every sign-off check and the project's own (`make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
+runs what CI runs: the design, bench, coverage and mutant checks of sign-off, the register map, the four-state simulation, the flow at full size through detailed routing and the routed ECO, sign-off's early checks on the placed layout, its placement, macro, grid, routing and slack checks on the routed one, the equivalence of the last netlist with the RTL, and the project's scan, floorplan and threshold-voltage checks. Independent steps run side by side, and the long sign-off runs go as disjoint groups, each with its own output folder. A step that fails is allowed only where `signoff/pending` lists it. The project's checks of the layout (scan, floorplan, threshold voltage, the netlist's four-state simulation and equivalence) read the final DEF, or the file that `LAYOUT=` names, and fail when it is missing. In CI they read the DEF of the last flow stage that passed. `make help` lists the single steps, `make model` runs the Murphi models, and `make signoff` rebuilds the block from a clean checkout and runs every sign-off check and the project's own (`make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
 
 ## Tools
 
