@@ -624,8 +624,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        interface states the window: a drop in a cycle that ends after the
        last STATUS read and no later than the clear's serving edge is
        cleared unseen. Open.
-     - ``test=defer_drop``, a drop one cycle before the clear's cycle (to be
-       written)
+     - ``test=redefer +defer_drop``, a drop one cycle before the clear's cycle
    * - 60
      - The interface said that the first STATUS read served after a core
        reset returns defer_drop 0, which is false when a drop comes before
@@ -634,8 +633,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - Reworded. A read returns 0 after a core reset until the first drop,
        and no drop can be at the pins before cycle ``R + 256``, because every
        pair is empty in cycle ``R`` and takes at most one deferral a cycle.
-     - ``test=defer_drop``, each reset alone in mid-traffic and an access in
-       the first cycle after each reset (to be written). No case reaches the
+     - ``test=redefer +defer_drop``, each reset alone in mid-traffic and an access in
+       the first cycle after each reset. No case reaches the
        ``R + 256`` bound.
    * - 61
      - The interface said that a STATUS read after an AXI reset returns
@@ -644,8 +643,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - medium
      - Reworded. The read returns the flag as it stands, and an AXI reset
        neither sets nor clears it.
-     - ``test=defer_drop``, each reset alone in mid-traffic and an access in
-       the first cycle after each reset (to be written)
+     - ``test=redefer +defer_drop``, each reset alone in mid-traffic and an access in
+       the first cycle after each reset
    * - 62
      - A COUNTER_CLEAR taken at B1 or B2 "may or may not" clear the flag,
        which left open whether the counters and the flag can disagree, and
@@ -655,8 +654,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        the flag one edge later, and a clear served at E clears the flag at
        E + 1 whatever the AXI reset does, because the pending clear is held
        in the core domain.
-     - ``test=defer_drop``, a drop and a clear in one cycle, for the flag's
-       clear one edge after the counters' (to be written). No case takes a
+     - ``test=redefer +defer_drop``, a drop and a clear in one cycle, for the flag's
+       clear one edge after the counters'. No case takes a
        clear at B1 or B2.
    * - 63
      - The row for a deferral and a drain read at a full pair was not given
@@ -668,7 +667,7 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        and a drain read in cycle ``d`` frees its slot for a deferral from
        ``d + 1``. The row cites the specification, section Drain and
        re-insertion, for the first read after ``ret_miss``.
-     - ``test=defer_drop``, a drop on each pair (to be written). No case puts
+     - ``test=redefer +defer_drop``, a drop on each pair. No case puts
        a deferral in the cycle of a drain read at a full pair.
    * - 64
      - The drop rule was given for an unreserved deferral only. The block
@@ -696,12 +695,12 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - The interface cites sections MBIST registers and Resets for the cycles
        of a session, and states that deferrals in them are ignored as in
        core reset, not dropped.
-     - ``test=defer_drop``, MBIST keeps the flag (to be written)
+     - ``test=redefer +defer_drop``, MBIST keeps the flag
    * - 67
      - Whether CONTROL.count_enable acts on the flag was not stated.
      - low
      - Stated. defer_drop is set whatever count_enable is.
-     - none. No case drops a deferral with count_enable at 0.
+     - ``test=redefer +defer_drop``, a drop with count_enable at 0
    * - 68
      - The flag's cycles were repeated in table rows, the interface named a
        layout for release 1.1, and "the drop wins" read as if the flag's
@@ -713,8 +712,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        and that the flag clears at E + 1, so a drop in the cycle that ends at
        E is cleared like an event, and a drop in the cycle that ends at
        E + 1 is kept.
-     - ``test=defer_drop``, a drop and a clear in one cycle and a drop one
-       cycle before the clear's cycle (to be written)
+     - ``test=redefer +defer_drop``, a drop and a clear in one cycle and a drop one
+       cycle before the clear's cycle
 
 Model checking later added five rules of its own, among them that a clean
 broadcast wakes a poisoned source clean and that the miss-return update cancels

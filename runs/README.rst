@@ -395,6 +395,16 @@ does not give the figure.
      - 0
      - 13,942 (sign-off)
      - \-
+   * - eco1 (:doc:`eco1`)
+     - ECO 1 on route-16, metal only: 37 spare cells wired, 66 nets routed
+       again, no cell added, moved or removed
+     - +36.7 (sign-off slack check)
+     - 0
+     - +10.6 (FF, sign-off slack check)
+     - \-
+     - 0
+     - 13,942 (sign-off)
+     - 95,716 (no taps or fill)
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
