@@ -426,6 +426,17 @@ typical-only macro views do not enter the models, and no typical model is
 written. The kit's extraction rules hold one RC model, so the three SPEF files
 come from one extraction.
 
+Release 1.2 is route-16 with ECO 1, and its views come from the ECO's final
+database (``make views`` with the ECO's database and layout, into
+``build/eco1/views``). Its abstract and pin order files equal release 1.1's,
+since the ECO keeps the pins, their order and the outline, and so the
+neighbours keep the files they took. The netlist, SPEF, GDS and timing models
+change: the netlist holds the ECO's 37 new nets (99,300 nets in the DEF and in
+each SPEF), equivalence proved it (SHA-256 982b6f49), and the model check gave
+the same worst differences as route-16's to 0.01 ps (-0.53 and -0.56 ps at the
+slow corner, -0.34 and -0.23 ps at the fast corner). The check of each view
+passed on it (``make eco1-checks``).
+
 Estimates and open items
 ------------------------
 
