@@ -99,7 +99,8 @@ eco1-sim: eco1-src
 .PHONY: eco1-pins
 eco1-pins: $(ECO1_DIR)/pins/north.txt
 
-$(ECO1_DIR)/pins/north.txt: $(ECO1_OUT)/final.def scripts/pin_order.py
+# the final DEF is written with the final GDS, by the same rule
+$(ECO1_DIR)/pins/north.txt: $(ECO1_OUT)/final.gds scripts/pin_order.py
 	mkdir -p $(ECO1_DIR)/pins
 	$(PYTHON) scripts/pin_order.py $(ECO1_OUT)/final.def $(ECO1_DIR)/pins
 
