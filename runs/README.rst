@@ -550,3 +550,15 @@ commit aa4384b, since its build shared the cores with the flow, ``early`` and
 ``layout-ci``. The flow
 took 4.2 minutes, ``layout-ci`` 9.0 and ``early`` 8.4. CI's time on an idle
 machine was not measured again after ci-5.
+
+Run ci-7 (commit 93aefc6, ``.ci/run`` with an empty home folder, in a fresh
+clone, with ``CI_JOBS=4``) ran beside sign-off run 7, whose bench, mutant and
+gate-level builds then shared the cores. All 21 steps passed in 26.1 minutes
+(1,565 s), ECO 1's three new ones among them: its layout on route-16 (0.4
+minutes), the frozen check against route-16 (2.9) and its bench on the
+patched RTL (26.1), which set the critical path, since it builds a model of
+its own beside ``signoff-ci``'s (20.8). A first start at b0add81 stopped its
+ECO layout step at once: under CI's parallel make the pin order files of the
+ECO wanted its final DEF before the rule that writes it with the GDS had run
+(fixed in 93aefc6). Another start was stopped by hand when both it and the
+sign-off run built their benches at once and the machine had 10 GB left.
