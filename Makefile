@@ -104,6 +104,15 @@ $(ECO1_DIR)/pins/north.txt: $(ECO1_OUT)/final.gds scripts/pin_order.py
 	mkdir -p $(ECO1_DIR)/pins
 	$(PYTHON) scripts/pin_order.py $(ECO1_OUT)/final.def $(ECO1_DIR)/pins
 
+# picture of ECO 1's wires over route-16 (doc/eco1.png)
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_OUT)/final.gds flow/picture_eco.py
+	@mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen $(PICTURE_PYTHON) flow/picture_eco.py --def $(ECO1_OUT)/final.def \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --nets build/flow/reports/asap7/bellatrix_iq/eco1/eco1_nets.tsv \
+	    --title "bellatrix_iq, ECO 1 on route-16 (make eco1-picture)" --out build/picture/eco1.png
+	cp build/picture/eco1.png doc/
+
 ifneq ($(wildcard tools/eco.mk),)
 include tools/eco.mk
 endif
