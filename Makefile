@@ -141,7 +141,13 @@ help:
 	@echo "make registers        C header and testbench package from doc/registers.toml"
 	@echo "make check-registers  both as committed, and the interface document's register table"
 	@echo "make ci               what CI runs"
-	@echo "make signoff          rebuild from a clean checkout to GDS and sign off"
+	@echo "make eco1             ECO 1 (STATUS bit 13) on route-16's final database"
+	@echo "make eco1-src eco1-sim  ECO 1's patched RTL, bench and model, and its bench"
+	@echo "make eco1-checks      the project's checks on ECO 1's layout, RTL and views"
+	@echo "make eco1-picture     ECO 1's wires over route-16 (doc/eco1.png)"
+	@echo "make check-route16    route-16's final DEF is the one that sign-off run 6 passed"
+	@echo "make signoff          rebuild route-16 and ECO 1 from a clean checkout and sign off ECO 1"
+	@echo "make signoff-frozen   rebuild route-16 alone and sign it off, as release 1.1"
 
 # Style warnings are printed; errors and the warnings below fail.
 LINT_FATAL := %Error|%Warning-(MULTIDRIVEN|LATCH|BLKANDNBLK|IMPLICIT|PINNOTFOUND|WIDTHTRUNC|WIDTHEXPAND)
