@@ -19,7 +19,7 @@ file                     use
 =======================  ==================================================================
 
 ``flow/eco1.tcl`` wires the spare cells, ``signoff/bellatrix_iq_eco1.toml`` is
-the ECO's sign-off configuration, and the run record of ECO 1 (``runs/eco1.rst``)
+the ECO's sign-off configuration, and the run record "ECO 1: dropped-deferral flag on route-16"
 gives the mapping and the results. ``make eco1`` builds the layout,
 ``make eco1-sim`` runs the bench on the patched RTL, and ``make signoff``
 signs off the ECO on a rebuilt route-16.
