@@ -395,6 +395,16 @@ does not give the figure.
      - 0
      - 13,942 (sign-off)
      - \-
+   * - sign-off run 7 (:doc:`signoff_7`)
+     - whole sign-off of ECO 1 by make signoff at a7ba564: stopped without a
+       verdict, 25 checks passed, the timing audits still at work
+     - +36.7 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - \-
+     - 0
+     - \-
+     - \-
    * - eco1 (:doc:`eco1`)
      - ECO 1 on route-16, metal only: 37 spare cells wired, 66 nets routed
        again, no cell added, moved or removed

@@ -1,20 +1,25 @@
 # Bellatrix-IQ
 
-Bellatrix-IQ is the checkpointed out-of-order issue queue and deferred-slice buffer of a server core. It takes four renamed micro-ops a cycle into four 29-entry sub-queues, issues up to four a cycle, and parks the consumers of missed loads in a 1,024-entry SRAM buffer until the miss returns, following *Disjoint Out-of-Order Execution Processor*, sections 3.1, 3.2 and 3.5. It is one flat ASAP7 block, top module `bellatrix_iq`, at 1.05 GHz with 32 SRAM macros, memory BIST and 32 scan chains.
+Bellatrix-IQ is the checkpointed out-of-order issue queue and deferred-slice buffer of a server core. It takes four renamed micro-ops a cycle into four 29-entry sub-queues, issues up to four a cycle, and parks the consumers of missed loads in a 1,024-entry SRAM buffer until the miss returns, following *Disjoint Out-of-Order Execution Processor*, sections 3.1, 3.2 and 3.5. It is one flat ASAP7 block, top module `bellatrix_iq`, at 1.05 GHz with 32 SRAM macros, memory BIST and 32 scan chains. Release 1.2 is route-16 with ECO 1, a metal-only change that makes STATUS bit 13 a sticky flag for a dropped deferral (`eco/`).
 
 ![Floorplan of route-16](doc/layout.png)
 
-The picture shows route-16, the layout that `make` builds, with its standard cells coloured by slice and unit and its macros by kind (`make picture`, from the final DEF). The scoreboard and the dispatch lanes stand in a column of their own between slices 1 and 2, under the dispatch pins. `doc/layout_layers.png` shows every metal layer of its GDS, and `doc/layout_zoom.png` a 30 x 15 um window at the middle of the south edge.
+The picture shows route-16, the layout that `make` builds, with its standard cells coloured by slice and unit and its macros by kind (`make picture`, from the final DEF). The scoreboard and the dispatch lanes stand in a column of their own between slices 1 and 2, under the dispatch pins. ECO 1 adds no cell to it; `doc/eco1.png` shows the wires it routed between the four spare groups (`make eco1-picture`). `doc/layout_layers.png` shows every metal layer of its GDS, and `doc/layout_zoom.png` a 30 x 15 um window at the middle of the south edge.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst` (machine-readable map `doc/registers.toml`, C header `doc/bellatrix_iq_regs.h`), its place in the chip in `doc/integration.rst` (pin order of each edge in `doc/pins`), the plan reviews in `doc/design_review.rst` and the Murphi models in `doc/model_checking.rst`.
 
 ## Targets and results
+
+**Release 1.2 (route-16 with ECO 1): not signed off.** ECO 1 makes STATUS bit 13 the sticky defer_drop flag (interface, section AXI4-Lite) as a metal-only change on route-16's routed database: 37 of the 44 spare cells wired, no cell added, moved, resized or removed, 66 nets routed again, pins, pin order, outline, clock tree and base layers unchanged (run record "ECO 1: dropped-deferral flag on route-16", picture `doc/eco1.png`). `make` still builds route-16 with final DEF md5 bf80bb5a, so sign-off run 6 stands for it. Sign-off run 7, the ECO's release run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of a7ba564), passed every check that had ended, 25 of the 30 that apply (bench, coverage, mutants, gate-level simulation with MBIST, equiv, rtl, frozen, slack, electrical, power, ir, drc, lvs among them), but was stopped with the timing audits (sdc, constrained, exceptions, clocks) still at work, so it has no verdict and no recorded figures (`runs/signoff_7.rst`). The project's own checks pass on the ECO layout (`make eco1-checks`), and CI run ci-7 at 93aefc6 passed 21 of 21 steps, ECO 1's layout, frozen check and bench among them. The whole run is owed, started first in a session.
 
 **Release 1.1: SIGNOFF PASS on route-16 at commit 017543d.** Sign-off run 6 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 017543d. It rebuilt the layout from the committed sources (final DEF md5 bf80bb5a, the same as two earlier builds), passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners, and then the project's own scan, four-state, threshold-voltage, floorplan, equivalence and hand-off view checks (record `runs/signoff_6.rst`, figures `runs/signoff.csv`). The figures below come from that run unless the row says otherwise. The commits after 017543d add a bench case that fills every bank pair across a restore (CI run ci-6 at 8706456 ran sign-off's bench, coverage and mutants checks on it: 16 of 16, 3 of 3, 50 of 50 mutants caught) and bring the documents and records up to date; they change no RTL, constraint or layout script. The hand-off views come from `make views` (section Hand-off views of `doc/integration.rst`).
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
 | core_clk period (SS, 0.63 V, 100 C) | 952 ps, setup and hold met in modes func, mbist and shift | met at every mode and corner: setup +48.7 ps (SS), hold +10.6 ps (FF) | run 6 |
+| core_clk period, release 1.2 (ECO 1) | as above | met at every mode and corner: setup +36.7 ps (SS), hold +10.6 ps (FF); the taps on the deferral valid nets cost 12 ps of setup | run 7 (slack and corners passed; run without verdict) |
+| STATUS bit 13, release 1.2 | the interface's cycles: set from the cycle after a drop, cleared one edge after a served COUNTER_CLEAR or core reset, kept by AXI reset and MBIST | as specified on the RTL and on the routed netlist: the bench's defer_drop cases pass in sign-off's bench and gate-level simulation, and each was seen to fail on a scratch RTL of its own | run 7, test=redefer +defer_drop |
+| ECO 1 frozen figures | metal only: no cell added, moved, resized or removed; pins, pin order, outline, clock tree and base layers kept | 0 added, 0 moved, 0 resized, 0 removed; 66 nets routed again (at most 70); frozen 7 of 7 | run 7 |
 | Issue rate on a ready stream | at least 4.0 a cycle | 4.000 | run 6, bench test=workload |
 | Dispatch to issue, ready op | at most 6 cycles | 5 | run 6, test=chains |
 | Dependent single-cycle ops, same and other sub-queue | 1 and 2 cycles apart | 1 and 2 | run 6, test=chains |
@@ -30,6 +35,21 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 | Power | no limit | 231.8 mW at the typical corner (143.8 mW in the standard cells, 88 mW the macros' estimate) | run 6 |
 
 ## Closed and open
+
+Done for release 1.2 (ECO 1) since release 1.1:
+
+- **The change, specified first.** The interface gives the flag's cycles and every meeting (a drop and a clear, drops on several pairs, each reset, MBIST, restores and drain reads at a full pair); a fresh review of the changed rows gave design review rows 58 to 68, each fixed in the text or kept open with its reason.
+- **The ECO, metal only.** `scripts/eco_map.py` found the nets that carry the write enables, deferral valids, block reset, counter reset, STATUS select, read gate and read data bit 13 in route-16's netlist by random simulation; `flow/eco1.tcl` wires 37 spare cells to them and routes only the touched nets (0 router violations). The spares could not hold one flag bit in one slice (slice 3's drop is 270 um and about 340 ps of budget away from slice 0), nor a bit per slice cleared in the clear's own cycle (the counter reset is ready about 630 ps into the cycle, 330 um from slice 3), so the flag is three sticky bits and a pending-clear register that takes the clear one cycle late. Two spare gates in front of the drops of slices 2 and 3 hold their pins' hold time, and inverters drive the long wires after an AO22 broke the slew limit.
+- **Proofs and tests on the ECO layout.** Equivalence with the patched RTL passes (our check with the spare flops renamed in its copy by `eco/registers.map`, and sign-off's equiv and rtl); the bench's defer_drop cases pass on the RTL and, in sign-off's gate-level simulation, on the routed netlist with the MBIST session; the hand-off views are rebuilt from the ECO and pass `make check-views`; the pin order files equal release 1.1's.
+- **Review findings of release 1.1.** The Cells row now reads against the specification's estimate; the record of sign-off run 6 gives the five worst setup paths and the worst hold path of route-16 (and the run record of ECO 1 those of the ECO); the project's layout checks read the layout they are given (`LAYOUT=`) and fail on a missing file, where they took the newest DEF by date; the integration notes say that neighbours keep release 1.1's pin files.
+- **The bank pair's full flag in its write enable**, which earlier mutant runs listed as a survivor, was drawn in run 7 and caught by the defer_drop cases.
+
+Open for release 1.2:
+
+- **No whole sign-off run with a verdict.** Run 7 stopped with sdc, constrained, exceptions, clocks and goals unjudged and no recorded figures; `make signoff` must run first in a session, alone on the machine (about three hours here).
+- **Software cannot tell release 1.1 from 1.2** from the block's registers: ID is the same and release 1.1 reads bit 13 as 0 (design review row 58). A COUNTER_CLEAR also clears drops that came after the last STATUS read (row 59).
+- **Not tested:** a drop in a drain read's cycle, in a restore's cycle, a clear taken at B1 or B2, and a reserved deferral dropped behind unreserved ones (rows 62 to 64). The bench's model does not find drops itself: the directed cases name the deferrals that must drop, and DEFER_COUNT and the drain confirm each. No mutant of run 7 fell in the flag's logic; sixteen scratch variants of it were each caught by the cases.
+- **The ECO's cost and room.** Setup at the slow corner fell from +48.7 to +36.7 ps, on the tapped deferral valid nets; the router also moved the wires of nine nets that the script did not touch. Seven spare cells are left and no spare flop.
 
 Closed since sign-off run 4 (route-14, release 1.0):
 
@@ -56,7 +76,7 @@ Open, each with its figure:
 make ci
 ```
 
-runs what CI runs: the design, bench, coverage and mutant checks of sign-off, the register map, the four-state simulation, the flow at full size through detailed routing and the routed ECO, sign-off's early checks on the placed layout, its placement, macro, grid, routing and slack checks on the routed one, the equivalence of the last netlist with the RTL, and the project's scan, floorplan and threshold-voltage checks. Independent steps run side by side, and the long sign-off runs go as disjoint groups, each with its own output folder. A step that fails is allowed only where `signoff/pending` lists it. The project's checks of the layout (scan, floorplan, threshold voltage, the netlist's four-state simulation and equivalence) read the final DEF, or the file that `LAYOUT=` names, and fail when it is missing. In CI they read the DEF of the last flow stage that passed. `make help` lists the single steps, `make model` runs the Murphi models, and `make signoff` rebuilds the block from a clean checkout and runs every sign-off check and the project's own (`make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
+runs what CI runs: the design, bench, coverage and mutant checks of sign-off, the register map, the four-state simulation, the flow at full size through detailed routing and the routed ECO, sign-off's early checks on the placed layout, its placement, macro, grid, routing and slack checks on the routed one, the equivalence of the last netlist with the RTL, and the project's scan, floorplan and threshold-voltage checks. Independent steps run side by side, and the long sign-off runs go as disjoint groups, each with its own output folder. A step that fails is allowed only where `signoff/pending` lists it. The project's checks of the layout (scan, floorplan, threshold voltage, the netlist's four-state simulation and equivalence) read the final DEF, or the file that `LAYOUT=` names, and fail when it is missing. In CI they read the DEF of the last flow stage that passed. `make help` lists the single steps, `make model` runs the Murphi models, and `make signoff` rebuilds route-16 and ECO 1 from a clean checkout and runs every sign-off check on the ECO layout and the project's own (`make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; `make signoff-frozen` signs off route-16 alone). CI also builds ECO 1 on route-16 and runs its bench and frozen check.
 
 ## Tools
 
