@@ -152,6 +152,25 @@ the proof then took about a minute. With the map, a copy of the netlist in
 which the AND of slice 1's sticky bit takes the pending clear instead of its
 inverse ends with no answer (exit 2), so the check fails on it.
 
+The layout that a check reads
+----------------------------
+
+With route-16 and the ECO in one build, the project's checks of the layout
+could no longer take the newest DEF by date. They now read the file that
+``LAYOUT`` names (by default route-16's final DEF, as the sign-off
+configuration's ``layout``) and fail when it is missing. Run with ``LAYOUT``
+pointing at the ECO's DEF before it was built::
+
+    check-vt: FAIL, no layout at build/eco1/out/final.def (LAYOUT names the file to check)
+    check-floorplan: FAIL, no layout at build/eco1/out/final.def (LAYOUT names the file to check)
+    check-scan: FAIL, no layout at build/eco1/out/final.def (LAYOUT names the file to check)
+
+``check-xprop-netlist``, ``equiv`` and ``layout-ci-wires`` failed the same way.
+With the clock tree stage's DEF touched to be the newest, the old rule would
+have checked it (93,515 cells, SLVT 16.6%) and passed; the new one still read
+the final DEF (``check-vt: PASS, SLVT 24.8% of cells``). CI passes the DEF of
+the last flow stage that passed in the run.
+
 Worst paths
 -----------
 
