@@ -153,7 +153,7 @@ which the AND of slice 1's sticky bit takes the pending clear instead of its
 inverse ends with no answer (exit 2), so the check fails on it.
 
 The layout that a check reads
-----------------------------
+-----------------------------
 
 With route-16 and the ECO in one build, the project's checks of the layout
 could no longer take the newest DEF by date. They now read the file that
