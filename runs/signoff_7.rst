@@ -12,7 +12,7 @@ files, and started ``signoff run signoff/bellatrix_iq_eco1.toml -j 4
 --record`` about 00:36.
 
 The run has no verdict. It was stopped when the session's work was landed,
-after about 3 hours 30 minutes, with the timing audits (sdc, constrained,
+after 3 hours 21 minutes, with the timing audits (sdc, constrained,
 exceptions and clocks) still at work and goals and record not yet judged, so
 ``runs/signoff.csv`` holds no figures of the ECO and the project's checks that
 ``make signoff`` runs after it did not run in this clone. Every check that had
@@ -20,9 +20,12 @@ ended had passed. The run was slower than run 6 (161 minutes in all): its
 bench, coverage, mutant and gate-level builds went one after the other, and
 for its first hour it shared the machine with CI run ci-7, so the audits
 started only about 2 hours 11 minutes in, where run 6 had passed everything
-else after 83 minutes. A second run of the four audit checks alone (output
-folder eco1_audits), started at 02:28 on the working build with the same ECO
-layout, had not ended either.
+else after 83 minutes. When it was stopped at 03:57, its audits had
+traced every port in both passes in modes func and mbist and 1,978 of 2,054
+ports of the first pass in mode shift. A second run of the four audit checks
+alone (output folder eco1_audits), started at 02:28 on the working build with
+the same ECO layout, was stopped at the same time with func and mbist done and
+1,038 of 2,054 ports of shift's second pass; it had given no verdict either.
 
 Results
 -------
