@@ -333,9 +333,9 @@ ci-check-xprop-netlist: ci-final
 
 # ECO 1: its bench on the patched RTL, its layout on route-16 and the frozen
 # check against route-16. The bench builds its own model of the patched RTL,
-# beside signoff-ci's, so it gets the same time.
+# beside signoff-ci's, in about two minutes.
 ci-eco1-sim:
-	-$(CI_STEP) eco1-sim 40 $(MAKE) eco1-sim
+	-$(CI_STEP) eco1-sim 15 $(MAKE) eco1-sim
 ci-eco1: ci-final
 	-$(CI_STEP) eco1 15 --needs final $(MAKE) eco1-src eco1 eco1-pins
 ci-eco1-frozen: ci-eco1

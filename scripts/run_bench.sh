@@ -27,9 +27,13 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # build
+# The bench's top becomes one C++ file of about 12 MB, which the compiler
+# took 22 minutes to optimise at -O1 and more at the default -Os. Unoptimised
+# it builds in about a minute, and the twelve runs take 50 s instead of 8.
 mkdir -p "$out"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -j "$threads" --top-module "$top" -Mdir "$out/obj" \
+        -MAKEFLAGS OPT_FAST=-O0 \
         -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
         $models $rtl $bench > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
