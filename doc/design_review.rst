@@ -667,8 +667,9 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        and a drain read in cycle ``d`` frees its slot for a deferral from
        ``d + 1``. The row cites the specification, section Drain and
        re-insertion, for the first read after ``ret_miss``.
-     - ``test=redefer +defer_drop``, a drop on each pair. No case puts
-       a deferral in the cycle of a drain read at a full pair.
+     - ``test=redefer +defer_drop``, a drop on each pair, and deferrals in
+       the cycle of the first drain read at a full pair and in the two
+       cycles after it
    * - 64
      - The drop rule was given for an unreserved deferral only. The block
        counts reservations and does not match them to ops, so after
@@ -678,8 +679,8 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - Stated. Any deferral whose pair's tail slot holds an unread op is
        dropped, not counted and sets defer_drop, and an unreserved deferral
        can cause a later reserved one to be dropped.
-     - none. No case sends a reserved deferral behind unreserved ones into a
-       full pair.
+     - ``test=redefer +defer_drop``, a reserved deferral dropped behind five
+       unreserved ones, with the five of its own checkpoint and of the other
    * - 65
      - ``R`` was called the last cycle of core reset, against section Resets,
        where it is the first cycle out of reset, and the earliest drop cycle

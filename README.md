@@ -48,7 +48,7 @@ Open for release 1.2:
 
 - **No whole sign-off run with a verdict.** Run 7 stopped with sdc, constrained, exceptions, clocks and goals unjudged and no recorded figures; `make signoff` must run first in a session, alone on the machine (about three hours here).
 - **Software cannot tell release 1.1 from 1.2** from the block's registers: ID is the same and release 1.1 reads bit 13 as 0 (design review row 58). A COUNTER_CLEAR also clears drops that came after the last STATUS read (row 59).
-- **Not tested:** a drop in a drain read's cycle, in a restore's cycle, a clear taken at B1 or B2, and a reserved deferral dropped behind unreserved ones (rows 62 to 64). The bench's model does not find drops itself: the directed cases name the deferrals that must drop, and DEFER_COUNT and the drain confirm each. No mutant of run 7 fell in the flag's logic; sixteen scratch variants of it were each caught by the cases.
+- **Not tested:** a drop at A1 or A2 of a core reset and a COUNTER_CLEAR taken at B1 or B2 of an AXI reset (design review row 62). The defer_drop cases for a deferral in and after the first drain read at a full pair, in cycles 0 to 2 of a restore, and for a reserved deferral dropped behind unreserved ones (rows 63 and 64) came after the release run's commit a1ed187: they pass in `make eco1-sim` on the patched RTL and run in CI, but no sign-off run and no gate-level simulation has run them yet. The bench's model does not find drops itself: the directed cases name the deferrals that must drop, and DEFER_COUNT and the drain confirm each. No mutant of run 7 fell in the flag's logic; each scratch variant of it in the bench's table was caught by the cases.
 - **The ECO's cost and room.** Setup at the slow corner fell from +48.7 to +36.7 ps, on the tapped deferral valid nets; the router also moved the wires of nine nets that the script did not touch. Seven spare cells are left and no spare flop.
 
 Closed since sign-off run 4 (route-14, release 1.0):
