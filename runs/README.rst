@@ -405,6 +405,18 @@ does not give the figure.
      - 0
      - \-
      - \-
+   * - sign-off run 8
+     - whole sign-off of ECO 1 by make signoff at fdaea61, ended by a stop of
+       the machine about 2 hours in, with the timing audits at work; 16
+       checks had passed by its log (lock to power), and its output was lost
+       with the machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - eco1 (:doc:`eco1`)
      - ECO 1 on route-16, metal only: 37 spare cells wired, 66 nets routed
        again, no cell added, moved or removed
@@ -574,3 +586,19 @@ once, because under CI's parallel make the ECO's pin order files wanted its
 final DEF before the rule that writes it with the GDS had run (fixed in
 93aefc6); it was then stopped by hand when it and the sign-off run built their
 benches at once and the machine had 10 GB left.
+
+Run ci-9 (commit c8b34b6, ``.ci/run`` with an empty home folder, in a fresh
+clone, with ``CI_JOBS=3`` and ``FLOW_THREADS=4``) ran beside sign-off run 9,
+the release run of ECO 1, with a watch that would have stopped CI if less than
+5 GB of memory had been left. The watch did not act. The machine had 40.7 GB
+in use at its peak, at 08:24, with both runs building benches. 20 of 21 steps
+passed in 44.7 minutes (2,682 s). ``signoff-ci`` failed by its 40-minute
+time-out: its mutant run passed in 1,850 s, but the function run spent 24
+minutes building the frozen design's bench and its bench runs were still at
+work when the time ran out. This is a failure of CI at this commit and is not
+counted as a pass. ECO 1's bench on the patched RTL, with the cases of
+deferrals at a drain read, at a restore and behind unreserved ones, passed in
+7.0 minutes (``make eco1-sim`` at 4 threads, against 26.1 in ci-7), the ECO
+layout in 0.9 and its frozen check in 4.2. ``early`` took 18.5 minutes,
+``layout-ci`` 21.5 and ``check-scan`` 14.3. CI's time on an idle machine at
+this commit was not measured.
