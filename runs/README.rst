@@ -417,6 +417,17 @@ does not give the figure.
      - \-
      - \-
      - \-
+   * - sign-off run 9 (:doc:`signoff_9`)
+     - whole sign-off of ECO 1 by make signoff at a1ed187: stopped without a
+       verdict after 5 hours 22 minutes, 15 checks passed, the simulator
+       builds and the timing audits still at work
+     - +36.7 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
    * - eco1 (:doc:`eco1`)
      - ECO 1 on route-16, metal only: 37 spare cells wired, 66 nets routed
        again, no cell added, moved or removed
