@@ -419,8 +419,9 @@ does not give the figure.
      - \-
    * - sign-off run 9 (:doc:`signoff_9`)
      - whole sign-off of ECO 1 by make signoff at a1ed187: stopped without a
-       verdict after 5 hours 22 minutes, 15 checks passed, the simulator
-       builds and the timing audits still at work
+       verdict after 5 hours 20 minutes, 21 checks passed, mutants,
+       gate-level simulation, rtl and drc still at work and the timing
+       audits not started
      - +36.7 (sign-off)
      - 0
      - +10.6 (sign-off)

@@ -12,10 +12,10 @@ started ``signoff run signoff/bellatrix_iq_eco1.toml -j 4 --record`` at about
 06:53.
 
 The run has no verdict. It was stopped when the session's work was landed, at
-about 12:15, after 5 hours 22 minutes of sign-off. By then 15 checks had
-passed and none had failed, and the checks that build a simulator of the
-bench were still at work: the gate-level simulation of the synthesized
-netlist was compiling, and the four timing audits had not started. The run
+12:13, after 5 hours 20 minutes of sign-off. By then 21 checks had passed and
+none had failed. Mutants, gate-level simulation, rtl and drc were still at
+work (the simulator of the synthesized netlist was compiling), and the four
+timing audits had not started. The run
 builds a simulator of the bench several times (bench, coverage, the mutants'
 bench, and the gate-level runs of both netlists), and the bench top becomes
 one C++ file of 12.4 MB despite the run's options that split the output. The
@@ -56,9 +56,12 @@ crossings                 pass        6 of 6 (14,888 s)
 power                     pass        4 of 4 (15,279 s)
 parasitics, electrical    pass        3 of 3 and 19 of 19
 slack, corners            pass        54 of 54 and 14 of 14 (15,607 s, table below)
-bench, coverage, mutants  not judged  still at work when the run was stopped
-gatesim, equiv, rtl,      not judged  not reported when the run was stopped
-ir, drc, routing, macros
+macros, coverage          pass        11 of 11 and 3 of 3
+equiv, ir                 pass        6 of 6 and 2 of 2
+bench                     pass        16 of 16 (12 runs, 18,643 s)
+routing                   pass        6 of 6 (18,950 s)
+mutants, gatesim, rtl,    not judged  still at work when the run was stopped
+drc
 sdc, constrained,         not judged  not started
 exceptions, clocks
 goals, record             not judged  they follow the other checks
@@ -87,3 +90,4 @@ block with every task that it calls inlined, which no split option can
 divide. Tasks kept out of line, or the directed cases moved to modules of
 their own, should let the compiler work on small functions in parallel. This
 was read from the generated C++ and not tried.
+
