@@ -27,9 +27,11 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # build
-# The bench's top becomes one C++ file of about 12 MB, which the compiler
-# took 22 minutes to optimise at -O1 and more at the default -Os. Unoptimised
-# it builds in about a minute, and the twelve runs take 50 s instead of 8.
+# The bench's top used to become one C++ function of about 12 MB, which the
+# compiler took 22 minutes to optimise at -O1; since each test has an initial
+# block of its own it is several smaller ones. The build stays unoptimised,
+# which was measured at about a minute, with the twelve runs at 50 s instead
+# of 8.
 mkdir -p "$out"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -j "$threads" --top-module "$top" -Mdir "$out/obj" \

@@ -106,6 +106,7 @@ module bellatrix_iq_tb;
   execution_agent execution;
   retire_agent    retire;
   string          test_name;
+  bit             bench_ready = 1'b0;
   int             seed;
   int             bench_errors = 0;
   bit             running = 1'b0;
@@ -3703,20 +3704,99 @@ module bellatrix_iq_tb;
     retire = new(model, retire_rng, execution);
     biq_macro_fault_pkg::fault_instance = "";
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload":   test_workload();
-      "chains":     test_chains();
-      "defer":      test_defer();
-      "restore":    test_restore();
-      "reset_core": test_reset_core();
-      "reset_axi":  test_reset_axi();
-      "axi":        test_axi();
-      "mbist":      test_mbist();
-      "redefer":    test_redefer();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "chains", "defer", "restore", "reset_core", "reset_axi", "axi", "mbist", "redefer", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    bench_ready = 1'b1;
+  end
+
+  // Each test runs in an initial block of its own once the run is set up.
+  // The simulator inlines every task into the block that calls it, and
+  // with all tests in one block they compiled as one C++ function, of
+  // 182,000 lines in ECO 1's bench, whose build took 39 to 54 minutes in
+  // sign-off run 9. The if around each
+  // test keeps it in one function: the simulator splits the top-level
+  // statements of a long block into functions, and was seen to declare a
+  // fork's join in one of them and use it in the next.
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "chains") begin
+      test_chains();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "defer") begin
+      test_defer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "restore") begin
+      test_restore();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_axi") begin
+      test_reset_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "axi") begin
+      test_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "mbist") begin
+      test_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "redefer") begin
+      test_redefer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
   end
 
 endmodule
