@@ -614,3 +614,58 @@ deferrals at a drain read, at a restore and behind unreserved ones, passed in
 layout in 0.9 and its frozen check in 4.2. ``early`` took 18.5 minutes,
 ``layout-ci`` 21.5 and ``check-scan`` 14.3. CI's time on an idle machine at
 this commit was not measured.
+
+CI at commit ca0a035, as the project's CI recorded it, passed 20 of 21 steps
+in 40.3 minutes (2,415 s) and failed in ``signoff-ci`` by its 40-minute
+time-out. Its mutant run passed in 1,773 s, and the function run (lock,
+design, bench, coverage) was still building the frozen design's bench when the
+time ran out.
+
+Bench build
+~~~~~~~~~~~
+
+The simulator inlines every task into the block that calls it, and the bench
+ran all its tests from one ``initial`` block, so the bench top compiled as one
+C++ function: 182,327 of the 182,497 lines of ECO 1's bench top, 8.7 MB for
+the frozen design's. Sign-off splits its output into files and functions, but
+not a coroutine of that kind, so each of its bench builds spent most of its
+time on one core at -O1. Since commit e288499 each test has an ``initial``
+block of its own, started once the run is set up, and the defer_drop cases
+that follow ``test=redefer`` have one too. Every test is wrapped in an ``if``
+to keep it in one function, because the simulator splits the top-level
+statements of a long block into functions and was seen to declare a fork's
+join in one and use it in the next (a C++ build error). The largest function
+is now about 37,000 lines. All twelve runs of both benches print the same
+lines as before, up to the simulator's run times.
+
+====================================  ===========================  ==========================
+build with sign-off's options         one test block               a block per test (e288499)
+====================================  ===========================  ==========================
+frozen design's bench, C++ build      1,385 s (scratch build)      141 s
+ECO 1's bench, C++ build              39 to 54 min (run 9)         256 s
+sign-off's bench check, whole         \-                           220 s (frozen), 312 s (ECO)
+CI ``signoff-ci`` (ci-9, ci-11)       time-out at 40 min           9.5 min
+====================================  ===========================  ==========================
+
+The scratch builds ran beside each other on 4 threads each, with the
+frozen design's older build sharing the machine with three others, so its
+figure is high by some margin. ``make eco1-sim`` keeps its unoptimised build.
+
+Run ci-10 (commit e288499, ``.ci/run`` with an empty home folder, in a fresh
+clone, ``CI_JOBS=3`` and ``FLOW_THREADS=4``) ran beside the first hour of
+sign-off run 10 and was stopped by the memory watch at 14:16, after 23
+minutes, when 4.5 GB were left. Twelve steps had passed, ``signoff-ci`` among
+them in 10.2 minutes. The watch stopped CI's process group, but steps that run
+under a time-out have process groups of their own, and they were stopped by
+hand a few minutes later. The run has no verdict. The watch now stops every
+process whose folder is in the CI clone or its build folder.
+
+Run ci-11 (commit e288499, as ci-10, with that watch) ran beside sign-off run
+10 from 14:33 and passed all 21 steps in 32.1 minutes (1,924 s).
+``signoff-ci`` took 9.5 minutes: bench 549 s, coverage 567 s and mutants 552
+s, 50 of 51 drawn mutants caught and one set aside (a clock gate's test enable
+stuck at 0), against 1,773 s for mutants at ca0a035. The critical path is now
+the flow followed by ``layout-ci`` (18.4 minutes) and ``check-scan`` (15.1),
+and ``early`` took 16.3. The machine had 39.7 GB in use at its peak, at 14:55.
+The watch did not act. CI's time on an idle machine at this commit was not
+measured.
