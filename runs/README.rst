@@ -662,8 +662,8 @@ process whose folder is in the CI clone or its build folder.
 
 Run ci-11 (commit e288499, as ci-10, with that watch) ran beside sign-off run
 10 from 14:33 and passed all 21 steps in 32.1 minutes (1,924 s).
-``signoff-ci`` took 9.5 minutes: bench 549 s, coverage 567 s and mutants 552
-s, 50 of 51 drawn mutants caught and one set aside (a clock gate's test enable
+``signoff-ci`` took 9.5 minutes: bench 549 s, coverage 567 s and mutants
+552 s, 50 of 51 drawn mutants caught and one set aside (a clock gate's test enable
 stuck at 0), against 1,773 s for mutants at ca0a035. The critical path is now
 the flow followed by ``layout-ci`` (18.4 minutes) and ``check-scan`` (15.1),
 and ``early`` took 16.3. The machine had 39.7 GB in use at its peak, at 14:55.
