@@ -655,8 +655,10 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        E + 1 whatever the AXI reset does, because the pending clear is held
        in the core domain.
      - ``test=redefer +defer_drop``, a drop and a clear in one cycle, for the flag's
-       clear one edge after the counters'. No case takes a
-       clear at B1 or B2.
+       clear one edge after the counters', and a COUNTER_CLEAR taken at B1
+       and at B2 of an AXI reset, after which the counters and the flag must
+       agree. The RTL serves neither clear, so no case on it sees the flag
+       cleared while an AXI reset starts.
    * - 63
      - The row for a deferral and a drain read at a full pair was not given
        in pin cycles, so the cycle from which a read lets a deferral in could
