@@ -429,6 +429,16 @@ does not give the figure.
      - \-
      - \-
      - \-
+   * - sign-off run 10 (:doc:`signoff_10`)
+     - whole sign-off of ECO 1 by make signoff at e288499: SIGNOFF PASS,
+       30 checks in 3 hours 48 minutes, release 1.2
+     - +36.7 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - \-
+     - 0
+     - 13,942 (sign-off)
+     - \-
    * - eco1 (:doc:`eco1`)
      - ECO 1 on route-16, metal only: 37 spare cells wired, 66 nets routed
        again, no cell added, moved or removed

@@ -25,3 +25,29 @@ bellatrix_iq,setup_slack_ns,0.048708
 bellatrix_iq,synth_cells,79737
 bellatrix_iq,timed_endpoints,97638
 bellatrix_iq,wire_length_um,971450
+bellatrix_iq_eco1,bench_dep_gap_local,1
+bellatrix_iq_eco1,bench_dep_gap_remote,2
+bellatrix_iq_eco1,bench_drain_cycles,260
+bellatrix_iq_eco1,bench_drain_cycles_groups,260
+bellatrix_iq_eco1,bench_drain_cycles_random,260
+bellatrix_iq_eco1,bench_drain_cycles_single,260
+bellatrix_iq_eco1,bench_issue_latency,5
+bellatrix_iq_eco1,bench_issue_rate,4
+bellatrix_iq_eco1,bench_mbist_cycles,2575
+bellatrix_iq_eco1,bench_reinsert_latency,5
+bellatrix_iq_eco1,bench_reinsert_latency_overlap,5
+bellatrix_iq_eco1,bench_reinsert_latency_overlap_returned,9
+bellatrix_iq_eco1,bench_reinsert_latency_single,5
+bellatrix_iq_eco1,cell_area_um2,13942.4
+bellatrix_iq_eco1,core_area_um2,33511
+bellatrix_iq_eco1,die_area_um2,34504.2
+bellatrix_iq_eco1,excepted_endpoints,3650
+bellatrix_iq_eco1,exceptions,9
+bellatrix_iq_eco1,hold_slack_ns,0.010584
+bellatrix_iq_eco1,max_delays_ns,10.952
+bellatrix_iq_eco1,period_ns,0.952
+bellatrix_iq_eco1,power_mw,231.782
+bellatrix_iq_eco1,setup_slack_ns,0.036723
+bellatrix_iq_eco1,synth_cells,80688
+bellatrix_iq_eco1,timed_endpoints,97650
+bellatrix_iq_eco1,wire_length_um,972959

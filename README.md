@@ -10,16 +10,16 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-**Release 1.2 (route-16 with ECO 1): not signed off.** ECO 1 makes STATUS bit 13 the sticky defer_drop flag (interface, section AXI4-Lite) as a metal-only change on route-16's routed database: 37 of the 44 spare cells wired, no cell added, moved, resized or removed, 66 nets routed again, pins, pin order, outline, clock tree and base layers unchanged (run record "ECO 1: dropped-deferral flag on route-16", picture `doc/eco1.png`). `make` still builds route-16 with final DEF md5 bf80bb5a, so sign-off run 6 stands for it. Sign-off run 7 (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of a7ba564) passed every check that had ended, 25 of the 30 that apply (bench, coverage, mutants, gate-level simulation with MBIST, equiv, rtl, frozen, slack, electrical, power, ir, drc, lvs among them), and sign-off run 9 at a1ed187, started first in a session, passed 21 (bench, coverage, equiv, frozen, lvs, crossings, power, ir, electrical, slack, corners and routing among them, with run 7's slack to 0.1 ps). Both were stopped when their sessions' work was landed, run 9 after 5 hours 20 minutes with mutants, gate-level simulation, rtl and drc still at work and the timing audits (sdc, constrained, exceptions, clocks) not started, so neither has a verdict and no figures are recorded (`runs/signoff_7.rst`, `runs/signoff_9.rst`). Run 8 at fdaea61 ended with a stop of the machine. The project's own checks pass on the ECO layout (`make eco1-checks`), and CI run ci-7 at 93aefc6 passed 21 of 21 steps, ECO 1's layout, frozen check and bench among them; ci-9 at c8b34b6, beside run 9, passed 20 of 21 and timed out in `signoff-ci`.
+**Release 1.2 (route-16 with ECO 1): SIGNOFF PASS at commit e288499.** ECO 1 makes STATUS bit 13 the sticky defer_drop flag (interface, section AXI4-Lite) as a metal-only change on route-16's routed database: 37 of the 44 spare cells wired, no cell added, moved, resized or removed, 66 nets routed again, pins, pin order, outline, clock tree and base layers unchanged (run record "ECO 1: dropped-deferral flag on route-16", picture `doc/eco1.png`). Sign-off run 10 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of e288499. It rebuilt route-16 (final DEF md5 bf80bb5a, so sign-off run 6 stands for it) and the ECO on it (final DEF md5 53c891d6), passed all 30 checks of the ECO's configuration in modes func, mbist and shift at the slow, typical and fast corners, the frozen check and the ECO's goals among them, in 3 hours 48 minutes, and then the project's own checks on the ECO (record `runs/signoff_10.rst`, figures `runs/signoff.csv` under bellatrix_iq_eco1). Runs 7 and 9 before it had stopped without a verdict, mostly because the bench compiled as one C++ function. The commits after e288499 add the bench cases for design review row 62 and bring the records up to date; they change no RTL, constraint or layout script. CI run ci-11 at e288499 passed 21 of 21 steps in 32.1 minutes.
 
 **Release 1.1: SIGNOFF PASS on route-16 at commit 017543d.** Sign-off run 6 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 017543d. It rebuilt the layout from the committed sources (final DEF md5 bf80bb5a, the same as two earlier builds), passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners, and then the project's own scan, four-state, threshold-voltage, floorplan, equivalence and hand-off view checks (record `runs/signoff_6.rst`, figures `runs/signoff.csv`). The figures below come from that run unless the row says otherwise. The commits after 017543d add a bench case that fills every bank pair across a restore (CI run ci-6 at 8706456 ran sign-off's bench, coverage and mutants checks on it: 16 of 16, 3 of 3, 50 of 50 mutants caught) and bring the documents and records up to date; they change no RTL, constraint or layout script. The hand-off views come from `make views` (section Hand-off views of `doc/integration.rst`).
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
 | core_clk period (SS, 0.63 V, 100 C) | 952 ps, setup and hold met in modes func, mbist and shift | met at every mode and corner: setup +48.7 ps (SS), hold +10.6 ps (FF) | run 6 |
-| core_clk period, release 1.2 (ECO 1) | as above | met at every mode and corner: setup +36.7 ps (SS), hold +10.6 ps (FF); the taps on the deferral valid nets cost 12 ps of setup | runs 7 and 9 (slack and corners passed; runs without verdict) |
-| STATUS bit 13, release 1.2 | the interface's cycles: set from the cycle after a drop, cleared one edge after a served COUNTER_CLEAR or core reset, kept by AXI reset and MBIST | as specified on the RTL and on the routed netlist: the bench's defer_drop cases pass in sign-off's bench and gate-level simulation, and each was seen to fail on a scratch RTL of its own | run 7, test=redefer +defer_drop |
-| ECO 1 frozen figures | metal only: no cell added, moved, resized or removed; pins, pin order, outline, clock tree and base layers kept | 0 added, 0 moved, 0 resized, 0 removed; 66 nets routed again (at most 70); frozen 7 of 7 | runs 7 and 9 |
+| core_clk period, release 1.2 (ECO 1) | as above | met at every mode and corner: setup +36.7 ps (SS), hold +10.6 ps (FF); the taps on the deferral valid nets cost 12 ps of setup | run 10 |
+| STATUS bit 13, release 1.2 | the interface's cycles: set from the cycle after a drop, cleared one edge after a served COUNTER_CLEAR or core reset, kept by AXI reset and MBIST | as specified on the RTL and on the routed netlist: the bench's defer_drop cases pass in sign-off's bench and gate-level simulation, and each was seen to fail on a scratch RTL of its own | run 10, test=redefer +defer_drop |
+| ECO 1 frozen figures | metal only: no cell added, moved, resized or removed; pins, pin order, outline, clock tree and base layers kept | 0 added, 0 moved, 0 resized, 0 removed; 66 nets routed again (at most 70); frozen 7 of 7 | run 10 (frozen 7 of 7, goals 13 of 13) |
 | Issue rate on a ready stream | at least 4.0 a cycle | 4.000 | run 6, bench test=workload |
 | Dispatch to issue, ready op | at most 6 cycles | 5 | run 6, test=chains |
 | Dependent single-cycle ops, same and other sub-queue | 1 and 2 cycles apart | 1 and 2 | run 6, test=chains |
@@ -43,12 +43,12 @@ Done for release 1.2 (ECO 1) since release 1.1:
 - **Proofs and tests on the ECO layout.** Equivalence with the patched RTL passes (our check with the spare flops renamed in its copy by `eco/registers.map`, and sign-off's equiv and rtl); the bench's defer_drop cases pass on the RTL and, in sign-off's gate-level simulation, on the routed netlist with the MBIST session; the hand-off views are rebuilt from the ECO and pass `make check-views`; the pin order files equal release 1.1's.
 - **Review findings of release 1.1.** The Cells row now reads against the specification's estimate; the record of sign-off run 6 gives the five worst setup paths and the worst hold path of route-16 (and the run record of ECO 1 those of the ECO); the project's layout checks read the layout they are given (`LAYOUT=`) and fail on a missing file, where they took the newest DEF by date; the integration notes say that neighbours keep release 1.1's pin files.
 - **The bank pair's full flag in its write enable**, which earlier mutant runs listed as a survivor, was drawn in run 7 and caught by the defer_drop cases.
+- **The bench's build.** Sign-off builds a simulator of the bench several times (bench, activity for power, coverage, the mutants' bench and the gate-level runs of both netlists). With every test in one `initial` block the bench compiled as one C++ function of 182,327 lines, 39 to 54 minutes a build, so runs 7 and 9 stopped without a verdict. Each test now has a block of its own, and the bench check of the ECO takes 5.2 minutes in all (record of the runs, section Bench build). The timing audits, single-threaded and about 100 minutes a mode, now set the length of a whole run.
 
 Open for release 1.2:
 
-- **No whole sign-off run with a verdict.** Runs 7 and 9 stopped with the timing audits, goals and record unjudged and no recorded figures. The four timing audits have never ended on the ECO layout. A whole run of the ECO does not fit a six-hour session on this machine: run 9 had passed 21 checks after 5 hours 20 minutes, mostly spent in the sign-off's simulator builds of the bench, whose top becomes one 12.4 MB C++ file that takes 39 to 54 minutes to compile each time, nearly all of it one function (the main `initial` block with every task inlined). The bench's tasks have to be kept out of line, or its cases split, before the next release run.
 - **Software cannot tell release 1.1 from 1.2** from the block's registers: ID is the same and release 1.1 reads bit 13 as 0 (design review row 58). A COUNTER_CLEAR also clears drops that came after the last STATUS read (row 59).
-- **Not tested:** a drop at A1 or A2 of a core reset and a COUNTER_CLEAR taken at B1 or B2 of an AXI reset (design review row 62). The defer_drop cases for a deferral in and after the first drain read at a full pair, in cycles 0 to 2 of a restore, and for a reserved deferral dropped behind unreserved ones (rows 63 and 64) came after the release run's commit a1ed187: they pass in `make eco1-sim` on the patched RTL and run in CI, but no sign-off run and no gate-level simulation has run them yet. The bench's model does not find drops itself: the directed cases name the deferrals that must drop, and DEFER_COUNT and the drain confirm each. No mutant of run 7 fell in the flag's logic; each scratch variant of it in the bench's table was caught by the cases.
+- **Not tested on the netlist:** the cases for a drop at A1 and at A2 of a core reset and a COUNTER_CLEAR taken at B1 and at B2 of an AXI reset (design review row 62) came after the release commit e288499. They pass in `make eco1-sim` on the patched RTL and run in CI, but no sign-off run or gate-level simulation has run them. The RTL never serves a COUNTER_CLEAR taken at B1 or B2, so the flag's clear during an AXI reset was seen only on a scratch RTL that serves one. The bench's model does not find drops itself: the directed cases name the deferrals that must drop, and DEFER_COUNT and the drain confirm each. No mutant of runs 7 and 10 fell in the flag's logic; each scratch variant of it in the bench's table was caught by the cases.
 - **The ECO's cost and room.** Setup at the slow corner fell from +48.7 to +36.7 ps, on the tapped deferral valid nets; the router also moved the wires of nine nets that the script did not touch. Seven spare cells are left and no spare flop.
 
 Closed since sign-off run 4 (route-14, release 1.0):
