@@ -679,3 +679,10 @@ the flow followed by ``layout-ci`` (18.4 minutes) and ``check-scan`` (15.1),
 and ``early`` took 16.3. The machine had 39.7 GB in use at its peak, at 14:55.
 The watch did not act. CI's time on an idle machine at this commit was not
 measured.
+
+Run ci-12 (commit a75a7cb, ``.ci/run`` with an empty home folder, in a fresh
+clone, at the Makefile's own settings on the otherwise idle machine) passed
+all 21 steps in 32.3 minutes (1,935 s), above the 30 minutes that CI aims at.
+``signoff-ci`` took 10.3 minutes and ECO 1's bench 3.4. The critical path is
+the flow (10.5 minutes to the final stage) followed by ``layout-ci`` (21.8),
+and ``early`` took 20.4 beside it. The machine had 29.5 GB in use at its peak.

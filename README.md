@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-**Release 1.2 (route-16 with ECO 1): SIGNOFF PASS at commit e288499.** ECO 1 makes STATUS bit 13 the sticky defer_drop flag (interface, section AXI4-Lite) as a metal-only change on route-16's routed database: 37 of the 44 spare cells wired, no cell added, moved, resized or removed, 66 nets routed again, pins, pin order, outline, clock tree and base layers unchanged (run record "ECO 1: dropped-deferral flag on route-16", picture `doc/eco1.png`). Sign-off run 10 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of e288499. It rebuilt route-16 (final DEF md5 bf80bb5a, so sign-off run 6 stands for it) and the ECO on it (final DEF md5 53c891d6), passed all 30 checks of the ECO's configuration in modes func, mbist and shift at the slow, typical and fast corners, the frozen check and the ECO's goals among them, in 3 hours 48 minutes, and then the project's own checks on the ECO (record `runs/signoff_10.rst`, figures `runs/signoff.csv` under bellatrix_iq_eco1). Runs 7 and 9 before it had stopped without a verdict, mostly because the bench compiled as one C++ function. The commits after e288499 add the bench cases for design review row 62 and bring the records up to date; they change no RTL, constraint or layout script. CI run ci-11 at e288499 passed 21 of 21 steps in 32.1 minutes.
+**Release 1.2 (route-16 with ECO 1): SIGNOFF PASS at commit e288499.** ECO 1 makes STATUS bit 13 the sticky defer_drop flag (interface, section AXI4-Lite) as a metal-only change on route-16's routed database: 37 of the 44 spare cells wired, no cell added, moved, resized or removed, 66 nets routed again, pins, pin order, outline, clock tree and base layers unchanged (run record "ECO 1: dropped-deferral flag on route-16", picture `doc/eco1.png`). Sign-off run 10 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of e288499. It rebuilt route-16 (final DEF md5 bf80bb5a, so sign-off run 6 stands for it) and the ECO on it (final DEF md5 53c891d6), passed all 30 checks of the ECO's configuration in modes func, mbist and shift at the slow, typical and fast corners, the frozen check and the ECO's goals among them, in 3 hours 48 minutes, and then the project's own checks on the ECO (record `runs/signoff_10.rst`, figures `runs/signoff.csv` under bellatrix_iq_eco1). Runs 7 and 9 before it had stopped without a verdict, mostly because the bench compiled as one C++ function. The commits after e288499 add the bench cases for design review row 62 and bring the records up to date; they change no RTL, constraint or layout script. CI run ci-11 at e288499 passed 21 of 21 steps in 32.1 minutes beside that run, and ci-12 at a75a7cb passed 21 of 21 in 32.3 minutes on the otherwise idle machine, above the 30 minutes that CI aims at (record of the runs, section CI time).
 
 **Release 1.1: SIGNOFF PASS on route-16 at commit 017543d.** Sign-off run 6 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 017543d. It rebuilt the layout from the committed sources (final DEF md5 bf80bb5a, the same as two earlier builds), passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners, and then the project's own scan, four-state, threshold-voltage, floorplan, equivalence and hand-off view checks (record `runs/signoff_6.rst`, figures `runs/signoff.csv`). The figures below come from that run unless the row says otherwise. The commits after 017543d add a bench case that fills every bank pair across a restore (CI run ci-6 at 8706456 ran sign-off's bench, coverage and mutants checks on it: 16 of 16, 3 of 3, 50 of 50 mutants caught) and bring the documents and records up to date; they change no RTL, constraint or layout script. The hand-off views come from `make views` (section Hand-off views of `doc/integration.rst`).
 
