@@ -49,6 +49,7 @@ Open for release 1.2:
 
 - **Software cannot tell release 1.1 from 1.2** from the block's registers: ID is the same and release 1.1 reads bit 13 as 0 (design review row 58). A COUNTER_CLEAR also clears drops that came after the last STATUS read (row 59).
 - **Not tested on the netlist:** the cases for a drop at A1 and at A2 of a core reset and a COUNTER_CLEAR taken at B1 and at B2 of an AXI reset (design review row 62) came after the release commit e288499. They pass in `make eco1-sim` on the patched RTL and run in CI, but no sign-off run or gate-level simulation has run them. The RTL never serves a COUNTER_CLEAR taken at B1 or B2, so the flag's clear during an AXI reset was seen only on a scratch RTL that serves one. The bench's model does not find drops itself: the directed cases name the deferrals that must drop, and DEFER_COUNT and the drain confirm each. No mutant of runs 7 and 10 fell in the flag's logic; each scratch variant of it in the bench's table was caught by the cases.
+- **CI time.** CI takes 32 minutes on the idle machine (ci-12), above its 30-minute aim, with the flow and the routed layout's sign-off checks on the critical path.
 - **The ECO's cost and room.** Setup at the slow corner fell from +48.7 to +36.7 ps, on the tapped deferral valid nets; the router also moved the wires of nine nets that the script did not touch. Seven spare cells are left and no spare flop.
 
 Closed since sign-off run 4 (route-14, release 1.0):
