@@ -52,7 +52,7 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=mbist",
-      "+test=redefer",
+      "+test=redefer +defer_drop",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

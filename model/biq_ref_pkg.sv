@@ -37,6 +37,7 @@ package biq_ref_pkg;
   localparam logic [11:0] REG_BIST_CTRL  = biq_reg_map_pkg::MBIST_CONTROL_ADDRESS;
   localparam logic [11:0] REG_BIST_MAP   = biq_reg_map_pkg::MBIST_FAIL_MAP_ADDRESS;
   localparam logic [11:0] REG_BIST_CYC   = biq_reg_map_pkg::MBIST_CYCLES_ADDRESS;
+  localparam int          STATUS_DEFER_DROP = biq_reg_map_pkg::STATUS_DEFER_DROP_LSB;
   localparam logic [31:0] ID_VALUE       = {24'h424951, 8'(ENTRIES)};
   localparam logic [1:0]  RESP_OKAY      = 2'b00;
   localparam logic [1:0]  RESP_SLVERR    = 2'b10;
@@ -254,6 +255,11 @@ package biq_ref_pkg;
     longint unsigned violation_events;
     longint unsigned restore_events;
 
+    // STATUS.defer_drop: the cycles of dropped deferrals at the pins, and the
+    // cycles whose starting edge served a COUNTER_CLEAR or took a core reset
+    longint  drop_cycles [$];
+    longint  drop_clears [$];
+
     // figures and statistics
     longint  issues_total;
     longint  reissues_total;
@@ -339,6 +345,7 @@ package biq_ref_pkg;
       mode_changed = now;
       mode_unsure = 0;
       clear_counts();
+      drop_flag_clear(now);
     endfunction
 
     // a hold ends when core reset is released at the pins, or MBIST finishes
@@ -1366,12 +1373,34 @@ package biq_ref_pkg;
       foreach (gone[i]) ops.delete(gone[i]);
     endfunction
 
+    // A deferral dropped at the pins in cycle d sets the flag from d + 1.
+    // Deferrals in core reset or an MBIST session are ignored, not dropped.
+    function void defer_dropped(longint d);
+      drop_cycles.push_back(d);
+    endfunction
+
+    // A clear served at the edge that starts cycle e, or a core reset seen
+    // there, takes the flag to 0 at the next edge. A drop in cycle e itself
+    // comes after the clear and is kept.
+    function void drop_flag_clear(longint e);
+      drop_clears.push_back(e);
+    endfunction
+
+    // the flag as a read served at the edge that starts cycle x returns it
+    function bit drop_flag(longint x);
+      longint since;
+      since = -NEVER;
+      foreach (drop_clears[i]) if (drop_clears[i] + 1 <= x && drop_clears[i] > since) since = drop_clears[i];
+      foreach (drop_cycles[i]) if (drop_cycles[i] + 1 <= x && drop_cycles[i] >= since) return 1;
+      return 0;
+    endfunction
+
     // register values that the model knows exactly when the block is idle
     function logic [31:0] idle_register(logic [11:0] address, bit busy);
       case (address)
         REG_ID:         return ID_VALUE;
         REG_CONTROL:    return {30'b0, defer_disable, count_enable};
-        REG_STATUS:     return {19'b0, busy, 4'b0000, 4'b1111, 4'b1111};
+        REG_STATUS:     return status_value({19'b0, busy, 4'b0000, 4'b1111, 4'b1111}, NEVER);
         REG_ISSUES:     return 32'(issue_events);
         REG_DEFERRALS:  return 32'(defer_events);
         REG_VIOLATIONS: return 32'(violation_events);
@@ -1379,6 +1408,14 @@ package biq_ref_pkg;
         REG_CLEAR:      return 32'h0;
         default:        return 32'hx;
       endcase
+    endfunction
+
+    // STATUS with the flag of a read served in cycle x, the other bits as given
+    function logic [31:0] status_value(logic [31:0] others, longint x);
+      logic [31:0] value;
+      value = others;
+      value[STATUS_DEFER_DROP] = drop_flag(x);
+      return value;
     endfunction
   endclass
 

@@ -196,6 +196,7 @@ module bellatrix_iq
   logic [PORTS-1:0]        drain_active;
   logic [PORTS-1:0]        slice_idle;
   logic [PORTS-1:0]        defer_event;
+  logic [PORTS-1:0]        defer_drop;
   logic [PORTS-1:0][5:0]   bank_fail;
   logic [PORTS-1:0][1:0]   payload_fail;
 
@@ -241,6 +242,7 @@ module bellatrix_iq
       .drain_active       (drain_active[p]),
       .slice_idle         (slice_idle[p]),
       .defer_event        (defer_event[p]),
+      .defer_drop         (defer_drop[p]),
       .bank_fail          (bank_fail[p]),
       .payload_fail       (payload_fail[p])
     );
@@ -300,6 +302,7 @@ module bellatrix_iq
     .block_empty      (block_empty),
     .issue_event      (issue_valid),
     .defer_event      (defer_event),
+    .defer_drop       (defer_drop),
     .violation_event  (violation_event),
     .restore_event    (restore_apply),
     .macro_fail       (macro_fail),

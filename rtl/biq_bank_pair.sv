@@ -42,6 +42,7 @@ module biq_bank_pair
   output logic                   pair_empty,
   output logic                   drain_active,
   output logic                   defer_event,
+  output logic                   defer_drop,
   output logic [5:0]             bank_fail
 );
 
@@ -89,6 +90,7 @@ module biq_bank_pair
   assign full       = ahead(tail_now, head) == (SLOT_W + 1)'(SLOTS);
   assign write_now  = defer_valid & ~reset & ~full;
   assign write_ckpt = defer_word[FW_CKPT];
+  assign defer_drop = defer_valid & ~reset & full;
 
   // head slot: cleared if it lies before the mark of its checkpoint
   logic                   not_empty;

@@ -31,6 +31,7 @@ module biq_regs
   input  logic                   block_empty,
   input  logic [PORTS-1:0]       issue_event,
   input  logic [PORTS-1:0]       defer_event,
+  input  logic [PORTS-1:0]       defer_drop,
   input  logic [LANES-1:0]       violation_event,
   input  logic [CHECKPOINTS-1:0] restore_event,
 
@@ -155,6 +156,21 @@ module biq_regs
     end
   end
 
+  // Dropped deferrals. The flag is kept as three sticky bits, one for ports
+  // 0 and 1 and one each for ports 2 and 3, so that each bit can sit beside
+  // its bank pairs. A clear or a core reset reaches them one cycle late, from
+  // clear_pending, and a drop in that cycle wins over the clear.
+  logic       clear_pending;
+  logic [2:0] drop_seen;
+  logic [2:0] drop_now;
+
+  assign drop_now = {defer_drop[3], defer_drop[2], defer_drop[1] | defer_drop[0]};
+
+  always_ff @(posedge clk) begin
+    clear_pending <= !rst_n || counter_clear;
+    drop_seen <= drop_now | (drop_seen & ~{3{clear_pending}});
+  end
+
   // read decode
   always_comb begin
     address_mapped = 1'b1;
@@ -162,7 +178,7 @@ module biq_regs
     case (request_address)
       ADDR_ID:            read_data = {ID_CODE, 8'(ENTRIES)};
       ADDR_CONTROL:       read_data = {30'b0, defer_disable, count_enable};
-      ADDR_STATUS:        read_data = {19'b0, mbist_busy, drain_active, pair_empty, queue_empty};
+      ADDR_STATUS:        read_data = {18'b0, |drop_seen, mbist_busy, drain_active, pair_empty, queue_empty};
       ADDR_ISSUE_COUNT:   read_data = issue_count;
       ADDR_DEFER_COUNT:   read_data = defer_count;
       ADDR_VIOLATION:     read_data = violation_count;

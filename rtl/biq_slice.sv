@@ -56,6 +56,7 @@ module biq_slice
   output logic                              drain_active,
   output logic                              slice_idle,
   output logic                              defer_event,
+  output logic                              defer_drop,
   output logic [5:0]                        bank_fail,
   output logic [1:0]                        payload_fail
 );
@@ -285,6 +286,7 @@ module biq_slice
     .pair_empty        (pair_empty_now),
     .drain_active      (drain_active),
     .defer_event       (defer_event),
+    .defer_drop        (defer_drop),
     .bank_fail         (bank_fail)
   );
 

@@ -107,6 +107,8 @@ module bellatrix_iq_tb;
   retire_agent    retire;
   string          test_name;
   bit             bench_ready = 1'b0;
+  bit             defer_drop_go = 1'b0;
+  bit             defer_drop_done = 1'b0;
   int             seed;
   int             bench_errors = 0;
   bit             running = 1'b0;
@@ -121,6 +123,7 @@ module bellatrix_iq_tb;
   longint         core_release_edge = -1;
   longint         core_clear_edge = 0;
   longint         core_fall_cycle = 0;
+  longint         cycle_offset = 0;
   event           cycle_tick;
   event           axi_tick;
   bit [PORTS-1:0] ports_used;
@@ -576,6 +579,7 @@ module bellatrix_iq_tb;
     model.core_reset(0);
     running = 1;
     cycles(3);
+    cycle_offset = model.cycle - 1 - core_edges;
     outputs_judged = 1;
     cycles(6);
     core_rst_request = 0;
@@ -2143,6 +2147,7 @@ module bellatrix_iq_tb;
     check_idle_registers();
     expect_write(REG_CLEAR, 32'h1, 4'b0001, RESP_OKAY);
     model.clear_counts();
+    model.drop_flag_clear(last_write_edge + 3 + cycle_offset);
     check_idle_registers();
     expect_read(REG_CLEAR, 0, RESP_OKAY);
 
@@ -2157,7 +2162,7 @@ module bellatrix_iq_tb;
       wait_sent();
       cycles(40);
       for (int i = 0; i < PORTS; i++) if (model.ops[first + i].issued >= 0) fail("a poisoned op issued with defer_disable set");
-      expect_read(REG_STATUS, {19'b0, 1'b0, 4'b0000, 4'b1111, 4'b0000}, RESP_OKAY);
+      expect_read(REG_STATUS, model.status_value({19'b0, 1'b0, 4'b0000, 4'b1111, 4'b0000}, NEVER), RESP_OKAY);
 
       // lanes without a credit and second lanes to one sub-queue
       for (int i = 0; i < ENTRIES - 1; i++) send(make_op(0, LAT_ONE, 220, 16, -1));
@@ -2481,6 +2486,7 @@ module bellatrix_iq_tb;
     longint           due;
     int               id;
     bit [DEFER_W-1:0] word;
+    bit               dropped;
   } direct_deferral_t;
 
   typedef struct {
@@ -2627,6 +2633,7 @@ module bellatrix_iq_tb;
       if (direct_deferrals[port].size() > 0 && direct_deferrals[port][$].due >= d.due) d.due = direct_deferrals[port][$].due + 1;
       d.id = id;
       d.word = direct_deferral_word(word);
+      d.dropped = 0;
       direct_deferrals[port].push_back(d);
       op.owes_deferral = 1;
     end
@@ -2636,6 +2643,11 @@ module bellatrix_iq_tb;
     if ($isunknown(issue_valid) || $isunknown(credit_count)) fail($sformatf("unknown control output: issue_valid %b credit_count %h", issue_valid, credit_count));
     for (int p = 0; p < PORTS; p++) begin
       int returned;
+      if (direct_in_reset) begin
+        direct_credits[p] = 0;
+        direct_arriving[p] = 0;
+        continue;
+      end
       returned = credit_count[p*CREDIT_W +: CREDIT_W];
       direct_credits[p] += direct_arriving[p];
       direct_arriving[p] = returned;
@@ -2696,7 +2708,7 @@ module bellatrix_iq_tb;
       end
     end
 
-    // execution: deferrals in issue order, then the five extra words of one case
+    // execution: deferrals in issue order, then the words without a reservation
     for (int p = 0; p < PORTS; p++) begin
       while (direct_deferrals[p].size() > 0 && direct_ops[direct_deferrals[p][0].id].cancelled_at >= 0) begin
         direct_ops[direct_deferrals[p][0].id].owes_deferral = 0;
@@ -2710,10 +2722,11 @@ module bellatrix_iq_tb;
         defer_now[p] = 1;
         defer_word_now[p*DEFER_W +: DEFER_W] = d.word;
         op.owes_deferral = 0;
-        op.in_buffer = 1;
+        op.in_buffer = !d.dropped;
         op.defer_word = d.word;
         op.deferred_at = direct_cycle;
         direct_deferrals_sent[p]++;
+        if (d.dropped && !direct_in_reset) model.defer_dropped(direct_cycle);
       end
     end
     while (direct_extra.size() > 0 && direct_extra[0].due <= direct_cycle) begin
@@ -2721,13 +2734,14 @@ module bellatrix_iq_tb;
       int p;
       d = direct_extra.pop_front();
       p = direct_ops[d.id].port;
-      if (defer_now[p]) fail("bench: an extra deferral met a regular one on its lane");
+      if (defer_now[p]) fail("bench: an extra deferral met another one on its lane");
+      if (d.due != direct_cycle) fail($sformatf("bench: an extra deferral due in cycle %0d went in cycle %0d", d.due, direct_cycle));
       defer_now[p] = 1;
       defer_word_now[p*DEFER_W +: DEFER_W] = d.word;
-      direct_ops[d.id].in_buffer = 1;
+      direct_ops[d.id].in_buffer = !d.dropped;
       direct_ops[d.id].defer_word = d.word;
       direct_ops[d.id].deferred_at = direct_cycle;
-      break;
+      if (d.dropped && !direct_in_reset) model.defer_dropped(direct_cycle);
     end
 
     // load-return lanes
@@ -2871,24 +2885,40 @@ module bellatrix_iq_tb;
     if (quiet < 40) fail($sformatf("the block was still busy after %0d cycles", limit));
   endtask
 
-  // STATUS, whose bits [31:13] are reserved and must read 0 on every access
+  // STATUS, whose defer_drop bit must match the model on every access and
+  // whose bits [31:14] are reserved and must read 0
   task automatic direct_status(output logic [31:0] data);
     direct_status_read(data, 1'b0);
   endtask
 
   task automatic direct_status_read(output logic [31:0] data, input bit placed);
     logic [1:0] resp;
+    bit flag;
     axi_read(REG_STATUS, data, resp, placed, placed);
+    flag = model.drop_flag(direct_served_cycle(last_read_edge));
     if (resp !== RESP_OKAY) fail($sformatf("STATUS read answered %b", resp));
-    if (data[13] !== 1'b0) fail($sformatf("STATUS bit 13 reads %b (STATUS %h)", data[13], data));
+    else if (data[STATUS_DEFER_DROP] !== flag)
+      fail($sformatf("STATUS defer_drop reads %b in cycle %0d, expected %b (STATUS %h)", data[STATUS_DEFER_DROP], direct_served_cycle(last_read_edge), flag, data));
     if (data[31:14] !== '0) fail($sformatf("STATUS reserved bits [31:14] read %h", data[31:14]));
   endtask
+
+  // the other bits as given, defer_drop as the model has it for the last read
+  function automatic logic [31:0] direct_status_expected(logic [31:0] others);
+    return model.status_value(others, direct_served_cycle(last_read_edge));
+  endfunction
 
   task automatic direct_expect_status(logic [31:0] expected, string when);
     logic [31:0] data;
     direct_status(data);
+    expected = direct_status_expected(expected);
     if (data !== expected) fail($sformatf("STATUS %s reads %h, expected %h", when, data, expected));
   endtask
+
+  // the cycle that starts at the edge where the register file serves an
+  // access taken at the axi_clk edge given (A0 + 3)
+  function automatic longint direct_served_cycle(longint taken);
+    return taken + 3 + cycle_offset;
+  endfunction
 
   task automatic direct_counter(logic [11:0] address, output logic [31:0] data);
     logic [1:0] resp;
@@ -2964,18 +2994,7 @@ module bellatrix_iq_tb;
     direct_expect_status(32'h0000_00FF, {"after ", name});
   endtask
 
-  // Core reset, released so that the first axi_clk edge F after E2 comes one
-  // core_clk edge after it. The register file then serves a read taken at F
-  // at E2 + 4, which starts cycle R + 4, the cycle of the initial credits. A
-  // read taken one axi_clk edge earlier is answered SLVERR.
   task automatic direct_power_on();
-    longint e2;
-    longint f;
-    longint r;
-    logic [31:0] before_data;
-    logic [31:0] at_data;
-    logic [1:0] before_resp;
-    logic [1:0] at_resp;
     axi_idle_master();
     axi_rst_n = 0;
     core_rst_n = 0;
@@ -2987,10 +3006,28 @@ module bellatrix_iq_tb;
     for (int t = 0; t < REGS; t++) direct_tag_poison[t] = 0;
     direct_active = 1;
     direct_cycles(4);
+    cycle_offset = direct_cycle - core_edges;
     direct_judged = 1;
     direct_cycles(16);
     axi_rst_n = 1;
     direct_cycles(6);
+    direct_release();
+  endtask
+
+  // Core reset, released so that the first axi_clk edge F after E2 comes one
+  // core_clk edge after it. The register file then serves a read taken at F
+  // at E2 + 4, which starts cycle R + 4, the cycle of the initial credits. A
+  // read taken one axi_clk edge earlier is answered SLVERR. A case that
+  // checks the read at F gives its name for the message.
+  task automatic direct_release(string name = "");
+    longint e2;
+    longint f;
+    longint r;
+    logic [31:0] before_data;
+    logic [31:0] at_data;
+    logic [31:0] expected;
+    logic [1:0] before_resp;
+    logic [1:0] at_resp;
     axi_read(REG_STATUS, before_data, before_resp);
     while (core_edges % 2 == 0) direct_cycles(1);
     direct_release_at = direct_cycle + 1;
@@ -3010,14 +3047,16 @@ module bellatrix_iq_tb;
     join
     if (last_read_edge != f) fail($sformatf("bench: the STATUS read was taken at edge %0d, planned %0d", last_read_edge, f));
     if (before_resp !== RESP_SLVERR || before_data !== 32'h0) fail($sformatf("STATUS read in core reset answered %b with %h, expected SLVERR and 0", before_resp, before_data));
-    if (at_resp !== RESP_OKAY) fail($sformatf("STATUS read taken at F answered %b", at_resp));
-    else if (at_data !== 32'h0000_00FF) fail($sformatf("STATUS read taken at F (served at the start of cycle R + 4) reads %h, expected 000000ff, bit 13 %b", at_data, at_data[13]));
+    expected = model.status_value(32'h0000_00FF, direct_served_cycle(f));
+    if (name != "") name = {name, ": "};
+    if (at_resp !== RESP_OKAY) fail($sformatf("%sSTATUS read taken at F answered %b", name, at_resp));
+    else if (at_data !== expected) fail($sformatf("%sSTATUS read taken at F (served at the start of cycle R + 4) reads %h, expected %h, defer_drop %b", name, at_data, expected, at_data[STATUS_DEFER_DROP]));
     else $display("STATUS served at the start of cycle R + 4 (%0d), the cycle of the initial credits, reads %h", r + CREDIT_DELAY, at_data);
     direct_cycles(8);
     for (int p = 0; p < PORTS; p++) begin
       int total;
       total = 0;
-      foreach (direct_credit_log[p][c]) total += direct_credit_log[p][c];
+      foreach (direct_credit_log[p][c]) if (c >= r) total += direct_credit_log[p][c];
       if (!direct_credit_log[p].exists(r + CREDIT_DELAY) || direct_credit_log[p][r + CREDIT_DELAY] != ENTRIES || total != ENTRIES)
         fail($sformatf("port %0d: initial credits not %0d in cycle R + 4 alone", p, ENTRIES));
     end
@@ -3052,6 +3091,34 @@ module bellatrix_iq_tb;
     if (!direct_ops[id].in_buffer) fail($sformatf("bench: op %0d was not deferred within %0d cycles", id, limit));
   endtask
 
+  // A deferral without a reservation, of an op that was never dispatched, at
+  // the pins in cycle due. The case says whether its bank pair drops it.
+  function automatic int direct_unreserved(int port, longint due, bit dropped, bit ckpt = 1'b0);
+    direct_op op;
+    bit [DEFER_W-1:0] word;
+    op = new(direct_next_id++);
+    op.port = port;
+    op.lat = LAT_ONE;
+    op.ckpt = ckpt;
+    op.src_valid[0] = 1;
+    op.src[0] = 8'd9;
+    op.dispatched = direct_cycle;
+    word = '0;
+    word[31:0] = op.id;
+    word[63:32] = 32'(rng.next());
+    word[PL_OPCODE_LSB +: PL_OPCODE_W] = 11'(rng.next());
+    word[PL_ROB_LSB +: PL_ROB_W] = 8'(op.id);
+    word[FW_OPERAND_LSB +: OPERAND_W] = rng.next();
+    word[FW_WAIT_LSB +: TAG_W] = 8'd9;
+    word[FW_KIND_LSB +: 2] = KIND_NONE;
+    word[FW_LAT_LSB +: 2] = LAT_ONE;
+    word[FW_CKPT] = ckpt;
+    op.payload = word[PAYLOAD_W-1:0];
+    direct_ops[op.id] = op;
+    direct_extra.push_back('{due, op.id, word, dropped});
+    return op.id;
+  endfunction
+
   // Case 1. 256 deferrals that keep the rules fill bank pair 3, four of them
   // in its re-insertion queue. Of five more without a reservation, four are
   // written and the fifth is dropped, and no live slot is overwritten.
@@ -3080,38 +3147,15 @@ module bellatrix_iq_tb;
     end
 
     // The bank pair asserts execution's reservation rule, which the extra
-    // deferrals break on purpose, so assertions stay off to the end of the run.
+    // deferrals break on purpose, so assertions stay off to the end of the run,
+    // or to the first drain of the cases of test=defer_drop when they follow.
     $assertoff;
-    for (int i = 0; i < 5; i++) begin
-      direct_op op;
-      bit [DEFER_W-1:0] word;
-      op = new(direct_next_id++);
-      op.port = port;
-      op.lat = LAT_ONE;
-      op.ckpt = 0;
-      op.src_valid[0] = 1;
-      op.src[0] = 8'd9;
-      op.dispatched = direct_cycle;
-      word = '0;
-      word[31:0] = op.id;
-      word[63:32] = 32'(rng.next());
-      word[PL_OPCODE_LSB +: PL_OPCODE_W] = 11'(rng.next());
-      word[PL_ROB_LSB +: PL_ROB_W] = 8'(op.id);
-      word[FW_OPERAND_LSB +: OPERAND_W] = rng.next();
-      word[FW_WAIT_LSB +: TAG_W] = 8'd9;
-      word[FW_KIND_LSB +: 2] = KIND_NONE;
-      word[FW_LAT_LSB +: 2] = LAT_ONE;
-      op.payload = word[PAYLOAD_W-1:0];
-      direct_ops[op.id] = op;
-      direct_extra.push_back('{direct_cycle + 1 + i, op.id, word});
-      extra[i] = op.id;
-    end
+    for (int i = 0; i < 5; i++) extra[i] = direct_unreserved(port, direct_cycle + 1 + i, i == 4);
     direct_cycles(12);
     direct_counter(REG_DEFERRALS, count_after);
     if (count_after - count_before != SLOTS + 4) fail($sformatf("DEFER_COUNT rose by %0d, expected %0d (four extra written, the fifth dropped)", count_after - count_before, SLOTS + 4));
     direct_status(status);
     if (status[4 + port] !== 1'b0 || status[11:8] !== 4'b0000) fail($sformatf("STATUS %h with bank pair %0d full and no drain", status, port));
-    direct_ops[extra[4]].in_buffer = 0;
 
     direct_load_return(90, 1'b0, direct_cycle + 1);
     miss = direct_cycle + 4;
@@ -3355,7 +3399,7 @@ module bellatrix_iq_tb;
     foreach (waiting[i]) if (direct_ops[waiting[i]].issues.size() != 0) fail("restore: a cleared sub-queue entry issued");
     direct_expect_issue(x, 2, -1, 1'b1, "restore: X again in the same drain");
     direct_status(status);
-    if (status !== 32'h0000_00DF) fail($sformatf("STATUS %h after the restore, expected 000000df (pair 1 holds X, pair 2 empty)", status));
+    if (status !== direct_status_expected(32'h0000_00DF)) fail($sformatf("STATUS %h after the restore, expected %h (pair 1 holds X, pair 2 empty)", status, direct_status_expected(32'h0000_00DF)));
     direct_load_return(131, 1'b0, direct_cycle + 1);
     miss = direct_cycle + 4;
     direct_miss_at[miss] = 1;
@@ -3677,6 +3721,819 @@ module bellatrix_iq_tb;
     for (int port = 0; port < PORTS; port++) redefer_beyond_reservations(port);
     redefer_case("deferrals beyond the reservations", errors);
     $display("redefer: %0d cycles", direct_cycle);
+
+    // the cases of test=defer_drop in the same run, when asked for
+    if ($test$plusargs("defer_drop")) begin
+      defer_drop_go = 1'b1;
+      wait (defer_drop_done);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- test=defer_drop
+
+  // STATUS.defer_drop, driven the way test=redefer drives the pins. Every
+  // STATUS read of the run is held to the model's flag by direct_status_read,
+  // and each case states the value it expects as well.
+
+  function automatic void drop_flag_expect(logic [31:0] status, bit expected, string what);
+    if (status[STATUS_DEFER_DROP] !== expected)
+      fail($sformatf("%s: defer_drop reads %b, expected %b (STATUS %h)", what, status[STATUS_DEFER_DROP], expected, status));
+  endfunction
+
+  // the axi_clk edge at which an access is taken to be served in cycle due,
+  // or in the cycle after when due falls between two axi_clk edges
+  function automatic longint direct_taken_edge(longint due);
+    longint taken;
+    taken = due - 3 - cycle_offset;
+    if (taken % 2 == 0) taken++;
+    return taken;
+  endfunction
+
+  // A write of 1 to COUNTER_CLEAR, served in cycle due as direct_taken_edge
+  // places it, or at once when due is -1
+  task automatic direct_counter_clear(longint due, output longint served);
+    logic [1:0] resp;
+    longint taken;
+    if (due >= 0) begin
+      taken = direct_taken_edge(due);
+      wait_axi_edge(taken);
+      axi_write(REG_CLEAR, 32'h1, 4'h1, resp, 1'b1);
+      if (last_write_edge != taken) fail($sformatf("bench: COUNTER_CLEAR taken at edge %0d, planned %0d", last_write_edge, taken));
+    end else begin
+      axi_write(REG_CLEAR, 32'h1, 4'h1, resp);
+    end
+    if (resp !== RESP_OKAY) fail($sformatf("COUNTER_CLEAR write answered %b", resp));
+    served = direct_served_cycle(last_write_edge);
+    model.drop_flag_clear(served);
+  endtask
+
+  // a clear, after which the flag must read 0
+  task automatic drop_flag_cleared(string name);
+    longint served;
+    logic [31:0] status;
+    direct_counter_clear(-1, served);
+    direct_status(status);
+    drop_flag_expect(status, 1'b0, {name, ", after a clear"});
+  endtask
+
+  // Fill the bank pairs given with 256 deferrals that keep the rules, every
+  // op waiting for load tag. Four more without a reservation on each pair
+  // are written, because the re-insertion queue holds the four oldest ops,
+  // so 256 slots of each pair then hold unread ops and every later deferral
+  // into it is dropped until the drain reads it. On the pairs in
+  // tail_restored the last of the four is of checkpoint 1.
+  task automatic drop_fill(bit [PORTS-1:0] pairs, int tag, output int first, output int last, output int written [$],
+                           input bit [PORTS-1:0] tail_restored = '0);
+    int sent [PORTS];
+    int filled;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    direct_counter(REG_DEFERRALS, count_before);
+    direct_missed_load(3, tag);
+    sent = direct_deferrals_sent;
+    filled = 0;
+    first = direct_next_id;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int p = 0; p < PORTS; p++) if (pairs[p]) void'(direct_send(p, LAT_ONE, tag, 20 + p, -1));
+    end
+    last = direct_next_id - 1;
+    direct_wait_sent();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!pairs[p]) continue;
+      direct_deferred_count(p, sent[p] + SLOTS, 1000);
+      filled++;
+    end
+    direct_cycles(20);
+    for (int id = first; id <= last; id++) begin
+      if (direct_ops[id].issues.size() != 1 || !direct_ops[id].poisons[0] || !direct_ops[id].in_buffer) begin
+        fail($sformatf("bench: op %0d of a full pair was not issued poisoned and deferred", id));
+        break;
+      end
+    end
+
+    // The bank pair asserts execution's reservation rule, which these
+    // deferrals break on purpose.
+    $assertoff;
+    written.delete();
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < PORTS; p++) if (pairs[p]) written.push_back(direct_unreserved(p, direct_cycle + 1 + i, 1'b0, i == 3 && tail_restored[p]));
+    end
+    direct_cycles(12);
+    direct_counter(REG_DEFERRALS, count_after);
+    if (count_after - count_before != filled * (SLOTS + 4))
+      fail($sformatf("DEFER_COUNT rose by %0d, expected %0d (256 and four extra on each of %0d pairs)", count_after - count_before, filled * (SLOTS + 4), filled));
+    direct_status(status);
+    if ((status[7:4] & pairs) != '0 || status[11:8] !== 4'b0000) fail($sformatf("STATUS %h with bank pairs %b full and no drain", status, pairs));
+  endtask
+
+  // The drain of the filled pairs re-inserts the 256 and the four written
+  // extras of each, and none of the dropped deferrals.
+  task automatic drop_drain(int tag, int first, int last, int written [$], int dropped [$], string name);
+    longint miss;
+    direct_load_return(tag, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(2000);
+    direct_expect_finished(first, last, name);
+    foreach (written[i]) direct_expect_issue(written[i], 0, -1, 1'b0, {name, ", extra deferral written"});
+    foreach (dropped[i]) begin
+      if (direct_ops[dropped[i]].issues.size() != 0)
+        fail($sformatf("%s: dropped deferral of op %0d was re-inserted in cycle %0d", name, dropped[i], direct_ops[dropped[i]].issues[0]));
+    end
+    $asserton;
+  endtask
+
+  // One drop on bank pair port from a flag at 0. A read placed in the cycle
+  // of the drop must still read 0, and one placed in the cycle after it, the
+  // first in which the flag counts, must read 1. Each read falls on one
+  // axi_clk phase, so first_cycle picks the one to place. The flag must still
+  // read 1 some 30 cycles later.
+  task automatic drop_on_pair(int port, bit first_cycle, ref int dropped [$]);
+    longint planned;
+    longint served;
+    longint drop;
+    logic [31:0] status;
+    logic [31:0] placed;
+    string name;
+    name = $sformatf("drop on bank pair %0d", port);
+    drop_flag_cleared(name);
+    planned = direct_served_cycle(direct_taken_edge(direct_cycle + 12));
+    drop = first_cycle ? planned - 1 : planned;
+    dropped.push_back(direct_unreserved(port, drop, 1'b1));
+    direct_status_in(planned, placed, served);
+    if (served != planned) fail($sformatf("bench: STATUS read served in cycle %0d, planned %0d", served, planned));
+    drop_flag_expect(placed, first_cycle, $sformatf("%s in cycle d, read in d + %0d", name, served - drop));
+    direct_cycles(30);
+    direct_status(status);
+    drop_flag_expect(status, 1'b1, $sformatf("%s in cycle d, read in d + %0d", name, direct_served_cycle(last_read_edge) - drop));
+    $display("defer_drop: pair %0d dropped in cycle %0d, STATUS %h in d + %0d and %h in d + %0d", port, drop, placed, served - drop, status, direct_served_cycle(last_read_edge) - drop);
+  endtask
+
+  // A COUNTER_CLEAR served at the edge E that starts cycle e clears the flag
+  // at E + 1. A drop at the pins in cycle e (between E and E + 1) is kept,
+  // and one in cycle e - 1 is cleared.
+  task automatic drop_beside_clear(int port, int ahead, ref int dropped [$]);
+    longint planned;
+    longint served;
+    logic [31:0] status;
+    string name;
+    name = $sformatf("drop on pair %0d in cycle e - %0d of a clear served at the start of e", port, ahead);
+    drop_flag_cleared(name);
+    planned = direct_served_cycle(direct_taken_edge(direct_cycle + 12));
+    dropped.push_back(direct_unreserved(port, planned - ahead, 1'b1));
+    direct_counter_clear(planned, served);
+    if (served != planned) fail($sformatf("bench: COUNTER_CLEAR served in cycle %0d, planned %0d", served, planned));
+    direct_status(status);
+    drop_flag_expect(status, ahead == 0, name);
+    direct_cycles(10);
+    direct_status(status);
+    drop_flag_expect(status, ahead == 0, {name, ", read again"});
+  endtask
+
+  // Drops on several bank pairs in one cycle set the flag once, from the
+  // cycle after, and count nowhere. One clear takes it back to 0.
+  task automatic drops_in_one_cycle(bit [PORTS-1:0] pairs, bit clear_after, ref int dropped [$]);
+    longint planned;
+    longint served;
+    logic [31:0] status;
+    logic [31:0] count;
+    string name;
+    name = $sformatf("drops on bank pairs %b in one cycle", pairs);
+    drop_flag_cleared(name);
+    planned = direct_served_cycle(direct_taken_edge(direct_cycle + 12));
+    for (int p = 0; p < PORTS; p++) if (pairs[p]) dropped.push_back(direct_unreserved(p, planned - 1, 1'b1));
+    direct_status_in(planned, status, served);
+    if (served != planned) fail($sformatf("bench: STATUS read served in cycle %0d, planned %0d", served, planned));
+    drop_flag_expect(status, 1'b1, {name, ", read in the cycle after"});
+    direct_counter(REG_DEFERRALS, count);
+    if (count !== 32'h0) fail($sformatf("%s: DEFER_COUNT reads %0d after a clear and drops alone", name, count));
+    if (clear_after) drop_flag_cleared(name);
+  endtask
+
+  // A stream of ready ops on every port, with an AXI reset alone in it. The
+  // read in the first axi_clk cycle out of the AXI reset is served and gets
+  // the flag as it was.
+  task automatic drop_flag_axi_reset();
+    int first;
+    longint planned;
+    longint fell;
+    int issued;
+    logic [31:0] status;
+    first = direct_next_id;
+    for (int i = 0; i < 400; i++) void'(direct_send(i % PORTS, LAT_ONE, 1 + i % 3, 4 + i % 5, -1));
+    direct_cycles(30);
+    fell = direct_cycle;
+    axi_idle_master();
+    axi_rst_n = 0;
+    direct_cycles(20);
+    axi_rst_n = 1;
+    do @(axi_tick); while (!axi_out_of_reset);
+    planned = core_edges + 1;
+    direct_status_read(status, 1'b1);
+    if (last_read_edge != planned) fail($sformatf("read in the first axi_clk cycle after an AXI reset taken at edge %0d, expected %0d", last_read_edge, planned));
+    drop_flag_expect(status, 1'b1, "first read after an AXI reset in traffic");
+    issued = 0;
+    for (int p = 0; p < PORTS; p++) foreach (direct_issues[p][i]) if (direct_issues[p][i].cycle > fell && direct_issues[p][i].cycle <= fell + 20) issued++;
+    if (issued < 40) fail($sformatf("bench: only %0d issues while axi_rst_n was low", issued));
+    direct_wait_sent();
+    direct_settle(600);
+    direct_expect_finished(first, direct_next_id - 1, "AXI reset in traffic");
+    direct_expect_idle("AXI reset in traffic");
+  endtask
+
+  // An MBIST session on the idle block. The flag is kept through it, or
+  // cleared by a COUNTER_CLEAR served while it runs.
+  task automatic drop_flag_mbist(bit clear_midway);
+    logic [1:0] resp;
+    logic [31:0] status;
+    logic [31:0] data;
+    longint served;
+    int waited;
+    string name;
+    name = clear_midway ? "MBIST session with a clear" : "MBIST session";
+    axi_write(REG_BIST_CTRL, 32'h1, 4'h1, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("%s: start answered %b", name, resp));
+    direct_in_reset = 1;
+    direct_cycles(100);
+    direct_status(status);
+    if (status[12] !== 1'b1) fail($sformatf("%s: STATUS %h without MBIST busy", name, status));
+    drop_flag_expect(status, 1'b1, {name, ", read while it runs"});
+    if (clear_midway) begin
+      direct_counter_clear(-1, served);
+      direct_status(status);
+      if (status[12] !== 1'b1) fail($sformatf("%s: STATUS %h without MBIST busy", name, status));
+      drop_flag_expect(status, 1'b0, {name, ", read after the clear"});
+    end
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 3000) begin
+      direct_cycles(1);
+      waited++;
+    end
+    if (mbist_done !== 1'b1) fail($sformatf("%s: never done", name));
+    direct_in_reset = 0;
+    direct_cycles(10);
+    axi_read(REG_BIST_CTRL, data, resp);
+    if (resp !== RESP_OKAY || data !== 32'h2) fail($sformatf("%s: MBIST_CONTROL answered %b with %h, expected done alone", name, resp, data));
+    direct_status(status);
+    drop_flag_expect(status, !clear_midway, {name, ", read after done"});
+    direct_expect_idle(name);
+  endtask
+
+  // A stream of ready ops on every port, with a core reset alone in it. The
+  // neighbours, reset by the same pin, go idle in the cycle in which it falls
+  // and drop what they hold. The accesses around F and the initial credits
+  // follow direct_release, and the read served at F finds the flag at 0.
+  task automatic drop_flag_core_reset();
+    longint fell;
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) void'(direct_send(i % PORTS, LAT_ONE, 1 + i % 3, 4 + i % 5, -1));
+    direct_cycles(30);
+    if (issue_valid === '0) fail("bench: no issue just before the core reset");
+    fell = direct_cycle;
+    core_rst_n = 0;
+    direct_neighbours_reset(fell);
+    direct_cycles(12);
+    direct_release();
+    direct_status(status);
+    drop_flag_expect(status, 1'b0, "after a core reset in traffic");
+  endtask
+
+  // Rename, execution and the retire unit are reset by the same pin, so
+  // they drive nothing more from cycle fell on and drop what they hold. The
+  // model clears the flag at A3.
+  function automatic void direct_neighbours_reset(longint fell);
+    direct_in_reset = 1;
+    model.drop_flag_clear(fell + RESET_TO_CLEAR);
+    foreach (direct_ops[id]) begin
+      if (direct_ops[id].clean_at < 0 && direct_ops[id].cancelled_at < 0) direct_ops[id].cancelled_at = fell;
+      direct_ops[id].in_buffer = 0;
+      direct_ops[id].owes_deferral = 0;
+    end
+    direct_lanes.delete();
+    direct_loads.delete();
+    direct_extra.delete();
+    for (int p = 0; p < PORTS; p++) direct_deferrals[p].delete();
+    for (int t = 0; t < REGS; t++) direct_tag_poison[t] = 0;
+  endfunction
+
+  // A drop on a full bank pair at edge A1 or A2 (at) of a core reset. The
+  // pin falls in cycle fell, and the deferral is at the pins in cycle
+  // fell + at - 1. For A2 the bench goes on driving the pins for one cycle
+  // after the pin fell, which execution in reset would not do. A STATUS read
+  // served at A2 must show the drop, and the read at F after the release and
+  // every later one must read 0.
+  task automatic drop_at_core_reset(int port, int at);
+    longint planned;
+    longint served;
+    longint fell;
+    logic [31:0] status;
+    string name;
+    name = $sformatf("drop on pair %0d at A%0d of a core reset", port, at);
+    drop_flag_cleared(name);
+    planned = direct_served_cycle(direct_taken_edge(direct_cycle + 12));
+    fell = planned - 2;
+    void'(direct_unreserved(port, fell + at - 1, 1'b1));
+    fork
+      direct_status_in(planned, status, served);
+      begin
+        while (direct_cycle < fell) direct_cycles(1);
+        if (direct_cycle != fell) fail($sformatf("bench: core_rst_n fell in cycle %0d, planned %0d", direct_cycle, fell));
+        core_rst_n = 0;
+        if (at == 2) direct_cycles(1);
+        direct_neighbours_reset(fell);
+      end
+    join
+    if (served != planned) fail($sformatf("bench: STATUS read served in cycle %0d, planned %0d", served, planned));
+    drop_flag_expect(status, 1'b1, {name, ", read served at A2"});
+    direct_cycles(12);
+    direct_release(name);
+    $asserton;
+    direct_status(status);
+    drop_flag_expect(status, 1'b0, {name, ", read after the release"});
+    direct_cycles(40);
+    direct_status(status);
+    drop_flag_expect(status, 1'b0, {name, ", read again"});
+    $display("defer_drop: pin fell in cycle %0d, drop on pair %0d at A%0d read 1 at A2 and %h after the release", fell, port, at, status);
+  endtask
+
+  // A COUNTER_CLEAR taken at edge B1 or B2 (at) of an AXI reset, with the
+  // flag set by a drop on the full pair port, ISSUE_COUNT at 4 and
+  // RESTORE_COUNT at 1. The write is abandoned, and it may or may not have
+  // been served at A0 + 3. After the reset the counters must read either all
+  // cleared or all as before, and the flag 0 or 1 to match. The model then
+  // takes the outcome and holds the later reads to it.
+  task automatic drop_clear_at_axi_reset(int port, int at, ref int dropped [$]);
+    logic [11:0] addresses [4];
+    logic [31:0] counts_before [4];
+    logic [31:0] counts_after [4];
+    logic [31:0] status;
+    logic [1:0] resp;
+    longint taken;
+    bit misplaced;
+    bit cleared;
+    bit kept;
+    string outcome [2];
+    string name;
+    outcome = '{"cleared", "kept"};
+    misplaced = 0;
+    name = $sformatf("COUNTER_CLEAR taken at B%0d of an AXI reset", at);
+    addresses = '{REG_ISSUES, REG_DEFERRALS, REG_VIOLATIONS, REG_RESTORES};
+    drop_flag_cleared(name);
+
+    // counters and flag to clear
+    for (int i = 0; i < 4; i++) void'(direct_send(i, LAT_ONE, -1, -1, -1));
+    direct_restore_at[direct_cycle + 2] = 2'b10;
+    dropped.push_back(direct_unreserved(port, direct_cycle + 6, 1'b1));
+    direct_wait_sent();
+    direct_cycles(12);
+    foreach (addresses[i]) direct_counter(addresses[i], counts_before[i]);
+    if (counts_before[0] !== 32'd4 || counts_before[1] !== 32'd0 || counts_before[2] !== 32'd0 || counts_before[3] !== 32'd1)
+      fail($sformatf("%s: counters %0d %0d %0d %0d before the clear, expected 4 0 0 1", name, counts_before[0], counts_before[1], counts_before[2], counts_before[3]));
+    direct_status(status);
+    drop_flag_expect(status, 1'b1, {name, ", read before the clear"});
+
+    // The pin falls half a core cycle before B1, and the write goes out at
+    // B1 or at B2 with the response taken at once.
+    @(axi_tick);
+    if (aw_held || w_held || ar_held) fail("bench: an AXI access is open before the AXI reset");
+    if (at == 2) begin
+      axi_rst_n = 0;
+      @(axi_tick);
+    end
+    s_axi_awvalid = 1;
+    s_axi_awaddr = REG_CLEAR;
+    s_axi_wvalid = 1;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'h1;
+    s_axi_bready = 1;
+    if (at == 1) axi_rst_n = 0;
+    @(axi_tick);
+    if (!(took_aw && took_w)) fail($sformatf("%s: the write was not taken (address %b, data %b)", name, took_aw, took_w));
+    for (int k = 0; k <= at; k++) begin
+      if (axi_pin_history[k] != (k == at)) misplaced = 1;
+    end
+    if (misplaced) fail($sformatf("bench: the write was not taken at B%0d (pin at the last axi_clk edges %b)", at, axi_pin_history));
+    taken = last_write_edge;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    writes_open = 0;
+    for (int i = 1; i <= 16; i++) begin
+      @(axi_tick);
+      if (took_b) fail($sformatf("%s: the write was answered", name));
+      if (i == 8 - at) axi_rst_n = 1;
+    end
+    axi_idle_master();
+
+    // the counters and the flag agree
+    foreach (addresses[i]) direct_counter(addresses[i], counts_after[i]);
+    axi_read(REG_STATUS, status, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("%s: STATUS read answered %b", name, resp));
+    cleared = 1;
+    kept = 1;
+    foreach (counts_after[i]) begin
+      if (counts_after[i] !== 32'd0) cleared = 0;
+      if (counts_after[i] !== counts_before[i]) kept = 0;
+    end
+    if (!cleared && !kept)
+      fail($sformatf("%s: counters %0d %0d %0d %0d after the reset, neither all cleared nor all kept", name, counts_after[0], counts_after[1], counts_after[2], counts_after[3]));
+    else if (status[STATUS_DEFER_DROP] !== kept)
+      fail($sformatf("%s: counters %s but defer_drop reads %b (STATUS %h)", name, outcome[kept], status[STATUS_DEFER_DROP], status));
+    if (cleared) model.drop_flag_clear(direct_served_cycle(taken));
+    direct_cycles(10);
+    direct_status(status);
+    drop_flag_expect(status, kept, {name, ", read again"});
+    $display("defer_drop: COUNTER_CLEAR taken at B%0d (edge %0d), counters %s, STATUS %h", at, taken, outcome[kept], status);
+  endtask
+
+  // the first count re-issues of port from cycle from, as cycles after it
+  function automatic string drop_reissues(int port, longint from, int count, output longint last);
+    string text;
+    int seen;
+    text = "";
+    seen = 0;
+    last = -1;
+    foreach (direct_issues[port][i]) begin
+      if (direct_issues[port][i].cycle < from || seen == count) continue;
+      text = {text, (seen == 0) ? "" : " ", $sformatf("%0d", direct_issues[port][i].cycle - from)};
+      last = direct_issues[port][i].cycle;
+      seen++;
+    end
+    return text;
+  endfunction
+
+  // Pairs full at a ret_miss in cycle m. The oldest entry of each is selected
+  // in m + 2, and the read that refills its place is requested in that same
+  // cycle, so a deferral at the pins in m + 2 still finds 256 unread slots
+  // and one in m + 3 takes the slot that the read freed. at[p] is the cycle
+  // after m of the deferral without a reservation to pair p, or -1 for none,
+  // and the STATUS read is served in m + read_at. A deferral written after
+  // the update is not covered, so it stays for the next ret_miss.
+  task automatic drop_at_drain_read(bit [PORTS-1:0] pairs, int tag, int at [PORTS], int read_at, string name);
+    int first;
+    int last;
+    int written [$];
+    int extra [PORTS];
+    bit lost [PORTS];
+    longint planned;
+    longint served;
+    longint miss;
+    longint second;
+    longint twelfth;
+    int late;
+    bit flag;
+    bit dropping;
+    logic [31:0] status;
+    logic [31:0] count;
+    string issued;
+
+    drop_fill(pairs, tag, first, last, written);
+    drop_flag_cleared(name);
+    planned = direct_served_cycle(direct_taken_edge(direct_cycle + 16));
+    miss = planned - read_at;
+    direct_load_return(tag, 1'b0, miss - 3);
+    direct_miss_at[miss] = 1;
+    late = 0;
+    flag = 0;
+    dropping = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      extra[p] = -1;
+      lost[p] = at[p] >= 0 && at[p] <= 2;
+      dropping |= lost[p];
+    end
+    for (int k = 0; k <= read_at + 8; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (at[p] != k) continue;
+        extra[p] = direct_unreserved(p, miss + k, lost[p]);
+        if (!lost[p]) late++;
+        if (lost[p] && k < read_at) flag = 1;
+      end
+    end
+    direct_status_in(planned, status, served);
+    if (served != planned) fail($sformatf("bench: STATUS read served in cycle %0d, planned %0d", served, planned));
+    drop_flag_expect(status, flag, $sformatf("%s, read in m + %0d", name, served - miss));
+
+    // the first drain, which must not take the deferrals written after it started
+    direct_settle(2000);
+    direct_expect_finished(first, last, name);
+    foreach (written[i]) direct_expect_issue(written[i], 0, -1, 1'b0, {name, ", extra deferral written before ret_miss"});
+    for (int p = 0; p < PORTS; p++) begin
+      if (!pairs[p]) continue;
+      issued = drop_reissues(p, miss, 12, twelfth);
+      $display("defer_drop: %s, pair %0d, deferral in m + %0d %s, first re-issues in m + %s", name, p, at[p],
+               (at[p] < 0) ? "none" : lost[p] ? "dropped" : "written", issued);
+      // A write in m + 4 goes to the slot that the first read freed, on the
+      // bank of the read of m + 4, which then waits a cycle.
+      if (at[p] < 0 || at[p] > 4) continue;
+      if (twelfth != miss + 16 + (at[p] == 4))
+        fail($sformatf("%s: pair %0d re-issued its twelfth op in m + %0d, expected m + %0d (m + %s)", name, p, twelfth - miss, 16 + (at[p] == 4), issued));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (extra[p] < 0) continue;
+      if (direct_ops[extra[p]].issues.size() != 0)
+        fail($sformatf("%s: the deferral in m + %0d to pair %0d (%s) was re-inserted in cycle m + %0d", name, at[p], p, lost[p] ? "dropped" : "written after the update",
+                       direct_ops[extra[p]].issues[0] - miss));
+    end
+    direct_counter(REG_DEFERRALS, count);
+    if (count !== 32'(late)) fail($sformatf("%s: DEFER_COUNT reads %0d, expected %0d", name, count, late));
+    direct_status(status);
+    for (int p = 0; p < PORTS; p++) begin
+      if (status[4 + p] !== !(extra[p] >= 0 && !lost[p])) fail($sformatf("%s: STATUS %h after the drain, pair %0d empty bit wrong", name, status, p));
+    end
+    drop_flag_expect(status, flag || dropping, {name, ", after the drain"});
+    $asserton;
+
+    // the next ret_miss takes the late writes, each the oldest of its pair
+    second = direct_cycle + 4;
+    direct_miss_at[second] = 1;
+    direct_settle(600);
+    for (int p = 0; p < PORTS; p++) begin
+      if (extra[p] < 0 || lost[p]) continue;
+      direct_expect_issue(extra[p], 0, second + 5, 1'b0, {name, ", the deferral written after the update, at the next ret_miss"});
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (extra[p] >= 0 && lost[p] && direct_ops[extra[p]].issues.size() != 0) fail($sformatf("%s: the dropped deferral to pair %0d issued", name, p));
+    end
+    direct_expect_idle(name);
+  endtask
+
+  // A restore of checkpoint 1 in cycle r, and a deferral of checkpoint 0
+  // without a reservation to a full pair in r + offset. The tail moves back
+  // over cleared slots at the end of r + 2, so only a deferral in r + 2 sees
+  // it, and it is written if the tail slot held an op of checkpoint 1. The
+  // STATUS read is served in the cycle after the deferral.
+  task automatic drop_at_restore(int port, int offset, bit dropped, ref int kept [$], ref int lost [$]);
+    longint planned;
+    longint served;
+    longint restore;
+    longint d;
+    int id;
+    logic [31:0] status;
+    logic [31:0] count;
+    string name;
+    name = $sformatf("deferral to pair %0d in cycle %0d of a restore", port, offset);
+    drop_flag_cleared(name);
+    planned = direct_served_cycle(direct_taken_edge(direct_cycle + 12));
+    d = planned - 1;
+    restore = d - offset;
+    direct_restore_at[restore] = 2'b10;
+    id = direct_unreserved(port, d, dropped);
+    if (dropped) lost.push_back(id);
+    else kept.push_back(id);
+    direct_status_in(planned, status, served);
+    if (served != planned) fail($sformatf("bench: STATUS read served in cycle %0d, planned %0d", served, planned));
+    drop_flag_expect(status, dropped, {name, ", read in the cycle after it"});
+    direct_cycles(10);
+    direct_counter(REG_DEFERRALS, count);
+    if (count !== 32'(!dropped)) fail($sformatf("%s: DEFER_COUNT reads %0d, expected %0d", name, count, !dropped));
+    direct_counter(REG_RESTORES, count);
+    if (count !== 32'h1) fail($sformatf("%s: RESTORE_COUNT reads %0d, expected 1", name, count));
+    direct_status(status);
+    drop_flag_expect(status, dropped, {name, ", read again"});
+    $display("defer_drop: restore in cycle %0d, deferral to pair %0d in r + %0d %s, STATUS %h in r + %0d", restore, port, offset,
+             dropped ? "dropped" : "written", status, direct_served_cycle(last_read_edge) - restore);
+  endtask
+
+  // Every pair full, with an op of checkpoint 1 in the tail slot of pairs 0
+  // to 2 and of checkpoint 0 in that of pair 3. Each restore of checkpoint 1
+  // clears those ops, and the pairs whose tail moved back get a new one.
+  task automatic drop_restore_cases();
+    int first;
+    int last;
+    int written [$];
+    int kept [$];
+    int lost [$];
+    int refills [$];
+    bit [PORTS-1:0] restored;
+    longint miss;
+
+    drop_fill(4'b1111, 188, first, last, written, 4'b0111);
+    restored = 4'b0111;
+
+    // r + 2 finds the tail pulled back, then the tail slot unread
+    drop_at_restore(0, 2, 1'b0, kept, lost);
+    restored[0] = 0;
+    for (int p = 0; p < PORTS; p++) if (restored[p]) refills.push_back(direct_unreserved(p, direct_cycle + 1, 1'b0, 1'b1));
+    direct_cycles(8);
+    drop_at_restore(3, 2, 1'b1, kept, lost);
+    for (int p = 0; p < PORTS; p++) if (restored[p]) refills.push_back(direct_unreserved(p, direct_cycle + 1, 1'b0, 1'b1));
+    direct_cycles(8);
+
+    // r and r + 1 find the tail where it was
+    drop_at_restore(1, 1, 1'b1, kept, lost);
+    for (int p = 0; p < PORTS; p++) if (restored[p]) refills.push_back(direct_unreserved(p, direct_cycle + 1, 1'b0, 1'b1));
+    direct_cycles(8);
+    drop_at_restore(2, 0, 1'b1, kept, lost);
+
+    // one drain of what is left
+    direct_load_return(188, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(2000);
+    direct_expect_finished(first, last, "drain after the restores");
+    foreach (written[i]) begin
+      if (direct_ops[written[i]].ckpt) continue;
+      direct_expect_issue(written[i], 0, -1, 1'b0, "drain after the restores, extra deferral of checkpoint 0");
+    end
+    foreach (kept[i]) direct_expect_issue(kept[i], 0, -1, 1'b0, "drain after the restores, deferral written in cycle 2");
+    foreach (lost[i]) if (direct_ops[lost[i]].issues.size() != 0) fail($sformatf("drain after the restores: dropped deferral of op %0d issued", lost[i]));
+    foreach (written[i]) if (direct_ops[written[i]].ckpt && direct_ops[written[i]].issues.size() != 0) fail("drain after the restores: a cleared op of checkpoint 1 issued");
+    foreach (refills[i]) if (direct_ops[refills[i]].issues.size() != 0) fail("drain after the restores: a cleared op of checkpoint 1 issued");
+    $asserton;
+    direct_expect_idle("drain after the restores");
+  endtask
+
+  // 256 poisoned ops of checkpoint 0 fill bank pair port. The first 255
+  // deferrals keep the rules, and execution holds back the one of the last
+  // op, which was selected with its reservation. Five deferrals without a
+  // reservation are then all written, since the four oldest ops are in the
+  // re-insertion queue, and the reserved deferral that follows finds 256
+  // unread slots. With the five of checkpoint 0 the first write takes the
+  // last op's reservation. With the five of checkpoint 1 the reservation is
+  // still counted when the reserved deferral is dropped, and it stays until
+  // a restore of checkpoint 0 clears it.
+  task automatic drop_reserved_behind(int port, int tag, bit extra_ckpt);
+    int first;
+    int last;
+    int sent;
+    int extra [5];
+    int expected [$];
+    bit found;
+    longint planned;
+    longint served;
+    longint miss;
+    logic [31:0] status;
+    logic [31:0] count;
+    string name;
+    name = $sformatf("reserved deferral behind five without a reservation of checkpoint %0d on pair %0d", extra_ckpt, port);
+    drop_flag_cleared(name);
+    direct_missed_load(3, tag);
+    sent = direct_deferrals_sent[port];
+    first = direct_next_id;
+    for (int i = 0; i < SLOTS; i++) void'(direct_send(port, LAT_ONE, tag, 24 + port, -1));
+    last = direct_next_id - 1;
+    direct_wait_sent();
+    direct_wait_issues(last, 1, 1000);
+    if (!direct_ops[last].poisons[0]) fail($sformatf("%s: the last op issued clean", name));
+    planned = direct_served_cycle(direct_taken_edge(direct_cycle + 40));
+    found = 0;
+    foreach (direct_deferrals[port][i]) begin
+      if (direct_deferrals[port][i].id != last) continue;
+      direct_deferrals[port][i].due = planned - 1;
+      direct_deferrals[port][i].dropped = 1;
+      found = 1;
+    end
+    if (!found) fail("bench: the deferral of the last op was not pending");
+    direct_deferred_count(port, sent + SLOTS - 1, 40);
+
+    $assertoff;
+    for (int i = 0; i < 5; i++) extra[i] = direct_unreserved(port, direct_cycle + 1 + i, 1'b0, extra_ckpt);
+    direct_cycles(8);
+    direct_status(status);
+    drop_flag_expect(status, 1'b0, {name, ", after the five were written"});
+    direct_status_in(planned, status, served);
+    if (served != planned) fail($sformatf("bench: STATUS read served in cycle %0d, planned %0d", served, planned));
+    if (direct_ops[last].deferred_at != planned - 1) fail($sformatf("bench: the reserved deferral was at the pins in cycle %0d, planned %0d", direct_ops[last].deferred_at, planned - 1));
+    drop_flag_expect(status, 1'b1, {name, ", read in the cycle after the reserved deferral"});
+    direct_cycles(4);
+    direct_counter(REG_DEFERRALS, count);
+    if (count !== 32'(SLOTS + 4)) fail($sformatf("%s: DEFER_COUNT reads %0d, expected %0d (255 and five extra)", name, count, SLOTS + 4));
+
+    direct_load_return(tag, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(1000);
+    for (int id = first; id < last; id++) expected.push_back(id);
+    for (int i = 0; i < 5; i++) expected.push_back(extra[i]);
+    direct_expect_order(port, miss, expected, 1'b0, name);
+    direct_expect_issue(first, 1, miss + 5, 1'b0, name);
+    direct_expect_finished(first, last - 1, name);
+    if (direct_ops[last].issues.size() != 1) fail($sformatf("%s: the op whose deferral was dropped issued again in cycle %0d", name, direct_ops[last].issues[$]));
+    $display("defer_drop: pair %0d, 255 reserved and five extra deferrals of checkpoint %0d re-inserted from cycle m + 5, the reserved one at the pins in cycle %0d dropped",
+             port, extra_ckpt, planned - 1);
+    $asserton;
+    if (extra_ckpt) begin
+      longint restore;
+      direct_status(status);
+      if (status[4 + port] !== 1'b0) fail($sformatf("%s: STATUS %h after the drain, pair %0d empty with the reservation of the dropped deferral still counted", name, status, port));
+      restore = direct_cycle + 2;
+      direct_restore_at[restore] = 2'b01;
+      direct_cycles(8);
+    end
+    direct_expect_idle(name);
+  endtask
+
+  task automatic drop_case(string name, int errors_before);
+    int errors;
+    errors = bench_errors - errors_before;
+    if (errors == 0) $display("defer_drop case %s: passed", name);
+    else $display("defer_drop case %s: %0d errors", name, errors);
+  endtask
+
+  // The cases start from an idle block with assertions on or off, and each
+  // sets the flag it needs, so they can also follow test=redefer.
+  task automatic defer_drop_cases();
+    int errors;
+    int first;
+    int last;
+    int written [$];
+    int dropped [$];
+    logic [31:0] status;
+    longint acting;
+
+    // every pair full at once, then drops one pair at a time
+    errors = bench_errors;
+    drop_fill(4'b1111, 180, first, last, written);
+    for (int p = 0; p < PORTS; p++) begin
+      drop_on_pair(p, 1'b0, dropped);
+      drop_on_pair(p, 1'b1, dropped);
+    end
+    drop_case("a drop on each bank pair", errors);
+
+    errors = bench_errors;
+    drop_beside_clear(1, 0, dropped);
+    drop_beside_clear(2, 1, dropped);
+    drop_beside_clear(3, 0, dropped);
+    drop_beside_clear(0, 1, dropped);
+    drop_case("a drop in the clear's cycle and in the cycle before", errors);
+
+    errors = bench_errors;
+    drops_in_one_cycle(4'b0011, 1'b1, dropped);
+    drops_in_one_cycle(4'b1110, 1'b1, dropped);
+    drops_in_one_cycle(4'b1111, 1'b0, dropped);
+    drop_case("drops on several pairs in one cycle", errors);
+
+    // the flag stays set through the drain
+    errors = bench_errors;
+    drop_drain(180, first, last, written, dropped, "drain of the full pairs");
+    direct_status(status);
+    drop_flag_expect(status, 1'b1, "after the drain");
+    drop_case("drain of the full pairs", errors);
+
+    errors = bench_errors;
+    drop_flag_axi_reset();
+    drop_case("AXI reset in traffic", errors);
+
+    errors = bench_errors;
+    drop_flag_mbist(1'b0);
+    drop_case("MBIST session", errors);
+
+    errors = bench_errors;
+    drop_flag_core_reset();
+    drop_case("core reset in traffic", errors);
+
+    // a drop at A1 and at A2 of a core reset, each on a full pair of its own
+    errors = bench_errors;
+    for (int at = 1; at <= 2; at++) begin
+      drop_fill(4'b0001 << at, 190 + at, first, last, written);
+      drop_at_core_reset(at, at);
+    end
+    drop_case("a drop at A1 and at A2 of a core reset", errors);
+
+    // a clear at B1 and at B2 of an AXI reset, the drops on one full pair
+    errors = bench_errors;
+    dropped.delete();
+    drop_fill(4'b1000, 193, first, last, written);
+    drop_clear_at_axi_reset(3, 1, dropped);
+    drop_clear_at_axi_reset(3, 2, dropped);
+    drop_drain(193, first, last, written, dropped, "drain of pair 3");
+    direct_expect_idle("drain of pair 3");
+    drop_case("a COUNTER_CLEAR taken at B1 and at B2 of an AXI reset", errors);
+
+    // one more drop with count_enable at 0, then a clear during a session
+    errors = bench_errors;
+    dropped.delete();
+    drop_fill(4'b0100, 184, first, last, written);
+    direct_control_write(32'h0, -1, acting);
+    direct_cycles(4);
+    drop_on_pair(2, 1'b1, dropped);
+    direct_control_write(32'h1, -1, acting);
+    drop_drain(184, first, last, written, dropped, "drain of pair 2");
+    drop_flag_mbist(1'b1);
+    drop_case("drop with count_enable at 0, and a clear during an MBIST session", errors);
+
+    errors = bench_errors;
+    drop_at_drain_read(4'b0011, 186, '{4, 3, -1, -1}, 4, "deferrals after the first drain read");
+    drop_at_drain_read(4'b1100, 187, '{-1, -1, 2, 3}, 3, "deferrals in and after the first drain read");
+    drop_case("deferral and drain read at a full pair", errors);
+
+    errors = bench_errors;
+    drop_restore_cases();
+    drop_case("restore and a deferral into a full pair", errors);
+
+    errors = bench_errors;
+    drop_reserved_behind(1, 189, 1'b0);
+    drop_reserved_behind(2, 190, 1'b1);
+    drop_case("reserved deferral dropped behind ones without a reservation", errors);
+    $display("defer_drop: %0d cycles", direct_cycle);
+  endtask
+
+  task automatic test_defer_drop();
+    int errors;
+    errors = bench_errors;
+    direct_power_on();
+    drop_case("flag at 0 out of reset", errors);
+    defer_drop_cases();
   endtask
 
   // watchdog
@@ -3704,7 +4561,7 @@ module bellatrix_iq_tb;
     retire = new(model, retire_rng, execution);
     biq_macro_fault_pkg::fault_instance = "";
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "chains", "defer", "restore", "reset_core", "reset_axi", "axi", "mbist", "redefer", "random"})) begin
+    if (!(test_name inside {"workload", "chains", "defer", "restore", "reset_core", "reset_axi", "axi", "mbist", "redefer", "defer_drop", "random"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3793,9 +4650,27 @@ module bellatrix_iq_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "defer_drop") begin
+      test_defer_drop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     if (test_name == "random") begin
       test_random();
       finish_run();
+    end
+  end
+
+  // the cases of test=defer_drop when they follow test=redefer (+defer_drop),
+  // in a block of their own for the same reason
+  initial begin
+    wait (defer_drop_go);
+    if (defer_drop_go) begin
+      defer_drop_cases();
+      defer_drop_done = 1'b1;
     end
   end
 
