@@ -63,59 +63,6 @@ SLACK_CI_THREADS ?= 5
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv
 include tools/check.mk
 
-# ECO 1 on route-16 (eco/), built after the frozen layout. The frozen
-# design's RTL and scripts are not touched: eco/rtl.patch and eco/bench.patch
-# apply to copies under build/eco1/src, and the ECO has its own design file
-# and sign-off configuration.
-ECO1_DIR := build/eco1
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_OUT := $(ECO1_DIR)/out
-ECO1_CONFIG := signoff/bellatrix_iq_eco1.toml
-ECO1_DESIGN := $(ECO1_DIR)/design.json
-ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
-
-.PHONY: eco1-src eco1-sim
-
-eco1-src: $(ECO1_SRC)/applied $(ECO1_DESIGN)
-
-$(eval $(call content_stamp,eco1_src,$(wildcard rtl/*.sv tb/*.sv model/*.sv) eco/rtl.patch $(wildcard eco/bench.patch),))
-
-$(ECO1_SRC)/applied: $(STAMPS)/eco1_src.inputs
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
-	cd $(ECO1_SRC) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/rtl.patch
-	if [ -f eco/bench.patch ]; then cd $(ECO1_SRC) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/bench.patch; fi
-	touch $@
-
-$(ECO1_DESIGN): design.json eco/bench_runs.txt scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py --src $(ECO1_SRC) --runs eco/bench_runs.txt --out $@
-
-# the bench on the patched RTL, every run of the frozen design and the ECO's
-eco1-sim: eco1-src
-	BIQ_DESIGN=$(ECO1_DESIGN) BIQ_CONFIG=$(ECO1_CONFIG) scripts/run_bench.sh $(ECO1_DIR)/sim
-
-# pin order files of the ECO's layout, which must equal release 1.1's
-.PHONY: eco1-pins
-eco1-pins: $(ECO1_DIR)/pins/north.txt
-
-# the final DEF is written with the final GDS, by the same rule
-$(ECO1_DIR)/pins/north.txt: $(ECO1_OUT)/final.gds scripts/pin_order.py
-	mkdir -p $(ECO1_DIR)/pins
-	$(PYTHON) scripts/pin_order.py $(ECO1_OUT)/final.def $(ECO1_DIR)/pins
-
-# picture of ECO 1's wires over route-16 (doc/eco1.png)
-.PHONY: eco1-picture
-eco1-picture: $(ECO1_OUT)/final.gds flow/picture_eco.py
-	@mkdir -p build/picture
-	QT_QPA_PLATFORM=offscreen $(PICTURE_PYTHON) flow/picture_eco.py --def $(ECO1_OUT)/final.def \
-	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --nets build/flow/reports/asap7/bellatrix_iq/eco1/eco1_nets.tsv \
-	    --title "bellatrix_iq, ECO 1 on route-16 (make eco1-picture)" --out build/picture/eco1.png
-	cp build/picture/eco1.png doc/
-
-ifneq ($(wildcard tools/eco.mk),)
-include tools/eco.mk
-endif
 
 .PHONY: help lint sim model check-design check-scan check-vt check-floorplan early signoff-ci layout-ci signoff \
 	pins registers check-registers
@@ -141,13 +88,7 @@ help:
 	@echo "make registers        C header and testbench package from doc/registers.toml"
 	@echo "make check-registers  both as committed, and the interface document's register table"
 	@echo "make ci               what CI runs"
-	@echo "make eco1             ECO 1 (STATUS bit 13) on route-16's final database"
-	@echo "make eco1-src eco1-sim  ECO 1's patched RTL, bench and model, and its bench"
-	@echo "make eco1-checks      the project's checks on ECO 1's layout, RTL and views"
-	@echo "make eco1-picture     ECO 1's wires over route-16 (doc/eco1.png)"
-	@echo "make check-route16    route-16's final DEF is the one that sign-off run 6 passed"
-	@echo "make signoff          rebuild route-16 and ECO 1 from a clean checkout and sign off ECO 1"
-	@echo "make signoff-frozen   rebuild route-16 alone and sign it off, as release 1.1"
+	@echo "make signoff          rebuild the layout from a clean checkout and sign it off"
 
 # Style warnings are printed; errors and the warnings below fail.
 LINT_FATAL := %Error|%Warning-(MULTIDRIVEN|LATCH|BLKANDNBLK|IMPLICIT|PINNOTFOUND|WIDTHTRUNC|WIDTHEXPAND)
@@ -274,12 +215,11 @@ CI_STEP = scripts/ci_step.sh
 CI_MINUTES ?= 170
 CI_JOBS ?= 16
 EQUIV_CI_THREADS ?= 3
-CI_FRESH := build/ci build/synth build/flow build/scan build/equiv build/xprop build/xprop-netlist build/eco1
+CI_FRESH := build/ci build/synth build/flow build/scan build/equiv build/xprop build/xprop-netlist
 CI_SOURCES := ci-check-design ci-check-registers ci-lint ci-signoff-ci ci-check-xprop
 CI_FLOW := ci-synth ci-floorplan ci-place ci-early ci-cts ci-route ci-final
 CI_LAYOUT := ci-layout-ci ci-equiv ci-check-floorplan ci-check-scan ci-check-vt ci-check-xprop-netlist
-CI_ECO1 := ci-eco1-sim ci-eco1 ci-eco1-frozen
-.PHONY: picture ci $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT) $(CI_ECO1)
+.PHONY: picture ci $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT)
 ci_passed = $(shell awk -F'\t' '$$1 == "$(1)" && $$2 == "PASS"' build/ci/results.tsv 2>/dev/null)
 CI_DEF = $(or $(if $(call ci_passed,final),$(FINAL_DEF)),$(if $(call ci_passed,route),build/flow/out/5_route.def), \
 	$(if $(call ci_passed,cts),build/flow/out/4_cts.def),$(if $(call ci_passed,place),$(PLACED_DEF)),$(SYNTH_NETLIST))
@@ -287,7 +227,7 @@ CI_DEF = $(or $(if $(call ci_passed,final),$(FINAL_DEF)),$(if $(call ci_passed,r
 ci: export CI_DEADLINE := $(shell echo $$(( $$(date +%s) + $(CI_MINUTES) * 60 )))
 ci:
 	rm -rf $(CI_FRESH)
-	-$(MAKE) --output-sync=target -j $(CI_JOBS) $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT) $(CI_ECO1)
+	-$(MAKE) --output-sync=target -j $(CI_JOBS) $(CI_SOURCES) $(CI_FLOW) $(CI_LAYOUT)
 	$(CI_STEP) --summary
 
 ci-check-design:
@@ -331,58 +271,19 @@ ci-check-vt: ci-final
 ci-check-xprop-netlist: ci-final
 	-$(CI_STEP) check-xprop-netlist 20 --needs place $(MAKE) check-xprop-netlist LAYOUT=$(CI_DEF)
 
-# ECO 1: its bench on the patched RTL, its layout on route-16 and the frozen
-# check against route-16. The bench builds its own model of the patched RTL,
-# beside signoff-ci's, in about two minutes.
-ci-eco1-sim:
-	-$(CI_STEP) eco1-sim 15 $(MAKE) eco1-sim
-ci-eco1: ci-final
-	-$(CI_STEP) eco1 15 --needs final $(MAKE) eco1-src eco1 eco1-pins
-ci-eco1-frozen: ci-eco1
-	-$(CI_STEP) eco1-frozen 15 --needs eco1 signoff run $(ECO1_CONFIG) --only frozen --out build/signoff/ci-eco1-frozen -j 2
-
-# Sign-off rebuilds route-16 from the committed sources, then ECO 1 on it, and
-# signs off the ECO's layout in full with sign-off and the project's own
-# checks. check-views comes last, because it reads what equiv and
-# check-xprop-netlist leave. Route-16 itself is not signed off again: its
-# final DEF must have the content that sign-off run 6 passed (check-route16).
-# signoff-frozen signs off route-16 alone, as release 1.1 was.
+# Sign-off rebuilds the layout from the committed sources and runs every
+# sign-off check on it, then the project's own. check-views comes last,
+# because it reads what equiv and check-xprop-netlist leave.
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record.
 SIGNOFF_SCRIPTS := check-scan check-xprop check-xprop-netlist check-vt check-floorplan equiv check-views
-ROUTE16_DEF_MD5 := bf80bb5a97993f5c31ac0007f998539c
-ECO1_CHECKS = BIQ_DESIGN=$(ECO1_DESIGN) BIQ_CONFIG=$(ECO1_CONFIG) $(MAKE) LAYOUT=$(ECO1_OUT)/final.def \
-	SYNTH_NETLIST=$(ECO1_DIR)/synth/bellatrix_iq.v SYNTH_STAGES=$(ECO1_DIR)/synth/stages EQUIV_RENAME=eco/registers.map \
-	VIEWS_ODB=$(ECO1_RESULTS)/6_final.odb VIEWS_FROM=$(ECO1_OUT) VIEWS_DIR=$(ECO1_DIR)/views PINS_DIR=$(ECO1_DIR)/pins
-.PHONY: check-route16 signoff-frozen eco1-checks
-
-check-route16:
-	@test -f $(FINAL_DEF) || { echo "check-route16: FAIL, no layout at $(FINAL_DEF)"; exit 1; }
-	@md5=$$(md5sum < $(FINAL_DEF) | cut -d' ' -f1); \
-	if [ "$$md5" = "$(ROUTE16_DEF_MD5)" ]; then echo "check-route16: PASS, $(FINAL_DEF) md5 $$md5, as signed off in sign-off run 6"; \
-	else echo "check-route16: FAIL, $(FINAL_DEF) md5 $$md5, not $(ROUTE16_DEF_MD5): sign-off run 6 does not stand for it"; exit 1; fi
-
-# the project's checks on the ECO's layout, its patched RTL and its views
-eco1-checks:
-	status=0; \
-	for check in $(SIGNOFF_SCRIPTS); do $(ECO1_CHECKS) $$check || { echo "eco1-checks: $$check failed"; status=1; }; done; \
-	exit $$status
+SIGNOFF_THREADS ?= $(THREADS)
+.PHONY: signoff
 
 signoff:
-	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
-	rm -rf build/synth build/flow build/scan build/pins $(ECO1_DIR)
-	$(MAKE) final pins
-	$(MAKE) check-route16
-	$(MAKE) eco1-src eco1-synth eco1 eco1-pins
-	status=0; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	exit $$status
-
-signoff-frozen:
 	@test -z "$$(git status --porcelain)" || { echo "signoff: the checkout has changes; sign off a clean one"; exit 1; }
 	rm -rf build/synth build/flow build/scan build/pins
 	$(MAKE) final pins
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
