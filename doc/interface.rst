@@ -488,9 +488,12 @@ from the chip's own revision before it reads bit 13.
 
 ISSUE_COUNT adds one for each ``issue_valid`` bit, re-inserted ops included.
 DEFER_COUNT adds one for each deferral written into a bank pair. VIOLATION_COUNT
-adds one for each lane dropped under the dispatch rules. RESTORE_COUNT adds one
+adds one for each lane dropped under the dispatch rules. A lane at the pins in
+cycle ``d`` counts as an event of cycle ``d + 2``. RESTORE_COUNT adds one
 for each ``ret_restore`` bit applied, so a restore of both checkpoints adds two.
-The counters count while count_enable is 1 and hold while it is 0.
+The counters count while count_enable is 1 and hold while it is 0. An event in
+the cycle that ends at the serving edge of a CONTROL write counts under the old
+count_enable.
 
 MBIST registers
 ---------------
@@ -614,7 +617,8 @@ deferral write and drain read on one bank       the write takes the cycle, the r
                                                 miss return)
 deferral and drain read at a full pair          a deferral at the pins in cycle ``d`` is dropped if 256
                                                 slots of its pair hold unread ops at the start of cycle
-                                                ``d``. A drain read in cycle ``d`` frees its slot for a
+                                                ``d``, the deferral at the pins in cycle ``d - 1``
+                                                counted as one of them. A drain read in cycle ``d`` frees its slot for a
                                                 deferral at the pins from ``d + 1``. A drop takes no bank
                                                 cycle, and the read goes on. The specification gives the
                                                 first read after a ``ret_miss`` (section Drain and

@@ -533,8 +533,9 @@ or earlier. At the end of cycle 2:
   2, and each freed entry returns one credit in cycle 3;
 * lanes of ``c`` in the lane registers are dropped and their credits returned in
   cycle 3;
-* grant registers, booked broadcasts, grant copies and issue pipeline stages
-  that hold an op of ``c`` are cleared, so no cancelled op issues or broadcasts
+* grant registers, booked broadcasts (one booked by a select in cycle 2
+  included), grant copies and issue pipeline stages that hold an op of ``c``
+  are cleared, so no cancelled op issues or broadcasts
   from cycle 3 on;
 * every buffer slot, slot read in flight and re-insertion entry of ``c`` is
   cleared, the head skips cleared slots and the tail moves back over cleared
