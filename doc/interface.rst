@@ -505,7 +505,18 @@ is 1 and keeps its final value, which is 2,575 for every session.
 ``mbist_done`` and ``mbist_fail`` carry MBIST_CONTROL bits 1 and 2 to the pins.
 A start is refused unless the block is empty, which means that no sub-queue
 entry, reservation, buffer slot, re-insertion entry, lane or pipeline register
-is valid.
+is valid. The check sees the slices two cycles late and makes up for it with the
+pins. For a start that the register file serves at the edge that ends cycle
+``X``, the block is not empty if any of these was valid in cycle ``X - 2``, or
+if it took a lane or a deferral at the pins in any of cycles ``X - 3`` to
+``X - 1``. Everything that is valid at the serving edge is therefore seen, and
+the block counts as not empty for two more cycles after its last op has left. For
+example, an op at the disp pins of an idle block in cycle 0 is at
+``issue_valid`` in cycle 5, a start served at any edge from the one that ends
+cycle 1 to the one that ends cycle 7 is refused, and one served at the edge
+that ends cycle 8 starts. A lane or deferral at the pins in cycle ``X`` itself
+is lost like one during the session, because rename and execution must be idle
+when a session starts (section Rules for the neighbours).
 
 =========  ==================================  ========================================
 Index      Macro                               Contents
@@ -645,6 +656,11 @@ load return and ``ret_miss`` in one cycle       allowed. The clean broadcast and
                                                 in the same cycle
 AXI read and write to one register              see section AXI4-Lite
 MBIST start while a session runs                SLVERR, and the running session goes on
+MBIST start and ops in the block                SLVERR and nothing starts while a lane or deferral was
+                                                taken at the pins in the three cycles before the serving
+                                                cycle, or anything was valid two cycles before it. A
+                                                lane or deferral in the serving cycle is lost (section
+                                                MBIST registers)
 deferral during core reset or an MBIST session  ignored, so it is no drop and leaves defer_drop as it is
                                                 (section AXI4-Lite)
 first cycle after core reset                    inputs are taken. A lane has no credit yet and is a

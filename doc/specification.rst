@@ -724,6 +724,20 @@ A session takes 2 x 10 x 128 = 2,560 march cycles plus 15 cycles to clear the
 fail flags, switch backgrounds and collect the last compares, which is 2,575
 cycles, against a target of under 12,000.
 
+A start is taken only while the block is empty. Each slice registers its own
+idle state (no entry, slot, reservation, re-insertion entry or pipeline
+register valid), and the AND of the four is registered again at the top
+before it reaches the register file, so the register file sees the slices two
+cycles late. The slices lie up to 366 um east of it, and the two registers keep
+that distance off the start decision. To see what entered in the cycles that
+the registers hide, the same top register also takes the OR of the
+``disp_valid`` and ``defer_valid`` pins of the current cycle and, through two
+more flops, of the two cycles before. A start served at the edge that ends
+cycle ``X`` thus sees the slices of ``X - 2`` and the pins of ``X - 3`` to
+``X - 1``, which covers every lane register and slice register valid in ``X``
+(interface document, section MBIST registers). The price is a start refused up
+to two cycles after the block has emptied.
+
 Each collar puts its mux ahead of the registers that drive the macro pins. The
 comparator works on the read data in parallel with the functional capture and
 sets a sticky fail flag, which the bus clears at the start of a session. No test

@@ -160,7 +160,6 @@ module bellatrix_iq
   logic [PORTS-1:0][1:0]             write_latency;
   logic [PORTS-1:0][CREDIT_W-1:0]    freed_count;
   logic [LANES-1:0]                  violation_event;
-  logic                              lanes_busy;
 
   biq_dispatch #(
     .ENTRIES (ENTRIES)
@@ -184,8 +183,7 @@ module bellatrix_iq
     .write_ckpt         (write_ckpt),
     .write_latency      (write_latency),
     .freed_count        (freed_count),
-    .violation_event    (violation_event),
-    .lanes_busy         (lanes_busy)
+    .violation_event    (violation_event)
   );
 
   // slices, port 0 at the west end
@@ -248,14 +246,23 @@ module bellatrix_iq
     );
   end
 
-  // MBIST may start only when nothing is left in the block
-  logic block_empty;
+  // MBIST may start only when nothing is left in the block. The slices reach
+  // this check through two registers, so it also takes the lanes and deferrals
+  // at the pins of this cycle and the two before, which covers whatever entered
+  // while those registers and the lane registers hid it.
+  logic       arrival;
+  logic [1:0] arrived;
+  logic       block_empty;
+
+  assign arrival = (|disp_valid) | (|defer_valid);
 
   always_ff @(posedge core_clk) begin
     if (block_reset) begin
+      arrived     <= '0;
       block_empty <= 1'b1;
     end else begin
-      block_empty <= (&slice_idle) & ~lanes_busy;
+      arrived     <= {arrived[0], arrival};
+      block_empty <= (&slice_idle) & ~arrival & ~(|arrived);
     end
   end
 

@@ -36,8 +36,7 @@ module biq_dispatch
 
   // freed entries and state
   input  logic [PORTS-1:0][CREDIT_W-1:0]    freed_count,
-  output logic [LANES-1:0]                  violation_event,
-  output logic                              lanes_busy
+  output logic [LANES-1:0]                  violation_event
 );
 
   // lane registers; the reserved bits are not taken
@@ -69,8 +68,6 @@ module biq_dispatch
 
     assign lane_word[j] = word_q;
   end
-
-  assign lanes_busy = |lane_valid;
 
   // lane fields
   logic [LANES-1:0][1:0]       lane_queue;
