@@ -114,12 +114,17 @@ them in 13, 14 and 15 broadcast in 16, 17 and 18.
 
 Each sub-queue takes at most one op a cycle, and only against a credit. The
 block keeps its own count of the credits that rename holds for each sub-queue.
-It takes the lanes of one cycle in lane order, and each lane to sub-queue ``q``
-uses one of rename's credits for ``q`` while any is left. The first lane to
-``q`` in a cycle is written if it had a credit. Every other lane to ``q`` in that
-cycle, and a first lane without a credit, is dropped and counted in
-VIOLATION_COUNT. A dropped lane that had a credit returns it on
-``credit_count`` in cycle 2. A dropped lane without a credit returns nothing.
+A credit on ``credit_count`` in cycle ``c`` joins that count for the lanes at
+the pins from cycle ``c + 1``, the first cycle in which rename may use it. For
+example, when rename holds no credit for sub-queue ``q`` and one comes back in
+cycle 10, a lane to ``q`` in cycle 10 is dropped and counted, and one in cycle
+11 is written. The block takes the lanes of one cycle in lane order, and each
+lane to sub-queue ``q`` uses one of rename's credits for ``q`` while any is
+left. The first lane to ``q`` in a cycle is written if it had a credit. Every
+other lane to ``q`` in that cycle, and a first lane without a credit, is
+dropped and counted in VIOLATION_COUNT. A dropped lane that had a credit
+returns it on ``credit_count`` in cycle 2. A dropped lane without a credit
+returns nothing.
 
 Credits
 -------
@@ -661,6 +666,9 @@ MBIST start and ops in the block                SLVERR and nothing starts while 
                                                 cycle, or anything was valid two cycles before it. A
                                                 lane or deferral in the serving cycle is lost (section
                                                 MBIST registers)
+lane and a returned credit in one cycle         the lane cannot use that credit. It is written only
+                                                against an older credit, and is otherwise dropped and
+                                                counted (section Dispatch)
 deferral during core reset or an MBIST session  ignored, so it is no drop and leaves defer_drop as it is
                                                 (section AXI4-Lite)
 first cycle after core reset                    inputs are taken. A lane has no credit yet and is a

@@ -569,6 +569,12 @@ Credits
 The block counts, for each sub-queue, the credits that rename holds. The count
 is 0 in reset, each credit returned adds one, and each lane to that sub-queue
 takes one while any is left. A lane that finds the count at 0 had no credit.
+Rename may use a credit from the cycle after it is at ``credit_count``, and a
+lane at the pins in that cycle reaches the lane registers one cycle later, so
+the count takes each credit two cycles after ``credit_count`` shows it, through
+a second register of the credit outputs (24 flops). A lane that tries to use a
+credit earlier is dropped as a violation, which is also what happens to a lane
+in the cycle of the initial credits.
 This count tells which dropped lanes were credited, so ``credit_count`` returns
 exactly the credits that rename spent. In core reset and during an MBIST
 session the count and ``credit_count`` are 0, and ``CREDIT_DELAY`` (4) cycles
@@ -583,7 +589,8 @@ the count, and rename drops its credits when it starts. For example, with
 ``ENTRIES`` 29 a session started while rename holds 29 credits for sub-queue 0
 leaves rename with none and the count at 0, a lane sent during the session is
 ignored, and four cycles after the session ends 29 credits come back on every
-port. A lane before them finds the count at 0 and is dropped as a violation.
+port. A lane at the pins before the cycle after them finds the count at 0 and
+is dropped as a violation.
 
 Rules found by model checking
 -----------------------------

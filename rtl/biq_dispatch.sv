@@ -3,7 +3,9 @@
 // one of the credits that rename holds for it while any is left, the first
 // credited lane is written, and every other lane is dropped as a violation,
 // returning its credit if it had one. The block's own count of rename's
-// credits is kept here, together with the credit outputs.
+// credits is kept here, together with the credit outputs. A returned credit
+// joins the count two cycles after it is at the pins, when the first lane that
+// may use it reaches the lane registers.
 module biq_dispatch
   import biq_pkg::*;
 #(
@@ -176,6 +178,7 @@ module biq_dispatch
 
   // credits returned and rename's count
   logic [PORTS-1:0][CREDIT_W-1:0] credit_next;
+  logic [PORTS-1:0][CREDIT_W-1:0] credit_last;
   logic [PORTS-1:0][CREDIT_W-1:0] spent;
 
   always_comb begin
@@ -194,13 +197,16 @@ module biq_dispatch
     end
   end
 
+  // rename's count, a cycle behind the credit outputs
   always_ff @(posedge clk) begin
     if (reset) begin
       held         <= '0;
+      credit_last  <= '0;
       credit_count <= '0;
     end else begin
       for (int q = 0; q < PORTS; q++) begin
-        held[q]                          <= held[q] - spent[q] + credit_next[q];
+        held[q]                          <= held[q] - spent[q] + credit_last[q];
+        credit_last[q]                   <= credit_count[q*CREDIT_W +: CREDIT_W];
         credit_count[q*CREDIT_W +: CREDIT_W] <= credit_next[q];
       end
     end
