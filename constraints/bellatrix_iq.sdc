@@ -158,7 +158,19 @@ if {$mode eq "flow"} {
 # core_rst_n and axi_rst_n are asynchronous. Each is bounded to one core
 # cycle from the pin to its synchronizer (and, with test_mode 1, to every
 # register it resets), and its hold is not checked because the synchronizer
-# absorbs any arrival.
+# absorbs any arrival. axi_rst_n also reaches the AXI slave's channel
+# registers through the gated response valids below, in every mode, and the
+# same bound holds there, since the synchronized reset clears them two
+# axi_clk edges after the pin falls.
 set reset_ports [get_ports {core_rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 set_false_path -hold -from $reset_ports
+
+# The raw axi_rst_n gates s_axi_bvalid and s_axi_rvalid, which the AXI
+# protocol wants low during reset, and the pin falls at any time. We bound the
+# pin to both outputs to one core cycle with their 665 ps output budget counted,
+# so the master sees both valids low at every axi_clk edge from one core cycle
+# after the fall on. In modes func and mbist that leaves 287 ps for the gate
+# beside the west pins.
+set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] \
+    -to [get_ports {s_axi_bvalid s_axi_rvalid}] $core_period

@@ -198,6 +198,11 @@ flag, which has nothing to do with the credits. A reset of one domain alone
 leaves the other running, as the interface document describes in its section
 Resets.
 
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall with ``axi_rst_n`` itself, without
+the synchronizer, as the AXI protocol asks of a slave in reset. The path from
+the pin to both outputs is combinational, and the block's constraints bound it
+to one core cycle with the 665 ps output budget counted.
+
 In the timing model the reset pins have a setup arc to their synchronizer,
 which counts the block's clock latency. The block bounds each reset pin to one
 core cycle from the pin to its synchronizer without clock latency, so the chip

@@ -5,8 +5,10 @@ Bellatrix-IQ sits between rename on its north edge and register read and
 execution on its south edge. The retire unit drives its east edge, and the
 chip's control bus, scan and MBIST status use its west edge. Every input is
 registered next to its pin and every output comes from a register, so each
-neighbour sees the block one register deep. Buses with several lanes are packed
-vectors, with lane ``i`` in bits ``[i*W +: W]`` for a lane of ``W`` bits.
+neighbour sees the block one register deep. The AXI response valids are also
+gated by ``axi_rst_n`` itself (section Resets). Buses with several lanes are
+packed vectors, with lane ``i`` in bits ``[i*W +: W]`` for a lane of ``W``
+bits.
 
 We count cycles of core_clk. A request is at the pins in cycle 0 when the rising
 edge that ends cycle 0 samples it. An output is at the pins in cycle n when it
@@ -577,17 +579,22 @@ the slave takes at F or later is served normally, and one taken before F is
 answered SLVERR.
 
 Let ``axi_rst_n`` fall a setup time before rising edge B1 of axi_clk, and let
-B2 and B3 be the next two rising edges. The AXI domain's reset asserts at B2.
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are 0 from just after B2, because they are gated by the
-synchronized reset, and the slave's registers clear at B3. A transfer taken at
-B1 or B2, or in progress, is abandoned without a response. A write that the
-register file served before B3 has taken effect, and because a write taken at
-B1 or B2 may or may not reach the register file before B3, the master must
-treat its effect as unknown. Queue traffic, the
-core-domain registers and a running MBIST session go on. The AXI domain leaves
-reset by the same two-edge rule on axi_clk, and the ready outputs are 1 in its
-first cycle out of reset, so a request in that cycle is taken.
+B2 and B3 be the next two rising edges. ``s_axi_bvalid`` and ``s_axi_rvalid``
+are 0 from the fall of the pin, which gates them directly, as the AXI protocol
+requires of a slave during reset (The AMBA AXI and ACE protocol specification,
+section Reset). A response that was valid is never taken, even when the master
+holds ``s_axi_bready`` or ``s_axi_rready`` at 1. The AXI domain's reset
+asserts at B2. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0
+from just after B2, because they are gated by the synchronized reset (the
+protocol lets a slave drive its ready outputs to any value during reset), and
+the slave's registers clear at B3. A transfer taken at B1 or B2, or in
+progress, is abandoned without a response. A write that the register file
+served before B3 has taken effect, and because a write taken at B1 or B2 may or
+may not reach the register file before B3, the master must treat its effect as
+unknown. Queue traffic, the core-domain registers and a running MBIST session
+go on. The AXI domain leaves reset by the same two-edge rule on axi_clk, and
+the ready outputs are 1 in its first cycle out of reset, so a request in that
+cycle is taken.
 
 While an MBIST session runs, the functional ports behave as in core reset.
 When it ends, by done or by core reset, every valid bit is cleared and the
@@ -669,6 +676,8 @@ MBIST start and ops in the block                SLVERR and nothing starts while 
 lane and a returned credit in one cycle         the lane cannot use that credit. It is written only
                                                 against an older credit, and is otherwise dropped and
                                                 counted (section Dispatch)
+AXI reset while a response waits                the valid falls with the pin, and the response is never
+                                                taken (section Resets)
 deferral during core reset or an MBIST session  ignored, so it is no drop and leaves defer_drop as it is
                                                 (section AXI4-Lite)
 first cycle after core reset                    inputs are taken. A lane has no credit yet and is a

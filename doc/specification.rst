@@ -678,14 +678,23 @@ carry the raw pin through its clear-to-output arc into the next-state logic of
 every synchronous-reset flop, at any time within the cycle, so the assertion
 is taken on the clock too. The price is two cycles of latency and a clock that
 must run while the pin is low. Rename is reset by the same ``core_rst_n``.
+Outside test mode the one place where a raw pin acts at once is the AXI
+slave's two response valids. The AXI protocol wants them low while the slave is in reset, and
+``axi_rst_n`` may fall at any time, so the pin gates ``s_axi_bvalid`` and
+``s_axi_rvalid`` beside the west pins. The slave's handshake takes the gated
+valids, so a response that the pin has hidden is never taken. A pin that falls
+near an axi_clk edge can leave the slave's channel registers either way, which
+does no harm, because the synchronized reset clears them two edges later. The
+constraints bound the path from the pin to both outputs to one core cycle,
+the output budget included.
 
 A core reset alone clears every queue, buffer, pipeline, counter and mode bit,
 sets every scoreboard tag ready and ends an MBIST session. The AXI slave keeps
 working and answers SLVERR for every register in the core domain. An AXI reset
-alone clears the slave and drops its ready outputs as soon as the synchronized
-reset asserts. Mode, status,
-counters and MBIST control live in the core domain, so an AXI reset neither
-loses an event nor disturbs a running session, and queue traffic goes on.
+alone clears the slave, drops its response valids with the pin and its ready
+outputs as soon as the synchronized reset asserts. Mode, status, counters and
+MBIST control live in the core domain, so an AXI reset neither loses an event
+nor disturbs a running session, and queue traffic goes on.
 
 No port accepts a transfer while the logic behind it is in reset. In core reset
 the lanes, deferrals, load lanes, restore and miss return are ignored and the

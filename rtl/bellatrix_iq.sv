@@ -284,6 +284,7 @@ module bellatrix_iq
     .axi_clk          (axi_clk),
     .core_rst_n_sync  (core_rst_n_sync),
     .axi_rst_n_sync   (axi_rst_n_sync),
+    .axi_rst_n_pin    (axi_rst_n),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),

@@ -6,6 +6,7 @@
 module biq_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   input  logic        core_rst_n,
 
   // AXI4-Lite
@@ -113,14 +114,19 @@ module biq_axi_slave (
 
   // Ready and valid outputs fall with the synchronized reset, so no transfer
   // is taken at the first clock edge in reset, where the registers clear.
+  // The response valids fall with the raw pin as well, since the AXI protocol
+  // wants them low from an asynchronous reset on, and the handshakes use the
+  // gated valids, so a response cut off by the pin is never taken. A pin that
+  // falls near an edge can leave those flops either way until the synchronized
+  // reset clears them two edges later.
   logic write_response_valid;
   logic read_response_valid;
 
   assign s_axi_awready = !write_address_held && rst_n;
   assign s_axi_wready  = !write_data_held && rst_n;
   assign s_axi_arready = !read_address_held && rst_n;
-  assign s_axi_bvalid  = write_response_valid && rst_n;
-  assign s_axi_rvalid  = read_response_valid && rst_n;
+  assign s_axi_bvalid  = write_response_valid && rst_n && rst_n_pin;
+  assign s_axi_rvalid  = read_response_valid && rst_n && rst_n_pin;
 
   // Pick the next access. When a read and a write both wait, the kind that was
   // not served last goes first, the write after reset.
@@ -201,13 +207,13 @@ module biq_axi_slave (
     end else begin
       if (respond && respond_write) begin
         write_response_valid <= 1'b1;
-      end else if (s_axi_bready) begin
+      end else if (write_response_done) begin
         write_response_valid <= 1'b0;
       end
 
       if (respond && !respond_write) begin
         read_response_valid <= 1'b1;
-      end else if (s_axi_rready) begin
+      end else if (read_response_done) begin
         read_response_valid <= 1'b0;
       end
     end

@@ -8,6 +8,7 @@ module biq_control
   input  logic                   axi_clk,
   input  logic                   core_rst_n_sync,
   input  logic                   axi_rst_n_sync,
+  input  logic                   axi_rst_n_pin,
 
   // AXI4-Lite
   input  logic                   s_axi_awvalid,
@@ -64,6 +65,7 @@ module biq_control
   biq_axi_slave u_axi_slave (
     .clk             (axi_clk),
     .rst_n           (axi_rst_n_sync),
+    .rst_n_pin       (axi_rst_n_pin),
     .core_rst_n      (core_rst_n_sync),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),

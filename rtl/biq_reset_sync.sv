@@ -1,7 +1,7 @@
 // Reset synchronizer: two flops on the clock, so the reset both asserts and
 // releases at the second rising clock edge after the pin changes. Outside test
-// mode nothing downstream sees the raw pin, so every synchronous-reset flop of
-// the domain takes its reset at a clock edge, never between edges.
+// mode the domain reset comes from the stages alone, so every synchronous-reset
+// flop of the domain takes its reset at a clock edge, never between edges.
 module biq_reset_sync (
   input  logic clk,
   input  logic rst_n,

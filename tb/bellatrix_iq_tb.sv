@@ -342,8 +342,8 @@ module bellatrix_iq_tb;
       took_bresp = seen_bresp;
       took_rresp = seen_rresp;
       took_rdata = seen_rdata;
-      held_b = seen_bvalid && !s_axi_bready && axi_out_of_reset;
-      held_r = seen_rvalid && !s_axi_rready && axi_out_of_reset;
+      held_b = seen_bvalid && !s_axi_bready && axi_out_of_reset && axi_rst_n;
+      held_r = seen_rvalid && !s_axi_rready && axi_out_of_reset && axi_rst_n;
       if (took_aw) begin
         aw_done = 1;
         aw_edge = edge_now;
@@ -2033,8 +2033,8 @@ module bellatrix_iq_tb;
         cycles(200);
 
         // AXI reset alone, off the clock edges, with a served write whose
-        // response is due at B1. The response shows and is held through B2,
-        // then drops without its handshake.
+        // response is due at B1. The pin keeps the response from showing, so
+        // it is never taken, while the ready outputs wait for B2.
         s_axi_bready = 0;
         @(axi_tick);
         model.mode_unsure = 1;
@@ -2050,7 +2050,7 @@ module bellatrix_iq_tb;
         #(period_ns * 0.3);
         axi_rst_n = 0;
         @(axi_tick);
-        if (s_axi_bvalid !== 1'b1 || s_axi_arready !== 1'b1) fail($sformatf("AXI outputs between B1 and B2: bvalid %b arready %b, expected 1 and 1", s_axi_bvalid, s_axi_arready));
+        if (s_axi_bvalid !== 1'b0 || s_axi_arready !== 1'b1) fail($sformatf("AXI outputs between B1 and B2: bvalid %b arready %b, expected 0 and 1", s_axi_bvalid, s_axi_arready));
         @(posedge axi_clk);
         #(period_ns * 0.01);
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) fail("AXI ready outputs or write response not low just after B2");
