@@ -5,8 +5,10 @@ Bellatrix-IQ sits between rename on its north edge and register read and
 execution on its south edge. The retire unit drives its east edge, and the
 chip's control bus, scan and MBIST status use its west edge. Every input is
 registered next to its pin and every output comes from a register, so each
-neighbour sees the block one register deep. Buses with several lanes are packed
-vectors, with lane ``i`` in bits ``[i*W +: W]`` for a lane of ``W`` bits.
+neighbour sees the block one register deep. The AXI response valids are also
+gated by ``axi_rst_n`` itself (section Resets). Buses with several lanes are
+packed vectors, with lane ``i`` in bits ``[i*W +: W]`` for a lane of ``W``
+bits.
 
 We count cycles of core_clk. A request is at the pins in cycle 0 when the rising
 edge that ends cycle 0 samples it. An output is at the pins in cycle n when it
@@ -114,12 +116,17 @@ them in 13, 14 and 15 broadcast in 16, 17 and 18.
 
 Each sub-queue takes at most one op a cycle, and only against a credit. The
 block keeps its own count of the credits that rename holds for each sub-queue.
-It takes the lanes of one cycle in lane order, and each lane to sub-queue ``q``
-uses one of rename's credits for ``q`` while any is left. The first lane to
-``q`` in a cycle is written if it had a credit. Every other lane to ``q`` in that
-cycle, and a first lane without a credit, is dropped and counted in
-VIOLATION_COUNT. A dropped lane that had a credit returns it on
-``credit_count`` in cycle 2. A dropped lane without a credit returns nothing.
+A credit on ``credit_count`` in cycle ``c`` joins that count for the lanes at
+the pins from cycle ``c + 1``, the first cycle in which rename may use it. For
+example, when rename holds no credit for sub-queue ``q`` and one comes back in
+cycle 10, a lane to ``q`` in cycle 10 is dropped and counted, and one in cycle
+11 is written. The block takes the lanes of one cycle in lane order, and each
+lane to sub-queue ``q`` uses one of rename's credits for ``q`` while any is
+left. The first lane to ``q`` in a cycle is written if it had a credit. Every
+other lane to ``q`` in that cycle, and a first lane without a credit, is
+dropped and counted in VIOLATION_COUNT. A dropped lane that had a credit
+returns it on ``credit_count`` in cycle 2. A dropped lane without a credit
+returns nothing.
 
 Credits
 -------
@@ -508,7 +515,18 @@ is 1 and keeps its final value, which is 2,575 for every session.
 ``mbist_done`` and ``mbist_fail`` carry MBIST_CONTROL bits 1 and 2 to the pins.
 A start is refused unless the block is empty, which means that no sub-queue
 entry, reservation, buffer slot, re-insertion entry, lane or pipeline register
-is valid.
+is valid. The check sees the slices two cycles late and makes up for it with the
+pins. For a start that the register file serves at the edge that ends cycle
+``X``, the block is not empty if any of these was valid in cycle ``X - 2``, or
+if it took a lane or a deferral at the pins in any of cycles ``X - 3`` to
+``X - 1``. Everything that is valid at the serving edge is therefore seen, and
+the block counts as not empty for two more cycles after its last op has left. For
+example, an op at the disp pins of an idle block in cycle 0 is at
+``issue_valid`` in cycle 5, a start served at any edge from the one that ends
+cycle 1 to the one that ends cycle 7 is refused, and one served at the edge
+that ends cycle 8 starts. A lane or deferral at the pins in cycle ``X`` itself
+is lost like one during the session, because rename and execution must be idle
+when a session starts (section Rules for the neighbours).
 
 =========  ==================================  ========================================
 Index      Macro                               Contents
@@ -564,17 +582,22 @@ the slave takes at F or later is served normally, and one taken before F is
 answered SLVERR.
 
 Let ``axi_rst_n`` fall a setup time before rising edge B1 of axi_clk, and let
-B2 and B3 be the next two rising edges. The AXI domain's reset asserts at B2.
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are 0 from just after B2, because they are gated by the
-synchronized reset, and the slave's registers clear at B3. A transfer taken at
-B1 or B2, or in progress, is abandoned without a response. A write that the
-register file served before B3 has taken effect, and because a write taken at
-B1 or B2 may or may not reach the register file before B3, the master must
-treat its effect as unknown. Queue traffic, the
-core-domain registers and a running MBIST session go on. The AXI domain leaves
-reset by the same two-edge rule on axi_clk, and the ready outputs are 1 in its
-first cycle out of reset, so a request in that cycle is taken.
+B2 and B3 be the next two rising edges. ``s_axi_bvalid`` and ``s_axi_rvalid``
+are 0 from the fall of the pin, which gates them directly, as the AXI protocol
+requires of a slave during reset (The AMBA AXI and ACE protocol specification,
+section Reset). A response that was valid is never taken, even when the master
+holds ``s_axi_bready`` or ``s_axi_rready`` at 1. The AXI domain's reset
+asserts at B2. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0
+from just after B2, because they are gated by the synchronized reset (the
+protocol lets a slave drive its ready outputs to any value during reset), and
+the slave's registers clear at B3. A transfer taken at B1 or B2, or in
+progress, is abandoned without a response. A write that the register file
+served before B3 has taken effect, and because a write taken at B1 or B2 may or
+may not reach the register file before B3, the master must treat its effect as
+unknown. Queue traffic, the core-domain registers and a running MBIST session
+go on. The AXI domain leaves reset by the same two-edge rule on axi_clk, and
+the ready outputs are 1 in its first cycle out of reset, so a request in that
+cycle is taken.
 
 While an MBIST session runs, the functional ports behave as in core reset.
 When it ends, by done or by core reset, every valid bit is cleared and the
@@ -649,6 +672,16 @@ load return and ``ret_miss`` in one cycle       allowed. The clean broadcast and
                                                 in the same cycle
 AXI read and write to one register              see section AXI4-Lite
 MBIST start while a session runs                SLVERR, and the running session goes on
+MBIST start and ops in the block                SLVERR and nothing starts while a lane or deferral was
+                                                taken at the pins in the three cycles before the serving
+                                                cycle, or anything was valid two cycles before it. A
+                                                lane or deferral in the serving cycle is lost (section
+                                                MBIST registers)
+lane and a returned credit in one cycle         the lane cannot use that credit. It is written only
+                                                against an older credit, and is otherwise dropped and
+                                                counted (section Dispatch)
+AXI reset while a response waits                the valid falls with the pin, and the response is never
+                                                taken (section Resets)
 deferral during core reset or an MBIST session  ignored, so it is no drop and leaves defer_drop as it is
                                                 (section AXI4-Lite)
 first cycle after core reset                    inputs are taken. A lane has no credit yet and is a

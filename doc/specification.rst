@@ -570,6 +570,12 @@ Credits
 The block counts, for each sub-queue, the credits that rename holds. The count
 is 0 in reset, each credit returned adds one, and each lane to that sub-queue
 takes one while any is left. A lane that finds the count at 0 had no credit.
+Rename may use a credit from the cycle after it is at ``credit_count``, and a
+lane at the pins in that cycle reaches the lane registers one cycle later, so
+the count takes each credit two cycles after ``credit_count`` shows it, through
+a second register of the credit outputs (24 flops). A lane that tries to use a
+credit earlier is dropped as a violation, which is also what happens to a lane
+in the cycle of the initial credits.
 This count tells which dropped lanes were credited, so ``credit_count`` returns
 exactly the credits that rename spent. In core reset and during an MBIST
 session the count and ``credit_count`` are 0, and ``CREDIT_DELAY`` (4) cycles
@@ -584,7 +590,8 @@ the count, and rename drops its credits when it starts. For example, with
 ``ENTRIES`` 29 a session started while rename holds 29 credits for sub-queue 0
 leaves rename with none and the count at 0, a lane sent during the session is
 ignored, and four cycles after the session ends 29 credits come back on every
-port. A lane before them finds the count at 0 and is dropped as a violation.
+port. A lane at the pins before the cycle after them finds the count at 0 and
+is dropped as a violation.
 
 Rules found by model checking
 -----------------------------
@@ -672,14 +679,23 @@ carry the raw pin through its clear-to-output arc into the next-state logic of
 every synchronous-reset flop, at any time within the cycle, so the assertion
 is taken on the clock too. The price is two cycles of latency and a clock that
 must run while the pin is low. Rename is reset by the same ``core_rst_n``.
+Outside test mode the one place where a raw pin acts at once is the AXI
+slave's two response valids. The AXI protocol wants them low while the slave is in reset, and
+``axi_rst_n`` may fall at any time, so the pin gates ``s_axi_bvalid`` and
+``s_axi_rvalid`` beside the west pins. The slave's handshake takes the gated
+valids, so a response that the pin has hidden is never taken. A pin that falls
+near an axi_clk edge can leave the slave's channel registers either way, which
+does no harm, because the synchronized reset clears them two edges later. The
+constraints bound the path from the pin to both outputs to one core cycle,
+the output budget included.
 
 A core reset alone clears every queue, buffer, pipeline, counter and mode bit,
 sets every scoreboard tag ready and ends an MBIST session. The AXI slave keeps
 working and answers SLVERR for every register in the core domain. An AXI reset
-alone clears the slave and drops its ready outputs as soon as the synchronized
-reset asserts. Mode, status,
-counters and MBIST control live in the core domain, so an AXI reset neither
-loses an event nor disturbs a running session, and queue traffic goes on.
+alone clears the slave, drops its response valids with the pin and its ready
+outputs as soon as the synchronized reset asserts. Mode, status, counters and
+MBIST control live in the core domain, so an AXI reset neither loses an event
+nor disturbs a running session, and queue traffic goes on.
 
 No port accepts a transfer while the logic behind it is in reset. In core reset
 the lanes, deferrals, load lanes, restore and miss return are ignored and the
@@ -724,6 +740,20 @@ fields of the MBIST bus. The bus is registered once in each slice.
 A session takes 2 x 10 x 128 = 2,560 march cycles plus 15 cycles to clear the
 fail flags, switch backgrounds and collect the last compares, which is 2,575
 cycles, against a target of under 12,000.
+
+A start is taken only while the block is empty. Each slice registers its own
+idle state (no entry, slot, reservation, re-insertion entry or pipeline
+register valid), and the AND of the four is registered again at the top
+before it reaches the register file, so the register file sees the slices two
+cycles late. The slices lie up to 366 um east of it, and the two registers keep
+that distance off the start decision. To see what entered in the cycles that
+the registers hide, the same top register also takes the OR of the
+``disp_valid`` and ``defer_valid`` pins of the current cycle and, through two
+more flops, of the two cycles before. A start served at the edge that ends
+cycle ``X`` thus sees the slices of ``X - 2`` and the pins of ``X - 3`` to
+``X - 1``, which covers every lane register and slice register valid in ``X``
+(interface document, section MBIST registers). The price is a start refused up
+to two cycles after the block has emptied.
 
 Each collar puts its mux ahead of the registers that drive the macro pins. The
 comparator works on the read data in parallel with the functional capture and
