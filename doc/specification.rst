@@ -327,7 +327,12 @@ While a drain runs, the oldest entry of the port's re-insertion queue takes the
 port's select ahead of every sub-queue entry as soon as the drain covers it and
 all its valid sources are ready, poisoned or not. Only the oldest entry may go,
 so the slots are freed in FIFO order and a younger ready entry waits behind an
-older one. Its broadcast cycle never holds it (section Broadcast booking). Its
+older one. A cleared entry does not wait for its turn. Every cleared entry
+that no live entry is older than leaves in the cycle in which a restore clears
+it, or in the cycle after it lands cleared, and each gives its place back to
+the bank reads in that cycle. A cleared entry behind a live one stays until
+the live ones ahead of it have gone, because it still counts in the span
+(section Deferral and buffer space). Its broadcast cycle never holds it (section Broadcast booking). Its
 payload, operand and rebuilt sources reach the issue register through flops
 timed like a payload read. The banks stream one entry a cycle for each port,
 reading the even and odd banks in turn.

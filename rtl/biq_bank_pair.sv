@@ -6,7 +6,8 @@
 // tail, so every slot of that checkpoint ahead of the mark reads as cleared,
 // and pulls the tail back to the last live slot of the other checkpoint.
 // A cleared slot reaches the re-insertion queue like any other and leaves it
-// in its turn, unless nothing older is held, when the head skips it.
+// once no live entry is ahead of it, unless nothing older is held, when the
+// head skips it.
 module biq_bank_pair
   import biq_pkg::*;
 (
@@ -28,7 +29,7 @@ module biq_bank_pair
 
   // re-insertion queue
   input  logic [2:0]             queue_count,
-  input  logic                   queue_pop_sure,
+  input  logic [2:0]             queue_pop_count,
   input  logic                   queue_covered_any,
   input  logic                   queue_occupied,
   input  logic [1:0]             reinsert_pending,
@@ -110,7 +111,8 @@ module biq_bank_pair
   end
 
   // Reads in flight count against the queue places, and a select that is sure
-  // to pop an entry in this cycle gives its place back at once.
+  // to pop an entry in this cycle, or a cleared entry that leaves, gives its
+  // place back at once.
   logic       inflight1_valid;
   logic       inflight1_bank;
   logic       inflight1_covered;
@@ -122,7 +124,7 @@ module biq_bank_pair
   logic [3:0] places_used;
 
   assign places_used = 4'(queue_count) + 4'(inflight1_valid) + 4'(inflight2_valid);
-  assign room        = places_used < 4'(QUEUE_PLACES) + 4'(queue_pop_sure);
+  assign room        = places_used < 4'(QUEUE_PLACES) + 4'(queue_pop_count);
 
   assign not_empty  = head != tail_now;
   assign skip       = not_empty & ((&cleared_if) | |(known_ckpt & cleared_if))

@@ -50,7 +50,7 @@ module biq_reinsert_queue
 
   // occupancy for the bank reads
   output logic [2:0]                        entry_count,
-  output logic                              pop_sure,
+  output logic [2:0]                        pop_count,
   output logic                              covered_any,
   output logic                              occupied
 );
@@ -158,6 +158,36 @@ module biq_reinsert_queue
     .grant    (oldest)
   );
 
+  // Age order for the cleared entries. A cleared entry leaves together with
+  // every other cleared entry that no live entry is older than, so the
+  // cleared slots between two live ops stay in the span as before.
+  logic [N-1:0][N-1:0] older_than;
+  logic [N-1:0]        clearing;
+  logic [N-1:0]        live;
+
+  for (genvar e = 0; e < N; e++) begin : g_older
+    for (genvar j = 0; j < N; j++) begin : g_other
+      if (j == e) begin : g_self
+        assign older_than[e][j] = 1'b0;
+      end else begin : g_pair
+        always_ff @(posedge clk) begin
+          if (allocate[e]) begin
+            older_than[e][j] <= entry_valid[j];
+          end else if (allocate[j]) begin
+            older_than[e][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      clearing[e] = entry_valid[e] & (cleared[e] | restore_apply[entry_word[e][FW_CKPT]]);
+      live[e]     = entry_valid[e] & ~clearing[e];
+    end
+  end
+
   // requests
   logic [N-1:0]      entry_covered;
   logic [N-1:0]      entry_ready;
@@ -200,7 +230,7 @@ module biq_reinsert_queue
                      & ~entry_ready[e] & rotation_due;
       requesting[e]  = (oldest[e] & ~fresh[e] & ~cleared[e] & ~restore_hit[e] & entry_covered[e]
                      & entry_ready[e]) | rotate[e];
-      leaving[e]     = oldest[e] & (cleared[e] | restore_hit[e]);
+      leaving[e]     = clearing[e] & ~|(live & older_than[e]);
 
       // Ready at the start of the cycle stays ready, except grant poison under
       // the miss-return update. Once a rotation is due, the entry goes whatever
@@ -290,11 +320,17 @@ module biq_reinsert_queue
     end
   end
 
-  // a place freed for sure in this cycle
-  assign pop_sure = |sure | |leaving;
+  // Places freed for sure in this cycle. Every cleared entry leaves at once,
+  // not only the oldest, so cleared slots never queue behind each other.
+  always_comb begin
+    pop_count = 3'(|sure);
+    for (int e = 0; e < N; e++) begin
+      pop_count = pop_count + 3'(leaving[e]);
+    end
+  end
 
   a_pop_sure: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !pop_sure || request || |leaving);
+    !(|sure) || request);
 
   always_comb begin
     entry_count = '0;

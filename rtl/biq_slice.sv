@@ -220,7 +220,7 @@ module biq_slice
   logic               land_cleared;
   logic [DEFER_W-1:0] land_word;
   logic [2:0]         queue_count;
-  logic               queue_pop_sure;
+  logic [2:0]         queue_pop_count;
   logic               queue_covered_any;
   logic               queue_occupied;
 
@@ -253,7 +253,7 @@ module biq_slice
     .rotated           (rotated),
     .issue_word        (reinsert_word),
     .entry_count       (queue_count),
-    .pop_sure          (queue_pop_sure),
+    .pop_count         (queue_pop_count),
     .covered_any       (queue_covered_any),
     .occupied          (queue_occupied)
   );
@@ -274,7 +274,7 @@ module biq_slice
     .grant_poison      (grant_poison),
     .grant_ckpt        (grant_ckpt),
     .queue_count       (queue_count),
-    .queue_pop_sure    (queue_pop_sure),
+    .queue_pop_count   (queue_pop_count),
     .queue_covered_any (queue_covered_any),
     .queue_occupied    (queue_occupied),
     .reinsert_pending  (reinsert_pending),
