@@ -239,6 +239,13 @@ leaves holes between live entries of the other checkpoint that the tail cannot
 reuse. The interface document gives these cycles at the pins (section
 Deferral).
 
+STATUS reads a bank pair as empty while its head and tail meet and it holds no
+reservation, no slot read in flight and no re-insertion entry. An op selected
+poisoned is only in the port's grant register in the cycle after its select,
+one cycle before its reservation is counted, so a poisoned grant register also
+keeps the pair from reading empty. This covers a re-deferral, a rotation and a
+poisoned op of the sub-queue alike.
+
 A deferral write takes one from a counter only while it is above 0. Each
 counter has nine bits, because one checkpoint can hold all 256 reservations,
 and ``span + reserved`` is formed in ten bits and compared as a whole, so
@@ -332,8 +339,9 @@ that no live entry is older than leaves in the cycle in which a restore clears
 it, or in the cycle after it lands cleared, and each gives its place back to
 the bank reads in that cycle. A cleared entry behind a live one stays until
 the live ones ahead of it have gone, because it still counts in the span
-(section Deferral and buffer space). Its broadcast cycle never holds it (section Broadcast booking). Its
-payload, operand and rebuilt sources reach the issue register through flops
+(section Deferral and buffer space). Its broadcast cycle never holds it
+(section Broadcast booking). Its payload, operand and rebuilt sources reach
+the issue register through flops
 timed like a payload read. The banks stream one entry a cycle for each port,
 reading the even and odd banks in turn.
 
@@ -488,6 +496,23 @@ reservations a and b of checkpoint 0 and a restore of checkpoint 0 applied
 after a's deferral is written, the count drops to 1 at a's write and to 0 at
 the restore, and an op e of checkpoint 1 selected poisoned after the update is
 written behind the drain's end.
+
+The drain bit of STATUS does not look at the slots themselves. Each bank pair
+counts, for each checkpoint, its live slots from their write until the cycle
+after their read lands in the re-insertion queue, and how many of them the
+drain covers. The landing is registered before it is counted, to keep the
+counts off the macro read path, and the re-insertion entry already holds the
+op in that cycle. The covered count takes every live slot whenever the
+drain's end moves to the tail, which happens at an update, a rotation and a
+write that takes one from a count of covered ops, and it loses one as each
+covered live slot lands. A restore of ``c`` clears both counts of ``c``. The bit is 1 in the cycle after
+one of these holds: a covered count or a count of covered ops not yet written
+is above 0, the re-insertion queue holds a covered entry that is not cleared,
+or the cycle is the one after an update or after a rotation's select. The last
+term holds the bit while a rotated op is only in the grant register, before
+its cover is seen. Cleared slots are in none of these counts, so when a restore
+cancels every op left in a drain, the bit reads 0 from the second cycle after
+the restore is applied, however many cleared slots the head has still to pass.
 
 Load-poisoned tags and sources keep their state, because their miss is still
 outstanding. Every deferred op will run again and broadcast again, so every

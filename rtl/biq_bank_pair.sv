@@ -17,6 +17,7 @@ module biq_bank_pair
   input  mbist_bus_t             bist,
   input  logic [CHECKPOINTS-1:0] restore_apply,
   input  logic                   cover_apply,       // miss-return update, or a rotation
+  input  logic                   rotated,           // a rotation selected in the previous cycle
 
   // deferral lane at the pins
   input  logic                   defer_valid,
@@ -330,19 +331,85 @@ module biq_bank_pair
   assign land_cleared = inflight2_cleared[land_ckpt] | restore_apply[land_ckpt];
   assign land_covered = inflight2_covered;
 
+  // Live slots of each checkpoint, in the banks or read and in flight, and
+  // those of them that the drain covers. A slot is counted from its write to
+  // the cycle after its landing in the re-insertion queue, and a restore
+  // zeroes both counts of its checkpoint, so cleared slots never hold the
+  // drain open. The covered count takes all live slots whenever the drain's
+  // end moves to the tail, which an owed write can do only while every slot
+  // before it is covered.
+  logic [CHECKPOINTS-1:0][SLOT_W:0] live_slots;
+  logic [CHECKPOINTS-1:0][SLOT_W:0] live_covered;
+  logic [CHECKPOINTS-1:0][SLOT_W:0] live_slots_next;
+  logic [CHECKPOINTS-1:0]           landed_live;
+  logic                             cover_to_tail;
+
+  assign cover_to_tail = cover_apply | |owed_written;
+
+  // The landing is registered first to keep the counts off the macro read
+  // path. The entry is in the queue by then, so the one-cycle overlap leaves
+  // the drain bit as it is. A cover in the landing cycle marks it covered.
+  logic landed_valid;
+  logic landed_ckpt;
+  logic landed_covered;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      landed_valid <= 1'b0;
+    end else begin
+      landed_valid <= land_valid & ~land_cleared;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_ckpt    <= land_ckpt;
+    landed_covered <= land_covered | cover_apply;
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHECKPOINTS; c++) begin
+      landed_live[c]     = landed_valid & (landed_ckpt == 1'(c)) & ~restore_apply[c];
+      live_slots_next[c] = restore_apply[c] ? (SLOT_W + 1)'(written[c])
+                         : live_slots[c] + (SLOT_W + 1)'(written[c]) - (SLOT_W + 1)'(landed_live[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live_slots   <= '0;
+      live_covered <= '0;
+    end else begin
+      live_slots <= live_slots_next;
+      for (int c = 0; c < CHECKPOINTS; c++) begin
+        if (cover_to_tail) begin
+          live_covered[c] <= live_slots_next[c];
+        end else if (restore_apply[c]) begin
+          live_covered[c] <= '0;
+        end else begin
+          live_covered[c] <= live_covered[c] - (SLOT_W + 1)'(landed_live[c] & landed_covered);
+        end
+      end
+    end
+  end
+
   // state for the register file
+  // A rotation holds drain_active in the cycle after its select, before its
+  // cover is seen, so the bit does not drop between the two.
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_active <= 1'b0;
       defer_event  <= 1'b0;
     end else begin
-      drain_active <= (owed[0] != '0) | (owed[1] != '0) | covering | (end_mark != head)
-                    | (inflight1_valid & inflight1_covered) | (inflight2_valid & inflight2_covered) | queue_covered_any;
+      drain_active <= (owed[0] != '0) | (owed[1] != '0) | covering | rotated
+                    | (live_covered[0] != '0) | (live_covered[1] != '0) | queue_covered_any;
       defer_event  <= write_now;
     end
   end
 
+  // An op selected poisoned is in the grant register before its reservation
+  // is counted, so the grant register keeps the pair from reading empty.
   assign pair_empty = (head == tail) & (reserved[0] == '0) & (reserved[1] == '0)
+                    & ~(grant_valid & grant_poison)
                     & ~inflight1_valid & ~inflight2_valid & ~queue_occupied;
 
   // the reservations keep the FIFO from overflowing
@@ -350,5 +417,11 @@ module biq_bank_pair
     !(defer_valid && full));
   a_reserved: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(write_now && reserved[write_ckpt] == '0));
+
+  // a live slot lands only while it is counted
+  a_live_count: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(landed_valid && !restore_apply[landed_ckpt] && live_slots[landed_ckpt] == '0));
+  a_covered_count: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(landed_valid && !restore_apply[landed_ckpt] && landed_covered && !cover_to_tail && live_covered[landed_ckpt] == '0));
 
 endmodule

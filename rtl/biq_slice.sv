@@ -268,6 +268,7 @@ module biq_slice
     .bist              (bist),
     .restore_apply     (restore_apply),
     .cover_apply       (cover_apply),
+    .rotated           (rotated),
     .defer_valid       (defer_valid),
     .defer_word        (defer_word),
     .grant_valid       (grant_valid),
