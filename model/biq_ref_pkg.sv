@@ -226,6 +226,7 @@ package biq_ref_pkg;
 
     // credits
     int      block_credits [PORTS];   // the block's count of the credits rename holds
+    int      block_arriving [PORTS];  // credits at the pins this cycle, usable from the next
     longint  credit_settled [PORTS];
     window_t credit_windows [PORTS][$];
     longint  credit_seen [PORTS];
@@ -301,6 +302,7 @@ package biq_ref_pkg;
         booked_unsure[p].delete();
         rotations[p].delete();
         block_credits[p] = 0;
+        block_arriving[p] = 0;
         credit_settled[p] = 0;
         credit_windows[p].delete();
         credit_seen[p] = 0;
@@ -463,9 +465,15 @@ package biq_ref_pkg;
     // Credits of a cycle are judged a few cycles later, because an entry's credit
     // comes one cycle before its issue shows which entry left.
     function void check_credits(bit [PORTS*CREDIT_W-1:0] credit_count);
+      // Rename can spend a credit from the cycle after it is at the pins, so
+      // a lane in the cycle of the credit itself had none.
       for (int p = 0; p < PORTS; p++) begin
-        block_credits[p] += credit_count[p*CREDIT_W +: CREDIT_W];
-        if (block_credits[p] > ENTRIES) error($sformatf("port %0d: rename would hold %0d credits", p, block_credits[p]));
+        block_credits[p] += block_arriving[p];
+        block_arriving[p] = credit_count[p*CREDIT_W +: CREDIT_W];
+        if (block_credits[p] + block_arriving[p] > ENTRIES) begin
+          error($sformatf("port %0d: rename would hold %0d credits", p, block_credits[p] + block_arriving[p]));
+          block_credits[p] = (block_arriving[p] > ENTRIES) ? 0 : ENTRIES - block_arriving[p];
+        end
       end
       credit_history.push_back(credit_count);
       if (credit_history.size() > CREDIT_CHECK_LAG) judge_credits(credit_history.pop_front(), cycle - CREDIT_CHECK_LAG, 1'b1);
@@ -909,6 +917,10 @@ package biq_ref_pkg;
           OP_DEFERRED: begin
             reissue(op, p, word);
             note.reinserted = 1;
+          end
+          OP_DROPPED: begin
+            error($sformatf("port %0d issued op %0d, whose lane at the pins in cycle %0d was a violation to be dropped", p, id, op.dispatched));
+            continue;
           end
           default: begin
             error($sformatf("port %0d issued op %0d again (state %s)", p, id, op.state.name()));
