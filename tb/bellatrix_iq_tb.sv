@@ -292,6 +292,14 @@ module bellatrix_iq_tb;
       fail("AXI ready or response valid high just after an axi_clk edge in AXI reset");
   end
 
+  // A slave must drive its response valids low during reset, which may
+  // start at any time (AMBA AXI and ACE protocol specification, section
+  // Reset), so they are 0 in every core cycle in which axi_rst_n is low.
+  always @(negedge core_clk) begin
+    if (running && outputs_judged && axi_rst_n === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      fail($sformatf("bvalid %b rvalid %b while axi_rst_n is low", s_axi_bvalid, s_axi_rvalid));
+  end
+
   // Timing of each access. A0 is the core_clk edge number of the axi_clk edge
   // at which the slave took it (the later of address and data for a write).
   longint      aw_edge, w_edge;
@@ -413,8 +421,8 @@ module bellatrix_iq_tb;
         if ($isunknown({seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}))
           fail($sformatf("unknown AXI control output %b", {seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid}));
         if (!axi_out_of_reset && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid)) fail("AXI ready or response valid high in AXI reset");
-        if (held_b && (!seen_bvalid || seen_bresp != took_bresp)) fail("write response dropped or changed before bready");
-        if (held_r && (!seen_rvalid || seen_rresp != took_rresp || seen_rdata != took_rdata)) fail("read response dropped or changed before rready");
+        if (held_b && axi_rst_n && (!seen_bvalid || seen_bresp != took_bresp)) fail("write response dropped or changed before bready");
+        if (held_r && axi_rst_n && (!seen_rvalid || seen_rresp != took_rresp || seen_rdata != took_rdata)) fail("read response dropped or changed before rready");
         if (took_b && seen_bvalid) fail("write response still valid after its handshake");
         if (took_r && seen_rvalid) fail("read response still valid after its handshake");
         if (seen_bvalid && writes_open == 0) fail("write response with no write");
@@ -1251,6 +1259,164 @@ module bellatrix_iq_tb;
     quiesce(500);
   endtask
 
+  // Cleared slots ahead of the oldest live op. Bank pair 1 holds, in deferral
+  // order, count ops of checkpoint 0 and behind them older ops of checkpoint
+  // 1. Those are older in program order, but they wait for load l1, whose
+  // miss lane comes only after the others were deferred. A restore of
+  // checkpoint 0 alone in cycle r clears the first count slots, which is
+  // legal because no op of checkpoint 1 is younger. The clean return of l1
+  // is at the pins in r + 1 and ret_miss in m = r + 4, so the first op of
+  // checkpoint 1 is the oldest of its pair and must issue in m + 5.
+  task automatic restore_ahead_of_oldest(int count, int older, int load_tag, output int latency);
+    int slow_load;
+    int fast_load;
+    int first_old;
+    int first_young;
+    int sent_before;
+    longint at;
+    longint restore_at;
+    longint miss_cycle;
+
+    // l1 of checkpoint 1 and its consumers, then l0 of checkpoint 0
+    execution.miss_percent = 100;
+    execution.hold_clean = 1;
+    execution.load_delay_min = 4000;
+    execution.load_delay_max = 4000;
+    slow_load = model.next_id;
+    send(in_ckpt(make_op(0, LAT_LOAD, 0, -1, load_tag), 1));
+    first_old = slow_load + 1;
+    for (int i = 0; i < older; i++) send(in_ckpt(make_op(1, LAT_ONE, load_tag, 10, -1), 1));
+    wait_sent();
+    wait_issue(slow_load, at);
+    execution.load_delay_min = 2;
+    execution.load_delay_max = 5;
+    missed_load(0, load_tag + 1, 0, fast_load);
+
+    // the younger ops are deferred first, then the miss lane of l1 frees the older ones
+    sent_before = execution.deferrals_sent;
+    first_young = model.next_id;
+    for (int i = 0; i < count; i++) send(in_ckpt(make_op(1, LAT_ONE, load_tag + 1, 11, -1), 0));
+    wait_sent();
+    wait_deferred(sent_before + count, 1000);
+    foreach (execution.loads[i]) if (execution.loads[i].id == slow_load && execution.loads[i].poison) execution.loads[i].due = model.cycle + 1;
+    wait_deferred(sent_before + count + older, 200);
+    cycles(10);
+    if (model.buffer_ops[1].size() != count + older) fail($sformatf("bench: bank pair 1 holds %0d ops, not %0d", model.buffer_ops[1].size(), count + older));
+    else begin
+      for (int i = 0; i < count + older; i++) begin
+        if (model.ops[model.buffer_ops[1][i]].ckpt != (i >= count)) begin
+          fail($sformatf("bench: slot %0d of bank pair 1 holds an op of checkpoint %0d", i, model.ops[model.buffer_ops[1][i]].ckpt));
+          break;
+        end
+      end
+    end
+
+    // restore in r, clean return of l1 in r + 1, ret_miss in r + 4
+    restore_at = model.cycle;
+    retire.directed_restore = 2'b01;
+    cycles(1);
+    if (!execution.release_clean_at(slow_load, restore_at + 1)) fail("bench: the clean return of l1 was not held");
+    while (model.cycle < restore_at + 4) cycles(1);
+    model.first_reissue = -1;
+    retire.directed_miss = 1;
+    cycles(1);
+    miss_cycle = model.miss_cycles[$];
+    if (model.restore_cycles[0].size() == 0 || model.restore_cycles[0][$] != restore_at || miss_cycle != restore_at + 4)
+      fail($sformatf("bench: restore and ret_miss not at the pins in r and r + 4 (r = %0d, ret_miss in %0d)", restore_at, miss_cycle));
+    while (model.cycle < miss_cycle + 12 + count) cycles(1);
+    latency = (model.first_reissue < 0) ? 1000 : int'(model.first_reissue - miss_cycle);
+    if (model.ops[first_old].reissued != miss_cycle + REINSERT_SELECT + SELECT_TO_ISSUE)
+      fail($sformatf("%0d cleared slots ahead of the oldest op: it issued in m + %0d after a restore in m - 4, expected m + %0d", count, model.ops[first_old].reissued - miss_cycle, REINSERT_SELECT + SELECT_TO_ISSUE));
+    $display("%0d cleared slots and %0d ops of checkpoint 1: restore in cycle %0d, ret_miss in %0d, first re-inserted issue in m + %0d", count, older, restore_at, miss_cycle, latency);
+    quiesce(1000);
+  endtask
+
+  // An oldest entry that is not ready at the update, on the only bank pair
+  // that holds ops. On port 0, P waits for load B, which stays out, and R
+  // reads P's result. The ret_miss m1 of load A re-defers P in its update
+  // cycle, so R waits and is rotated in m1 + 7, and its rotation covers the
+  // pair again in m1 + 8. X, which also waits for B, is sent to be selected
+  // in m1 + 3 while R waits, so that cover takes it in. Z reads X's result,
+  // woken poisoned by X's broadcast, and is selected after the cover, so it
+  // stays in the buffer while P, X and R go round again behind it. When B
+  // returns, Z heads the pair with a grant-poisoned source, which the update
+  // of m2 makes not ready. The run prints when the first re-inserted op and
+  // the next op of the port issue, against m2.
+  task automatic head_waits_at_update(output int first_gap, output int next_gap);
+    int load_b;
+    int load_a;
+    int producer;
+    int reader;
+    int waiter;
+    int head;
+    int order [4];
+    longint reissues [$];
+    longint first_miss;
+    longint second_miss;
+    longint rotation;
+    bit placed;
+    execution.defer_delay_min = 3;
+    execution.defer_delay_max = 3;
+    missed_load(2, 252, 0, load_b);
+    missed_load(3, 253, 0, load_a);
+    producer = model.next_id;
+    send(make_op(0, LAT_ONE, 252, 10, 254));
+    reader = producer + 1;
+    send(make_op(0, LAT_ONE, 254, 11, -1));
+    wait_sent();
+    cycles(20);
+    if (model.ops[producer].state != OP_DEFERRED || model.ops[reader].state != OP_DEFERRED) fail("bench: P and R were not deferred");
+
+    // m1 with B still out, X in m1 + 1 and Z in m1 + 8
+    execution.release_clean_of(load_a);
+    cycles(8);
+    retire.allow_outstanding = 1;
+    retire.directed_miss = 1;
+    cycles(1);
+    retire.allow_outstanding = 0;
+    first_miss = model.miss_cycles[$];
+    waiter = model.next_id;
+    send(make_op(0, LAT_ONE, 252, 12, 255));
+    while (model.cycle < first_miss + 8) cycles(1);
+    head = model.next_id;
+    send(make_op(0, LAT_ONE, 255, 13, -1));
+    wait_sent();
+    rotation = -1;
+    for (int i = 0; i < 60; i++) begin
+      cycles(1);
+      if (issue_valid[0] && int'(issue_uop[31:0]) == reader && rotation < 0 && model.cycle - 1 > first_miss) rotation = model.cycle - 1 - SELECT_TO_ISSUE;
+    end
+    placed = model.ops[waiter].issued == first_miss + 3 + SELECT_TO_ISSUE && model.ops[head].issued > first_miss + 8 + SELECT_TO_ISSUE;
+    order = '{head, producer, waiter, reader};
+    if (model.buffer_ops[0].size() != 4) placed = 0;
+    else foreach (order[i]) if (model.buffer_ops[0][i] != order[i]) placed = 0;
+    if (!placed) begin
+      string held;
+      held = "";
+      foreach (model.buffer_ops[0][i]) held = {held, $sformatf(" %0d", model.buffer_ops[0][i])};
+      fail($sformatf("bench: pair 0 holds ops%s, not Z, P, X and R (%0d %0d %0d %0d), X selected in m1 + %0d, Z in m1 + %0d",
+                     held, head, producer, waiter, reader, model.ops[waiter].issued - SELECT_TO_ISSUE - first_miss, model.ops[head].issued - SELECT_TO_ISSUE - first_miss));
+    end
+
+    // B returns, then m2
+    execution.release_clean_of(load_b);
+    cycles(8);
+    retire.directed_miss = 1;
+    cycles(1);
+    second_miss = model.miss_cycles[$];
+    while (model.cycle < second_miss + 30) begin
+      cycles(1);
+      if (issue_valid[0]) reissues.push_back(model.cycle - 1);
+    end
+    first_gap = (reissues.size() > 0) ? int'(reissues[0] - second_miss) : -1;
+    next_gap = (reissues.size() > 1) ? int'(reissues[1] - second_miss) : -1;
+    $display("head not ready at the update: R rotated in m1 + %0d, X selected in m1 + %0d, Z in m1 + %0d, first re-inserted issues in m2 + %0d and m2 + %0d",
+             rotation - first_miss, model.ops[waiter].issued - SELECT_TO_ISSUE - first_miss, model.ops[head].issued - SELECT_TO_ISSUE - first_miss, first_gap, next_gap);
+    execution.defer_delay_min = 2;
+    execution.defer_delay_max = 5;
+    quiesce(500);
+  endtask
+
   task automatic test_defer();
     int load_id;
     int first;
@@ -1265,6 +1431,10 @@ module bellatrix_iq_tb;
     int latency_groups;
     int latency_random;
     int latency_overlap;
+    int latency_restore;
+    int latency;
+    int rotation_first;
+    int rotation_next;
     power_on();
 
     // the directed cases below read back ops long after they finished
@@ -1540,6 +1710,17 @@ module bellatrix_iq_tb;
 
     overlapping_misses(latency_overlap);
 
+    // Cleared slots ahead of the oldest live op, and a head that waits at the
+    // update. Nothing below reads the ops that finished before, and the model
+    // steps faster without them.
+    model.forget_finished();
+    restore_ahead_of_oldest(8, 4, 246, latency_restore);
+    restore_ahead_of_oldest(60, 1, 248, latency);
+    if (latency > latency_restore) latency_restore = latency;
+    restore_ahead_of_oldest(200, 2, 250, latency);
+    if (latency > latency_restore) latency_restore = latency;
+    head_waits_at_update(rotation_first, rotation_next);
+
     // each pattern on its own line, then the worst, which is judged
     $display("FIGURE drain_cycles_single %0d", drain_single);
     $display("FIGURE drain_cycles_groups %0d", drain_groups);
@@ -1549,7 +1730,16 @@ module bellatrix_iq_tb;
     if (latency_random > latency_single) latency_single = latency_random;
     $display("FIGURE reinsert_latency_single %0d", latency_single);
     $display("FIGURE reinsert_latency_overlap %0d", latency_overlap);
-    print_figure("reinsert_latency", (latency_single > latency_overlap) ? latency_single : latency_overlap, 7, 1);
+    $display("FIGURE reinsert_latency_restore %0d", latency_restore);
+    if (latency_overlap > latency_single) latency_single = latency_overlap;
+    if (latency_restore > latency_single) latency_single = latency_restore;
+    print_figure("reinsert_latency", latency_single, 7, 1);
+
+    // A head that is not ready at the update misses the requirement by design
+    // (specification, section Drain and re-insertion), so this is reported
+    // and not judged.
+    $display("FIGURE reinsert_latency_waiting_head %0d", rotation_first);
+    $display("FIGURE reinsert_latency_waiting_head_next %0d", rotation_next);
     check_idle_registers();
   endtask
 
@@ -1863,6 +2053,33 @@ module bellatrix_iq_tb;
     end
   endtask
 
+  // Lanes without a credit just before rename may spend the initial credits.
+  // A hold ended in cycle first (R), the credits are at the pins in R + 4,
+  // and rename may spend them from R + 5. One lane to each of sub-queues 0
+  // to 2 in R + 2 to R + 4 is therefore a violation: dropped, counted, and
+  // no credit comes back for it.
+  task automatic lanes_before_credits(longint first, string after);
+    int ids [3];
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int k = 0; k < 3; k++) begin
+      op_spec_t s;
+      while (model.cycle < first + 2 + k) cycles(1);
+      s = make_op(k, LAT_ONE, 1 + k, 4, -1);
+      s.force_send = 1;
+      ids[k] = model.next_id;
+      send(s);
+    end
+    cycles(12);
+    for (int k = 0; k < 3; k++) begin
+      if (!model.ops.exists(ids[k]) || model.ops[ids[k]].dispatched != first + 2 + k || model.ops[ids[k]].state != OP_DROPPED)
+        fail($sformatf("bench: the lane without a credit after %s was not at the pins in R + %0d", after, 2 + k));
+    end
+    axi_read(REG_VIOLATIONS, data, resp);
+    if (resp !== RESP_OKAY || data !== 32'(model.violation_events))
+      fail($sformatf("lanes without a credit in R + 2 to R + 4 after %s: VIOLATION_COUNT reads %0d (%b), expected %0d", after, data, resp, model.violation_events));
+  endtask
+
   // Core reset in a stream of ready ops on every port. The block works on
   // until the edge at which it clears (A3, or A1 with test_mode at 1), so every
   // port issues and returns one credit in each cycle before that edge, and
@@ -1977,6 +2194,14 @@ module bellatrix_iq_tb;
     // with test_mode at 1 the pin asserts the core reset at once
     reset_in_stream(1'b1);
 
+    // lanes without a credit up to the cycle of the initial credits
+    core_rst_request = 1;
+    cycles(10);
+    core_rst_request = 0;
+    cycles(1);
+    lanes_before_credits(model.accept_from, "a core reset");
+    wait_credits();
+
     random_traffic(600);
     quiesce(3000);
     check_idle_registers();
@@ -2024,6 +2249,66 @@ module bellatrix_iq_tb;
     expect_read(REG_CONTROL, {30'b0, model.defer_disable, model.count_enable}, RESP_OKAY);
   endtask
 
+  // An AXI reset alone in traffic, beside a served access whose response the
+  // master holds with bready or rready low. With shown set the response is
+  // up before the pin falls, otherwise it is due at B1. The pin falls a
+  // setup time before B1, and the response valids must be 0 just after the
+  // fall and in every core cycle after it, while the ready outputs stay up
+  // until B2. The write puts 3 into CONTROL, which takes effect, and the
+  // read is of CONTROL.
+  task automatic axi_reset_beside_response(bit read, bit shown);
+    string what;
+    what = $sformatf("AXI reset beside a %s response %s", read ? "read" : "write", shown ? "that is up" : "due at B1");
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    @(axi_tick);
+    if (read) begin
+      s_axi_arvalid = 1;
+      s_axi_araddr = REG_CONTROL;
+    end else begin
+      model.mode_unsure = 1;
+      s_axi_awvalid = 1;
+      s_axi_awaddr = REG_CONTROL;
+      s_axi_wvalid = 1;
+      s_axi_wdata = 32'h3;
+      s_axi_wstrb = 4'h1;
+    end
+    @(axi_tick);
+    if (!(read ? took_ar : took_aw && took_w)) fail($sformatf("bench: %s: the access was not taken", what));
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    @(axi_tick);
+    if (shown) begin
+      @(axi_tick);
+      if ((read ? s_axi_rvalid : s_axi_bvalid) !== 1'b1) fail($sformatf("bench: %s: the response is not up", what));
+    end
+    #(period_ns * 0.3);
+    axi_rst_n = 0;
+    #(period_ns * 0.05);
+    if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail($sformatf("%s: bvalid %b rvalid %b just after axi_rst_n fell, expected 0", what, s_axi_bvalid, s_axi_rvalid));
+
+    // B1 and B2 are the next two axi_clk edges, two core cycles apart
+    for (int i = 0; i < 6; i++) begin
+      @(negedge core_clk);
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail($sformatf("%s: bvalid %b rvalid %b in the core cycle that starts at B1 + %0d, expected 0", what, s_axi_bvalid, s_axi_rvalid, i));
+      if (i < 2 && (s_axi_arready !== !read || s_axi_awready !== read)) fail($sformatf("%s: arready %b awready %b between B1 and B2", what, s_axi_arready, s_axi_awready));
+    end
+    axi_idle_master();
+    cycles(16);
+    if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("AXI responses survive AXI reset");
+    axi_rst_n = 1;
+    @(axi_tick);
+    if (!read) begin
+      model.count_enable = 1'b1;
+      model.defer_disable = 1'b1;
+    end
+    expect_read(REG_ID, ID_VALUE, RESP_OKAY);
+    expect_read(REG_CONTROL, {30'b0, model.defer_disable, model.count_enable}, RESP_OKAY);
+    set_control(1'b1, 1'b0);
+  endtask
+
   task automatic test_reset_axi();
     power_on();
     set_control(1'b1, 1'b0);
@@ -2032,38 +2317,10 @@ module bellatrix_iq_tb;
       begin
         cycles(200);
 
-        // AXI reset alone, off the clock edges, with a served write whose
-        // response is due at B1. The response shows and is held through B2,
-        // then drops without its handshake.
-        s_axi_bready = 0;
-        @(axi_tick);
-        model.mode_unsure = 1;
-        s_axi_awvalid = 1;
-        s_axi_awaddr = REG_CONTROL;
-        s_axi_wvalid = 1;
-        s_axi_wdata = 32'h3;
-        s_axi_wstrb = 4'h1;
-        @(axi_tick);
-        @(axi_tick);
-        s_axi_awvalid = 0;
-        s_axi_wvalid = 0;
-        #(period_ns * 0.3);
-        axi_rst_n = 0;
-        @(axi_tick);
-        if (s_axi_bvalid !== 1'b1 || s_axi_arready !== 1'b1) fail($sformatf("AXI outputs between B1 and B2: bvalid %b arready %b, expected 1 and 1", s_axi_bvalid, s_axi_arready));
-        @(posedge axi_clk);
-        #(period_ns * 0.01);
-        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) fail("AXI ready outputs or write response not low just after B2");
-        axi_idle_master();
-        cycles(16);
-        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("AXI responses survive AXI reset");
-        axi_rst_n = 1;
-        @(axi_tick);
-        model.count_enable = 1'b1;
-        model.defer_disable = 1'b1;
-        expect_read(REG_ID, ID_VALUE, RESP_OKAY);
-        expect_read(REG_CONTROL, 32'h3, RESP_OKAY);
-        set_control(1'b1, 1'b0);
+        // AXI resets alone, beside responses that the master holds
+        axi_reset_beside_response(1'b0, 1'b0);
+        axi_reset_beside_response(1'b0, 1'b1);
+        axi_reset_beside_response(1'b1, 1'b1);
         for (int i = 0; i < 6; i++) begin
           check_running_counter(REG_ISSUES);
           check_running_counter(REG_RESTORES);
@@ -2078,6 +2335,55 @@ module bellatrix_iq_tb;
       end
     join
     quiesce(3000);
+    check_idle_registers();
+  endtask
+
+  // Every sub-queue holds ENTRIES - 1 poisoned ops that wait with
+  // defer_disable set, and rename spends its last credit of each port in
+  // cycle c on a ready op X. X is selected in c + 2 and issues in c + 5, and
+  // its credit is at the pins in c + 4, so rename may spend it from c + 5.
+  // A lane without a credit in c + 1 to c + 4, to sub-queue 0 to 3 in turn,
+  // is dropped and counted.
+  task automatic lanes_before_returned_credit();
+    int load_id;
+    int ready_first;
+    int late [PORTS];
+    longint c;
+    logic [31:0] data;
+    logic [1:0] resp;
+    set_control(1'b1, 1'b1);
+    missed_load(0, 221, 0, load_id);
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      for (int p = 0; p < PORTS; p++) send(make_op(p, LAT_ONE, 221, 16, -1));
+    end
+    wait_sent();
+    cycles(4);
+    for (int p = 0; p < PORTS; p++) if (rename.total_credits(p) != 1) fail($sformatf("bench: rename holds %0d credits for port %0d, not 1", rename.total_credits(p), p));
+    ready_first = model.next_id;
+    for (int p = 0; p < PORTS; p++) send(make_op(p, LAT_ONE, 1, 2, -1));
+    wait_sent();
+    c = model.ops[ready_first].dispatched;
+    for (int p = 0; p < PORTS; p++) begin
+      op_spec_t s;
+      while (model.cycle < c + 1 + p) cycles(1);
+      s = make_op(p, LAT_ONE, 3, 4, -1);
+      s.force_send = 1;
+      late[p] = model.next_id;
+      send(s);
+    end
+    cycles(12);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.ops[ready_first + p].dispatched != c) fail($sformatf("bench: the last credited lane of port %0d was not in cycle c", p));
+      if (model.ops[late[p]].dispatched != c + 1 + p) fail($sformatf("bench: the lane without a credit to port %0d was not at the pins in c + %0d", p, 1 + p));
+      if (model.ops[ready_first + p].issued != c + 5) fail($sformatf("port %0d: the last credited lane, a ready op at the pins in cycle c, issued in c + %0d, expected c + 5", p, model.ops[ready_first + p].issued - c));
+    end
+    axi_read(REG_VIOLATIONS, data, resp);
+    if (resp !== RESP_OKAY || data !== 32'(model.violation_events))
+      fail($sformatf("lanes without a credit in c + 1 to c + 4: VIOLATION_COUNT reads %0d (%b), expected %0d", data, resp, model.violation_events));
+    execution.release_clean();
+    cycles(10);
+    set_control(1'b1, 1'b0);
+    quiesce(2000);
     check_idle_registers();
   endtask
 
@@ -2185,6 +2491,9 @@ module bellatrix_iq_tb;
       check_idle_registers();
     end
 
+    // lanes without a credit in the cycles before a returned credit may be spent
+    lanes_before_returned_credit();
+
     // A read and a write of CONTROL taken at one edge. The kind that was not
     // served last goes first, so the read sees the register wholly before or
     // after the write. A write of the old value ahead of odd rounds makes the
@@ -2226,7 +2535,8 @@ module bellatrix_iq_tb;
   // write, MBIST_CYCLES counts from there, and done rises at the edge where it stops.
   localparam int MBIST_SESSION = biq_reg_map_pkg::MBIST_SESSION_CYCLES;
 
-  task automatic mbist_session_run(string broken, int broken_bit, bit stuck_at, logic [31:0] expected_map, bit axi_reset_midway, output int session_cycles);
+  task automatic mbist_session_run(string broken, int broken_bit, bit stuck_at, logic [31:0] expected_map, bit axi_reset_midway, output int session_cycles,
+                                   input bit late_lanes = 1'b0);
     logic [31:0] data;
     logic [1:0] resp;
     longint start_edge;
@@ -2268,6 +2578,7 @@ module bellatrix_iq_tb;
     end
     if (!mbist_done_seen) fail("MBIST session never finished");
     mbist_session = 0;
+    if (late_lanes) lanes_before_credits(mbist_done_cycle, "an MBIST session that ended by done");
     axi_read(REG_BIST_CYC, data, resp);
     session_cycles = int'(data);
     if (resp !== RESP_OKAY) fail("MBIST_CYCLES read failed");
@@ -2337,6 +2648,62 @@ module bellatrix_iq_tb;
     quiesce(1000);
   endtask
 
+  // A start served at the edge that ends cycle d + stage, where a ready op's
+  // lane is at the pins in cycle d: in stage 1 the op is in its lane
+  // register, in 2 in its sub-queue entry and in 3 in the grant register.
+  // The block is not empty, so the start is refused with SLVERR,
+  // MBIST_CONTROL keeps its value, and the op issues in d + 5.
+  task automatic start_beside_op(int stage, int port);
+    longint taken;
+    longint d;
+    int id;
+    int waited;
+    logic [31:0] control;
+    logic [1:0] resp;
+    string place [4];
+    place = '{"", "lane register", "sub-queue entry", "grant register"};
+    axi_read(REG_BIST_CTRL, control, resp);
+    taken = core_edges + 12;
+    if (taken % 2 == 0) taken++;
+    d = taken + 2 + cycle_offset - stage;
+    id = -1;
+    fork
+      begin
+        while (model.cycle < d) cycles(1);
+        id = model.next_id;
+        send(make_op(port, LAT_ONE, 5, 6, -1));
+      end
+      begin
+        wait_axi_edge(taken);
+        axi_write(REG_BIST_CTRL, 32'h1, 4'h1, resp, 1'b1);
+      end
+    join
+    if (last_write_edge != taken) fail($sformatf("bench: the MBIST start was taken at edge %0d, planned %0d", last_write_edge, taken));
+    if (resp === RESP_OKAY) begin
+      fail($sformatf("MBIST start served at the edge that ends cycle d + %0d, with the op in its %s, answered OKAY, expected SLVERR", stage, place[stage]));
+
+      // the session runs, so the bench follows it
+      mbist_session = 1;
+      mbist_done_seen = 0;
+      mbist_armed = 0;
+      model.mbist_start(model.cycle);
+      rename.reset();
+      waited = 0;
+      while (!mbist_done_seen && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      mbist_session = 0;
+      wait_credits();
+      return;
+    end
+    if (resp !== RESP_SLVERR) fail($sformatf("MBIST start beside an op in its %s answered %b", place[stage], resp));
+    cycles(8);
+    if (model.ops[id].dispatched != d) fail($sformatf("bench: the op beside the MBIST start was at the pins in cycle %0d, not %0d", model.ops[id].dispatched, d));
+    else if (model.ops[id].issued != d + 5) fail($sformatf("op at the pins in cycle d, with an MBIST start served at the edge that ends d + %0d, issued in d + %0d, expected d + 5", stage, model.ops[id].issued - d));
+    expect_read(REG_BIST_CTRL, control, RESP_OKAY);
+  endtask
+
   task automatic test_mbist();
     int session_cycles;
     int load_id;
@@ -2344,7 +2711,7 @@ module bellatrix_iq_tb;
     power_on();
 
     // clean session
-    mbist_session_run("", 5, 1'b1, 32'h0, 1'b0, session_cycles);
+    mbist_session_run("", 5, 1'b1, 32'h0, 1'b0, session_cycles, 1'b1);
     print_figure("mbist_cycles", session_cycles, 11999, 1);
     credits_after_session(2);
 
@@ -2366,6 +2733,9 @@ module bellatrix_iq_tb;
     expect_read(REG_BIST_CTRL, 32'h6, RESP_OKAY);
     set_control(1'b1, 1'b0);
     quiesce(1000);
+
+    // refused while an op is in its lane register, its entry or the grant register
+    for (int stage = 1; stage <= 3; stage++) start_beside_op(stage, stage);
 
     // done and fail of the last session show through A2 of a core reset and are 0 from A3
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) fail("bench: done and fail are not both set before the core reset");
@@ -3670,6 +4040,170 @@ module bellatrix_iq_tb;
     direct_expect_idle("drain with re-deferrals");
   endtask
 
+  // an issue of op id in cycle at, with the poison given
+  function automatic bit direct_issued_at(int id, longint at, bit poison);
+    foreach (direct_ops[id].issues[i]) if (direct_ops[id].issues[i] == at && direct_ops[id].poisons[i] == poison) return 1;
+    return 0;
+  endfunction
+
+  // A ret_miss about ahead cycles from now, moved by one cycle where the
+  // axi_clk phase needs it, so that a STATUS read can be served at the edge
+  // that ends cycle m + after
+  function automatic longint direct_miss_for_read(longint ahead, longint after);
+    longint miss;
+    miss = direct_cycle + ahead;
+    if (direct_taken_edge(miss + after + 1) != miss + after + 1 - 3 - cycle_offset) miss++;
+    return miss;
+  endfunction
+
+  // STATUS bit 5 while the only op of bank pair 1 re-defers. X waits for
+  // load B, which stays out. Each ret_miss m, of another load, selects X
+  // poisoned in its update cycle U = m + 2, so X is at issue_valid in U + 3
+  // and counts in the span until U and in reserved from U + 1. One read a
+  // round, served at the edge that ends U - 1 + round, covers U - 1 to
+  // U + 7 in nine rounds. Bit 9 is 1 from m + 4 on.
+  task automatic redefer_pair_status();
+    int x;
+    longint miss;
+    longint served;
+    logic [31:0] status;
+    string name;
+    direct_missed_load(3, 200);
+    x = direct_send(1, LAT_ONE, 200, 5, -1);
+    direct_wait_sent();
+    direct_wait_buffered(x, 40);
+    direct_cycles(10);
+    for (int round = 0; round < 9; round++) begin
+      name = $sformatf("re-deferral, STATUS served at the edge that ends %s", cycle_name(round - 1));
+      direct_missed_load(3, 201);
+      direct_load_return(201, 1'b0, direct_cycle + 1);
+      miss = direct_miss_for_read(6, MISS_UPDATE + round - 1);
+      direct_miss_at[miss] = 1;
+      direct_status_in(miss + MISS_UPDATE + round, status, served);
+      if (served != miss + MISS_UPDATE + round) fail($sformatf("bench: %s was served in m + %0d", name, served - miss));
+      if (status[5] !== 1'b0 || status[9] !== (served >= miss + 4))
+        fail($sformatf("%s: bank pair 1 empty %b, drain active %b, expected 0 and %b (STATUS %h)", name, status[5], status[9], served >= miss + 4, status));
+      direct_settle(300);
+      direct_expect_issue(x, 1 + 2 * round, miss + 5, 1'b1, name);
+    end
+    direct_load_return(200, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(x, 19, miss + 5, 1'b0, "re-deferral and STATUS: X after B");
+    direct_expect_finished(x, x, "re-deferral and STATUS");
+    direct_expect_idle("re-deferral and STATUS");
+  endtask
+
+  // The same for a rotation. P on port 2 waits for load B, and Z, alone in
+  // bank pair 0, reads P's result. Each ret_miss m of another load
+  // re-defers P in its update cycle, so Z's source is not ready from then
+  // on, Z is rotated in s = m + 6 and is at issue_valid in s + 3. Z counts
+  // in the span until s and in reserved from s + 1, and the rotation extends
+  // the drain, so the reads served at the edges that end s - 1 to s + 7 must
+  // give bit 4 at 0 and bit 8 at 1.
+  task automatic rotation_pair_status();
+    int producer;
+    int z;
+    longint miss;
+    longint served;
+    logic [31:0] status;
+    string name;
+    direct_missed_load(3, 202);
+    producer = direct_send(2, LAT_ONE, 202, 5, 203);
+    z = direct_send(0, LAT_ONE, 203, 6, -1);
+    direct_wait_sent();
+    direct_wait_buffered(z, 40);
+    direct_cycles(10);
+    for (int round = 0; round < 9; round++) begin
+      name = $sformatf("rotation, STATUS served at the edge that ends s %s %0d", (round == 0) ? "-" : "+", (round == 0) ? 1 : round - 1);
+      direct_missed_load(3, 204);
+      direct_load_return(204, 1'b0, direct_cycle + 1);
+      miss = direct_miss_for_read(6, 6 + round - 1);
+      direct_miss_at[miss] = 1;
+      direct_status_in(miss + 6 + round, status, served);
+      if (served != miss + 6 + round) fail($sformatf("bench: %s was served in m + %0d", name, served - miss));
+      if (status[4] !== 1'b0 || status[8] !== 1'b1)
+        fail($sformatf("%s: bank pair 0 empty %b, drain active %b, expected 0 and 1 (STATUS %h)", name, status[4], status[8], status));
+      direct_settle(300);
+      if (!direct_issued_at(producer, miss + 5, 1'b1)) fail($sformatf("%s: P was not at issue_valid in m + 5 with poison 1", name));
+      if (!direct_issued_at(z, miss + 9, 1'b1)) fail($sformatf("%s: Z was not rotated in s = m + 6, at issue_valid in s + 3", name));
+    end
+    direct_load_return(202, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_finished(producer, z, "rotation and STATUS");
+    direct_expect_idle("rotation and STATUS");
+  endtask
+
+  // Drain status across a restore that cancels the rest of a drain. Bank
+  // pair 2 holds, in deferral order, one op of checkpoint 0, older ops of
+  // checkpoint 1 and count more of checkpoint 0, all waiting for loads that
+  // stay out. The ops of checkpoint 1 come first in program order, but they
+  // wait for l1, whose miss lane follows the first deferral. The ret_miss m
+  // of another load covers them all and they re-defer one a cycle, so the
+  // ops of checkpoint 1, selected after the update, are not covered again.
+  // A restore of checkpoint 0 in r = m + offset cancels every covered op
+  // that is left, and bit 10 must read 0 in each read served from r + 4 on.
+  task automatic restore_ends_drain(int count, int older, int offset);
+    int slow_load;
+    int first_op;
+    int olds [$];
+    int last_op;
+    longint miss;
+    longint restore;
+    longint served;
+    logic [31:0] status;
+    string name;
+    name = $sformatf("restore in m + %0d of a drain of %0d ops of checkpoint 0 and %0d of checkpoint 1", offset, count + 1, older);
+    slow_load = direct_send(3, LAT_LOAD, 1, -1, 206, 1'b1);
+    for (int i = 0; i < older; i++) olds.push_back(direct_send(2, LAT_ONE, 206, 7, -1, 1'b1));
+    direct_wait_sent();
+    direct_wait_issues(slow_load, 1, 40);
+    direct_missed_load(3, 205);
+    first_op = direct_send(2, LAT_ONE, 205, 8, -1);
+    direct_wait_sent();
+    direct_wait_buffered(first_op, 40);
+    direct_load_return(206, 1'b1, direct_cycle + 1);
+    direct_wait_buffered(olds[older - 1], 40);
+    for (int i = 0; i < count; i++) void'(direct_send(2, LAT_ONE, 205, 9, -1));
+    last_op = direct_next_id - 1;
+    direct_wait_sent();
+    direct_wait_buffered(last_op, 300);
+    direct_cycles(10);
+    if (direct_ops[olds[0]].deferred_at <= direct_ops[first_op].deferred_at || direct_ops[first_op + 1].deferred_at <= direct_ops[olds[older - 1]].deferred_at)
+      fail($sformatf("bench: %s: the deferrals are out of the planned order", name));
+
+    direct_missed_load(3, 207);
+    direct_load_return(207, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    restore = miss + offset;
+    direct_miss_at[miss] = 1;
+    direct_restore_at[restore] = 2'b01;
+    for (int i = 0; i < 6; i++) begin
+      direct_status_in(restore + 4 + 12 * i, status, served);
+      if (status[10] !== 1'b0 || status[6] !== 1'b0)
+        fail($sformatf("%s: drain active %b and bank pair 2 empty %b in r + %0d, expected 0 and 0 (STATUS %h)", name, status[10], status[6], served - restore, status));
+    end
+    direct_settle(400);
+    direct_expect_issue(first_op, 1, miss + 5, 1'b1, name);
+    foreach (olds[i]) begin
+      if (direct_ops[olds[i]].issues.size() != 2 || direct_ops[olds[i]].poisoned_issues() != 2)
+        fail($sformatf("%s: op %0d of checkpoint 1 issued %0d times (%0d poisoned), expected twice, poisoned, before l1 returns", name, olds[i], direct_ops[olds[i]].issues.size(), direct_ops[olds[i]].poisoned_issues()));
+    end
+    direct_status(status);
+    if (status[10] !== 1'b0 || status[6] !== 1'b0) fail($sformatf("%s: STATUS %h after the drain, expected no drain and pair 2 holding the ops of checkpoint 1", name, status));
+
+    direct_load_return(206, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    foreach (olds[i]) direct_expect_issue(olds[i], 2, (i == 0) ? miss + 5 : -1, 1'b0, {name, ": checkpoint 1 after l1"});
+    direct_expect_finished(slow_load, last_op, name);
+    direct_expect_idle(name);
+  endtask
+
   task automatic redefer_case(string name, int errors_before);
     int errors;
     errors = bench_errors - errors_before;
@@ -3709,6 +4243,16 @@ module bellatrix_iq_tb;
     redefer_restore_covered(0, 9);
     redefer_restore_covered(1, 9);
     redefer_case("restore with two covered deferrals outstanding", errors);
+    errors = bench_errors;
+    redefer_pair_status();
+    redefer_case("STATUS of a pair whose only op re-defers", errors);
+    errors = bench_errors;
+    rotation_pair_status();
+    redefer_case("STATUS of a pair whose only op is rotated", errors);
+    errors = bench_errors;
+    restore_ends_drain(60, 6, 16);
+    restore_ends_drain(120, 1, 30);
+    redefer_case("drain status after a restore that cancels the rest of the drain", errors);
     errors = bench_errors;
     redefer_drain_times(0, '{2, 3, 4, 5}, 170);
     redefer_drain_times(0, '{6, 0, 0, 0}, 172);
