@@ -1105,10 +1105,19 @@ more than 7. For example, an op X alone in its pair that waits for load A is
 re-deferred by the ``ret_miss`` of load B in cycle 0, issues in 5 and is at the
 deferral pins in 8, so it issues again in 16 at the earliest. A ``ret_miss``
 of A in cycles 1 to 9 then sees its first re-inserted issue 7 to 15 cycles
-later. An oldest entry that is not ready at the update is rotated in cycle 6
-and issues poisoned in 9, and the port's next op issues in 10. The
-reinsert_latency figure is measured where neither happens (section
-Verification figures).
+later. An oldest entry that is not ready at the update waits four cycles, is
+rotated in cycle 6 and issues poisoned in 9, and the port's next op issues in
+10. When no other pair has a ready head, for example when this pair is the
+only one that holds ops, cycle 9 is the first re-inserted issue. This is
+ordinary traffic: op Z at the head of its pair consumes X, X was re-deferred
+behind Z by an earlier ``ret_miss``, and the next update makes Z's source,
+woken poisoned by X's grant, not ready. The block misses the requirement of 7
+cycles in this case by 2 cycles, because a rotation waits for the broadcast
+that a late producer may still send, and we keep that wait so that a head
+whose producer issues clean in time is not re-deferred. A covered op that is
+still in execution at ``ret_miss``, as in the close-miss example, is outside
+the block's reach. The reinsert_latency figure covers every other case, with
+cleared slots ahead of the oldest op included (section Verification figures).
 
 Power
 ~~~~~
@@ -1123,27 +1132,31 @@ Verification figures
 The testbench compares every issue, credit and register read with a reference
 model. Its runs print these figures, each from the one run named:
 
-====================  ==============  ==================================================  =========
-Figure                Run             Measure                                             Target
-====================  ==============  ==================================================  =========
-issue_rate            test=workload   issues a cycle over 1,000 steady cycles of a        >= 4.0
-                                      ready stream
-issue_latency         test=chains     dispatch to issue of a ready op, empty sub-queue    <= 6
-dep_gap_local         test=chains     cycles between dependent single-cycle issues, one   <= 1
-                                      sub-queue
-dep_gap_remote        test=chains     the same across sub-queues                          <= 2
-drain_cycles          test=defer      ``ret_miss`` to the last re-inserted issue of a     <= 270
-                                      full buffer of independent ops that are all ready
-                                      at the return, the worst of one class, groups of
-                                      three class 2 and three class 0, and a random mix
-                                      of classes
-reinsert_latency      test=defer      ``ret_miss`` to the first re-inserted op at         <= 7
-                                      ``issue_valid`` on any port, poisoned or not, the
-                                      worst of one miss and of two outstanding misses
-                                      with the later one returning first, every covered
-                                      op written before ``ret_miss`` and the oldest
-                                      entries ready at the update
-mbist_cycles          test=mbist      start to done of one session, all 32 macros         <= 11,999
-====================  ==============  ==================================================  =========
+==============================  ==============  ==================================================  =========
+Figure                          Run             Measure                                             Target
+==============================  ==============  ==================================================  =========
+issue_rate                      test=workload   issues a cycle over 1,000 steady cycles of a        >= 4.0
+                                                ready stream
+issue_latency                   test=chains     dispatch to issue of a ready op, empty sub-queue    <= 6
+dep_gap_local                   test=chains     cycles between dependent single-cycle issues, one   <= 1
+                                                sub-queue
+dep_gap_remote                  test=chains     the same across sub-queues                          <= 2
+drain_cycles                    test=defer      ``ret_miss`` to the last re-inserted issue of a     <= 270
+                                                full buffer of independent ops that are all ready
+                                                at the return, the worst of one class, groups of
+                                                three class 2 and three class 0, and a random mix
+                                                of classes
+reinsert_latency                test=defer      ``ret_miss`` to the first re-inserted op at         <= 7
+                                                ``issue_valid`` on any port, poisoned or not, the
+                                                worst of one miss, of two outstanding misses
+                                                with the later one returning first, and of cleared
+                                                slots ahead of the oldest live op, every covered
+                                                op written before ``ret_miss`` and the oldest
+                                                entries ready at the update
+reinsert_latency_waiting_head   test=defer      the same with the oldest entry of the only pair     <= 7,
+                                                that holds ops not ready at the update, so that     missed
+                                                it is rotated (section Drain and re-insertion)
+mbist_cycles                    test=mbist      start to done of one session, all 32 macros         <= 11,999
+==============================  ==============  ==================================================  =========
 
-The planned values are 4.0, 5, 1, 2, about 260, 5 and 2,575.
+The planned values are 4.0, 5, 1, 2, about 260, 5, 9 and 2,575.
