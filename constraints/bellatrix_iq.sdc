@@ -158,10 +158,10 @@ if {$mode eq "flow"} {
 # core_rst_n and axi_rst_n are asynchronous. Each is bounded to one core
 # cycle from the pin to its synchronizer (and, with test_mode 1, to every
 # register it resets), and its hold is not checked because the synchronizer
-# absorbs any arrival. axi_rst_n also reaches the AXI slave's channel
-# registers through the gated response valids below, in every mode, and the
-# same bound holds there, since the synchronized reset clears them two
-# axi_clk edges after the pin falls.
+# absorbs any arrival. axi_rst_n also reaches the AXI slave's two response
+# valid registers through the gated valids below, in every mode, and the same
+# bound holds there, since the synchronized reset clears them two axi_clk
+# edges after the pin falls.
 set reset_ports [get_ports {core_rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 set_false_path -hold -from $reset_ports

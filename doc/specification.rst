@@ -713,9 +713,13 @@ Outside test mode the one place where a raw pin acts at once is the AXI
 slave's two response valids. The AXI protocol wants them low while the slave is in reset, and
 ``axi_rst_n`` may fall at any time, so the pin gates ``s_axi_bvalid`` and
 ``s_axi_rvalid`` beside the west pins. The slave's handshake takes the gated
-valids, so a response that the pin has hidden is never taken. A pin that falls
-near an axi_clk edge can leave the slave's channel registers either way, which
-does no harm, because the synchronized reset clears them two edges later. The
+valids to clear its two response valid registers, so a response that the pin
+has hidden is never taken. The channel's held registers let go of a response
+as soon as the ready meets the registered valid, pin or not, and a channel
+whose held registers are clear launches no access. A pin that falls near an
+axi_clk edge can therefore leave only the two response valid registers either
+way, which does no harm, because no access can be launched or served twice
+from them and the synchronized reset clears them two edges later. The
 constraints bound the path from the pin to both outputs to one core cycle,
 the output budget included.
 

@@ -62,6 +62,8 @@ module biq_axi_slave (
 
   // Address, data and read address are taken independently and held until
   // their response has been accepted.
+  logic       write_response_valid;
+  logic       read_response_valid;
   logic       write_address_held;
   logic       write_data_held;
   logic       read_address_held;
@@ -69,9 +71,18 @@ module biq_axi_slave (
   logic [9:0] read_address;
   logic       write_response_done;
   logic       read_response_done;
+  logic       write_response_ended;
+  logic       read_response_ended;
 
-  assign write_response_done = s_axi_bvalid && s_axi_bready;
-  assign read_response_done  = s_axi_rvalid && s_axi_rready;
+  // A response is delivered only through the gated valid at the pins, but the
+  // channel's held flops let go of it as soon as the ready meets the registered
+  // valid. The raw reset pin then reaches only the two response valid flops,
+  // and while a held flop is clear its channel cannot launch, so a pin that
+  // falls near an edge can never serve an access twice.
+  assign write_response_done  = s_axi_bvalid && s_axi_bready;
+  assign read_response_done   = s_axi_rvalid && s_axi_rready;
+  assign write_response_ended = write_response_valid && s_axi_bready;
+  assign read_response_ended  = read_response_valid && s_axi_rready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,19 +92,19 @@ module biq_axi_slave (
     end else begin
       if (s_axi_awvalid && !write_address_held) begin
         write_address_held <= 1'b1;
-      end else if (write_response_done) begin
+      end else if (write_response_ended) begin
         write_address_held <= 1'b0;
       end
 
       if (s_axi_wvalid && !write_data_held) begin
         write_data_held <= 1'b1;
-      end else if (write_response_done) begin
+      end else if (write_response_ended) begin
         write_data_held <= 1'b0;
       end
 
       if (s_axi_arvalid && !read_address_held) begin
         read_address_held <= 1'b1;
-      end else if (read_response_done) begin
+      end else if (read_response_ended) begin
         read_address_held <= 1'b0;
       end
     end
@@ -115,12 +126,10 @@ module biq_axi_slave (
   // Ready and valid outputs fall with the synchronized reset, so no transfer
   // is taken at the first clock edge in reset, where the registers clear.
   // The response valids fall with the raw pin as well, since the AXI protocol
-  // wants them low from an asynchronous reset on, and the handshakes use the
-  // gated valids, so a response cut off by the pin is never taken. A pin that
-  // falls near an edge can leave those flops either way until the synchronized
-  // reset clears them two edges later.
-  logic write_response_valid;
-  logic read_response_valid;
+  // wants them low from an asynchronous reset on, and the response valid flops
+  // clear only on the gated valids, so a response cut off by the pin is never
+  // taken. A pin that falls near an edge can leave those two flops either way
+  // until the synchronized reset clears them two edges later.
 
   assign s_axi_awready = !write_address_held && rst_n;
   assign s_axi_wready  = !write_data_held && rst_n;

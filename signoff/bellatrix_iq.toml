@@ -104,16 +104,16 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan, stitched by location after global placement and again in clock-tree order after the tree"
 
 # crossings
-# The raw axi_rst_n also gates the two AXI response valids, and the channel
-# registers take the gated valids in their handshake, so the pin reaches
-# those registers besides its synchronizer. This entry comes first so that it
-# takes those crossings.
+# The raw axi_rst_n also gates the two AXI response valids, and the response
+# valid registers clear on the gated valids, so the pin reaches those two
+# registers besides its synchronizer. This entry comes first so that it takes
+# those crossings.
 [[crossing]]
 scheme = "other"
 from = ["axi_rst_n"]
-to = ["u_control.u_axi_slave.*_held*", "u_control.u_axi_slave.*_response_valid*"]
+to = ["u_control.u_axi_slave.*_response_valid*"]
 modes = ["func", "mbist"]
-reason = "the AXI protocol wants the response valids low from an asynchronous reset on, so the raw pin gates them and the handshake uses the gated valids; a pin that falls near an edge may leave these registers either way, and the synchronized reset clears them two axi_clk edges later"
+reason = "the AXI protocol wants the response valids low from an asynchronous reset on, so the raw pin gates them and their registers clear only on the gated valids; a pin that falls near an edge may leave these two registers either way, their channel cannot launch an access then because its held registers have let go, and the synchronized reset clears them two axi_clk edges later"
 
 [[crossing]]
 scheme = "reset"
