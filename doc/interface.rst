@@ -323,7 +323,12 @@ cancels it. Ops issued poisoned after that wait in the buffer for the next
 ``ret_miss``. The ops of a port are re-inserted in the order in which they were
 deferred, at most one a cycle. When the oldest op of a pair had its deferral at
 the pins in cycle ``m - 3`` or earlier and its sources are ready at the
-update, it is at ``issue_valid`` in cycle ``m + 5``. A deferral at the pins in
+update, it is at ``issue_valid`` in cycle ``m + 5``, provided that every
+restore that cancelled ops deferred ahead of it on that port was at the pins in
+cycle ``m - 4`` or earlier. If such a restore was at the pins in ``m - 4`` and
+a deferral of that port at the pins in ``m - 2`` is written to the bank of the
+op's slot, the op is at ``issue_valid`` in ``m + 6``, as for any deferral write
+that needs the bank of the drain's next read (below). A deferral at the pins in
 cycle ``d`` during a drain that covers it is at ``issue_valid`` again in
 ``d + 8`` at the earliest.
 

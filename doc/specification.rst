@@ -213,7 +213,8 @@ poisoned is returned in the same way (section Re-insertion and drain). The
 deferral register at the pins is also the write data register of the bank
 pair's six macros. A deferral at the pins in cycle ``d`` is written at the FIFO
 tail, into the even or odd bank by the slot's parity, at the end of cycle
-``d + 1``. The slot's valid and checkpoint bits are flops.
+``d + 1``. The slot's checkpoint bit is also kept in a flop (section Cleared
+slots and the head).
 
 The deferral lanes have no back-pressure, so space is reserved at select. Each
 bank pair keeps one reservation counter for each checkpoint. A poisoned op of
@@ -568,8 +569,8 @@ or earlier. At the end of cycle 2:
   are cleared, so no cancelled op issues or broadcasts
   from cycle 3 on;
 * every buffer slot, slot read in flight and re-insertion entry of ``c`` is
-  cleared, the head skips cleared slots and the tail moves back over cleared
-  slots at the tail end, but never behind the next slot to be read;
+  cleared, and the tail moves back over cleared slots at the tail end, but
+  never behind the next slot to be read;
 * the reservation counter of ``c`` and its count of covered ops not yet
   written are cleared, including a reservation made in cycle 2;
 * the wait count of a re-insertion queue whose oldest entry is of ``c``
@@ -593,6 +594,80 @@ Rules for the neighbours). Those ops may be consumers of cancelled ops, and a
 consumer left in the buffer would wait for a broadcast that never comes. The neighbour rules of the interface document
 keep cancelled ops from coming back: from the cycle the restore is at the pins,
 execution sends no deferral and no load return for them.
+
+Cleared slots and the head
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restore does not visit the slots. Each bank pair keeps a clear mark for each
+checkpoint, and a restore of ``c`` moves the mark of ``c`` to the tail, after
+the tail has moved back, so every slot of ``c`` from the head up to the mark
+reads as cleared. Slots written later lie past the mark and are live. The last
+slot written for each checkpoint is kept too, because the tail moves back to
+just past the last live slot of the other checkpoint. That slot is always live.
+
+Each slot's checkpoint bit is also held in a flop, 256 a pair. The tail slot
+takes the checkpoint bit of the deferral pins in every cycle in which the pair
+is not full, whether or not a deferral is written, so the deferral valid
+does not reach the 256 enables. The bit of a written slot is therefore
+valid from the cycle after its write. The flops have no reset and are not scan
+flops (section Test logic). A bit outside the slots from the head to the tail
+may hold anything, and no logic reads it there.
+
+From the marks and these bits the pair finds, in every cycle, the first live
+slot at or after the head. While it holds no live op ahead of the head (no
+live entry in the re-insertion queue, no live slot read in flight and no
+re-inserted op on its way to the issue register), the head goes to that slot
+and reads it in the same cycle, passing every cleared slot before it at once.
+When no slot is live, the head goes to the tail. A restore counts in the cycle
+in which it is applied, so the slots that it clears are passed in that cycle.
+The passed slots lie ahead of every op that the pair holds, so the span
+(section Deferral and buffer space) never counted them. While a live op is
+held, the head reads one slot a cycle, cleared or not, because cleared slots
+between held ops count in the span. Those leave the re-insertion queue once
+no live entry is ahead of them (section Re-insertion and drain), and if the
+live ops ahead of them issue first, the head passes the rest at once.
+
+For example, bank pair 1 holds 60 ops of checkpoint 0 and behind them one op X
+of checkpoint 1 that waits for a load, and its re-insertion queue holds the
+four oldest ops. A restore of checkpoint 0 is at the pins in cycle ``r`` and
+applied in ``r + 2``. In that cycle the four entries leave, and the head passes
+the other 56 slots and reads X's slot. X fills the queue in ``r + 4`` and is
+looked up in ``r + 5``. With ``ret_miss`` at the pins in ``m = r + 4``, X is
+selected in ``m + 2`` and is at ``issue_valid`` in ``m + 5``. The read must
+come by ``m - 2``, so a restore later than ``m - 4`` cannot give ``m + 5``, and
+a deferral write on the bank of X's slot in ``r + 2`` delays it by one cycle.
+
+The search has two levels of 16. Every input comes from a register: the head,
+the tail, the clear marks, the checkpoint bits and the restore. Each pointer is
+decoded into a group and an index thermometer, and every slot forms from them
+whether it lies in the window from the head to the tail and, for each
+checkpoint, whether it lies between that checkpoint's mark and the tail. A
+slot is live when it is in the window and past the mark of its own checkpoint,
+and a restore empties the second range of its checkpoint at the group decode.
+The group level takes the OR of each group of 16 live bits and picks the first
+group from the head's group up, or else, wrapped, from group 0. The slot level
+finds the lowest live slot of every group, and in the head's group also the
+lowest at or above the head, and encodes it, so the group level's choice
+selects a slot number. No adder is on the path, and the slot after it, the
+head after the read, is formed from the selected one-hot. We estimate 22 gate
+levels from the registers to the slice-buffer address registers: 7 to the live
+bits (3 of decode, 2 of range, 2 to select by checkpoint and mask), 2 for the
+group OR, 6 for the group choice, 4 to select the encoded slot number, and 3
+for the read, bank and MBIST collar muxes. Buffers for the fanout of the
+restore, the head and the marks to 256 slots add about three more. The macro
+enable of a read does not wait for the test against a write on its bank,
+because the write takes the enable and the address anyway.
+
+Pointers carry two lap bits, so a mark that the head has passed reads as
+behind the head rather than far ahead of it. Such a mark stands for the head:
+no slot before it is cleared or covered by the drain. The next cycle brings the
+mark up to the head, and a mark past a pulled-back tail comes back to the tail.
+The marks therefore do not follow the head's move in the same cycle, which
+keeps them off the deferral and read paths. A slot read in flight carries
+whether it was live and its checkpoint, so a restore in the two cycles of the
+read marks it cleared without waiting for the macro word. A slot read is
+covered by the drain when the drain's end is not behind the head in the cycle
+after the read.
 
 Credits
 ~~~~~~~
@@ -751,7 +826,9 @@ shift   both 10 ns (100 MHz)               scan_en 1, test_mode 1
 Test logic
 ----------
 
-Every flop except the reset synchronizers is a scan flop. The flops are
+Every flop except the reset synchronizers and the 1,024 slot checkpoint bits of
+the bank pairs (section Cleared slots and the head) is a scan flop. The core_clk
+chains have no room for the checkpoint bits, so scan does not test them. The flops are
 stitched by location after the first global placement into 32 chains of at most
 500 flops, and stitched again in clock-tree order once the tree is built, so
 that each flop shifts into one that is clocked no later than itself. The axi_clk flops form chain 31 on their own, which leaves 31 chains
@@ -926,7 +1003,9 @@ leave 160 places (1%). This is the tightest budget, so every new flop is counted
 against it. At 29 entries the same run record projects about 80,600 cells and
 14,650 flops, a scan margin of about 6%, which is why 29 was chosen.
 The deferral registers double as the banks' collar data registers, and the
-reserved dispatch bits are not registered, for this reason. The axi_clk flops
+reserved dispatch bits are not registered, for this reason. The 1,024 slot
+checkpoint bits of the bank pairs are plain flops and take no place, and the
+lap bits of the bank pairs' pointers add 28 scan flops. The axi_clk flops
 fit chain 31 with room to spare.
 
 Outline
@@ -1097,7 +1176,9 @@ that the 29-entry figures above leave (15,500 less the 14,582 core_clk flops
 of 14,650), so it is not planned.
 
 The first re-inserted issue is in cycle 5 when the oldest entry of some pair
-is covered, looked up and ready at the update. A covered op whose deferral is
+is covered, looked up and ready at the update. Cleared slots ahead of it cost
+nothing when the restore that cleared them was at the pins in cycle -4 or
+earlier (section Cleared slots and the head). A covered op whose deferral is
 still on its way at ``ret_miss`` issues at the earliest 8 cycles after its
 deferral is at the pins (written in ``d + 1``, read, filled and looked up by
 ``d + 4``, selected in ``d + 5``). With two misses close together this gives

@@ -52,7 +52,8 @@ module biq_reinsert_queue
   output logic [2:0]                        entry_count,
   output logic [2:0]                        pop_count,
   output logic                              covered_any,
-  output logic                              occupied
+  output logic                              occupied,
+  output logic                              holds_live
 );
 
   localparam int N = 4;
@@ -341,6 +342,7 @@ module biq_reinsert_queue
 
   assign covered_any = |(entry_valid & covered & ~cleared);
   assign occupied    = |entry_valid;
+  assign holds_live  = |live;
 
   // winner's word, timed like a payload read
   logic               stage1_loaded;

@@ -223,6 +223,7 @@ module biq_slice
   logic [2:0]         queue_pop_count;
   logic               queue_covered_any;
   logic               queue_occupied;
+  logic               queue_live;
 
   biq_reinsert_queue u_reinsert (
     .clk               (clk),
@@ -255,7 +256,8 @@ module biq_slice
     .entry_count       (queue_count),
     .pop_count         (queue_pop_count),
     .covered_any       (queue_covered_any),
-    .occupied          (queue_occupied)
+    .occupied          (queue_occupied),
+    .holds_live        (queue_live)
   );
 
   // bank pair
@@ -278,6 +280,7 @@ module biq_slice
     .queue_pop_count   (queue_pop_count),
     .queue_covered_any (queue_covered_any),
     .queue_occupied    (queue_occupied),
+    .queue_live        (queue_live),
     .reinsert_pending  (reinsert_pending),
     .land_valid        (land_valid),
     .land_covered      (land_covered),
