@@ -4,7 +4,8 @@
 Reads FOLDER/chains.tsv, flops.tsv and netlist.v from scripts/scan_trace.tcl.
 Every chain must end on its own scan output, hold at most 500 flops of one
 clock, and shift in the simulation by exactly its traced length. Spare flops
-(spare_*) are counted apart, and every other scan flop must be on a chain. The netlist
+(spare_*) are counted apart, and every other scan flop must be on a chain.
+The slot checkpoint bits are counted apart among the plain flops. The netlist
 runs in Verilator with cell models that Yosys builds from the kit's Liberty.
 
 Seen to fail on a corrupted copy of the trace (one length changed by one in
@@ -27,6 +28,9 @@ from pathlib import Path
 
 CHAINS = 32
 LONGEST = 500
+CHECKPOINT_BITS = 4 * 256
+SLOT_CHECKPOINT = re.compile(r"u_bank_pair\.slot_checkpoint\\?\[\d+\\?\]")
+RESET_STAGE = re.compile(r"reset_sync\.stage[12]\b")
 VTS = ("L", "R", "SL")
 LIB_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 GROUPS = ("SEQ_{vt}_SS_nldm_220123.lib", "INVBUF_{vt}_SS_nldm_220122.lib.gz", "SIMPLE_{vt}_SS_nldm_211120.lib.gz",
@@ -59,9 +63,20 @@ def structure(folder, chains_expected, errors):
         print(f"chain {chain:>2}: {length:>4} flops, clock {row['clocks'] or '-'}, inverted {row['inverted']}")
     if int(counts["chained_flops"]) != int(counts["scan_flops"]):
         errors.append(f"{int(counts['scan_flops']) - int(counts['chained_flops'])} scan flops are on no chain")
+    # The bank pairs' slot checkpoint bits are plain flops on purpose: the
+    # core_clk chains have no room for them. They are counted apart, and every
+    # other plain flop must be a reset synchronizer stage.
+    names = [name for name in counts.get("plain_flop_names", "").split(",") if name]
+    checkpoint_bits = [name for name in names if SLOT_CHECKPOINT.search(name)]
+    others = [name for name in names if not SLOT_CHECKPOINT.search(name) and not RESET_STAGE.search(name)]
+    if len(checkpoint_bits) != CHECKPOINT_BITS:
+        errors.append(f"{len(checkpoint_bits)} slot checkpoint bits, not {CHECKPOINT_BITS}")
+    if others:
+        errors.append(f"{len(others)} plain flops are neither reset stages nor slot checkpoint bits, such as {others[0]}")
     print(f"scan flops {counts['scan_flops']}, on chains {counts['chained_flops']}, spare flops {counts['spare_flops']},"
-          f" plain flops {counts['plain_flops']}"
-          f" ({counts.get('plain_flop_names', '')[:200]})")
+          f" slot checkpoint bits {len(checkpoint_bits)},"
+          f" other plain flops {len(names) - len(checkpoint_bits)}"
+          f" ({','.join(name for name in names if name not in checkpoint_bits)[:200]})")
     return rows
 
 
