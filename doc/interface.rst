@@ -4,9 +4,12 @@ Bellatrix-IQ interface
 Bellatrix-IQ sits between rename on its north edge and register read and
 execution on its south edge. The retire unit drives its east edge, and the
 chip's control bus, scan and MBIST status use its west edge. Every input is
-registered next to its pin and every output comes from a register, so each
-neighbour sees the block one register deep. The AXI response valids are also
-gated by ``axi_rst_n`` itself (section Resets). Buses with several lanes are
+registered in the cycle in which it is at the pins, some behind gates
+(integration notes, section Pins and budgets), and every output comes from a
+register, so each neighbour sees the block one register deep. ``disp_valid``
+and ``defer_valid`` also feed the MBIST start check directly, across the strip
+(section MBIST registers). The AXI response valids are also gated by
+``axi_rst_n`` itself (section Resets). Buses with several lanes are
 packed vectors, with lane ``i`` in bits ``[i*W +: W]`` for a lane of ``W``
 bits.
 
@@ -434,14 +437,23 @@ return). A write takes effect in the slices one core cycle after the register
 file serves it.
 
 STATUS bit q is 1 while sub-queue q holds no valid entry. Bit 4 + p is 1 while
-bank pair p holds no valid slot, no reservation and no re-insertion entry. Bit
-8 + p is 1 while bank pair p drains: from cycle ``m + 4`` after a ``ret_miss``
-in cycle ``m``, up to and including the cycle after the select of the last op
-that the drain covers, so it reads 0 from the cycle before that op is at
-``issue_valid``. A rotation
-extends it in the same way. For a pair with nothing to drain the bit is 1 for
-cycle ``m + 4`` alone. Bit 12 is the MBIST busy bit. Bit 13 (defer_drop) is 1
-once a deferral has been dropped (section Deferral). Bits [31:14] are reserved
+the head and the tail of bank pair p meet, so that no slot lies between them,
+cleared or not, and the pair holds no reservation, no slot read in flight and
+no re-insertion entry, cleared or not. An op selected poisoned counts as a
+reservation from the cycle after its select (section Deferral). Bits [7:0] show
+the sub-queues and bank pairs as they stood in the cycle that ends at the
+serving edge, one cycle earlier than the other registers.
+
+Bit 8 + p is 1 while bank pair p drains: from cycle ``m + 4`` after a
+``ret_miss`` in cycle ``m``, up to and including the cycle after the select of
+the last op that the drain covers, so it reads 0 from the cycle before that op
+is at ``issue_valid``. A rotation extends it in the same way. For a pair with
+nothing to drain the bit is 1 for cycle ``m + 4`` alone. A read served at the
+edge that ends cycle ``X`` returns bits [11:8] as they are in cycle ``X + 1``,
+so the first read that shows the drain of a ``ret_miss`` in cycle ``m`` is one
+served at the edge that ends cycle ``m + 3``. Bit 12 is the MBIST busy bit.
+Bit 13 (defer_drop) is 1 once a deferral has been dropped (section Deferral).
+Bits [31:14] are reserved
 and read 0. There is no bit for the return of the initial credits, because the
 register file serves no core-domain access before that return, so such a bit
 would read 1 on every access.
@@ -493,14 +505,30 @@ reads the same in releases 1.1 and 1.2. A 0 in bit 13 of release 1.1 does not
 show that no deferral was dropped, so software must know the block's release
 from the chip's own revision before it reads bit 13.
 
-ISSUE_COUNT adds one for each ``issue_valid`` bit, re-inserted ops included.
-DEFER_COUNT adds one for each deferral written into a bank pair. VIOLATION_COUNT
-adds one for each lane dropped under the dispatch rules. A lane at the pins in
-cycle ``d`` counts as an event of cycle ``d + 2``. RESTORE_COUNT adds one
-for each ``ret_restore`` bit applied, so a restore of both checkpoints adds two.
-The counters count while count_enable is 1 and hold while it is 0. An event in
-the cycle that ends at the serving edge of a CONTROL write counts under the old
-count_enable.
+The counters count while count_enable is 1 and hold while it is 0. Each event
+belongs to one cycle, and the counter takes it at the edge that ends that
+cycle:
+
+===============  ==========================================  ==========================
+Counter          Adds one for                                Event cycle
+===============  ==========================================  ==========================
+ISSUE_COUNT      each ``issue_valid`` bit, re-inserted ops   the cycle ``i`` in which
+                 included                                    the bit is at the pins
+DEFER_COUNT      each deferral written into a bank pair      ``d + 1`` for a deferral
+                                                             at the pins in ``d``
+VIOLATION_COUNT  each lane dropped under the dispatch rules  ``d + 2`` for a lane at
+                                                             the pins in ``d``
+RESTORE_COUNT    each ``ret_restore`` bit applied, so a      2 for a restore at the
+                 restore of both checkpoints adds two        pins in cycle 0
+===============  ==========================================  ==========================
+
+An event in the cycle that ends at the serving edge of a CONTROL write counts
+under the old count_enable, and one in the cycle after it under the new one.
+A COUNTER_CLEAR served at that edge wins over an event of the cycle that ends
+there, and an event of the next cycle is counted from 0. For example, a clear
+served at the edge that ends cycle 7 loses an issue at the pins in cycle 7 and
+a deferral at the pins in cycle 6, and counts a deferral at the pins in cycle
+7.
 
 MBIST registers
 ---------------
@@ -516,8 +544,10 @@ is 1 and keeps its final value, which is 2,575 for every session.
 A start is refused unless the block is empty, which means that no sub-queue
 entry, reservation, buffer slot, re-insertion entry, lane or pipeline register
 is valid. The check sees the slices two cycles late and makes up for it with the
-pins. For a start that the register file serves at the edge that ends cycle
-``X``, the block is not empty if any of these was valid in cycle ``X - 2``, or
+``disp_valid`` and ``defer_valid`` pins, which feed it directly as well as
+their own registers. For a start that the register file serves at the edge
+that ends cycle ``X``, the block is not empty if any of these was valid in
+cycle ``X - 2``, or
 if it took a lane or a deferral at the pins in any of cycles ``X - 3`` to
 ``X - 1``. Everything that is valid at the serving edge is therefore seen, and
 the block counts as not empty for two more cycles after its last op has left. For
@@ -582,10 +612,18 @@ the slave takes at F or later is served normally, and one taken before F is
 answered SLVERR.
 
 Let ``axi_rst_n`` fall a setup time before rising edge B1 of axi_clk, and let
-B2 and B3 be the next two rising edges. ``s_axi_bvalid`` and ``s_axi_rvalid``
-are 0 from the fall of the pin, which gates them directly, as the AXI protocol
-requires of a slave during reset (The AMBA AXI and ACE protocol specification,
-section Reset). A response that was valid is never taken, even when the master
+B2 and B3 be the next two rising edges. The pin gates ``s_axi_bvalid`` and
+``s_axi_rvalid`` directly, as the AXI protocol requires of a slave during reset
+(The AMBA AXI and ACE protocol specification, section Reset). Both are 0 at the
+pins at the latest one core cycle (952 ps) after the pin falls, with the 665 ps
+output budget counted in that cycle, so a master that samples at B1 may still
+see a valid at 1 that falls just after B1. If it holds the matching ready at 1
+and takes the response at B1, the access has been served and the slave ends the
+transfer at B1 as after any handshake. Its held registers let go of the
+response on the registered valid and the ready, so no access is launched or
+served again. Its response valid register clears only on the gated valid, so it
+may or may not clear at B1, and the synchronized reset clears it at B3. A
+response that the master does not take at B1 is never taken, even when it
 holds ``s_axi_bready`` or ``s_axi_rready`` at 1. The AXI domain's reset
 asserts at B2. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0
 from just after B2, because they are gated by the synchronized reset (the
@@ -639,21 +677,26 @@ deferral write and drain read on one bank       the write takes the cycle, the r
                                                 of that port issues one cycle later (section Restore and
                                                 miss return)
 deferral and drain read at a full pair          a deferral at the pins in cycle ``d`` is dropped if 256
-                                                slots of its pair hold unread ops at the start of cycle
-                                                ``d``, the deferral at the pins in cycle ``d - 1``
-                                                counted as one of them. A drain read in cycle ``d`` frees its slot for a
-                                                deferral at the pins from ``d + 1``. A drop takes no bank
-                                                cycle, and the read goes on. The specification gives the
-                                                first read after a ``ret_miss`` (section Drain and
-                                                re-insertion)
+                                                slots of its pair hold unread ops in cycle ``d``. They
+                                                include every deferral at the pins up to cycle ``d - 1``
+                                                that was written, and no dropped one. A slot counts as
+                                                read from the cycle after the drain reads it, so a read
+                                                in cycle ``d`` frees its slot for a deferral at the pins
+                                                from ``d + 1``. A restore applied at the end of cycle
+                                                ``d`` already counts for the deferral at ``d`` (next
+                                                row). A drop takes no bank cycle, and the read goes on.
+                                                The specification gives the first read after a
+                                                ``ret_miss`` (section Drain and re-insertion)
 restore and dispatch at the pins in one cycle   the lane of that checkpoint is cancelled and its credit
                                                 returned in cycle 3, as is a lane in cycle 1
 restore and deferral                            a deferral of the restored checkpoint before the restore
                                                 is written and then cleared. None may follow it
-restore and a deferral into a full pair         a deferral in cycle 2 of the restore sees the tail pulled
-                                                back. It is written if that frees the tail slot and
-                                                dropped otherwise, which sets defer_drop. A deferral in
-                                                cycle 0 or 1 finds the tail where it was
+restore and a deferral into a full pair         a restore at the pins in cycle 0 is applied at the end of
+                                                cycle 2, and a deferral at the pins in cycle 2 already
+                                                finds the tail pulled back over the cleared slots at the
+                                                tail end. It is written if fewer than 256 unread slots
+                                                are left and dropped otherwise, which sets defer_drop. A
+                                                deferral in cycle 0 or 1 finds the tail where it was
 restore during a drain                          cleared slots and re-insertion entries are skipped, and
                                                 the drain goes on with the ops that remain
 restore and ``ret_miss`` in one cycle           both apply in cycle 2, and the drain covers only the ops
@@ -680,8 +723,11 @@ MBIST start and ops in the block                SLVERR and nothing starts while 
 lane and a returned credit in one cycle         the lane cannot use that credit. It is written only
                                                 against an older credit, and is otherwise dropped and
                                                 counted (section Dispatch)
-AXI reset while a response waits                the valid falls with the pin, and the response is never
-                                                taken (section Resets)
+AXI reset while a response waits                the valid is 0 at the pins one core cycle after the pin
+                                                falls at the latest. A master that samples the valid at 1
+                                                at the first axi_clk edge after the fall may take the
+                                                response there, and otherwise it is never taken (section
+                                                Resets)
 deferral during core reset or an MBIST session  ignored, so it is no drop and leaves defer_drop as it is
                                                 (section AXI4-Lite)
 first cycle after core reset                    inputs are taken. A lane has no credit yet and is a
@@ -692,7 +738,9 @@ first cycle after AXI reset                     the request is taken and served 
                                                 returns defer_drop as it stands, since an AXI reset
                                                 neither sets nor clears it
 core reset during an MBIST session              the session ends, busy and done read 0
-COUNTER_CLEAR and an event in one cycle         the clear wins and the event is not counted
+COUNTER_CLEAR and an event in one cycle         the clear wins over an event of the cycle that ends at its
+                                                serving edge, and the event is not counted. The counters
+                                                give each event's cycle (section AXI4-Lite)
 COUNTER_CLEAR and a dropped deferral            the flag clears one edge after the counters. A drop up to
                                                 the edge at which the counters clear is cleared, and a
                                                 drop in the cycle after that edge is kept (section
@@ -706,7 +754,8 @@ Rules for the neighbours
 The block does not check these rules, and the testbench keeps them.
 
 * Rename is reset by ``core_rst_n``. It sends at most one lane to a sub-queue in
-  a cycle and only against a credit. A lane that breaks this is dropped and
+  a cycle and only against a credit, which it may use from the cycle after the
+  credit is at ``credit_count``. A lane that breaks this is dropped and
   counted.
 * Rename drops every credit it holds when core reset starts or an MBIST session
   starts, and starts again from the credits the block returns.

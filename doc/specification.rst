@@ -217,13 +217,17 @@ tail, into the even or odd bank by the slot's parity, at the end of cycle
 
 The deferral lanes have no back-pressure, so space is reserved at select. Each
 bank pair keeps one reservation counter for each checkpoint. A poisoned op of
-checkpoint ``c`` counts in it from the cycle after its select, its deferral
-write takes one away, and a restore of ``c`` clears the counter. A poisoned op
+checkpoint ``c`` counts as a reservation from the cycle after its select. In
+that cycle it is in the port's grant register, and the counter of ``c`` takes
+it in at the end of the cycle, so the space rule and the empty check below add
+a poisoned grant register to the two counters. Its deferral write takes one
+away, and a restore of ``c`` clears the counter. A poisoned op
 of a sub-queue is selected only while its bank pair has room for it at the tail:
 
     free = 256 - span - reserved
 
-where ``reserved`` is the sum of both counters and ``span`` is a count of the
+where ``reserved`` is the sum of both counters and the poisoned grant register,
+and ``span`` is a count of the
 ops that the pair holds: the slots from the read pointer to the tail, cleared
 slots included, the slot reads in flight, the entries of the re-insertion queue
 and the re-inserted ops selected clean that have not yet reached the issue
@@ -240,11 +244,10 @@ reuse. The interface document gives these cycles at the pins (section
 Deferral).
 
 STATUS reads a bank pair as empty while its head and tail meet and it holds no
-reservation, no slot read in flight and no re-insertion entry. An op selected
-poisoned is only in the port's grant register in the cycle after its select,
-one cycle before its reservation is counted, so a poisoned grant register also
-keeps the pair from reading empty. This covers a re-deferral, a rotation and a
-poisoned op of the sub-queue alike.
+reservation, no slot read in flight and no re-insertion entry. The reservation
+includes the poisoned grant register, so an op selected poisoned keeps the pair
+from reading empty from the cycle after its select. This covers a re-deferral,
+a rotation and a poisoned op of the sub-queue alike.
 
 A deferral write takes one from a counter only while it is above 0. Each
 counter has nine bits, because one checkpoint can hold all 256 reservations,
@@ -789,6 +792,16 @@ cycle ``X`` thus sees the slices of ``X - 2`` and the pins of ``X - 3`` to
 (interface document, section MBIST registers). The price is a start refused up
 to two cycles after the block has emptied.
 
+The pins reach the top register through the OR alone, with no register of
+their own on the way, so these are input paths of their ports and have the
+inside budgets of section Timing: 447 ps from ``disp_valid`` and 542 ps from
+``defer_valid``, or about 407 and 497 ps after setup and the 5% derate. The
+dispatch pins stand over the middle column, about 148 to 228 um from the west
+end of the core, and ``defer_valid[3]`` under slice 3, about 285 to 362 um from
+it. No placement constraint holds the register, so the placer puts it where
+these paths and its own path on to the register file fit, and timing checks
+them like any other port path.
+
 Each collar puts its mux ahead of the registers that drive the macro pins. The
 comparator works on the read data in parallel with the functional capture and
 sets a sticky fail flag, which the bus clears at the start of a session. No test
@@ -929,6 +942,12 @@ them on axi_clk, so 15,340 core_clk flops fill chains 0 to 30 at 495 each and
 leave 160 places (1%). This is the tightest budget, so every new flop is counted
 against it. At 29 entries the same run record projects about 80,600 cells and
 14,650 flops, a scan margin of about 6%, which is why 29 was chosen.
+
+Synthesis of the RTL at commit 73f8a6d (29 entries, 81,181 cells) gives 14,913
+flops. Four of them are the reset synchronizers, which are not scan flops, and
+68 run on axi_clk, so 14,841 core_clk scan flops fill chains 0 to 30 at 479
+each and leave 659 places (4.3%). The checkpoint bits of the bank pairs' slots,
+1,024 plain flops kept out of the chains, are not in this count.
 The deferral registers double as the banks' collar data registers, and the
 reserved dispatch bits are not registered, for this reason. The axi_clk flops
 fit chain 31 with room to spare.
@@ -1096,9 +1115,8 @@ stated worst cases for a full pair with re-deferrals, and the design review
 lists them as open. Dependent ops and rotations add to them (section
 Re-insertion and drain). A register that holds a write for one cycle while the
 read takes its bank would remove the loss, at 170 flops a pair. The four pairs
-need 680 flops, which would leave about 240 of the 920 core_clk scan places
-that the 29-entry figures above leave (15,500 less the 14,582 core_clk flops
-of 14,650), so it is not planned.
+need 680 flops, more than the 659 core_clk scan places that are left (section
+Sizes and margins), so it is not planned.
 
 The first re-inserted issue is in cycle 5 when the oldest entry of some pair
 is covered, looked up and ready at the update. A covered op whose deferral is
