@@ -4204,6 +4204,369 @@ module bellatrix_iq_tb;
     direct_expect_idle(name);
   endtask
 
+  // The drain bit where a count reload meets a landing, a write or a
+  // restore. Each case runs once for each read, because the register file
+  // serves one read on every other core cycle, and the read of a round is
+  // served at the edge that starts cycle m + offset.
+  function automatic bit drain_bit_read(longint served, longint miss, int offset, string name);
+    if (served == miss + offset) return 1;
+    fail($sformatf("bench: %s: the STATUS read was served in m + %0d, planned m + %0d", name, served - miss, offset));
+    return 0;
+  endfunction
+
+  // the first issue of an op after cycle from, or -1
+  function automatic longint direct_issue_after(int id, longint from, output bit poison);
+    foreach (direct_ops[id].issues[i]) begin
+      if (direct_ops[id].issues[i] > from) begin
+        poison = direct_ops[id].poisons[i];
+        return direct_ops[id].issues[i];
+      end
+    end
+    poison = 0;
+    return -1;
+  endfunction
+
+  // X, alone in bank pair 1, has its deferral at the pins in m - 2,
+  // so it is written in m - 1 and its read lands around the update. The bit
+  // is 1 from m + 4 to the cycle after X's select and 0 from the cycle before
+  // X is at issue_valid again (in d + 8 or later). Bit 5 is 0 up to X's
+  // select and 1 from its issue. In between X sits in the grant register and
+  // the issue pipeline, which the bit's definition does not name, so those
+  // two reads are not checked.
+  task automatic drain_bit_late_deferral();
+    int x;
+    longint miss;
+    longint served;
+    longint again;
+    bit poison;
+    logic [31:0] status;
+    string name;
+    string seen;
+    seen = "";
+    for (int offset = 2; offset <= 11; offset++) begin
+      name = $sformatf("drain bit, deferral in m - 2, read in m + %0d", offset);
+      direct_missed_load(3, 210);
+      x = direct_send(1, LAT_ONE, 210, 5, -1);
+      direct_wait_sent();
+      direct_wait_issues(x, 1, 40);
+      direct_load_return(210, 1'b0, direct_cycle + 1);
+      miss = direct_miss_for_read(8, offset - 1);
+      if (direct_deferrals[1].size() != 1 || direct_deferrals[1][0].id != x) fail($sformatf("bench: %s: X's deferral is not the only one due", name));
+      else direct_deferrals[1][0].due = miss - 2;
+      direct_miss_at[miss] = 1;
+      direct_status_in(miss + offset, status, served);
+      direct_settle(300);
+      if (direct_ops[x].deferred_at != miss - 2) fail($sformatf("bench: %s: X's deferral was at the pins in m - %0d", name, miss - direct_ops[x].deferred_at));
+      again = direct_issue_after(x, miss, poison);
+      if (again < 0 || poison) begin
+        fail($sformatf("%s: X did not issue clean in the drain", name));
+        continue;
+      end
+      if (again < miss + 6) fail($sformatf("%s: X issued again in m + %0d, before d + 8 = m + 6", name, again - miss));
+      if (drain_bit_read(served, miss, offset, name)) begin
+        bit drain;
+        drain = served >= miss + 4 && served <= again - 2;
+        seen = {seen, $sformatf(" m+%0d:%b", offset, status[9])};
+        if (status[9] !== drain) fail($sformatf("%s: drain active %b, expected %b (X at issue_valid in m + %0d, STATUS %h)", name, status[9], drain, again - miss, status));
+        if ((served <= again - 3 || served >= again) && status[5] !== (served >= again)) fail($sformatf("%s: bank pair 1 empty %b, expected %b (X at issue_valid in m + %0d, STATUS %h)", name, status[5], served >= again, again - miss, status));
+      end
+      direct_expect_finished(x, x, name);
+      direct_expect_idle(name);
+    end
+    $display("drain bit, deferral in m - 2: X at issue_valid in m + %0d, bit 9 read%s", again - miss, seen);
+  endtask
+
+  // The re-deferral example of the specification. On port 2, X waits
+  // for load B, which stays out, and Y for a load that returns before the
+  // ret_miss. X is selected poisoned in U, so its deferral write moves the
+  // drain's end and X is re-inserted once more before the drain ends. The
+  // bit is 1 from m + 4 to the cycle after that second select, also while
+  // X waits in the banks, and bit 6 is 0 throughout, because X always
+  // counts in the span or in reserved.
+  task automatic drain_bit_redeferral();
+    int x;
+    int y;
+    longint miss;
+    longint served;
+    longint second;
+    bit poison;
+    logic [31:0] status;
+    string name;
+    string seen;
+    seen = "";
+    direct_missed_load(3, 211);
+    x = direct_send(2, LAT_ONE, 211, 5, -1);
+    direct_wait_sent();
+    direct_wait_buffered(x, 40);
+    for (int offset = 3; offset <= 18; offset++) begin
+      name = $sformatf("drain bit, re-deferral in U, read in m + %0d", offset);
+      direct_missed_load(3, 212);
+      y = direct_send(2, LAT_ONE, 212, 6, -1);
+      direct_wait_sent();
+      direct_wait_buffered(y, 40);
+      direct_load_return(212, 1'b0, direct_cycle + 1);
+      miss = direct_miss_for_read(6, offset - 1);
+      direct_miss_at[miss] = 1;
+      direct_status_in(miss + offset, status, served);
+      direct_settle(300);
+      if (!direct_issued_at(x, miss + 5, 1'b1)) fail($sformatf("%s: X was not at issue_valid in m + 5 with poison 1", name));
+      direct_expect_issue(y, 1, miss + 6, 1'b0, name);
+      second = direct_issue_after(x, miss + 5, poison);
+      if (second < 0 || !poison) begin
+        fail($sformatf("%s: X was not re-inserted once more in the drain with poison 1", name));
+        continue;
+      end
+      if (drain_bit_read(served, miss, offset, name)) begin
+        bit drain;
+        drain = served >= miss + 4 && served <= second - 2;
+        seen = {seen, $sformatf(" m+%0d:%b", offset, status[10])};
+        if (status[10] !== drain || status[6] !== 1'b0)
+          fail($sformatf("%s: drain active %b and bank pair 2 empty %b, expected %b and 0 (X deferred in m + %0d, again at issue_valid in m + %0d, STATUS %h)",
+                         name, status[10], status[6], drain, direct_ops[x].deferred_at - miss, second - miss, status));
+      end
+    end
+    $display("drain bit, re-deferral in U: X at issue_valid in m + 5 and again in m + %0d, bit 10 read%s", second - miss, seen);
+    direct_load_return(211, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(x, 2 * 16 + 1, miss + 5, 1'b0, "drain bit, re-deferral: X after B");
+    direct_expect_finished(x, direct_next_id - 1, "drain bit, re-deferral");
+    direct_expect_idle("drain bit, re-deferral");
+  endtask
+
+  // A restore of checkpoint 1 and a ret_miss at the pins in one
+  // cycle m, while bank pair 0 holds only ops of checkpoint 1, more than its
+  // re-insertion queue takes. Both act in cycle 2 and the drain covers only
+  // the ops that the restore leaves, so every pair has nothing to drain and
+  // bits 8 to 11 read 1 in m + 4 alone. Bit 4 is 0 up to m + 2, before the
+  // clear, and the interface gives no later cycle for it before the pair is
+  // idle.
+  task automatic drain_bit_restore_at_miss(int count);
+    int ops [$];
+    longint miss;
+    longint served;
+    logic [31:0] status;
+    string name;
+    string seen;
+    seen = "";
+    for (int offset = 2; offset <= 8; offset++) begin
+      name = $sformatf("drain bit, restore of the only checkpoint of %0d ops with the ret_miss, read in m + %0d", count, offset);
+      direct_missed_load(3, 213);
+      direct_missed_load(3, 214);
+      ops.delete();
+      for (int i = 0; i < count; i++) ops.push_back(direct_send(0, LAT_ONE, 213, 7, -1, 1'b1));
+      direct_wait_sent();
+      direct_wait_buffered(ops[count - 1], 60);
+      direct_load_return(214, 1'b0, direct_cycle + 1);
+      miss = direct_miss_for_read(6, offset - 1);
+      direct_miss_at[miss] = 1;
+      direct_restore_at[miss] = 2'b10;
+      direct_status_in(miss + offset, status, served);
+      direct_settle(300);
+      foreach (ops[i]) if (direct_ops[ops[i]].issues.size() != 1) fail($sformatf("%s: op %0d of checkpoint 1 issued again after its restore", name, ops[i]));
+      if (drain_bit_read(served, miss, offset, name)) begin
+        logic [3:0] drain;
+        drain = (served == miss + 4) ? 4'b1111 : 4'b0000;
+        seen = {seen, $sformatf(" m+%0d:%b", offset, status[11:8])};
+        if (status[11:8] !== drain) fail($sformatf("%s: drain active %b, expected %b (STATUS %h)", name, status[11:8], drain, status));
+        if (served <= miss + 2 && status[4] !== 1'b0) fail($sformatf("%s: bank pair 0 reads empty before the restore acts (STATUS %h)", name, status));
+      end
+      direct_load_return(213, 1'b0, direct_cycle + 1);
+      direct_cycles(4);
+      direct_expect_idle(name);
+    end
+    $display("drain bit, restore with the ret_miss, %0d ops of checkpoint 1: bits 11 to 8 read%s", count, seen);
+  endtask
+
+  // The same restore against a rotation. P on port 2 waits for load B, which stays out,
+  // and Z of checkpoint 1, alone in bank pair 0, reads P's result. Each
+  // ret_miss m of another load re-defers P in its update cycle, so Z waits
+  // from then on and its rotation is due in m + 6, as in the rotation case
+  // above. A restore of checkpoint 1 in m + 5 makes that cycle 1 of the
+  // restore, so the rotation never issues while its cover still applies in
+  // cycle 2. Bit 8 is 1 from m + 4 while Z waits. It reads 0 from r + 4,
+  // the second cycle after a restore that cancels every op left in the
+  // drain, and the two reads in between are left open. Bit 4 is 0 while Z
+  // holds its entry and 1 from m + 8, because Z's reservation ends with
+  // cycle 2 and a cleared entry leaves in that cycle.
+  task automatic drain_bit_rotation_at_restore();
+    int producer;
+    int z;
+    longint miss;
+    longint served;
+    logic [31:0] status;
+    string name;
+    string seen;
+    seen = "";
+    direct_missed_load(3, 219);
+    producer = direct_send(2, LAT_ONE, 219, 5, 220);
+    direct_wait_sent();
+    direct_wait_buffered(producer, 40);
+    for (int offset = 3; offset <= 12; offset++) begin
+      name = $sformatf("drain bit, rotation in cycle 1 of its restore, read in m + %0d", offset);
+      direct_missed_load(3, 221);
+      z = direct_send(0, LAT_ONE, 220, 6, -1, 1'b1);
+      direct_wait_sent();
+      direct_wait_buffered(z, 40);
+      direct_load_return(221, 1'b0, direct_cycle + 1);
+      miss = direct_miss_for_read(6, offset - 1);
+      direct_miss_at[miss] = 1;
+      direct_restore_at[miss + 5] = 2'b10;
+      direct_status_in(miss + offset, status, served);
+      direct_settle(300);
+      if (!direct_issued_at(producer, miss + 5, 1'b1)) fail($sformatf("%s: P was not at issue_valid in m + 5 with poison 1", name));
+      if (direct_ops[z].issues.size() != 1) fail($sformatf("%s: Z issued again after its restore, in cycle m + %0d", name, direct_ops[z].issues[$] - miss));
+      if (drain_bit_read(served, miss, offset, name)) begin
+        seen = {seen, $sformatf(" m+%0d:%b", offset, status[8])};
+        if ((served <= miss + 6 || served >= miss + 9) && status[8] !== (served >= miss + 4 && served <= miss + 6))
+          fail($sformatf("%s: drain active %b, expected %b (STATUS %h)", name, status[8], served <= miss + 6, status));
+        if ((served <= miss + 6 || served >= miss + 8) && status[4] !== (served >= miss + 8))
+          fail($sformatf("%s: bank pair 0 empty %b, expected %b (STATUS %h)", name, status[4], served >= miss + 8, status));
+      end
+    end
+    $display("drain bit, rotation in cycle 1 of its restore: bit 8 read%s", seen);
+
+    // without the restore, Z must be rotated in m + 6
+    direct_missed_load(3, 221);
+    z = direct_send(0, LAT_ONE, 220, 6, -1, 1'b1);
+    direct_wait_sent();
+    direct_wait_buffered(z, 40);
+    direct_load_return(221, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(z, 1, miss + 9, 1'b1, "drain bit, rotation without a restore: Z rotated in m + 6");
+
+    direct_load_return(219, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 4;
+    direct_miss_at[miss] = 1;
+    direct_settle(300);
+    direct_expect_issue(producer, direct_ops[producer].issues.size() - 1, miss + 5, 1'b0, "drain bit, rotation: P after B");
+    direct_expect_issue(z, direct_ops[z].issues.size() - 1, -1, 1'b0, "drain bit, rotation: Z after B");
+    direct_expect_finished(producer, direct_next_id - 1, "drain bit, rotation at its restore");
+    direct_expect_idle("drain bit, rotation at its restore");
+  endtask
+
+  // Bank pair 1 holds eight ready ops of checkpoint 1 and behind them
+  // older ops of checkpoint 0, which waited for a load whose miss lane came
+  // later. The ret_miss m streams the ops of checkpoint 1, one slot read
+  // landing a cycle, and a restore of checkpoint 1 in r = m + 3 clears them
+  // in cycle 2 while a read of theirs lands. With ops of checkpoint 0 left
+  // (older 2) the bit is 1 from m + 4 to the cycle after the select of the
+  // last of them. With none left it must read 0 from r + 4. Up to r + 3 it is
+  // not checked then, because the interface does not say whether an op
+  // selected in cycle 1 or 2 of the restore still counts as covered.
+  task automatic drain_bit_restore_in_stream(int older, int last_offset);
+    int slow_load;
+    int youngs [$];
+    int olds [$];
+    int first;
+    int limit;
+    longint miss;
+    longint restore;
+    longint served;
+    longint last_issue;
+    bit poison;
+    logic [31:0] status;
+    string name;
+    string seen;
+    seen = "";
+    limit = last_offset;
+    for (int offset = 3; offset <= limit; offset++) begin
+      name = $sformatf("drain bit, restore in m + 3 of a stream with %0d ops of checkpoint 0 behind, read in m + %0d", older, offset);
+      first = direct_next_id;
+      slow_load = direct_send(3, LAT_LOAD, 1, -1, 215);
+      olds.delete();
+      for (int i = 0; i < older; i++) olds.push_back(direct_send(1, LAT_ONE, 215, 8, -1));
+      direct_wait_sent();
+      direct_wait_issues(slow_load, 1, 40);
+      direct_missed_load(3, 216);
+      youngs.delete();
+      for (int i = 0; i < 8; i++) youngs.push_back(direct_send(1, LAT_ONE, 216, 9, -1, 1'b1));
+      direct_wait_sent();
+      direct_wait_buffered(youngs[7], 60);
+      direct_load_return(215, 1'b1, direct_cycle + 1);
+      if (older > 0) direct_wait_buffered(olds[older - 1], 60);
+      direct_load_return(215, 1'b0, direct_cycle + 2);
+      direct_load_return(216, 1'b0, direct_cycle + 2);
+      miss = direct_miss_for_read(8, offset - 1);
+      restore = miss + 3;
+      direct_miss_at[miss] = 1;
+      direct_restore_at[restore] = 2'b10;
+      direct_status_in(miss + offset, status, served);
+      direct_settle(300);
+      last_issue = -1;
+      foreach (olds[i]) begin
+        last_issue = direct_issue_after(olds[i], miss, poison);
+        if (last_issue < 0 || poison) fail($sformatf("%s: op %0d of checkpoint 0 did not issue clean in the drain", name, olds[i]));
+      end
+      if (drain_bit_read(served, miss, offset, name)) begin
+        seen = {seen, $sformatf(" m+%0d:%b", offset, status[9])};
+        if (older > 0 && last_issue >= 0) begin
+          bit drain;
+          drain = served >= miss + 4 && served <= last_issue - 2;
+          if (status[9] !== drain) fail($sformatf("%s: drain active %b, expected %b (last op of checkpoint 0 at issue_valid in m + %0d, STATUS %h)", name, status[9], drain, last_issue - miss, status));
+          if (served <= restore + 2 && status[5] !== 1'b0) fail($sformatf("%s: bank pair 1 reads empty while it holds ops (STATUS %h)", name, status));
+          if (offset == 3) limit = (last_issue - miss + 1 > last_offset) ? int'(last_issue - miss + 1) : last_offset;
+        end else if (older == 0) begin
+          if ((served < miss + 4 || served >= restore + 4) && status[9] !== 1'b0)
+            fail($sformatf("%s: drain active 1 in r + %0d after the restore cancelled every covered op (STATUS %h)", name, served - restore, status));
+        end
+      end
+      direct_expect_finished(first, direct_next_id - 1, name);
+      direct_expect_idle(name);
+    end
+    if (older > 0) $display("drain bit, restore in m + 3 with %0d ops of checkpoint 0 behind: the last at issue_valid in m + %0d, bit 9 read%s", older, last_issue - miss, seen);
+    else $display("drain bit, restore in m + 3 of every covered op: bit 9 read%s", seen);
+  endtask
+
+  // The first re-inserted issue behind cleared re-insertion entries. Bank
+  // pair 0 is the only pair that holds ops: four ops of checkpoint 1 in its
+  // re-insertion queue, waiting for load L1, which stays out, and in slot 4
+  // op B of checkpoint 0, older in program order and ready at the update. A
+  // restore of checkpoint 1 alone is at the pins in m + k. The cycle of B's
+  // issue is printed for k from -6 to 2 and not held to a limit, as FIGURE
+  // lines for k from -1 to 2.
+  task automatic restore_late_ahead_of_oldest(int k, output longint gap);
+    int slow_load;
+    int b;
+    int youngs [4];
+    int first;
+    longint miss;
+    longint again;
+    bit poison;
+    string name;
+    name = $sformatf("restore of checkpoint 1 in m %s %0d ahead of B", (k < 0) ? "-" : "+", (k < 0) ? -k : k);
+    first = direct_next_id;
+    slow_load = direct_send(3, LAT_LOAD, 1, -1, 217);
+    b = direct_send(0, LAT_ONE, 217, 10, -1);
+    direct_wait_sent();
+    direct_wait_issues(slow_load, 1, 40);
+    direct_missed_load(3, 218);
+    foreach (youngs[i]) youngs[i] = direct_send(0, LAT_ONE, 218, 11, -1, 1'b1);
+    direct_wait_sent();
+    direct_wait_buffered(youngs[3], 60);
+    direct_load_return(217, 1'b1, direct_cycle + 1);
+    direct_wait_buffered(b, 60);
+    direct_cycles(4);
+    if (direct_ops[b].deferred_at <= direct_ops[youngs[3]].deferred_at) fail($sformatf("bench: %s: B is not behind the ops of checkpoint 1", name));
+    direct_load_return(217, 1'b0, direct_cycle + 1);
+    miss = direct_cycle + 10;
+    direct_miss_at[miss] = 1;
+    direct_restore_at[miss + k] = 2'b10;
+    direct_settle(300);
+    again = direct_issue_after(b, miss, poison);
+    if (again < 0 || poison) fail($sformatf("%s: B did not issue clean in the drain", name));
+    gap = (again < 0) ? 1000 : again - miss;
+    foreach (youngs[i]) if (direct_ops[youngs[i]].issues.size() != 1) fail($sformatf("%s: op %0d of checkpoint 1 issued again after its restore", name, youngs[i]));
+    $display("%s: B at issue_valid in m + %0d", name, gap);
+    direct_load_return(218, 1'b0, direct_cycle + 1);
+    direct_cycles(4);
+    direct_expect_finished(first, direct_next_id - 1, name);
+    direct_expect_idle(name);
+  endtask
+
   task automatic redefer_case(string name, int errors_before);
     int errors;
     errors = bench_errors - errors_before;
@@ -4253,6 +4616,30 @@ module bellatrix_iq_tb;
     restore_ends_drain(60, 6, 16);
     restore_ends_drain(120, 1, 30);
     redefer_case("drain status after a restore that cancels the rest of the drain", errors);
+    errors = bench_errors;
+    drain_bit_late_deferral();
+    redefer_case("drain bit, deferral landing at the update", errors);
+    errors = bench_errors;
+    drain_bit_redeferral();
+    redefer_case("drain bit, write of a covered re-deferral", errors);
+    errors = bench_errors;
+    drain_bit_restore_at_miss(6);
+    redefer_case("drain bit, restore and ret_miss in one cycle", errors);
+    errors = bench_errors;
+    drain_bit_rotation_at_restore();
+    redefer_case("drain bit, rotation in cycle 1 of its restore", errors);
+    errors = bench_errors;
+    drain_bit_restore_in_stream(2, 12);
+    drain_bit_restore_in_stream(0, 10);
+    redefer_case("drain bit, restore while a read lands", errors);
+    errors = bench_errors;
+    for (int k = -6; k <= 2; k++) begin
+      longint gap;
+      restore_late_ahead_of_oldest(k, gap);
+      if (k >= -1) $display("FIGURE reinsert_latency_restore_late_%s %0d", (k < 0) ? "m1" : $sformatf("%0d", k), gap);
+      else $display("NOTE restore of checkpoint 1 in m - %0d: B at issue_valid in m + %0d", -k, gap);
+    end
+    redefer_case("cleared re-insertion entries ahead of the oldest op, restore near the ret_miss", errors);
     errors = bench_errors;
     redefer_drain_times(0, '{2, 3, 4, 5}, 170);
     redefer_drain_times(0, '{6, 0, 0, 0}, 172);
