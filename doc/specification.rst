@@ -248,7 +248,8 @@ STATUS reads a bank pair as empty while its head and tail meet and it holds no
 reservation, no slot read in flight and no re-insertion entry. The reservation
 includes the poisoned grant register, so an op selected poisoned keeps the pair
 from reading empty from the cycle after its select. This covers a re-deferral,
-a rotation and a poisoned op of the sub-queue alike.
+a rotation and a poisoned op of the sub-queue alike. An op in the grant
+register that a restore cancels in that cycle does not count.
 
 A deferral write takes one from a counter only while it is above 0. Each
 counter has nine bits, because one checkpoint can hold all 256 reservations,
@@ -514,7 +515,9 @@ one of these holds: a covered count or a count of covered ops not yet written
 is above 0, the re-insertion queue holds a covered entry that is not cleared,
 or the cycle is the one after an update or after a rotation's select. The last
 term holds the bit while a rotated op is only in the grant register, before
-its cover is seen. Cleared slots are in none of these counts, so when a restore
+its cover is seen. A rotation that a restore of its checkpoint cancels in
+that cycle counts in neither term. Its cover still applies, but only the
+counts and the queue can then keep the bit up. Cleared slots are in none of these counts, so when a restore
 cancels every op left in a drain, the bit reads 0 from the second cycle after
 the restore is applied, however many cleared slots the head has still to pass.
 

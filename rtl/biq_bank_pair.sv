@@ -19,6 +19,7 @@ module biq_bank_pair
   input  logic [CHECKPOINTS-1:0] restore_apply,
   input  logic                   cover_apply,       // miss-return update, or a rotation
   input  logic                   rotated,           // a rotation selected in the previous cycle
+  input  logic                   miss_apply,
 
   // deferral lane at the pins
   input  logic                   defer_valid,
@@ -623,22 +624,34 @@ module biq_bank_pair
 
   // state for the register file
   // A rotation holds drain_active in the cycle after its select, before its
-  // cover is seen, so the bit does not drop between the two.
+  // cover is seen, so the bit does not drop between the two. A rotation that
+  // a restore cancels in that cycle holds nothing: its cover still applies,
+  // but only the live counts can keep the bit up after it.
+  logic grant_cancelled;
+  logic rotation_live;
+  logic cover_held;
+
+  assign grant_cancelled = grant_valid & restore_apply[grant_ckpt];
+  assign rotation_live   = rotated & ~grant_cancelled;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      cover_held   <= 1'b0;
       drain_active <= 1'b0;
       defer_event  <= 1'b0;
     end else begin
-      drain_active <= (owed[0] != '0) | (owed[1] != '0) | covering | rotated
+      cover_held   <= miss_apply | rotation_live;
+      drain_active <= (owed[0] != '0) | (owed[1] != '0) | cover_held | rotation_live
                     | (live_covered[0] != '0) | (live_covered[1] != '0) | queue_covered_any;
       defer_event  <= write_now;
     end
   end
 
   // An op selected poisoned is in the grant register before its reservation
-  // is counted, so the grant register keeps the pair from reading empty.
+  // is counted, so the grant register keeps the pair from reading empty,
+  // unless a restore cancels the op in that cycle.
   assign pair_empty = (head == tail) & (reserved[0] == '0) & (reserved[1] == '0)
-                    & ~(grant_valid & grant_poison)
+                    & ~(grant_valid & grant_poison & ~grant_cancelled)
                     & ~inflight1_valid & ~inflight2_valid & ~queue_occupied;
 
   // the reservations keep the FIFO from overflowing

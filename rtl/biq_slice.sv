@@ -271,6 +271,7 @@ module biq_slice
     .restore_apply     (restore_apply),
     .cover_apply       (cover_apply),
     .rotated           (rotated),
+    .miss_apply        (miss_apply),
     .defer_valid       (defer_valid),
     .defer_word        (defer_word),
     .grant_valid       (grant_valid),
