@@ -13,7 +13,10 @@ change. Rows 50 on come from a review of the floorplan's middle column, given
 only the requirements and the changed specification, and rows 55 on from a
 review of its widening from 36 to 40 um, given the same. Rows 58 on come from
 the review of ECO 1, the dropped-deferral flag of release 1.2, given only the
-requirements and the changed rows of the interface. A test or run that does not exist yet is marked "to be written", and a
+requirements and the changed rows of the interface. Rows 69 to 74 are defects
+of release 1.2 that directed cases against the interface found after its
+sign-off, and rows 75 on come from a review of their fixes, given only the
+requirements and the changed rows of the specification and interface. A test or run that does not exist yet is marked "to be written", and a
 fix that only states behaviour that no test checks yet is marked "specified, no
 test".
 
@@ -407,9 +410,13 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - medium
      - Specified. The figure is the first re-inserted op on any port,
        poisoned or not, with every covered op written before ``ret_miss`` and
-       the oldest entries ready. The close-miss and rotation cases and the
-       ``d + 8`` re-issue are stated as outside it.
-     - specified, no test
+       the oldest entries ready. The close-miss case and the ``d + 8``
+       re-issue are outside the block's reach. The rotation case misses the
+       requirement of 7 cycles (9, and 10 for the port's next op), and the
+       specification states it as a miss with its reason.
+     - ``test=defer``, reinsert_latency_waiting_head 9 and
+       reinsert_latency_waiting_head_next 10, printed and not judged. The
+       close-miss case has no test
    * - 37
      - The four-cycle wait was not defined where it is tight. A clean producer
        selected in the update cycle whose class 2 broadcast slides to
@@ -717,6 +724,185 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
        E + 1 is kept.
      - ``test=redefer +defer_drop``, a drop and a clear in one cycle and a drop one
        cycle before the clear's cycle
+
+   * - 69
+     - An op alone in bank pair p is selected poisoned (a re-deferral, a
+       rotation or a poisoned op of the sub-queue). In the cycle after its
+       select it is only in the port's grant register, and STATUS reads bit
+       4 + p as 1 for one read. After a rotation bit 8 + p read 0 for one
+       read in the same way.
+     - medium
+     - A poisoned grant register keeps the pair from reading empty, and a
+       rotation holds the drain bit in the cycle between its select and its
+       cover.
+     - ``test=redefer``, nine STATUS reads around a re-deferral and a
+       rotation
+   * - 70
+     - An idle block takes an op at the disp pins in cycle ``d``. An MBIST
+       start served at the edge that ends ``d + 1`` (op in the lane register)
+       or ``d + 3`` (op in the grant register) was accepted, and the session
+       lost the op, because the start saw the slices two cycles late.
+     - high
+     - The start's check also takes the disp_valid and defer_valid pins of
+       its own cycle and the two before, so a start is refused from
+       ``d + 1`` to ``d + 7`` (interface, section MBIST registers).
+     - ``test=mbist``, starts served at ``d + 1``, ``d + 2`` and ``d + 3``
+   * - 71
+     - A lane without a credit at the pins in ``R + 3`` or ``R + 4`` after a
+       core reset or an MBIST session, or three or four cycles after the last
+       credited lane in traffic, was written and not counted, because the
+       count took a returned credit at the edge that loads credit_count.
+     - medium
+     - The count takes each credit from a second register of credit_count,
+       so a credit at the pins in ``c`` counts for lanes from ``c + 1``.
+     - ``test=reset_core`` and ``test=mbist``, lanes in ``R + 2`` to
+       ``R + 4``. ``test=axi``, lanes in ``c + 1`` to ``c + 4``
+   * - 72
+     - With a response waiting and its ready low, axi_rst_n falls a setup
+       time before B1, and s_axi_bvalid or s_axi_rvalid stayed 1 until just
+       after B2, against the AXI protocol's reset rule.
+     - medium
+     - The raw pin gates both valids, and the response valid registers
+       clear only on the gated valids. A set_max_delay of one core cycle,
+       output budget counted, bounds the pin to both outputs.
+     - ``test=reset_axi``, three resets beside a held write or read
+       response, and a check in every run that both valids are 0 while the
+       pin is low
+   * - 73
+     - Bank pair p holds ``N`` ops of checkpoint 0 ahead of one to four
+       older ops of checkpoint 1. A restore of checkpoint 0 is at the pins in
+       ``r`` and ``ret_miss`` in ``m = r + 4``. The oldest live op issued in
+       ``m + 9``, ``m + 61`` and ``m + 201`` for ``N`` = 8, 60 and 200,
+       because the head passed cleared slots one a cycle.
+     - high
+     - A checkpoint bit for each slot in flops and a search from the head:
+       while no live op is held ahead of it, the head passes every cleared
+       slot ahead of the oldest live op and reads that op in the cycle in
+       which the restore is applied. The 1,024 bits stay out of the scan
+       chains, which have no room for them, and raise the starting
+       utilization to 70.3% (open).
+     - ``test=defer``, reinsert_latency_restore for ``N`` = 8, 60 and 200
+   * - 74
+     - A restore cancels every op that a drain still covers. STATUS bit
+       8 + p stayed 1 for about one cycle for each cleared covered slot
+       (up to ``r + 56`` for 60 slots), because the bit looked at the drain's
+       end mark.
+     - medium
+     - The bit comes from counts of live slots and of covered live slots of
+       each checkpoint, which a restore clears.
+     - ``test=redefer``, restores in ``m + 16`` and ``m + 30`` of drains of
+       61 and 121 ops
+   * - 75
+     - The drain bit's counts did not say how a reload, a landing, a write
+       and a restore combine at one edge, so the bit could be read as stuck
+       at 1 after an update, a covered write or a restore with the
+       ``ret_miss``, or as falling while a covered re-deferral waits.
+     - high
+     - The four cases were built on the bench and pass. A fifth, a rotation
+       in cycle 1 of its own restore, read bit 8 and bit 4 one cycle late.
+       A rotation or a poisoned select that a restore cancels in the grant
+       register now holds neither bit.
+     - ``test=redefer``, drain-bit reads around a landing, a covered write,
+       a restore with the ``ret_miss`` and a rotation in cycle 1 of its
+       restore
+   * - 76
+     - A restore whose cycle 2 falls from ``m - 1`` to ``m + 4`` clears the
+       queue entries ahead of the oldest live op too late for ``m + 5``. The
+       op issues in ``m + 8`` or ``m + 9``.
+     - high
+     - None in the block: the op must be read by cycle ``m - 2``. The
+       interface bounds the ``m + 5`` rule to restores at the pins in
+       ``m - 4`` or earlier, and the README lists the later restores as a
+       miss of the requirement of 7 cycles.
+     - ``test=defer``, reinsert_latency_restore_late for restores at the
+       pins from ``m - 1`` to ``m + 2`` (8, 9, 9, 9), printed and not
+       judged, and notes for ``m - 6`` to ``m - 2`` (5, 5, 5, 6, 7)
+   * - 77
+     - The waiting-head case states a miss of the requirement of 7 cycles,
+       and the review doubted that legal traffic reaches it. A rotation wait
+       of two cycles for a head that is not ready in the update cycle itself
+       would meet 7.
+     - medium
+     - The bench builds the case from legal traffic (the pair holds Z, P, X
+       and R after a rotation cover) and measures 9. A shorter wait was not
+       taken: it would rotate heads whose producer in another pair
+       broadcasts in the third or fourth cycle, and it would need its own
+       review and model. The miss stays open.
+     - ``test=defer``, reinsert_latency_waiting_head
+   * - 78
+     - The MBIST start check takes the raw disp_valid and defer_valid pins
+       up to about 300 um into one register, with no budget, against the
+       interface's rule that every input is registered next to its pin.
+     - medium
+     - The interface names these pins as the exception, and the
+       specification gives the path's budget. The layout meets it.
+     - sign-off's slack check
+   * - 79
+     - The valids' bound of one core cycle lets a master that samples at B1
+       take a response that the text said is never taken, and gating every
+       channel register with the pin could make a channel launch an access
+       twice after a pin fall near an edge.
+     - medium
+     - The interface states the bound and what the slave does when the
+       master takes the response at B1. The held registers end a transfer
+       on the registered valid, so only the two response valid registers see
+       the pin, and a channel whose held registers are clear launches
+       nothing.
+     - ``test=reset_axi``; the double launch needs a pin fall inside the
+       edge's setup window, which no RTL simulation makes, so it rests on
+       the design
+   * - 80
+     - The full-pair row counted the deferral of the previous cycle even when
+       it was dropped, and contradicted the row of a restore and a deferral
+       into a full pair.
+     - medium
+     - Both rows give the same timing: a deferral of cycle ``d - 1`` counts
+       only if written, a slot counts as read from the cycle after its read,
+       and a restore applied at the end of ``d`` counts for the deferral of
+       ``d``.
+     - ``test=redefer +defer_drop``, deferrals at a full pair
+   * - 81
+     - The leave rule of cleared re-insertion entries left open whether
+       they leave with no drain running, behind a live entry, and with a
+       restore in the update cycle.
+     - medium
+     - The specification states that every cleared entry that no live entry
+       is older than leaves in the cycle of the restore or the cycle after
+       it lands, and that one behind a live entry stays until the live ones
+       ahead have gone.
+     - ``test=restore`` and ``test=defer``, cleared entries ahead of live
+       ones
+   * - 82
+     - The reservation of a poisoned op was counted from ``s + 1`` in some
+       rows and ``s + 2`` in others.
+     - low
+     - Every row says from ``s + 1``: the op is held in the grant register
+       and then in the counter, and ``reserved`` includes the grant register.
+     - none, wording only
+   * - 83
+     - Only VIOLATION_COUNT had an event cycle against COUNTER_CLEAR and a
+       CONTROL write.
+     - low
+     - The interface gives each counter's event cycle in a table.
+     - ``test=axi``, counters against clears
+   * - 84
+     - STATUS bits 4 to 11 were not tied to the serving edge.
+     - low
+     - The interface gives the cycle that bits [7:0] and bits [11:8] show.
+     - ``test=redefer``, STATUS reads at every edge around an update and a
+       restore
+   * - 85
+     - The added flops were not counted against the scan places.
+     - low
+     - The specification gives the count of the synthesized RTL and the
+       places left, with the slot checkpoint bits out of the chains.
+     - ``make check-scan``
+   * - 86
+     - The rules for rename did not state from which cycle a returned credit
+       may be used.
+     - low
+     - Stated: from the cycle after it is at credit_count.
+     - ``test=axi``, lanes before a returned credit may be spent
 
 Model checking later added five rules of its own, among them that a clean
 broadcast wakes a poisoned source clean and that the miss-return update cancels
