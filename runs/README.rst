@@ -449,6 +449,44 @@ does not give the figure.
      - 0
      - 13,942 (sign-off)
      - 95,716 (no taps or fill)
+   * - route-17a (:doc:`route_17`)
+     - route-16's floorplan and flow on the RTL of 48b67c4, the flag of
+       ECO 1 in the main RTL
+     - +31.0 (sign-off slack check)
+     - 0
+     - +6.9 (FF, sign-off slack check)
+     - \-
+     - 0
+     - \-
+     - \-
+   * - route-17b (:doc:`route_17`)
+     - the same on the RTL of e8a016b, fixes of five defects of release 1.2
+     - +39.0 (sign-off slack check)
+     - 0
+     - +8.8 (FF, sign-off slack check)
+     - \-
+     - 0
+     - \-
+     - \-
+   * - route-17c (:doc:`route_17`)
+     - the same on the RTL of e62799b, with the bank pairs' slot checkpoint
+       bits and the search for the first live slot
+     - +43.5 (sign-off slack check)
+     - 0
+     - +6.4 (FF, sign-off slack check)
+     - 1 track (global route)
+     - 0
+     - \-
+     - 105,166 synthesized
+   * - route-17 (:doc:`route_17`)
+     - the layout of release 1.3, RTL of 38a3dec, committed at 4f994a2
+     - +12.8 (sign-off slack check)
+     - 0
+     - +5.4 (FF, sign-off slack check)
+     - 3 tracks (global route)
+     - 0
+     - \-
+     - 104,754 synthesized
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
