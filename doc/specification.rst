@@ -1023,16 +1023,13 @@ leave 160 places (1%). This is the tightest budget, so every new flop is counted
 against it. At 29 entries the same run record projects about 80,600 cells and
 14,650 flops, a scan margin of about 6%, which is why 29 was chosen.
 
-Synthesis of the RTL at commit 73f8a6d (29 entries, 81,181 cells) gives 14,913
-flops. Four of them are the reset synchronizers, which are not scan flops, and
-68 run on axi_clk, so 14,841 core_clk scan flops fill chains 0 to 30 at 479
-each and leave 659 places (4.3%). The checkpoint bits of the bank pairs' slots,
-1,024 plain flops kept out of the chains, are not in this count.
-The deferral registers double as the banks' collar data registers, and the
-reserved dispatch bits are not registered, for this reason. The 1,024 slot
-checkpoint bits of the bank pairs are plain flops and take no place, and the
-lap bits of the bank pairs' pointers add 28 scan flops. The axi_clk flops
-fit chain 31 with room to spare.
+Synthesis of route-17's RTL (29 entries, 104,754 cells) gives 15,969 flops.
+Four of them are the reset synchronizers and 1,024 are the slot checkpoint
+bits of the bank pairs, which are plain flops out of the chains, and 68 run on
+axi_clk, so 14,873 core_clk scan flops fill chains 0 to 30 at 480 each and
+leave 627 places (4.0%). The deferral registers double as the banks' collar
+data registers, and the reserved dispatch bits are not registered, for this
+reason. The axi_clk flops fit chain 31 with room to spare.
 
 Outline
 ~~~~~~~
@@ -1049,7 +1046,11 @@ The RTL is frozen at commit ccfaae6. Its synthesis (synth-8 in the runs table,
 which the floorplan rounds up to whole rows and sites: a core of 366.120 um by
 91.530 um (4.0:1, 33,511 um²) inside a die of 368.280 um by 93.690 um, which is
 34,504 um² of die area. Route-9 and route-10 have this outline. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, named in its commit. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
+needs a reason from a report, a review or a failing test, named in its commit.
+Route-17's RTL, with the slot checkpoint bits and their search, has 13,466 um²
+of cells in this outline, a starting utilization of 70.2% by ``make
+check-floorplan`` against the 62% that the outline was sized for, and that
+check lists it as open. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
 um tall, which leaves about 22 um of the core's height for the deferral and
 issue registers, and a slice's two stacks and channel take about 45 um of its
 77 um width.
@@ -1197,7 +1198,7 @@ stated worst cases for a full pair with re-deferrals, and the design review
 lists them as open. Dependent ops and rotations add to them (section
 Re-insertion and drain). A register that holds a write for one cycle while the
 read takes its bank would remove the loss, at 170 flops a pair. The four pairs
-need 680 flops, more than the 659 core_clk scan places that are left (section
+need 680 flops, more than the 627 core_clk scan places that are left (section
 Sizes and margins), so it is not planned.
 
 The first re-inserted issue is in cycle 5 when the oldest entry of some pair
