@@ -293,7 +293,7 @@ leaves the tail where it is. Every slot from the read pointer to the tail is
 unread, cleared ones included, so the tail slot is unread exactly when 256
 slots are. A dropped deferral is not written, DEFER_COUNT does not count
 it and it is never re-inserted, and no live slot is overwritten. From release
-1.2 it sets STATUS bit 13 (section ECO 1: dropped-deferral flag). The write
+1.2 it sets STATUS bit 13 (section Dropped-deferral flag). The write
 enable looks only at the tail slot, and a write takes one from the reservation
 counter of its checkpoint whichever op it is, so after unreserved writes a later
 deferral that keeps the rules can find the tail slot unread and is dropped too.
@@ -974,23 +974,20 @@ within 30 ps of the mean arrival. The axi_clk tree is built to the core_clk
 tree's latency at the registers that cross between the two domains. Flops map
 to LVT, and SLVT is used in repair for at most 35% of cells.
 
-ECO 1: dropped-deferral flag
-----------------------------
+Dropped-deferral flag
+---------------------
 
 In release 1.1 a dropped deferral (section Deferral and buffer space) is
 counted nowhere, so a deferral lost to a broken neighbour rule leaves no trace
-that software can read. Release 1.2 adds STATUS bit 13, defer_drop, a sticky
-flag that every drop sets and that COUNTER_CLEAR and core reset clear. The
-interface document gives its cycles (Bellatrix-IQ interface, section
-AXI4-Lite). No port changes, and the drop itself, DEFER_COUNT and the space
-rule behave as before.
+that software can read. STATUS bit 13, defer_drop, is a sticky flag that every
+drop sets and that COUNTER_CLEAR and core reset clear. The interface document
+gives its cycles (Bellatrix-IQ interface, section AXI4-Lite). No port changes,
+and the drop itself, DEFER_COUNT and the space rule behave as before.
 
-The change is an ECO on the routed database of route-16. It is metal-only and
-takes its cells from the spare groups that route-16 holds in each slice
-(Bellatrix-IQ integration notes, section Spare cells), so the base layers, the
-outline and the pins stay as they are.
-The frozen RTL is not edited, and the RTL of the change is kept as a patch to
-it. The flag is held as three sticky bits beside the slices, one for ports 0
+Release 1.2 added the flag as ECO 1, a metal-only change on route-16's routed
+database with the spare cells of each slice, and release 1.3 has it in the RTL
+with the same structure, laid out with the rest in route-17.
+The flag is held as three sticky bits beside the slices, one for ports 0
 and 1 together and one each for ports 2 and 3, and a pending-clear register.
 STATUS bit 13 is the OR of the three bits. The pending-clear register takes a
 core reset or a served COUNTER_CLEAR one cycle late, so a clear reaches the flag
