@@ -724,3 +724,15 @@ all 21 steps in 32.3 minutes (1,935 s), above the 30 minutes that CI aims at.
 ``signoff-ci`` took 10.3 minutes and ECO 1's bench 3.4. The critical path is
 the flow (10.5 minutes to the final stage) followed by ``layout-ci`` (21.8),
 and ``early`` took 20.4 beside it. The machine had 29.5 GB in use at its peak.
+
+Run ci-13 (commit 1077955, release 1.3's RTL, ``.ci/run`` with an empty home
+folder, in a fresh clone, ``CI_JOBS=3`` and ``FLOW_THREADS=4``) ran beside the
+timing audits of sign-off run 11 from 05:55. Fifteen steps had passed when the
+memory watch stopped it at 06:14, with 5 GB left, while ``layout-ci`` and
+``check-scan`` were at work: ``signoff-ci`` in 15.9 minutes (bench, coverage
+and mutants on the new bench), ``early`` in 12.2, ``equiv`` in 1.0 and the flow
+to its final stage. ``check-scan`` was stopped by the watch and shows as a
+failure. The run has no verdict, and CI's time at this commit was not
+measured. ``layout-ci`` runs sign-off's placement, macro, grid, routing and
+slack checks, which sign-off run 11 passed on the same final DEF, and ``make
+check-scan`` passed on it by hand.
