@@ -735,4 +735,4 @@ to its final stage. ``check-scan`` was stopped by the watch and shows as a
 failure. The run has no verdict, and CI's time at this commit was not
 measured. ``layout-ci`` runs sign-off's placement, macro, grid, routing and
 slack checks, which sign-off run 11 passed on the same final DEF, and ``make
-check-scan`` passed on it by hand.
+check-scan`` passed on it outside CI.

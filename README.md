@@ -14,7 +14,23 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 **Release 1.2 (route-16 with ECO 1): SIGNOFF PASS at commit e288499** (sign-off run 10, record `runs/signoff_10.rst`). ECO 1 wired 37 of route-16's 44 spare cells as STATUS bit 13, metal only. Its patches, scripts and sign-off configuration stay in `eco/`, `flow/eco1.tcl` and `signoff/bellatrix_iq_eco1.toml`, outside the build and CI, and they run at commit 5f673ba (`eco/README.rst`). **Release 1.1 (route-16): SIGNOFF PASS at commit 017543d** (sign-off run 6, `runs/signoff_6.rst`). Both releases carry the six defects below, and release 1.3's pin order files differ from theirs.
 
-@@TABLE@@
+| Target | Specification | Result | Run, commit |
+| --- | --- | --- | --- |
+| core_clk period (SS, 0.63 V, 100 C) | 952 ps, setup and hold met in modes func, mbist and shift | met at every mode and corner: setup +@SETUP@ ps (SS), hold +@HOLD@ ps (FF) | run 11 |
+| Issue rate on a ready stream | at least 4.0 a cycle | 4.000 | run 11, bench test=workload |
+| Dispatch to issue, ready op | at most 6 cycles | 5 | run 11, test=chains |
+| Dependent single-cycle ops, same and other sub-queue | 1 and 2 cycles apart | 1 and 2 | run 11, test=chains |
+| Full buffer drain, all ops ready at the return | at most 270 cycles | 260 for each pattern: one class, repeating groups of three class 2 and three class 0 ops, a random class mix | run 11, test=defer |
+| Miss return to first re-inserted issue | at most 7 cycles | 5 with one miss, with two misses outstanding and with 8, 60 or 200 cleared slots ahead of the oldest live op (reinsert_latency). **Missed** in two cases: 9 behind a head that is not ready at the update (10 for the port's next op), and 6 to 9 after a restore at the pins from `m - 3` on that clears the entries ahead of the oldest live op. The returned miss's own dependents issue from cycle 9 when the later miss returns first | run 11, test=defer |
+| MBIST session, all 32 macros | under 12,000 cycles | 2,575, and the session passes on the routed netlist | run 11, test=mbist and gate-level simulation |
+| Scan | 32 chains of at most 500 flops | 32 chains, longest 480; chain 31 holds the 68 axi_clk flops; the reset synchronizer stages, the four spare flops and the 1,024 slot checkpoint bits stay out of every chain | `make check-scan` in run 11 |
+| SLVT share | at most 35% of cells | 21.8% | `make check-vt` in run 11 |
+| Static IR drop | at most 2.5% on each rail | @IR@ (estimate: macro power is the specification's estimate) | run 11 |
+| Outline | 4:1, long side east-west, die area at most 34,505 um2 | core 366.120 x 91.530 um in a die of 368.280 x 93.690 um (34,504 um2), as fixed at RTL freeze | run 11 |
+| Starting utilization | 62% | 70.2% from synthesis in the outline fixed at RTL freeze, 78.1% after routing: **missed** (`signoff/pending`) | `make check-floorplan` in run 11 |
+| Cells | about 80,000 (estimate) | 104,754 synthesized. @CELLS@ | run 11 |
+| Global-route overflow | no limit; the layout aims at none before detailed routing | 3 tracks on 3 gcell edges at the last global route, detailed routing 0 violations | route-17, run record Route-17 |
+| Power | no limit | @POWER@ | run 11 |
 
 ## Closed and open
 
@@ -25,7 +41,20 @@ Done for release 1.3 since release 1.2:
 - **A review of the fixes** (rows 75 to 86) gave five more bench cases of the drain bit, of which one failed and was fixed (a rotation in cycle 1 of its own restore read bits 8 and 4 one cycle late), a rework of the AXI slave so that only its two response valid registers see the raw reset pin, the first re-inserted issue after a restore close to the miss return (below), and text for each reading that the documents left open.
 - **Documents.** The interface gives the event cycle of each counter against COUNTER_CLEAR and a CONTROL write, the cycle that the STATUS bits show, the full-pair rule with the deferral of the cycle before, and the AXI valids in reset. The specification gives the first re-inserted issue behind a waiting head as a miss.
 
-@@OPEN@@
+Open for release 1.3:
+
+- **Starting utilization.** The bank pairs' slot checkpoint bits and the search for the first live slot raised synthesis from 81,181 to 104,754 cells, so the RTL fills the outline fixed at RTL freeze to 70.2% at the start, against the 62% within 2 points that `make check-floorplan` holds (78.1% after routing). The check fails on that item, and `signoff/pending` lists it. A cheaper search, with a registered live bit per slot in place of the comparisons with the marks, was not tried. Synthesis is also near the 105,000 cells up to which the specification expects sign-off to fit on this machine.
+- **The first re-inserted issue misses 7 cycles in two cases** (specification, sections Drain and re-insertion and Verification figures; design review rows 36, 76 and 77): behind a head that is not ready at the update, the first issue is in `m + 9` and the port's next op in `m + 10`; after a restore at the pins from `m - 3` on that clears the entries ahead of the oldest live op, it is in `m + 6` to `m + 9`. The bench prints both (`reinsert_latency_waiting_head`, `reinsert_latency_restore_late_*`), and neither is judged. reinsert_latency, 5, covers every other case with every covered op in the buffer at `ret_miss`.
+- **Slot checkpoint bits out of scan.** The 1,024 checkpoint bits are plain flops, because the core_clk chains had about 625 free places, so scan does not test them or the logic that loads them.
+- **Thin margins.** Setup slack is +12.8 ps at the slow corner and hold +5.4 ps at the fast one in route-17 (route-16: +48.7 and +10.6), and global route ends with 3 tracks over on M2 and M3 where the router still finds free tracks (run record Route-17).
+- **Software cannot tell the releases apart** from the block's registers: ID is the same in releases 1.1 to 1.3 and release 1.1 reads bit 13 as 0 (design review row 58). A COUNTER_CLEAR also clears drops that came after the last STATUS read (row 59).
+- **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; route-16 dropped 2.24% on VDD and 1.89% on VSS. No sign-off check holds the 1.5% share.
+- **The returned miss's own dependents** in the overlapping-miss case first issue 9 cycles after its `ret_miss`. Drains with re-deferrals take up to 286 cycles when every op of a full pair re-defers and 326 to 350 when every second op does, and rotations cost about 900 cycles for 128 load and consumer pairs (an estimate, not measured).
+- **Not tested or only specified**: the close-miss case of reinsert_latency; a pin fall inside an edge's setup window in the AXI slave, which no RTL simulation makes (design review row 79); in `test=redefer`, that a rotated op broadcasts nothing and the exact cycles of second trips. The Murphi pipeline model restores only in one program, sends no new path after a restore, and looks up sources a cycle earlier than the specification, and no model covers the slot checkpoint bits.
+- **Weaknesses of the project's own checks.** `make check-registers` compares all 13 fields of the register map by bits and access, six by name and two by value, and lists 8 items as skipped. The SPEF check knows a clock buffer by its inputs. `make check-views` needs `make equiv` and `make check-xprop-netlist` to have run on the same build.
+- **Pin order.** Every pin order file changed from releases 1.1 and 1.2, and the pins move with every netlist and floorplan, so the neighbours must take the pin files of the same run as the abstract.
+- **Estimates.** The SRAM macros have typical-only timing views (derated by 10%) and an estimated power, so paths through them, power and the drop at their pins are estimates.
+- **CI time** was not measured for this release; the last measure, 32 minutes, was above CI's 30-minute aim, with ECO 1's steps since left out.
 
 ## Tests
 
