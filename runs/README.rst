@@ -487,6 +487,17 @@ does not give the figure.
      - 0
      - \-
      - 104,754 synthesized
+   * - sign-off run 11 (:doc:`signoff_11`)
+     - whole sign-off of route-17 by make signoff at 4f994a2: SIGNOFF PASS,
+       29 checks in 1 hour 37 minutes, release 1.3; make check-floorplan open
+       on the starting utilization
+     - +12.8 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - \-
+     - 0
+     - 16,685 (sign-off)
+     - 103,460 (sign-off, buffers and ties aside)
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf

@@ -72,5 +72,5 @@ so this stays open.
 Not run
 -------
 
-These runs did not run sign-off's other checks. Sign-off run 11 judges
-route-17 in full (its record gives the result).
+Route-17a to route-17c ran only the slack check of sign-off. Sign-off run 11
+judged route-17 in full and gave SIGNOFF PASS (its own record).

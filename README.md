@@ -10,13 +10,13 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-@@RELEASE13@@
+**Release 1.3 (route-17): SIGNOFF PASS at commit 4f994a2, with one of the project's own checks open.** Sign-off run 11 ran `make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record` in a clean checkout of 4f994a2. It rebuilt route-17 from the committed sources (final DEF md5 34949124) and passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners in 1 hour 37 minutes (record `runs/signoff_11.rst`, figures `runs/signoff.csv`). The project's scan, four-state, threshold-voltage, equivalence and hand-off view checks then passed, and `make check-floorplan` failed on the starting utilization alone (70.2% against 62% within 2 points), which `signoff/pending` lists, so the release is not signed off in full until that is settled (Open, below). The commits after 4f994a2 bring the documents and records up to date; they change no RTL, constraint or layout script. The figures below come from run 11 unless the row says otherwise.
 
 **Release 1.2 (route-16 with ECO 1): SIGNOFF PASS at commit e288499** (sign-off run 10, record `runs/signoff_10.rst`). ECO 1 wired 37 of route-16's 44 spare cells as STATUS bit 13, metal only. Its patches, scripts and sign-off configuration stay in `eco/`, `flow/eco1.tcl` and `signoff/bellatrix_iq_eco1.toml`, outside the build and CI, and they run at commit 5f673ba (`eco/README.rst`). **Release 1.1 (route-16): SIGNOFF PASS at commit 017543d** (sign-off run 6, `runs/signoff_6.rst`). Both releases carry the six defects below, and release 1.3's pin order files differ from theirs.
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
-| core_clk period (SS, 0.63 V, 100 C) | 952 ps, setup and hold met in modes func, mbist and shift | met at every mode and corner: setup +@SETUP@ ps (SS), hold +@HOLD@ ps (FF) | run 11 |
+| core_clk period (SS, 0.63 V, 100 C) | 952 ps, setup and hold met in modes func, mbist and shift | met at every mode and corner: setup +12.8 ps (SS), hold +5.4 ps (FF) | run 11 |
 | Issue rate on a ready stream | at least 4.0 a cycle | 4.000 | run 11, bench test=workload |
 | Dispatch to issue, ready op | at most 6 cycles | 5 | run 11, test=chains |
 | Dependent single-cycle ops, same and other sub-queue | 1 and 2 cycles apart | 1 and 2 | run 11, test=chains |
@@ -25,12 +25,12 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 | MBIST session, all 32 macros | under 12,000 cycles | 2,575, and the session passes on the routed netlist | run 11, test=mbist and gate-level simulation |
 | Scan | 32 chains of at most 500 flops | 32 chains, longest 480; chain 31 holds the 68 axi_clk flops; the reset synchronizer stages, the four spare flops and the 1,024 slot checkpoint bits stay out of every chain | `make check-scan` in run 11 |
 | SLVT share | at most 35% of cells | 21.8% | `make check-vt` in run 11 |
-| Static IR drop | at most 2.5% on each rail | @IR@ (estimate: macro power is the specification's estimate) | run 11 |
+| Static IR drop | at most 2.5% on each rail | 2.25% on VDD, 1.89% on VSS, worst at the supply pins of slice 3's and slice 2's payload register files (estimate: macro power is the specification's estimate) | run 11 |
 | Outline | 4:1, long side east-west, die area at most 34,505 um2 | core 366.120 x 91.530 um in a die of 368.280 x 93.690 um (34,504 um2), as fixed at RTL freeze | run 11 |
 | Starting utilization | 62% | 70.2% from synthesis in the outline fixed at RTL freeze, 78.1% after routing: **missed** (`signoff/pending`) | `make check-floorplan` in run 11 |
-| Cells | about 80,000 (estimate) | 104,754 synthesized. @CELLS@ | run 11 |
+| Cells | about 80,000 (estimate) | 104,754 synthesized, 103,460 by sign-off's size check (buffers and ties aside) against the 160,000 that it calls the planned size, which is only the locked ceiling at twice the estimate | run 11 |
 | Global-route overflow | no limit; the layout aims at none before detailed routing | 3 tracks on 3 gcell edges at the last global route, detailed routing 0 violations | route-17, run record Route-17 |
-| Power | no limit | @POWER@ | run 11 |
+| Power | no limit | 234.3 mW at the typical corner on the workload run (the macros' 88 mW are the specification's estimate) | run 11 |
 
 ## Closed and open
 
@@ -48,7 +48,7 @@ Open for release 1.3:
 - **Slot checkpoint bits out of scan.** The 1,024 checkpoint bits are plain flops, because the core_clk chains had about 625 free places, so scan does not test them or the logic that loads them.
 - **Thin margins.** Setup slack is +12.8 ps at the slow corner and hold +5.4 ps at the fast one in route-17 (route-16: +48.7 and +10.6), and global route ends with 3 tracks over on M2 and M3 where the router still finds free tracks (run record Route-17).
 - **Software cannot tell the releases apart** from the block's registers: ID is the same in releases 1.1 to 1.3 and release 1.1 reads bit 13 as 0 (design review row 58). A COUNTER_CLEAR also clears drops that came after the last STATUS read (row 59).
-- **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; route-16 dropped 2.24% on VDD and 1.89% on VSS. No sign-off check holds the 1.5% share.
+- **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; route-17 drops 2.25% on VDD and 1.89% on VSS (sign-off run 11; route-16: 2.24% and 1.89%). No sign-off check holds the 1.5% share.
 - **The returned miss's own dependents** in the overlapping-miss case first issue 9 cycles after its `ret_miss`. Drains with re-deferrals take up to 286 cycles when every op of a full pair re-defers and 326 to 350 when every second op does, and rotations cost about 900 cycles for 128 load and consumer pairs (an estimate, not measured).
 - **Not tested or only specified**: the close-miss case of reinsert_latency; a pin fall inside an edge's setup window in the AXI slave, which no RTL simulation makes (design review row 79); in `test=redefer`, that a rotated op broadcasts nothing and the exact cycles of second trips. The Murphi pipeline model restores only in one program, sends no new path after a restore, and looks up sources a cycle earlier than the specification, and no model covers the slot checkpoint bits.
 - **Weaknesses of the project's own checks.** `make check-registers` compares all 13 fields of the register map by bits and access, six by name and two by value, and lists 8 items as skipped. The SPEF check knows a clock buffer by its inputs. `make check-views` needs `make equiv` and `make check-xprop-netlist` to have run on the same build.
