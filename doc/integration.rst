@@ -12,9 +12,11 @@ on (final DEF md5 34949124). Its RTL holds the dropped-deferral flag (STATUS
 bit 13) and the mends of six defects. Sign-off's slack check of route-17
 gives +12.8 ps of setup at the slow corner and +5.4 ps of hold at the fast
 one.
-Route-16 (final DEF md5 bf80bb5a, sign-off run 6) was the layout of releases
-1.1 and 1.2, and the figures that still come from it are listed under
-Estimates and open items.
+The figures of the hand-off views, the drop, the power and the gate-level
+simulation come from sign-off run 11, a clean rebuild of route-17 (the same
+final DEF) in which ``make signoff`` also ran ``make views`` and ``make
+check-views``. Route-16 (final DEF md5 bf80bb5a, sign-off run 6) was the
+layout of releases 1.1 and 1.2.
 
 Placement and orientation
 -------------------------
@@ -158,21 +160,21 @@ fast corner, 27.5 ps from core_clk to axi_clk and 44.6 ps back, route-17,
 ``scripts/port_slack.tcl`` on the flat block as for the port margins). Their
 setup and their hold at the slow corner leave more.
 
-The block's own tree then adds the insertion delay below. The insertion delay
-is still route-16's, read from its timing models (zero input slew, rising
-edge, ``make views``). The mean arrival at the registers is route-17's, the one
-that the port margins above count the budgets from (``scripts/port_slack.tcl``,
-as ``make check-views`` runs it).
+The block's own tree then adds the insertion delay below, read from the
+minimum and maximum clock tree paths of route-17's timing models (zero input
+slew, rising edge, ``make views`` in sign-off run 11). Modes func and mbist
+give the same figures. The mean arrival at the registers is the one that the
+port margins above count the budgets from (``scripts/port_slack.tcl``, as
+``make check-views`` runs it).
 
-=======  ========  =============================  ===============================
-Corner   Clock     Insertion delay of route-16    Mean arrival at registers of
-                                                  route-17
-=======  ========  =============================  ===============================
-slow     core_clk  131.2 to 293.8 ps              275.0 ps
-slow     axi_clk   292.8 to 301.0 ps              274.3 ps
-fast     core_clk  79.6 to 183.5 ps               170.7 ps
-fast     axi_clk   172.6 to 177.3 ps              167.2 ps
-=======  ========  =============================  ===============================
+=======  ========  =================  ==========================
+Corner   Clock     Insertion delay    Mean arrival at registers
+=======  ========  =================  ==========================
+slow     core_clk  173.8 to 311.7 ps  275.0 ps
+slow     axi_clk   269.9 to 278.7 ps  274.3 ps
+fast     core_clk  111.2 to 193.2 ps  170.7 ps
+fast     axi_clk   164.3 to 170.3 ps  167.2 ps
+=======  ========  =================  ==========================
 
 The least core_clk figures are those of the SRAM macros' clock pins, which are
 hung on the tree ahead of their collar registers. The tree stage puts each of
@@ -221,7 +223,7 @@ In the timing model the reset pins have a setup arc to their synchronizer,
 which counts the block's clock latency. The block bounds each reset pin to one
 core cycle from the pin to its synchronizer without clock latency, so the chip
 must bound these pins by 952 ps less the maximum insertion delay above to keep
-the same margin. With route-16's insertion delay that is 651 ps.
+the same margin, which is 640 ps on route-17.
 
 Rules for the neighbours
 ------------------------
@@ -296,7 +298,7 @@ MBIST
 
 A session march-tests all 32 macros at speed on core_clk and takes exactly
 2,575 core cycles, 2.45 us at 1.05 GHz (Bellatrix-IQ interface, section MBIST
-registers, and testbench run test=mbist on route-16's RTL in sign-off run 6).
+registers, and testbench run test=mbist on route-17's RTL in sign-off run 11).
 The register offsets and fields are in ``doc/bellatrix_iq_regs.h``, generated
 with the testbench's package from ``doc/registers.toml`` (``make
 registers``). A session runs over the AXI4-Lite slave as follows:
@@ -318,9 +320,10 @@ registers``). A session runs over the AXI4-Lite slave as follows:
 
 Done and fail stay until the next start or core reset, and ``mbist_done`` and
 ``mbist_fail`` carry them to a test controller that does not use the bus. A
-core reset ends a running session. On route-16 the session passed in sign-off
-run 6's gate-level simulation (test=mbist on the synthesized and the routed
-netlist, from three random starts and from all ones).
+core reset ends a running session. On route-17 the session passed in sign-off
+run 11's gate-level simulation (test=mbist on the synthesized and the routed
+netlist, from three random starts and from all ones), where all 24 tests on
+the two netlists passed.
 
 Power
 -----
@@ -332,24 +335,25 @@ stand 21.6 um apart, the VSS straps from x = 8.28 um and the VDD straps from x =
 Below them the block has its own 17 horizontal M8 straps, 1.6 um wide, VDD
 and VSS alternating 5.4 um apart from y = 4.28 um, so each net's straps stand
 10.8 um apart (route-17's final DEF). The abstract shows them as
-obstructions (route-16's abstract, ``make views``), so the chip's M8 straps
-stop at the block's edges and the block is fed through M9 alone. Inside, M7
-straps at 5.4 um, M5 and M6 straps over the whole core and M1 and M2 rails
-complete the grid.
+obstructions (route-17's abstract from ``make views``, in which ``make
+check-views`` finds all 17), so the chip's M8 straps stop at the block's
+edges and the block is fed through M9 alone. Inside, M7 straps at 5.4 um, M5
+and M6 straps over the whole core and M1 and M2 rails complete the grid.
 
 The requirements hold static IR drop to 2.5% on each rail from the chip's bumps
-to every cell, and the drops of the levels add. Fed at its M9 pins, route-16
-drops 2.24% on VDD (15.7 mV at 0.7 V) and 1.89% on VSS (13.2 mV), worst at the
-pins of payload register files of slices 3 and 2 (sign-off run 6, ir check).
-The worst standard cell, a clock leaf buffer, drops 1.81% on VDD. That leaves
-the chip 0.26% on VDD and 0.61% on VSS from the bumps to the block's M9 pins.
-The planned share of 1.5% for the block and 1.0% for the chip is not met on
-VDD or VSS. Extra M7 straps over the register files raised the VDD drop to
-2.29% in a trial (run record of route-14).
+to every cell, and the drops of the levels add. Fed at its M9 pins, route-17
+drops 2.25% on VDD (15.7 mV at 0.7 V) and 1.89% on VSS (13.2 mV), worst at the
+pins of payload register files of slices 3 and 2 (sign-off run 11, ir check).
+The worst standard cell, a clock leaf buffer, drops 2.08% on VDD (14.5 mV, in
+the same check's voltage map). That leaves the chip 0.25% on VDD and 0.61% on
+VSS from the bumps to the block's M9 pins. The planned share of 1.5% for the
+block and 1.0% for the chip is not met on VDD or VSS. Extra M7 straps over the
+register files raised the VDD drop to 2.29% in a trial (run record of
+route-14).
 
 The analysis takes the macros at 3 mW for each fakeram7_128x64 and 2 mW for
-each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and route-16 drew 231.8 mW
-in sign-off run 6 (143.8 mW in the standard cells, at the typical corner, with
+each fakeregfile_32x46 at 1.05 GHz (88 mW in all), and route-17 drew 234.3 mW
+in sign-off run 11 (146.3 mW in the standard cells, at the typical corner, with
 activity from the workload run).
 
 Spare cells
@@ -391,15 +395,16 @@ Hand-off views
 
 ``make views`` writes the views from the final database into ``build/views``,
 and ``make check-views`` checks them. Each check was seen to fail on a bad
-input, as its script says. The checks below ran on route-16 with ``make
-equiv`` (exit 0) and ``make check-xprop-netlist`` (pass) in the same build,
-and those of the GDS in sign-off run 6.
+input, as its script says. The checks below ran on route-17 in sign-off run
+11, after ``make equiv`` (exit 0) and ``make check-xprop-netlist`` (pass) in
+the same build, and sign-off's own drc and lvs checked the GDS in that run.
 
 =======  ===================================================  ================================
 View     Contents (``build/views/bellatrix_iq*``)              Check
 =======  ===================================================  ================================
-GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs in run 6:
-         DEF                                                  pass (drc on 74 of 370 windows)
+GDS      the routed block with the macros merged in, and its  sign-off's drc and lvs in run
+         DEF                                                  11: pass (drc on 74 of 370
+                                                              windows)
 LEF      outline, every signal pin on its edge and layer, M1  pins, sides, layers, offsets,
          to M7 and the threshold-voltage layers blocked, the  obstructions and supply pins
          M8 straps, the M9 supply pins                        equal the DEF's: pass, 2,283
@@ -412,32 +417,39 @@ Liberty  timing models of modes func and mbist at the slow    every port's setup
 netlist  routed, without taps, fill and decap                 the netlist that equivalence
                                                               proved and the four-state
                                                               simulation passed (SHA-256
-                                                              f2256f0a): pass
-SPEF     slow, typ and fast (``_CORNER.spef``)                every one of the DEF's 99,263
-                                                              nets: pass
+                                                              602bc0c4): pass
+SPEF     slow, typ and fast (``_CORNER.spef``)                124,937 of the DEF's 124,946
+                                                              nets, all but the 9 unloaded
+                                                              outputs below: pass
 SDC      modes func, mbist and shift (``_MODE.sdc``), as
          read on the routed block at the slow corner
 =======  ===================================================  ================================
 
 The abstract is compared with pin order files rebuilt from the same DEF, and
 sign-off compares the committed files with those. A net with one connection and
-no wire (a driver without a load) has nothing to extract, so the SPEF holds no
-D_NET for it, and the SPEF check lists such nets instead of failing on them.
-Route-16 has 223, all unused input ports (180 dispatch bits and 43 AXI4-Lite
-bits), and no unloaded cell output (``make check-views``). Route-17 has the
-same 223 input ports without a load (``make port-reach``).
+no wire (a driver without a load) is listed by the SPEF check instead of
+failing it, as long as it is an unused input port or the unloaded output of a
+cell off the clock tree. Route-17 has 232 such nets (``make check-views``).
+Of these, 223 are unused input ports (180 dispatch bits and 43 AXI4-Lite
+bits), which the SPEF holds with their pin capacitance alone. The other 9 are
+the carry outputs (CON) of full adders of which only the sum output (SN) is
+used. They have nothing to extract, so the SPEF holds no D_NET for them.
 
 In the model check each model is timed in a chip top that holds one instance,
 under the budgets above with propagated clocks and the chip's 5% derates, and
 each port's slack is compared with that of the flat block under the same
-budgets. The worst differences are -0.53 ps (setup, ``scan_out[12]``) and
--0.56 ps (hold, ``s_axi_rdata[2]``) at the slow corner, and -0.33 ps (setup,
-``scan_out[13]``) and -0.23 ps (hold, ``issue_uop[503]``) at the fast
-corner, all with the model the more pessimistic and the same in both modes
-(route-16, ``make check-views``). The clock pins are not compared, since their
-slack is the block's worst inner path, which the model holds as a minimum
-period (896.7 ps on core_clk at the slow corner, route-16, ``make views``).
-The reset pins are not compared for the reason in section Resets.
+budgets. The worst differences are +0.59 ps (setup, ``s_axi_rdata[9]``) and
+-0.55 ps (hold, ``s_axi_rdata[0]``) at the slow corner, and -0.36 ps (setup,
+``scan_out[31]``) and -0.26 ps (hold, ``scan_out[12]``) at the fast corner,
+the same in both modes (route-17, ``make check-views`` in sign-off run 11). A
+negative difference means that the model is the more pessimistic. The model
+reads better than the flat block by more than 0.01 ps only on setup, by at
+most 0.59 ps and on ports with at least 203 ps of slack, most of them
+``s_axi_rdata`` bits. The clock pins are not compared, since their slack is
+the block's worst inner path, which the model holds as a minimum period
+(950.8 ps on core_clk at the slow corner, 1.2 ps under the period, route-17,
+``make views`` in sign-off run 11). The reset pins are not compared for the
+reason in section Resets.
 
 The delay arcs of the models carry no derate, and their check arcs already
 include the block's own derated paths, so the chip applies its 5% derates to
@@ -457,13 +469,7 @@ Estimates and open items
 * The SRAM macros are the kit's fakeram7 and fakeregfile models, with a
   typical-only Liberty view (derated by 10%) and an empty cell in the GDS.
   Inner timing through them, power and the drop at their pins are estimates.
-* The IR-drop share leaves the chip 0.26% on VDD and 0.61% on VSS (route-16,
-  sign-off run 6).
-* Route-17's hand-off views and the rest of its sign-off are not in these
-  notes yet. Until they are, these figures are route-16's: the insertion
-  delay and the reset bound (sections Clocks and Resets), the gate-level
-  MBIST session and the testbench's MBIST cycle count, the abstract's
-  obstructions, the IR drop and power, and the view checks, model
-  differences, minimum period and SPEF net count (section Hand-off views).
+* The IR-drop share leaves the chip 0.25% on VDD and 0.61% on VSS (route-17,
+  sign-off run 11).
 * The macro clock leads are the tree stage's, with placement parasitics, and
   were not read again from the routed database.
