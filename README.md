@@ -46,7 +46,7 @@ Open for release 1.3:
 - **Starting utilization.** The bank pairs' slot checkpoint bits and the search for the first live slot raised synthesis from 81,181 to 104,754 cells, so the RTL fills the outline fixed at RTL freeze to 70.2% at the start, against the 62% within 2 points that `make check-floorplan` holds (78.1% after routing). The check fails on that item, and `signoff/pending` lists it. A cheaper search, with a registered live bit per slot in place of the comparisons with the marks, was not tried. Synthesis is also near the 105,000 cells up to which the specification expects sign-off to fit on this machine.
 - **The first re-inserted issue misses 7 cycles in two cases** (specification, sections Drain and re-insertion and Verification figures; design review rows 36, 76 and 77): behind a head that is not ready at the update, the first issue is in `m + 9` and the port's next op in `m + 10`; after a restore at the pins from `m - 3` on that clears the entries ahead of the oldest live op, it is in `m + 6` to `m + 9`. The bench prints both (`reinsert_latency_waiting_head`, `reinsert_latency_restore_late_*`), and neither is judged. reinsert_latency, 5, covers every other case with every covered op in the buffer at `ret_miss`.
 - **Slot checkpoint bits out of scan.** The 1,024 checkpoint bits are plain flops, because the core_clk chains had about 625 free places, so scan does not test them or the logic that loads them.
-- **Thin margins.** Setup slack is +12.8 ps at the slow corner and hold +5.4 ps at the fast one in route-17 (route-16: +48.7 and +10.6), and global route ends with 3 tracks over on M2 and M3 where the router still finds free tracks (run record Route-17).
+- **Thin margins.** Setup slack is +12.8 ps at the slow corner and hold +5.4 ps at the fast one in route-17 (route-16: +48.7 and +10.6). The hand-off timing model, timed from the flow's own extraction, gives a minimum period of 950.8 ps, 1.2 ps inside the 952 ps clock, and the reason for its 11.6 ps gap to sign-off's slack was not traced (integration notes, section Hand-off views); and global route ends with 3 tracks over on M2 and M3 where the router still finds free tracks (run record Route-17).
 - **Software cannot tell the releases apart** from the block's registers: ID is the same in releases 1.1 to 1.3 and release 1.1 reads bit 13 as 0 (design review row 58). A COUNTER_CLEAR also clears drops that came after the last STATUS read (row 59).
 - **Static drop against the block's own share.** The integration notes give the block 1.5% of the 2.5% budget; route-17 drops 2.25% on VDD and 1.89% on VSS (sign-off run 11; route-16: 2.24% and 1.89%). No sign-off check holds the 1.5% share.
 - **The returned miss's own dependents** in the overlapping-miss case first issue 9 cycles after its `ret_miss`. Drains with re-deferrals take up to 286 cycles when every op of a full pair re-defers and 326 to 350 when every second op does, and rotations cost about 900 cycles for 128 load and consumer pairs (an estimate, not measured).
