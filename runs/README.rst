@@ -747,3 +747,13 @@ failure. The run has no verdict, and CI's time at this commit was not
 measured. ``layout-ci`` runs sign-off's placement, macro, grid, routing and
 slack checks, which sign-off run 11 passed on the same final DEF, and ``make
 check-scan`` passed on it outside CI.
+
+Run ci-14 (commit 19c9f64, ``.ci/run`` with an empty home folder, in a fresh
+clone, at the Makefile's own settings on the otherwise idle machine) passed
+17 of 18 steps and ended with exit 0 in 24.5 minutes (1,472 s), within the 30
+minutes that CI aims at. ``check-floorplan`` failed on the starting
+utilization of 70.2%, which ``signoff/pending`` lists, so it counts as open.
+ECO 1's three steps are no longer part of CI. ``signoff-ci`` took 14.8
+minutes with the larger bench, ``early`` 10.7, and the critical path is the
+flow (11.7 minutes to its final stage) followed by ``layout-ci`` (12.9). At
+least 18.8 GB of memory were available throughout, sampled every 30 s.
