@@ -41,7 +41,7 @@ MODELS = $(filter macros/%,$(BENCH)) $(shell $(PYTHON) scripts/design_files.py m
 
 # sign-off checks in CI; coverage runs since the RTL freeze, and mutants since
 # every bench run passes
-# (CI_MUTANTS=0 leaves them out of a run by hand)
+# (CI_MUTANTS=0 leaves them out of a run)
 CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 comma := ,

@@ -273,7 +273,7 @@ Bad inputs
 ----------
 
 Each model must fail when a rule is broken on purpose. The switches were run
-by hand, each on a copy of the model outside the repository
+one at a time, each on a copy of the model outside the repository
 (``murphi/run.sh MODEL SWITCH`` does the same in ``build/model/``). ``make model``
 runs only the two models, because a failing run of each bad input does not fit
 in its five minutes as well. The pipeline rows from ``BREAK_SPACE_MARGIN`` to

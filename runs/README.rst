@@ -651,11 +651,11 @@ gate-level builds then shared the cores. All 21 steps passed in 26.1 minutes
 minutes), the frozen check against route-16 (2.9) and its bench on the
 patched RTL (26.1), which set the critical path, since it builds a model of
 its own beside ``signoff-ci``'s (20.8). Two earlier starts did not finish. One
-at a7ba564 was stopped by hand within a minute, to give that bench step 40
+at a7ba564 was stopped within a minute, to give that bench step 40
 minutes rather than 15 (b0add81). One at b0add81 failed its ECO layout step at
 once, because under CI's parallel make the ECO's pin order files wanted its
 final DEF before the rule that writes it with the GDS had run (fixed in
-93aefc6); it was then stopped by hand when it and the sign-off run built their
+93aefc6); it was then stopped when it and the sign-off run built their
 benches at once and the machine had 10 GB left.
 
 Run ci-9 (commit c8b34b6, ``.ci/run`` with an empty home folder, in a fresh
