@@ -498,6 +498,16 @@ does not give the figure.
      - 0
      - 16,685 (sign-off)
      - 103,460 (sign-off, buffers and ties aside)
+   * - area-study (:doc:`area_study`)
+     - synthesis only: a group-flag search for the bank pair's head jump on
+       route-17's RTL, starting utilization 68.0% (route-17: 70.2%)
+     - -90 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,315
+     - 97,297
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
