@@ -27,7 +27,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 | SLVT share | at most 35% of cells | 21.8% | `make check-vt` in run 11 |
 | Static IR drop | at most 2.5% on each rail | 2.25% on VDD, 1.89% on VSS, worst at the supply pins of slice 3's and slice 2's payload register files (estimate: macro power is the specification's estimate) | run 11 |
 | Outline | 4:1, long side east-west, die area at most 34,505 um2 | core 366.120 x 91.530 um in a die of 368.280 x 93.690 um (34,504 um2), as fixed at RTL freeze | run 11 |
-| Starting utilization | 62% | 70.2% from synthesis in the outline fixed at RTL freeze, 78.1% after routing: **missed** (`signoff/pending`) | `make check-floorplan` in run 11 |
+| Starting utilization | 62% | 70.2% from synthesis in the outline fixed at RTL freeze, 78.1% after routing: **missed** (`signoff/pending`); the slot checkpoint bits alone would end above 64% (area study) | `make check-floorplan` in run 11, `make area-study` on route-17's build |
 | Cells | about 80,000 (estimate) | 104,754 synthesized, 103,460 by sign-off's size check (buffers and ties aside) against the 160,000 that it calls the planned size, which is only the locked ceiling at twice the estimate | run 11 |
 | Global-route overflow | no limit; the layout aims at none before detailed routing | 3 tracks on 3 gcell edges at the last global route, detailed routing 0 violations | route-17, run record Route-17 |
 | Power | no limit | 234.3 mW at the typical corner on the workload run (the macros' 88 mW are the specification's estimate) | run 11 |
@@ -44,7 +44,7 @@ Done for release 1.3 since release 1.2:
 
 Open for release 1.3:
 
-- **Starting utilization.** The bank pairs' slot checkpoint bits and the search for the first live slot raised synthesis from 81,181 to 104,754 cells, so the RTL fills the outline fixed at RTL freeze to 70.2% at the start, against the 62% within 2 points that `make check-floorplan` holds (78.1% after routing). The check fails on that item, and `signoff/pending` lists it. A cheaper search, with a registered live bit per slot in place of the comparisons with the marks, was not tried. Synthesis is also near the 105,000 cells up to which the specification expects sign-off to fit on this machine.
+- **Starting utilization.** The bank pairs' slot checkpoint bits and the search for the first live slot raised synthesis from 81,181 to 104,754 cells, so the RTL fills the outline fixed at RTL freeze to 70.2% at the start, against the 62% within 2 points that `make check-floorplan` holds (78.1% after routing). The check fails on that item, and `signoff/pending` lists it. An area study (`make area-study`, record `runs/area_study.rst`) found no form of the jump that fits: the checkpoint bits of the four bank pairs alone take 683.6 um² of synthesized area, against about 550 um² of room under 64% above the RTL before the jump (62.3%), and a search by a flag for each group of 16 slots, synthesized only, starts at 68.0% and misses the clock in synthesis by 90 ps. Closing the item needs a decision outside the block: accept the fuller outline, which route-17 routed at 78.1% with 0 router violations and signed off, or a larger outline than the locked die area allows. Synthesis is also near the 105,000 cells up to which the specification expects sign-off to fit on this machine.
 - **The first re-inserted issue misses 7 cycles in two cases** (specification, sections Drain and re-insertion and Verification figures; design review rows 36, 76 and 77): behind a head that is not ready at the update, the first issue is in `m + 9` and the port's next op in `m + 10`; after a restore at the pins from `m - 3` on that clears the entries ahead of the oldest live op, it is in `m + 6` to `m + 9`. The bench prints both (`reinsert_latency_waiting_head`, `reinsert_latency_restore_late_*`), and neither is judged. reinsert_latency, 5, covers every other case with every covered op in the buffer at `ret_miss`.
 - **Slot checkpoint bits out of scan.** The 1,024 checkpoint bits are plain flops, because the core_clk chains had about 625 free places, so scan does not test them or the logic that loads them.
 - **Thin margins.** Setup slack is +12.8 ps at the slow corner and hold +5.4 ps at the fast one in route-17 (route-16: +48.7 and +10.6). The hand-off timing model, timed from the flow's own extraction, gives a minimum period of 950.8 ps, 1.2 ps inside the 952 ps clock, and the reason for its 11.6 ps gap to sign-off's slack was not traced (integration notes, section Hand-off views); and global route ends with 3 tracks over on M2 and M3 where the router still finds free tracks (run record Route-17).
