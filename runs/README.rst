@@ -767,3 +767,11 @@ ECO 1's three steps are no longer part of CI. ``signoff-ci`` took 14.8
 minutes with the larger bench, ``early`` 10.7, and the critical path is the
 flow (11.7 minutes to its final stage) followed by ``layout-ci`` (12.9). At
 least 18.8 GB of memory were available throughout, sampled every 30 s.
+
+Run ci-15 (commit 02123ac, ``.ci/run`` with an empty home folder, in a fresh
+clone, at the Makefile's own settings on the otherwise idle machine) passed
+17 of 18 steps and ended with exit 0 in 24.4 minutes (1,465 s), with
+``check-floorplan`` open as ``signoff/pending`` lists. It is the first CI run
+with the area study's make include, which CI does not run. ``signoff-ci``
+took 14.8 minutes, ``early`` 10.9, the flow 11.9 to its final stage and
+``layout-ci`` 12.4. Memory was not sampled.

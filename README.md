@@ -36,7 +36,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 Done for release 1.3 since release 1.2:
 
-- **CI time.** CI run ci-14 at 19c9f64 passed 17 of 18 steps, with `check-floorplan` open as `signoff/pending` lists, in 24.5 minutes on the idle machine, within its 30-minute aim (record of the runs, section CI time).
+- **CI time.** CI runs ci-14 at 19c9f64 and ci-15 at 02123ac passed 17 of 18 steps, with `check-floorplan` open as `signoff/pending` lists, in 24.5 and 24.4 minutes on the idle machine, within its 30-minute aim (record of the runs, section CI time).
 - **One layout for the flag and the fixes.** The flag's RTL, bench and model cases, which ECO 1 applied as patches, stand in the main sources, and route-17 is laid out afresh in the outline fixed at RTL freeze, with route-16's floorplan and flow scripts. The scan swap now leaves the slot checkpoint bits plain, and the constraints and the sign-off configuration gained only the AXI reset path and its crossing entry.
 - **Six defects of release 1.2, each with a bench case that fails on release 1.2's RTL** (design review rows 69 to 74, cases in `tb/README.rst`): STATUS no longer reads a bank pair as empty, or a rotation's drain as ended, for one read after a poisoned select; an MBIST start is refused while an op that has just entered the block is in a lane or pipeline register, where the session used to lose it; a lane that tries to use a returned credit in the cycle before rename may use it is dropped and counted; `s_axi_bvalid` and `s_axi_rvalid` fall with `axi_rst_n` itself, as the AXI protocol asks, with a bound of one core cycle in the constraints; the bank pair's head passes every cleared slot ahead of the oldest live op in one cycle, so that op issues in `m + 5` after a restore (it took one cycle a slot, up to `m + 201`); and a restore that cancels a drain ends STATUS's drain bit at once.
 - **A review of the fixes** (rows 75 to 86) gave five more bench cases of the drain bit, of which one failed and was fixed (a rotation in cycle 1 of its own restore read bits 8 and 4 one cycle late), a rework of the AXI slave so that only its two response valid registers see the raw reset pin, the first re-inserted issue after a restore close to the miss return (below), and text for each reading that the documents left open.
