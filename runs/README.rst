@@ -498,6 +498,17 @@ does not give the figure.
      - 0
      - 16,685 (sign-off)
      - 103,460 (sign-off, buffers and ties aside)
+   * - sign-off run 12 (:doc:`signoff_12`)
+     - release bars on route-17 by make signoff at 02123ac: SIGNOFF PASS with
+       --release, 30 checks in 1 hour 36 minutes, final DEF as in run 11;
+       make check-floorplan open on the starting utilization
+     - +12.8 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - \-
+     - 0
+     - 16,685 (sign-off)
+     - about 103,460 (sign-off, buffers and ties aside)
    * - area-study (:doc:`area_study`)
      - synthesis only: a group-flag search for the bank pair's head jump on
        route-17's RTL, starting utilization 68.0% (route-17: 70.2%)

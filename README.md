@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-**Release 1.3 (route-17): SIGNOFF PASS at commit 4f994a2, with one of the project's own checks open.** Sign-off run 11 ran `make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record` in a clean checkout of 4f994a2. It rebuilt route-17 from the committed sources (final DEF md5 34949124) and passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners in 1 hour 37 minutes (record `runs/signoff_11.rst`, figures `runs/signoff.csv`). The project's scan, four-state, threshold-voltage, equivalence and hand-off view checks then passed, and `make check-floorplan` failed on the starting utilization alone (70.2% against 62% within 2 points), which `signoff/pending` lists, so the release is not signed off in full until that is settled (Open, below). The commits after 4f994a2 bring the documents and records up to date; they change no RTL, constraint or layout script. The figures below come from run 11 unless the row says otherwise.
+**Release 1.3 (route-17): SIGNOFF PASS at commit 4f994a2, with one of the project's own checks open.** Sign-off run 11 ran `make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record` in a clean checkout of 4f994a2. It rebuilt route-17 from the committed sources (final DEF md5 34949124) and passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners in 1 hour 37 minutes (record `runs/signoff_11.rst`, figures `runs/signoff.csv`). The project's scan, four-state, threshold-voltage, equivalence and hand-off view checks then passed, and `make check-floorplan` failed on the starting utilization alone (70.2% against 62% within 2 points), which `signoff/pending` lists, so the release is not signed off in full until that is settled (Open, below). Sign-off run 12 then ran the release bars, `make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` in a clean checkout of 02123ac, which rebuilt the same final DEF: **SIGNOFF PASS** with 30 checks, its figures equal to run 11's as the record check found, and the project's checks gave the same results, `check-floorplan` failing on the starting utilization alone (record `runs/signoff_12.rst`). The commits after 4f994a2 bring the documents and records up to date and add the area study; they change no RTL, constraint or layout script. The figures below come from run 11 unless the row says otherwise.
 
 **Release 1.2 (route-16 with ECO 1): SIGNOFF PASS at commit e288499** (sign-off run 10, record `runs/signoff_10.rst`). ECO 1 wired 37 of route-16's 44 spare cells as STATUS bit 13, metal only. Its patches, scripts and sign-off configuration stay in `eco/`, `flow/eco1.tcl` and `signoff/bellatrix_iq_eco1.toml`, outside the build and CI, and they run at commit 5f673ba (`eco/README.rst`). **Release 1.1 (route-16): SIGNOFF PASS at commit 017543d** (sign-off run 6, `runs/signoff_6.rst`). Both releases carry the six defects below, and release 1.3's pin order files differ from theirs.
 
