@@ -16,7 +16,7 @@ bits.
 We count cycles of core_clk. A request is at the pins in cycle 0 when the rising
 edge that ends cycle 0 samples it. An output is at the pins in cycle n when it
 changes at the rising edge that starts cycle n. ``ENTRIES`` is the number of
-entries in each sub-queue, 29 in this build, and ``CREDIT_DELAY`` is 4. Both
+entries in each sub-queue, 16 in this build, and ``CREDIT_DELAY`` is 4. Both
 are set in the RTL package.
 
 Ports
@@ -405,7 +405,7 @@ after the response handshake of that access, so a second write or read waits.
 =======  ===============  ====  ===========  ===============================================
 Address  Register         Type  Reset        Bits
 =======  ===============  ====  ===========  ===============================================
-0x000    ID               RO    0x4249511D   [31:8] 0x424951, [7:0] ``ENTRIES``. Answered
+0x000    ID               RO    0x42495110   [31:8] 0x424951, [7:0] ``ENTRIES``. Answered
                                              by the AXI domain, also during core reset
 0x004    CONTROL          RW    0x00000001   [0] count_enable, [1] defer_disable
 0x008    STATUS           RO    see text     [3:0] sub-queue empty, [7:4] bank pair empty,

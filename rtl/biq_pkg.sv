@@ -2,7 +2,7 @@
 package biq_pkg;
 
   // sizes
-  localparam int QUEUE_ENTRIES = 29;             // entries per sub-queue, set at the first synthesis
+  localparam int QUEUE_ENTRIES = 16;             // entries per sub-queue
   localparam int PORTS      = 4;
   localparam int LANES      = 4;
   localparam int LOAD_LANES = 2;

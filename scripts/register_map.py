@@ -136,7 +136,7 @@ def interface_rows(path):
 
 
 def document_constants(path):
-    """Values that the document gives for this build, as in ``ENTRIES`` is ..., 29 in this build."""
+    """Values that the document gives for this build, as in ``ENTRIES`` is ..., 16 in this build."""
     constants = {}
     for name, value in re.findall(r"``(\w+)`` is [^.]*?\b(\d+) in this build", open(path).read()):
         if constants.setdefault(name, int(value)) != int(value):

@@ -1127,7 +1127,9 @@ module bellatrix_iq_tb;
       for (int i = 0; i < SLOTS; i++) begin
         for (int p = 0; p < PORTS; p++) send(make_op(p, 2'(mix.below(3)), load_tag, 10 + p, 64 + (i * PORTS + p) % 96));
       end
-      for (int i = 0; i < 24; i++) begin
+      // The extra ops wait in the sub-queue once the pair is full, so they
+      // must fit it with room to spare (24 at 29 entries, 11 at 16).
+      for (int i = 0; i < ENTRIES - 5; i++) begin
         for (int p = 0; p < PORTS; p++) send(make_op(p, LAT_ONE, load_tag, 10 + p, -1));
       end
     end

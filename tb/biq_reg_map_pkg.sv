@@ -2,7 +2,7 @@
 // Generated from doc/registers.toml by scripts/register_map.py (make registers). Do not edit.
 package biq_reg_map_pkg;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
-  localparam logic [31:0] ID_RESET = 32'h4249511D;
+  localparam logic [31:0] ID_RESET = 32'h42495110;
   localparam int ID_CODE_LSB = 8;
   localparam int ID_CODE_WIDTH = 24;
   localparam int ID_ENTRIES_LSB = 0;
