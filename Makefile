@@ -63,9 +63,6 @@ SLACK_CI_THREADS ?= 5
 # tool-specific checks: check-xprop, check-xprop-netlist, equiv
 include tools/check.mk
 
-# the area study of the bank pair's head jump (runs/area_study.rst)
-include tools/area_study.mk
-
 
 .PHONY: help lint sim model check-design check-scan check-vt check-floorplan early signoff-ci layout-ci signoff \
 	pins registers check-registers
@@ -80,7 +77,6 @@ help:
 	@echo "make check-scan       shift through every scan chain of the layout"
 	@echo "make check-vt         SLVT share of the layout's cells"
 	@echo "make check-floorplan  outline, pins, macros, halos, chains and layers of the layout"
-	@echo "make area-study       starting utilization of the bank pair's head jump variants (runs/area_study.rst)"
 	@echo "make equiv            the layout's netlist against the RTL"
 	@echo "  LAYOUT=FILE         the layout that these checks read (default $(FINAL_DEF))"
 	@echo "make early            sign-off's early checks on the placed DEF"

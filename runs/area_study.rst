@@ -64,3 +64,11 @@ Not tried: latch storage, which the cell lists of synthesis and layout bar,
 and rows of 16 flops behind a clock gate each. By the store's cell
 list the gated rows could save at most the write selection, 40.6 um² a pair,
 which leaves the bits at about 520 um² before the gates and the search.
+
+What followed
+-------------
+
+The starting utilization was then met by the sizing parameter instead: at 16
+entries a sub-queue the same RTL starts at 62.5% (run record Sub-queues at 16
+entries). ``make area-study``, its scripts and the variant sources above left
+the tree with that change. They stand at commit 69ffcbc.
