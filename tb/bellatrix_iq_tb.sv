@@ -2538,7 +2538,7 @@ module bellatrix_iq_tb;
   localparam int MBIST_SESSION = biq_reg_map_pkg::MBIST_SESSION_CYCLES;
 
   task automatic mbist_session_run(string broken, int broken_bit, bit stuck_at, logic [31:0] expected_map, bit axi_reset_midway, output int session_cycles,
-                                   input bit late_lanes = 1'b0);
+                                   input bit late_lanes = 1'b0, input int broken_address = -1);
     logic [31:0] data;
     logic [1:0] resp;
     longint start_edge;
@@ -2546,7 +2546,7 @@ module bellatrix_iq_tb;
     biq_macro_fault_pkg::fault_instance = broken;
     biq_macro_fault_pkg::fault_bit = broken_bit;
     biq_macro_fault_pkg::fault_value = stuck_at;
-    biq_macro_fault_pkg::fault_address = -1;
+    biq_macro_fault_pkg::fault_address = broken_address;
     mbist_session = 1;
     mbist_done_seen = 0;
     mbist_armed = 0;
@@ -2724,6 +2724,10 @@ module bellatrix_iq_tb;
     mbist_session_run("g_slice[3].u_slice.u_subqueue.g_payload[1].u_payload", 45, 1'b0, 32'h1 << (24 + 2 * 3 + 1), 1'b1, session_cycles);
     mbist_session_run("u_bank_pair.g_bank[0].g_stack[2].u_ram", 63, 1'b1, 32'h0010_4104, 1'b0, session_cycles);
     mbist_session_run("g_slice[1].u_slice", 0, 1'b0, 32'h0C00_0FC0, 1'b0, session_cycles);
+
+    // A payload word above the last entry holds no op, but MBIST must still
+    // reach it through the collar's full address.
+    mbist_session_run("g_slice[0].u_slice.u_subqueue.g_payload[0].u_payload", 7, 1'b1, 32'h1 << 24, 1'b0, session_cycles, 1'b0, 20);
 
     // refused while the block holds work
     set_control(1'b1, 1'b1);
