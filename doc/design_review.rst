@@ -16,7 +16,11 @@ the review of ECO 1, the dropped-deferral flag of release 1.2, given only the
 requirements and the changed rows of the interface. Rows 69 to 74 are defects
 of release 1.2 that directed cases against the interface found after its
 sign-off, and rows 75 on come from a review of their fixes, given only the
-requirements and the changed rows of the specification and interface. A test or run that does not exist yet is marked "to be written", and a
+requirements and the changed rows of the specification and interface. Rows 87
+on come from a review of the change of ``ENTRIES`` from 29 to 16, given only
+the requirements, the specification and the interface. Its select rates come
+from a cycle model of the specification's select and booking rules, not from
+the RTL. A test or run that does not exist yet is marked "to be written", and a
 fix that only states behaviour that no test checks yet is marked "specified, no
 test".
 
@@ -903,6 +907,63 @@ The bench runs are named by their plusargs (``test=defer``, ``test=random
      - low
      - Stated: from the cycle after it is at credit_count.
      - ``test=axi``, lanes before a returned credit may be spent
+   * - 87
+     - A ready stream that mixes latency classes does not sustain four issues a
+       cycle, and fewer entries lose more. The booking mask holds a class 0 op
+       in the cycle after a class 1 select, and a cycle goes without a select
+       when no other entry is ready. Estimated at 16 (and 29) entries: 3.84
+       (3.92) issues a cycle with classes 1 and 0 alternating on every
+       sub-queue, 3.73 (3.85) with classes 2, 2, 0, 0, 3.92 (3.98) with a
+       random mix of classes 0 to 2, and 4.0 with class 0 alone.
+     - medium
+     - None in this change. The requirement is measured on a stream of
+       single-cycle ops, and the specification (section Broadcast booking)
+       states the loss on mixed streams. Letting sub-queue ops slide their
+       broadcast like re-inserted ops would remove it, but it would break the
+       dependent-op gaps wherever a broadcast slides.
+     - ``test=workload`` (single-cycle stream, 4.000 at 16 entries); mixed
+       streams to be written
+   * - 88
+     - A ready class 0 op can be passed by younger ready class 2 ops for as long
+       as one arrives every cycle, because each select books the cycle that the
+       class 0 op needs two cycles later. In the model the op is not selected
+       in 400 cycles, at 16 and at 29 entries.
+     - medium
+     - None in this change. A registered hold bit for each sub-queue that masks
+       the higher classes once the oldest ready entry has been masked twice
+       would bound the wait to about four cycles. Listed as open.
+     - to be written
+   * - 89
+     - A full buffer with re-deferrals still drains in more than 270 cycles
+       (section Drain and re-insertion), and the reason given for not building
+       the write-hold register, that its 680 flops did not fit the scan places
+       left, no longer holds: at 16 entries 3,643 places are free.
+     - high
+     - None in this change. The specification states that the register is not
+       built and that the cases stay open.
+     - directed counts in the specification (at 29 entries); at 16 to be
+       written
+   * - 90
+     - The reason for leaving the 1,024 slot checkpoint bits out of scan, no
+       room in the chains, no longer holds at 16 entries (416 flops a chain
+       with them).
+     - low
+     - None in this change. The specification states that the chains have
+       room and that the bits stay plain, so scan does not test them.
+     - ``make check-scan`` (lists them as plain flops)
+   * - 91
+     - The register table gave ID's reset value as 0x4249511D, which a block
+       with 16 entries does not read.
+     - low
+     - Fixed: 0x42495110 in the interface, the register map, the C header and
+       the bench package.
+     - ``make check-registers``; the bench's ID read after core reset
+   * - 92
+     - At 16 entries only payload words 0 to 15 hold entries. If the collar's
+       address were cut to four bits, MBIST would not reach words 16 to 31.
+     - low
+     - The collar keeps five address bits (specification, section Memories).
+     - ``test=mbist``, a payload macro stuck at word 20 is reported
 
 Model checking later added five rules of its own, among them that a clean
 broadcast wakes a poisoned source clean and that the miss-return update cancels

@@ -505,10 +505,12 @@ pins while a session runs are ignored as in core reset (sections MBIST
 registers and Resets give those cycles), so none is dropped. A COUNTER_CLEAR
 served during a session clears the flag as usual.
 
-Release 1.1 of the block has no defer_drop flag and reads bit 13 as 0, and ID
-reads the same in releases 1.1, 1.2 and 1.3. A 0 in bit 13 of release 1.1 does
-not show that no deferral was dropped, so software must know the block's
-release from the chip's own revision before it reads bit 13.
+A block whose ID reads 0x42495110 (16 entries) has the flag. Release 1.1 of
+the block has no flag and reads bit 13 as 0, and its ID reads 0x4249511D like
+that of releases 1.2 and 1.3, which have the flag. A 0 in bit 13 of release
+1.1 does not show that no deferral was dropped, so software that finds
+0x4249511D must know the block's release from the chip's own revision before
+it reads bit 13.
 
 The counters count while count_enable is 1 and hold while it is 0. Each event
 belongs to one cycle, and the counter takes it at the edge that ends that

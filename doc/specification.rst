@@ -76,11 +76,12 @@ The figures are planned. The first synthesis replaces them (section Sizes and
 margins).
 
 The sizing parameter ``ENTRIES`` sets the entries of each sub-queue. Its range
-is 16 to 40 and its planned value was 32. Its final value is chosen at the first
-synthesis, within that range, to come nearest the 80,000-cell estimate while the
-flops fit the scan chains and the netlist fits sign-off. The first synthesis
-set it to 29 (section Sizes and margins). Every unit is written
-for any value in the range. Above 32 the payload moves to fakeregfile_64x64
+is 16 to 40 and its planned value was 32. Its value is chosen
+within that range to come nearest the 80,000-cell estimate while the flops fit
+the scan chains, the netlist fits sign-off and the synthesized block fills the
+outline fixed at RTL freeze to 62% within 2 points. It is 16, the low end of
+the range (section Sizes and margins). Every unit is written for any value in
+the range. Above 32 the payload moves to fakeregfile_64x64
 macros, still two for each sub-queue.
 
 Pipelines
@@ -153,6 +154,16 @@ three-cycle shift register of booked broadcast cycles. A sub-queue entry's
 request is masked while the cycle its broadcast needs is booked. For example, a
 class 2 op selected in cycle 10 books cycle 13, and a class 0 op that could be
 selected in cycle 12 waits until cycle 13. The mask is one gate in the loop.
+
+The mask costs issue slots on a ready stream that mixes classes. A sub-queue
+whose only ready entries are class 0 ops in the cycle after a class 1 select
+selects nothing, and the fewer entries a sub-queue holds, the more often that
+happens. The issue rate of four a cycle is measured on a stream of
+single-cycle ops (section Verification figures). For mixed streams the design
+review gives estimates from a cycle model of these rules, for example about
+3.84 issues a cycle at 16 entries when classes 1 and 0 alternate. The mask
+also lets younger ops of higher classes pass a ready class 0 op for as long as
+they keep coming. The design review lists both cases.
 
 A re-inserted op is never masked. It books the first free cycle from the one its
 class needs up to ``s + 3``. Cycle ``s + 3`` is always free, because only the
@@ -698,9 +709,9 @@ spent one of the count's credits and each freed entry gives one back, so the
 count and the valid entries of a sub-queue add up to at most ``ENTRIES``. An
 MBIST session starts only while the block is empty and clears every entry and
 the count, and rename drops its credits when it starts. For example, with
-``ENTRIES`` 29 a session started while rename holds 29 credits for sub-queue 0
+``ENTRIES`` 16 a session started while rename holds 16 credits for sub-queue 0
 leaves rename with none and the count at 0, a lane sent during the session is
-ignored, and four cycles after the session ends 29 credits come back on every
+ignored, and four cycles after the session ends 16 credits come back on every
 port. A lane at the pins before the cycle after them finds the count at 0 and
 is dropped as a violation.
 
@@ -746,6 +757,8 @@ Slot ``n`` of bank pair ``p`` lives in bank ``2p + (n mod 2)`` at address
 ``n div 2``. Bits [169:0] of the 192-bit word hold the deferral word, and stack
 position ``m`` holds bits [64m+63:64m]. Bits [191:170] carry no functional
 data. The payload half 0 holds payload bits [45:0] and half 1 bits [91:46].
+At 16 entries only addresses 0 to 15 of each payload macro hold entries. The
+collar keeps the macro's five address bits, and MBIST tests all 32 words.
 Above 32 entries the 64x64 regfile takes the same 46 bits of each half, with
 the upper 18 bits written as 0. The payload write mask is tied high.
 
@@ -837,8 +850,10 @@ Test logic
 ----------
 
 Every flop except the reset synchronizers and the 1,024 slot checkpoint bits of
-the bank pairs (section Cleared slots and the head) is a scan flop. The core_clk
-chains have no room for the checkpoint bits, so scan does not test them. The flops are
+the bank pairs (section Cleared slots and the head) is a scan flop, so scan
+does not test the checkpoint bits or the logic that loads them. The core_clk
+chains would have room for them at 16 entries (section Sizes and margins), but
+the scan swap leaves them plain. The flops are
 stitched by location after the first global placement into 32 chains of at most
 500 flops, and stitched again in clock-tree order once the tree is built, so
 that each flop shifts into one that is clocked no later than itself. The axi_clk flops form chain 31 on their own, which leaves 31 chains
@@ -977,16 +992,11 @@ to LVT, and SLVT is used in repair for at most 35% of cells.
 Dropped-deferral flag
 ---------------------
 
-In release 1.1 a dropped deferral (section Deferral and buffer space) is
-counted nowhere, so a deferral lost to a broken neighbour rule leaves no trace
-that software can read. STATUS bit 13, defer_drop, is a sticky flag that every
-drop sets and that COUNTER_CLEAR and core reset clear. The interface document
-gives its cycles (Bellatrix-IQ interface, section AXI4-Lite). No port changes,
-and the drop itself, DEFER_COUNT and the space rule behave as before.
-
-Release 1.2 added the flag as ECO 1, a metal-only change on route-16's routed
-database with the spare cells of each slice, and release 1.3 has it in the RTL
-with the same structure, laid out with the rest in route-17.
+A dropped deferral (section Deferral and buffer space) is not counted by
+DEFER_COUNT, so software learns of a deferral lost to a broken neighbour rule
+only from STATUS bit 13, defer_drop. It is a sticky flag that every drop sets
+and that COUNTER_CLEAR and core reset clear. The interface document gives its
+cycles (Bellatrix-IQ interface, section AXI4-Lite).
 The flag is held as three sticky bits beside the slices, one for ports 0
 and 1 together and one each for ports 2 and 3, and a pending-clear register.
 STATUS bit 13 is the OR of the three bits. The pending-clear register takes a
@@ -1001,32 +1011,24 @@ Sizes and margins
 Cells and sign-off capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The planned count is about 85,000 cells before buffering at ``ENTRIES`` 32,
-and the first synthesis gave 84,929 (run record First synthesis of the whole
-block). Sign-off fits about 110,000 synthesized cells at one level on the project's
+The planned count is about 85,000 cells before buffering at ``ENTRIES`` 32.
+Sign-off fits about 110,000 synthesized cells at one level on the project's
 machine, so the final netlist must stay under about 105,000 cells. The locked
-ceiling is 160,000. The first routed block, at 29 entries, has 105,442 cells,
-and about 8,200 of them are hold buffers (run record Routed block at ENTRIES
-29).
+ceiling is 160,000. At 16 entries synthesis gives 86,638 cells, 12,953 of them
+flops (run record Sub-queues at 16 entries). From 19 entries on the block
+starts above 64% in the outline fixed at RTL freeze (same record).
 
 Flops against scan places
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-About 14,700 flops are planned, of which about 14,400 run on core_clk. The
-core_clk flops have 31 chains of 500, or 15,500 places, which leaves about 1,100
-(7%). The first synthesis at ``ENTRIES`` 32 gave 15,408 scan flops, 68 of
-them on axi_clk, so 15,340 core_clk flops fill chains 0 to 30 at 495 each and
-leave 160 places (1%). This is the tightest budget, so every new flop is counted
-against it. At 29 entries the same run record projects about 80,600 cells and
-14,650 flops, a scan margin of about 6%, which is why 29 was chosen.
-
-Synthesis of route-17's RTL (29 entries, 104,754 cells) gives 15,969 flops.
-Four of them are the reset synchronizers and 1,024 are the slot checkpoint
-bits of the bank pairs, which are plain flops out of the chains, and 68 run on
-axi_clk, so 14,873 core_clk scan flops fill chains 0 to 30 at 480 each and
-leave 627 places (4.0%). The deferral registers double as the banks' collar
-data registers, and the reserved dispatch bits are not registered, for this
-reason. The axi_clk flops fit chain 31 with room to spare.
+The core_clk flops have 31 chains of 500, or 15,500 places. At 16 entries
+synthesis gives 12,953 flops. Four of them are the reset synchronizers and
+1,024 are the slot checkpoint bits of the bank pairs, which are plain flops out
+of the chains, and 68 run on axi_clk. The 11,857 core_clk scan flops fill
+chains 0 to 30 at up to 383 each and leave 3,643 places (23.5%). The deferral
+registers double as the banks' collar data registers, and the reserved
+dispatch bits are not registered, which saves flops and the area they take.
+The axi_clk flops fit chain 31 with room to spare.
 
 Outline
 ~~~~~~~
@@ -1044,10 +1046,9 @@ which the floorplan rounds up to whole rows and sites: a core of 366.120 um by
 91.530 um (4.0:1, 33,511 um²) inside a die of 368.280 um by 93.690 um, which is
 34,504 um² of die area. Route-9 and route-10 have this outline. From the freeze on, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
-Route-17's RTL, with the slot checkpoint bits and their search, has 13,466 um²
-of cells in this outline, a starting utilization of 70.2% by ``make
-check-floorplan`` against the 62% that the outline was sized for, and that
-check lists it as open. A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
+At 16 entries the synthesized RTL
+has 10,888 um² of cells and starts at 62.5% in this outline by ``make
+check-floorplan`` (run record Sub-queues at 16 entries). A stack of three buffer macros is 3 x 21.6 + 2 x 2.16 = 69.1
 um tall, which leaves about 22 um of the core's height for the deferral and
 issue registers, and a slice's two stacks and channel take about 45 um of its
 77 um width.
@@ -1082,9 +1083,8 @@ clock-to-output, logic and wires. The wakeup and select loop with the booking
 gate is estimated at 31 FO4. At SS with LVT cells an FO4 is about 22 ps, so the
 loop takes about 690 ps, which leaves about 170 ps for the wires inside a
 sub-queue cluster. The first placement (run record Placement of the first full
-netlist) found the loop at 30 cells and about 910 ps, a miss of 67 ps at 29
-entries. The estimate left out the buffer trees that carry the booking state
-and the select to every entry, so the loop still needs work in the RTL. A grant copy to the farthest sub-queue (about 270 um) has a
+netlist) found the loop at 30 cells and about 910 ps. The estimate leaves out
+the buffer trees that carry the booking state and the select to every entry. A grant copy to the farthest sub-queue (about 270 um) has a
 full cycle.
 
 The macros have a typical-only timing view, with a read of 218 ps, and sign-off
@@ -1194,9 +1194,12 @@ the drain_cycles figure measures. The other two are the specification's
 stated worst cases for a full pair with re-deferrals, and the design review
 lists them as open. Dependent ops and rotations add to them (section
 Re-insertion and drain). A register that holds a write for one cycle while the
-read takes its bank would remove the loss, at 170 flops a pair. The four pairs
-need 680 flops, more than the 627 core_clk scan places that are left (section
-Sizes and margins), so it is not planned.
+read takes its bank would remove the loss, at 170 flops a pair. It is not
+built, and the design review lists these cases as open. At 16 entries the
+chains would have room for its 680 flops (section Sizes and margins). The
+figures were counted with 29 entries a sub-queue. Re-inserted ops use no
+sub-queue entry, so the sizing parameter does not enter them, but they were
+not counted again at 16.
 
 The first re-inserted issue is in cycle 5 when the oldest entry of some pair
 is covered, looked up and ready at the update. Cleared slots ahead of it cost

@@ -519,6 +519,26 @@ does not give the figure.
      - \-
      - 13,315
      - 97,297
+   * - synth-16 to synth-20 (:doc:`entries16`)
+     - synthesis of the RTL of 69ffcbc with ENTRIES 16 to 20; starting
+       utilization 62.5%, 62.8%, 63.2%, 64.8%, 65.1%
+     - 1, 2, 0, 2, 1 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10,888 at 16
+     - 86,638 at 16
+   * - route-18 (:doc:`entries16`)
+     - route-17's floorplan and flow on the 16-entry RTL of f7a58c3, final
+       DEF md5 7dcc8121
+     - +31.6 (flow)
+     - 0
+     - +9.0 (flow)
+     - 25 tracks (global route)
+     - 0
+     - \-
+     - 86,638 synthesized
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
