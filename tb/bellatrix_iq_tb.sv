@@ -1437,7 +1437,13 @@ module bellatrix_iq_tb;
     int latency;
     int rotation_first;
     int rotation_next;
+    int latency_group;
     power_on();
+
+    // Bank pair 1 starts at slot 0 after reset, so a restore that clears its
+    // first 18 slots leaves the first live slot at the third place of group 1,
+    // with the fourth live too. The group's find-first must take the lower.
+    restore_ahead_of_oldest(18, 2, 244, latency_group);
 
     // the directed cases below read back ops long after they finished
     keep_finished = 1;
@@ -1554,6 +1560,33 @@ module bellatrix_iq_tb;
       retire.directed_miss = 1;
       cycles(60);
       if (model.ops[load].state != OP_DONE || model.ops[consumer].state != OP_DONE) fail("the poisoned load or its consumer was not re-inserted");
+      quiesce(500);
+    end
+
+    // A consumer dispatched after the miss-return update, whose producer
+    // issued poisoned and waits in the buffer behind 40 ops. The update makes
+    // the producer's tag not ready again, so the consumer waits for the
+    // re-inserted producer instead of issuing poisoned.
+    begin
+      int producer;
+      int consumer;
+      missed_load(0, 242, 0, load_id);
+      for (int i = 0; i < 40; i++) send(make_op(1, LAT_ONE, 242, 11, -1));
+      producer = model.next_id;
+      send(make_op(1, LAT_ONE, 242, 11, 243));
+      wait_sent();
+      cycles(60);
+      if (model.ops[producer].state != OP_DEFERRED) fail("bench: the producer behind 40 ops was not deferred");
+      execution.release_clean();
+      cycles(6);
+      retire.directed_miss = 1;
+      cycles(3);
+      consumer = model.next_id;
+      send(make_op(2, LAT_ONE, 243, 12, -1));
+      wait_sent();
+      cycles(80);
+      if (model.ops[consumer].state != OP_DONE || model.ops[consumer].issued <= model.ops[producer].reissued)
+        fail("a consumer dispatched after the update issued before its re-inserted producer");
       quiesce(500);
     end
 
@@ -1721,6 +1754,7 @@ module bellatrix_iq_tb;
     if (latency > latency_restore) latency_restore = latency;
     restore_ahead_of_oldest(200, 2, 250, latency);
     if (latency > latency_restore) latency_restore = latency;
+    if (latency_group > latency_restore) latency_restore = latency_group;
     head_waits_at_update(rotation_first, rotation_next);
 
     // each pattern on its own line, then the worst, which is judged
