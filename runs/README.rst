@@ -539,6 +539,17 @@ does not give the figure.
      - 0
      - \-
      - 86,638 synthesized
+   * - sign-off run 13 (:doc:`signoff_13`)
+     - whole sign-off of route-18 by make signoff at d31efbc: SIGNOFF FAIL,
+       28 checks passed, rebuilt failed on route-17's committed pin files;
+       the project's checks passed
+     - +40.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - \-
+     - 0
+     - 13,730 (sign-off)
+     - 85,586 (sign-off, buffers and ties aside)
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf
