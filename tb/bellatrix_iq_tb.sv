@@ -1441,9 +1441,9 @@ module bellatrix_iq_tb;
     power_on();
 
     // Bank pair 1 starts at slot 0 after reset, so a restore that clears its
-    // first 18 slots leaves the first live slot at the third place of group 1,
+    // first 50 slots leaves the first live slot at the third place of group 3,
     // with the fourth live too. The group's find-first must take the lower.
-    restore_ahead_of_oldest(18, 2, 244, latency_group);
+    restore_ahead_of_oldest(50, 2, 244, latency_group);
 
     // the directed cases below read back ops long after they finished
     keep_finished = 1;
@@ -1566,14 +1566,15 @@ module bellatrix_iq_tb;
     // A consumer dispatched after the miss-return update, whose producer
     // issued poisoned and waits in the buffer behind 40 ops. The update makes
     // the producer's tag not ready again, so the consumer waits for the
-    // re-inserted producer instead of issuing poisoned.
+    // re-inserted producer instead of issuing poisoned. The producer writes
+    // tag 8, and the consumer reads it.
     begin
       int producer;
       int consumer;
       missed_load(0, 242, 0, load_id);
       for (int i = 0; i < 40; i++) send(make_op(1, LAT_ONE, 242, 11, -1));
       producer = model.next_id;
-      send(make_op(1, LAT_ONE, 242, 11, 243));
+      send(make_op(1, LAT_ONE, 242, 11, 8));
       wait_sent();
       cycles(60);
       if (model.ops[producer].state != OP_DEFERRED) fail("bench: the producer behind 40 ops was not deferred");
@@ -1582,7 +1583,7 @@ module bellatrix_iq_tb;
       retire.directed_miss = 1;
       cycles(3);
       consumer = model.next_id;
-      send(make_op(2, LAT_ONE, 243, 12, -1));
+      send(make_op(2, LAT_ONE, 8, 12, -1));
       wait_sent();
       cycles(80);
       if (model.ops[consumer].state != OP_DONE || model.ops[consumer].issued <= model.ops[producer].reissued)
