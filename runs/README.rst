@@ -550,6 +550,16 @@ does not give the figure.
      - 0
      - 13,730 (sign-off)
      - 85,586 (sign-off, buffers and ties aside)
+   * - sign-off run 14 (:doc:`signoff_14`)
+     - whole sign-off of route-18 by make signoff at a66b03c: SIGNOFF PASS,
+       29 checks in 57 minutes, release 1.4; the project's checks passed
+     - +40.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - \-
+     - 0
+     - 13,730 (sign-off)
+     - 85,586 (sign-off, buffers and ties aside)
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf

@@ -19,19 +19,19 @@ bellatrix_iq,bench_reinsert_latency_restore_late_m1,8
 bellatrix_iq,bench_reinsert_latency_single,5
 bellatrix_iq,bench_reinsert_latency_waiting_head,9
 bellatrix_iq,bench_reinsert_latency_waiting_head_next,10
-bellatrix_iq,cell_area_um2,16685.2
+bellatrix_iq,cell_area_um2,13729.7
 bellatrix_iq,core_area_um2,33511
 bellatrix_iq,die_area_um2,34504.2
-bellatrix_iq,excepted_endpoints,4084
+bellatrix_iq,excepted_endpoints,3868
 bellatrix_iq,exceptions,10
-bellatrix_iq,hold_slack_ns,0.00544
+bellatrix_iq,hold_slack_ns,0.008459
 bellatrix_iq,max_delays_ns,10.952
 bellatrix_iq,period_ns,0.952
-bellatrix_iq,power_mw,234.271
-bellatrix_iq,setup_slack_ns,0.012817
-bellatrix_iq,synth_cells,104722
-bellatrix_iq,timed_endpoints,102306
-bellatrix_iq,wire_length_um,1.12571e+06
+bellatrix_iq,power_mw,228.642
+bellatrix_iq,setup_slack_ns,0.040694
+bellatrix_iq,synth_cells,86606
+bellatrix_iq,timed_endpoints,84042
+bellatrix_iq,wire_length_um,967406
 bellatrix_iq_eco1,bench_dep_gap_local,1
 bellatrix_iq_eco1,bench_dep_gap_remote,2
 bellatrix_iq_eco1,bench_drain_cycles,260

@@ -56,7 +56,7 @@ line / branch coverage         99.7% / 98.8%       99.7% / 99.1%
 mutants caught                 50 of 51            29 of 30 and 19 of 20
 =============================  ==================  ==================
 
-Two mutants survived, and the bench has a case for each since commit e40f4b1
+Two mutants survived, and the bench has a case for each since commit 7edf253
 (run record Sign-off run 14):
 
 * survivor 29, bit 2 of the prefix OR in the find-first of a group of slots
