@@ -11,12 +11,11 @@ specification. Every figure below names the layout or run it comes from.
 Release 1.4 is route-18, the layout that the flow builds from commit d31efbc
 on (final DEF md5 7dcc8121). Each sub-queue holds 16 entries, so the ID register
 reads 0x42495110, and software tells release 1.4 from earlier releases by
-that value (Bellatrix-IQ interface, section AXI4-Lite). Sign-off run 13
-rebuilt route-18 from a clean checkout of d31efbc (the same final DEF) and
-also ran ``make views`` and ``make check-views`` on it. Its slack check gives
-+40.7 ps of setup at the slow corner and +8.5 ps of hold at the fast one.
-The run did not sign the block off, because its check of the rebuilt pin
-order files failed (section Pins and budgets).
+that value (Bellatrix-IQ interface, section AXI4-Lite). Sign-off run 14
+signed route-18 off with SIGNOFF PASS at commit a66b03c. Sign-off run 13,
+on the same final DEF, also ran ``make views`` and ``make check-views``, and
+the figures below name it. Sign-off's slack check gives +40.7 ps of setup at
+the slow corner and +8.5 ps of hold at the fast one in both runs.
 
 Placement and orientation
 -------------------------
@@ -52,10 +51,7 @@ the 670 pins moved, by up to 37.0 um (``disp_uop[265]`` from 168.3 to
 (``issue_uop[73]`` from 20.8 to 58.7 um), and on the west edge 157 by up to
 43.6 um (``s_axi_araddr[11]`` from 90.7 to 47.1 um).
 
-Sign-off run 13 found all four files of commit d31efbc different from the
-ones it rebuilt, because that commit still held route-17's files. Route-18's
-files, committed at 2fa8324, are identical to the ones that run 13 rebuilt,
-but no sign-off run has passed with them yet.
+Sign-off run 14 found the committed files equal to the ones it rebuilt.
 
 The issue and deferral ports are grouped by slice. Slice i spans 77.03 um of
 the core from x = 15.08 + 77.03i um, plus 40 um for slices 2 and 3, so the
@@ -482,11 +478,5 @@ Estimates and open items
   Inner timing through them, power and the drop at their pins are estimates.
 * The IR-drop share leaves the chip 0.26% on VDD and 0.62% on VSS (route-18,
   sign-off run 13).
-* Sign-off run 13 ended in SIGNOFF FAIL on its check of the rebuilt pin order
-  files alone, and 28 checks passed. The project's own checks that ``make
-  signoff`` runs after it (scan, four-state simulation of the RTL and the
-  routed netlist, threshold-voltage share, floorplan, equivalence and the
-  hand-off views) all passed. Release 1.4 is not signed off until a sign-off
-  run passes on a commit that holds route-18's pin order files.
 * The macro clock leads are the tree stage's, with placement parasitics, and
   were not read again from the routed database.
