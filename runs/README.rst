@@ -833,7 +833,7 @@ clone, at the Makefile's own settings on the otherwise idle machine) passed
 all 18 steps with nothing carried by ``signoff/pending`` and ended with exit
 0 in 15.2 minutes (912 s). It is the first CI run at 16 entries: the flow
 took 4.6 minutes to its final stage, ``signoff-ci`` 11.2, ``early`` 10.2 and
-``layout-ci`` 10.7. Its mutant check caught 29 of 30 drawn mutants (one
-proved equivalent) and 20 of 20 in control logic, mutants 29 and 109 among
+``layout-ci`` 10.7. Its mutant check caught 30 of 30 drawn mutants (one
+more proved equivalent and replaced) and 20 of 20 in control logic, mutants 29 and 109 among
 them, both by ``test=defer`` (run record Sign-off run 14). Memory was not
 sampled.

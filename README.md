@@ -53,7 +53,7 @@ Earlier releases, each signed off with SIGNOFF PASS at its commit: release 1.1 (
 make ci
 ```
 
-runs what CI runs: the design, bench, coverage and mutant checks of sign-off, the register map, the four-state simulation, the flow at full size through detailed routing, sign-off's early checks on the placed layout, its placement, macro, grid, routing and slack checks on the routed one, the equivalence of the last netlist with the RTL, and the project's scan, floorplan and threshold-voltage checks. Independent steps run side by side, and the long sign-off runs go as disjoint groups, each with its own output folder. A step that fails is allowed only where `signoff/pending` lists it, and it lists none. CI run ci-16 at dce2cb6 passed all 18 steps in 15.2 minutes with an empty home folder, and its mutant check caught every drawn mutant but one proved equivalent (runs record, section CI time). The project's checks of the layout (scan, floorplan, threshold voltage, the netlist's four-state simulation and equivalence) read the final DEF, or the file that `LAYOUT=` names, and fail when it is missing. In CI they read the DEF of the last flow stage that passed. `make help` lists the single steps, `make model` runs the Murphi models, and `make signoff` rebuilds the layout from a clean checkout and runs every sign-off check on it and the project's own (`make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_THREADS` sets the sign-off run's cores).
+runs what CI runs: the design, bench, coverage and mutant checks of sign-off, the register map, the four-state simulation, the flow at full size through detailed routing, sign-off's early checks on the placed layout, its placement, macro, grid, routing and slack checks on the routed one, the equivalence of the last netlist with the RTL, and the project's scan, floorplan and threshold-voltage checks. Independent steps run side by side, and the long sign-off runs go as disjoint groups, each with its own output folder. A step that fails is allowed only where `signoff/pending` lists it, and it lists none. CI run ci-16 at dce2cb6 passed all 18 steps in 15.2 minutes with an empty home folder, and its mutant check caught all 30 drawn mutants and all 20 in control logic (runs record, section CI time). The project's checks of the layout (scan, floorplan, threshold voltage, the netlist's four-state simulation and equivalence) read the final DEF, or the file that `LAYOUT=` names, and fail when it is missing. In CI they read the DEF of the last flow stage that passed. `make help` lists the single steps, `make model` runs the Murphi models, and `make signoff` rebuilds the layout from a clean checkout and runs every sign-off check on it and the project's own (`make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_THREADS` sets the sign-off run's cores).
 
 ## Tools
 
