@@ -560,6 +560,17 @@ does not give the figure.
      - 0
      - 13,730 (sign-off)
      - 85,586 (sign-off, buffers and ties aside)
+   * - sign-off run 15 (:doc:`signoff_15`)
+     - release bars on route-18 by make signoff at 69cc641: SIGNOFF PASS with
+       --release, 30 checks in 67 minutes, final DEF as in run 14, every
+       drawn mutant caught; the project's checks passed
+     - +40.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - \-
+     - 0
+     - 13,730 (sign-off)
+     - 85,586 (sign-off, buffers and ties aside)
 
 The hand-off views of route-13 and their checks have a record of their own
 (:doc:`hand_off_views`). So do those of the layout of commit f71aedf

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-**Release 1.4 (route-18): SIGNOFF PASS at commit a66b03c, and the project's own checks pass.** Sign-off run 14 ran `make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record` in a clean checkout of a66b03c. It rebuilt route-18 from the committed sources (final DEF md5 7dcc8121) and passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners in 57 minutes (record `runs/signoff_14.rst`, figures `runs/signoff.csv`). The project's scan, floorplan, four-state, threshold-voltage, equivalence and hand-off view checks then passed. Sign-off run 13, on the same final DEF at d31efbc, had failed only because route-17's pin order files were still committed (`runs/signoff_13.rst`). The bench gained two cases after a66b03c (commit 7edf253), for the two mutants that survived run 14; the RTL, constraints and layout scripts are unchanged since. The release bars (`SIGNOFF_ARGS=--release`) were not run on route-18. The figures below come from run 14 unless the row says otherwise; its report equals run 13's in every figure.
+**Release 1.4 (route-18): SIGNOFF PASS at commit a66b03c, and the project's own checks pass.** Sign-off run 14 ran `make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record` in a clean checkout of a66b03c. It rebuilt route-18 from the committed sources (final DEF md5 7dcc8121) and passed all 29 checks of the whole sign-off in modes func, mbist and shift at the slow, typical and fast corners in 57 minutes (record `runs/signoff_14.rst`, figures `runs/signoff.csv`). The project's scan, floorplan, four-state, threshold-voltage, equivalence and hand-off view checks then passed. Sign-off run 13, on the same final DEF at d31efbc, had failed only because route-17's pin order files were still committed (`runs/signoff_13.rst`). The bench gained two cases after a66b03c (commit 7edf253), for the two mutants that survived run 14; the RTL, constraints and layout scripts are unchanged since. Sign-off run 15 then ran the release bars, `make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` in a clean checkout of 69cc641, which rebuilt the same final DEF: **SIGNOFF PASS** with 30 checks, its figures equal to run 14's as the record check found, every drawn mutant caught, and the project's checks passed (record `runs/signoff_15.rst`). The figures below come from run 14 unless the row says otherwise; its report equals run 13's in every figure.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -19,7 +19,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 | Dispatch to issue, ready op | at most 6 cycles | 5 | run 14, test=chains |
 | Dependent single-cycle ops, same and other sub-queue | 1 and 2 cycles apart | 1 and 2 | run 14, test=chains |
 | Full buffer drain | at most 270 cycles | 260 for each pattern with all ops ready at the return: one class, repeating groups of three class 2 and three class 0 ops, a random class mix. **Missed** when ops re-defer: up to 288 cycles when every op re-defers and 326 to 350 when every second op does (directed counts at 29 entries) | run 14, test=defer; specification, section Drain and re-insertion |
-| Miss return to first re-inserted issue | at most 7 cycles | 5 with one miss, with two misses outstanding and with 8, 60 or 200 cleared slots ahead of the oldest live op (reinsert_latency). **Missed** in two cases: 9 behind a head that is not ready at the update (10 for the port's next op), and 6 to 9 after a restore at the pins from `m - 3` on that clears the entries ahead of the oldest live op | run 14, test=defer |
+| Miss return to first re-inserted issue | at most 7 cycles | 5 with one miss, with two misses outstanding and with 8, 50, 60 or 200 cleared slots ahead of the oldest live op (reinsert_latency). **Missed** in two cases: 9 behind a head that is not ready at the update (10 for the port's next op), and 6 to 9 after a restore at the pins from `m - 3` on that clears the entries ahead of the oldest live op | run 14, test=defer |
 | MBIST session, all 32 macros | under 12,000 cycles | 2,575, and the session passes on the routed netlist | run 14, test=mbist and gate-level simulation |
 | Scan | 32 chains of at most 500 flops | 32 chains, longest 383; chain 31 holds the 68 axi_clk flops; the reset synchronizer stages, the four spare flops and the 1,024 slot checkpoint bits stay out of every chain | `make check-scan` in run 14 |
 | SLVT share | at most 35% of cells | 20.6% | `make check-vt` in run 14 |
